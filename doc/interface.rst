@@ -200,8 +200,15 @@ the interval. Lookups presented before then may see the update or not, and the f
 sees it fixes the point from which all later lookups do.
 
 A lookup whose key is in the same bank and row as the lookup presented one cycle before does not
-read the bank's memory, and leaves the cycle to the bank's updates. Its result is computed in the
-same way as if it had read.
+read the bank's memory, and leaves the cycle to the bank's updates, unless the lookup before it
+gave its answer without a read (as during the clear), in which case it reads. Its result is
+computed in the same way as if it had read.
+
+The queue match decides a lookup by the youngest queued update of its key: LEARN, MOVE and
+STATIC_ADD give a hit with the queued port, AGE and DELETE a miss. A queued word that will find no
+way in the bucket (see ``MIRROR_ERRORS``) therefore gives a hit while it is queued and no hit once
+it has left the queue. This happens only when the streams break the rule that every bucket has
+one writer, and lookups of that key are not specified while such a word is queued.
 
 Learn requests
 --------------
@@ -284,7 +291,8 @@ with no match and no invalid way) changes nothing and is counted in ``MIRROR_ERR
 happens while every word of the owner reaches the mirror exactly once.
 
 The timestamp is the count of core cycles, modulo 2^16, since the end of core reset, taken in the
-cycle in which the owner changes its copy. Timestamps are compared with serial arithmetic:
+cycle in which the owner changes its copy. The count is 0 in the cycle that follows edge 2 (see
+Resets) and goes up by one at every later edge. Timestamps are compared with serial arithmetic:
 ``a`` is older than ``b`` when ``(b - a) mod 2^16`` is between 1 and 2^15 - 1.
 
 Stream out
@@ -309,8 +317,13 @@ stream 1 and stream 2 against stream 3, then the two winners. A match goes to th
 to the lower-numbered stream when neither is older. A bank whose queue has room and which is
 addressed by a head therefore always takes exactly one word, whatever the timestamps. A head that
 is not taken stays at the head of its stream, so the words of one stream are applied in their
-order. When all four pipes' timestamps lie within 2^15 cycles of each other, each bank takes the
+order. When all four pipes' timestamps lie less than 2^15 cycles apart, each bank takes the
 words in timestamp order.
+
+The chip's stream routing delivers each word of ``stream_out`` to the four instances exactly once,
+holding it until all four have taken it. At core reset it must discard every word it holds before
+any instance raises a stream ready, or a word from before the reset would reach a cleared mirror
+whose owner has no entry for it.
 
 Starvation limit
 ~~~~~~~~~~~~~~~~
@@ -327,8 +340,12 @@ Aging and table commands
 ------------------------
 
 The aging sweep runs while ``AGING_EN`` is set. It visits the owner's buckets in turn, one every
-``AGING_INTERVAL`` cycles (values below 16 act as 16), and for each valid dynamic entry either
-deletes it, if its age equals or exceeds ``AGING_LIMIT``, or adds one to its age. A deleted entry
+``AGING_INTERVAL`` cycles (values below 16 act as 16), local pair 0 rows 0 to 255 and then local
+pair 1 rows 0 to 255, and starts again. The first visit falls one interval after ``AGING_EN`` is
+set. Clearing ``AGING_EN`` stops the count of the interval, and the next visit after it is set
+again is to the bucket after the last one visited. At each visit, each valid dynamic entry is
+either deleted, if its age equals or exceeds ``AGING_LIMIT``, or has one added to its age
+(saturating at 255). The AGE words of one visit leave in way order. A deleted entry
 leaves as an AGE word whose hashed key is rebuilt from the remainder, the bucket and ``PIPE_ID``,
 with the entry's port. Static entries never age. A learn request that finds its key sets the age
 to 0.
@@ -367,7 +384,8 @@ so a transfer takes about four ``reg_clk`` cycles and a few ``core_clk`` cycles.
 
 Addresses are byte addresses of 32-bit registers; bits 1:0 are ignored. Reading an address that
 is not listed returns zero, and writing it has no effect. Reads have no side effects. Every
-register is in the core domain and is cleared by core reset.
+register is in the core domain and returns to its reset value (zero where none is given) at core
+reset.
 
 .. list-table::
    :header-rows: 1
@@ -404,8 +422,9 @@ register is in the core domain and is cleared by core reset.
    * - 0x001C
      - ``CMD_CTRL``
      - RW
-     - 0 ``OP`` (0 STATIC_ADD, 1 DELETE); write 31 ``GO`` to start, ignored while busy; reads
-       8 ``BUSY``, 9 ``DONE`` (cleared by ``GO``), 11:10 ``RESULT``
+     - 0 ``OP`` (0 STATIC_ADD, 1 DELETE), 31 ``GO`` (write 1 to start; reads 0); reads 8 ``BUSY``,
+       9 ``DONE``, 11:10 ``RESULT``. A write while ``BUSY`` is ignored whole. ``GO`` clears
+       ``DONE`` and ``RESULT``.
    * - 0x0040
      - ``LOOKUPS``
      - RO
@@ -443,7 +462,8 @@ register is in the core domain and is cleared by core reset.
      - RO
      - stream words dropped for an unknown operation or another partition
 
-Counters are 32 bits and wrap.
+Counters are 32 bits and wrap. ``LEARNS``, ``MOVES`` and ``AGES`` count a word in the cycle in
+which the owner's copy changes, not when ``stream_out`` transfers it.
 
 Resets
 ------
