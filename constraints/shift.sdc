@@ -1,0 +1,61 @@
+# times in ps, loads in fF
+
+# clocks
+create_clock -name core_clk -period 10000 [get_ports core_clk]
+create_clock -name reg_clk -period 10000 [get_ports reg_clk]
+set_clock_uncertainty -setup 25 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# scan shift mode
+# scan shift and scan mode are held high, which selects the scan inputs and holds the synchronized resets inactive
+set_case_analysis 1 [get_ports scan_en]
+set_case_analysis 1 [get_ports scan_mode]
+
+# on-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# the memories have a typical view only, so their own delays get twice the derate of the cells
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells {*/fakeram_256x128 */fakeram7_256x32}]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeram_256x128 */fakeram7_256x32}]
+
+# port drivers and loads
+set_load 5 [all_outputs]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+
+source /opt/signoff/sdc.tcl
+
+# core ports and chains 0 to 14, at 40% of the shift period
+set outside [at_mean_arrival core_clk]
+set core_inputs [get_ports {lookup_valid lookup_key[*] learn_valid learn_key[*] learn_port[*] stream_in*_valid stream_in*_data[*] stream_out_ready scan_en scan_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
+set core_outputs [get_ports {lookup_result_valid lookup_result_hit lookup_result_port[*] learn_ready stream_in*_ready stream_out_valid stream_out_data[*] scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
+set_input_delay {*}$outside -max 4000 $core_inputs
+set_input_delay {*}$outside -min 0 $core_inputs
+set_output_delay {*}$outside -max 4000 $core_outputs
+set_output_delay {*}$outside -min 0 $core_outputs
+
+# register port and chain 15, on reg_clk
+set outside [at_mean_arrival reg_clk]
+set register_inputs [get_ports {reg_req reg_write reg_addr[*] reg_wdata[*] scan_in[15]}]
+set register_outputs [get_ports {reg_ack reg_rdata[*] scan_out[15]}]
+set_input_delay {*}$outside -max 4000 $register_inputs
+set_input_delay {*}$outside -min 0 $register_inputs
+set_output_delay {*}$outside -max 4000 $register_outputs
+set_output_delay {*}$outside -min 0 $register_outputs
+
+# clock crossings
+# core_clk and reg_clk are asynchronous, and every crossing goes through a two-flop synchronizer or
+# is qualified by one. The bound stays at one functional core period in shift, and there is no
+# hold check because the clocks have no phase relation.
+set_max_delay -ignore_clock_latency 840 -from [get_clocks core_clk] -to [get_clocks reg_clk]
+set_max_delay -ignore_clock_latency 840 -from [get_clocks reg_clk] -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks reg_clk]
+set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks core_clk]
+
+# asynchronous resets
+# Both resets are asserted asynchronously and released through their own two-flop synchronizer,
+# so they are bounded like a crossing and carry no hold check.
+set_max_delay -ignore_clock_latency 840 -from [get_ports {core_rst_n reg_rst_n}]
+set_false_path -hold -from [get_ports {core_rst_n reg_rst_n}]
