@@ -576,8 +576,8 @@ The read path runs from the macro (stage 5) to the selected bucket (stage 6). At
    * - slack before the early macro clock
      - 330
 
-The macro figure is an estimate, because the macro has only an abstract, typical view. Applying the
-5% OCV to each item leaves about 270 ps. The worst read-data slack of each bank pair is tabulated
+The macro figure is an estimate, because the macro has only an abstract, typical view. With a fuller
+allowance for OCV on each item the slack is about 270 ps. The worst read-data slack of each bank pair is tabulated
 in the run records from the routed layout.
 
 The same-cycle merge from read data to ``wd_in``, in the mirror banks and in the learn engine, has
