@@ -145,6 +145,6 @@ later check of the same plan. A cover marked open has no test or run yet.
 
 The following were recomputed and not found faulty: the outline and region widths (374 by 187 um,
 105 um for each quadrant, and the learn engine only with its pairs stacked), the pin counts per
-edge (72 west, 71 east, 450 north, 121 south), the read path (about 270 ps of slack with full OCV,
-an estimate), the queue-match, merge and hit-select stages, two updates per cycle at queue depths
+edge (72 west, 71 east, 450 north, 121 south), the read path (about 270 ps of slack with a fuller
+OCV allowance, an estimate), the queue-match, merge and hit-select stages, two updates per cycle at queue depths
 from 2 to 6, routing around the keep-out, and the IR drop.
