@@ -195,8 +195,8 @@ and stays visible: first from the queue, then from the bank's memory. A lookup n
 older entry for its key than an earlier lookup returned.
 
 Every update whose stream word was transferred at edge ``t`` is visible to every lookup presented
-at edge ``t + 64`` or later, provided that lookups take at most half of the cycles of that bank in
-the interval. Lookups presented before then may see the update or not, and the first lookup that
+at edge ``t + 64`` or later, provided that in the interval lookups take at most one of every two
+cycles of each bank, and every word that reaches a stream after it is younger. Lookups presented before then may see the update or not, and the first lookup that
 sees it fixes the point from which all later lookups do.
 
 A lookup whose key is in the same bank and row as the lookup presented one cycle before does not
