@@ -4,3 +4,10 @@ SIM_VERILATE ?= poppy verilate
 SYNTH        ?= gatesyn
 PNR          ?= laypnr
 EQUIV        ?= eqcheck
+
+# how the flow runs them
+TOOLS_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+SYNTH_RUN ?= $(SYNTH) $(TOOLS_DIR)/synth.tcl
+PNR_RUN   ?= $(PNR) -threads $(THREADS) -exit
+EQUIV_RUN ?= $(TOOLS_DIR)/equiv.sh
+HOOK_DIR  ?= $(TOOLS_DIR)/hooks
