@@ -1,0 +1,89 @@
+# macros placed, inside the core, apart from each other and portrait
+proc check_macros {} {
+    set block [ord::get_db_block]
+    set core [$block getCoreArea]
+    set mid_y [expr {([$core yMin] + [$core yMax]) / 2}]
+    set faults {}
+    set boxes {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set name [$inst getName]
+        set box [$inst getBBox]
+        set orient [$inst getOrient]
+        if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} { lappend faults "$name is not fixed ([$inst getPlacementStatus])" }
+        if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+            lappend faults "$name lies outside the core"
+        }
+        set north [expr {([$box yMin] + [$box yMax]) / 2 > $mid_y}]
+        set allowed [expr {$north ? {R0 MY} : {MX R180}}]
+        if {$orient ni $allowed} { lappend faults "$name is $orient, which is not [join $allowed { or }] in the [expr {$north ? {north} : {south}}] half" }
+        foreach {other other_box} $boxes {
+            if {[$box xMin] < [lindex $other_box 2] && [lindex $other_box 0] < [$box xMax] &&
+                [$box yMin] < [lindex $other_box 3] && [lindex $other_box 1] < [$box yMax]} {
+                lappend faults "$name overlaps $other"
+            }
+        }
+        lappend boxes $name [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    foreach fault $faults { puts "macro fault: $fault" }
+    if {[llength $faults]} { error "[llength $faults] macro placement faults" }
+    puts "macros: [expr {[llength $boxes] / 2}] placed legally"
+}
+
+# every supply pin on a net, and every grid joined
+# Before legalization cells stand off their rows, so only the grid's own shapes are checked then.
+proc check_supplies {{stage legal}} {
+    set block [ord::get_db_block]
+    set open 0
+    foreach inst [$block getInsts] {
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getSigType] ni {POWER GROUND}} continue
+            if {[$iterm getNet] eq "NULL"} {
+                if {$open < 20} { puts "open supply pin: [$inst getName]/[[$iterm getMTerm] getName]" }
+                incr open
+            }
+        }
+    }
+    if {$open} { error "$open supply pins are unconnected" }
+    foreach net {VDD VSS} {
+        if {$stage ne "legal"} {
+            check_power_grid -net $net -floorplanning
+        } else {
+            check_power_grid -net $net
+        }
+    }
+    puts "supplies: every pin connected, grids joined"
+}
+
+# constraints that match nothing, and endpoints that nothing times
+proc check_constraints {} {
+    if {[llength $::unmatched_constraints]} {
+        error "[llength $::unmatched_constraints] constraint queries match nothing"
+    }
+    with_output_to_variable report { check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks -no_input_delay -no_output_delay }
+    # inputs without a delay are allowed only where the design takes them as asynchronous
+    set found [dict create]
+    set heading ""
+    foreach line [split $report \n] {
+        if {[string trim $line] eq ""} continue
+        if {![string match " *" $line]} {
+            set heading $line
+            dict set found $heading {}
+        } else {
+            dict lappend found $heading [string trim $line]
+        }
+    }
+    set faults {}
+    dict for {heading names} $found {
+        if {![llength $names]} { lappend faults $heading }
+        foreach name $names {
+            if {[string match "*missing set_input_delay*" $heading] && $name in $::asynchronous_inputs} continue
+            lappend faults "$heading $name"
+        }
+    }
+    if {[llength $faults]} {
+        puts $report
+        error "the constraints leave [llength $faults] parts of the design untimed"
+    }
+    puts "constraints: every query matched, every endpoint timed"
+}

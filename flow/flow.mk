@@ -1,0 +1,94 @@
+FLOW_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+include $(FLOW_ROOT)/tools/tools.mk
+
+FLOW_BUILD ?= $(FLOW_ROOT)/build/flow
+FLOW_DIR := $(FLOW_ROOT)/flow
+DESIGN_TOP := arles_l2t
+THREADS ?= 8
+PLATFORM_DIR ?= $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7
+WRITE_QUEUE_DEPTH ?= 4
+RTL_FILES ?= $(addprefix $(FLOW_ROOT)/,$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(FLOW_ROOT)/design.json))
+SDC_FUNC := $(FLOW_ROOT)/constraints/func.sdc
+EQUIV_STAGE ?= place
+CHECK_STAGE ?= place
+EARLY_STAGE ?= place
+
+export DESIGN_TOP THREADS PLATFORM_DIR WRITE_QUEUE_DEPTH FLOW_DIR HOOK_DIR
+
+FLOW_SCRIPTS := $(addprefix $(FLOW_DIR)/,settings.tcl load.tcl checks.tcl)
+FLOW_HOOKS = $(wildcard $(HOOK_DIR)/*.tcl)
+SYNTH_OUT := $(FLOW_BUILD)/synth/$(DESIGN_TOP).v
+FLOOR_OUT := $(FLOW_BUILD)/floorplan/$(DESIGN_TOP).odb
+PLACE_OUT := $(FLOW_BUILD)/place/$(DESIGN_TOP).odb
+DPLACE_OUT := $(FLOW_BUILD)/dplace/$(DESIGN_TOP).odb
+
+.PHONY: synth floorplan place dplace equiv early check-floorplan check-floorplan-bad flow-ci flow-clean FORCE
+synth: $(SYNTH_OUT)
+floorplan: $(FLOOR_OUT)
+place: $(PLACE_OUT)
+dplace: $(DPLACE_OUT)
+
+# A stage runs again when the content of its inputs changes: each stamp holds their hashes and
+# the settings given on the command line, and is rewritten only when that text changes.
+define write_stamp
+	@mkdir -p $(@D)
+	@{ for file in $(filter-out FORCE,$^); do sha256sum < $$file; done; echo '$(1)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+define run_stage
+	@echo "$(1): $(@D)/log.txt"
+	@$(2) > $(@D)/log.txt 2>&1 || { tail -n 40 $(@D)/log.txt; echo "$(1) failed"; exit 1; }
+endef
+
+$(FLOW_BUILD)/synth/inputs.sha: $(RTL_FILES) $(SDC_FUNC) $(TOOLS_DIR)/synth.tcl FORCE
+	$(call write_stamp,depth $(WRITE_QUEUE_DEPTH))
+
+$(SYNTH_OUT): $(FLOW_BUILD)/synth/inputs.sha
+	@rm -rf $(@D)/stages $(@D)/hints
+	$(call run_stage,synthesis,RTL_FILES="$(RTL_FILES)" SDC_FILE=$(SDC_FUNC) SYNTH_DIR=$(@D) $(SYNTH_RUN))
+	@grep -h "cells, .* registers" $(@D)/log.txt || true
+
+$(FLOW_BUILD)/floorplan/inputs.sha: $(SYNTH_OUT) $(SDC_FUNC) $(FLOW_SCRIPTS) $(FLOW_HOOKS) \
+		$(addprefix $(FLOW_DIR)/,floorplan.tcl macros.tcl keepout.tcl pins.tcl scan_swap.tcl pdn.tcl) FORCE
+	$(call write_stamp,)
+
+$(FLOOR_OUT): $(FLOW_BUILD)/floorplan/inputs.sha
+	$(call run_stage,floorplan,NETLIST=$(SYNTH_OUT) SDC_FILE=$(SDC_FUNC) STAGE_DIR=$(@D) $(PNR_RUN) $(FLOW_DIR)/floorplan.tcl)
+
+$(FLOW_BUILD)/place/inputs.sha: $(FLOOR_OUT) $(SDC_FUNC) $(FLOW_SCRIPTS) $(FLOW_HOOKS) \
+		$(addprefix $(FLOW_DIR)/,place.tcl scan_stitch.tcl) FORCE
+	$(call write_stamp,)
+
+$(PLACE_OUT): $(FLOW_BUILD)/place/inputs.sha
+	$(call run_stage,global placement,FLOOR_DIR=$(dir $(FLOOR_OUT)) SDC_FILE=$(SDC_FUNC) STAGE_DIR=$(@D) $(PNR_RUN) $(FLOW_DIR)/place.tcl)
+
+$(FLOW_BUILD)/dplace/inputs.sha: $(PLACE_OUT) $(SDC_FUNC) $(FLOW_SCRIPTS) $(FLOW_HOOKS) $(FLOW_DIR)/dplace.tcl FORCE
+	$(call write_stamp,)
+
+$(DPLACE_OUT): $(FLOW_BUILD)/dplace/inputs.sha
+	$(call run_stage,repair and detailed placement,PLACE_DIR=$(dir $(PLACE_OUT)) SDC_FILE=$(SDC_FUNC) STAGE_DIR=$(@D) $(PNR_RUN) $(FLOW_DIR)/dplace.tcl)
+
+# equivalence of the placed netlist with the RTL; only a proof passes
+equiv: $(FLOW_BUILD)/$(EQUIV_STAGE)/$(DESIGN_TOP).odb $(SYNTH_OUT)
+	RTL_FILES="$(RTL_FILES)" SYNTH_DIR=$(FLOW_BUILD)/synth $(EQUIV_RUN) \
+		$(FLOW_BUILD)/$(EQUIV_STAGE)/$(DESIGN_TOP).v $(FLOW_BUILD)/equiv_$(EQUIV_STAGE)
+
+early: $(FLOW_BUILD)/$(EARLY_STAGE)/$(DESIGN_TOP).odb
+	cd $(FLOW_ROOT) && signoff run signoff/$(DESIGN_TOP).toml --early $(FLOW_BUILD)/$(EARLY_STAGE)/$(DESIGN_TOP).def \
+		--out $(FLOW_BUILD)/early
+
+check-floorplan: $(FLOW_BUILD)/$(CHECK_STAGE)/$(DESIGN_TOP).odb
+	python3 $(FLOW_ROOT)/scripts/check_floorplan.py --def $(FLOW_BUILD)/$(CHECK_STAGE)/$(DESIGN_TOP).def \
+		--settings $(FLOW_DIR)/settings.tcl --platform $(PLATFORM_DIR)
+
+# every mutation of the placed layout must make the check fail
+check-floorplan-bad: $(FLOW_BUILD)/$(CHECK_STAGE)/$(DESIGN_TOP).odb
+	python3 $(FLOW_ROOT)/scripts/check_floorplan.py --def $(FLOW_BUILD)/$(CHECK_STAGE)/$(DESIGN_TOP).def \
+		--settings $(FLOW_DIR)/settings.tcl --platform $(PLATFORM_DIR) --expect-failures
+
+flow-ci: place equiv early check-floorplan check-floorplan-bad
+
+flow-clean:
+	rm -rf $(FLOW_BUILD)/synth $(FLOW_BUILD)/floorplan $(FLOW_BUILD)/place $(FLOW_BUILD)/dplace \
+		$(FLOW_BUILD)/equiv_* $(FLOW_BUILD)/early

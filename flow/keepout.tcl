@@ -1,0 +1,36 @@
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set half [expr {$keepout_size / 2.0}]
+set box [lmap value [list [expr {$keepout_center_x - $half}] [expr {$keepout_center_y - $half}] \
+                          [expr {$keepout_center_x + $half}] [expr {$keepout_center_y + $half}]] {
+    expr {round($value * $dbu)}
+}]
+lassign $box x0 y0 x1 y1
+
+# rows are cut at the square, so that neither cells nor taps nor rails go inside
+foreach row [$block getRows] {
+    set bounds [$row getBBox]
+    if {[$bounds yMax] <= $y0 || [$bounds yMin] >= $y1 || [$bounds xMax] <= $x0 || [$bounds xMin] >= $x1} continue
+    set site [$row getSite]
+    set step [$row getSpacing]
+    lassign [$row getOrigin] origin_x origin_y
+    set name [$row getName]
+    set orient [$row getOrient]
+    set count [$row getSiteCount]
+    odb::dbRow_destroy $row
+    set left [expr {($x0 - $origin_x) / $step}]
+    if {$left > 0} {
+        odb::dbRow_create $block ${name}_west $site $origin_x $origin_y $orient HORIZONTAL $left $step
+    }
+    set skip [expr {($x1 - $origin_x + $step - 1) / $step}]
+    if {$skip < $count} {
+        odb::dbRow_create $block ${name}_east $site [expr {$origin_x + $skip * $step}] $origin_y $orient HORIZONTAL \
+            [expr {$count - $skip}] $step
+    }
+}
+
+odb::dbBlockage_create $block $x0 $y0 $x1 $y1
+set tech [ord::get_db_tech]
+foreach layer $keepout_layers {
+    odb::dbObstruction_create $block [$tech findLayer $layer] $x0 $y0 $x1 $y1
+}

@@ -1,0 +1,28 @@
+source [file dirname [info script]]/load.tcl
+source $::env(FLOW_DIR)/checks.tcl
+
+load_stage $::env(FLOOR_DIR)/$design_top.odb
+read_constraints $::env(SDC_FILE)
+set_layer_values
+run_hook place_start
+
+# a quick placement orders the scan chains
+global_placement -skip_io -density $place_density
+source $::env(FLOW_DIR)/scan_stitch.tcl
+
+global_placement -timing_driven -density $place_density
+
+# legal places, so that the keep-out and the rails can be checked
+detailed_placement
+check_placement
+
+estimate_parasitics -placement
+report_worst_slack -max
+report_tns
+check_macros
+check_supplies
+check_constraints
+report_design_area
+run_hook place_end
+save_stage $::env(STAGE_DIR)
+write_verilog $::env(STAGE_DIR)/$design_top.v

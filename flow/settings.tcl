@@ -1,0 +1,104 @@
+set design_top arles_l2t
+set platform $::env(PLATFORM_DIR)
+
+# libraries
+set tech_lef $platform/lef/asap7_tech_1x_201209.lef
+set cell_lefs [lmap vt {L R SL} { set _ $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef }]
+set macro_lefs [list $platform/lef/fakeram_256x128.lef $platform/lef/fakeram7_256x32.lef]
+set slow_libs {}
+foreach vt {LVT RVT SLVT} {
+    lappend slow_libs {*}[glob $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_SS_nldm_*.lib]
+    foreach group {INVBUF SIMPLE AO OA} {
+        lappend slow_libs {*}[glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib.gz]
+    }
+}
+lappend slow_libs $platform/lib/NLDM/fakeram_256x128.lib $platform/lib/NLDM/fakeram7_256x32.lib
+set dont_use_cells {
+    *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DHL* DLL* SDFL*
+    DFF*_ASAP7_75t_R DFF*_ASAP7_75t_SL SDF*_ASAP7_75t_R SDF*_ASAP7_75t_SL
+    ICG*_ASAP7_75t_R ICG*_ASAP7_75t_SL
+}
+
+# floorplan
+# The core is 693 rows by 6930 sites (374.22 x 187.11 um), 2:1. The margins are twice as wide on the
+# west and east edges as on the north and south edges, so the die keeps the same 2:1 outline.
+set site_name asap7sc7p5t
+set row_height 0.270
+set site_width 0.054
+set core_rows 693
+set core_sites 6930
+set margin_y [expr {4 * $row_height}]
+set margin_x [expr {40 * $site_width}]
+set core_width [expr {$core_sites * $site_width}]
+set core_height [expr {$core_rows * $row_height}]
+set die_width [expr {$core_width + 2 * $margin_x}]
+set die_height [expr {$core_height + 2 * $margin_y}]
+set target_utilization 0.52
+# cells and macros over the core, from the floorplan to detailed placement, where repair adds cells
+set utilization_band {0.48 0.60}
+
+# macros
+set macro_halo 2.0
+set pair_channel 19.0
+set pair_channel_least 14.0
+set age_channel 15.4
+set west_quadrant_x 20.0
+set east_quadrant_x 175.0
+set learn_x 280.0
+set macro_orient_north {MY R0}
+set macro_orient_south {R180 MX}
+
+# monitor keep-out
+set keepout_size 20.0
+set keepout_center_x [expr {0.4 * $die_width}]
+set keepout_center_y [expr {0.5 * $die_height}]
+set keepout_layers {M1 M2 M3 M4 M5}
+
+# pins
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+set west_pin_span {40 150}
+set east_pin_span {40 150}
+set south_pin_span {100 205}
+set north_spans {
+    stream_in0 {72 110}
+    stream_in1 {112 150}
+    stream_in2 {152 190}
+    stream_in3 {192 230}
+    stream_out {300 358}
+}
+
+# taps
+set tap_cell TAPCELL_ASAP7_75t_L
+set tap_distance 25
+
+# power grid
+set rail_width 0.018
+set m5_strap {0.12 0.072 5.4 0.3}
+set m6_strap {0.288 0.096 5.4 0.513}
+set m7_strap {0.544 0.544 21.6 5.0}
+set m8_strap {1.6 1.6 25.0 3.0}
+set m9_strap {1.6 1.6 25.0 3.0}
+set macro_m5_strap {0.12 0.072 5.4 1.0}
+set m8_resistance 8.4e-3
+set m9_resistance 8.9e-3
+
+# constraints
+set asynchronous_inputs {core_rst_n reg_rst_n}
+
+# routing layers
+set signal_layers M2-M7
+set clock_layers M4-M7
+
+# scan
+set scan_flop_swap {DFFHQNx1_ASAP7_75t_L SDFHx1_ASAP7_75t_L DFFHQNx2_ASAP7_75t_L SDFHx2_ASAP7_75t_L DFFHQNx3_ASAP7_75t_L SDFHx3_ASAP7_75t_L}
+set scan_core_chains 15
+set scan_register_chain 15
+set scan_enable_buffer BUFx4_ASAP7_75t_L
+set scan_enable_fanout 24
+
+# placement
+set place_density 0.60
+
+# repair
+set setup_margin 0
