@@ -1,0 +1,254 @@
+module l2t_update_merge #(
+  parameter int WRITE_QUEUE_DEPTH = 4
+) (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             scan_en,
+  input  logic             clear_done,
+
+  input  logic [3:0]       stream_valid,
+  output logic [3:0]       stream_ready,
+  input  logic [3:0][87:0] stream_data,
+
+  output logic [7:0]       lane_valid,
+  output logic [7:0][7:0]  lane_row,
+  output logic [7:0][48:0] lane_remainder,
+  output logic [7:0][8:0]  lane_port,
+  output logic [7:0][2:0]  lane_operation,
+  input  logic [7:0]       queue_release,
+
+  output logic             ev_stream_stall,
+  output logic [3:0]       ev_stream_drop
+);
+
+  localparam int CREDIT_WIDTH = $clog2(WRITE_QUEUE_DEPTH + 1);
+
+  typedef struct packed {
+    logic [7:0]  bank;
+    logic [7:0]  row;
+    logic [48:0] remainder;
+    logic [8:0]  port;
+    logic [15:0] timestamp;
+    logic [2:0]  operation;
+  } word_t;
+
+  typedef struct packed {
+    logic [7:0]  row;
+    logic [48:0] remainder;
+    logic [8:0]  port;
+    logic [2:0]  operation;
+  } update_t;
+
+  function automatic logic older(input logic [15:0] first, input logic [15:0] second);
+    logic [15:0] difference;
+    difference = second - first;
+    return difference != 16'd0 && !difference[15];
+  endfunction
+
+  word_t [3:0] head;
+  logic  [3:0] head_valid;
+  logic  [3:0] pop;
+  logic  [3:0] drop;
+
+  // receive buffers, two words each
+  for (genvar stream = 0; stream < 4; stream++) begin : gen_stream
+    word_t      incoming;
+    word_t      slot0;
+    word_t      slot1;
+    logic       slot0_clk;
+    logic       slot1_clk;
+    logic       known_operation;
+    logic       own_partition;
+    logic       transfer;
+    logic       push;
+    logic       write_pointer;
+    logic       read_pointer;
+    logic [1:0] count;
+    logic [1:0] count_next;
+
+    always_comb begin
+      incoming.bank = 8'b1 << stream_data[stream][30:28];
+      incoming.row = stream_data[stream][38:31];
+      incoming.remainder = stream_data[stream][87:39];
+      incoming.port = stream_data[stream][27:19];
+      incoming.timestamp = stream_data[stream][18:3];
+      incoming.operation = stream_data[stream][2:0];
+    end
+
+    assign known_operation = incoming.operation >= 3'd1 && incoming.operation <= 3'd5;
+    assign own_partition = stream_data[stream][32:31] == 2'(stream);
+    assign transfer = stream_valid[stream] && stream_ready[stream];
+    assign push = transfer && known_operation && own_partition;
+    assign drop[stream] = transfer && !(known_operation && own_partition);
+
+    l2t_clock_gate u_slot0_gate (
+      .clk         (clk),
+      .enable      (push && !write_pointer),
+      .test_enable (scan_en),
+      .gated_clk   (slot0_clk)
+    );
+
+    l2t_clock_gate u_slot1_gate (
+      .clk         (clk),
+      .enable      (push && write_pointer),
+      .test_enable (scan_en),
+      .gated_clk   (slot1_clk)
+    );
+
+    always_ff @(posedge slot0_clk) begin
+      slot0 <= incoming;
+    end
+
+    always_ff @(posedge slot1_clk) begin
+      slot1 <= incoming;
+    end
+
+    assign count_next = count + 2'(push) - 2'(pop[stream]);
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        write_pointer <= 1'b0;
+        read_pointer <= 1'b0;
+        count <= 2'd0;
+        stream_ready[stream] <= 1'b0;
+      end else begin
+        write_pointer <= write_pointer ^ push;
+        read_pointer <= read_pointer ^ pop[stream];
+        count <= count_next;
+        stream_ready[stream] <= clear_done && count_next != 2'd2;
+      end
+    end
+
+    assign head[stream] = read_pointer ? slot1 : slot0;
+    assign head_valid[stream] = count != 2'd0;
+  end
+
+  // serial timestamp order between the heads, shared by all banks
+  logic older_1_0;
+  logic older_3_2;
+  logic older_2_0;
+  logic older_3_0;
+  logic older_2_1;
+  logic older_3_1;
+
+  assign older_1_0 = older(head[1].timestamp, head[0].timestamp);
+  assign older_3_2 = older(head[3].timestamp, head[2].timestamp);
+  assign older_2_0 = older(head[2].timestamp, head[0].timestamp);
+  assign older_3_0 = older(head[3].timestamp, head[0].timestamp);
+  assign older_2_1 = older(head[2].timestamp, head[1].timestamp);
+  assign older_3_1 = older(head[3].timestamp, head[1].timestamp);
+
+  // tournament per bank, ties to the lower stream
+  logic [7:0][3:0] grant;
+
+  for (genvar bank = 0; bank < 8; bank++) begin : gen_bank
+    logic [3:0]              addressed;
+    logic                    first_pair;
+    logic                    second_pair;
+    logic                    stream1_wins;
+    logic                    stream3_wins;
+    logic                    final_older;
+    logic                    second_wins;
+    logic                    room;
+    logic                    take;
+    logic [CREDIT_WIDTH-1:0] credit;
+    logic                    lane_clk;
+    update_t                 selected;
+    update_t                 lane;
+
+    for (genvar stream = 0; stream < 4; stream++) begin : gen_addressed
+      assign addressed[stream] = head_valid[stream] && head[stream].bank[bank];
+    end
+
+    assign first_pair = addressed[0] || addressed[1];
+    assign second_pair = addressed[2] || addressed[3];
+    assign stream1_wins = addressed[1] && (!addressed[0] || older_1_0);
+    assign stream3_wins = addressed[3] && (!addressed[2] || older_3_2);
+
+    always_comb begin
+      case ({stream1_wins, stream3_wins})
+        2'b00:   final_older = older_2_0;
+        2'b01:   final_older = older_3_0;
+        2'b10:   final_older = older_2_1;
+        default: final_older = older_3_1;
+      endcase
+    end
+
+    assign second_wins = second_pair && (!first_pair || final_older);
+    assign room = credit != '0;
+
+    assign grant[bank][0] = room && !second_wins && addressed[0] && !stream1_wins;
+    assign grant[bank][1] = room && !second_wins && stream1_wins;
+    assign grant[bank][2] = room && second_wins && !stream3_wins;
+    assign grant[bank][3] = room && second_wins && stream3_wins;
+    assign take = |grant[bank];
+
+    // credits count free queue slots, returned one cycle after an entry leaves
+    always_ff @(posedge clk) begin
+      if (!rst_n)
+        credit <= CREDIT_WIDTH'(WRITE_QUEUE_DEPTH);
+      else
+        credit <= credit - CREDIT_WIDTH'(take) + CREDIT_WIDTH'(queue_release[bank]);
+    end
+
+    always_comb begin
+      selected = '0;
+      for (int stream = 0; stream < 4; stream++) begin
+        if (grant[bank][stream]) begin
+          selected.row = selected.row | head[stream].row;
+          selected.remainder = selected.remainder | head[stream].remainder;
+          selected.port = selected.port | head[stream].port;
+          selected.operation = selected.operation | head[stream].operation;
+        end
+      end
+    end
+
+    l2t_clock_gate u_lane_gate (
+      .clk         (clk),
+      .enable      (take),
+      .test_enable (scan_en),
+      .gated_clk   (lane_clk)
+    );
+
+    always_ff @(posedge clk) begin
+      if (!rst_n)
+        lane_valid[bank] <= 1'b0;
+      else
+        lane_valid[bank] <= take;
+    end
+
+    always_ff @(posedge lane_clk) begin
+      lane <= selected;
+    end
+
+    assign lane_row[bank] = lane.row;
+    assign lane_remainder[bank] = lane.remainder;
+    assign lane_port[bank] = lane.port;
+    assign lane_operation[bank] = lane.operation;
+  end
+
+  always_comb begin
+    for (int stream = 0; stream < 4; stream++) begin
+      pop[stream] = 1'b0;
+      for (int bank = 0; bank < 8; bank++)
+        pop[stream] = pop[stream] | grant[bank][stream];
+    end
+  end
+
+  // events for the counters
+  logic receiving;
+
+  // ready follows clear_done one cycle late, so stalls count from that cycle on
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      receiving <= 1'b0;
+      ev_stream_stall <= 1'b0;
+      ev_stream_drop <= '0;
+    end else begin
+      receiving <= clear_done;
+      ev_stream_stall <= receiving && |(stream_valid & ~stream_ready);
+      ev_stream_drop <= drop;
+    end
+  end
+
+endmodule
