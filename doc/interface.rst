@@ -340,8 +340,9 @@ Aging and table commands
 ------------------------
 
 The aging sweep runs while ``AGING_EN`` is set. It visits the owner's buckets in turn, one every
-``AGING_INTERVAL`` cycles (values below 16 act as 16), local pair 0 rows 0 to 255 and then local
-pair 1 rows 0 to 255, and starts again. The first visit falls one interval after ``AGING_EN`` is
+``AGING_INTERVAL`` cycles (values below 16 act as 16), alternating between the two local pairs:
+local row 0 of pair 0, local row 0 of pair 1, local row 1 of pair 0 and so on to local row 255 of
+pair 1, and then again from the start. The first visit falls one interval after ``AGING_EN`` is
 set. Clearing ``AGING_EN`` stops the count of the interval, and the next visit after it is set
 again is to the bucket after the last one visited. At each visit, each valid dynamic entry is
 either deleted, if its age equals or exceeds ``AGING_LIMIT``, or has one added to its age

@@ -152,7 +152,8 @@ class OwnerCopy:
         return CommandResult.DONE
 
     def next_visit(self):
-        return divmod(self.sweep_position, ROWS)
+        local_row, local_pair = divmod(self.sweep_position, 2)
+        return local_pair, local_row
 
     def age_visit(self, pipe_id, limit):
         """Visit the next bucket of the sweep; returns the (hashed, port) of each deleted entry."""

@@ -425,7 +425,7 @@ class AgingTests(unittest.TestCase):
         instance.reg_write(CONTROL, 1 | LEARN_EN | AGING_EN)
         instance.advance(16 * 512)
         aged = [word.hashed for word in drain_words(instance)]
-        expected = [H(keys[place]) for place in sorted(order)]
+        expected = [H(keys[place]) for place in sorted(order, key=lambda place: (place[1], place[0]))]
         self.assertEqual(aged, expected)
         self.assertEqual(instance.owner.sweep_position, 0)
 
