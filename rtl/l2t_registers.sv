@@ -122,6 +122,7 @@ module l2t_registers (
   logic port_write;
   logic port_clk;
   logic ctrl_write;
+  logic ctrl_accept;
   logic go;
   logic done;
   logic [1:0] result;
@@ -131,8 +132,9 @@ module l2t_registers (
   assign port_write = write & (word_address == ADDRESS_CMD_PORT);
   assign ctrl_write = write & (word_address == ADDRESS_CMD_CTRL);
 
-  // GO is ignored while busy, including the cycle before busy rises
-  assign go = ctrl_write & bridge_wdata[31] & !cmd_busy & !cmd_start;
+  // a write while busy is ignored whole, including in the cycle before busy rises
+  assign ctrl_accept = ctrl_write & !cmd_busy & !cmd_start;
+  assign go = ctrl_accept & bridge_wdata[31];
 
   l2t_clock_gate u_key_low_gate (
     .clk         (clk),
@@ -185,15 +187,16 @@ module l2t_registers (
       done <= 1'b0;
       result <= '0;
     end else begin
-      if (ctrl_write)
+      if (ctrl_accept)
         cmd_op <= bridge_wdata[0];
       cmd_start <= go;
-      if (go)
+      if (go) begin
         done <= 1'b0;
-      else if (cmd_done)
+        result <= '0;
+      end else if (cmd_done) begin
         done <= 1'b1;
-      if (cmd_done)
         result <= cmd_result;
+      end
     end
   end
 

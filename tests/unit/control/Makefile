@@ -60,26 +60,26 @@ SOURCES_estimate := $(LEARN_FILES)
 # a run passes only on its own pass line, with no failure and a clean exit
 define check_log
 if grep -q "BENCH PASS" $@.tmp && ! grep -q "BENCH FAIL\|ERROR\|%Error\|Assertion failed" $@.tmp && [ $$status -eq 0 ]; \
-then mv $@.tmp $@; else tail -20 $@.tmp; echo "FAILED: $@"; exit 1; fi
+then mv $@.tmp $@; echo "passed $(@F)"; else tail -20 $@.tmp; echo "FAILED: $@"; exit 1; fi
 endef
 
 $(BUILD)/wrappers.log: $(BUILD)/wrappers.sum
-	$(SIM) $(SIM_FLAGS) --top tb_wrappers $(WRAPPER_FILES) > $@.tmp 2>&1; status=$$?; $(check_log)
+	@$(SIM) $(SIM_FLAGS) --top tb_wrappers $(WRAPPER_FILES) > $@.tmp 2>&1; status=$$?; $(check_log)
 
 $(BUILD)/learn_random_%.log: $(BUILD)/learn.sum
-	$(SIM) $(SIM_FLAGS) --top tb_learn_engine $(LEARN_FILES) +test=random +seed=$* > $@.tmp 2>&1; status=$$?; $(check_log)
+	@$(SIM) $(SIM_FLAGS) --top tb_learn_engine $(LEARN_FILES) +test=random +seed=$* > $@.tmp 2>&1; status=$$?; $(check_log)
 
 $(BUILD)/learn_%.log: $(BUILD)/learn.sum
-	$(SIM) $(SIM_FLAGS) --top tb_learn_engine $(LEARN_FILES) +test=$* +seed=1 > $@.tmp 2>&1; status=$$?; $(check_log)
+	@$(SIM) $(SIM_FLAGS) --top tb_learn_engine $(LEARN_FILES) +test=$* +seed=1 > $@.tmp 2>&1; status=$$?; $(check_log)
 
 $(BUILD)/register_resets_%.log: $(BUILD)/register.sum
-	$(SIM) $(SIM_FLAGS) --top tb_register_port $(REGISTER_FILES) +test=resets +seed=$* > $@.tmp 2>&1; status=$$?; $(check_log)
+	@$(SIM) $(SIM_FLAGS) --top tb_register_port $(REGISTER_FILES) +test=resets +seed=$* > $@.tmp 2>&1; status=$$?; $(check_log)
 
 $(BUILD)/register_%.log: $(BUILD)/register.sum
-	$(SIM) $(SIM_FLAGS) --top tb_register_port $(REGISTER_FILES) +test=$* +seed=1 > $@.tmp 2>&1; status=$$?; $(check_log)
+	@$(SIM) $(SIM_FLAGS) --top tb_register_port $(REGISTER_FILES) +test=$* +seed=1 > $@.tmp 2>&1; status=$$?; $(check_log)
 
 $(BUILD)/stream_%.log: $(BUILD)/stream.sum
-	$(SIM) $(SIM_FLAGS) --top tb_stream_tx $(STREAM_FILES) +seed=$* > $@.tmp 2>&1; status=$$?; $(check_log)
+	@$(SIM) $(SIM_FLAGS) --top tb_stream_tx $(STREAM_FILES) +seed=$* > $@.tmp 2>&1; status=$$?; $(check_log)
 
 # the same benches built by Verilator, as sign-off runs the top bench
 $(BUILD)/verilator/%/built: $(BUILD)/%.sum
@@ -95,19 +95,19 @@ FILES_register := $(REGISTER_FILES)
 FILES_stream := $(STREAM_FILES)
 
 $(BUILD)/verilator_learn_random_%.log: $(BUILD)/verilator/learn/built
-	$(<D)/Vtb_learn_engine +test=random +seed=$* > $@.tmp 2>&1; status=$$?; $(check_log)
+	@$(<D)/Vtb_learn_engine +test=random +seed=$* > $@.tmp 2>&1; status=$$?; $(check_log)
 
 $(BUILD)/verilator_learn_%.log: $(BUILD)/verilator/learn/built
-	$(<D)/Vtb_learn_engine +test=$* +seed=1 > $@.tmp 2>&1; status=$$?; $(check_log)
+	@$(<D)/Vtb_learn_engine +test=$* +seed=1 > $@.tmp 2>&1; status=$$?; $(check_log)
 
 $(BUILD)/verilator_register_resets_%.log: $(BUILD)/verilator/register/built
-	$(<D)/Vtb_register_port +test=resets +seed=$* > $@.tmp 2>&1; status=$$?; $(check_log)
+	@$(<D)/Vtb_register_port +test=resets +seed=$* > $@.tmp 2>&1; status=$$?; $(check_log)
 
 $(BUILD)/verilator_register_%.log: $(BUILD)/verilator/register/built
-	$(<D)/Vtb_register_port +test=$* +seed=1 > $@.tmp 2>&1; status=$$?; $(check_log)
+	@$(<D)/Vtb_register_port +test=$* +seed=1 > $@.tmp 2>&1; status=$$?; $(check_log)
 
 $(BUILD)/verilator_stream_%.log: $(BUILD)/verilator/stream/built
-	$(<D)/Vtb_stream_tx +seed=$* > $@.tmp 2>&1; status=$$?; $(check_log)
+	@$(<D)/Vtb_stream_tx +seed=$* > $@.tmp 2>&1; status=$$?; $(check_log)
 
 # every module alone, with all warnings
 $(BUILD)/lint_%.log: $(BUILD)/lint.sum

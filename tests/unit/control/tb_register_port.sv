@@ -343,19 +343,20 @@ module tb_register_port;
     expect_register(16'h0008, 32'h0000_0003, "STATUS while busy");
     expect_register(16'h001C, 32'h0000_0101, "CMD_CTRL while busy");
 
-    // GO while busy is ignored, DONE and RESULT follow completion
-    write_register(16'h001C, 32'h8000_0001);
+    // a write while busy is ignored whole, DONE and RESULT follow completion
+    write_register(16'h001C, 32'h8000_0000);
+    expect_register(16'h001C, 32'h0000_0101, "CMD_CTRL after a write while busy");
     repeat (500) @(negedge core_clk);
     if (command_starts != 1)
       fail("GO while busy started a command");
     expect_register(16'h001C, 32'h0000_0601, "CMD_CTRL after completion");
     expect_register(16'h0008, 32'h0000_0001, "STATUS after completion");
 
-    // GO clears DONE
+    // GO clears DONE and RESULT
     expected_op = 1'b0;
     next_result = 2'd2;
     write_register(16'h001C, 32'h8000_0000);
-    expect_register(16'h001C, 32'h0000_0500, "CMD_CTRL after a second GO");
+    expect_register(16'h001C, 32'h0000_0100, "CMD_CTRL after a second GO");
     repeat (500) @(negedge core_clk);
     expect_register(16'h001C, 32'h0000_0a00, "CMD_CTRL after the second command");
     if (command_starts != 2)
