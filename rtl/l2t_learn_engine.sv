@@ -234,14 +234,14 @@ module l2t_learn_engine (
   logic [1:0]  merge_kind;
   logic        merge_drop;
   logic        merge_revisit;
-  logic [3:0]  merge_mask;
+  logic [3:1]  merge_mask;
   logic [59:0] merge_hashed;
   logic [8:0]  merge_port;
   logic        merge_gated_clk;
   logic        merge_load;
   logic        revisit_valid;
   logic        revisit_go;
-  logic [3:0]  revisit_mask;
+  logic [3:1]  revisit_mask;
   logic [10:0] revisit_address;
   logic [1:0]  message_count;
   logic        message_pop;
@@ -431,7 +431,7 @@ module l2t_learn_engine (
 
     assign hit = |way_match;
     assign free_way = ~way_valid & (way_valid + 4'd1);
-    assign age_mask = merge_revisit ? merge_mask : way_expired;
+    assign age_mask = merge_revisit ? {merge_mask, 1'b0} : way_expired;
     assign age_way = age_mask & (~age_mask + 4'd1);
 
     // a static entry found by a learn request is left as it is
@@ -468,7 +468,6 @@ module l2t_learn_engine (
   logic        hit;
   logic        any_free;
   logic [3:0]  age_mask;
-  logic [3:0]  age_way;
   logic        learn_word;
   logic        move_word;
   logic        static_word;
@@ -482,7 +481,6 @@ module l2t_learn_engine (
   assign hit = pair_hit[merge_pair];
   assign any_free = pair_any_free[merge_pair];
   assign age_mask = pair_age_mask[merge_pair];
-  assign age_way = pair_age_way[merge_pair];
 
   assign learn_word = is_learn & !hit & any_free;
   assign move_word = is_learn & hit & !pair_match_static[merge_pair] & !pair_match_same_port[merge_pair];
@@ -533,10 +531,11 @@ module l2t_learn_engine (
   assign msg_data = message_read_pointer ? gen_message[1].message : gen_message[0].message;
 
   // second and later passes of an aging visit that expires several ways
-  logic [3:0] remaining_mask;
+  logic [3:1] remaining_mask;
   logic       revisit_set;
 
-  assign remaining_mask = age_mask & ~age_way;
+  // the lowest way always goes in the first pass
+  assign remaining_mask = age_mask[3:1] & ~pair_age_way[merge_pair][3:1];
   assign revisit_set = is_age & (|remaining_mask);
 
   always_ff @(posedge clk) begin
