@@ -45,12 +45,44 @@ module l2t_update_merge #(
     return difference != 16'd0 && !difference[15];
   endfunction
 
+  // fixed tournament, 0 against 1 and 2 against 3, then the winners
+  function automatic logic wins(
+    input logic [1:0] stream,
+    input logic [3:0] present,
+    input logic       older_1_0,
+    input logic       older_3_2,
+    input logic       older_2_0,
+    input logic       older_3_0,
+    input logic       older_2_1,
+    input logic       older_3_1
+  );
+    logic stream1_wins;
+    logic stream3_wins;
+    logic final_older;
+    logic second_wins;
+    logic [3:0] winner;
+    stream1_wins = present[1] && (!present[0] || older_1_0);
+    stream3_wins = present[3] && (!present[2] || older_3_2);
+    case ({stream1_wins, stream3_wins})
+      2'b00:   final_older = older_2_0;
+      2'b01:   final_older = older_3_0;
+      2'b10:   final_older = older_2_1;
+      default: final_older = older_3_1;
+    endcase
+    second_wins = (present[2] || present[3]) && (!(present[0] || present[1]) || final_older);
+    winner[0] = !second_wins && present[0] && !stream1_wins;
+    winner[1] = !second_wins && stream1_wins;
+    winner[2] = second_wins && !stream3_wins;
+    winner[3] = second_wins && stream3_wins;
+    return winner[stream];
+  endfunction
+
   word_t [3:0] head;
   logic  [3:0] head_valid;
   logic  [3:0] pop;
   logic  [3:0] drop;
 
-  // receive buffers, two words each
+  // receive buffers of two words, the head always in slot 0
   for (genvar stream = 0; stream < 4; stream++) begin : gen_stream
     word_t      incoming;
     word_t      slot0;
@@ -61,10 +93,8 @@ module l2t_update_merge #(
     logic       own_partition;
     logic       transfer;
     logic       push;
-    logic       write_pointer;
-    logic       read_pointer;
+    logic       slot0_load;
     logic [1:0] count;
-    logic [1:0] count_next;
 
     always_comb begin
       incoming.bank = 8'b1 << stream_data[stream][30:28];
@@ -81,49 +111,46 @@ module l2t_update_merge #(
     assign push = transfer && known_operation && own_partition;
     assign drop[stream] = transfer && !(known_operation && own_partition);
 
+    // the late pop only enables the slot 0 gate, its data select comes from the count
+    assign slot0_load = (count == 2'd0 && push) || (pop[stream] && (count == 2'd2 || push));
+
     l2t_clock_gate u_slot0_gate (
       .clk         (clk),
-      .enable      (push && !write_pointer),
+      .enable      (slot0_load),
       .test_enable (scan_en),
       .gated_clk   (slot0_clk)
     );
 
     l2t_clock_gate u_slot1_gate (
       .clk         (clk),
-      .enable      (push && write_pointer),
+      .enable      (push && count == 2'd1),
       .test_enable (scan_en),
       .gated_clk   (slot1_clk)
     );
 
     always_ff @(posedge slot0_clk) begin
-      slot0 <= incoming;
+      slot0 <= count == 2'd2 ? slot1 : incoming;
     end
 
     always_ff @(posedge slot1_clk) begin
       slot1 <= incoming;
     end
 
-    assign count_next = count + 2'(push) - 2'(pop[stream]);
-
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        write_pointer <= 1'b0;
-        read_pointer <= 1'b0;
         count <= 2'd0;
         stream_ready[stream] <= 1'b0;
       end else begin
-        write_pointer <= write_pointer ^ push;
-        read_pointer <= read_pointer ^ pop[stream];
-        count <= count_next;
-        stream_ready[stream] <= clear_done && count_next != 2'd2;
+        count <= count + 2'(push) - 2'(pop[stream]);
+        stream_ready[stream] <= clear_done && (pop[stream] || count == 2'd0 || (count == 2'd1 && !push));
       end
     end
 
-    assign head[stream] = read_pointer ? slot1 : slot0;
+    assign head[stream] = slot0;
     assign head_valid[stream] = count != 2'd0;
   end
 
-  // serial timestamp order between the heads, shared by all banks
+  // serial timestamp order between the heads
   logic older_1_0;
   logic older_3_2;
   logic older_2_0;
@@ -138,63 +165,56 @@ module l2t_update_merge #(
   assign older_2_1 = older(head[2].timestamp, head[1].timestamp);
   assign older_3_1 = older(head[3].timestamp, head[1].timestamp);
 
-  // tournament per bank, ties to the lower stream
-  logic [7:0][3:0] grant;
+  // bank room from credits, returned one cycle after an entry leaves its queue
+  logic [7:0] room;
+  logic [7:0] take;
 
-  for (genvar bank = 0; bank < 8; bank++) begin : gen_bank
-    logic [3:0]              addressed;
-    logic                    first_pair;
-    logic                    second_pair;
-    logic                    stream1_wins;
-    logic                    stream3_wins;
-    logic                    final_older;
-    logic                    second_wins;
-    logic                    room;
-    logic                    take;
+  for (genvar bank = 0; bank < 8; bank++) begin : gen_credit
     logic [CREDIT_WIDTH-1:0] credit;
-    logic                    lane_clk;
-    update_t                 selected;
-    update_t                 lane;
 
-    for (genvar stream = 0; stream < 4; stream++) begin : gen_addressed
-      assign addressed[stream] = head_valid[stream] && head[stream].bank[bank];
-    end
-
-    assign first_pair = addressed[0] || addressed[1];
-    assign second_pair = addressed[2] || addressed[3];
-    assign stream1_wins = addressed[1] && (!addressed[0] || older_1_0);
-    assign stream3_wins = addressed[3] && (!addressed[2] || older_3_2);
-
-    always_comb begin
-      case ({stream1_wins, stream3_wins})
-        2'b00:   final_older = older_2_0;
-        2'b01:   final_older = older_3_0;
-        2'b10:   final_older = older_2_1;
-        default: final_older = older_3_1;
-      endcase
-    end
-
-    assign second_wins = second_pair && (!first_pair || final_older);
-    assign room = credit != '0;
-
-    assign grant[bank][0] = room && !second_wins && addressed[0] && !stream1_wins;
-    assign grant[bank][1] = room && !second_wins && stream1_wins;
-    assign grant[bank][2] = room && second_wins && !stream3_wins;
-    assign grant[bank][3] = room && second_wins && stream3_wins;
-    assign take = |grant[bank];
-
-    // credits count free queue slots, returned one cycle after an entry leaves
     always_ff @(posedge clk) begin
       if (!rst_n)
         credit <= CREDIT_WIDTH'(WRITE_QUEUE_DEPTH);
       else
-        credit <= credit - CREDIT_WIDTH'(take) + CREDIT_WIDTH'(queue_release[bank]);
+        credit <= credit - CREDIT_WIDTH'(take[bank]) + CREDIT_WIDTH'(queue_release[bank]);
     end
+
+    assign room[bank] = credit != '0;
+  end
+
+  // each head runs the tournament of its own bank, so a pop needs no collection over banks
+  for (genvar stream = 0; stream < 4; stream++) begin : gen_pop
+    logic [3:0] present;
+
+    for (genvar other = 0; other < 4; other++) begin : gen_present
+      if (other == stream) begin : gen_self
+        assign present[other] = head_valid[other];
+      end else begin : gen_other
+        assign present[other] = head_valid[other] && |(head[other].bank & head[stream].bank);
+      end
+    end
+
+    assign pop[stream] = head_valid[stream] && |(room & head[stream].bank) &&
+                         wins(2'(stream), present, older_1_0, older_3_2, older_2_0, older_3_0, older_2_1, older_3_1);
+  end
+
+  // one lane per bank
+  for (genvar bank = 0; bank < 8; bank++) begin : gen_lane
+    logic    [3:0] grant;
+    logic          lane_clk;
+    update_t       selected;
+    update_t       lane;
+
+    for (genvar stream = 0; stream < 4; stream++) begin : gen_grant
+      assign grant[stream] = pop[stream] && head[stream].bank[bank];
+    end
+
+    assign take[bank] = |grant;
 
     always_comb begin
       selected = '0;
       for (int stream = 0; stream < 4; stream++) begin
-        if (grant[bank][stream]) begin
+        if (grant[stream]) begin
           selected.row = selected.row | head[stream].row;
           selected.remainder = selected.remainder | head[stream].remainder;
           selected.port = selected.port | head[stream].port;
@@ -205,7 +225,7 @@ module l2t_update_merge #(
 
     l2t_clock_gate u_lane_gate (
       .clk         (clk),
-      .enable      (take),
+      .enable      (take[bank]),
       .test_enable (scan_en),
       .gated_clk   (lane_clk)
     );
@@ -214,7 +234,7 @@ module l2t_update_merge #(
       if (!rst_n)
         lane_valid[bank] <= 1'b0;
       else
-        lane_valid[bank] <= take;
+        lane_valid[bank] <= take[bank];
     end
 
     always_ff @(posedge lane_clk) begin
@@ -225,14 +245,6 @@ module l2t_update_merge #(
     assign lane_remainder[bank] = lane.remainder;
     assign lane_port[bank] = lane.port;
     assign lane_operation[bank] = lane.operation;
-  end
-
-  always_comb begin
-    for (int stream = 0; stream < 4; stream++) begin
-      pop[stream] = 1'b0;
-      for (int bank = 0; bank < 8; bank++)
-        pop[stream] = pop[stream] | grant[bank][stream];
-    end
   end
 
   // events for the counters
