@@ -1,0 +1,66 @@
+ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+include $(ROOT)/tools/tools.mk
+
+BUILD := $(ROOT)/build/tb
+BINARY := $(BUILD)/obj/arles_l2t_tb
+THREADS ?= 4
+PERIOD_NS ?= 0.84
+SEED ?= 1
+RANDOM_SEEDS ?= 1 2 3
+
+RUNS := workload line_rate neighbour_rows backpressure bad_words aging full_bucket commands \
+        core_reset reg_reset merge_wrap registers
+RESET_RUNS := core_reset reg_reset
+
+RTL := $(addprefix $(ROOT)/,$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ROOT)/design.json))
+MODELS := $(ROOT)/sim/fakeram_256x128.v $(ROOT)/sim/fakeram7_256x32.v
+BENCH := $(ROOT)/tb/arles_l2t_tb_pkg.sv $(ROOT)/tb/arles_l2t_tb.sv
+SOURCES := $(MODELS) $(RTL) $(BENCH)
+VERILATE_FLAGS := --binary --timing -Wno-fatal -j $(THREADS) --top-module arles_l2t_tb
+
+# rebuild on a change of content, not of file dates
+STAMP := $(BUILD)/sources.sha256
+$(shell mkdir -p $(BUILD) && { cat $(SOURCES) 2>/dev/null; echo '$(VERILATE_FLAGS)'; } | sha256sum > $(STAMP).new && \
+        (cmp -s $(STAMP).new $(STAMP) || mv $(STAMP).new $(STAMP)))
+
+.PHONY: all build runs random-start clean $(RUNS)
+
+all: runs
+
+build: $(BINARY)
+
+$(BINARY): $(STAMP)
+	mkdir -p $(BUILD)/obj
+	$(SIM_VERILATE) $(VERILATE_FLAGS) --Mdir $(BUILD)/obj -o arles_l2t_tb $(SOURCES) > $(BUILD)/build.log 2>&1 || \
+	  { grep -E '%Error|error:' $(BUILD)/build.log | head -20; exit 1; }
+
+# a run passes on BENCH PASS with no BENCH FAIL; its log is kept only then
+$(BUILD)/runs/%.log: $(BINARY) $(ROOT)/tests/cases/hash_vectors.hex
+	@mkdir -p $(BUILD)/runs
+	@cd $(ROOT) && start=$$(date +%s.%N) && \
+	  $(BINARY) +test=$* +seed=$(SEED) +period_ns=$(PERIOD_NS) > $@.part 2>&1; \
+	  echo "wall seconds $$(echo "$$(date +%s.%N) - $$start" | bc)" >> $@.part; \
+	  if grep -q '^BENCH PASS$$' $@.part && ! grep -q 'BENCH FAIL' $@.part; then mv $@.part $@; echo "run $* passed"; \
+	  else grep -E 'BENCH|wall' $@.part | head -12; echo "run $* failed, see $@.part"; exit 1; fi
+
+$(RUNS): %: $(BUILD)/runs/%.log
+	@grep -E '^FIGURE|^wall' $<
+
+runs: $(addprefix $(BUILD)/runs/,$(addsuffix .log,$(RUNS)))
+	@for run in $(RUNS); do printf '%-16s %s\n' $$run "$$(grep '^wall' $(BUILD)/runs/$$run.log)"; done
+
+# reset runs from a random start state of the design, in the simulator's own front end
+random-start:
+	@test -n '$(call SIM_RANDOM_START,1,arles_l2t)' || \
+	  { echo 'tools/tools.mk defines no SIM_RANDOM_START for a random start state'; exit 1; }
+	mkdir -p $(BUILD)/random
+	cd $(ROOT) && failed=0 && for seed in $(RANDOM_SEEDS); do for run in $(RESET_RUNS); do \
+	  log=$(BUILD)/random/$$run.$$seed.log; \
+	  $(SIM) $(SOURCES) --top-module arles_l2t_tb --threads $(THREADS) $(call SIM_RANDOM_START,$$seed,arles_l2t) \
+	    +test=$$run +seed=$$seed +period_ns=$(PERIOD_NS) > $$log 2>&1; \
+	  if grep -q '^BENCH PASS$$' $$log && ! grep -q 'BENCH FAIL' $$log; then echo "$$run seed $$seed passed"; \
+	  else echo "$$run seed $$seed failed, see $$log"; failed=1; fi; \
+	done; done; exit $$failed
+
+clean:
+	rm -rf $(BUILD)
