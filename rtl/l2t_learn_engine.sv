@@ -73,6 +73,7 @@ module l2t_learn_engine (
   logic [59:0] intake_head_key;
   logic [8:0]  intake_head_port;
   logic [1:0]  intake_count_next;
+  logic [1:0][68:0] intake_request;
 
   assign intake_push = learn_valid & learn_ready;
   assign intake_count_next = intake_count + {1'b0, intake_push} - {1'b0, load_learn};
@@ -104,9 +105,11 @@ module l2t_learn_engine (
 
     always_ff @(posedge gated_clk)
       request <= {learn_port, learn_key};
+
+    assign intake_request[entry] = request;
   end
 
-  assign {intake_head_port, intake_head_key} = intake_read_pointer ? gen_intake[1].request : gen_intake[0].request;
+  assign {intake_head_port, intake_head_key} = intake_request[intake_read_pointer];
 
   // table command
   logic        command_waiting;
@@ -292,81 +295,74 @@ module l2t_learn_engine (
   logic [1:0][127:0] pair_wdata_low;
   logic [1:0][127:0] pair_wdata_high;
   logic [1:0][31:0]  pair_wdata_age;
+  logic [1:0]        pair_write;
+  logic [1:0]        pair_ce;
+  logic [1:0]        pair_we;
+  logic [1:0][7:0]   pair_addr;
 
   assign read_pair = revisit_valid ? revisit_address[2] : issue_hashed[2];
   assign read_row = revisit_valid ? {revisit_address[1:0], revisit_address[10:5]} : {issue_hashed[1:0], issue_hashed[10:5]};
   assign read_any = revisit_go | (issue_go & !issue_drop);
 
   for (genvar pair = 0; pair < 2; pair++) begin : gen_pair
-    logic       write;
-    logic       ce;
-    logic       we;
-    logic [7:0] addr;
-
-    assign write = merge_writes & (merge_hashed[2] == pair[0]);
-    assign ce = clearing | write | (read_any & (read_pair == pair[0]));
-    assign we = clearing | write;
-
-    always_comb begin
-      if (clearing)
-        addr = clear_row;
-      else if (write)
-        addr = {merge_hashed[1:0], merge_hashed[10:5]};
-      else
-        addr = read_row;
-    end
+    assign pair_write[pair] = merge_writes & (merge_hashed[2] == pair[0]);
+    assign pair_ce[pair] = clearing | pair_write[pair] | (read_any & (read_pair == pair[0]));
+    assign pair_we[pair] = clearing | pair_write[pair];
+    assign pair_addr[pair] = clearing ? clear_row
+                           : pair_write[pair] ? {merge_hashed[1:0], merge_hashed[10:5]}
+                           : read_row;
   end
 
   l2t_sram_256x128 u_pair0_low (
     .clk   (clk),
-    .ce    (gen_pair[0].ce),
-    .we    (gen_pair[0].we),
-    .addr  (gen_pair[0].addr),
+    .ce    (pair_ce[0]),
+    .we    (pair_we[0]),
+    .addr  (pair_addr[0]),
     .wdata (pair_wdata_low[0]),
     .rdata (pair_rdata_low[0])
   );
 
   l2t_sram_256x128 u_pair0_high (
     .clk   (clk),
-    .ce    (gen_pair[0].ce),
-    .we    (gen_pair[0].we),
-    .addr  (gen_pair[0].addr),
+    .ce    (pair_ce[0]),
+    .we    (pair_we[0]),
+    .addr  (pair_addr[0]),
     .wdata (pair_wdata_high[0]),
     .rdata (pair_rdata_high[0])
   );
 
   l2t_sram_256x128 u_pair1_low (
     .clk   (clk),
-    .ce    (gen_pair[1].ce),
-    .we    (gen_pair[1].we),
-    .addr  (gen_pair[1].addr),
+    .ce    (pair_ce[1]),
+    .we    (pair_we[1]),
+    .addr  (pair_addr[1]),
     .wdata (pair_wdata_low[1]),
     .rdata (pair_rdata_low[1])
   );
 
   l2t_sram_256x128 u_pair1_high (
     .clk   (clk),
-    .ce    (gen_pair[1].ce),
-    .we    (gen_pair[1].we),
-    .addr  (gen_pair[1].addr),
+    .ce    (pair_ce[1]),
+    .we    (pair_we[1]),
+    .addr  (pair_addr[1]),
     .wdata (pair_wdata_high[1]),
     .rdata (pair_rdata_high[1])
   );
 
   l2t_sram_256x32 u_age0 (
     .clk   (clk),
-    .ce    (gen_pair[0].ce),
-    .we    (gen_pair[0].we),
-    .addr  (gen_pair[0].addr),
+    .ce    (pair_ce[0]),
+    .we    (pair_we[0]),
+    .addr  (pair_addr[0]),
     .wdata (pair_wdata_age[0]),
     .rdata (pair_rdata_age[0])
   );
 
   l2t_sram_256x32 u_age1 (
     .clk   (clk),
-    .ce    (gen_pair[1].ce),
-    .we    (gen_pair[1].we),
-    .addr  (gen_pair[1].addr),
+    .ce    (pair_ce[1]),
+    .we    (pair_we[1]),
+    .addr  (pair_addr[1]),
     .wdata (pair_wdata_age[1]),
     .rdata (pair_rdata_age[1])
   );
@@ -499,6 +495,7 @@ module l2t_learn_engine (
   // outgoing words
   logic        message_write_pointer;
   logic        message_read_pointer;
+  logic [1:0][87:0] message_entry;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -525,10 +522,12 @@ module l2t_learn_engine (
 
     always_ff @(posedge gated_clk)
       message <= word;
+
+    assign message_entry[entry] = message;
   end
 
   assign msg_valid = (message_count != 2'd0);
-  assign msg_data = message_read_pointer ? gen_message[1].message : gen_message[0].message;
+  assign msg_data = message_entry[message_read_pointer];
 
   // second and later passes of an aging visit that expires several ways
   logic [3:1] remaining_mask;
@@ -588,8 +587,8 @@ module l2t_learn_engine (
   // pipeline invariants
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      assert (!(gen_pair[0].write && read_any && !read_pair));
-      assert (!(gen_pair[1].write && read_any && read_pair));
+      assert (!(pair_write[0] && read_any && !read_pair));
+      assert (!(pair_write[1] && read_any && read_pair));
       assert (!(clearing && (issue_valid || merge_valid)));
       assert (!(revisit_set && revisit_valid && !revisit_go));
       assert (!(message_count == 2'd2 && merge_writes && !message_pop));

@@ -36,6 +36,7 @@ LINT_MODULES := l2t_learn_engine l2t_stream_tx l2t_registers l2t_reg_bridge l2t_
 
 .PHONY: all sim verilator lint estimate clean FORCE
 .DELETE_ON_ERROR:
+.PRECIOUS: $(BUILD)/%.sum
 
 all: lint sim verilator
 
