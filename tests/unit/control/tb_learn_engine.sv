@@ -133,6 +133,7 @@ module tb_learn_engine;
     logic [8:0]  port;
     logic [2:0]  op;
     logic [15:0] timestamp;
+    bit          later_pass;
   } word_t;
 
   typedef struct {
@@ -189,12 +190,14 @@ module tb_learn_engine;
   endfunction
 
   function automatic void expect_word(input int bucket, input logic [59:0] hashed, input logic [8:0] port,
-                                      input logic [2:0] op, input logic [15:0] timestamp);
+                                      input logic [2:0] op, input logic [15:0] timestamp,
+                                      input bit later_pass = 1'b0);
     word_t word;
     word.hashed = hashed;
     word.port = port;
     word.op = op;
     word.timestamp = timestamp;
+    word.later_pass = later_pass;
     expected_words[bucket].push_back(word);
   endfunction
 
@@ -291,11 +294,14 @@ module tb_learn_engine;
   // one aging visit, applied whole
   function automatic void model_visit(input int bucket, input logic [15:0] now);
     logic [59:0] hashed;
+    bit later;
+    later = 1'b0;
     for (int way = 0; way < 4; way++) begin
       if (table_model[bucket][way].valid && !table_model[bucket][way].is_static) begin
         if (table_model[bucket][way].age >= aging_limit) begin
           hashed = hashed_of(table_model[bucket][way].remainder, bucket[8], bucket[7:0], pipe_id);
-          expect_word(bucket, hashed, table_model[bucket][way].port, OP_AGE, now);
+          expect_word(bucket, hashed, table_model[bucket][way].port, OP_AGE, now, later);
+          later = 1'b1;
           table_model[bucket][way] = '{1'b0, 1'b0, 9'd0, 49'd0, 0};
           model_ages++;
         end else begin
@@ -414,7 +420,7 @@ module tb_learn_engine;
     end
     expected = expected_words[bucket].pop_front();
     // later ways of one aging visit are deleted in later cycles
-    if (op == OP_AGE && 16'(data[18:3] - expected.timestamp) < 16'h8000
+    if (expected.later_pass && 16'(data[18:3] - expected.timestamp) < 16'h8000
         && 16'(now_timestamp() - data[18:3]) < 16'h8000)
       expected.timestamp = data[18:3];
     if (expected.op != op || expected.hashed != data[87:28] || expected.port != data[27:19]
