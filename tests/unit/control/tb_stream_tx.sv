@@ -29,6 +29,7 @@ module tb_stream_tx;
   int received = 0;
   int busy_cycles = 0;
   bit held_valid = 1'b0;
+  bit taken = 1'b0;
   logic [87:0] held_data;
   logic [87:0] expected [$];
 
@@ -52,6 +53,7 @@ module tb_stream_tx;
         fail("held word changed before it was taken");
       held_valid <= stream_out_valid & !stream_out_ready;
       held_data <= stream_out_data;
+      taken <= msg_valid & msg_ready;
       if (msg_valid && msg_ready) begin
         expected.push_back(msg_data);
         sent++;
@@ -71,7 +73,7 @@ module tb_stream_tx;
   task automatic run(input int cycles, input int valid_percent, input int ready_percent);
     repeat (cycles) begin
       @(negedge clk);
-      if (!msg_valid || msg_ready) begin
+      if (!msg_valid || taken) begin
         msg_valid = ($urandom_range(99) < valid_percent);
         msg_data = {$urandom, $urandom, $urandom};
       end
