@@ -171,7 +171,7 @@ module l2t_learn_engine (
       aging_pointer <= aging_pointer + 9'd1;
   end
 
-  // issue stage: the next request, hashed
+  // issue stage
   logic        issue_valid;
   logic        issue_go;
   logic        issue_free;
@@ -207,7 +207,7 @@ module l2t_learn_engine (
       source_kind = KIND_LEARN;
   end
 
-  // a visited bucket in hashed-key bit order: row 5:0, partition, pair, row 7:6
+  // a visited bucket in hashed-key bit order (row 5:0, partition, pair, row 7:6)
   assign aging_address = {aging_pointer[6:1], pipe_id, aging_pointer[0], aging_pointer[8:7]};
 
   l2t_clock_gate u_issue_gate (

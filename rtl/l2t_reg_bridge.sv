@@ -27,7 +27,7 @@ module l2t_reg_bridge (
     .q     (ack_synced)
   );
 
-  // four-phase handshake: bridge_req and reg_ack together are the state
+  // four-phase handshake, with bridge_req and reg_ack as the state
   assign start = reg_req & !ack_synced & !bridge_req & !reg_ack;
 
   always_ff @(posedge clk) begin
@@ -35,8 +35,8 @@ module l2t_reg_bridge (
       bridge_req <= 1'b0;
       reg_ack <= 1'b0;
     end else begin
-      // an acknowledge that falls while the request is still up comes from a core reset:
-      // keep the request until the core has performed it again
+      // keep the request up until the core has performed it again, because an
+      // acknowledge that falls before the request does comes from a core reset
       if (start)
         bridge_req <= 1'b1;
       else if (reg_ack && !reg_req && ack_synced)
