@@ -33,6 +33,7 @@ text = re.sub(r'^\s*assign scan_out\[\d+\] = [^;]*;\n', '', text, flags=re.M)
 text = re.sub(r'^\s*output \[15:0\] scan_out;\n', '', text, flags=re.M)
 text = re.sub(r'\n\s*scan_out,', '', text, count=1)
 text = re.sub(r',\n\s*scan_out\)', ')', text, count=1)
+text = re.sub(r'\(\s*scan_out\[\d+\]\s*\)', '()', text)
 if re.search(r'\bscan_out\b', text):
     sys.exit('scan_out is still named in the netlist')
 open(sys.argv[2], 'w').write(text)
