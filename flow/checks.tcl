@@ -87,3 +87,30 @@ proc check_constraints {} {
     }
     puts "constraints: every query matched, every endpoint timed"
 }
+
+# functional cells apart from taps, end caps, fill and decap
+proc report_cells {} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set counts [dict create logic 0 physical 0 macro 0]
+    set areas [dict create logic 0.0 physical 0.0 macro 0.0]
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        set area [expr {[$master getWidth] * double([$master getHeight]) / $dbu / $dbu}]
+        if {[$master isBlock]} {
+            set kind macro
+        } elseif {[regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
+            set kind physical
+        } else {
+            set kind logic
+        }
+        dict incr counts $kind
+        dict set areas $kind [expr {[dict get $areas $kind] + $area}]
+    }
+    set core [$block getCoreArea]
+    set core_area [expr {[$core dx] * double([$core dy]) / $dbu / $dbu}]
+    set used [expr {([dict get $areas logic] + [dict get $areas macro]) / $core_area}]
+    puts [format "cells: %d functional (%.0f um2), %d macros (%.0f um2), %d physical (%.0f um2) apart; utilization %.3f of %.0f um2" \
+        [dict get $counts logic] [dict get $areas logic] [dict get $counts macro] [dict get $areas macro] \
+        [dict get $counts physical] [dict get $areas physical] $used $core_area]
+}

@@ -16,15 +16,15 @@ estimate_parasitics -placement
 check_macros
 check_supplies
 check_constraints
-run_hook dplace_end
 
 # reports
 set reports $::env(STAGE_DIR)/reports
 file mkdir $reports
+run_hook dplace_end
 report_worst_slack -max
 report_worst_slack -min
 report_tns
-report_design_area
+report_cells
 report_checks -path_delay max -group_path_count 20 -fields {fanout capacitance slew} -digits 1 > $reports/setup_paths.txt
 report_checks -path_delay min -group_path_count 5 -digits 1 > $reports/hold_paths.txt
 report_cell_usage -verbose > $reports/cells.txt

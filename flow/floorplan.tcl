@@ -26,6 +26,6 @@ source $::env(FLOW_DIR)/pdn.tcl
 
 check_macros
 check_supplies floorplan
-report_design_area
+report_cells
 run_hook floorplan_end
 save_stage $::env(STAGE_DIR)

@@ -10,6 +10,9 @@ run_hook place_start
 global_placement -skip_io -density $place_density
 source $::env(FLOW_DIR)/scan_stitch.tcl
 
+# a buffer at every port that switches, for the electrical checks
+buffer_ports
+
 global_placement -timing_driven -density $place_density
 
 # legal places, so that the keep-out and the rails can be checked
@@ -18,11 +21,12 @@ check_placement
 
 estimate_parasitics -placement
 report_worst_slack -max
+report_worst_slack -min
 report_tns
 check_macros
 check_supplies
 check_constraints
-report_design_area
+report_cells
 run_hook place_end
 save_stage $::env(STAGE_DIR)
 write_verilog $::env(STAGE_DIR)/$design_top.v
