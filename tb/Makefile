@@ -23,7 +23,10 @@ STAMP := $(BUILD)/sources.sha256
 $(shell mkdir -p $(BUILD) && { cat $(SOURCES) 2>/dev/null; echo '$(VERILATE_FLAGS)'; } | sha256sum > $(STAMP).new && \
         (cmp -s $(STAMP).new $(STAMP) || mv $(STAMP).new $(STAMP)))
 
-.PHONY: all build runs random-start clean $(RUNS)
+FOUR_BINARY := $(BUILD)/four/arles_l2t_four_tb
+FOUR_BENCH := $(ROOT)/tb/arles_l2t_tb_pkg.sv $(ROOT)/tests/four_pipe/arles_l2t_four_tb.sv
+
+.PHONY: all build runs random-start four-pipe clean $(RUNS)
 
 all: runs
 
@@ -61,6 +64,18 @@ random-start:
 	  if grep -q '^BENCH PASS$$' $$log && ! grep -q 'BENCH FAIL' $$log; then echo "$$run seed $$seed passed"; \
 	  else echo "$$run seed $$seed failed, see $$log"; failed=1; fi; \
 	done; done; exit $$failed
+
+# four instances joined by a model of the chip's stream routing
+$(FOUR_BINARY): $(STAMP) $(ROOT)/tests/four_pipe/arles_l2t_four_tb.sv
+	mkdir -p $(BUILD)/four
+	$(SIM_VERILATE) --binary --timing -Wno-fatal -j $(THREADS) --top-module arles_l2t_four_tb --Mdir $(BUILD)/four \
+	  -o arles_l2t_four_tb $(MODELS) $(RTL) $(FOUR_BENCH) > $(BUILD)/four/build.log 2>&1 || \
+	  { grep -E '%Error|error:' $(BUILD)/four/build.log | head -20; exit 1; }
+
+four-pipe: $(FOUR_BINARY)
+	cd $(ROOT) && $(FOUR_BINARY) +seed=$(SEED) +period_ns=$(PERIOD_NS) > $(BUILD)/four/run.log 2>&1; \
+	  grep -E 'BENCH|four pipes' $(BUILD)/four/run.log | head -20; \
+	  grep -q '^BENCH PASS$$' $(BUILD)/four/run.log && ! grep -q 'BENCH FAIL' $(BUILD)/four/run.log
 
 clean:
 	rm -rf $(BUILD)
