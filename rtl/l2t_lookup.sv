@@ -16,7 +16,7 @@ module l2t_lookup (
 
   input  logic [7:0][255:0] bank_bucket,
   input  logic [7:0][1:0]  bank_bucket_load,
-  input  logic [7:0]       bank_lookup_miss,
+  input  logic [7:0]       bank_bucket_empty,
   input  logic [7:0]       bank_match,
   input  logic [7:0]       bank_match_hit,
   input  logic [7:0][8:0]  bank_match_port,
@@ -129,7 +129,7 @@ module l2t_lookup (
   logic [127:0] stage6_bucket_high;
   logic [255:0] stage6_bucket;
   logic [48:0]  stage6_remainder;
-  logic         stage6_miss;
+  logic         stage6_empty;
   logic         stage6_match;
   logic         stage6_match_hit;
   logic [8:0]   stage6_match_port;
@@ -171,7 +171,7 @@ module l2t_lookup (
 
   always_ff @(posedge clk) begin
     stage6_remainder <= stage5_remainder;
-    stage6_miss <= bank_lookup_miss[stage5_bank];
+    stage6_empty <= bank_bucket_empty[stage5_bank];
     stage6_match <= bank_match[stage5_bank];
     stage6_match_hit <= bank_match_hit[stage5_bank];
     stage6_match_port <= bank_match_port[stage5_bank];
@@ -201,7 +201,7 @@ module l2t_lookup (
   end
 
   assign bucket_hit = |way_hit;
-  assign hit = !stage6_miss && (stage6_match ? stage6_match_hit : bucket_hit);
+  assign hit = stage6_match ? stage6_match_hit : !stage6_empty && bucket_hit;
   assign port = stage6_match ? stage6_match_port : bucket_port;
 
   always_ff @(posedge clk) begin
