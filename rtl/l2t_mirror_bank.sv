@@ -66,8 +66,8 @@ module l2t_mirror_bank #(
   end
 
   // stage 4, lookup mode fixed at the arbitration edge
-  // A lookup reuses stage 6 only behind a lookup that read or reused, so the first one after
-  // the clear reads.
+  // a lookup reuses stage 6 only behind a lookup that read or reused, so the first one after
+  // the clear reads
   logic       stage4_read;
   logic       stage4_reuse;
   logic       stage4_clear;
@@ -229,8 +229,8 @@ module l2t_mirror_bank #(
   );
 
   // merge of the head update into the bucket just read
-  // Every way is updated in parallel with the compares, so the compares only steer the last
-  // select in front of the write data.
+  // every way is updated in parallel with the compares, so the compares only steer the last
+  // select in front of the write data
   update_t      head;
   logic [255:0] read_bucket;
   logic [255:0] merged_bucket;
