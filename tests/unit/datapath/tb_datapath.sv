@@ -232,6 +232,9 @@ module tb_datapath;
     end else begin
       check(!(in_flight.size() > 0 && edge_count - in_flight[0].taken_edge >= LATENCY), "result missing");
     end
+    if (edge_count >= reset_edge + 3)
+      check(!$isunknown({sampled_result_valid, sampled_result_hit, sampled_result_port, sampled_stream_ready, scan_out}),
+            "a lookup, stream or scan output is unknown after reset");
     if (!sampled_reset_n) begin
       reset_edge = edge_count;
       in_flight.delete();
