@@ -400,10 +400,12 @@ module l2t_mirror_bank #(
       ev_mirror_error <= read_data_cycle && !merge_found;
   end
 
-  // the merge never offers an update to a full queue
+  // the merge never offers an update to a full queue, and the depth stays in its range of 3 to 6
   always_ff @(posedge clk) begin
     if (rst_n && lane_valid)
       assert (int'(count) < WRITE_QUEUE_DEPTH);
+    if (rst_n)
+      assert (WRITE_QUEUE_DEPTH >= 3 && WRITE_QUEUE_DEPTH <= 6);
   end
 
 endmodule

@@ -15,7 +15,7 @@ TOP_FILES := $(MODELS) $(RTL)
 MERGE_FILES := $(HERE)/models/ICGx2_ASAP7_75t_L.sv $(ROOT)/rtl/l2t_clock_gate.sv $(ROOT)/rtl/l2t_update_merge.sv
 LINT_WAIVERS := $(ROOT)/tests/unit/control/lint.vlt
 
-VERILATOR_BUILD := --binary -j 2 --build-jobs 2 -Wno-fatal
+VERILATOR_BUILD := --binary --assert -j 2 --build-jobs 2 -Wno-fatal
 
 .PHONY: all sim verilate lint clean
 .DELETE_ON_ERROR:
