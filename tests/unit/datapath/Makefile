@@ -22,7 +22,9 @@ VERILATOR_BUILD := --binary --assert -j 2 --build-jobs 2 -Wno-fatal
 
 all: lint sim verilate
 
-sim: $(BUILD)/tb_update_merge.sim.pass $(BUILD)/tb_datapath.sim.pass
+DEPTHS    := 3 6
+
+sim: $(BUILD)/tb_update_merge.sim.pass $(BUILD)/tb_datapath.sim.pass $(DEPTHS:%=$(BUILD)/tb_datapath_depth%.sim.pass)
 verilate: $(BUILD)/tb_update_merge.verilator.pass $(BUILD)/tb_datapath.verilator.pass
 lint: $(BUILD)/lint.pass
 
@@ -38,6 +40,13 @@ $(BUILD)/tb_update_merge.sim.pass: tb_update_merge.sv $(MERGE_FILES) | $(BUILD)
 $(BUILD)/tb_datapath.sim.pass: tb_datapath.sv $(TOP_FILES) | $(BUILD)
 	cd $(BUILD) && $(TASKSET) $(SIM) $(TOP_FILES) $(HERE)/tb_datapath.sv > tb_datapath.sim.log 2>&1
 	grep -q '^PASS tb_datapath' $(BUILD)/tb_datapath.sim.log
+	touch $@
+
+# the datapath bench at the other ends of the queue depth range
+$(BUILD)/tb_datapath_depth%.sim.pass: tb_datapath_depth%.sv tb_datapath.sv $(TOP_FILES) | $(BUILD)
+	cd $(BUILD) && $(TASKSET) $(SIM) $(TOP_FILES) $(HERE)/tb_datapath.sv $(HERE)/tb_datapath_depth$*.sv \
+	  > tb_datapath_depth$*.sim.log 2>&1
+	grep -q '^PASS tb_datapath' $(BUILD)/tb_datapath_depth$*.sim.log
 	touch $@
 
 # the same benches in Verilator, which runs the top-level testbench at sign-off

@@ -1,6 +1,7 @@
-module tb_datapath;
+module tb_datapath #(
+  parameter int DEPTH = 4
+);
 
-  localparam int DEPTH = 4;
   localparam int LATENCY = 8;
   localparam int VISIBILITY = 64;
   localparam logic [2:0] LEARN = 3'd1;
@@ -406,6 +407,7 @@ module tb_datapath;
   logic        present [logic [59:0]];
   logic        fixed [logic [59:0]];
   logic [8:0]  port_of [logic [59:0]];
+  logic [8:0]  last_port;
   int          reads_before;
   int          writes_before;
   int          results_before;
@@ -459,17 +461,22 @@ module tb_datapath;
     starve(10);
     check(result_is(key_b, 1'b0, 9'd0), "the younger AGE in the queue does not give a miss");
     send(key_b, STATIC_ADD, 9'd9);
-    send(key_b, MOVE, 9'd11);
+    last_port = 9'd9;
+    for (int index = 3; index < DEPTH; index++) begin
+      last_port = 9'(index + 8);
+      send(key_b, MOVE, last_port);
+    end
     starve(6);
     lookup(key_b);
     starve(10);
-    check(result_is(key_b, 1'b1, 9'd11), "the youngest of four queued updates does not decide");
+    check(result_is(key_b, 1'b1, last_port), "the youngest update of a full queue does not decide");
     check(macro_writes[2] == writes_before, "a starved bank wrote");
     idle(30);
-    check(macro_writes[2] == writes_before + 4, $sformatf("%0d writes after the starvation, expected 4",
-                                                          macro_writes[2] - writes_before));
-    expect_key(key_b, 1'b1, 9'd11, "queue match, after the writes");
-    $display("queue match: LEARN, AGE, STATIC_ADD and MOVE decided from the queue, then from the macro");
+    check(macro_writes[2] == writes_before + DEPTH, $sformatf("%0d writes after the starvation, expected %0d",
+                                                              macro_writes[2] - writes_before, DEPTH));
+    expect_key(key_b, 1'b1, last_port, "queue match, after the writes");
+    $display("queue match: a full queue of %0d updates to one key decides, youngest first, then the macro does",
+             DEPTH);
 
     // same-row reuse and write-through, one flow at line rate
     key_c = key_at(5, 77, 49'h1_0000_0000_0c0c);

@@ -1,0 +1,7 @@
+module tb_datapath_depth6;
+
+  tb_datapath #(
+    .DEPTH (6)
+  ) bench ();
+
+endmodule
