@@ -114,3 +114,15 @@ proc report_cells {} {
         [dict get $counts logic] [dict get $areas logic] [dict get $counts macro] [dict get $areas macro] \
         [dict get $counts physical] [dict get $areas physical] $used $core_area]
 }
+
+proc write_reports {directory} {
+    file mkdir $directory
+    report_worst_slack -max
+    report_worst_slack -min
+    report_tns
+    report_cells
+    report_checks -path_delay max -group_path_count 40 -endpoint_path_count 1 -sort_by_slack \
+        -fields {fanout capacitance slew} -digits 1 > $directory/setup_paths.txt
+    report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -sort_by_slack -digits 1 > $directory/hold_paths.txt
+    report_cell_usage -verbose > $directory/cells.txt
+}

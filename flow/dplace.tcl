@@ -18,16 +18,8 @@ check_supplies
 check_constraints
 
 # reports
-set reports $::env(STAGE_DIR)/reports
-file mkdir $reports
+write_reports $::env(STAGE_DIR)/reports
 run_hook dplace_end
-report_worst_slack -max
-report_worst_slack -min
-report_tns
-report_cells
-report_checks -path_delay max -group_path_count 20 -fields {fanout capacitance slew} -digits 1 > $reports/setup_paths.txt
-report_checks -path_delay min -group_path_count 5 -digits 1 > $reports/hold_paths.txt
-report_cell_usage -verbose > $reports/cells.txt
 
 save_stage $::env(STAGE_DIR)
 write_verilog $::env(STAGE_DIR)/$design_top.v

@@ -20,13 +20,10 @@ detailed_placement
 check_placement
 
 estimate_parasitics -placement
-report_worst_slack -max
-report_worst_slack -min
-report_tns
 check_macros
 check_supplies
 check_constraints
-report_cells
+write_reports $::env(STAGE_DIR)/reports
 run_hook place_end
 save_stage $::env(STAGE_DIR)
 write_verilog $::env(STAGE_DIR)/$design_top.v
