@@ -23,7 +23,7 @@ FLOOR_OUT := $(FLOW_BUILD)/floorplan/$(DESIGN_TOP).odb
 PLACE_OUT := $(FLOW_BUILD)/place/$(DESIGN_TOP).odb
 DPLACE_OUT := $(FLOW_BUILD)/dplace/$(DESIGN_TOP).odb
 
-.PHONY: synth floorplan place dplace equiv early check-floorplan check-floorplan-bad flow-ci flow-clean FORCE
+.PHONY: synth floorplan place dplace equiv early check-floorplan check-floorplan-bad flow-checks-bad flow-ci flow-clean FORCE
 synth: $(SYNTH_OUT)
 floorplan: $(FLOOR_OUT)
 place: $(PLACE_OUT)
@@ -88,8 +88,41 @@ check-floorplan-bad: $(FLOW_BUILD)/$(CHECK_STAGE)/$(DESIGN_TOP).odb
 	python3 $(FLOW_ROOT)/scripts/check_floorplan.py --def $(FLOW_BUILD)/$(CHECK_STAGE)/$(DESIGN_TOP).def \
 		--settings $(FLOW_DIR)/settings.tcl --platform $(PLATFORM_DIR) --expect-failures
 
+# each bad input must stop global placement with its own message
+FLOW_BAD := $(FLOW_DIR)/bad
+BAD_CASES := unmatched untimed macro_overlap supply_open
+BAD_SDC_unmatched := $(FLOW_BAD)/unmatched.sdc
+BAD_SDC_untimed := $(FLOW_BUILD)/bad/untimed.sdc
+BAD_HOOKS_macro_overlap := $(FLOW_BAD)/macro_overlap
+BAD_HOOKS_supply_open := $(FLOW_BAD)/supply_open
+BAD_MESSAGE_unmatched := constraint queries match nothing
+BAD_MESSAGE_untimed := parts of the design untimed
+BAD_MESSAGE_macro_overlap := macro placement faults
+BAD_MESSAGE_supply_open := supply pins are unconnected
+
+flow-checks-bad: $(addprefix flow-bad-,$(BAD_CASES))
+
+# the register port's output delays left out
+$(BAD_SDC_untimed): $(SDC_FUNC)
+	@mkdir -p $(@D)
+	sed '/set_output_delay.*register_outputs/d' $< > $@
+
+flow-bad-untimed: $(BAD_SDC_untimed)
+
+flow-bad-%: $(FLOOR_OUT)
+	@mkdir -p $(FLOW_BUILD)/bad/$*
+	@if cd $(FLOW_ROOT) && FLOOR_DIR=$(dir $(FLOOR_OUT)) SDC_FILE=$(or $(BAD_SDC_$*),$(SDC_FUNC)) \
+	    HOOK_DIR=$(or $(BAD_HOOKS_$*),$(FLOW_BUILD)/bad/$*) STAGE_DIR=$(FLOW_BUILD)/bad/$* \
+	    $(PNR_RUN) $(FLOW_DIR)/place.tcl > $(FLOW_BUILD)/bad/$*/log.txt 2>&1; then \
+	    echo "bad input $*: global placement passed"; exit 1; \
+	elif grep -q "$(BAD_MESSAGE_$*)" $(FLOW_BUILD)/bad/$*/log.txt; then \
+	    echo "bad input $*: stopped, $(BAD_MESSAGE_$*)"; \
+	else \
+	    echo "bad input $*: stopped for another reason"; tail -n 5 $(FLOW_BUILD)/bad/$*/log.txt; exit 1; \
+	fi
+
 flow-ci: place equiv early check-floorplan check-floorplan-bad
 
 flow-clean:
 	rm -rf $(FLOW_BUILD)/synth $(FLOW_BUILD)/floorplan $(FLOW_BUILD)/place $(FLOW_BUILD)/dplace \
-		$(FLOW_BUILD)/equiv_* $(FLOW_BUILD)/early
+		$(FLOW_BUILD)/equiv_* $(FLOW_BUILD)/early $(FLOW_BUILD)/bad

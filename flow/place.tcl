@@ -5,6 +5,7 @@ load_stage $::env(FLOOR_DIR)/$design_top.odb
 read_constraints $::env(SDC_FILE)
 set_layer_values
 run_hook place_start
+check_macros
 
 # a quick placement orders the scan chains
 global_placement -skip_io -density $place_density
@@ -20,7 +21,6 @@ detailed_placement
 check_placement
 
 estimate_parasitics -placement
-check_macros
 check_supplies
 check_constraints
 write_reports $::env(STAGE_DIR)/reports
