@@ -504,10 +504,13 @@ and lookups presented before edge 3 give no result. A register request made whil
 is asserted is held, and is performed once core reset has ended. During reg reset ``reg_ack``
 stays low.
 
-A register transfer whose ``reg_req`` is still high when core reset is asserted is performed
-after core reset ends. Its write may then take effect twice, once before the reset (which the
-reset undoes) and once after. Once ``reg_req`` has fallen, the transfer only completes, and a
-core reset then undoes its write like any other.
+A register transfer in progress when core reset is asserted completes. If ``reg_ack`` rises more
+than three ``reg_clk`` cycles after core reset was asserted, the access is performed after core
+reset ends, and a write may take effect twice, once before the reset (which the reset undoes)
+and once after. If ``reg_ack`` rises earlier, the acknowledge may be of the access made before
+the reset, whose write the reset then undoes. The core's acknowledge crosses to ``reg_clk``
+through a two-stage synchronizer and the bridge cannot see a core reset, so the two cases can't
+be told apart inside that window. Software does not access the registers during core reset.
 A transfer in progress when reg reset is asserted is performed once or not at all; if
 ``reg_req`` is still high when reg reset ends, it is performed again as a new transfer. The held
 address and data of the bridge are not reset, so a transfer is never performed with other values
