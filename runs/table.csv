@@ -1,0 +1,7 @@
+run,stage reached,WNS (ps),TNS (ps),hold (ps),overflow,DRC count,area (um2)
+depth4_synthesis,synthesis,3,,,not routed,not routed,5079
+depth4_global_placement,global placement,-30.7,-48.6,26.8,not routed,not routed,5982
+depth4_detailed_placement,detailed placement,43.9,0,26.8,not routed,not routed,5996
+depth6_synthesis,synthesis,3,,,not routed,not routed,5767
+depth6_global_placement,global placement,-58.5,-171.8,8.6,not routed,not routed,6744
+depth6_detailed_placement,detailed placement,42.7,0,10.5,not routed,not routed,6766
