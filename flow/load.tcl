@@ -46,6 +46,9 @@ proc read_constraints {sdc} {
 proc set_layer_values {} {
     source $::platform/setRC.tcl
     set_wire_rc -clock -layer M5
+    # M8 and M9 have no resistance in the platform's values, which stops drop analysis
+    set_layer_rc -layer M8 -resistance $::m8_resistance
+    set_layer_rc -layer M9 -resistance $::m9_resistance
 }
 
 proc save_stage {directory} {
