@@ -23,7 +23,7 @@ FLOOR_OUT := $(FLOW_BUILD)/floorplan/$(DESIGN_TOP).odb
 PLACE_OUT := $(FLOW_BUILD)/place/$(DESIGN_TOP).odb
 DPLACE_OUT := $(FLOW_BUILD)/dplace/$(DESIGN_TOP).odb
 
-.PHONY: synth floorplan place dplace equiv early check-floorplan check-floorplan-bad flow-checks-bad flow-ci flow-clean FORCE
+.PHONY: synth floorplan place dplace equiv early check-floorplan check-floorplan-bad flow-checks-bad layout-picture flow-ci flow-clean FORCE
 synth: $(SYNTH_OUT)
 floorplan: $(FLOOR_OUT)
 place: $(PLACE_OUT)
@@ -120,6 +120,13 @@ flow-bad-%: $(FLOOR_OUT)
 	else \
 	    echo "bad input $*: stopped for another reason"; tail -n 5 $(FLOW_BUILD)/bad/$*/log.txt; exit 1; \
 	fi
+
+# a picture of the placed layout: macros blue, logic green, flops orange, keep-out red, pins yellow
+PICTURE_STAGE ?= dplace
+PYTHON_EXE ?= python3
+layout-picture: $(FLOW_BUILD)/$(PICTURE_STAGE)/$(DESIGN_TOP).odb
+	$(PYTHON_EXE) $(FLOW_DIR)/draw_layout.py $(FLOW_BUILD)/$(PICTURE_STAGE)/$(DESIGN_TOP).def \
+		$(FLOW_BUILD)/$(PICTURE_STAGE)/$(DESIGN_TOP).png $(PLATFORM_DIR)
 
 flow-ci: place equiv early check-floorplan check-floorplan-bad
 
