@@ -20,8 +20,9 @@ set dont_use_cells {
 }
 
 # floorplan
-# The core is 693 rows by 6930 sites (374.22 x 187.11 um), 2:1. The margins are twice as wide on the
-# west and east edges as on the north and south edges, so the die keeps the same 2:1 outline.
+# The macro stack sets the core height: 84 um of north macros, the 15 um mid-channel with its 2 um
+# halos and 84 um of south macros, rounded up to 693 rows. The core is 2:1 at 6930 sites, and the
+# margins are twice as wide on the west and east edges as on the north and south, so the die is 2:1 too.
 set site_name asap7sc7p5t
 set row_height 0.270
 set site_width 0.054
@@ -76,6 +77,7 @@ set tap_distance 25
 set rail_width 0.018
 set m5_strap {0.12 0.072 5.4 0.3}
 set m6_strap {0.288 0.096 5.4 0.513}
+# M6 and M8 both run east-west, so sparse M7 straps join them
 set m7_strap {0.544 0.544 21.6 5.0}
 set m8_strap {1.6 1.6 25.0 3.0}
 set m9_strap {1.6 1.6 25.0 3.0}
