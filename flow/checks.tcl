@@ -125,4 +125,30 @@ proc write_reports {directory} {
         -fields {fanout capacitance slew} -digits 1 > $directory/setup_paths.txt
     report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -sort_by_slack -digits 1 > $directory/hold_paths.txt
     report_cell_usage -verbose > $directory/cells.txt
+    set file [open $directory/macro_paths.txt w]
+    puts $file [macro_paths]
+    close $file
+}
+
+# worst read, crossbar and input paths of every macro
+proc macro_paths {} {
+    set crossbar [get_cells -quiet u_lookup.*]
+    set lines [list [format "%-36s %9s %9s %9s %9s  %s" macro read crossbar input hold "read end"]]
+    foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [[ord::get_db_block] getInsts]] {
+        if {![[$inst getMaster] isBlock]} continue
+        set cell [get_cells [string map {\\ {}} [$inst getName]]]
+        set outputs [get_pins -of_objects $cell -filter "direction == output"]
+        set inputs [get_pins -of_objects $cell -filter "direction == input"]
+        set read [lindex [find_timing_paths -from $outputs -path_delay max -group_path_count 1] 0]
+        set to_crossbar [lindex [find_timing_paths -from $outputs -to $crossbar -path_delay max -group_path_count 1] 0]
+        set setup [lindex [find_timing_paths -to $inputs -path_delay max -group_path_count 1] 0]
+        set hold [lindex [find_timing_paths -to $inputs -path_delay min -group_path_count 1] 0]
+        set values {}
+        foreach path [list $read $to_crossbar $setup $hold] {
+            lappend values [expr {$path eq "" ? "-" : [format %.1f [get_property $path slack]]}]
+        }
+        set end [expr {$read eq "" ? "-" : [get_full_name [get_property $read endpoint]]}]
+        lappend lines [format "%-36s %9s %9s %9s %9s  %s" [get_full_name $cell] {*}$values $end]
+    }
+    join $lines \n
 }

@@ -112,6 +112,71 @@ with the route 3.2 times the straight distance (188 um against 59 um).
      - ``gen_bank[6].u_bank.u_low.u_macro``
      - read-modify-write, read data to ``wd_in``
 
+Read paths by bank pair
+-----------------------
+
+The worst setup slack from each pair's read data, anywhere and into the lookup crossbar, and the
+worst hold into its inputs, from the macro path report after detailed placement. The tightest
+read path of every bank is the same-cycle merge from read data to its own ``wd_in`` or ``ce_in``,
+not the crossbar, which keeps 169 ps or more. Hold is with ideal clocks, before the early macro
+clock branch is built.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pair
+     - worst read (ps)
+     - read to crossbar (ps)
+     - hold into the macros (ps)
+   * - bank 0
+     - +63.4
+     - +168.6
+     - +56.9
+   * - bank 1
+     - +69.0
+     - +220.1
+     - +65.7
+   * - bank 2
+     - +68.5
+     - +210.1
+     - +59.6
+   * - bank 3
+     - +55.6
+     - +218.9
+     - +73.2
+   * - bank 4
+     - +58.0
+     - +339.0
+     - +52.2
+   * - bank 5
+     - +61.5
+     - +314.4
+     - +55.4
+   * - bank 6
+     - +54.8
+     - +335.3
+     - +59.5
+   * - bank 7
+     - +56.2
+     - +319.7
+     - +55.5
+   * - learn age 0
+     - +58.5
+     - none
+     - +139.6
+   * - learn age 1
+     - +61.9
+     - none
+     - +140.7
+   * - learn pair 0
+     - +53.6
+     - none
+     - +105.0
+   * - learn pair 1
+     - +49.6
+     - none
+     - +119.5
+
 At depth 4 the queue match missed by 30.7 ps after global placement, so the two extra entries cost
 about 28 ps there. Repair closes it at both depths. The queue match is the path to watch once the
 clock tree and routing add skew and wire: its row compare could be taken at stage 4, where the bank
