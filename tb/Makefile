@@ -13,7 +13,7 @@ RUNS := workload line_rate neighbour_rows backpressure bad_words aging full_buck
 RESET_RUNS := core_reset reg_reset
 
 RTL := $(addprefix $(ROOT)/,$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ROOT)/design.json))
-MODELS := $(ROOT)/sim/fakeram_256x128.v $(ROOT)/sim/fakeram7_256x32.v
+MODELS := $(ROOT)/sim/fakeram_256x128.v $(ROOT)/sim/fakeram7_256x32.v $(ROOT)/tb/cell_models.sv
 BENCH := $(ROOT)/tb/arles_l2t_tb_pkg.sv $(ROOT)/tb/arles_l2t_tb.sv
 SOURCES := $(MODELS) $(RTL) $(BENCH)
 VERILATE_FLAGS := --binary --timing -Wno-fatal -j $(THREADS) --top-module arles_l2t_tb
