@@ -30,7 +30,7 @@ set_dont_use {
 }
 
 # registers as written
-set_design_rules -same_polarity
+set_design_rules -same_polarity -needed_arms
 set_register_policy keep
 set_keep_registers
 
