@@ -52,17 +52,22 @@ $(RUNS): %: $(BUILD)/runs/%.log
 runs: $(addprefix $(BUILD)/runs/,$(addsuffix .log,$(RUNS)))
 	@for run in $(RUNS); do printf '%-16s %s\n' $$run "$$(grep '^wall' $(BUILD)/runs/$$run.log)"; done
 
-# reset runs from a random start state of the design, in the simulator's own front end
+# reset runs from random and all-ones start states of the design and its macros, in the
+# simulator's own front end
+START_MODULES := arles_l2t fakeram_256x128 fakeram7_256x32
+
 random-start:
-	@test -n '$(call SIM_RANDOM_START,1,arles_l2t)' || \
-	  { echo 'tools/tools.mk defines no SIM_RANDOM_START for a random start state'; exit 1; }
-	mkdir -p $(BUILD)/random
-	cd $(ROOT) && failed=0 && for seed in $(RANDOM_SEEDS); do for run in $(RESET_RUNS); do \
+	@test -n '$(call SIM_RANDOM_START,1,$(START_MODULES))' -a -n '$(call SIM_ONES_START,$(START_MODULES))' || \
+	  { echo 'tools/tools.mk defines no SIM_RANDOM_START or SIM_ONES_START'; exit 1; }
+	@mkdir -p $(BUILD)/random
+	@cd $(ROOT) && failed=0 && for seed in $(RANDOM_SEEDS) ones; do for run in $(RESET_RUNS); do \
 	  log=$(BUILD)/random/$$run.$$seed.log; \
-	  $(SIM) $(SOURCES) --top-module arles_l2t_tb --threads $(THREADS) $(call SIM_RANDOM_START,$$seed,arles_l2t) \
-	    +test=$$run +seed=$$seed +period_ns=$(PERIOD_NS) > $$log 2>&1; \
-	  if grep -q '^BENCH PASS$$' $$log && ! grep -q 'BENCH FAIL' $$log; then echo "$$run seed $$seed passed"; \
-	  else echo "$$run seed $$seed failed, see $$log"; failed=1; fi; \
+	  if [ $$seed = ones ]; then start='$(call SIM_ONES_START,$(START_MODULES))'; draw=1; \
+	  else start='$(call SIM_RANDOM_START,'$$seed',$(START_MODULES))'; draw=$$seed; fi; \
+	  $(SIM) $(SOURCES) --top-module arles_l2t_tb --threads $(THREADS) $$start \
+	    +test=$$run +seed=$$draw +period_ns=$(PERIOD_NS) > $$log 2>&1; \
+	  if grep -q '^BENCH PASS$$' $$log && ! grep -q 'BENCH FAIL' $$log; then echo "$$run from $$seed passed"; \
+	  else echo "$$run from $$seed failed, see $$log"; failed=1; fi; \
 	done; done; exit $$failed
 
 # four instances joined by a model of the chip's stream routing
