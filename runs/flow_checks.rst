@@ -2,8 +2,9 @@ Flow checks on bad inputs
 =========================
 
 Each check that the flow makes through global placement was shown to fail once, on the depth-6
-floorplan, with ``make -f flow/flow.mk flow-checks-bad``. Every case runs the global-placement
-stage with one bad input and passes only if the stage stops with its own message.
+floorplan and again on the depth-5 one, with ``make -f flow/flow.mk flow-checks-bad``. Every case
+runs the global-placement stage with one bad input and passes only if the stage stops with its own
+message.
 
 .. list-table::
    :header-rows: 1

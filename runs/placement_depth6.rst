@@ -1,11 +1,12 @@
 Placement at depth 6
 ====================
 
-The depth-6 netlist was taken through the floorplan, global placement with scan stitching and
-port buffers, and repair with detailed placement, at the slow corner with the functional-mode
-constraints (840 ps, 25 ps setup uncertainty, 5% derates on cells and nets and 10% on the memories).
-Clocks are ideal until the clock tree is built, and wires are estimated from the placement, with
-clock wires on M5.
+This run preceded the rule on unknown values in synthesis, and depth 5 replaced it, as the record
+"Write-queue depth and outline" explains. The depth-6 netlist was taken through the floorplan,
+global placement with scan stitching and port buffers, and repair with detailed placement, at the
+slow corner with the functional-mode constraints (840 ps, 25 ps setup uncertainty, 5% derates on
+cells and nets and 10% on the memories). Clocks are ideal until the clock tree is built, and wires
+are estimated from the placement, with clock wires on M5.
 
 .. list-table::
    :header-rows: 1

@@ -24,7 +24,26 @@ synthesis estimate.
    * - total functional
      - 35,484
 
-The same RTL was then synthesized at the other legal depths, and depths 4 and 6 were taken
+Unknown values after power-up
+-----------------------------
+
+Synthesis warned that in runs from power-up the cells give x at ``lookup_result_hit`` where the RTL
+has a value, because both arms of a choice agree while its select is unknown. The first select
+named is ``buffer_half`` of the mirror bank's write buffer, which has no reset, with 81 more
+registers behind it::
+
+   Warning: [FLOW-064] rtl/l2t_mirror_bank.sv:290: in runs from power-up the cells give x at
+   lookup_result_hit and 2 more where the text has a value, as both arms of a choice agree
+
+Synthesis now builds such choices as gates where its own runs need them. With that rule it reported
+x at ``learn_ready`` and 22 more outputs in the first build, and rebuilt those choices, so the
+netlist knows after reset what the RTL knows. The rule costs about 10% more cells at each depth.
+A reset on the registers that choose, in the RTL, would save those cells.
+
+Depth
+-----
+
+The same RTL was synthesized at every legal depth with this rule, and depths 5 and 6 were taken
 through detailed placement. Placement adds port buffers and repair buffers, about 14% of the
 synthesized count.
 
@@ -35,37 +54,38 @@ synthesized count.
      - synthesis
      - after detailed placement
    * - 3
-     - 33,234
-     - not placed (about 37,900 at 14%)
+     - 34,933
+     - not placed (about 39,800 at 14%)
    * - 4
-     - 35,484
-     - 40,454
+     - 38,912
+     - not placed (about 44,400 at 14%)
    * - 5
-     - 38,009
-     - not placed (about 43,300 at 14%)
+     - 42,364
+     - 48,115
    * - 6
-     - 40,589
-     - 45,591
+     - 44,720
+     - 51,323
 
-Depth 3 comes out larger than depth 4 because its queue pointers do not wrap at a power of two.
-Depth 6 is nearest the planned 48,000 functional cells, so the flow synthesizes with
-``WRITE_QUEUE_DEPTH = 6``. Taps and end caps (11,983 cells, 349 um2) are counted apart, and no
-fill or decap is inserted before routing.
+Depth 3 comes out larger for its size than the others because its queue pointers do not wrap at
+a power of two. Depth 5 is nearest the planned 48,000 functional cells, so the flow synthesizes
+with ``WRITE_QUEUE_DEPTH = 5``. Before the rule on unknown values, depth 6 had been the choice
+(45,591 placed cells against 40,454 at depth 4). Taps and end caps (11,983 cells, 349 um2) are
+counted apart, and no fill or decap is inserted before routing.
 
 Outline
 -------
 
-At depth 6 the placed cells take 6,766 um2 and the macros 28,792 um2. At 52% this would ask for a
-core of 68,400 um2, or 369.8 x 184.9 um at 2:1. The macro stack fixes the core height instead:
+At depth 5 the placed cells take 6,937 um2 and the macros 28,792 um2. At 52% this would ask for a
+core of 68,700 um2, or 370.7 x 185.3 um at 2:1. The macro stack fixes the core height instead:
 84 um of north macros, the 15 um mid-channel with its two 2 um halos and 84 um of south macros
 need 187 um, which rounds up to 693 rows (187.11 um). The core is therefore kept at 6,930 sites by
 693 rows (374.22 x 187.11 um, 70,020 um2), and the die at 378.54 x 189.27 um with margins of 2.16 um
-on the west and east edges and 1.08 um on the north and south edges. Cells and macros fill 50.8% of
+on the west and east edges and 1.08 um on the north and south edges. Cells and macros fill 51.0% of
 the core after detailed placement, against 52% in the plan.
 
 Open
 ----
 
-The top's default ``WRITE_QUEUE_DEPTH`` in the RTL is still 4. The flow passes 6 to synthesis and
-to the equivalence reference, but a check that reads the RTL with its defaults will compare a depth-4
-design with a depth-6 netlist until the default follows.
+The top's default ``WRITE_QUEUE_DEPTH`` in the RTL is still 4. The flow passes 5 to synthesis and
+to the equivalence reference, but a check that reads the RTL with its defaults will compare a
+depth-4 design with a depth-5 netlist until the default follows.

@@ -5,3 +5,9 @@ depth4_detailed_placement,detailed placement,43.9,0,26.8,not routed,not routed,5
 depth6_synthesis,synthesis,3,,,not routed,not routed,5767
 depth6_global_placement,global placement,-58.5,-171.8,8.6,not routed,not routed,6744
 depth6_detailed_placement,detailed placement,42.7,0,10.5,not routed,not routed,6766
+depth6_arms_synthesis,synthesis,1,,,not routed,not routed,6316
+depth6_arms_global_placement,global placement,-60.6,-381.3,16.3,not routed,not routed,7426
+depth6_arms_detailed_placement,detailed placement,45.5,0,16.2,not routed,not routed,7411
+depth5_arms_synthesis,synthesis,0,,,not routed,not routed,5925
+depth5_arms_global_placement,global placement,-88.1,-1513.9,13.6,not routed,not routed,6942
+depth5_arms_detailed_placement,detailed placement,57.2,0,13.6,not routed,not routed,6937
