@@ -128,7 +128,7 @@ layout-picture: $(FLOW_BUILD)/$(PICTURE_STAGE)/$(DESIGN_TOP).odb
 	$(PYTHON_EXE) $(FLOW_DIR)/draw_layout.py $(FLOW_BUILD)/$(PICTURE_STAGE)/$(DESIGN_TOP).def \
 		$(FLOW_BUILD)/$(PICTURE_STAGE)/$(DESIGN_TOP).png $(PLATFORM_DIR)
 
-flow-ci: place equiv early check-floorplan check-floorplan-bad
+flow-ci: place equiv early check-floorplan check-floorplan-bad flow-checks-bad
 
 flow-clean:
 	rm -rf $(FLOW_BUILD)/synth $(FLOW_BUILD)/floorplan $(FLOW_BUILD)/place $(FLOW_BUILD)/dplace \
