@@ -594,6 +594,7 @@ MUTATIONS = {
     "pin_on_wrong_edge": ("pins", lambda design, settings: design["pins"]["lookup_key[0]"].update(
         at=(design["die"][2], design["pins"]["lookup_key[0]"]["at"][1]))),
     "chain_broken": ("chains", lambda design, settings: break_chain(design)),
+    "chain_ends_on_crossing": ("chains", lambda design, settings: cross_chain_tail(design)),
     "signal_on_m8": ("layers", lambda design, settings: next(iter(design["nets"].values()))["layers"].add("M8")),
     "macros_doubled": ("utilization", lambda design, settings: double_macros(design)),
 }
@@ -621,6 +622,25 @@ def break_chain(design):
         if len(kept) != len(net["connections"]):
             net["connections"] = kept
             return
+
+
+def cross_chain_tail(design):
+    pins_of = {}
+    for name, net in design["nets"].items():
+        for inst, pin in net["connections"]:
+            pins_of.setdefault(inst, {})[pin] = name
+    net = design["pins"]["scan_out[15]"]["net"]
+    for _ in range(8):
+        driver = next((inst, pin) for inst, pin in design["nets"][net]["connections"] if pin in ("QN", "Y"))
+        if driver[1] == "QN":
+            break
+        net = pins_of[driver[0]]["A"]
+    tail = driver[0]
+    source = next(name for name, component in sorted(design["components"].items())
+                  if component["master"].startswith("SDFH") and name != tail and "u_reg_bridge" not in name)
+    old, new = pins_of[tail]["D"], pins_of[source]["QN"]
+    design["nets"][old]["connections"].remove((tail, "D"))
+    design["nets"][new]["connections"].append((tail, "D"))
 
 
 def double_macros(design):
