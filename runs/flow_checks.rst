@@ -33,11 +33,12 @@ A false path to an output port, tried first as the untimed case, did not count a
 endpoint in the timer's setup check, so that case now leaves the delays out instead.
 
 The floorplan and scan check was run on the placed layout with ``make -f flow/flow.mk
-check-floorplan-bad``, which applies eleven mutations to the layout in memory and requires each to be
-caught by the matching part of the check: a macro turned to R90, a north macro flipped to MX, a cell
-moved into the keep-out, the M3 blockage of the keep-out dropped, an M2 rail drawn through the
-keep-out, two stream pins swapped, a lookup pin moved to the east edge, a chain broken at one scan
-input, the tail of the ``reg_clk`` chain rewired to sample a ``core_clk`` flop, a signal wire on M8,
-and every macro doubled. All eleven were caught.
+check-floorplan-bad``, which applies twelve mutations to the layout in memory and requires each to
+be caught by the matching part of the check: a macro turned to R90, a north macro flipped to MX, a
+cell moved into the keep-out, the M3 blockage of the keep-out dropped, an M2 rail drawn through the
+keep-out, a signal wire on M3 drawn through it, two stream pins swapped, a lookup pin moved to the
+east edge, a chain broken at one scan input, the tail of the ``reg_clk`` chain rewired to sample a
+``core_clk`` flop, a signal wire on M8, and every macro doubled. All twelve were caught.
 
-Not covered by a mutation: signal wires below M6 in the keep-out, which exist only after routing.
+Signal wires exist only after routing, so the keep-out's wire rule has been seen to fail on the
+mutation alone, not yet on a routed layout.

@@ -181,7 +181,7 @@ On this layout the flow found every constraint query matched and every endpoint 
 macros legal, and every supply pin connected with both grids joined. The floorplan check passed
 (outline 378.54 x 189.27 um, keep-out clear, 714 pins on their edges with the north spans in order,
 10 facing pairs, chains of 519 or 520 flops on ``core_clk`` and 83 on ``reg_clk``), and caught all
-eleven of its mutations. The netlists after global and after detailed placement were proved equal to
+twelve of its mutations. The netlists after global and after detailed placement were proved equal to
 the RTL with ``scan_en`` held at 0. The early sign-off run on the DEF after global placement passed
 lock, placement (taps), constrained, exceptions and sdc, in the functional and shift modes.
 

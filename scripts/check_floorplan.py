@@ -590,6 +590,9 @@ MUTATIONS = {
     "rail_in_keepout": ("keepout", lambda design, settings: design["special"].append(
         ("VDD", "POWER", "M2", [settings["keepout_center_x"] * design["dbu"] - 5000, settings["keepout_center_y"] * design["dbu"],
                                 settings["keepout_center_x"] * design["dbu"] + 5000, settings["keepout_center_y"] * design["dbu"] + 18], None))),
+    "wire_in_keepout": ("keepout", lambda design, settings: next(iter(design["nets"].values()))["shapes"].append(
+        ("M3", [settings["keepout_center_x"] * design["dbu"], settings["keepout_center_y"] * design["dbu"] - 5000,
+                settings["keepout_center_x"] * design["dbu"] + 18, settings["keepout_center_y"] * design["dbu"] + 5000], None))),
     "north_pins_swapped": ("pins", lambda design, settings: swap_pins(design, "stream_in1_data[3]", "stream_in1_data[4]")),
     "pin_on_wrong_edge": ("pins", lambda design, settings: design["pins"]["lookup_key[0]"].update(
         at=(design["die"][2], design["pins"]["lookup_key[0]"]["at"][1]))),
