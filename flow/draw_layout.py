@@ -12,8 +12,8 @@ COLOURS = {"die": 0x808080, "macro": 0x3050c0, "logic": 0x30a030, "flop": 0xd080
 
 def main():
     def_file, png, platform = sys.argv[1:4]
-    design = check_floorplan.read_def(def_file)
     masters, vias = check_floorplan.read_lefs(platform)
+    design = check_floorplan.read_def(def_file, vias)
     placed = check_floorplan.Checker(design, None, masters, vias)
     layout = db.Layout()
     layout.dbu = 1.0 / design["dbu"]

@@ -104,19 +104,8 @@ def statements(lines):
     return [part.strip() for part in text.split(";") if part.strip()]
 
 
-def points(tokens):
-    found, index = [], 0
-    while index < len(tokens):
-        if tokens[index] == "(":
-            found.append((tokens[index + 1], tokens[index + 2]))
-            index += 4
-        else:
-            index += 1
-    return found
-
-
-def read_def(path):
-    design = {"rows": [], "pins": {}, "components": {}, "blockages": [], "special": [], "nets": {}, "vias": {}}
+def read_def(path, lef_vias):
+    design = {"all_vias": dict(lef_vias), "rows": [], "pins": {}, "components": {}, "blockages": [], "special": [], "nets": {}, "vias": {}}
     section, collected = None, []
     sections = {"PINS", "COMPONENTS", "BLOCKAGES", "SPECIALNETS", "NETS", "VIAS"}
     with open(path) as handle:
@@ -156,6 +145,7 @@ def parse_section(design, section, entries):
             if tokens[0] != "-":
                 continue
             design["vias"][tokens[1]] = set(re.findall(r"\bM\d+\b", entry))
+            design["all_vias"][tokens[1]] = design["vias"][tokens[1]]
         elif section == "PINS":
             if tokens[0] != "-":
                 continue
@@ -193,7 +183,7 @@ def parse_section(design, section, entries):
                 raise Fault(f"unparsed special net: {entry[:80]}")
             use = re.search(r"\+ USE (\w+)", entry)
             kind = use.group(1) if use else ""
-            for layer, box, via in wires(entry):
+            for layer, box, via in wires(entry, design["all_vias"]):
                 design["special"].append((tokens[1], kind, layer, box, via))
         elif section == "NETS":
             if tokens[0] != "-":
@@ -202,34 +192,51 @@ def parse_section(design, section, entries):
             head = entry.split("+", 1)[0]
             connections = [(a.replace("\\", ""), b.replace("\\", ""))
                            for a, b in re.findall(r"\( (\S+) (\S+) \)", head)]
-            shapes = wires(entry)
+            shapes = wires(entry, design["all_vias"])
             layers = {via or layer for layer, box, via in shapes}
             design["nets"][name] = {"connections": connections, "layers": layers, "shapes": shapes}
 
 
-def wires(entry):
+def wires(entry, vias):
     shapes = []
-    for wire in re.split(r"\+ ROUTED | NEW ", entry)[1:]:
-        parts = wire.split()
-        layer = parts[0]
-        width = float(parts[1]) if len(parts) > 1 and re.fullmatch(r"\d+", parts[1]) else 0.0
-        rect = re.search(r"\+ RECT \( (-?\d+) (-?\d+) (-?\d+) (-?\d+) \)", wire)
-        if rect:
-            shapes.append((layer, [float(x) for x in rect.groups()], None))
-            continue
-        resolved, last = [], (0.0, 0.0)
-        for x, y in points(parts):
-            point = (last[0] if x == "*" else float(x), last[1] if y == "*" else float(y))
-            resolved.append(point)
-            last = point
-        half = width / 2
-        for start, end in zip(resolved, resolved[1:]):
-            shapes.append((layer, [min(start[0], end[0]) - half, min(start[1], end[1]) - half,
-                                   max(start[0], end[0]) + half, max(start[1], end[1]) + half], None))
-        trailing = parts[-1] if parts and parts[-1] not in (")", ";") and not parts[-1].startswith("+") else None
-        if trailing and not re.fullmatch(r"-?\d+", trailing) and resolved:
-            x, y = resolved[-1]
-            shapes.append((layer, [x, y, x, y], trailing))
+    for wire in re.split(r"\+ ROUTED | NEW |\+ FIXED |\+ COVER ", entry)[1:]:
+        tokens = wire.split()
+        layer, index, width, last = tokens[0], 1, 0.0, None
+        if index < len(tokens) and re.fullmatch(r"\d+", tokens[index]):
+            width = float(tokens[index])
+            index += 1
+        while index < len(tokens):
+            token = tokens[index]
+            if token in ("(", "VIRTUAL"):
+                start = index + 1 if token == "(" else index + 2
+                close = tokens.index(")", start)
+                x, y = tokens[start], tokens[start + 1]
+                point = (last[0] if x == "*" else float(x), last[1] if y == "*" else float(y))
+                if last is not None and token == "(":
+                    half = width / 2
+                    shapes.append((layer, [min(last[0], point[0]) - half, min(last[1], point[1]) - half,
+                                           max(last[0], point[0]) + half, max(last[1], point[1]) + half], None))
+                last, index = point, close + 1
+            elif token == "RECT":
+                close = tokens.index(")", index)
+                box = [float(value) for value in tokens[index + 2:index + 6]]
+                if last is not None:
+                    box = [last[0] + box[0], last[1] + box[1], last[0] + box[2], last[1] + box[3]]
+                shapes.append((layer, box, None))
+                index = close + 1
+            elif token == "+":
+                index += 3 if index + 1 < len(tokens) and tokens[index + 1] == "SHAPE" else 2
+            elif token == "MASK":
+                index += 2
+            elif re.fullmatch(r"-?[\d.]+|[NSEW]|F[NSEW]", token):
+                index += 1
+            else:
+                if last is not None:
+                    shapes.append((layer, [last[0], last[1], last[0], last[1]], token))
+                metals = sorted(vias.get(token, set()), key=lambda name: layer_number(name) or 0)
+                if layer in metals and len(metals) == 2:
+                    layer = metals[1] if metals[0] == layer else metals[0]
+                index += 1
     return shapes
 
 
@@ -662,7 +669,7 @@ def main():
     try:
         settings = read_settings(args.settings, args.platform)
         masters, lef_vias = read_lefs(args.platform)
-        design = read_def(args.def_file)
+        design = read_def(args.def_file, lef_vias)
         checker = Checker(design, settings, masters, lef_vias)
         faults = checker.run()
     except (Fault, OSError, KeyError, ValueError, IndexError, StopIteration) as error:
