@@ -11,3 +11,4 @@ depth6_arms_detailed_placement,detailed placement,45.5,0,16.2,not routed,not rou
 depth5_arms_synthesis,synthesis,0,,,not routed,not routed,5925
 depth5_arms_global_placement,global placement,-88.1,-1513.9,13.6,not routed,not routed,6942
 depth5_arms_detailed_placement,detailed placement,57.2,0,13.6,not routed,not routed,6937
+depth5_routing_trial,detailed routing without a clock tree,-67.9,-518.9,,0,0,6937
