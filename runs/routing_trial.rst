@@ -4,8 +4,8 @@ Routing trial on the placed layout
 The depth-5 database after detailed placement was routed once by hand, without a clock tree and
 without any repair after global routing, to see the keep-out and layer rules of the floorplan
 check on real wires and to foresee what the later stages meet. This is not a stage of the flow.
-Global routing reported no congestion, and detailed routing ended with no violations after its
-ninth iteration (8,664 after the first). The floorplan check passed on the routed DEF: no wire or via
+Global routing reported no congestion, and detailed routing reached no violations at its
+eighth iteration (8,664 after the first). The floorplan check passed on the routed DEF: no wire or via
 below M6 lies in the keep-out, and no signal net uses M8 or M9.
 
 Timing on global-route parasitics fell from +57.2 ps to -67.9 ps (TNS -518.9 ps). The clock was still
@@ -50,5 +50,5 @@ The 8:1 bucket select and the queue match spend more on wire than the 150 ps tha
 budget allows for up to 200 um, and their routes run about twice the straight distance. The write
 buffer's half select (``buffer_half``), which steers the same-row write-through into stage 6, and
 the stage-5 bank number, which steers the select, both fan out to all 256 bits of the bucket.
-Repair after global routing, the clock tree's early macro branch and the RTL changes named in the
-record of the depth-5 placement are the means left. Nothing here was repaired or re-run.
+Repair after global routing, the clock tree's early macro branch and the RTL changes named in
+"Placement at depth 5" are the means left. Nothing here was repaired or re-run.
