@@ -6,7 +6,8 @@ select can be unknown after power-up built as gates, taken through the floorplan
 with scan stitching and port buffers, and repair with detailed placement. Timing is at the slow
 corner with the functional-mode constraints (840 ps, 25 ps setup uncertainty, 5% derates on cells
 and nets and 10% on the memories). Clocks are ideal until the clock tree is built, and wires are
-estimated from the placement, with clock wires on M5.
+estimated from the placement, with clock wires on M5. Repair keeps 80 ps in hand, as the routing
+trial found (see below).
 
 .. list-table::
    :header-rows: 1
@@ -16,7 +17,7 @@ estimated from the placement, with clock wires on M5.
      - detailed placement
    * - WNS (ps)
      - -88.1
-     - +57.2
+     - +78.7
    * - TNS (ps)
      - -1513.9
      - 0
@@ -25,23 +26,21 @@ estimated from the placement, with clock wires on M5.
      - +13.6
    * - functional cells
      - 48,812
-     - 48,115
+     - 48,571
    * - cell area (um2)
      - 6,942
-     - 6,937
+     - 6,985
    * - utilization, cells and macros over the core
      - 0.510
-     - 0.510
+     - 0.511
    * - SLVT share of the cells
      - 9.6%
-     - 13.4%
+     - 17.6%
 
-Repair reported::
-
-   [INFO RSZ-0094] Found 78 endpoints with setup violations.
-   [INFO RSZ-0059] Removed 1998 buffers.
-   [INFO RSZ-0040] Inserted 920 buffers.
-   [INFO RSZ-0051] Resized 33826 instances: 5598 up, 0 up match, 2938 down, 25290 VT
+Repair, aiming at 80 ps of slack, found 2,552 ends under that aim, removed 1,875 buffers and
+inserted 1,195, and resized 27,502 cells, 18,222 of them to another threshold voltage. It left
+some ends under the aim, and none under zero. The repair counts stand in the router's log excerpts
+beside the tools.
 
 Worst paths
 -----------
@@ -87,24 +86,24 @@ same cycle. To bank 7 it runs 317 um for 228 um of distance, and the timer put 3
      - from
      - to
      - RTL
-   * - +57.2
-     - ``gen_bank[0].u_bank.stage5_remainder[38]``
-     - ``u_lookup.stage6_match_port[5]``
-     - queue match, bank to crossbar
-   * - +59.5
-     - ``u_registers.gen_counter[7].count[0]``
-     - ``u_registers.gen_counter[7].count[31]``
-     - 32-bit event counter
-   * - +60.1
-     - ``u_merge.gen_stream[1].slot0[4]``
-     - ``u_merge.gen_credit[3].credit[1]``
+   * - +78.7
+     - ``u_merge.gen_stream[3].slot0[6]``
+     - ``u_merge.gen_credit[1].credit[1]``
      - update merge, head to bank credit
-   * - +61.7
-     - ``gen_bank[2].u_bank.u_low.u_macro``
-     - ``gen_bank[2].u_bank.u_high.u_macro``
+   * - +87.6
+     - ``gen_bank[0].u_bank.u_high.u_macro``
+     - ``gen_bank[0].u_bank.u_low.u_macro``
      - read-modify-write, read data to ``wd_in``
+   * - +89.9
+     - ``u_learn.u_pair1_high.u_macro``
+     - ``u_learn.message_count[1]``
+     - learn engine, read data to the message count
+   * - +93.0
+     - ``u_merge.gen_stream[3].slot0[6]``
+     - ``u_merge.gen_credit[4].credit[1]``
+     - update merge, head to bank credit
 
-Repair closes every path with 57 ps to spare, but the global-placement figures show where wire
+Repair closes every path with 79 ps to spare, but the global-placement figures show where wire
 will be lost again once the tree and the routes are in: the same-row flag and the queue match both
 cross the die in one cycle with logic at the far end. The flag could be decoded into the bank's
 arbitration before it leaves the spine, or registered per bank with the key at stage 3, and the
@@ -126,53 +125,53 @@ not the crossbar. Hold is with ideal clocks, before the early macro clock branch
      - read to crossbar (ps)
      - hold into the macros (ps)
    * - bank 0
-     - +64.0
-     - +124.3
-     - +74.3
+     - +87.6
+     - +140.4
+     - +64.5
    * - bank 1
-     - +76.9
-     - +247.2
-     - +56.8
+     - +96.6
+     - +224.8
+     - +55.9
    * - bank 2
-     - +61.7
-     - +200.8
-     - +61.5
+     - +98.4
+     - +189.5
+     - +54.4
    * - bank 3
-     - +79.4
-     - +162.6
+     - +103.4
+     - +210.5
      - +63.9
    * - bank 4
-     - +77.5
-     - +173.4
-     - +69.9
+     - +103.3
+     - +196.7
+     - +64.5
    * - bank 5
-     - +82.7
-     - +100.7
-     - +66.6
+     - +92.6
+     - +129.1
+     - +61.4
    * - bank 6
-     - +63.3
-     - +293.2
-     - +56.0
+     - +100.8
+     - +280.3
+     - +55.9
    * - bank 7
-     - +66.9
-     - +233.1
+     - +91.2
+     - +220.8
      - +61.8
    * - learn age 0
-     - +68.8
+     - +107.0
      - none
-     - +145.3
+     - +145.8
    * - learn age 1
-     - +76.4
+     - +104.3
      - none
-     - +141.2
+     - +134.7
    * - learn pair 0
-     - +65.8
+     - +99.8
      - none
-     - +144.7
+     - +146.0
    * - learn pair 1
-     - +64.2
+     - +89.9
      - none
-     - +149.0
+     - +139.5
 
 Checks
 ------

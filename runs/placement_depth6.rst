@@ -36,12 +36,8 @@ are estimated from the placement, with clock wires on M5.
      - 6.2%
      - 9.2%
 
-Repair reported::
-
-   [INFO RSZ-0094] Found 6 endpoints with setup violations.
-   [INFO RSZ-0059] Removed 1073 buffers.
-   [INFO RSZ-0040] Inserted 743 buffers.
-   [INFO RSZ-0051] Resized 22459 instances: 4125 up, 0 up match, 2185 down, 16149 VT
+Repair found 6 ends that missed, removed 1,073 buffers and inserted 743, and resized 22,459
+cells, 16,149 of them to another threshold voltage.
 
 Worst paths
 -----------

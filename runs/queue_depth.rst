@@ -27,16 +27,13 @@ synthesis estimate.
 Unknown values after power-up
 -----------------------------
 
-Synthesis warned that in runs from power-up the cells give x at ``lookup_result_hit`` where the RTL
-has a value, because both arms of a choice agree while its select is unknown. The first select
-named is ``buffer_half`` of the mirror bank's write buffer, which has no reset, with 81 more
-registers behind it::
+Synthesis warned that in runs from power-up the cells give x at ``lookup_result_hit`` and two more
+outputs where the RTL has a value, because both arms of a choice agree while its select is unknown.
+The first select named is ``buffer_half`` of the mirror bank's write buffer (``l2t_mirror_bank``,
+the write buffer block), which has no reset, with 81 more registers behind it.
 
-   Warning: [FLOW-064] rtl/l2t_mirror_bank.sv:290: in runs from power-up the cells give x at
-   lookup_result_hit and 2 more where the text has a value, as both arms of a choice agree
-
-Synthesis now builds such choices as gates where its own runs need them. With that rule it reported
-x at ``learn_ready`` and 22 more outputs in the first build, and rebuilt those choices, so the
+Synthesis now builds such choices as gates where its own runs need them. With that rule its first build
+showed x at ``learn_ready`` and 22 more points (19 at depth 5), and rebuilt those choices, so the
 netlist knows after reset what the RTL knows. The rule costs about 10% more cells at each depth.
 A reset on the registers that choose, in the RTL, would save those cells.
 

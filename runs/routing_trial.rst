@@ -50,5 +50,36 @@ The 8:1 bucket select and the queue match spend more on wire than the 150 ps tha
 budget allows for up to 200 um, and their routes run about twice the straight distance. The write
 buffer's half select (``buffer_half``), which steers the same-row write-through into stage 6, and
 the stage-5 bank number, which steers the select, both fan out to all 256 bits of the bucket.
+
+Placement repair then kept a margin in hand for the wire to come. The same netlist was repaired
+with 40 ps and with 80 ps of margin and routed globally again, with no congestion reported either
+time. The 80 ps margin cost 456 cells (1%) and 48 um2, and took the worst slack at global routing
+from -67.9 to -40.2 ps and its TNS to a seventh, so the flow now keeps 80 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - repair margin (ps)
+     - WNS after detailed placement (ps)
+     - WNS at global routing (ps)
+     - TNS at global routing (ps)
+     - functional cells
+   * - 0
+     - +57.2
+     - -67.9
+     - -518.9
+     - 48,115
+   * - 40
+     - +73.0
+     - -50.1
+     - -281.6
+     - 48,167
+   * - 80
+     - +78.7
+     - -40.2
+     - -77.4
+     - 48,571
+
 Repair after global routing, the clock tree's early macro branch and the RTL changes named in
-"Placement at depth 5" are the means left. Nothing here was repaired or re-run.
+"Placement at depth 5" are the means left for the rest. Only the first of these layouts was routed
+in detail, and none was repaired after global routing.

@@ -10,5 +10,9 @@ depth6_arms_global_placement,global placement,-60.6,-381.3,16.3,not routed,not r
 depth6_arms_detailed_placement,detailed placement,45.5,0,16.2,not routed,not routed,7411
 depth5_arms_synthesis,synthesis,0,,,not routed,not routed,5925
 depth5_arms_global_placement,global placement,-88.1,-1513.9,13.6,not routed,not routed,6942
-depth5_arms_detailed_placement,detailed placement,57.2,0,13.6,not routed,not routed,6937
-depth5_routing_trial,detailed routing without a clock tree,-67.9,-518.9,,0,0,6937
+depth5_arms_margin0_detailed_placement,detailed placement,57.2,0,13.6,not routed,not routed,6937
+depth5_arms_margin0_routing_trial,detailed routing without a clock tree (timing at global routing),-67.9,-518.9,,0,0,6937
+depth5_arms_margin40_detailed_placement,detailed placement,73.0,0,13.6,not routed,not routed,6961
+depth5_arms_margin40_global_route_trial,global routing without a clock tree,-50.1,-281.6,,0,not routed,6961
+depth5_arms_margin80_detailed_placement,detailed placement,78.7,0,13.6,not routed,not routed,6985
+depth5_arms_margin80_global_route_trial,global routing without a clock tree,-40.2,-77.4,,0,not routed,6985
