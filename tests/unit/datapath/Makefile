@@ -2,7 +2,7 @@ include ../../../tools/tools.mk
 
 ROOT      := $(abspath ../../..)
 HERE      := $(ROOT)/tests/unit/datapath
-BUILD     := $(ROOT)/build/unit_datapath
+BUILD     ?= $(ROOT)/build/unit_datapath
 PYTHON    ?= python3
 VERILATOR ?= verilator
 CPUS      ?= 0-1
@@ -22,7 +22,7 @@ VERILATOR_BUILD := --binary --assert -j 2 --build-jobs 2 -Wno-fatal
 
 all: lint sim verilate
 
-DEPTHS    := 3 6
+DEPTHS    := 3 5 6
 
 sim: $(BUILD)/tb_update_merge.sim.pass $(BUILD)/tb_datapath.sim.pass $(DEPTHS:%=$(BUILD)/tb_datapath_depth%.sim.pass)
 verilate: $(BUILD)/tb_update_merge.verilator.pass $(BUILD)/tb_datapath.verilator.pass
