@@ -78,6 +78,7 @@ proc check_constraints {} {
         if {![llength $names]} { lappend faults $heading }
         foreach name $names {
             if {[string match "*missing set_input_delay*" $heading] && $name in $::asynchronous_inputs} continue
+            if {[string match "*unconstrained endpoints*" $heading] && $name in $::unread_inputs} continue
             lappend faults "$heading $name"
         }
     }
@@ -151,4 +152,13 @@ proc macro_paths {} {
         lappend lines [format "%-36s %9s %9s %9s %9s  %s" [get_full_name $cell] {*}$values $end]
     }
     join $lines \n
+}
+
+# setup and hold at each corner, in ps
+proc report_corner_slack {label} {
+    foreach corner $::corners {
+        puts [format "slack at %s, %s: setup %.1f, hold %.1f" $label $corner \
+            [worst_slack -max -scene $corner] [worst_slack -min -scene $corner]]
+    }
+    puts [format "slack at %s: setup TNS %.1f" $label [total_negative_slack -max]]
 }

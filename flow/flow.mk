@@ -22,12 +22,18 @@ SYNTH_OUT := $(FLOW_BUILD)/synth/$(DESIGN_TOP).v
 FLOOR_OUT := $(FLOW_BUILD)/floorplan/$(DESIGN_TOP).odb
 PLACE_OUT := $(FLOW_BUILD)/place/$(DESIGN_TOP).odb
 DPLACE_OUT := $(FLOW_BUILD)/dplace/$(DESIGN_TOP).odb
+CTS_OUT := $(FLOW_BUILD)/cts/$(DESIGN_TOP).odb
+ROUTE_OUT := $(FLOW_BUILD)/route/$(DESIGN_TOP).odb
+GDS_OUT := $(FLOW_BUILD)/final/$(DESIGN_TOP).gds
 
-.PHONY: synth floorplan place dplace equiv early check-floorplan check-floorplan-bad flow-checks-bad layout-picture flow-ci flow-clean FORCE
+.PHONY: synth floorplan place dplace cts route final signoff signoff-slack equiv early check-floorplan check-floorplan-bad flow-checks-bad layout-picture flow-ci flow-clean FORCE
 synth: $(SYNTH_OUT)
 floorplan: $(FLOOR_OUT)
 place: $(PLACE_OUT)
 dplace: $(DPLACE_OUT)
+cts: $(CTS_OUT)
+route: $(ROUTE_OUT)
+final: $(GDS_OUT)
 
 # A stage runs again when the content of its inputs changes: each stamp holds their hashes and
 # the settings given on the command line, and is rewritten only when that text changes.
@@ -69,6 +75,59 @@ $(FLOW_BUILD)/dplace/inputs.sha: $(PLACE_OUT) $(SDC_FUNC) $(FLOW_SCRIPTS) $(FLOW
 
 $(DPLACE_OUT): $(FLOW_BUILD)/dplace/inputs.sha
 	$(call run_stage,repair and detailed placement,PLACE_DIR=$(dir $(PLACE_OUT)) SDC_FILE=$(SDC_FUNC) STAGE_DIR=$(@D) $(PNR_RUN) $(FLOW_DIR)/dplace.tcl)
+
+$(FLOW_BUILD)/cts/inputs.sha: $(DPLACE_OUT) $(SDC_FUNC) $(FLOW_SCRIPTS) $(FLOW_HOOKS) \
+		$(addprefix $(FLOW_DIR)/,cts.tcl clock.tcl repair.sdc) FORCE
+	$(call write_stamp,)
+
+$(CTS_OUT): $(FLOW_BUILD)/cts/inputs.sha
+	$(call run_stage,clock tree and repair,DPLACE_DIR=$(dir $(DPLACE_OUT)) SDC_FILE=$(SDC_FUNC) STAGE_DIR=$(@D) $(PNR_RUN) $(FLOW_DIR)/cts.tcl)
+
+$(FLOW_BUILD)/route/inputs.sha: $(CTS_OUT) $(SDC_FUNC) $(FLOW_SCRIPTS) $(FLOW_HOOKS) \
+		$(addprefix $(FLOW_DIR)/,route.tcl clock.tcl repair.sdc) FORCE
+	$(call write_stamp,)
+
+$(ROUTE_OUT): $(FLOW_BUILD)/route/inputs.sha
+	$(call run_stage,routing,CTS_DIR=$(dir $(CTS_OUT)) SDC_FILE=$(SDC_FUNC) STAGE_DIR=$(@D) $(PNR_RUN) $(FLOW_DIR)/route.tcl)
+
+# final views: the routed DEF, netlist and parasitics, the GDS merged by the open layout viewer, a picture
+# The memories have no drawn layout in the platform, so they keep their abstracts in the GDS.
+PYTHON_EXE ?= python3
+CELL_GDS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+LAYOUT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
+
+$(FLOW_BUILD)/final/inputs.sha: $(ROUTE_OUT) $(FLOW_DIR)/gds.py $(FLOW_DIR)/layout_image.py FORCE
+	$(call write_stamp,)
+
+$(GDS_OUT): $(FLOW_BUILD)/final/inputs.sha
+	@for kind in def v spef; do cp $(FLOW_BUILD)/route/$(DESIGN_TOP).$$kind $(@D)/; done
+	$(call run_stage,GDS merge,$(PYTHON_EXE) $(FLOW_DIR)/gds.py --def $(@D)/$(DESIGN_TOP).def \
+		--tech $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(LAYOUT_LEFS) --cells $(CELL_GDS) \
+		--allow-empty 'fakeram*' --out $@.part && mv $@.part $@)
+	@grep "^gds:" $(@D)/log.txt
+	QT_QPA_PLATFORM=offscreen $(PYTHON_EXE) $(FLOW_DIR)/layout_image.py $@ $(@D)/$(DESIGN_TOP).png \
+		$(PLATFORM_DIR)/KLayout/asap7.lyp
+
+# The whole sign-off run, after the project's own checks on the final layout. Checks of other parts
+# of the project join as they get make targets; one that is still missing is named and fails the target.
+PROJECT_CHECKS ?= scan-shift four-state
+SIGNOFF_BUILD = $(patsubst $(FLOW_ROOT)/%,%,$(FLOW_BUILD))
+signoff: final
+	$(MAKE) -f $(FLOW_DIR)/flow.mk check-floorplan CHECK_STAGE=route
+	$(MAKE) -f $(FLOW_DIR)/flow.mk equiv EQUIV_STAGE=route
+	@missing=""; for check in $(PROJECT_CHECKS); do \
+	    if $(MAKE) -C $(FLOW_ROOT) -n $$check > /dev/null 2>&1; then $(MAKE) -C $(FLOW_ROOT) $$check || exit 1; \
+	    else missing="$$missing $$check"; fi; \
+	done; \
+	cd $(FLOW_ROOT) && signoff run signoff/$(DESIGN_TOP).toml -D build=$(SIGNOFF_BUILD) --out $(FLOW_BUILD)/signoff; \
+	verdict=$$?; \
+	if [ -n "$$missing" ]; then echo "not run, no make target:$$missing"; exit 1; fi; exit $$verdict
+
+# slack and electrical checks alone, between layouts
+signoff-slack: final
+	cd $(FLOW_ROOT) && signoff run signoff/$(DESIGN_TOP).toml -D build=$(SIGNOFF_BUILD) --only slack,electrical \
+		--out $(FLOW_BUILD)/signoff_slack
 
 # equivalence of the placed netlist with the RTL; only a proof passes
 equiv: $(FLOW_BUILD)/$(EQUIV_STAGE)/$(DESIGN_TOP).odb $(SYNTH_OUT)

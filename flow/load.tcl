@@ -9,7 +9,15 @@ proc run_hook {name} {
 
 read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] { read_lef $lef }
-foreach lib $slow_libs { read_liberty $lib }
+# later stages time the slow and fast corners together
+if {[info exists corners]} {
+    define_corners {*}$corners
+    foreach corner $corners {
+        foreach lib [set ${corner}_libs] { read_liberty -corner $corner $lib }
+    }
+} else {
+    foreach lib $slow_libs { read_liberty $lib }
+}
 
 proc load_netlist {netlist} {
     read_verilog $netlist

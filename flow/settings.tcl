@@ -4,6 +4,7 @@ set platform $::env(PLATFORM_DIR)
 # libraries
 set tech_lef $platform/lef/asap7_tech_1x_201209.lef
 set cell_lefs [lmap vt {L R SL} { set _ $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef }]
+set macro_cells {fakeram_256x128 fakeram7_256x32}
 set macro_lefs [list $platform/lef/fakeram_256x128.lef $platform/lef/fakeram7_256x32.lef]
 set slow_libs {}
 foreach vt {LVT RVT SLVT} {
@@ -13,6 +14,9 @@ foreach vt {LVT RVT SLVT} {
     }
 }
 lappend slow_libs $platform/lib/NLDM/fakeram_256x128.lib $platform/lib/NLDM/fakeram7_256x32.lib
+# the memories have one view, which serves every corner
+set fast_libs [lmap lib $slow_libs { string map {_SS_ _FF_} $lib }]
+set typical_libs [lmap lib $slow_libs { string map {_SS_ _TT_} $lib }]
 set dont_use_cells {
     *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DHL* DLL* SDFL*
     DFF*_ASAP7_75t_R DFF*_ASAP7_75t_SL SDF*_ASAP7_75t_R SDF*_ASAP7_75t_SL
@@ -87,10 +91,12 @@ set m9_resistance 8.9e-3
 
 # constraints
 set asynchronous_inputs {core_rst_n reg_rst_n}
+# the register map is word addressed, so the byte address bits are never read
+set unread_inputs {reg_addr[0] reg_addr[1]}
 
 # routing layers
 set signal_layers M2-M7
-set clock_layers M4-M7
+set clock_layers M5-M7
 
 # scan
 set scan_flop_swap {DFFHQNx1_ASAP7_75t_L SDFHx1_ASAP7_75t_L DFFHQNx2_ASAP7_75t_L SDFHx2_ASAP7_75t_L DFFHQNx3_ASAP7_75t_L SDFHx3_ASAP7_75t_L}
@@ -106,3 +112,26 @@ set place_density 0.60
 # Repair keeps 80 ps in hand, because the crossbar paths lost about 125 ps to wire between the
 # placement estimate and global routing in a routing trial.
 set setup_margin 80
+
+# clock tree
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_max_skew 25
+set clock_max_slew 60
+# The macros hang on the register tree where it arrives 90 ps before the flops' mean at the slow
+# corner, which is about 50 ps at the fast one. That covers their flat 50 ps of hold without buffers.
+set macro_clock_pin clk
+set macro_clock_offset 90
+set macro_clock_reach 80
+set macro_clock_buffer BUFx8_ASAP7_75t_L
+set macro_clock_buffer_delay 25
+set macro_clock_wire_delay 0.1
+
+# repair after the tree
+set hold_margin 10
+
+# routing
+set route_setup_margin 20
+set route_iterations 64
+set filler_cells {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+set extraction_rules $platform/rcx_patterns.rules

@@ -1,0 +1,225 @@
+# clock arrival at a pin, midway between early and late, in ps
+proc clock_arrival {pin corner {edge r}} {
+    with_output_to_variable text { report_arrival -scene $corner -digits 3 $pin }
+    foreach line [split $text \n] {
+        if {[regexp {\(\S+ \^\) r ([-0-9.]+):([-0-9.]+)} $line -> early late]} {
+            return [expr {($early + $late) / 2.0}]
+        }
+    }
+    return ""
+}
+
+proc macro_instances {} {
+    set macros {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] isBlock]} { lappend macros $inst }
+    }
+    lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $macros
+}
+
+proc sta_pin {iterm} {
+    get_pins [string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]
+}
+
+# The macros leave the clock net while the tree is built, so that the tree builder neither puts
+# them on a tree of their own nor balances them with the flops.
+proc detach_macro_clocks {pin_name} {
+    set detached {}
+    foreach inst [macro_instances] {
+        set iterm [$inst findITerm $pin_name]
+        lappend detached [$inst getName] [[$iterm getNet] getName]
+        $iterm disconnect
+    }
+    return $detached
+}
+
+# buffers of the register tree below the clock port, with their output nets
+proc clock_tree_buffers {root_net} {
+    set block [ord::get_db_block]
+    set found {}
+    set nets [list [$block findNet $root_net]]
+    while {[llength $nets]} {
+        set next {}
+        foreach net $nets {
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set inst [$iterm getInst]
+                if {![string match BUF* [[$inst getMaster] getName]]} continue
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend found $output
+                        lappend next [$output getNet]
+                    }
+                }
+            }
+        }
+        set nets $next
+    }
+    return $found
+}
+
+# Each macro clock pin gets a buffer of its own beside the pin, because the pin's 25 fF would slow
+# whatever tree net it joined. The buffer is fed from the tree net that arrives nearest to the flops'
+# mean arrival less the offset, among those driven within reach. The buffer and its wire are charged
+# at fixed values, which the table written afterwards checks.
+proc attach_macro_clocks {pin_name root_net offset reach buffer_master buffer_ps wire_ps_per_um} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set master [[ord::get_db] findMaster $buffer_master]
+    estimate_parasitics -placement
+    set target [expr {[mean_register_arrival $root_net slow] - $offset}]
+    set points {}
+    foreach output [clock_tree_buffers $root_net] {
+        set arrival [clock_arrival [sta_pin $output] slow]
+        if {$arrival eq ""} continue
+        lassign [$output getAvgXY] ok x y
+        lappend points [list $output $arrival $x $y]
+    }
+    set hung {}
+    puts [format "macro clock: %d tree nets, target arrival %.1f ps at the slow corner" [llength $points] $target]
+    set index 0
+    foreach inst [macro_instances] {
+        set iterm [$inst findITerm $pin_name]
+        lassign [$iterm getAvgXY] ok pin_x pin_y
+        set box [$inst getBBox]
+        set step [expr {round(($::macro_halo + 1.0) * $dbu)}]
+        set buffer_x [expr {$pin_x - [$box xMin] < [$box xMax] - $pin_x ? $pin_x - $step - [$master getWidth] : $pin_x + $step}]
+        set best ""
+        set best_error 1e9
+        foreach point $points {
+            lassign $point output arrival x y
+            set distance [expr {(abs($x - $buffer_x) + abs($y - $pin_y)) / double($dbu)}]
+            if {$distance > $reach} continue
+            set error [expr {abs($arrival + $buffer_ps + $wire_ps_per_um * $distance - $target)}]
+            if {$error < $best_error} {
+                set best_error $error
+                set best $point
+            }
+        }
+        if {$best eq ""} { error "no tree net within $reach um of [$inst getName]" }
+        set buffer [odb::dbInst_create $block $master macro_clock_buffer_$index]
+        set net [odb::dbNet_create $block macro_clock_$index]
+        $net setSigType CLOCK
+        $buffer setLocation $buffer_x [expr {$pin_y - $pin_y % round($::row_height * $dbu)}]
+        $buffer setPlacementStatus PLACED
+        foreach buffer_pin [$buffer getITerms] {
+            if {[$buffer_pin isInputSignal]} { $buffer_pin connect [[lindex $best 0] getNet] }
+            if {[$buffer_pin isOutputSignal]} { $buffer_pin connect $net }
+        }
+        $iterm connect $net
+        lappend hung [list $inst $buffer $points]
+        incr index
+    }
+    global_connect
+    detailed_placement
+    estimate_parasitics -placement
+
+    # second pass, with the delay from the tree net to each pin as measured
+    foreach entry $hung {
+        lassign $entry inst buffer candidates
+        set iterm [$inst findITerm $pin_name]
+        set input [lindex [lmap pin [$buffer getITerms] { expr {[$pin isInputSignal] ? $pin : [continue]} }] 0]
+        set source_net [$input getNet]
+        set source_arrival ""
+        foreach point $points {
+            if {[[lindex $point 0] getNet] eq $source_net} { set source_arrival [lindex $point 1] }
+        }
+        set local [expr {[clock_arrival [sta_pin $iterm] slow] - $source_arrival}]
+        lassign [$buffer getLocation] buffer_x buffer_y
+        set best ""
+        set best_error 1e9
+        foreach point $points {
+            lassign $point output arrival x y
+            set distance [expr {(abs($x - $buffer_x) + abs($y - $buffer_y)) / double($dbu)}]
+            if {$distance > $reach} continue
+            set error [expr {abs($arrival + $local - $target)}]
+            if {$error < $best_error} {
+                set best_error $error
+                set best $point
+            }
+        }
+        if {[[lindex $best 0] getNet] ne $source_net} {
+            $input disconnect
+            $input connect [[lindex $best 0] getNet]
+        }
+    }
+    global_connect
+    detailed_placement
+    estimate_parasitics -placement
+}
+
+# flops of a clock, without macros and clock gates
+proc register_clock_pins {clock} {
+    set pins {}
+    foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+        set cell [get_property $pin instance]
+        set cell_name [get_property [get_property $cell liberty_cell] name]
+        if {$cell_name in $::macro_cells || [string match ICG* $cell_name]} continue
+        lappend pins $pin
+    }
+    return $pins
+}
+
+proc mean_register_arrival {clock corner} {
+    set values [lmap pin [register_clock_pins $clock] { clock_arrival $pin $corner }]
+    set values [lsearch -all -inline -not $values ""]
+    expr {[tcl::mathop::+ {*}$values] / [llength $values]}
+}
+
+# Arrivals of the macro clock pins and of the flops, at each corner, in ps. The sign-off check of the
+# tree counts only the flops, so the macros' offset is judged here.
+proc clock_arrival_table {file_name pin_name root_net corners} {
+    file mkdir [file dirname $file_name]
+    set file [open $file_name w]
+    set flop_pins [register_clock_pins $root_net]
+    puts $file [format "%-40s %-6s %9s %9s %9s %9s" item corner arrival offset min max]
+    foreach corner $corners {
+        set values [lmap pin $flop_pins { clock_arrival $pin $corner }]
+        set values [lsearch -all -inline -not $values ""]
+        set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+        set low [tcl::mathfunc::min {*}$values]
+        set high [tcl::mathfunc::max {*}$values]
+        set ::clock_summary($corner) [list $mean [expr {$high - $low}] [llength $values]]
+        puts $file [format "%-40s %-6s %9.1f %9s %9.1f %9.1f" "flops ([llength $values])" $corner $mean - $low $high]
+        set offsets {}
+        foreach inst [macro_instances] {
+            set arrival [clock_arrival [sta_pin [$inst findITerm $pin_name]] $corner]
+            lappend offsets [expr {$mean - $arrival}]
+            puts $file [format "%-40s %-6s %9.1f %9.1f" [$inst getName] $corner $arrival [expr {$mean - $arrival}]]
+        }
+        set ::macro_offset($corner) [list [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]
+        puts [format "clock at %s: flops %d, mean %.1f ps, skew %.1f ps, macro offset %.1f to %.1f ps" $corner \
+            [llength $values] $mean [expr {$high - $low}] {*}$::macro_offset($corner)]
+    }
+    close $file
+}
+
+proc instance_names {} {
+    set names [dict create]
+    foreach inst [[ord::get_db_block] getInsts] { dict set names [$inst getName] 1 }
+    return $names
+}
+
+# buffers added since the given names, on the way into macro inputs
+proc count_macro_input_buffers {before} {
+    set counted [dict create]
+    foreach inst [macro_instances] {
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+            set net [$iterm getNet]
+            while {$net ne "NULL"} {
+                set driver ""
+                foreach other [$net getITerms] {
+                    if {[$other isOutputSignal]} { set driver [$other getInst] }
+                }
+                if {$driver eq "" || [dict exists $before [$driver getName]] || [dict exists $counted [$driver getName]]} break
+                dict set counted [$driver getName] 1
+                set net NULL
+                foreach input [$driver getITerms] {
+                    if {[$input isInputSignal]} { set net [$input getNet] }
+                }
+            }
+        }
+    }
+    dict size $counted
+}

@@ -1,0 +1,50 @@
+set corners {slow fast}
+source [file dirname [info script]]/load.tcl
+source $::env(FLOW_DIR)/checks.tcl
+source $::env(FLOW_DIR)/clock.tcl
+
+load_stage $::env(DPLACE_DIR)/$design_top.odb
+read_constraints $::env(SDC_FILE)
+set_layer_values
+set_routing_layers -signal $signal_layers -clock $clock_layers
+run_hook cts_start
+
+# register tree, with the macros off the clock net
+detach_macro_clocks $macro_clock_pin
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+    -max_skew $clock_max_skew -max_slew $clock_max_slew
+set_propagated_clock [all_clocks]
+set ::clock_tree_built 1
+
+# early branch for the macros
+attach_macro_clocks $macro_clock_pin core_clk $macro_clock_offset $macro_clock_reach \
+    $macro_clock_buffer $macro_clock_buffer_delay $macro_clock_wire_delay
+clock_arrival_table $::env(STAGE_DIR)/clock_tree.txt $macro_clock_pin core_clk $corners
+
+# port budgets now count from the tree, and shift paths are repaired too
+read_constraints $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+read_sdc $::env(FLOW_DIR)/repair.sdc
+
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+set before_hold [instance_names]
+repair_timing -hold -hold_margin $hold_margin
+puts "hold buffers on macro inputs: [count_macro_input_buffers $before_hold]"
+detailed_placement
+check_placement
+
+estimate_parasitics -placement
+check_macros
+check_supplies
+# the checks and reports go by the sign-off constraints alone
+read_constraints $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+check_constraints
+clock_arrival_table $::env(STAGE_DIR)/reports/clock_arrivals.txt $macro_clock_pin core_clk $corners
+write_reports $::env(STAGE_DIR)/reports
+run_hook cts_end
+
+save_stage $::env(STAGE_DIR)
+write_verilog $::env(STAGE_DIR)/$design_top.v
