@@ -72,7 +72,7 @@ module arles_l2t #(
   // lookup pipeline
   logic [7:0]        bank_lookup_valid;
   logic [7:0]        bank_lookup_row;
-  logic              bank_lookup_same_row;
+  logic [7:0]        bank_lookup_same_row;
   logic [48:0]       bank_lookup_remainder;
   logic [7:0][255:0] bank_bucket;
   logic [7:0][1:0]   bank_bucket_load;
@@ -150,7 +150,7 @@ module arles_l2t #(
       .scan_en          (scan_en),
       .lookup_valid     (bank_lookup_valid[bank]),
       .lookup_row       (bank_lookup_row),
-      .lookup_same_row  (bank_lookup_same_row),
+      .lookup_same_row  (bank_lookup_same_row[bank]),
       .lookup_remainder (bank_lookup_remainder),
       .bucket           (bank_bucket[bank]),
       .bucket_load      (bank_bucket_load[bank]),

@@ -11,7 +11,7 @@ module l2t_lookup (
 
   output logic [7:0]       bank_lookup_valid,
   output logic [7:0]       bank_lookup_row,
-  output logic             bank_lookup_same_row,
+  output logic [7:0]       bank_lookup_same_row,
   output logic [48:0]      bank_lookup_remainder,
 
   input  logic [7:0][255:0] bank_bucket,
@@ -63,7 +63,7 @@ module l2t_lookup (
 
   // stage 3, key at the crossbar
   logic [7:0]  stage3_bank_valid;
-  logic        stage3_same_row;
+  logic [7:0]  stage3_same_row;
   logic [2:0]  stage3_bank;
   logic [7:0]  stage3_row;
   logic [48:0] stage3_remainder;
@@ -71,14 +71,17 @@ module l2t_lookup (
 
   assign stage3_valid = |stage3_bank_valid;
 
+  // one same-row flag per bank, so that each flop can be placed near its own bank's arbitration
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       stage3_bank_valid <= '0;
-      stage3_same_row <= 1'b0;
+      stage3_same_row <= '0;
     end else begin
-      for (int bank = 0; bank < 8; bank++)
+      for (int bank = 0; bank < 8; bank++) begin
         stage3_bank_valid[bank] <= stage2_valid && stage2_hashed[2:0] == 3'(bank);
-      stage3_same_row <= stage2_valid && stage3_valid && stage2_hashed[10:0] == {stage3_row, stage3_bank};
+        stage3_same_row[bank] <= stage2_valid && stage2_hashed[2:0] == 3'(bank) && stage3_bank_valid[bank] &&
+                                 stage2_hashed[10:3] == stage3_row;
+      end
     end
   end
 
