@@ -120,7 +120,7 @@ module l2t_lookup (
     stage5_remainder <= stage4_remainder;
   end
 
-  assign bank_lookup_remainder = stage4_remainder;
+  assign bank_lookup_remainder = stage3_remainder;
 
   // stage 6, bucket and queue match through the 8:1 select
   logic [255:0] selected_bucket;

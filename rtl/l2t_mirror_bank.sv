@@ -94,12 +94,24 @@ module l2t_mirror_bank #(
     stage4_row <= lookup_row;
   end
 
-  // stage 5, key for the queue match
-  logic        stage5_read;
-  logic        stage5_clear;
+  // stage 4 key for the queue match
   logic        key_clk;
-  logic [7:0]  stage5_row;
-  logic [48:0] stage5_remainder;
+  logic [48:0] stage4_remainder;
+
+  l2t_clock_gate u_key_gate (
+    .clk         (clk),
+    .enable      (lookup_valid),
+    .test_enable (scan_en),
+    .gated_clk   (key_clk)
+  );
+
+  always_ff @(posedge key_clk) begin
+    stage4_remainder <= lookup_remainder;
+  end
+
+  // stage 5 mode
+  logic stage5_read;
+  logic stage5_clear;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -109,18 +121,6 @@ module l2t_mirror_bank #(
       stage5_read <= stage4_read;
       stage5_clear <= stage4_clear;
     end
-  end
-
-  l2t_clock_gate u_key_gate (
-    .clk         (clk),
-    .enable      (stage4_read || stage4_reuse || stage4_clear),
-    .test_enable (scan_en),
-    .gated_clk   (key_clk)
-  );
-
-  always_ff @(posedge key_clk) begin
-    stage5_row <= stage4_row;
-    stage5_remainder <= lookup_remainder;
   end
 
   // write queue, oldest in entry 0
@@ -182,19 +182,57 @@ module l2t_mirror_bank #(
       queue_release <= retire;
   end
 
-  // queue match at stage 5, the youngest match wins
+  // queue match, the youngest match wins
+  // the compare runs at stage 4 against the queue as it will stand after the macro edge, so the
+  // word arriving on the lane at that edge is compared on its own and the head retired at that
+  // edge is masked, and stage 5 only presents the registered result
+  logic                         stage4_lookup;
+  logic                         lane_match;
+  logic [WRITE_QUEUE_DEPTH-1:0] entry_match;
+  logic                         next_match;
+  logic [2:0]                   next_operation;
+  logic [8:0]                   next_port;
+  logic                         next_hit;
+
+  assign stage4_lookup = stage4_read || stage4_reuse || stage4_clear;
+  assign lane_match = lane_valid && lane_row == stage4_row && lane_remainder == stage4_remainder;
+
   always_comb begin
-    match = 1'b0;
-    match_hit = 1'b0;
-    match_port = entries[0].port;
-    for (int index = 0; index < WRITE_QUEUE_DEPTH; index++) begin
-      if (index < int'(count) && entries[index].row == stage5_row && entries[index].remainder == stage5_remainder) begin
-        match = 1'b1;
-        match_hit = entries[index].operation == LEARN || entries[index].operation == MOVE ||
-                    entries[index].operation == STATIC_ADD;
-        match_port = entries[index].port;
+    for (int index = 0; index < WRITE_QUEUE_DEPTH; index++)
+      entry_match[index] = index < int'(count) && !(index == 0 && retire) &&
+                           entries[index].row == stage4_row && entries[index].remainder == stage4_remainder;
+  end
+
+  always_comb begin
+    next_match = lane_match;
+    next_operation = lane_operation;
+    next_port = lane_port;
+    if (!lane_match) begin
+      for (int index = 0; index < WRITE_QUEUE_DEPTH; index++) begin
+        if (entry_match[index]) begin
+          next_match = 1'b1;
+          next_operation = entries[index].operation;
+          next_port = entries[index].port;
+        end
       end
     end
+  end
+
+  assign next_hit = next_operation == LEARN || next_operation == MOVE || next_operation == STATIC_ADD;
+
+  // zero unless this bank holds the stage 5 lookup
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      match <= 1'b0;
+      match_hit <= 1'b0;
+    end else begin
+      match <= stage4_lookup && next_match;
+      match_hit <= stage4_lookup && next_match && next_hit;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    match_port <= stage4_lookup && next_match ? next_port : '0;
   end
 
   // macros, low half ways 0 and 1, high half ways 2 and 3

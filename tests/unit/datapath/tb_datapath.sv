@@ -298,6 +298,68 @@ module tb_datapath #(
     end
   end
 
+  // queue match against a cycle-exact reference, the stage 5 key against the queue of its cycle
+  int match_compares = 0;
+  int match_found = 0;
+  int match_lane = 0;
+  int match_retired = 0;
+
+  for (genvar bank = 0; bank < 8; bank++) begin : gen_match_probe
+    logic        owner;
+    logic [7:0]  key_row;
+    logic [48:0] key_remainder;
+    logic        lane_equal;
+    logic        head_retired;
+
+    always @(posedge core_clk) begin
+      owner <= dut.gen_bank[bank].u_bank.stage4_lookup;
+      key_row <= dut.gen_bank[bank].u_bank.stage4_row;
+      key_remainder <= dut.gen_bank[bank].u_bank.stage4_remainder;
+      lane_equal <= dut.gen_bank[bank].u_bank.lane_valid &&
+                    dut.gen_bank[bank].u_bank.lane_row == dut.gen_bank[bank].u_bank.stage4_row &&
+                    dut.gen_bank[bank].u_bank.lane_remainder == dut.gen_bank[bank].u_bank.stage4_remainder;
+      head_retired <= dut.gen_bank[bank].u_bank.retire && dut.gen_bank[bank].u_bank.count != 0 &&
+                      dut.gen_bank[bank].u_bank.entries[0].row == dut.gen_bank[bank].u_bank.stage4_row &&
+                      dut.gen_bank[bank].u_bank.entries[0].remainder == dut.gen_bank[bank].u_bank.stage4_remainder;
+    end
+
+    always @(negedge core_clk) begin
+      logic       expected_match;
+      logic       expected_hit;
+      logic [8:0] expected_port;
+      if (dut.core_rst_sync_n === 1'b1 && owner === 1'b1 && !$isunknown(dut.gen_bank[bank].u_bank.count)) begin
+        expected_match = 1'b0;
+        expected_hit = 1'b0;
+        expected_port = 9'd0;
+        for (int index = 0; index < DEPTH; index++) begin
+          if (index < int'(dut.gen_bank[bank].u_bank.count) &&
+              dut.gen_bank[bank].u_bank.entries[index].row == key_row &&
+              dut.gen_bank[bank].u_bank.entries[index].remainder == key_remainder) begin
+            expected_match = 1'b1;
+            expected_hit = dut.gen_bank[bank].u_bank.entries[index].operation inside {LEARN, MOVE, STATIC_ADD};
+            expected_port = dut.gen_bank[bank].u_bank.entries[index].port;
+          end
+        end
+        check(dut.gen_bank[bank].u_bank.match === expected_match &&
+              dut.gen_bank[bank].u_bank.match_hit === expected_hit &&
+              (!expected_match || dut.gen_bank[bank].u_bank.match_port === expected_port),
+              $sformatf("bank %0d queue match %b hit %b port %0d, the queue of the cycle gives %b %b %0d", bank,
+                        dut.gen_bank[bank].u_bank.match, dut.gen_bank[bank].u_bank.match_hit,
+                        dut.gen_bank[bank].u_bank.match_port, expected_match, expected_hit, expected_port));
+        match_compares++;
+        if (expected_match)
+          match_found++;
+        if (lane_equal)
+          match_lane++;
+        if (head_retired)
+          match_retired++;
+      end else if (dut.core_rst_sync_n === 1'b1 && owner === 1'b0) begin
+        check(dut.gen_bank[bank].u_bank.match === 1'b0 && dut.gen_bank[bank].u_bank.match_hit === 1'b0,
+              $sformatf("bank %0d presents a queue match without a stage 5 lookup", bank));
+      end
+    end
+  end
+
   // a way as stored in the macros
   function automatic logic [63:0] stored_way(input int bank, input int row, input int way);
     logic [127:0] half;
@@ -694,6 +756,9 @@ module tb_datapath #(
     $display("reset: 10 flows across the end of the clear, from its start and from each of its last 4 cycles, all miss, one read each");
 
     check(mirror_errors == 0, $sformatf("%0d mirror errors", mirror_errors));
+    check(match_lane > 0 && match_retired > 0, "the queue match reference saw no lane word or no retired head");
+    $display("queue match reference: %0d stage 5 lookups, %0d matched, %0d with the key arriving on the lane, %0d with the head retired",
+             match_compares, match_found, match_lane, match_retired);
     if (errors == 0) begin
       $display("PASS tb_datapath");
     end else begin
