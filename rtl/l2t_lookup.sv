@@ -64,7 +64,6 @@ module l2t_lookup (
   // stage 3, key at the crossbar
   logic [7:0]  stage3_bank_valid;
   logic [7:0]  stage3_same_row;
-  logic [2:0]  stage3_bank;
   logic [7:0]  stage3_row;
   logic [48:0] stage3_remainder;
   logic        stage3_valid;
@@ -86,7 +85,6 @@ module l2t_lookup (
   end
 
   always_ff @(posedge clk) begin
-    stage3_bank <= stage2_hashed[2:0];
     stage3_row <= stage2_hashed[10:3];
     stage3_remainder <= stage2_hashed[59:11];
   end
@@ -97,10 +95,8 @@ module l2t_lookup (
 
   // stages 4 and 5, bank address and macro read
   logic        stage4_valid;
-  logic [2:0]  stage4_bank;
   logic [48:0] stage4_remainder;
   logic        stage5_valid;
-  logic [2:0]  stage5_bank;
   logic [48:0] stage5_remainder;
 
   always_ff @(posedge clk) begin
@@ -114,17 +110,16 @@ module l2t_lookup (
   end
 
   always_ff @(posedge clk) begin
-    stage4_bank <= stage3_bank;
     stage4_remainder <= stage3_remainder;
-    stage5_bank <= stage4_bank;
     stage5_remainder <= stage4_remainder;
   end
 
   assign bank_lookup_remainder = stage3_remainder;
 
-  // stage 6, bucket and queue match through the 8:1 select
+  // stage 6, bucket and queue match from the bank that holds the stage 5 lookup
   logic [255:0] selected_bucket;
   logic [1:0]   bucket_load;
+  logic [8:0]   selected_port;
   logic         bucket_low_clk;
   logic         bucket_high_clk;
   logic         stage6_valid;
@@ -137,8 +132,17 @@ module l2t_lookup (
   logic         stage6_match_hit;
   logic [8:0]   stage6_match_port;
 
-  assign selected_bucket = bank_bucket[stage5_bank];
-  assign bucket_load = {2{stage5_valid}} & bank_bucket_load[stage5_bank];
+  // every other bank presents zeros, so an OR selects
+  always_comb begin
+    selected_bucket = '0;
+    bucket_load = '0;
+    selected_port = '0;
+    for (int bank = 0; bank < 8; bank++) begin
+      selected_bucket = selected_bucket | bank_bucket[bank];
+      bucket_load = bucket_load | bank_bucket_load[bank];
+      selected_port = selected_port | bank_match_port[bank];
+    end
+  end
 
   // a reused bucket holds, so each half loads only when read or written through
   l2t_clock_gate u_bucket_low_gate (
@@ -174,10 +178,23 @@ module l2t_lookup (
 
   always_ff @(posedge clk) begin
     stage6_remainder <= stage5_remainder;
-    stage6_empty <= bank_bucket_empty[stage5_bank];
-    stage6_match <= bank_match[stage5_bank];
-    stage6_match_hit <= bank_match_hit[stage5_bank];
-    stage6_match_port <= bank_match_port[stage5_bank];
+    stage6_empty <= |bank_bucket_empty;
+    stage6_match <= |bank_match;
+    stage6_match_hit <= |bank_match_hit;
+    stage6_match_port <= selected_port;
+  end
+
+  // at most one bank presents a stage 5 lookup
+  logic [7:0] bank_present;
+
+  always_comb begin
+    for (int bank = 0; bank < 8; bank++)
+      bank_present[bank] = |bank_bucket_load[bank] || bank_bucket_empty[bank] || bank_match[bank];
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n)
+      assert ($onehot0(bank_present));
   end
 
   // stage 7, remainder compare and hit select

@@ -415,19 +415,28 @@ module l2t_mirror_bank #(
   end
 
   // bucket to stage 6, with the half written at the reuse edge in place of its copy
-  logic write_through;
+  // both selects are registered, and the bucket is zero unless this bank holds the stage 5
+  // lookup, so the crossbar only ORs the banks
+  logic through;
+  logic through_low;
+  logic through_high;
+
+  assign through = write_enable && stage4_reuse && stage4_row == address;
 
   always_ff @(posedge clk) begin
-    if (!rst_n)
-      write_through <= 1'b0;
-    else
-      write_through <= write_now && stage4_reuse && stage4_row == address;
+    if (!rst_n) begin
+      through_low <= 1'b0;
+      through_high <= 1'b0;
+    end else begin
+      through_low <= through && !write_half;
+      through_high <= through && write_half;
+    end
   end
 
-  assign bucket[127:0] = write_through && !buffer_half ? buffer_data : read_low;
-  assign bucket[255:128] = write_through && buffer_half ? buffer_data : read_high;
-  assign bucket_load[0] = stage5_read || (write_through && buffer_found && !buffer_half);
-  assign bucket_load[1] = stage5_read || (write_through && buffer_found && buffer_half);
+  assign bucket[127:0] = ({128{stage5_read}} & read_low) | ({128{through_low}} & buffer_data);
+  assign bucket[255:128] = ({128{stage5_read}} & read_high) | ({128{through_high}} & buffer_data);
+  assign bucket_load[0] = stage5_read || through_low;
+  assign bucket_load[1] = stage5_read || through_high;
   assign bucket_empty = stage5_clear;
 
   // mirror error, an update that finds no way
