@@ -60,8 +60,8 @@ proc clock_tree_buffers {root_net} {
 
 # Each macro clock pin gets a buffer of its own beside the pin, because the pin's 25 fF would slow
 # whatever tree net it joined. The buffer is fed from the tree net that arrives nearest to the flops'
-# mean arrival less the offset, among those driven within reach. The buffer and its wire are charged
-# at fixed values, which the table written afterwards checks.
+# mean arrival less the offset, among those driven within reach. The first choice charges the buffer
+# and its wire at fixed values.
 proc attach_macro_clocks {pin_name root_net offset reach buffer_master buffer_ps wire_ps_per_um} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
@@ -107,45 +107,54 @@ proc attach_macro_clocks {pin_name root_net offset reach buffer_master buffer_ps
             if {[$buffer_pin isOutputSignal]} { $buffer_pin connect $net }
         }
         $iterm connect $net
-        lappend hung [list $inst $buffer $points]
+        lappend hung [list $inst $buffer]
         incr index
     }
     global_connect
     detailed_placement
     estimate_parasitics -placement
 
-    # second pass, with the delay from the tree net to each pin as measured
-    foreach entry $hung {
-        lassign $entry inst buffer candidates
-        set iterm [$inst findITerm $pin_name]
-        set input [lindex [lmap pin [$buffer getITerms] { expr {[$pin isInputSignal] ? $pin : [continue]} }] 0]
-        set source_net [$input getNet]
-        set source_arrival ""
-        foreach point $points {
-            if {[[lindex $point 0] getNet] eq $source_net} { set source_arrival [lindex $point 1] }
-        }
-        set local [expr {[clock_arrival [sta_pin $iterm] slow] - $source_arrival}]
-        lassign [$buffer getLocation] buffer_x buffer_y
-        set best ""
-        set best_error 1e9
-        foreach point $points {
-            lassign $point output arrival x y
-            set distance [expr {(abs($x - $buffer_x) + abs($y - $buffer_y)) / double($dbu)}]
-            if {$distance > $reach} continue
-            set error [expr {abs($arrival + $local - $target)}]
-            if {$error < $best_error} {
-                set best_error $error
-                set best $point
+    # Three more passes go by the delays as measured. The buffers load the upper tree, which then
+    # arrives later, so the target and the tree's arrivals are measured again in each pass.
+    for {set pass 0} {$pass < 3} {incr pass} {
+        set target [expr {[mean_register_arrival $root_net slow] - $offset}]
+        set points [lmap point $points {
+            lreplace $point 1 1 [clock_arrival [sta_pin [lindex $point 0]] slow]
+        }]
+        foreach entry $hung {
+            lassign $entry inst buffer
+            set iterm [$inst findITerm $pin_name]
+            set input [lindex [lmap pin [$buffer getITerms] { expr {[$pin isInputSignal] ? $pin : [continue]} }] 0]
+            set source_net [$input getNet]
+            lassign [$buffer getLocation] buffer_x buffer_y
+            foreach point $points {
+                lassign $point output arrival x y
+                if {[$output getNet] ne $source_net} continue
+                set source_distance [expr {max(1.0, (abs($x - $buffer_x) + abs($y - $buffer_y)) / double($dbu))}]
+                set input_arrival [clock_arrival [sta_pin $input] slow]
+                set local [expr {[clock_arrival [sta_pin $iterm] slow] - $input_arrival}]
+                set wire [expr {max($wire_ps_per_um, ($input_arrival - $arrival) / $source_distance)}]
+            }
+            set best ""
+            set best_error 1e9
+            foreach point $points {
+                lassign $point output arrival x y
+                set distance [expr {(abs($x - $buffer_x) + abs($y - $buffer_y)) / double($dbu)}]
+                if {$distance > $reach} continue
+                set error [expr {abs($arrival + $wire * $distance + $local - $target)}]
+                if {$error < $best_error} {
+                    set best_error $error
+                    set best $point
+                }
+            }
+            if {[[lindex $best 0] getNet] ne $source_net} {
+                $input disconnect
+                $input connect [[lindex $best 0] getNet]
             }
         }
-        if {[[lindex $best 0] getNet] ne $source_net} {
-            $input disconnect
-            $input connect [[lindex $best 0] getNet]
-        }
+        estimate_parasitics -placement
+        puts [format "macro clock: pass %d, target arrival %.1f ps at the slow corner" [expr {$pass + 1}] $target]
     }
-    global_connect
-    detailed_placement
-    estimate_parasitics -placement
 }
 
 # flops of a clock, without macros and clock gates

@@ -104,7 +104,7 @@ $(GDS_OUT): $(FLOW_BUILD)/final/inputs.sha
 	@for kind in def v spef; do cp $(FLOW_BUILD)/route/$(DESIGN_TOP).$$kind $(@D)/; done
 	$(call run_stage,GDS merge,$(PYTHON_EXE) $(FLOW_DIR)/gds.py --def $(@D)/$(DESIGN_TOP).def \
 		--tech $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(LAYOUT_LEFS) --cells $(CELL_GDS) \
-		--allow-empty 'fakeram*' --out $@.part && mv $@.part $@)
+		--allow-empty 'fakeram*' --out $@)
 	@grep "^gds:" $(@D)/log.txt
 	QT_QPA_PLATFORM=offscreen $(PYTHON_EXE) $(FLOW_DIR)/layout_image.py $@ $(@D)/$(DESIGN_TOP).png \
 		$(PLATFORM_DIR)/KLayout/asap7.lyp

@@ -122,10 +122,10 @@ set clock_max_slew 60
 # corner, which is about 50 ps at the fast one. That covers their flat 50 ps of hold without buffers.
 set macro_clock_pin clk
 set macro_clock_offset 90
-set macro_clock_reach 80
+set macro_clock_reach 150
 set macro_clock_buffer BUFx8_ASAP7_75t_L
-set macro_clock_buffer_delay 25
-set macro_clock_wire_delay 0.1
+set macro_clock_buffer_delay 50
+set macro_clock_wire_delay 0.15
 
 # repair after the tree
 set hold_margin 10
@@ -133,5 +133,9 @@ set hold_margin 10
 # routing
 set route_setup_margin 20
 set route_iterations 64
-set filler_cells {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# each flavour's rows of implant need fillers of their own
+set filler_cells {}
+foreach vt {L R SL} {
+    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} { lappend filler_cells ${cell}_ASAP7_75t_$vt }
+}
 set extraction_rules $platform/rcx_patterns.rules
