@@ -1,0 +1,93 @@
+"""Feed points of the bump model on the top straps, as power.sources lines for the sign-off configuration.
+
+Each rail has square pads on a square grid. The VSS grid is offset from the VDD grid by half a pitch
+in both directions, and the VDD grid is aligned to a VDD strap. A pad feeds every strap of its own
+net that runs under it, at points spread along the strap within the pad.
+"""
+import argparse
+import re
+import sys
+
+
+def read_straps(def_file, layer):
+    straps = {"VDD": [], "VSS": []}
+    units = 1000.0
+    die = None
+    net = None
+    in_special = False
+    with open(def_file) as handle:
+        for line in handle:
+            if line.startswith("UNITS DISTANCE MICRONS"):
+                units = float(line.split()[3])
+            elif line.startswith("DIEAREA"):
+                numbers = [float(value) for value in re.findall(r"-?\d+", line)]
+                die = [value / units for value in numbers]
+            elif line.startswith("SPECIALNETS"):
+                in_special = True
+            elif line.startswith("END SPECIALNETS"):
+                in_special = False
+            elif in_special:
+                start = re.match(r"\s*-\s+(\S+)", line)
+                if start:
+                    net = start.group(1)
+                found = re.search(rf"\b{layer}\s+(\d+)\s+\+ SHAPE STRIPE \( (-?\d+) (-?\d+) \) \( (\*|-?\d+) (\*|-?\d+) \)", line)
+                if found and net in straps:
+                    width, x1, y1, x2, y2 = found.groups()
+                    x2 = x1 if x2 == "*" else x2
+                    y2 = y1 if y2 == "*" else y2
+                    straps[net].append([float(value) / units for value in (width, x1, y1, x2, y2)])
+    if die is None:
+        sys.exit(f"{def_file}: no DIEAREA")
+    return die, straps
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--layer", default="M9")
+    parser.add_argument("--pitch", type=float, default=50.0)
+    parser.add_argument("--pad", type=float, default=16.0)
+    parser.add_argument("--spread", type=float, default=6.0, help="distance between points along a strap")
+    args = parser.parse_args()
+
+    die, straps = read_straps(args.def_file, args.layer)
+    for net in straps:
+        vertical = [strap for strap in straps[net] if strap[1] == strap[3]]
+        if not vertical:
+            sys.exit(f"no vertical {args.layer} straps on {net}")
+        straps[net] = vertical
+    first_vdd = min(strap[1] for strap in straps["VDD"])
+    origins = {"VDD": (first_vdd, args.pitch / 2), "VSS": (first_vdd + args.pitch / 2, args.pitch)}
+
+    half = args.pad / 2
+    for net, (x0, y0) in origins.items():
+        points = []
+        pads = 0
+        x = x0
+        while x <= die[2]:
+            y = y0
+            while y <= die[3]:
+                fed = False
+                for width, sx, sy1, _, sy2 in straps[net]:
+                    if abs(sx - x) > half:
+                        continue
+                    low, high = min(sy1, sy2), max(sy1, sy2)
+                    for offset in (-args.spread, 0.0, args.spread):
+                        at = y + offset
+                        if low <= at <= high:
+                            points.append((sx, at))
+                            fed = True
+                pads += fed
+                y += args.pitch
+            x += args.pitch
+        if not points:
+            sys.exit(f"no pad of {net} lies over a strap")
+        print(f"# {net}: {pads} pads, {len(points)} points")
+        print(f"sources.{net} = [")
+        for px, py in points:
+            print(f'    ["{args.layer}", {px:.3f}, {py:.3f}],')
+        print("]")
+
+
+if __name__ == "__main__":
+    main()
