@@ -97,7 +97,7 @@ CELL_GDS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a
 LAYOUT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 	$(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
 
-$(FLOW_BUILD)/final/inputs.sha: $(ROUTE_OUT) $(FLOW_DIR)/gds.py $(FLOW_DIR)/layout_image.py FORCE
+$(FLOW_BUILD)/final/inputs.sha: $(ROUTE_OUT) $(FLOW_DIR)/gds.py $(FLOW_DIR)/draw_layout.py FORCE
 	$(call write_stamp,)
 
 $(GDS_OUT): $(FLOW_BUILD)/final/inputs.sha
@@ -106,8 +106,7 @@ $(GDS_OUT): $(FLOW_BUILD)/final/inputs.sha
 		--tech $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(LAYOUT_LEFS) --cells $(CELL_GDS) \
 		--allow-empty 'fakeram*' --out $@)
 	@grep "^gds:" $(@D)/log.txt
-	QT_QPA_PLATFORM=offscreen $(PYTHON_EXE) $(FLOW_DIR)/layout_image.py $@ $(@D)/$(DESIGN_TOP).png \
-		$(PLATFORM_DIR)/KLayout/asap7.lyp
+	$(PYTHON_EXE) $(FLOW_DIR)/draw_layout.py $(@D)/$(DESIGN_TOP).def $(@D)/$(DESIGN_TOP).png $(PLATFORM_DIR)
 
 # The whole sign-off run, after the project's own checks on the final layout. Checks of other parts
 # of the project join as they get make targets; one that is still missing is named and fails the target.
