@@ -16,3 +16,7 @@ depth5_arms_margin40_detailed_placement,detailed placement,73.0,0,13.6,not route
 depth5_arms_margin40_global_route_trial,global routing without a clock tree,-50.1,-281.6,,0,not routed,6961
 depth5_arms_margin80_detailed_placement,detailed placement,78.7,0,13.6,not routed,not routed,6985
 depth5_arms_margin80_global_route_trial,global routing without a clock tree,-40.2,-77.4,,0,not routed,6985
+depth5_cts,clock tree and repair (both corners),9.6,0,10.0,not routed,not routed,7458
+depth5_global_route,global routing before repair (slow setup; fast hold),-72.4,-476.3,-17.1,0,not routed,7458
+depth5_global_route_repaired,global routing after repair (slow setup; fast hold),18.9,0,9.9,0,not routed,7765
+depth5_routed,detailed routing with extracted parasitics (slow setup; fast hold),36.7,0,9.6,0,0,7765
