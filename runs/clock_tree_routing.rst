@@ -40,9 +40,9 @@ mean:
      - -7.2
      - 67.5
 
-The pins of banks 0 and 2 and of the learn engine's ``age0`` and ``pair0`` macros lie on the die's
-north and south edges, and no upper tree net is driven within the 150 um reach there, so they arrive
-with the flops. Every other macro arrives 55 to 119 ps early at the slow corner.
+Every macro clock pin lies at the die's north or south edge. Banks 0 and 2 and the learn engine's
+``age0`` and ``pair0`` macros were left on tree nets that arrive with the flops, because the last pass
+found none earlier within the 150 um reach that its estimate favoured. Every other macro arrives 55 to 119 ps early at the slow corner.
 
 Repair
 ------
@@ -59,7 +59,7 @@ Routing
 
 Global routing had no overflow. Its first timing missed setup by 72.4 ps at the slow corner (TNS
 -476 ps) and hold by 17.1 ps at the fast one, and repair on its wires closed both. Detailed routing
-reached no violations at its ninth iteration (6,485 after the first), and the antenna check found
+reached no violations at its eighth iteration (6,485 after the first), and the antenna check found
 nothing, as ASAP7 has no antenna rules. Filler and decap cells of all three flavours were then placed.
 
 .. list-table::
