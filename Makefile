@@ -1,23 +1,24 @@
-include tools/tools.mk
--include flow/flow.mk
-
 CONFIG  := signoff/arles_l2t.toml
 PYTHON  ?= python3
 SIGNOFF ?= signoff
 
-.PHONY: test check-model model bench signoff-function signoff-early
+.PHONY: ci check-model model bench signoff-function
 
 # the landing test, as CI runs it
-test: check-model signoff-function
+ci: check-model signoff-function flow-ci
 
 check-model:
 	$(PYTHON) -m unittest discover -s tests -p 'test_*.py'
+	$(PYTHON) tests/cases/gen_hash_vectors.py --check
+
+signoff-function:
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
 model:
 	$(MAKE) -C model/murphi
 
 bench:
-	$(MAKE) -C tb
+	$(MAKE) -C tb runs
 
-signoff-function:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out build/signoff/function
+include flow/flow.mk
+-include scripts/own_checks.mk
