@@ -11,3 +11,7 @@ SYNTH_RUN ?= $(SYNTH) $(TOOLS_DIR)/synth.tcl
 PNR_RUN   ?= $(PNR) -threads $(THREADS) -exit
 EQUIV_RUN ?= $(TOOLS_DIR)/equiv.sh
 HOOK_DIR  ?= $(TOOLS_DIR)/hooks
+
+# gate-level runs from an unknown start: specify blocks off, top, seed and threads pinned
+SIM_GATE ?= $(SIM) -nospecify
+SIM_GATE_OPTIONS = --top $(1) --seed $(2) --threads $(3) --build-threads $(3)
