@@ -39,7 +39,7 @@ All 7,870 scan flops are on exactly one chain, and 16,720 bits matched. ``scan_e
     scan_en: 458 buffers and inverters, 14 levels at most, 0-14 to flip-flops, SE of 7870 flip-flops and 96 clock gates, 0 other loads
     SCAN SHIFT PASS: 16 chains, 16720 bits checked
 
-The enable tree is up to 14 buffers deep, and some flops take ``scan_en`` straight from the port,
+The enable tree is up to 14 buffers deep, and one flop takes ``scan_en`` straight from the port,
 where the flow's record counts 3 levels. Shift timing is not judged here, so this is listed for
 the shift timing analysis.
 
