@@ -15,3 +15,7 @@ HOOK_DIR  ?= $(TOOLS_DIR)/hooks
 # gate-level runs from an unknown start: specify blocks off, top, seed and threads pinned
 SIM_GATE ?= $(SIM) -nospecify
 SIM_GATE_OPTIONS = --top $(1) --seed $(2) --threads $(3) --build-threads $(3)
+
+# random and all-ones start states of the named modules
+SIM_RANDOM_START = --two-state=random:$(1) $(foreach module,$(2),--two-state-module $(module))
+SIM_ONES_START = --two-state=1 $(foreach module,$(1),--two-state-module $(module))
