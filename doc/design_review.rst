@@ -24,7 +24,7 @@ later check of the same plan. A cover marked open has no test or run yet.
      - yes
      - The merged half goes from the read data to ``wd_in`` in the next cycle. If a lookup takes
        that cycle, it waits in the one write buffer, and no read is issued until it is written.
-     - Bench run ``neighbour_rows`` and the bank-pipeline model, both open.
+     - Bench run ``neighbour_rows`` (passes) and the bank-pipeline model (no error).
    * - R2
      - The learn engine's six macros are never cleared. From an all-ones start every bucket looks
        full and static and nothing is learned. From a random start the sweep ages garbage.
@@ -32,8 +32,8 @@ later check of the same plan. A cover marked open has no test or run yet.
      - yes
      - The engine clears its macros after core reset. ``learn_ready`` stays low and table
        commands wait until the clear ends.
-     - Gate simulation from all-ones and random starts in sign-off, and bench run
-       ``core_reset``, both open.
+     - Bench run ``core_reset`` (passes), also from three random starts and from all ones in the
+       simulator (``make -C tb random-start``, passes). Gate simulation in sign-off is open.
    * - R3
      - A single flow at line rate starves its bank. After reset the clear never advances and the
        streams stay blocked, and later the bank's queue fills and holds the streams.
@@ -43,7 +43,7 @@ later check of the same plan. A cover marked open has no test or run yet.
        cycles after reset. A lookup to the same bank and row as the one before it reuses the
        stage-6 bucket, and a write of that row is returned with it. Starvation by lookups over
        different rows of one bank remains as a stated limit.
-     - Bench run ``line_rate`` and the bank-pipeline model, both open.
+     - Bench run ``line_rate`` (passes) and the bank-pipeline model (no error).
    * - R4
      - A three-cycle read-modify-write in the learn engine gives 0.46 messages per cycle (0.41
        with the sweep), short of one every two cycles.
@@ -51,8 +51,9 @@ later check of the same plan. A cover marked open has no test or run yet.
      - yes
      - Read, then write, in two cycles of the local pair, with the compare and merge from read data
        to ``wd_in`` in one cycle (490 ps available, about 300 ps needed, estimates).
-     - Figure ``learn_messages_per_kcycle`` of bench run ``workload``, at least 497, and setup
-       at SS on the merge path, both open.
+     - Figure ``learn_messages_per_kcycle`` of bench run ``workload`` (500). Setup at SS on the
+       merge path after detailed placement (positive, run record of placement at depth 5);
+       sign-off setup after routing is open.
    * - R5
      - Nothing tells an instance its partition, so the sweep cannot rebuild an aged key and the
        partition check cannot be built.
@@ -60,7 +61,7 @@ later check of the same plan. A cover marked open has no test or run yet.
      - yes
      - Register field ``PIPE_ID``, written before learning is enabled. Stream words carry the
        hashed key, which the sweep rebuilds from the remainder, the row and ``PIPE_ID``.
-     - Bench runs ``aging`` and ``bad_words``, both open.
+     - Bench runs ``aging`` and ``bad_words`` (both pass).
    * - R6
      - One ``stream_out`` handshake cannot feed four receivers. Receivers whose ready is high take
        the held word again in each cycle, and the joined ready moves about 0.06 words per cycle.
@@ -69,7 +70,8 @@ later check of the same plan. A cover marked open has no test or run yet.
      - Each stream port is a point-to-point link. The chip's stream routing replicates
        ``stream_out`` and delivers each word once to each instance, as the integration notes
        state.
-     - Bench run ``backpressure``, open.
+     - Bench run ``backpressure`` (passes) and the four-instance bench ``make -C tb four-pipe``
+       (passes).
    * - R7
      - A word on stream ``k`` for another partition is written into a bucket that its owner does
        not track, and the owner and the mirrors diverge for good.
@@ -78,7 +80,7 @@ later check of the same plan. A cover marked open has no test or run yet.
      - Receivers drop and count a word whose partition bits are not ``k`` and a word with an
        unknown operation. The partition moved from bank bits to ``H[4:3]``, so each bank holds all
        four partitions and each bank queue merges four streams in timestamp order.
-     - Bench run ``bad_words``, open.
+     - Bench run ``bad_words`` (passes).
    * - R8
      - The macros' 50 ps hold is flat across corners, while a clock offset shrinks to about 0.55
        of itself at FF. An offset of 60 ps at SS leaves about −10 ps of hold slack at FF on the
@@ -87,7 +89,8 @@ later check of the same plan. A cover marked open has no test or run yet.
      - yes
      - The macro clock branch is early by at least 50 ps at FF (about 90 ps at SS). Hold buffers
        that remain on macro inputs are counted in the run records.
-     - Sign-off hold at FF, and the run record's count of hold buffers on macro inputs, both open.
+     - Sign-off hold at FF, and the run record's count of hold buffers on macro inputs, both open
+       until the routed layout's sign-off run.
    * - R9
      - North outputs timed from the clock port cannot meet 460 ps, and a ready generated at the
        merge lies 75 to 150 um from its pins.
@@ -96,14 +99,16 @@ later check of the same plan. A cover marked open has no test or run yet.
      - The budgets count from the mean clock arrival at the port registers. Receive buffers and
        ready flip-flops are placed beside their pins, and every port flip-flop is within 30 ps of
        the mean arrival.
-     - Sign-off port budgets and clocks at both corners, open.
+     - Sign-off port budgets and clocks at both corners, open until the routed layout's sign-off
+       run. The early check of the placed layout passes the constraints at both corners.
    * - R10
      - About 11,000 tap and end cells in this floorplan make a placed count of 48,000 unreachable
        at any queue depth from 3 to 6.
      - medium
      - yes
      - The 48,000 counts functional cells. Taps, end caps, fill and decap are reported apart.
-     - The run record of the first synthesis and placement, open.
+     - The run record of the queue-depth choice (functional cells and physical cells reported
+       apart).
    * - R11
      - An entry that leaves the queue one edge before the macro takes its write lets a lookup
        read the old row. The kit's macro models OR writes into the row, which hides such faults.
@@ -111,7 +116,8 @@ later check of the same plan. A cover marked open has no test or run yet.
      - yes
      - The entry leaves at the edge of the write. The project's own macro models replace the row
        and return X after a cycle with ``ce_in`` low.
-     - The bank-pipeline model, and all bench runs on the project's macro models, both open.
+     - The bank-pipeline model (its early-retire variant fails), and every bench run, which uses
+       the project's macro models.
    * - R12
      - After a bank is starved for 40,000 cycles, three heads for it carry timestamps 0, 20000
        and 40000. Each is older than the next and the last is older than the first, so an
@@ -121,7 +127,7 @@ later check of the same plan. A cover marked open has no test or run yet.
      - A fixed tournament per bank, stream 0 against 1 and 2 against 3 and then the winners,
        with ties to the lower stream. It grants exactly one head whenever a head addresses the
        bank and its queue has room.
-     - Bench run ``merge_wrap``, open.
+     - Bench run ``merge_wrap`` (passes) and the reference model's tournament test (passes).
    * - R13
      - Instance 2 has ready low when the chip's stream routing holds a LEARN word, and core reset
        then clears all four instances. The routing delivers the word after the clear, so mirror
@@ -131,8 +137,9 @@ later check of the same plan. A cover marked open has no test or run yet.
      - The chip's stream routing discards every held word at core reset before any instance
        raises a stream ready, as the specification and the integration notes state. An instance
        keeps its readies low until its clear ends.
-     - Bench run ``core_reset`` for the readies. The routing's discard is outside the block, and
-       a four-instance test with a model of the routing is open.
+     - Bench run ``core_reset`` for the readies (passes), and the four-instance bench
+       ``make -C tb four-pipe`` with a model of the routing that discards held words at core
+       reset (passes). The routing itself is outside the block.
    * - R14
      - After a core reset a flow at line rate looks up a key in row 255 of bank 0. The lookup
        after the last clear miss reuses a stage-6 bucket that was never read, which can hold the
@@ -141,7 +148,8 @@ later check of the same plan. A cover marked open has no test or run yet.
      - yes
      - Reuse only when the previous bucket came from a macro read or a valid reuse, so the first
        lookup after the clear reads. The clear is part of the bank-pipeline model.
-     - Bench run ``line_rate`` from the clear onwards, and the bank-pipeline model, both open.
+     - Bench run ``line_rate`` from the clear onwards (passes), and the bank-pipeline model (its
+       variant that reuses after a clear lookup fails).
 
 The following were recomputed and not found faulty: the outline and region widths (374 by 187 um,
 105 um for each quadrant, and the learn engine only with its pairs stacked), the pin counts per

@@ -487,8 +487,10 @@ The same holds for ``reg_rst_n`` and ``reg_clk``.
      - Clears every core register, counter and control field, the lookup pipeline (lookups in
        flight give no result), the receive buffers, write queues and stream output, and the
        learn engine's requests and commands in progress. Then the mirror and the owner's copy are
-       cleared, one row per cycle, for 256 cycles. Until that clear ends, lookups are answered as
-       misses, the streams in and the learn port take nothing, and table commands wait. The
+       cleared, one row per cycle, for 256 cycles. Until that clear ends, the banks' memories
+       count as empty for lookups, the streams in and the learn port take nothing, and table
+       commands wait, so lookups miss. A lookup presented in the last cycles of the clear sees
+       an update that entered its bank's queue before its queue match, like any other. The
        register bridge is not reset.
    * - reg reset
      - Clears the register bridge on ``reg_clk``: ``reg_ack`` falls and a transfer in progress is
