@@ -20,3 +20,8 @@ depth5_cts,clock tree and repair (both corners),9.6,0,10.0,not routed,not routed
 depth5_global_route,global routing before repair (slow setup; fast hold),-72.4,-476.3,-17.1,0,not routed,7458
 depth5_global_route_repaired,global routing after repair (slow setup; fast hold),18.9,0,9.9,0,not routed,7765
 depth5_routed,detailed routing with extracted parasitics (slow setup; fast hold),36.7,0,9.6,0,0,7765
+paths3_synthesis,synthesis,5,,,not routed,not routed,
+paths3_detailed_placement,detailed placement,94.4,0,21.5,not routed,not routed,6598
+paths3_cts,clock tree and repair (both corners),8.0,0,10.0,not routed,not routed,7052
+paths3_global_route,global routing before repair (slow setup; fast hold),-83.4,-444.2,-3.5,0,not routed,7052
+paths3_routed,detailed routing with extracted parasitics (slow setup; fast hold),43.1,0,8.1,0,0,7238
