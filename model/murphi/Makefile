@@ -16,7 +16,7 @@ all: $(models:%=$(build)/%.pass) $(faults:%=$(build)/%.fail)
 $(build):
 	mkdir -p $@
 
-$(build)/%.m: %.m | $(build)
+$(build)/%.m: %.m Makefile | $(build)
 	cp $< $@
 
 # merge sizes: three streams into one mirror, timestamps modulo 8, LEARN and AGE only
@@ -25,14 +25,14 @@ merge_sizes := -e 's/^  STREAMS: 2;/  STREAMS: 3;/' -e 's/^  MIRRORS: 2;/  MIRRO
   -e 's/^  RESETS: 1;/  RESETS: 0;/' -e 's/^  ALL_CHANGES: true;/  ALL_CHANGES: false;/' \
   -e 's/^  BAD_WORDS: true;/  BAD_WORDS: false;/'
 
-$(build)/owner_mirror_merge.m: owner_mirror.m | $(build)
+$(build)/owner_mirror_merge.m: owner_mirror.m Makefile | $(build)
 	sed $(merge_sizes) $< > $@.tmp
 	test $$(diff $< $@.tmp | grep -c '^>') -eq 7
 	mv $@.tmp $@
 
 # fault variants: one switch turned off, and the checker must find the error
 define variant
-$(build)/$(1).m: $(2) | $(build)
+$(build)/$(1).m: $(2) Makefile | $(build)
 	sed 's/^  $(3): true;/  $(3): false;/' $$< > $$@.tmp
 	grep -q '^  $(3): false;' $$@.tmp
 	mv $$@.tmp $$@
@@ -46,10 +46,10 @@ $(eval $(call variant,owner_merge_all_pairs,$(build)/owner_mirror_merge.m,TOURNA
 $(eval $(call variant,owner_routing_keeps_words,owner_mirror.m,ROUTING_DISCARDS,quiet mirrors equal their owners|does not expect))
 $(eval $(call variant,owner_receivers_unchecked,owner_mirror.m,RECEIVER_CHECKS,written into another stream|unknown operation applied))
 
-$(build)/%.c: $(build)/%.m
+$(build)/%.c: $(build)/%.m Makefile
 	rumur --quiet --threads $(threads) --output $@ $<
 
-$(build)/%.bin: $(build)/%.c
+$(build)/%.bin: $(build)/%.c Makefile
 	$(CC) -std=c11 -O2 -mcx16 -o $@ $< -lpthread
 
 # a time-out, a crash or a missing summary line fails
