@@ -19,3 +19,8 @@ specify the block, tell the chip how to integrate it and record the review of it
      - pins, the stream routing contract, bring-up, port budgets, clocks, scan and hand-off views
    * - `Arles-L2T design review <design_review.rst>`_
      - the faults found in the plan, their fixes and the tests and runs that cover them
+   * - `Arles-L2T protocol models <model_checking.rst>`_
+     - the Murphi models of the bank pipeline and of the owner-to-mirror messages, what they
+       found and the bench runs taken from their counterexamples
+   * - `Reference model <reference_model.rst>`_
+     - the Python model of the hash, the table, the learn engine, the mirror and the registers

@@ -317,8 +317,8 @@ stream 1 and stream 2 against stream 3, then the two winners. A match goes to th
 to the lower-numbered stream when neither is older. A bank whose queue has room and which is
 addressed by a head therefore always takes exactly one word, whatever the timestamps. A head that
 is not taken stays at the head of its stream, so the words of one stream are applied in their
-order. When all four pipes' timestamps lie less than 2^15 cycles apart, each bank takes the
-words in timestamp order.
+order. When the timestamps of all heads lie within one span of fewer than 2^15 cycles, each bank
+takes the words in timestamp order.
 
 The chip's stream routing delivers each word of ``stream_out`` to the four instances exactly once,
 holding it until all four have taken it. At core reset it must discard every word it holds before

@@ -204,8 +204,8 @@ takes exactly one word in that cycle, whatever the timestamps. An all-pairs sear
 older than all others can find none once timestamps wrap, and is not used.
 
 A head that is not taken stays at the head of its stream, and each stream's words reach a bank
-in their order. While the four streams' timestamps lie less than 2^15 cycles apart, each bank
-queue receives the words in timestamp order. Every bucket has one writer, so the order between
+in their order. While the timestamps of all heads lie within one span of fewer than 2^15 cycles,
+each bank queue receives the words in timestamp order. Every bucket has one writer, so the order between
 streams never changes the table. The merge can enqueue up to four updates per cycle, and it sends
 each bank its words on a lane of its own from the north end of the spine.
 
