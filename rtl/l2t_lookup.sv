@@ -95,17 +95,23 @@ module l2t_lookup (
 
   // stages 4 and 5, bank address and macro read
   logic        stage4_valid;
+  logic [7:0]  stage4_bank_valid;
   logic [48:0] stage4_remainder;
   logic        stage5_valid;
+  logic [7:0]  stage5_bank_valid;
   logic [48:0] stage5_remainder;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       stage4_valid <= 1'b0;
+      stage4_bank_valid <= '0;
       stage5_valid <= 1'b0;
+      stage5_bank_valid <= '0;
     end else begin
       stage4_valid <= stage3_valid;
+      stage4_bank_valid <= stage3_bank_valid;
       stage5_valid <= stage4_valid;
+      stage5_bank_valid <= stage4_bank_valid;
     end
   end
 
@@ -132,13 +138,14 @@ module l2t_lookup (
   logic         stage6_match_hit;
   logic [8:0]   stage6_match_port;
 
-  // every other bank presents zeros, so an OR selects
+  // a one-hot AND-OR on the registered bank valid selects the bucket, and the other outputs are
+  // zero in every bank but the one that holds the lookup
   always_comb begin
     selected_bucket = '0;
     bucket_load = '0;
     selected_port = '0;
     for (int bank = 0; bank < 8; bank++) begin
-      selected_bucket = selected_bucket | bank_bucket[bank];
+      selected_bucket = selected_bucket | ({256{stage5_bank_valid[bank]}} & bank_bucket[bank]);
       bucket_load = bucket_load | bank_bucket_load[bank];
       selected_port = selected_port | bank_match_port[bank];
     end

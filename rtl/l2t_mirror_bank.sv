@@ -415,8 +415,6 @@ module l2t_mirror_bank #(
   end
 
   // bucket to stage 6, with the half written at the reuse edge in place of its copy
-  // both selects are registered, and the bucket is zero unless this bank holds the stage 5
-  // lookup, so the crossbar only ORs the banks
   logic through;
   logic through_low;
   logic through_high;
@@ -433,8 +431,8 @@ module l2t_mirror_bank #(
     end
   end
 
-  assign bucket[127:0] = ({128{stage5_read}} & read_low) | ({128{through_low}} & buffer_data);
-  assign bucket[255:128] = ({128{stage5_read}} & read_high) | ({128{through_high}} & buffer_data);
+  assign bucket[127:0] = through_low ? buffer_data : read_low;
+  assign bucket[255:128] = through_high ? buffer_data : read_high;
   assign bucket_load[0] = stage5_read || through_low;
   assign bucket_load[1] = stage5_read || through_high;
   assign bucket_empty = stage5_clear;
