@@ -36,6 +36,9 @@ reason = "scan chains are stitched during layout; the RTL leaves scan_in unread 
 # in both directions. Each pad feeds the M9 straps under it at three points, as written by
 # scripts/bump_sources.py from the layout's DEF.
 [power]
+# the memories' own power, as the floorplan's drop budget takes it
+macro_mw.fakeram_256x128 = 4.0
+macro_mw.fakeram7_256x32 = 1.5
 sources.VDD = [
     ["M9", 8.360, 19.000],
     ["M9", 8.360, 25.000],
