@@ -7,7 +7,7 @@ DESIGN_TOP := arles_l2t
 THREADS ?= 8
 PLATFORM_DIR ?= $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7
 # five entries bring the placed functional cells nearest the planned 48,000
-WRITE_QUEUE_DEPTH ?= 5
+WRITE_QUEUE_DEPTH ?= 4
 RTL_FILES ?= $(addprefix $(FLOW_ROOT)/,$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(FLOW_ROOT)/design.json))
 SDC_FUNC := $(FLOW_ROOT)/constraints/func.sdc
 EQUIV_STAGE ?= place

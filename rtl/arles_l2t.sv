@@ -1,5 +1,5 @@
 module arles_l2t #(
-  parameter int WRITE_QUEUE_DEPTH = 5
+  parameter int WRITE_QUEUE_DEPTH = 4
 ) (
   input  logic        core_clk,
   input  logic        core_rst_n,

@@ -25,3 +25,4 @@ paths3_detailed_placement,detailed placement,94.4,0,21.5,not routed,not routed,6
 paths3_cts,clock tree and repair (both corners),8.0,0,10.0,not routed,not routed,7052
 paths3_global_route,global routing before repair (slow setup; fast hold),-83.4,-444.2,-3.5,0,not routed,7052
 paths3_routed,detailed routing with extracted parasitics (slow setup; fast hold),43.1,0,8.1,0,0,7238
+depth4_after_path_fixes_detailed_placement,detailed placement,97.2,0,14.5,not routed,not routed,6719
