@@ -26,8 +26,10 @@ not yet in the configuration for this run, so the drop below is without their 4 
      - failed, 361 of 7,401 registers
    * - ir
      - failed, VDD 3.04 %, VSS 4.82 % against 2 %
-   * - drc, mutants and the checks after them
-     - still running when this record was written
+   * - drc, mutants, goals
+     - passed
+   * - record
+     - failed, no row in the run figures yet
 
 Some lines of the report::
 
@@ -37,6 +39,11 @@ Some lines of the report::
             fail drop/VDD: 3.0359 % (at most 2), 21.3 mV at clkbuf_2_3__f_core_clk (248.886, 65.61)
             fail drop/VSS: 4.8244 % (at most 2), 33.8 mV at clkbuf_2_3__f_core_clk (248.886, 65.88)
     PASS  clocks       16 of 16 items passed, 826 s
+    PASS  drc          3 of 3 items passed, 1131 s
+    SIGNOFF FAIL arles_l2t (not signed off): 26 passed; failed: rtl, ir, record
+
+The run took 19 minutes. Its figures include a setup slack of 17.7 ps, a hold slack of 8.8 ps and
+182 mW at the typical corner.
 
 The rtl check compares the final netlist with the RTL as committed, and the three path changes
 landed while the layout was being built, so its registers in the lookup crossbar and the banks'
