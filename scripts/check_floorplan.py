@@ -278,7 +278,7 @@ class Checker:
         return [x, y, x + width * self.dbu, y + height * self.dbu]
 
     def run(self):
-        for check in (self.outline, self.utilization, self.keepout, self.pins, self.macros, self.chains, self.layers):
+        for check in (self.outline, self.utilization, self.flavours, self.keepout, self.pins, self.macros, self.chains, self.layers):
             check()
         return self.faults
 
@@ -316,6 +316,23 @@ class Checker:
                           f"in {counts['macros']}, core {core:.0f} um2); physical cells {counts['physical']} ({physical:.0f} um2) apart")
         if not low <= used <= high:
             self.fault("utilization", f"cells and macros fill {used:.3f} of the core, outside {low} to {high}")
+
+    def flavours(self):
+        counts = {"L": 0, "R": 0, "SL": 0}
+        for component in self.design["components"].values():
+            master = self.masters.get(component["master"])
+            if master is None or master["block"] or PHYSICAL.match(component["master"]):
+                continue
+            flavour = component["master"].rsplit("_", 1)[-1]
+            if flavour not in counts:
+                self.fault("flavours", f"{component['master']} is of no known threshold flavour")
+                continue
+            counts[flavour] += 1
+        total = sum(counts.values())
+        share = counts["SL"] / total if total else 1.0
+        self.notes.append(f"flavours: LVT {counts['L']}, RVT {counts['R']}, SLVT {counts['SL']} ({100 * share:.1f}% of {total})")
+        if share > 0.25:
+            self.fault("flavours", f"SLVT is {100 * share:.1f}% of the cells, over 25%")
 
     def keepout_box(self):
         half = self.settings["keepout_size"] / 2
@@ -607,6 +624,7 @@ MUTATIONS = {
     "chain_ends_on_crossing": ("chains", lambda design, settings: cross_chain_tail(design)),
     "signal_on_m8": ("layers", lambda design, settings: next(iter(design["nets"].values()))["layers"].add("M8")),
     "macros_doubled": ("utilization", lambda design, settings: double_macros(design)),
+    "slvt_everywhere": ("flavours", lambda design, settings: all_slvt(design)),
 }
 
 
@@ -651,6 +669,12 @@ def cross_chain_tail(design):
     old, new = pins_of[tail]["D"], pins_of[source]["QN"]
     design["nets"][old]["connections"].remove((tail, "D"))
     design["nets"][new]["connections"].append((tail, "D"))
+
+
+def all_slvt(design):
+    for component in design["components"].values():
+        if component["master"].endswith("_ASAP7_75t_L") or component["master"].endswith("_ASAP7_75t_R"):
+            component["master"] = component["master"].rsplit("_", 1)[0] + "_SL"
 
 
 def double_macros(design):
