@@ -27,7 +27,7 @@ The last RTL changes before the freeze, each with its reason:
      - queue match into stage 6, -66 ps at global placement
    * - 8e445cf
      - one-hot AND-OR bucket select on registered flags
-     - bucket select, worst at global routing, -67.9 ps (run record "Routing trial")
+     - bucket select, worst at global routing, -67.9 ps (run record "Routing trial on the placed layout")
    * - c1bd90b
      - ``WRITE_QUEUE_DEPTH`` back to 4
      - nearest 48,000 placed functional cells after the changes above
