@@ -22,3 +22,4 @@ bench:
 
 include flow/flow.mk
 -include scripts/own_checks.mk
+-include flow/views.mk
