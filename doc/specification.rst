@@ -123,8 +123,11 @@ stage can be added later, and each long wire has a stage of its own from the sta
 
 The bank address register chooses between the lookup and the bank's own write traffic. A lookup
 always wins, so the lookup rate is one per cycle whatever the update load. Stage 6 takes the
-256-bit bucket of the addressed bank through an 8:1 select. Stage 7 compares the four remainders,
-applies the queue-match result and selects the hit, all in one cycle.
+256-bit bucket of the addressed bank through an 8:1 select, built as a one-hot AND-OR on a
+registered bank select, and each bank puts its write-through half in front of that select on flags
+of its own. Stage 7 compares the four remainders, applies the queue-match result and selects the
+hit, all in one cycle. The same-row decision is registered in each bank, so that no wire across
+the die ends in a bank's port arbitration.
 
 Same-row reuse
 ~~~~~~~~~~~~~~
@@ -143,8 +146,12 @@ Mirror bank and write queue
 
 Each bank has a write queue of ``WRITE_QUEUE_DEPTH`` updates, and each entry holds the row, the
 remainder, the port and the operation. An update is visible from the cycle in which it is
-enqueued. At stage 5 the bank matches the lookup's row and remainder against all queued updates,
-and the youngest match wins. LEARN, MOVE and STATIC_ADD give a hit with the queued port and static
+enqueued. The bank matches the lookup's row and remainder against all queued updates, and the
+youngest match wins. The match counts the queue as it stands after the lookup's macro edge (stage
+5), but it is computed a cycle earlier against the stage-4 key and registered: the word arriving
+on the bank's lane at that edge is compared on its own, and the head that retires at that edge is
+masked, so the result is the same as a compare at stage 5 and only a register drives the wire to
+the crossbar. LEARN, MOVE and STATIC_ADD give a hit with the queued port and static
 bit, and AGE and DELETE give a miss. Without a match the macro data decides.
 
 Port priority and read-modify-write
