@@ -81,10 +81,12 @@ set tap_distance 25
 set rail_width 0.018
 set m5_strap {0.12 0.072 5.4 0.3}
 set m6_strap {0.288 0.096 5.4 0.513}
-# M6 and M8 both run east-west, so sparse M7 straps join them
-set m7_strap {0.544 0.544 21.6 5.0}
-set m8_strap {1.6 1.6 25.0 3.0}
-set m9_strap {1.6 1.6 25.0 3.0}
+# M6 and M8 both run east-west, so every M6 strap needs an M7 strap of its net at least every 10.8 um.
+# M7 is already at its widest width (0.544 um) and M8 and M9 at theirs (2 um, with 1 um spacing),
+# so the mesh gains only from density. M8 and M9 carry no signals.
+set m7_strap {0.544 0.544 10.8 5.0}
+set m8_strap {2.0 1.0 6.0 3.0}
+set m9_strap {2.0 1.0 6.0 3.0}
 set macro_m5_strap {0.12 0.072 5.4 1.0}
 set m8_resistance 8.4e-3
 set m9_resistance 8.9e-3

@@ -1,8 +1,7 @@
 """Feed points of the bump model on the top straps, as power.sources lines for the sign-off configuration.
 
-Each rail has square pads on a square grid. The VSS grid is offset from the VDD grid by half a pitch
-in both directions, and the VDD grid is aligned to a VDD strap. A pad feeds every strap of its own
-net that runs under it, at points spread along the strap within the pad.
+Each rail has square pads on a square grid, and the VSS rows lie half a pitch north of the VDD rows.
+A pad feeds every strap of its own net that lies wholly under it, at points spread along the strap.
 """
 import argparse
 import re
@@ -41,12 +40,19 @@ def read_straps(def_file, layer):
     return die, straps
 
 
+def centred(length, step, edge):
+    count = int((length - 2 * edge) // step) + 1
+    first = (length - (count - 1) * step) / 2
+    return [first + index * step for index in range(count)]
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--layer", default="M9")
     parser.add_argument("--pitch", type=float, default=50.0)
     parser.add_argument("--pad", type=float, default=16.0)
+    parser.add_argument("--edge", type=float, default=4.0, help="least distance of a pad centre from the die edge")
     parser.add_argument("--spread", type=float, default=6.0, help="distance between points along a strap")
     args = parser.parse_args()
 
@@ -56,20 +62,22 @@ def main():
         if not vertical:
             sys.exit(f"no vertical {args.layer} straps on {net}")
         straps[net] = vertical
-    first_vdd = min(strap[1] for strap in straps["VDD"])
-    origins = {"VDD": (first_vdd, args.pitch / 2), "VSS": (first_vdd + args.pitch / 2, args.pitch)}
+
+    # one array of pad centres on the die, rows alternating between the rails every half pitch
+    columns = centred(die[2] - die[0], args.pitch, args.edge)
+    rows = centred(die[3] - die[1], args.pitch / 2, args.edge)
+    rails = {"VDD": rows[0::2], "VSS": rows[1::2]}
 
     half = args.pad / 2
-    for net, (x0, y0) in origins.items():
+    counts = {}
+    for net, net_rows in rails.items():
         points = []
         pads = 0
-        x = x0
-        while x <= die[2]:
-            y = y0
-            while y <= die[3]:
+        for x in columns:
+            for y in net_rows:
                 fed = False
                 for width, sx, sy1, _, sy2 in straps[net]:
-                    if abs(sx - x) > half:
+                    if abs(sx - x) + width / 2 > half:
                         continue
                     low, high = min(sy1, sy2), max(sy1, sy2)
                     for offset in (-args.spread, 0.0, args.spread):
@@ -78,15 +86,16 @@ def main():
                             points.append((sx, at))
                             fed = True
                 pads += fed
-                y += args.pitch
-            x += args.pitch
         if not points:
             sys.exit(f"no pad of {net} lies over a strap")
+        counts[net] = pads
         print(f"# {net}: {pads} pads, {len(points)} points")
         print(f"sources.{net} = [")
         for px, py in points:
             print(f'    ["{args.layer}", {px:.3f}, {py:.3f}],')
         print("]")
+    if counts["VDD"] != counts["VSS"]:
+        sys.exit(f"the rails have {counts['VDD']} and {counts['VSS']} pads")
 
 
 if __name__ == "__main__":

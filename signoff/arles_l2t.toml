@@ -32,175 +32,473 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched during layout; the RTL leaves scan_in unread and scan_out low"
 
-# Flip-chip bumps: 16 um pads on a 50 um pitch for each rail, the VSS grid offset by half a pitch
-# in both directions. Each pad feeds the M9 straps under it at three points, as written by
-# scripts/bump_sources.py from the layout's DEF.
+# Flip-chip bumps: 16 um pads on a 50 um pitch for each rail, centred on the die, with the VSS rows
+# half a pitch north of the VDD rows. An offset along x as well would leave room for only seven VSS
+# columns in the die's 378 um. Both rails have 32 pads, and each pad feeds the M9 straps wholly
+# under it at three points each, as written by scripts/bump_sources.py from the layout's DEF.
 [power]
 # the memories' own power, as the floorplan's drop budget takes it
 macro_mw.fakeram_256x128 = 4.0
 macro_mw.fakeram7_256x32 = 1.5
 sources.VDD = [
-    ["M9", 8.360, 19.000],
-    ["M9", 8.360, 25.000],
-    ["M9", 8.360, 31.000],
-    ["M9", 8.360, 69.000],
-    ["M9", 8.360, 75.000],
-    ["M9", 8.360, 81.000],
-    ["M9", 8.360, 119.000],
-    ["M9", 8.360, 125.000],
-    ["M9", 8.360, 131.000],
-    ["M9", 8.360, 169.000],
-    ["M9", 8.360, 175.000],
-    ["M9", 8.360, 181.000],
-    ["M9", 58.360, 19.000],
-    ["M9", 58.360, 25.000],
-    ["M9", 58.360, 31.000],
-    ["M9", 58.360, 69.000],
-    ["M9", 58.360, 75.000],
-    ["M9", 58.360, 81.000],
-    ["M9", 58.360, 119.000],
-    ["M9", 58.360, 125.000],
-    ["M9", 58.360, 131.000],
-    ["M9", 58.360, 169.000],
-    ["M9", 58.360, 175.000],
-    ["M9", 58.360, 181.000],
-    ["M9", 108.360, 19.000],
-    ["M9", 108.360, 25.000],
-    ["M9", 108.360, 31.000],
-    ["M9", 108.360, 69.000],
-    ["M9", 108.360, 75.000],
-    ["M9", 108.360, 81.000],
-    ["M9", 108.360, 119.000],
-    ["M9", 108.360, 125.000],
-    ["M9", 108.360, 131.000],
-    ["M9", 108.360, 169.000],
-    ["M9", 108.360, 175.000],
-    ["M9", 108.360, 181.000],
-    ["M9", 158.360, 19.000],
-    ["M9", 158.360, 25.000],
-    ["M9", 158.360, 31.000],
-    ["M9", 158.360, 69.000],
-    ["M9", 158.360, 75.000],
-    ["M9", 158.360, 81.000],
-    ["M9", 158.360, 119.000],
-    ["M9", 158.360, 125.000],
-    ["M9", 158.360, 131.000],
-    ["M9", 158.360, 169.000],
-    ["M9", 158.360, 175.000],
-    ["M9", 158.360, 181.000],
-    ["M9", 208.360, 19.000],
-    ["M9", 208.360, 25.000],
-    ["M9", 208.360, 31.000],
-    ["M9", 208.360, 69.000],
-    ["M9", 208.360, 75.000],
-    ["M9", 208.360, 81.000],
-    ["M9", 208.360, 119.000],
-    ["M9", 208.360, 125.000],
-    ["M9", 208.360, 131.000],
-    ["M9", 208.360, 169.000],
-    ["M9", 208.360, 175.000],
-    ["M9", 208.360, 181.000],
-    ["M9", 258.360, 19.000],
-    ["M9", 258.360, 25.000],
-    ["M9", 258.360, 31.000],
-    ["M9", 258.360, 69.000],
-    ["M9", 258.360, 75.000],
-    ["M9", 258.360, 81.000],
-    ["M9", 258.360, 119.000],
-    ["M9", 258.360, 125.000],
-    ["M9", 258.360, 131.000],
-    ["M9", 258.360, 169.000],
-    ["M9", 258.360, 175.000],
-    ["M9", 258.360, 181.000],
-    ["M9", 308.360, 19.000],
-    ["M9", 308.360, 25.000],
-    ["M9", 308.360, 31.000],
-    ["M9", 308.360, 69.000],
-    ["M9", 308.360, 75.000],
-    ["M9", 308.360, 81.000],
-    ["M9", 308.360, 119.000],
-    ["M9", 308.360, 125.000],
-    ["M9", 308.360, 131.000],
-    ["M9", 308.360, 169.000],
-    ["M9", 308.360, 175.000],
-    ["M9", 308.360, 181.000],
-    ["M9", 358.360, 19.000],
-    ["M9", 358.360, 25.000],
-    ["M9", 358.360, 31.000],
-    ["M9", 358.360, 69.000],
-    ["M9", 358.360, 75.000],
-    ["M9", 358.360, 81.000],
-    ["M9", 358.360, 119.000],
-    ["M9", 358.360, 125.000],
-    ["M9", 358.360, 131.000],
-    ["M9", 358.360, 169.000],
-    ["M9", 358.360, 175.000],
-    ["M9", 358.360, 181.000],
+    ["M9", 20.160, 1.135],
+    ["M9", 20.160, 7.135],
+    ["M9", 20.160, 13.135],
+    ["M9", 14.160, 1.135],
+    ["M9", 14.160, 7.135],
+    ["M9", 14.160, 13.135],
+    ["M9", 8.160, 1.135],
+    ["M9", 8.160, 7.135],
+    ["M9", 8.160, 13.135],
+    ["M9", 20.160, 51.135],
+    ["M9", 20.160, 57.135],
+    ["M9", 20.160, 63.135],
+    ["M9", 14.160, 51.135],
+    ["M9", 14.160, 57.135],
+    ["M9", 14.160, 63.135],
+    ["M9", 8.160, 51.135],
+    ["M9", 8.160, 57.135],
+    ["M9", 8.160, 63.135],
+    ["M9", 20.160, 101.135],
+    ["M9", 20.160, 107.135],
+    ["M9", 20.160, 113.135],
+    ["M9", 14.160, 101.135],
+    ["M9", 14.160, 107.135],
+    ["M9", 14.160, 113.135],
+    ["M9", 8.160, 101.135],
+    ["M9", 8.160, 107.135],
+    ["M9", 8.160, 113.135],
+    ["M9", 20.160, 151.135],
+    ["M9", 20.160, 157.135],
+    ["M9", 20.160, 163.135],
+    ["M9", 14.160, 151.135],
+    ["M9", 14.160, 157.135],
+    ["M9", 14.160, 163.135],
+    ["M9", 8.160, 151.135],
+    ["M9", 8.160, 157.135],
+    ["M9", 8.160, 163.135],
+    ["M9", 68.160, 1.135],
+    ["M9", 68.160, 7.135],
+    ["M9", 68.160, 13.135],
+    ["M9", 62.160, 1.135],
+    ["M9", 62.160, 7.135],
+    ["M9", 62.160, 13.135],
+    ["M9", 68.160, 51.135],
+    ["M9", 68.160, 57.135],
+    ["M9", 68.160, 63.135],
+    ["M9", 62.160, 51.135],
+    ["M9", 62.160, 57.135],
+    ["M9", 62.160, 63.135],
+    ["M9", 68.160, 101.135],
+    ["M9", 68.160, 107.135],
+    ["M9", 68.160, 113.135],
+    ["M9", 62.160, 101.135],
+    ["M9", 62.160, 107.135],
+    ["M9", 62.160, 113.135],
+    ["M9", 68.160, 151.135],
+    ["M9", 68.160, 157.135],
+    ["M9", 68.160, 163.135],
+    ["M9", 62.160, 151.135],
+    ["M9", 62.160, 157.135],
+    ["M9", 62.160, 163.135],
+    ["M9", 116.160, 1.135],
+    ["M9", 116.160, 7.135],
+    ["M9", 116.160, 13.135],
+    ["M9", 110.160, 1.135],
+    ["M9", 110.160, 7.135],
+    ["M9", 110.160, 13.135],
+    ["M9", 116.160, 51.135],
+    ["M9", 116.160, 57.135],
+    ["M9", 116.160, 63.135],
+    ["M9", 110.160, 51.135],
+    ["M9", 110.160, 57.135],
+    ["M9", 110.160, 63.135],
+    ["M9", 116.160, 101.135],
+    ["M9", 116.160, 107.135],
+    ["M9", 116.160, 113.135],
+    ["M9", 110.160, 101.135],
+    ["M9", 110.160, 107.135],
+    ["M9", 110.160, 113.135],
+    ["M9", 116.160, 151.135],
+    ["M9", 116.160, 157.135],
+    ["M9", 116.160, 163.135],
+    ["M9", 110.160, 151.135],
+    ["M9", 110.160, 157.135],
+    ["M9", 110.160, 163.135],
+    ["M9", 170.160, 1.135],
+    ["M9", 170.160, 7.135],
+    ["M9", 170.160, 13.135],
+    ["M9", 164.160, 1.135],
+    ["M9", 164.160, 7.135],
+    ["M9", 164.160, 13.135],
+    ["M9", 158.160, 1.135],
+    ["M9", 158.160, 7.135],
+    ["M9", 158.160, 13.135],
+    ["M9", 170.160, 51.135],
+    ["M9", 170.160, 57.135],
+    ["M9", 170.160, 63.135],
+    ["M9", 164.160, 51.135],
+    ["M9", 164.160, 57.135],
+    ["M9", 164.160, 63.135],
+    ["M9", 158.160, 51.135],
+    ["M9", 158.160, 57.135],
+    ["M9", 158.160, 63.135],
+    ["M9", 170.160, 101.135],
+    ["M9", 170.160, 107.135],
+    ["M9", 170.160, 113.135],
+    ["M9", 164.160, 101.135],
+    ["M9", 164.160, 107.135],
+    ["M9", 164.160, 113.135],
+    ["M9", 158.160, 101.135],
+    ["M9", 158.160, 107.135],
+    ["M9", 158.160, 113.135],
+    ["M9", 170.160, 151.135],
+    ["M9", 170.160, 157.135],
+    ["M9", 170.160, 163.135],
+    ["M9", 164.160, 151.135],
+    ["M9", 164.160, 157.135],
+    ["M9", 164.160, 163.135],
+    ["M9", 158.160, 151.135],
+    ["M9", 158.160, 157.135],
+    ["M9", 158.160, 163.135],
+    ["M9", 218.160, 1.135],
+    ["M9", 218.160, 7.135],
+    ["M9", 218.160, 13.135],
+    ["M9", 212.160, 1.135],
+    ["M9", 212.160, 7.135],
+    ["M9", 212.160, 13.135],
+    ["M9", 218.160, 51.135],
+    ["M9", 218.160, 57.135],
+    ["M9", 218.160, 63.135],
+    ["M9", 212.160, 51.135],
+    ["M9", 212.160, 57.135],
+    ["M9", 212.160, 63.135],
+    ["M9", 218.160, 101.135],
+    ["M9", 218.160, 107.135],
+    ["M9", 218.160, 113.135],
+    ["M9", 212.160, 101.135],
+    ["M9", 212.160, 107.135],
+    ["M9", 212.160, 113.135],
+    ["M9", 218.160, 151.135],
+    ["M9", 218.160, 157.135],
+    ["M9", 218.160, 163.135],
+    ["M9", 212.160, 151.135],
+    ["M9", 212.160, 157.135],
+    ["M9", 212.160, 163.135],
+    ["M9", 266.160, 1.135],
+    ["M9", 266.160, 7.135],
+    ["M9", 266.160, 13.135],
+    ["M9", 260.160, 1.135],
+    ["M9", 260.160, 7.135],
+    ["M9", 260.160, 13.135],
+    ["M9", 266.160, 51.135],
+    ["M9", 266.160, 57.135],
+    ["M9", 266.160, 63.135],
+    ["M9", 260.160, 51.135],
+    ["M9", 260.160, 57.135],
+    ["M9", 260.160, 63.135],
+    ["M9", 266.160, 101.135],
+    ["M9", 266.160, 107.135],
+    ["M9", 266.160, 113.135],
+    ["M9", 260.160, 101.135],
+    ["M9", 260.160, 107.135],
+    ["M9", 260.160, 113.135],
+    ["M9", 266.160, 151.135],
+    ["M9", 266.160, 157.135],
+    ["M9", 266.160, 163.135],
+    ["M9", 260.160, 151.135],
+    ["M9", 260.160, 157.135],
+    ["M9", 260.160, 163.135],
+    ["M9", 320.160, 1.135],
+    ["M9", 320.160, 7.135],
+    ["M9", 320.160, 13.135],
+    ["M9", 314.160, 1.135],
+    ["M9", 314.160, 7.135],
+    ["M9", 314.160, 13.135],
+    ["M9", 308.160, 1.135],
+    ["M9", 308.160, 7.135],
+    ["M9", 308.160, 13.135],
+    ["M9", 320.160, 51.135],
+    ["M9", 320.160, 57.135],
+    ["M9", 320.160, 63.135],
+    ["M9", 314.160, 51.135],
+    ["M9", 314.160, 57.135],
+    ["M9", 314.160, 63.135],
+    ["M9", 308.160, 51.135],
+    ["M9", 308.160, 57.135],
+    ["M9", 308.160, 63.135],
+    ["M9", 320.160, 101.135],
+    ["M9", 320.160, 107.135],
+    ["M9", 320.160, 113.135],
+    ["M9", 314.160, 101.135],
+    ["M9", 314.160, 107.135],
+    ["M9", 314.160, 113.135],
+    ["M9", 308.160, 101.135],
+    ["M9", 308.160, 107.135],
+    ["M9", 308.160, 113.135],
+    ["M9", 320.160, 151.135],
+    ["M9", 320.160, 157.135],
+    ["M9", 320.160, 163.135],
+    ["M9", 314.160, 151.135],
+    ["M9", 314.160, 157.135],
+    ["M9", 314.160, 163.135],
+    ["M9", 308.160, 151.135],
+    ["M9", 308.160, 157.135],
+    ["M9", 308.160, 163.135],
+    ["M9", 368.160, 1.135],
+    ["M9", 368.160, 7.135],
+    ["M9", 368.160, 13.135],
+    ["M9", 362.160, 1.135],
+    ["M9", 362.160, 7.135],
+    ["M9", 362.160, 13.135],
+    ["M9", 368.160, 51.135],
+    ["M9", 368.160, 57.135],
+    ["M9", 368.160, 63.135],
+    ["M9", 362.160, 51.135],
+    ["M9", 362.160, 57.135],
+    ["M9", 362.160, 63.135],
+    ["M9", 368.160, 101.135],
+    ["M9", 368.160, 107.135],
+    ["M9", 368.160, 113.135],
+    ["M9", 362.160, 101.135],
+    ["M9", 362.160, 107.135],
+    ["M9", 362.160, 113.135],
+    ["M9", 368.160, 151.135],
+    ["M9", 368.160, 157.135],
+    ["M9", 368.160, 163.135],
+    ["M9", 362.160, 151.135],
+    ["M9", 362.160, 157.135],
+    ["M9", 362.160, 163.135],
 ]
 sources.VSS = [
-    ["M9", 30.160, 44.000],
-    ["M9", 30.160, 50.000],
-    ["M9", 30.160, 56.000],
-    ["M9", 30.160, 94.000],
-    ["M9", 30.160, 100.000],
-    ["M9", 30.160, 106.000],
-    ["M9", 30.160, 144.000],
-    ["M9", 30.160, 150.000],
-    ["M9", 30.160, 156.000],
-    ["M9", 80.160, 44.000],
-    ["M9", 80.160, 50.000],
-    ["M9", 80.160, 56.000],
-    ["M9", 80.160, 94.000],
-    ["M9", 80.160, 100.000],
-    ["M9", 80.160, 106.000],
-    ["M9", 80.160, 144.000],
-    ["M9", 80.160, 150.000],
-    ["M9", 80.160, 156.000],
-    ["M9", 130.160, 44.000],
-    ["M9", 130.160, 50.000],
-    ["M9", 130.160, 56.000],
-    ["M9", 130.160, 94.000],
-    ["M9", 130.160, 100.000],
-    ["M9", 130.160, 106.000],
-    ["M9", 130.160, 144.000],
-    ["M9", 130.160, 150.000],
-    ["M9", 130.160, 156.000],
-    ["M9", 180.160, 44.000],
-    ["M9", 180.160, 50.000],
-    ["M9", 180.160, 56.000],
-    ["M9", 180.160, 94.000],
-    ["M9", 180.160, 100.000],
-    ["M9", 180.160, 106.000],
-    ["M9", 180.160, 144.000],
-    ["M9", 180.160, 150.000],
-    ["M9", 180.160, 156.000],
-    ["M9", 230.160, 44.000],
-    ["M9", 230.160, 50.000],
-    ["M9", 230.160, 56.000],
-    ["M9", 230.160, 94.000],
-    ["M9", 230.160, 100.000],
-    ["M9", 230.160, 106.000],
-    ["M9", 230.160, 144.000],
-    ["M9", 230.160, 150.000],
-    ["M9", 230.160, 156.000],
-    ["M9", 280.160, 44.000],
-    ["M9", 280.160, 50.000],
-    ["M9", 280.160, 56.000],
-    ["M9", 280.160, 94.000],
-    ["M9", 280.160, 100.000],
-    ["M9", 280.160, 106.000],
-    ["M9", 280.160, 144.000],
-    ["M9", 280.160, 150.000],
-    ["M9", 280.160, 156.000],
-    ["M9", 330.160, 44.000],
-    ["M9", 330.160, 50.000],
-    ["M9", 330.160, 56.000],
-    ["M9", 330.160, 94.000],
-    ["M9", 330.160, 100.000],
-    ["M9", 330.160, 106.000],
-    ["M9", 330.160, 144.000],
-    ["M9", 330.160, 150.000],
-    ["M9", 330.160, 156.000],
+    ["M9", 17.160, 26.135],
+    ["M9", 17.160, 32.135],
+    ["M9", 17.160, 38.135],
+    ["M9", 11.160, 26.135],
+    ["M9", 11.160, 32.135],
+    ["M9", 11.160, 38.135],
+    ["M9", 17.160, 76.135],
+    ["M9", 17.160, 82.135],
+    ["M9", 17.160, 88.135],
+    ["M9", 11.160, 76.135],
+    ["M9", 11.160, 82.135],
+    ["M9", 11.160, 88.135],
+    ["M9", 17.160, 126.135],
+    ["M9", 17.160, 132.135],
+    ["M9", 17.160, 138.135],
+    ["M9", 11.160, 126.135],
+    ["M9", 11.160, 132.135],
+    ["M9", 11.160, 138.135],
+    ["M9", 17.160, 176.135],
+    ["M9", 17.160, 182.135],
+    ["M9", 17.160, 188.135],
+    ["M9", 11.160, 176.135],
+    ["M9", 11.160, 182.135],
+    ["M9", 11.160, 188.135],
+    ["M9", 71.160, 26.135],
+    ["M9", 71.160, 32.135],
+    ["M9", 71.160, 38.135],
+    ["M9", 65.160, 26.135],
+    ["M9", 65.160, 32.135],
+    ["M9", 65.160, 38.135],
+    ["M9", 59.160, 26.135],
+    ["M9", 59.160, 32.135],
+    ["M9", 59.160, 38.135],
+    ["M9", 71.160, 76.135],
+    ["M9", 71.160, 82.135],
+    ["M9", 71.160, 88.135],
+    ["M9", 65.160, 76.135],
+    ["M9", 65.160, 82.135],
+    ["M9", 65.160, 88.135],
+    ["M9", 59.160, 76.135],
+    ["M9", 59.160, 82.135],
+    ["M9", 59.160, 88.135],
+    ["M9", 71.160, 126.135],
+    ["M9", 71.160, 132.135],
+    ["M9", 71.160, 138.135],
+    ["M9", 65.160, 126.135],
+    ["M9", 65.160, 132.135],
+    ["M9", 65.160, 138.135],
+    ["M9", 59.160, 126.135],
+    ["M9", 59.160, 132.135],
+    ["M9", 59.160, 138.135],
+    ["M9", 71.160, 176.135],
+    ["M9", 71.160, 182.135],
+    ["M9", 71.160, 188.135],
+    ["M9", 65.160, 176.135],
+    ["M9", 65.160, 182.135],
+    ["M9", 65.160, 188.135],
+    ["M9", 59.160, 176.135],
+    ["M9", 59.160, 182.135],
+    ["M9", 59.160, 188.135],
+    ["M9", 119.160, 26.135],
+    ["M9", 119.160, 32.135],
+    ["M9", 119.160, 38.135],
+    ["M9", 113.160, 26.135],
+    ["M9", 113.160, 32.135],
+    ["M9", 113.160, 38.135],
+    ["M9", 119.160, 76.135],
+    ["M9", 119.160, 82.135],
+    ["M9", 119.160, 88.135],
+    ["M9", 113.160, 76.135],
+    ["M9", 113.160, 82.135],
+    ["M9", 113.160, 88.135],
+    ["M9", 119.160, 126.135],
+    ["M9", 119.160, 132.135],
+    ["M9", 119.160, 138.135],
+    ["M9", 113.160, 126.135],
+    ["M9", 113.160, 132.135],
+    ["M9", 113.160, 138.135],
+    ["M9", 119.160, 176.135],
+    ["M9", 119.160, 182.135],
+    ["M9", 119.160, 188.135],
+    ["M9", 113.160, 176.135],
+    ["M9", 113.160, 182.135],
+    ["M9", 113.160, 188.135],
+    ["M9", 167.160, 26.135],
+    ["M9", 167.160, 32.135],
+    ["M9", 167.160, 38.135],
+    ["M9", 161.160, 26.135],
+    ["M9", 161.160, 32.135],
+    ["M9", 161.160, 38.135],
+    ["M9", 167.160, 76.135],
+    ["M9", 167.160, 82.135],
+    ["M9", 167.160, 88.135],
+    ["M9", 161.160, 76.135],
+    ["M9", 161.160, 82.135],
+    ["M9", 161.160, 88.135],
+    ["M9", 167.160, 126.135],
+    ["M9", 167.160, 132.135],
+    ["M9", 167.160, 138.135],
+    ["M9", 161.160, 126.135],
+    ["M9", 161.160, 132.135],
+    ["M9", 161.160, 138.135],
+    ["M9", 167.160, 176.135],
+    ["M9", 167.160, 182.135],
+    ["M9", 167.160, 188.135],
+    ["M9", 161.160, 176.135],
+    ["M9", 161.160, 182.135],
+    ["M9", 161.160, 188.135],
+    ["M9", 221.160, 26.135],
+    ["M9", 221.160, 32.135],
+    ["M9", 221.160, 38.135],
+    ["M9", 215.160, 26.135],
+    ["M9", 215.160, 32.135],
+    ["M9", 215.160, 38.135],
+    ["M9", 209.160, 26.135],
+    ["M9", 209.160, 32.135],
+    ["M9", 209.160, 38.135],
+    ["M9", 221.160, 76.135],
+    ["M9", 221.160, 82.135],
+    ["M9", 221.160, 88.135],
+    ["M9", 215.160, 76.135],
+    ["M9", 215.160, 82.135],
+    ["M9", 215.160, 88.135],
+    ["M9", 209.160, 76.135],
+    ["M9", 209.160, 82.135],
+    ["M9", 209.160, 88.135],
+    ["M9", 221.160, 126.135],
+    ["M9", 221.160, 132.135],
+    ["M9", 221.160, 138.135],
+    ["M9", 215.160, 126.135],
+    ["M9", 215.160, 132.135],
+    ["M9", 215.160, 138.135],
+    ["M9", 209.160, 126.135],
+    ["M9", 209.160, 132.135],
+    ["M9", 209.160, 138.135],
+    ["M9", 221.160, 176.135],
+    ["M9", 221.160, 182.135],
+    ["M9", 221.160, 188.135],
+    ["M9", 215.160, 176.135],
+    ["M9", 215.160, 182.135],
+    ["M9", 215.160, 188.135],
+    ["M9", 209.160, 176.135],
+    ["M9", 209.160, 182.135],
+    ["M9", 209.160, 188.135],
+    ["M9", 269.160, 26.135],
+    ["M9", 269.160, 32.135],
+    ["M9", 269.160, 38.135],
+    ["M9", 263.160, 26.135],
+    ["M9", 263.160, 32.135],
+    ["M9", 263.160, 38.135],
+    ["M9", 269.160, 76.135],
+    ["M9", 269.160, 82.135],
+    ["M9", 269.160, 88.135],
+    ["M9", 263.160, 76.135],
+    ["M9", 263.160, 82.135],
+    ["M9", 263.160, 88.135],
+    ["M9", 269.160, 126.135],
+    ["M9", 269.160, 132.135],
+    ["M9", 269.160, 138.135],
+    ["M9", 263.160, 126.135],
+    ["M9", 263.160, 132.135],
+    ["M9", 263.160, 138.135],
+    ["M9", 269.160, 176.135],
+    ["M9", 269.160, 182.135],
+    ["M9", 269.160, 188.135],
+    ["M9", 263.160, 176.135],
+    ["M9", 263.160, 182.135],
+    ["M9", 263.160, 188.135],
+    ["M9", 317.160, 26.135],
+    ["M9", 317.160, 32.135],
+    ["M9", 317.160, 38.135],
+    ["M9", 311.160, 26.135],
+    ["M9", 311.160, 32.135],
+    ["M9", 311.160, 38.135],
+    ["M9", 317.160, 76.135],
+    ["M9", 317.160, 82.135],
+    ["M9", 317.160, 88.135],
+    ["M9", 311.160, 76.135],
+    ["M9", 311.160, 82.135],
+    ["M9", 311.160, 88.135],
+    ["M9", 317.160, 126.135],
+    ["M9", 317.160, 132.135],
+    ["M9", 317.160, 138.135],
+    ["M9", 311.160, 126.135],
+    ["M9", 311.160, 132.135],
+    ["M9", 311.160, 138.135],
+    ["M9", 317.160, 176.135],
+    ["M9", 317.160, 182.135],
+    ["M9", 317.160, 188.135],
+    ["M9", 311.160, 176.135],
+    ["M9", 311.160, 182.135],
+    ["M9", 311.160, 188.135],
+    ["M9", 371.160, 26.135],
+    ["M9", 371.160, 32.135],
+    ["M9", 371.160, 38.135],
+    ["M9", 365.160, 26.135],
+    ["M9", 365.160, 32.135],
+    ["M9", 365.160, 38.135],
+    ["M9", 359.160, 26.135],
+    ["M9", 359.160, 32.135],
+    ["M9", 359.160, 38.135],
+    ["M9", 371.160, 76.135],
+    ["M9", 371.160, 82.135],
+    ["M9", 371.160, 88.135],
+    ["M9", 365.160, 76.135],
+    ["M9", 365.160, 82.135],
+    ["M9", 365.160, 88.135],
+    ["M9", 359.160, 76.135],
+    ["M9", 359.160, 82.135],
+    ["M9", 359.160, 88.135],
+    ["M9", 371.160, 126.135],
+    ["M9", 371.160, 132.135],
+    ["M9", 371.160, 138.135],
+    ["M9", 365.160, 126.135],
+    ["M9", 365.160, 132.135],
+    ["M9", 365.160, 138.135],
+    ["M9", 359.160, 126.135],
+    ["M9", 359.160, 132.135],
+    ["M9", 359.160, 138.135],
+    ["M9", 371.160, 176.135],
+    ["M9", 371.160, 182.135],
+    ["M9", 371.160, 188.135],
+    ["M9", 365.160, 176.135],
+    ["M9", 365.160, 182.135],
+    ["M9", 365.160, 188.135],
+    ["M9", 359.160, 176.135],
+    ["M9", 359.160, 182.135],
+    ["M9", 359.160, 188.135],
 ]
 
 [[allow]]
