@@ -26,7 +26,7 @@ CTS_OUT := $(FLOW_BUILD)/cts/$(DESIGN_TOP).odb
 ROUTE_OUT := $(FLOW_BUILD)/route/$(DESIGN_TOP).odb
 GDS_OUT := $(FLOW_BUILD)/final/$(DESIGN_TOP).gds
 
-.PHONY: synth floorplan place dplace cts route final signoff signoff-slack equiv early check-floorplan check-floorplan-bad flow-checks-bad layout-picture flow-ci flow-clean FORCE
+.PHONY: synth floorplan place dplace cts route final signoff signoff-slack read-slack equiv early check-floorplan check-floorplan-bad flow-checks-bad layout-picture flow-ci flow-clean FORCE
 synth: $(SYNTH_OUT)
 floorplan: $(FLOOR_OUT)
 place: $(PLACE_OUT)
@@ -127,6 +127,12 @@ signoff: final
 signoff-slack: final
 	cd $(FLOW_ROOT) && signoff run signoff/$(DESIGN_TOP).toml -D build=$(SIGNOFF_BUILD) --only slack,electrical \
 		--out $(FLOW_BUILD)/signoff_slack
+
+# worst read data slack of each bank pair at the slow corner, from the routed database and its parasitics
+read-slack: $(ROUTE_OUT)
+	cd $(FLOW_ROOT) && ROUTE_DIR=$(dir $(ROUTE_OUT)) SDC_FILE=$(SDC_FUNC) OUT_FILE=$(FLOW_BUILD)/route/reports/read_slack.txt \
+		$(PNR_RUN) $(FLOW_ROOT)/scripts/read_slack.tcl > $(FLOW_BUILD)/route/read_slack.log 2>&1 || { tail -n 20 $(FLOW_BUILD)/route/read_slack.log; exit 1; }
+	@cat $(FLOW_BUILD)/route/reports/read_slack.txt
 
 # equivalence of the placed netlist with the RTL; only a proof passes
 equiv: $(FLOW_BUILD)/$(EQUIV_STAGE)/$(DESIGN_TOP).odb $(SYNTH_OUT)

@@ -16,6 +16,13 @@ run_hook route_start
 # global route and repair on its wires
 global_route -congestion_report_file $::env(STAGE_DIR)/reports/congestion.rpt
 estimate_parasitics -global_routing
+
+# The port delays are fixed at the mean clock arrival when the constraints are read. Read them again
+# on the routed clock wires, which arrive about 20 ps later than placed ones, or input paths that
+# repair passes miss setup after extraction.
+read_constraints $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+read_sdc $::env(FLOW_DIR)/repair.sdc
 report_corner_slack "global route"
 repair_design
 repair_timing -setup -setup_margin $route_setup_margin
