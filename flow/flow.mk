@@ -116,16 +116,17 @@ signoff: final
 	$(MAKE) -f $(FLOW_DIR)/flow.mk check-floorplan CHECK_STAGE=route
 	$(MAKE) -f $(FLOW_DIR)/flow.mk equiv EQUIV_STAGE=route
 	@missing=""; for check in $(PROJECT_CHECKS); do \
-	    if $(MAKE) -C $(FLOW_ROOT) -n $$check > /dev/null 2>&1; then $(MAKE) -C $(FLOW_ROOT) $$check || exit 1; \
+	    if $(MAKE) -C $(FLOW_ROOT) -n $$check > /dev/null 2>&1; then \
+	        $(MAKE) -C $(FLOW_ROOT) $$check NETLIST=$(FLOW_BUILD)/final/$(DESIGN_TOP).v OWN_BUILD=$(FLOW_BUILD)/owncheck || exit 1; \
 	    else missing="$$missing $$check"; fi; \
 	done; \
-	cd $(FLOW_ROOT) && signoff run signoff/$(DESIGN_TOP).toml -D build=$(SIGNOFF_BUILD) --out $(FLOW_BUILD)/signoff; \
+	cd $(FLOW_ROOT) && signoff run signoff/$(DESIGN_TOP).toml -j $(THREADS) -D build=$(SIGNOFF_BUILD) --out $(FLOW_BUILD)/signoff; \
 	verdict=$$?; \
 	if [ -n "$$missing" ]; then echo "not run, no make target:$$missing"; exit 1; fi; exit $$verdict
 
 # slack and electrical checks alone, between layouts
 signoff-slack: final
-	cd $(FLOW_ROOT) && signoff run signoff/$(DESIGN_TOP).toml -D build=$(SIGNOFF_BUILD) --only slack,electrical \
+	cd $(FLOW_ROOT) && signoff run signoff/$(DESIGN_TOP).toml -j $(THREADS) -D build=$(SIGNOFF_BUILD) --only slack,electrical \
 		--out $(FLOW_BUILD)/signoff_slack
 
 # worst read data slack of each bank pair at the slow corner, from the routed database and its parasitics
@@ -140,7 +141,7 @@ equiv: $(FLOW_BUILD)/$(EQUIV_STAGE)/$(DESIGN_TOP).odb $(SYNTH_OUT)
 		$(FLOW_BUILD)/$(EQUIV_STAGE)/$(DESIGN_TOP).v $(FLOW_BUILD)/equiv_$(EQUIV_STAGE)
 
 early: $(FLOW_BUILD)/$(EARLY_STAGE)/$(DESIGN_TOP).odb
-	cd $(FLOW_ROOT) && signoff run signoff/$(DESIGN_TOP).toml --early $(FLOW_BUILD)/$(EARLY_STAGE)/$(DESIGN_TOP).def \
+	cd $(FLOW_ROOT) && signoff run signoff/$(DESIGN_TOP).toml -j $(THREADS) --early $(FLOW_BUILD)/$(EARLY_STAGE)/$(DESIGN_TOP).def \
 		--out $(FLOW_BUILD)/early
 
 check-floorplan: $(FLOW_BUILD)/$(CHECK_STAGE)/$(DESIGN_TOP).odb
