@@ -26,3 +26,10 @@ paths3_cts,clock tree and repair (both corners),8.0,0,10.0,not routed,not routed
 paths3_global_route,global routing before repair (slow setup; fast hold),-83.4,-444.2,-3.5,0,not routed,7052
 paths3_routed,detailed routing with extracted parasitics (slow setup; fast hold),43.1,0,8.1,0,0,7238
 depth4_after_path_fixes_detailed_placement,detailed placement,97.2,0,14.5,not routed,not routed,6719
+grid2_synthesis,synthesis,11,,,not routed,not routed,
+grid2_global_placement,global placement,-125.4,-1095.3,14.1,not routed,not routed,6700
+grid2_detailed_placement,detailed placement,92.6,0,14.1,not routed,not routed,6726
+grid2_cts,clock tree and repair (slow setup; fast hold),6.8,0,10.0,not routed,not routed,7208
+grid2_global_route,global routing before repair (slow setup; fast hold),-60.9,-84.5,-10.7,0,not routed,7208
+grid2_global_route_repaired,global routing after repair (slow setup; fast hold),16.7,0,9.7,0,not routed,7554
+grid2_routed,detailed routing with extracted parasitics (slow setup; fast hold),26.6,0,10.0,0,0,7554
