@@ -1,0 +1,339 @@
+set step $::env(VIEWS_STEP)
+
+# reading the views back
+if {$step eq "read"} {
+    source [file dirname [info script]]/settings.tcl
+    read_lef $tech_lef
+    read_lef $::env(VIEWS_LEF)
+    set master [[ord::get_db] findMaster $design_top]
+    if {$master eq "NULL"} { error "the abstract has no macro $design_top" }
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set size "[expr {double([$master getWidth]) / $dbu}] x [expr {double([$master getHeight]) / $dbu}]"
+    puts "read back: $design_top $size um, [llength [$master getMTerms]] pins"
+    foreach lib $::env(VIEWS_LIBS) {
+        read_liberty $lib
+        set cell [get_lib_cells -quiet */$design_top]
+        if {[llength $cell] == 0} { error "$lib has no cell $design_top" }
+        puts "read back: $lib"
+    }
+    exit
+}
+
+if {$step eq "check"} {
+    source [file dirname [info script]]/settings.tcl
+    set failures {}
+    proc fail {message} { lappend ::failures $message }
+
+    # top ports from the netlist
+    set ports {}
+    set handle [open $::env(VIEWS_NETLIST)]
+    while {[gets $handle line] >= 0} {
+        if {[regexp {^\s*(input|output|inout)\s+(?:\[(\d+):(\d+)\]\s+)?([^\s;]+)\s*;} $line -> direction high low name]} {
+            if {$high eq ""} {
+                dict set ports $name $direction
+            } else {
+                for {set bit [expr {min($high, $low)}]} {$bit <= max($high, $low)} {incr bit} {
+                    dict set ports "$name\[$bit\]" $direction
+                }
+            }
+        } elseif {[regexp {^\s*endmodule} $line]} {
+            break
+        }
+    }
+    close $handle
+    if {[dict size $ports] == 0} { fail "no ports read from $::env(VIEWS_NETLIST)" }
+
+    # abstract
+    set pins {}
+    set obstructions {}
+    set width ""
+    set handle [open $::env(VIEWS_LEF)]
+    set section ""
+    while {[gets $handle line] >= 0} {
+        set line [string trim $line]
+        if {[regexp {^SIZE\s+(\S+)\s+BY\s+(\S+)} $line -> width height]} continue
+        if {[regexp {^PIN\s+(\S+)} $line -> pin]} {
+            set section pin
+            dict set pins $pin {direction "" use "" layer "" rects {}}
+            continue
+        }
+        if {$line eq "OBS"} { set section obs; continue }
+        if {[regexp {^END\s+(\S+)} $line -> name] && $section eq "pin" && $name eq $pin} { set section ""; continue }
+        if {$section eq "pin"} {
+            if {[regexp {^DIRECTION\s+(\S+)} $line -> value]} { dict set pins $pin direction [string tolower $value] }
+            if {[regexp {^USE\s+(\S+)} $line -> value]} { dict set pins $pin use $value }
+            if {[regexp {^LAYER\s+(\S+)} $line -> layer] && [dict get $pins $pin layer] eq ""} { dict set pins $pin layer $layer }
+            if {[regexp {^RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)} $line -> x0 y0 x1 y1]} {
+                dict with pins $pin { lappend rects [list $layer $x0 $y0 $x1 $y1] }
+            }
+        } elseif {$section eq "obs"} {
+            if {[regexp {^LAYER\s+(\S+)} $line -> layer]} continue
+            if {[regexp {^RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)} $line -> x0 y0 x1 y1]} {
+                lappend obstructions [list $layer $x0 $y0 $x1 $y1]
+            }
+            if {$line eq "END"} { set section "" }
+        }
+    }
+    close $handle
+    if {$width eq ""} { fail "the abstract has no SIZE" }
+
+    set expected_width [expr {$core_sites * $site_width + 2 * $margin_x}]
+    set expected_height [expr {$core_rows * $row_height + 2 * $margin_y}]
+    if {$width ne "" && (abs($width - $expected_width) > 0.001 || abs($height - $expected_height) > 0.001)} {
+        fail "abstract size $width x $height, the floorplan gives $expected_width x $expected_height"
+    }
+
+    # pins against ports
+    foreach name [dict keys $ports] {
+        if {![dict exists $pins $name]} { fail "port $name has no pin in the abstract" }
+    }
+    foreach {name supply} {VDD POWER VSS GROUND} {
+        if {![dict exists $pins $name] || [dict get $pins $name use] ne $supply} { fail "the abstract has no $supply pin $name" }
+    }
+    dict for {name pin} $pins {
+        if {$name in {VDD VSS}} continue
+        if {![dict exists $ports $name]} { fail "pin $name is no port of the netlist"; continue }
+        if {[dict get $pin direction] ne [dict get $ports $name]} {
+            fail "pin $name is [dict get $pin direction] in the abstract and [dict get $ports $name] in the netlist"
+        }
+    }
+
+    # side and place of each pin
+    proc side_of {name} {
+        if {[string match lookup_* $name]} { return west }
+        if {[string match learn_* $name]} { return east }
+        if {[string match stream_* $name]} { return north }
+        return south
+    }
+    set centers {}
+    set edges {west {} east {} north {} south {}}
+    dict for {name pin} $pins {
+        if {$name in {VDD VSS} || ![dict exists $ports $name]} continue
+        set rects [dict get $pin rects]
+        if {[llength $rects] != 1} { fail "pin $name has [llength $rects] shapes"; continue }
+        lassign [lindex $rects 0] layer x0 y0 x1 y1
+        set found ""
+        if {$x0 == 0} { set found west }
+        if {$x1 == $width} { set found east }
+        if {$y0 == 0} { set found south }
+        if {$y1 == $height} { set found north }
+        set side [side_of $name]
+        if {$found ne $side} { fail "pin $name is on the [expr {$found eq "" ? "inside" : $found}] side, not $side"; continue }
+        set wanted [expr {$side in {west east} ? $pin_layer_horizontal : $pin_layer_vertical}]
+        if {$layer ne $wanted} { fail "pin $name is on $layer, not $wanted" }
+        set along [expr {$side in {west east} ? ($y0 + $y1) / 2.0 : ($x0 + $x1) / 2.0}]
+        dict set centers $name $along
+        dict lappend edges $side [list $along $name]
+    }
+    foreach {side span} [list west $west_pin_span east $east_pin_span south $south_pin_span] {
+        lassign $span low high
+        foreach entry [dict get $edges $side] {
+            lassign $entry along name
+            if {$along < $low || $along > $high} { fail "pin $name at $along um is outside the $side span $low to $high" }
+        }
+    }
+
+    # north spans, data bits from the west end, then valid and ready
+    set spanned {}
+    set previous_end -1
+    dict for {stream span} $north_spans {
+        lassign $span low high
+        set bits {}
+        foreach name [dict keys $ports] {
+            if {[regexp "^${stream}_data\\\[(\\d+)\\\]\$" $name -> bit]} { lappend bits $bit }
+        }
+        set order [lmap bit [lsort -integer $bits] { set _ "${stream}_data\[$bit\]" }]
+        lappend order ${stream}_valid ${stream}_ready
+        set last -1
+        foreach name $order {
+            if {![dict exists $centers $name]} { fail "north span $stream lacks $name"; continue }
+            set along [dict get $centers $name]
+            if {$along < $low || $along > $high} { fail "pin $name at $along um is outside its span $low to $high" }
+            if {$along <= $last} { fail "pin $name at $along um is west of the pin before it in span $stream" }
+            set last $along
+            lappend spanned $name
+        }
+        if {$low <= $previous_end} { fail "span $stream starts west of the span before it" }
+        set previous_end $high
+    }
+    foreach entry [dict get $edges north] {
+        if {[lindex $entry 1] ni $spanned} { fail "north pin [lindex $entry 1] belongs to no span" }
+    }
+
+    # the monitor keep-out stays free below M6
+    set half [expr {$keepout_size / 2.0}]
+    set box [list [expr {$keepout_center_x - $half}] [expr {$keepout_center_y - $half}] \
+                  [expr {$keepout_center_x + $half}] [expr {$keepout_center_y + $half}]]
+    lassign $box kx0 ky0 kx1 ky1
+    set intruders 0
+    foreach shape $obstructions {
+        lassign $shape layer x0 y0 x1 y1
+        if {$layer ni $keepout_layers} continue
+        if {$x0 < $kx1 && $x1 > $kx0 && $y0 < $ky1 && $y1 > $ky0} { incr intruders }
+    }
+    if {$intruders} { fail "$intruders obstructions on $keepout_layers reach into the keep-out $box" }
+
+    # timing models
+    proc read_liberty_text {path} {
+        set pins {}
+        set stack {}
+        set handle [open $path]
+        while {[gets $handle line] >= 0} {
+            set line [string trim $line]
+            if {[info exists want_value] && $want_value && [regexp {^values\s*\(\s*"([-0-9.e]+)} $line -> value]} {
+                dict set arc value $value
+                set want_value 0
+            } elseif {[regexp {^(\w+)\s*\(\s*"?([^")]*)"?\s*\)\s*\{} $line -> group argument]} {
+                switch -- $group {
+                    cell { set cell $argument }
+                    pin {
+                        set pin $argument
+                        dict set pins $pin {direction "" clock false arcs {}}
+                    }
+                    timing { set arc {related "" type "" early false value ""} }
+                    cell_rise { set want_value 1 }
+                }
+                lappend stack $group
+            } elseif {[regexp {^(\w+)\s*\(.*\)\s*;} $line]} {
+            } elseif {$line eq "\}"} {
+                set group [lindex $stack end]
+                set stack [lrange $stack 0 end-1]
+                if {$group eq "timing"} { dict with pins $pin { lappend arcs $arc } }
+                if {$group eq "cell_rise"} { set want_value 0 }
+            } elseif {[regexp {^(\w+)\s*:\s*"?([^";]*)"?\s*;} $line -> key value]} {
+                set inside [lindex $stack end]
+                if {$inside eq "pin" && $key eq "direction"} { dict set pins $pin direction $value }
+                if {$inside eq "pin" && $key eq "clock"} { dict set pins $pin clock $value }
+                if {$inside eq "timing" && $key eq "related_pin"} { dict set arc related $value }
+                if {$inside eq "timing" && $key eq "timing_type"} { dict set arc type $value }
+                if {$inside eq "timing" && $key eq "sdf_cond"} { dict set arc early true }
+                if {$key eq "time_unit"} { set unit $value }
+            }
+        }
+        close $handle
+        if {[llength $stack]} { error "$path ends inside [join $stack /]" }
+        if {![info exists cell]} { error "$path has no cell" }
+        return [list $cell [expr {[info exists unit] ? $unit : ""}] $pins]
+    }
+
+    set register_ports {reg_req reg_write reg_addr reg_wdata reg_ack reg_rdata}
+    proc port_clock {name} {
+        set base [regsub {\[\d+\]$} $name ""]
+        if {$base in $::register_ports} { return reg_clk }
+        if {[regexp {^(lookup|learn|stream)_} $name]} { return core_clk }
+        return ""
+    }
+
+    set clock_to_output {}
+    set untimed {}
+    foreach entry $::env(VIEWS_LIBS) {
+        lassign [split $entry =] corner path
+        if {[catch {read_liberty_text $path} found]} { fail "$corner: $found"; continue }
+        lassign $found cell unit lib_pins
+        if {$cell ne $design_top} { fail "$corner: cell $cell, not $design_top" }
+        if {$unit ne "1ps"} { fail "$corner: time unit $unit, not 1ps" }
+        foreach name [dict keys $ports] {
+            if {![dict exists $lib_pins $name]} { fail "$corner: port $name has no pin"; continue }
+            set pin [dict get $lib_pins $name]
+            if {[dict get $pin direction] ne [dict get $ports $name]} {
+                fail "$corner: pin $name is [dict get $pin direction], the netlist has [dict get $ports $name]"
+            }
+            set clock [port_clock $name]
+            set related [lsort -unique [lmap arc [dict get $pin arcs] { dict get $arc related }]]
+            set types [lsort -unique [lmap arc [dict get $pin arcs] { dict get $arc type }]]
+            if {![llength $types]} { dict set untimed $name $corner }
+            if {$clock eq "" || $name in $unread_inputs} continue
+            if {$related ne $clock} { fail "$corner: pin $name has arcs from {$related}, not $clock"; continue }
+            if {[dict get $ports $name] eq "input"} {
+                if {"setup_rising" ni $types || "hold_rising" ni $types} { fail "$corner: input $name lacks a setup or hold check, has {$types}" }
+            } else {
+                if {$types ne "rising_edge"} { fail "$corner: output $name has {$types}, not a clock-to-output arc" }
+                foreach arc [dict get $pin arcs] {
+                    set side [expr {[dict get $arc early] ? "early" : "late"}]
+                    dict set clock_to_output $name $side $corner [dict get $arc value]
+                }
+            }
+        }
+        foreach clock {core_clk reg_clk} {
+            if {![dict exists $lib_pins $clock] || ![dict get $lib_pins $clock clock]} { fail "$corner: $clock is no clock pin" }
+        }
+        foreach name [dict keys $lib_pins] {
+            if {![dict exists $ports $name]} { fail "$corner: pin $name is no port of the netlist" }
+        }
+    }
+
+    # a fast view must give the shortest clock-to-output, a slow one the longest
+    set order [lmap entry $::env(VIEWS_LIBS) { lindex [split $entry =] 0 }]
+    set ratios {}
+    dict for {name sides} $clock_to_output {
+        dict for {side values} $sides {
+            set previous ""
+            foreach corner {fast typical slow} {
+                if {$corner ni $order} continue
+                if {![dict exists $values $corner] || [dict get $values $corner] eq ""} {
+                    fail "$corner: output $name has no $side clock-to-output value"; set previous ""; break
+                }
+                set value [dict get $values $corner]
+                if {$previous ne "" && $value <= $previous} {
+                    fail "output $name, $side: $corner gives $value ps, not above $previous ps of the faster corner"
+                }
+                set previous $value
+            }
+            if {[dict exists $values fast] && [dict exists $values slow] && [dict get $values fast] > 0} {
+                lappend ratios [expr {[dict get $values slow] / [dict get $values fast]}]
+            }
+        }
+    }
+    if {[dict size $clock_to_output] == 0} { fail "no clock-to-output arcs read" }
+
+    # pin order for the integration notes
+    set handle [open $::env(VIEWS_PINS) w]
+    foreach side {west east north south} {
+        set sorted [lsort -real -index 0 [dict get $edges $side]]
+        puts $handle "$side [llength $sorted]"
+        foreach entry $sorted { puts $handle [format "  %9.3f  %s" {*}$entry] }
+    }
+    close $handle
+
+    set counts [lmap side {west east north south} { set _ "$side [llength [dict get $edges $side]]" }]
+    puts "abstract: $width x $height um, [dict size $pins] pins ([join $counts {, }]), [llength $obstructions] obstructions"
+    puts "timing models: [join $order {, }], [dict size $clock_to_output] outputs with clock-to-output arcs"
+    if {[llength $ratios]} {
+        puts [format "clock-to-output, slow over fast: %.2f to %.2f" [tcl::mathfunc::min {*}$ratios] [tcl::mathfunc::max {*}$ratios]]
+    }
+    puts "ports without arcs: [join [lsort -dictionary [dict keys $untimed]]]"
+    foreach message $failures { puts "FAIL $message" }
+    if {[llength $failures]} {
+        puts "views check: [llength $failures] failures"
+        exit 1
+    }
+    puts "views check: pass"
+    exit 0
+}
+
+set corners [list $::env(VIEWS_CORNER)]
+source [file dirname [info script]]/load.tcl
+load_stage $::env(ROUTE_ODB)
+
+if {$step eq "lef"} {
+    # The keep-out's obstructions only keep the block's own router out of the monitor square. They
+    # are dropped in this session, so that the abstract leaves the square open to the chip below M6.
+    foreach obstruction [[ord::get_db_block] getObstructions] {
+        if {[[[$obstruction getBBox] getTechLayer] getName] in $keepout_layers} { odb::dbObstruction_destroy $obstruction }
+    }
+    write_abstract_lef $::env(VIEWS_OUT)
+    exit
+}
+
+# timing model of one corner
+# Only this corner's libraries are loaded, because with several the fast model takes the slow
+# corner's clock-to-output. The constraints lack set_driving_cell, which would add the clock
+# port's driver delay to every arc.
+set corner [lindex $corners 0]
+read_spef -corner $corner $::env(ROUTE_SPEF)
+set ::clock_tree_built 1
+read_constraints $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+report_checks -corner $corner -path_delay min -format end -group_path_count 3
+report_checks -corner $corner -path_delay max -format end -group_path_count 3
+write_timing_model -corner $corner -library_name ${design_top}_$corner -cell_name $design_top $::env(VIEWS_OUT)
