@@ -96,7 +96,7 @@ views-check-only: $(VIEWS_NETLIST)
 
 # Each bad copy must fail the check with its own message.
 VIEWS_BAD := $(VIEWS_BUILD)/bad
-VIEWS_BAD_CASES := north_swap side_move clock_swap corner_copy
+VIEWS_BAD_CASES := north_swap side_move clock_swap corner_copy two_corners
 VIEWS_RENAME = -e 's/^\(\s*\(PIN\|END\)\) $(1)$$/\1 SWAP/' -e 's/^\(\s*\(PIN\|END\)\) $(2)$$/\1 $(3)/' \
 	-e 's/^\(\s*\(PIN\|END\)\) SWAP$$/\1 $(4)/'
 
@@ -112,8 +112,14 @@ VIEWS_BAD_MESSAGE_clock_swap := has arcs from {core_clk}, not reg_clk
 # the slow model delivered as the fast one
 VIEWS_BAD_EDIT_corner_copy = cp $(VIEWS_TOP)_slow.lib $(VIEWS_TOP)_fast.lib
 VIEWS_BAD_MESSAGE_corner_copy := ps of the faster corner
+# the fast model written with the slow corner loaded too
+VIEWS_BAD_EDIT_two_corners = cd $(VIEWS_ROOT) && $(VIEWS_ENV) VIEWS_STEP=liberty VIEWS_CORNER="slow fast" ROUTE_ODB=$(VIEWS_ODB) \
+	ROUTE_SPEF=$(VIEWS_SPEF) SDC_FILE=$(VIEWS_SDC) VIEWS_OUT=$(VIEWS_BAD)/two_corners/$(VIEWS_TOP)_fast.lib \
+	$(PNR_RUN) flow/views.tcl > $(VIEWS_BAD)/two_corners/write.log 2>&1
+VIEWS_BAD_MESSAGE_two_corners := core_clk, period: typical gives
 
 views-check-bad: $(addprefix views-bad-,$(VIEWS_BAD_CASES))
+views-bad-%: override private THREADS = $(VIEWS_THREADS)
 
 views-bad-%: views $(VIEWS_NETLIST)
 	@rm -rf $(VIEWS_BAD)/$* && mkdir -p $(VIEWS_BAD)/$*/original

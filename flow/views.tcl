@@ -191,7 +191,7 @@ if {$step eq "check"} {
                         dict set pins $pin {direction "" clock false arcs {}}
                     }
                     timing { set arc {related "" type "" early false value ""} }
-                    cell_rise { set want_value 1 }
+                    cell_rise - rise_constraint { set want_value 1 }
                 }
                 lappend stack $group
             } elseif {[regexp {^(\w+)\s*\(.*\)\s*;} $line]} {
@@ -199,7 +199,7 @@ if {$step eq "check"} {
                 set group [lindex $stack end]
                 set stack [lrange $stack 0 end-1]
                 if {$group eq "timing"} { dict with pins $pin { lappend arcs $arc } }
-                if {$group eq "cell_rise"} { set want_value 0 }
+                if {$group in {cell_rise rise_constraint}} { set want_value 0 }
             } elseif {[regexp {^(\w+)\s*:\s*"?([^";]*)"?\s*;} $line -> key value]} {
                 set inside [lindex $stack end]
                 if {$inside eq "pin" && $key eq "direction"} { dict set pins $pin direction $value }
@@ -255,14 +255,17 @@ if {$step eq "check"} {
             }
         }
         foreach clock {core_clk reg_clk} {
-            if {![dict exists $lib_pins $clock] || ![dict get $lib_pins $clock clock]} { fail "$corner: $clock is no clock pin" }
+            if {![dict exists $lib_pins $clock] || ![dict get $lib_pins $clock clock]} { fail "$corner: $clock is no clock pin"; continue }
+            foreach arc [dict get $lib_pins $clock arcs] {
+                if {[dict get $arc type] eq "minimum_period"} { dict set clock_to_output $clock period $corner [dict get $arc value] }
+            }
         }
         foreach name [dict keys $lib_pins] {
             if {![dict exists $ports $name]} { fail "$corner: pin $name is no port of the netlist" }
         }
     }
 
-    # a fast view must give the shortest clock-to-output, a slow one the longest
+    # a fast view must give the shortest clock-to-output and period, a slow one the longest
     set order [lmap entry $::env(VIEWS_LIBS) { lindex [split $entry =] 0 }]
     set ratios {}
     dict for {name sides} $clock_to_output {
@@ -271,15 +274,15 @@ if {$step eq "check"} {
             foreach corner {fast typical slow} {
                 if {$corner ni $order} continue
                 if {![dict exists $values $corner] || [dict get $values $corner] eq ""} {
-                    fail "$corner: output $name has no $side clock-to-output value"; set previous ""; break
+                    fail "$corner: $name has no $side value"; set previous ""; break
                 }
                 set value [dict get $values $corner]
                 if {$previous ne "" && $value <= $previous} {
-                    fail "output $name, $side: $corner gives $value ps, not above $previous ps of the faster corner"
+                    fail "$name, $side: $corner gives $value ps, not above $previous ps of the faster corner"
                 }
                 set previous $value
             }
-            if {[dict exists $values fast] && [dict exists $values slow] && [dict get $values fast] > 0} {
+            if {$side ne "period" && [dict exists $values fast] && [dict exists $values slow] && [dict get $values fast] > 0} {
                 lappend ratios [expr {[dict get $values slow] / [dict get $values fast]}]
             }
         }
@@ -297,7 +300,12 @@ if {$step eq "check"} {
 
     set counts [lmap side {west east north south} { set _ "$side [llength [dict get $edges $side]]" }]
     puts "abstract: $width x $height um, [dict size $pins] pins ([join $counts {, }]), [llength $obstructions] obstructions"
-    puts "timing models: [join $order {, }], [dict size $clock_to_output] outputs with clock-to-output arcs"
+    set periods [lmap clock {core_clk reg_clk} {
+        if {![dict exists $clock_to_output $clock period]} continue
+        set _ "$clock [join [lmap {corner value} [dict get $clock_to_output $clock period] { format %.1f $value }] /]"
+    }]
+    puts "timing models: [join $order {, }], [expr {[dict size $clock_to_output] - [llength $periods]}] outputs with clock-to-output arcs"
+    puts "minimum period ([join $order /], ps): [join $periods {, }]"
     if {[llength $ratios]} {
         puts [format "clock-to-output, slow over fast: %.2f to %.2f" [tcl::mathfunc::min {*}$ratios] [tcl::mathfunc::max {*}$ratios]]
     }
@@ -311,7 +319,7 @@ if {$step eq "check"} {
     exit 0
 }
 
-set corners [list $::env(VIEWS_CORNER)]
+set corners $::env(VIEWS_CORNER)
 source [file dirname [info script]]/load.tcl
 load_stage $::env(ROUTE_ODB)
 
@@ -325,12 +333,12 @@ if {$step eq "lef"} {
     exit
 }
 
-# timing model of one corner
-# Only this corner's libraries are loaded, because with several the fast model takes the slow
-# corner's clock-to-output. The constraints lack set_driving_cell, which would add the clock
-# port's driver delay to every arc.
-set corner [lindex $corners 0]
-read_spef -corner $corner $::env(ROUTE_SPEF)
+# timing model of the last corner named
+# The flow names one corner alone, because with several loaded the fast model takes the slow
+# corner's minimum period and some of its checks. The constraints lack set_driving_cell, which
+# would add the clock port's driver delay to every arc.
+set corner [lindex $corners end]
+foreach loaded $corners { read_spef -corner $loaded $::env(ROUTE_SPEF) }
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
