@@ -180,7 +180,7 @@ Open points
   analysis and have no arcs, and no model of the shift mode is written.
 - The models contain the block's on-chip variation derates (0.95 and 1.05, and 0.90 and 1.10 on the
   memories), so the chip must not derate the block's cell again.
-- The router warns that the models leave out path exceptions with ``-through`` or ``-to``. The
+- Path exceptions that name a ``-to`` or ``-through`` point are not carried into the models. The
   crossing bounds between the two clocks are among them, so the models can be tighter than the
   block's own timing.
 - The abstract's obstructions include the threshold-voltage implant layers (about 77% of the
