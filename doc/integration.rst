@@ -9,16 +9,19 @@ and its floorplan in Arles-L2T specification.
 Placement
 ---------
 
-The block is a rectangle of 374 by 187 um with the long side north. The ingress pipe abuts the
+The block is a rectangle of 378.54 by 189.27 um (a core of 374.22 by 187.11 um) with the long
+side north. The ingress pipe abuts the
 west edge, the chip's learn arbiter connects on the east edge, the learn streams arrive and leave
 on the north edge, and the register port, clocks, resets and scan ports are on the south edge.
 
 The block routes signals on M1 to M7 and its power mesh on M8 and M9, so the chip routes no signal
 over it. The block is fed from flip-chip bumps above it, 16 um pads on a 50 um pitch for each rail,
-with VDD and VSS offset by half a pitch. The chip's bump map must match this pattern over the block.
+with VDD and VSS offset by half a pitch. The rows of pads alternate between VDD and VSS every 25 um
+from south to north, and each rail has 32 pads in 8 columns and 4 rows centered on the block. The
+chip's bump map must match this pattern over the block.
 
-The chip's process and voltage monitor goes in a 20 by 20 um keep-out centered at x = 149.6 um and
-y = 93.5 um from the block's south-west corner. The block places no cells or macros there and
+The chip's process and voltage monitor goes in a 20 by 20 um keep-out centered at x = 151.42 um and
+y = 94.64 um from the block's south-west corner. The block places no cells or macros there and
 routes nothing below M6 over it. Its own signals cross the square on M6 and M7. The block reserves
 no tracks for the monitor's connections, which therefore have no route yet.
 
@@ -181,27 +184,68 @@ and the length of each chain, are written by the layout flow with the chains.
 Hand-off views
 --------------
 
-The Makefile builds these views of the final layout:
+The layout flow writes these views of the routed block. ``make views`` writes the abstract and
+the timing models into ``build/views``, and ``make views-check`` reads them back and compares them
+with the routed netlist.
 
 .. list-table::
    :header-rows: 1
 
    * - view
+     - file
      - contents
    * - GDS
+     - ``arles_l2t.gds``
      - the layout, with the pins and the keep-out
    * - LEF
-     - the abstract, with the pin order above, the routing blockages and the keep-out
+     - ``arles_l2t.lef``
+     - the abstract: 378.54 by 189.27 um, 714 signal pins, VDD and VSS on M9, and the routing
+       obstructions of M1 to M9, open below M6 over the monitor keep-out
    * - Liberty
-     - a timing model for each corner
+     - ``arles_l2t_slow.lib``, ``arles_l2t_typical.lib``, ``arles_l2t_fast.lib``
+     - a timing model for each corner, in ps and fF
    * - netlist
+     - ``arles_l2t.v``
      - the final gate-level netlist with the scan chains
    * - SPEF
-     - the extracted parasitics for each corner
+     - ``arles_l2t.spef``
+     - the extracted parasitics, which serve every corner
    * - SDC
+     - ``constraints/func.sdc``, ``constraints/shift.sdc``
      - the block's constraints in both modes
 
-All six views are built by the layout flow, and the run records state which of them exist.
+West and east pins are on M4 and north and south pins on M5. Each north span holds its 90 pins at
+a 0.096 um pitch, from data bit 0 at its west end to valid and ready at its east end.
+
+Each timing model describes the functional mode. The arcs of the lookup, learn and stream ports
+are related to ``core_clk``, and those of the register port to ``reg_clk``. ``scan_en`` and
+``scan_mode`` are held low and have no arcs, and ``reg_addr[1:0]`` is never read. Each model
+contains the clock insertion delay of its corner and the block's on-chip variation derates, so
+the chip must not derate the block's cells again. The models are written without port drivers,
+and the chip gives the drivers of its own netlist. The writer leaves out the block's exceptions
+with ``-through`` or ``-to``, among them the bounds of the clock crossings, so the models can be
+tighter than the block's own timing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - model
+     - corner
+     - ``core_clk`` minimum period (ps)
+   * - slow
+     - SS, 0.63 V, 100 C
+     - 810.0
+   * - typical
+     - TT, 0.70 V, 25 C
+     - 663.5
+   * - fast
+     - FF, 0.77 V, 0 C
+     - 616.6
+
+The figures are from the depth-4 routed layout (run record "Hand-off views from the routed layout"). Every model is
+written in its own session, with only its own corner loaded. Written with the slow corner loaded
+as well, the fast model takes the slow corner's minimum period and hides hold misses at the chip,
+so ``make views-check`` rejects a fast model that is not faster than the typical one.
 
 Estimates
 ---------

@@ -483,7 +483,8 @@ Monitor keep-out
 ~~~~~~~~~~~~~~~~
 
 The chip's process and voltage monitor takes a 20 by 20 um square centered 0.4 of the die width
-from the west edge on the horizontal midline, at x = 149.6 um and y = 93.5 um. The square carries
+from the west edge on the horizontal midline, at x = 151.42 um and y = 94.64 um from the die's
+south-west corner. The square carries
 a placement blockage and routing blockages on M1 to M5, so it takes no cells, no macros and no
 routing below M6. It lies in the spine, where the crossbar would naturally go, so the crossbar is
 placed north of it. Read data from the south banks passes the keep-out on both sides below M6 and
@@ -534,9 +535,13 @@ Power grid
 ~~~~~~~~~~
 
 The grid has rails on M1 and M2, straps on M5 and M6, macro grids on M5 over the macros' M4 pins,
-and a mesh on M8 and M9. Signals use M1 to M7, and M8 and M9 carry power only. The block is fed
-from flip-chip bumps, modelled as 16 um pads on a 50 um pitch for each rail, with VDD and VSS
-offset by half a pitch. They are given to sign-off as the power sources.
+M7 straps every 10.8 um that join M6 to the mesh, and a mesh of 2 um straps every 6 um for each
+net on M8 and M9. Signals use M1 to M7, and M8 and M9 carry power only. The block is fed from
+flip-chip bumps, modelled as 16 um pads on a 50 um pitch for each rail, with VDD and VSS offset by
+half a pitch along the height, so that the rows of pads alternate between the rails every 25 um
+and each rail has 32 pads. They are given to sign-off as the power sources, as points on the M9
+straps that lie under each pad. The first grid, with M7 straps every 21.6 um and a sparser mesh,
+dropped 2.9% on VDD and 4.7% on VSS (run record "Power grid and layout at depth 4").
 
 Static IR drop must stay within 2% per rail. The macro power is taken as 4 mW per 256x128 macro and
 1.5 mW per 256x32 macro, 83 mW in all. These figures, and the IR drop computed from them, are
