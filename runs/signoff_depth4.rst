@@ -89,3 +89,19 @@ straps breaks.
 
 The mutants check passed with one survivor, 106, which forces ``head.operation == AGE`` to 1 in
 bank 5's removal logic.
+
+From a fresh clone
+------------------
+
+``make signoff`` was then run once in a fresh clone of the repository at this record's parent
+commit, with no arguments. It rebuilt the layout from synthesis into ``build/flow`` (the routed DEF
+was byte for byte the one above), passed the floorplan check, the equivalence of the routed netlist,
+the scan shift and the four-state run, and ended::
+
+    PASS  rtl          6 of 6 items passed, 437 s
+    PASS  ir           2 of 2 items passed, 950 s
+    PASS  record       23 of 23 items passed, 0 s
+    SIGNOFF PASS arles_l2t: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+Its figures matched the recorded ones. The lock check was not applicable in the clone's location,
+and it passed in the run above. The whole target took 23 minutes.
