@@ -19,3 +19,7 @@ SIM_GATE_OPTIONS = --top $(1) --seed $(2) --threads $(3) --build-threads $(3)
 # random and all-ones start states of the named modules
 SIM_RANDOM_START = --two-state=random:$(1) $(foreach module,$(2),--two-state-module $(module))
 SIM_ONES_START = --two-state=1 $(foreach module,$(1),--two-state-module $(module))
+
+# the simulator's top and thread options
+SIM_TOP = --top $(1)
+SIM_THREADS = --threads $(1) --build-threads $(2)
