@@ -13,7 +13,7 @@ RUNS := workload line_rate neighbour_rows backpressure bad_words aging full_buck
 RESET_RUNS := core_reset reg_reset
 
 RTL := $(addprefix $(ROOT)/,$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ROOT)/design.json))
-MODELS := $(ROOT)/sim/fakeram_256x128.v $(ROOT)/sim/fakeram7_256x32.v $(ROOT)/tb/cell_models.sv
+MODELS := $(ROOT)/sim/fakeram_256x128.v $(ROOT)/sim/fakeram7_256x32.v $(ROOT)/sim/ICGx2_ASAP7_75t_L.sv
 BENCH := $(ROOT)/tb/arles_l2t_tb_pkg.sv $(ROOT)/tb/arles_l2t_tb.sv
 SOURCES := $(MODELS) $(RTL) $(BENCH)
 VERILATE_FLAGS := --binary --timing -Wno-fatal -j $(THREADS) --top-module arles_l2t_tb
@@ -64,7 +64,7 @@ random-start:
 	  log=$(BUILD)/random/$$run.$$seed.log; \
 	  if [ $$seed = ones ]; then start='$(call SIM_ONES_START,$(START_MODULES))'; draw=1; \
 	  else start='$(call SIM_RANDOM_START,'$$seed',$(START_MODULES))'; draw=$$seed; fi; \
-	  $(SIM) $(SOURCES) --top-module arles_l2t_tb --threads $(THREADS) $$start \
+	  $(SIM) $(SOURCES) $(call SIM_TOP,arles_l2t_tb) $(call SIM_THREADS,$(THREADS),$(THREADS)) $$start \
 	    +test=$$run +seed=$$draw +period_ns=$(PERIOD_NS) > $$log 2>&1; \
 	  if grep -q '^BENCH PASS$$' $$log && ! grep -q 'BENCH FAIL' $$log; then echo "$$run from $$seed passed"; \
 	  else echo "$$run from $$seed failed, see $$log"; failed=1; fi; \

@@ -6,11 +6,11 @@ VERILATOR ?= verilator
 YOSYS ?= yosys
 THREADS := 2
 
-SIM_FLAGS := --threads 1 --build-threads $(THREADS)
+SIM_FLAGS := $(call SIM_THREADS,1,$(THREADS))
 VERILATOR_FLAGS := --binary --timing -j $(THREADS) --build-jobs $(THREADS) -Wno-fatal -Wno-lint -Wno-INITIALDLY
 
 MACROS := $(ROOT)/sim/fakeram_256x128.v $(ROOT)/sim/fakeram7_256x32.v
-GATE := ICGx2_ASAP7_75t_L.sv
+GATE := $(ROOT)/sim/ICGx2_ASAP7_75t_L.sv
 
 WRAPPER_FILES := tb_wrappers.sv $(GATE) $(MACROS) \
   $(addprefix $(ROOT)/rtl/,l2t_sram_256x128.sv l2t_sram_256x32.sv l2t_sync.sv l2t_reset_sync.sv l2t_clock_gate.sv)
@@ -65,22 +65,22 @@ then mv $@.tmp $@; echo "passed $(@F)"; else tail -20 $@.tmp; echo "FAILED: $@";
 endef
 
 $(BUILD)/wrappers.log: $(BUILD)/wrappers.sum
-	@$(SIM) $(SIM_FLAGS) --top tb_wrappers $(WRAPPER_FILES) > $@.tmp 2>&1; status=$$?; $(check_log)
+	@$(SIM) $(SIM_FLAGS) $(call SIM_TOP,tb_wrappers) $(WRAPPER_FILES) > $@.tmp 2>&1; status=$$?; $(check_log)
 
 $(BUILD)/learn_random_%.log: $(BUILD)/learn.sum
-	@$(SIM) $(SIM_FLAGS) --top tb_learn_engine $(LEARN_FILES) +test=random +seed=$* > $@.tmp 2>&1; status=$$?; $(check_log)
+	@$(SIM) $(SIM_FLAGS) $(call SIM_TOP,tb_learn_engine) $(LEARN_FILES) +test=random +seed=$* > $@.tmp 2>&1; status=$$?; $(check_log)
 
 $(BUILD)/learn_%.log: $(BUILD)/learn.sum
-	@$(SIM) $(SIM_FLAGS) --top tb_learn_engine $(LEARN_FILES) +test=$* +seed=1 > $@.tmp 2>&1; status=$$?; $(check_log)
+	@$(SIM) $(SIM_FLAGS) $(call SIM_TOP,tb_learn_engine) $(LEARN_FILES) +test=$* +seed=1 > $@.tmp 2>&1; status=$$?; $(check_log)
 
 $(BUILD)/register_resets_%.log: $(BUILD)/register.sum
-	@$(SIM) $(SIM_FLAGS) --top tb_register_port $(REGISTER_FILES) +test=resets +seed=$* > $@.tmp 2>&1; status=$$?; $(check_log)
+	@$(SIM) $(SIM_FLAGS) $(call SIM_TOP,tb_register_port) $(REGISTER_FILES) +test=resets +seed=$* > $@.tmp 2>&1; status=$$?; $(check_log)
 
 $(BUILD)/register_%.log: $(BUILD)/register.sum
-	@$(SIM) $(SIM_FLAGS) --top tb_register_port $(REGISTER_FILES) +test=$* +seed=1 > $@.tmp 2>&1; status=$$?; $(check_log)
+	@$(SIM) $(SIM_FLAGS) $(call SIM_TOP,tb_register_port) $(REGISTER_FILES) +test=$* +seed=1 > $@.tmp 2>&1; status=$$?; $(check_log)
 
 $(BUILD)/stream_%.log: $(BUILD)/stream.sum
-	@$(SIM) $(SIM_FLAGS) --top tb_stream_tx $(STREAM_FILES) +seed=$* > $@.tmp 2>&1; status=$$?; $(check_log)
+	@$(SIM) $(SIM_FLAGS) $(call SIM_TOP,tb_stream_tx) $(STREAM_FILES) +seed=$* > $@.tmp 2>&1; status=$$?; $(check_log)
 
 # the same benches built by Verilator, as sign-off runs the top bench
 $(BUILD)/verilator/%/built: $(BUILD)/%.sum

@@ -10,9 +10,9 @@ TASKSET   := taskset -c $(CPUS)
 
 # the design as design.json lists it, the macro models and a model of the clock gate cell
 RTL       := $(addprefix $(ROOT)/,$(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('$(ROOT)/design.json'))['files']))"))
-MODELS    := $(ROOT)/sim/fakeram_256x128.v $(ROOT)/sim/fakeram7_256x32.v $(HERE)/models/ICGx2_ASAP7_75t_L.sv
+MODELS    := $(ROOT)/sim/fakeram_256x128.v $(ROOT)/sim/fakeram7_256x32.v $(ROOT)/sim/ICGx2_ASAP7_75t_L.sv
 TOP_FILES := $(MODELS) $(RTL)
-MERGE_FILES := $(HERE)/models/ICGx2_ASAP7_75t_L.sv $(ROOT)/rtl/l2t_clock_gate.sv $(ROOT)/rtl/l2t_update_merge.sv
+MERGE_FILES := $(ROOT)/sim/ICGx2_ASAP7_75t_L.sv $(ROOT)/rtl/l2t_clock_gate.sv $(ROOT)/rtl/l2t_update_merge.sv
 LINT_WAIVERS := $(ROOT)/tests/unit/control/lint.vlt
 
 VERILATOR_BUILD := --binary --assert -j 2 --build-jobs 2 -Wno-fatal
