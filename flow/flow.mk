@@ -26,7 +26,7 @@ CTS_OUT := $(FLOW_BUILD)/cts/$(DESIGN_TOP).odb
 ROUTE_OUT := $(FLOW_BUILD)/route/$(DESIGN_TOP).odb
 GDS_OUT := $(FLOW_BUILD)/final/$(DESIGN_TOP).gds
 
-.PHONY: synth floorplan place dplace cts route final signoff signoff-slack read-slack equiv early check-floorplan check-floorplan-bad flow-checks-bad layout-picture flow-ci flow-clean FORCE
+.PHONY: synth floorplan place dplace cts route final signoff signoff-slack read-slack check-clock check-clock-bad equiv early check-floorplan check-floorplan-bad flow-checks-bad layout-picture flow-ci flow-clean FORCE
 synth: $(SYNTH_OUT)
 floorplan: $(FLOOR_OUT)
 place: $(PLACE_OUT)
@@ -122,7 +122,22 @@ signoff: final
 	done; \
 	cd $(FLOW_ROOT) && signoff run signoff/$(DESIGN_TOP).toml -j $(THREADS) -D build=$(SIGNOFF_BUILD) --out $(FLOW_BUILD)/signoff; \
 	verdict=$$?; \
+	$(MAKE) -f $(FLOW_DIR)/flow.mk read-slack || verdict=1; \
+	$(MAKE) -f $(FLOW_DIR)/flow.mk check-clock || verdict=1; \
 	if [ -n "$$missing" ]; then echo "not run, no make target:$$missing"; exit 1; fi; exit $$verdict
+
+# the macros' early clock branch of the plan, on the routed layout's arrival table
+CLOCK_TABLE = $(FLOW_BUILD)/route/reports/clock_arrivals.txt
+check-clock: $(ROUTE_OUT)
+	python3 $(FLOW_ROOT)/scripts/check_clock.py $(CLOCK_TABLE)
+
+# a table without its fast corner must fail the check
+check-clock-bad: $(ROUTE_OUT)
+	@mkdir -p $(FLOW_BUILD)/bad
+	awk '$$2 != "fast" && $$3 != "fast"' $(CLOCK_TABLE) > $(FLOW_BUILD)/bad/clock_arrivals.txt
+	@if python3 $(FLOW_ROOT)/scripts/check_clock.py $(FLOW_BUILD)/bad/clock_arrivals.txt; then \
+	    echo "clock check passed a table without the fast corner"; exit 1; \
+	else echo "clock check failed on the table without the fast corner, as it must"; fi
 
 # slack and electrical checks alone, between layouts
 signoff-slack: final
