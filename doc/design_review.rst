@@ -33,7 +33,8 @@ later check of the same plan. A cover marked open has no test or run yet.
      - The engine clears its macros after core reset. ``learn_ready`` stays low and table
        commands wait until the clear ends.
      - Bench run ``core_reset`` (passes), also from three random starts and from all ones in the
-       simulator (``make -C tb random-start``, passes). Gate simulation in sign-off is open.
+       simulator (``make -C tb random-start``, passes), and the sign-off command's gate simulation
+       of the synthesized and final netlists from random and all-ones starts (passes).
    * - R3
      - A single flow at line rate starves its bank. After reset the clear never advances and the
        streams stay blocked, and later the bank's queue fills and holds the streams.
@@ -51,9 +52,8 @@ later check of the same plan. A cover marked open has no test or run yet.
      - yes
      - Read, then write, in two cycles of the local pair, with the compare and merge from read data
        to ``wd_in`` in one cycle (490 ps available, about 300 ps needed, estimates).
-     - Figure ``learn_messages_per_kcycle`` of bench run ``workload`` (500). Setup at SS on the
-       merge path after detailed placement (positive, run record of placement at depth 5);
-       sign-off setup after routing is open.
+     - Figure ``learn_messages_per_kcycle`` of bench run ``workload`` (500), and sign-off setup
+       at SS on the routed layout (+27.4 ps worst; the learn pairs' merge paths +92.4 and +82.3 ps).
    * - R5
      - Nothing tells an instance its partition, so the sweep cannot rebuild an aged key and the
        partition check cannot be built.
@@ -89,8 +89,9 @@ later check of the same plan. A cover marked open has no test or run yet.
      - yes
      - The macro clock branch is early by at least 50 ps at FF (about 90 ps at SS). Hold buffers
        that remain on macro inputs are counted in the run records.
-     - Sign-off hold at FF, and the run record's count of hold buffers on macro inputs, both open
-       until the routed layout's sign-off run.
+     - Sign-off hold at FF passes (+9.3 ps). The early branch itself is still open: the clock check
+       finds 21 of 22 macros less than 50 ps early at FF, and hold into them rests on 227 hold
+       buffers on macro inputs (run record "Clock check on the routed layout").
    * - R9
      - North outputs timed from the clock port cannot meet 460 ps, and a ready generated at the
        merge lies 75 to 150 um from its pins.
@@ -99,8 +100,8 @@ later check of the same plan. A cover marked open has no test or run yet.
      - The budgets count from the mean clock arrival at the port registers. Receive buffers and
        ready flip-flops are placed beside their pins, and every port flip-flop is within 30 ps of
        the mean arrival.
-     - Sign-off port budgets and clocks at both corners, open until the routed layout's sign-off
-       run. The early check of the placed layout passes the constraints at both corners.
+     - Sign-off port budgets and port skew at SS, TT and FF pass (port registers within 38.2 ps
+       of the mean, bound 42 ps). The plan's 30 ps is missed and stays open.
    * - R10
      - About 11,000 tap and end cells in this floorplan make a placed count of 48,000 unreachable
        at any queue depth from 3 to 6.
