@@ -666,8 +666,11 @@ each lookup against the model's visible state. Each run is selected by ``+test=N
      - reg reset alone at its minimum length, in mid-traffic and in each cycle of a register
        transfer, with an access in the first cycle after it ends
    * - ``merge_wrap``
-     - a bank starved by lookups over different rows for 40,000 cycles, so that the held heads'
-       timestamps wrap, then released
+     - a bank starved by lookups over different rows until its queue is full, with the held
+       heads stamped 0, 20000 and 40000 so that no head is older than all others, then released
+   * - ``registers``
+     - reset values, field widths, unlisted and read-only addresses, and learn requests held while
+       ``LEARN_EN`` is clear
 
 The runs print these figures:
 
