@@ -172,7 +172,8 @@ The partition of a key is ``H[4:3]``, the two low row bits. Pipe ``p`` owns part
 is the only writer of its buckets. Which partition this instance owns is the register field
 ``PIPE_ID``.
 
-The owner keeps its own copy of its 512 buckets, which decides learning and aging. The mirror
+The owner keeps its own copy of its 512 buckets, which decides learning and aging. A key's
+bucket there is in local pair ``H[2]`` at local row ``{H[1:0], H[10:5]}``. The mirror
 holds all 2048 buckets and answers lookups. When all four pipes are running and their streams
 are delivered, every mirror bucket equals the owner's copy of that bucket once the words in
 flight have been applied.
