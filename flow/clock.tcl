@@ -157,6 +157,82 @@ proc attach_macro_clocks {pin_name root_net offset reach buffer_master buffer_ps
     }
 }
 
+# The root branch gives the macros a tree of their own. A buffer beside the clock port drives every
+# macro clock pin, and the tree builder then builds that net alone, so the register tree neither
+# sees the macros nor carries their load.
+proc split_macro_clock {pin_name root_net buffer_master} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster $buffer_master]
+    set port_net [$block findNet $root_net]
+    set port_box [[$block findBTerm $root_net] getBBox]
+    set buffer [odb::dbInst_create $block $master macro_clock_root_buffer]
+    set net [odb::dbNet_create $block macro_clock_root]
+    $net setSigType CLOCK
+    $buffer setLocation [expr {([$port_box xMin] + [$port_box xMax]) / 2}] [[$block getCoreArea] yMin]
+    $buffer setPlacementStatus PLACED
+    foreach buffer_pin [$buffer getITerms] {
+        if {[$buffer_pin isInputSignal]} { $buffer_pin connect $port_net }
+        if {[$buffer_pin isOutputSignal]} { $buffer_pin connect $net }
+    }
+    foreach inst [macro_instances] { [$inst findITerm $pin_name] connect $net }
+    global_connect
+    detailed_placement
+    return [$net getName]
+}
+
+# The macro tree reaches the far macros no sooner than the register tree reaches its flops, so the
+# offset is made at the register side. Buffers go between the clock port and the register tree until
+# the flops' mean arrives the given offset after the latest macro clock pin. The register tree is
+# not rebuilt, so each pass moves every flop by the same amount.
+proc delay_register_tree {root_net macro_buffer buffer_master corner offset} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster $buffer_master]
+    set port_net [$block findNet $root_net]
+    set port_box [[$block findBTerm $root_net] getBBox]
+    set x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
+    set y [[$block getCoreArea] yMin]
+    set count 0
+    set step 15.0
+    for {set pass 0} {$pass < 4} {incr pass} {
+        estimate_parasitics -placement
+        set latest [tcl::mathfunc::max {*}[lmap inst [macro_instances] {
+            clock_arrival [sta_pin [$inst findITerm $::macro_clock_pin]] $corner
+        }]]
+        set mean [mean_register_arrival $root_net $corner]
+        puts [format "macro clock: %d delay buffers, flops' mean %.1f ps, latest macro %.1f ps at the %s corner" \
+            $count $mean $latest $corner]
+        if {$count == 0} {
+            set first_mean $mean
+        } else {
+            set step [expr {max(5.0, ($mean - $first_mean) / $count)}]
+        }
+        set short [expr {$offset - ($mean - $latest)}]
+        if {$short <= 0} break
+        for {set added [expr {int(ceil($short / $step))}]} {$added > 0} {incr added -1} {
+            set buffer [odb::dbInst_create $block $master register_clock_delay_$count]
+            set net [odb::dbNet_create $block register_clock_delay_${count}_out]
+            $net setSigType CLOCK
+            $buffer setLocation $x $y
+            $buffer setPlacementStatus PLACED
+            set loads [lmap iterm [$port_net getITerms] {
+                expr {[$iterm isInputSignal] && [[$iterm getInst] getName] ne $macro_buffer ? $iterm : [continue]}
+            }]
+            foreach iterm $loads {
+                $iterm disconnect
+                $iterm connect $net
+            }
+            foreach pin [$buffer getITerms] {
+                if {[$pin isInputSignal]} { $pin connect $port_net }
+                if {[$pin isOutputSignal]} { $pin connect $net }
+            }
+            incr count
+        }
+        global_connect
+        detailed_placement
+    }
+    return $count
+}
+
 # flops of a clock, without macros and clock gates
 proc register_clock_pins {clock} {
     set pins {}

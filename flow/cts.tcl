@@ -17,8 +17,18 @@ set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
 
 # early branch for the macros
-attach_macro_clocks $macro_clock_pin core_clk $macro_clock_offset $macro_clock_reach \
-    $macro_clock_buffer $macro_clock_buffer_delay $macro_clock_wire_delay
+if {$macro_clock_branch eq "root"} {
+    # The macro tree must not wait for the register tree or skew for data paths, because its offset
+    # is set afterwards by the delay at the register side.
+    set macro_net [split_macro_clock $macro_clock_pin core_clk $macro_clock_root_buffer]
+    clock_tree_synthesis -clk_nets $macro_net -buf_list $clock_buffers \
+        -max_skew $clock_max_skew -max_slew $clock_max_slew -no_tree_balance -no_timing
+    set_propagated_clock [all_clocks]
+    delay_register_tree core_clk macro_clock_root_buffer $macro_clock_delay_buffer fast $macro_clock_fast_offset
+} else {
+    attach_macro_clocks $macro_clock_pin core_clk $macro_clock_offset $macro_clock_reach \
+        $macro_clock_buffer $macro_clock_buffer_delay $macro_clock_wire_delay
+}
 clock_arrival_table $::env(STAGE_DIR)/clock_tree.txt $macro_clock_pin core_clk $corners
 
 # port budgets now count from the tree, and shift paths are repaired too

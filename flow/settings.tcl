@@ -128,6 +128,13 @@ set macro_clock_reach 150
 set macro_clock_buffer BUFx8_ASAP7_75t_L
 set macro_clock_buffer_delay 50
 set macro_clock_wire_delay 0.15
+# The root branch gives the macros their own tree from the clock port and delays the register tree
+# until the flops arrive 65 ps after the latest macro at the fast corner, 15 ps over the macros' 50 ps
+# of hold, for what routing moves. The leaf branch (leaf) hangs the macros on the register tree as above.
+set macro_clock_branch root
+set macro_clock_root_buffer BUFx12_ASAP7_75t_L
+set macro_clock_delay_buffer BUFx4_ASAP7_75t_L
+set macro_clock_fast_offset 65
 
 # repair after the tree
 set hold_margin 10
