@@ -33,3 +33,5 @@ grid2_cts,clock tree and repair (slow setup; fast hold),6.8,0,10.0,not routed,no
 grid2_global_route,global routing before repair (slow setup; fast hold),-60.9,-84.5,-10.7,0,not routed,7208
 grid2_global_route_repaired,global routing after repair (slow setup; fast hold),16.7,0,9.7,0,not routed,7554
 grid2_routed,detailed routing with extracted parasitics (slow setup; fast hold),26.6,0,10.0,0,0,7554
+macroroot_cts,clock tree and repair (slow setup; fast hold),5.0,0,9.7,not routed,not routed,7273
+macroroot_routed,detailed routing with extracted parasitics (slow setup; fast hold),23.0,0,2.2,0,0,7692
