@@ -89,9 +89,10 @@ later check of the same plan. A cover marked open has no test or run yet.
      - yes
      - The macro clock branch is early by at least 50 ps at FF (about 90 ps at SS). Hold buffers
        that remain on macro inputs are counted in the run records.
-     - Sign-off hold at FF passes (+9.3 ps). The early branch itself is still open: the clock check
-       finds 21 of 22 macros less than 50 ps early at FF, and hold into them rests on 227 hold
-       buffers on macro inputs (run record "Clock check on the routed layout").
+     - Sign-off hold at FF passes (+1.7 ps), and the clock check passes: the macros have their own
+       tree from the clock port and arrive 98 to 112 ps ahead of the flops at FF, with no hold
+       buffer on a macro input (run records "Clock check on the routed layout" and "Sign-off of the
+       layout with the root macro branch").
    * - R9
      - North outputs timed from the clock port cannot meet 460 ps, and a ready generated at the
        merge lies 75 to 150 um from its pins.
@@ -100,8 +101,8 @@ later check of the same plan. A cover marked open has no test or run yet.
      - The budgets count from the mean clock arrival at the port registers. Receive buffers and
        ready flip-flops are placed beside their pins, and every port flip-flop is within 30 ps of
        the mean arrival.
-     - Sign-off port budgets and port skew at SS, TT and FF pass (port registers within 38.2 ps
-       of the mean, bound 42 ps). The plan's 30 ps is missed and stays open.
+     - Sign-off port budgets and port skew at SS, TT and FF pass, with the port registers within
+       10.6 ps of the mean clock arrival (the plan's 30 ps, the specification's bound 42 ps).
    * - R10
      - About 11,000 tap and end cells in this floorplan make a placed count of 48,000 unreachable
        at any queue depth from 3 to 6.

@@ -558,6 +558,14 @@ buffers, and it is taken from the address and write-data paths, which have margi
 that remain on macro inputs are counted in the run records. The macro hold figures are estimates
 from the abstract models.
 
+The branch is built as a tree of its own from the clock port. The macros lie up to about 340 um
+from the port, so no tree reaches them much sooner than the register tree reaches its flops, and
+the offset is made on the register side instead: delay buffers between the port and the register
+tree's root hold the flops at least 65 ps after the latest macro at FF. The offset is then a
+property of the structure and does not move when the register tree is buffered. It costs about
+130 ps of insertion delay at the flops, which the port budgets do not see because they count from
+the mean arrival.
+
 Each port flip-flop is within 30 ps of the mean clock arrival, because the port budgets count from
 that mean. Clock wires are on M5 and above. LVT is the main flavour, and SLVT is at most 25% of the
 cells.

@@ -23,3 +23,16 @@ after the tree and 130 after global routing.
 A table whose fast rows were removed failed the check with "0 macro rows, not 22" (``make
 check-clock-bad``), and a copy with every fast offset set to 60 ps passed it. The item stays open in
 ``signoff/pending``.
+
+After the root branch
+---------------------
+
+With the macros on their own tree from the clock port and delay buffers ahead of the register tree
+(run record "Macro clock branch from the clock root"), ``make signoff`` in a fresh clone at commit
+be7bdf4 ran the check on the routed layout, and it passed::
+
+   slow: flops' mean 428.4 ps, macro offsets 194.1 to 201.0 ps
+   fast: flops' mean 250.3 ps, macro offsets 98.4 to 112.4 ps
+   clock check: passed
+
+No hold buffer drives a macro input any more, and the item has left ``signoff/pending``.

@@ -35,3 +35,4 @@ grid2_global_route_repaired,global routing after repair (slow setup; fast hold),
 grid2_routed,detailed routing with extracted parasitics (slow setup; fast hold),26.6,0,10.0,0,0,7554
 macroroot_cts,clock tree and repair (slow setup; fast hold),5.0,0,9.7,not routed,not routed,7273
 macroroot_routed,detailed routing with extracted parasitics (slow setup; fast hold),23.0,0,2.2,0,0,7692
+root_branch_signoff,whole sign-off from a fresh clone (make signoff),24.0,0,1.7,0,0,7692
