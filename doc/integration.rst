@@ -234,15 +234,16 @@ tighter than the block's own timing.
      - ``core_clk`` minimum period (ps)
    * - slow
      - SS, 0.63 V, 100 C
-     - 810.0
+     - 816.1
    * - typical
      - TT, 0.70 V, 25 C
-     - 663.5
+     - 651.9
    * - fast
      - FF, 0.77 V, 0 C
-     - 616.6
+     - 571.5
 
-The figures are from the depth-4 routed layout (run record "Hand-off views from the routed layout"). Every model is
+The figures are from the signed-off layout with the root macro branch, written by ``make views``
+in the clone of that sign-off run (run record "Sign-off of the layout with the root macro branch"). Every model is
 written in its own session, with only its own corner loaded. Written with the slow corner loaded
 as well, the fast model takes the slow corner's minimum period and hides hold misses at the chip,
 so ``make views-check`` rejects a fast model that is not faster than the typical one.

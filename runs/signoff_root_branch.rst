@@ -97,3 +97,7 @@ The worst read path of every bank pair ends in the write buffer of the same-cycl
 the crossbar. Hold at FF has the least margin: 1.7 ps, on paths from ``lookup_key`` into the
 lookup's input register, because the larger insertion delay widens the derated gap to the port
 delays. It passes, and it is the first place to look if the layout moves.
+
+The hand-off views were then written from the same build with ``make views views-check`` (32 s,
+four threads). The check passed: 716 pins (west 72, east 71, north 450, south 121), and minimum
+periods of core_clk 816.1, 651.9 and 571.5 ps in the slow, typical and fast models.
