@@ -10,6 +10,7 @@ PLATFORM_DIR ?= $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7
 WRITE_QUEUE_DEPTH ?= 4
 RTL_FILES ?= $(addprefix $(FLOW_ROOT)/,$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(FLOW_ROOT)/design.json))
 SDC_FUNC := $(FLOW_ROOT)/constraints/func.sdc
+SDC_SHIFT := $(FLOW_ROOT)/constraints/shift.sdc
 EQUIV_STAGE ?= place
 CHECK_STAGE ?= place
 EARLY_STAGE ?= place
@@ -17,22 +18,26 @@ EARLY_STAGE ?= place
 export DESIGN_TOP THREADS PLATFORM_DIR WRITE_QUEUE_DEPTH FLOW_DIR HOOK_DIR
 
 FLOW_SCRIPTS := $(addprefix $(FLOW_DIR)/,settings.tcl load.tcl checks.tcl)
-FLOW_HOOKS = $(wildcard $(HOOK_DIR)/*.tcl)
+# the routed ECO's hooks bear on its stage alone
+FLOW_HOOKS = $(filter-out $(HOOK_DIR)/eco_%,$(wildcard $(HOOK_DIR)/*.tcl))
+ECO_HOOKS = $(wildcard $(HOOK_DIR)/eco_*.tcl)
 SYNTH_OUT := $(FLOW_BUILD)/synth/$(DESIGN_TOP).v
 FLOOR_OUT := $(FLOW_BUILD)/floorplan/$(DESIGN_TOP).odb
 PLACE_OUT := $(FLOW_BUILD)/place/$(DESIGN_TOP).odb
 DPLACE_OUT := $(FLOW_BUILD)/dplace/$(DESIGN_TOP).odb
 CTS_OUT := $(FLOW_BUILD)/cts/$(DESIGN_TOP).odb
 ROUTE_OUT := $(FLOW_BUILD)/route/$(DESIGN_TOP).odb
+ECO_OUT := $(FLOW_BUILD)/eco/$(DESIGN_TOP).odb
 GDS_OUT := $(FLOW_BUILD)/final/$(DESIGN_TOP).gds
 
-.PHONY: synth floorplan place dplace cts route final signoff signoff-slack read-slack check-clock check-clock-bad equiv early check-floorplan check-floorplan-bad flow-checks-bad layout-picture flow-ci flow-clean FORCE
+.PHONY: synth floorplan place dplace cts route eco final signoff signoff-slack read-slack check-clock check-clock-bad equiv early check-floorplan check-floorplan-bad flow-checks-bad layout-picture flow-ci flow-clean FORCE
 synth: $(SYNTH_OUT)
 floorplan: $(FLOOR_OUT)
 place: $(PLACE_OUT)
 dplace: $(DPLACE_OUT)
 cts: $(CTS_OUT)
 route: $(ROUTE_OUT)
+eco: $(ECO_OUT)
 final: $(GDS_OUT)
 
 # A stage runs again when the content of its inputs changes: each stamp holds their hashes and
@@ -90,6 +95,16 @@ $(FLOW_BUILD)/route/inputs.sha: $(CTS_OUT) $(SDC_FUNC) $(FLOW_SCRIPTS) $(FLOW_HO
 $(ROUTE_OUT): $(FLOW_BUILD)/route/inputs.sha
 	$(call run_stage,routing,CTS_DIR=$(dir $(CTS_OUT)) SDC_FILE=$(SDC_FUNC) STAGE_DIR=$(@D) $(PNR_RUN) $(FLOW_DIR)/route.tcl)
 
+$(FLOW_BUILD)/eco/inputs.sha: $(ROUTE_OUT) $(SDC_FUNC) $(SDC_SHIFT) $(FLOW_SCRIPTS) $(FLOW_HOOKS) $(ECO_HOOKS) \
+		$(addprefix $(FLOW_DIR)/,eco.tcl clock.tcl) FORCE
+	$(call write_stamp,)
+
+$(ECO_OUT): $(FLOW_BUILD)/eco/inputs.sha
+	@rm -rf $(@D)/failed
+	$(call run_stage,routed ECO,ROUTE_DIR=$(dir $(ROUTE_OUT)) SDC_FILE=$(SDC_FUNC) SHIFT_SDC_FILE=$(SDC_SHIFT) \
+		STAGE_DIR=$(@D) $(PNR_RUN) $(FLOW_DIR)/eco.tcl)
+	@grep -h "^ECO:" $(@D)/log.txt
+
 # final views: the routed DEF, netlist and parasitics, the GDS merged by the open layout viewer, a picture
 # The memories have no drawn layout in the platform, so they keep their abstracts in the GDS.
 PYTHON_EXE ?= python3
@@ -97,11 +112,11 @@ CELL_GDS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a
 LAYOUT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 	$(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
 
-$(FLOW_BUILD)/final/inputs.sha: $(ROUTE_OUT) $(FLOW_DIR)/gds.py $(FLOW_DIR)/draw_layout.py FORCE
+$(FLOW_BUILD)/final/inputs.sha: $(ECO_OUT) $(FLOW_DIR)/gds.py $(FLOW_DIR)/draw_layout.py FORCE
 	$(call write_stamp,)
 
 $(GDS_OUT): $(FLOW_BUILD)/final/inputs.sha
-	@for kind in def v spef; do cp $(FLOW_BUILD)/route/$(DESIGN_TOP).$$kind $(@D)/; done
+	@for kind in def v spef; do cp $(FLOW_BUILD)/eco/$(DESIGN_TOP).$$kind $(@D)/; done
 	$(call run_stage,GDS merge,$(PYTHON_EXE) $(FLOW_DIR)/gds.py --def $(@D)/$(DESIGN_TOP).def \
 		--tech $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(LAYOUT_LEFS) --cells $(CELL_GDS) \
 		--allow-empty 'fakeram*' --out $@)
@@ -113,8 +128,8 @@ $(GDS_OUT): $(FLOW_BUILD)/final/inputs.sha
 PROJECT_CHECKS ?= scan-shift four-state
 SIGNOFF_BUILD = $(patsubst $(FLOW_ROOT)/%,%,$(FLOW_BUILD))
 signoff: final
-	$(MAKE) -f $(FLOW_DIR)/flow.mk check-floorplan CHECK_STAGE=route
-	$(MAKE) -f $(FLOW_DIR)/flow.mk equiv EQUIV_STAGE=route
+	$(MAKE) -f $(FLOW_DIR)/flow.mk check-floorplan CHECK_STAGE=eco
+	$(MAKE) -f $(FLOW_DIR)/flow.mk equiv EQUIV_STAGE=eco
 	@missing=""; for check in $(PROJECT_CHECKS); do \
 	    if $(MAKE) -C $(FLOW_ROOT) -n $$check > /dev/null 2>&1; then \
 	        $(MAKE) -C $(FLOW_ROOT) $$check NETLIST=$(FLOW_BUILD)/final/$(DESIGN_TOP).v OWN_BUILD=$(FLOW_BUILD)/owncheck || exit 1; \
@@ -127,12 +142,12 @@ signoff: final
 	if [ -n "$$missing" ]; then echo "not run, no make target:$$missing"; exit 1; fi; exit $$verdict
 
 # the macros' early clock branch of the plan, on the routed layout's arrival table
-CLOCK_TABLE = $(FLOW_BUILD)/route/reports/clock_arrivals.txt
-check-clock: $(ROUTE_OUT)
+CLOCK_TABLE = $(FLOW_BUILD)/eco/reports/clock_arrivals.txt
+check-clock: $(ECO_OUT)
 	python3 $(FLOW_ROOT)/scripts/check_clock.py $(CLOCK_TABLE)
 
 # a table without its fast corner must fail the check
-check-clock-bad: $(ROUTE_OUT)
+check-clock-bad: $(ECO_OUT)
 	@mkdir -p $(FLOW_BUILD)/bad
 	awk '$$2 != "fast" && $$3 != "fast"' $(CLOCK_TABLE) > $(FLOW_BUILD)/bad/clock_arrivals.txt
 	@if python3 $(FLOW_ROOT)/scripts/check_clock.py $(FLOW_BUILD)/bad/clock_arrivals.txt; then \
@@ -144,11 +159,11 @@ signoff-slack: final
 	cd $(FLOW_ROOT) && signoff run signoff/$(DESIGN_TOP).toml -j $(THREADS) -D build=$(SIGNOFF_BUILD) --only slack,electrical \
 		--out $(FLOW_BUILD)/signoff_slack
 
-# worst read data slack of each bank pair at the slow corner, from the routed database and its parasitics
-read-slack: $(ROUTE_OUT)
-	cd $(FLOW_ROOT) && ROUTE_DIR=$(dir $(ROUTE_OUT)) SDC_FILE=$(SDC_FUNC) OUT_FILE=$(FLOW_BUILD)/route/reports/read_slack.txt \
-		$(PNR_RUN) $(FLOW_ROOT)/scripts/read_slack.tcl > $(FLOW_BUILD)/route/read_slack.log 2>&1 || { tail -n 20 $(FLOW_BUILD)/route/read_slack.log; exit 1; }
-	@cat $(FLOW_BUILD)/route/reports/read_slack.txt
+# worst read data slack of each bank pair at the slow corner, from the final database and its parasitics
+read-slack: $(ECO_OUT)
+	cd $(FLOW_ROOT) && ROUTE_DIR=$(dir $(ECO_OUT)) SDC_FILE=$(SDC_FUNC) OUT_FILE=$(FLOW_BUILD)/eco/reports/read_slack.txt \
+		$(PNR_RUN) $(FLOW_ROOT)/scripts/read_slack.tcl > $(FLOW_BUILD)/eco/read_slack.log 2>&1 || { tail -n 20 $(FLOW_BUILD)/eco/read_slack.log; exit 1; }
+	@cat $(FLOW_BUILD)/eco/reports/read_slack.txt
 
 # equivalence of the placed netlist with the RTL; only a proof passes
 equiv: $(FLOW_BUILD)/$(EQUIV_STAGE)/$(DESIGN_TOP).odb $(SYNTH_OUT)

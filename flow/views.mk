@@ -3,8 +3,8 @@ ifeq ($(origin PNR_RUN),undefined)
 include $(VIEWS_ROOT)/tools/tools.mk
 endif
 
-# the routed stage that the views are written from; its folder holds the database, netlist and parasitics
-VIEWS_STAGE ?= $(or $(FLOW_BUILD),$(VIEWS_ROOT)/build/flow)/route
+# the final stage that the views are written from; its folder holds the database, netlist and parasitics
+VIEWS_STAGE ?= $(or $(FLOW_BUILD),$(VIEWS_ROOT)/build/flow)/eco
 VIEWS_BUILD ?= $(VIEWS_ROOT)/build/views
 VIEWS_CORNERS ?= slow typical fast
 VIEWS_THREADS ?= 4

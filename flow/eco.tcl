@@ -1,0 +1,149 @@
+# ECO on the routed database: hold buffers where the extracted layout keeps less than the ECO's
+# margin at the fast corner in either sign-off mode, placed with every other cell locked, then
+# routed incrementally.
+#
+# The routed layout passes hold at every corner, but with 1.7 ps at the fast corner on the lookup
+# key inputs. Timing the block flat inside the chip reads hold a few picoseconds worse than the block
+# alone, so the routed block keeps at least eco_hold_floor at every end.
+#
+# Each sign-off mode is repaired with its own constraints, in turn, functional first. The earlier
+# stages repair with scan enable and scan mode left free, which also times paths that neither mode
+# has; here the ECO mends only what the modes themselves time.
+set corners {slow fast}
+source [file dirname [info script]]/load.tcl
+source $::env(FLOW_DIR)/checks.tcl
+source $::env(FLOW_DIR)/clock.tcl
+
+# hold slack that the ECO aims at, and what the repair must leave at least, in ps
+set eco_hold_margin 8
+set eco_hold_floor 6
+set modes [list func $::env(SDC_FILE) shift $::env(SHIFT_SDC_FILE)]
+
+load_stage $::env(ROUTE_DIR)/$design_top.odb
+set_layer_values
+set_routing_layers -signal $signal_layers -clock $clock_layers
+foreach corner $corners { read_spef -corner $corner $::env(ROUTE_DIR)/$design_top.spef }
+# the port delays count from the routed clock's mean arrival, so they are read after the parasitics
+set ::clock_tree_built 1
+proc read_mode {sdc} {
+    read_constraints $sdc
+    set_propagated_clock [all_clocks]
+}
+# Hold repair on the routed database, with the repair's own defaults unless a hook gives more.
+proc eco_hold_repair {margin} {
+    repair_timing -hold -hold_margin $margin
+}
+file mkdir $::env(STAGE_DIR)/reports
+run_hook eco_start
+
+# ends below a slack at the fast corner in each mode, by their worst path
+proc hold_ends {label margin} {
+    set all {}
+    foreach {mode sdc} $::modes {
+        read_mode $sdc
+        report_corner_slack "$label, $mode"
+        set ends {}
+        foreach path [find_timing_paths -path_delay min -corner fast -group_path_count 100000 -endpoint_path_count 1 \
+                -slack_max $margin] {
+            lappend ends [list [get_full_name [get_property $path endpoint]] [get_property $path slack]]
+        }
+        puts "ECO: $label, $mode: [llength $ends] ends under $margin ps of hold at the fast corner"
+        foreach end [lrange $ends 0 9] { puts [format "  %-60s %6.1f" {*}$end] }
+        lappend all {*}[lmap end $ends { linsert $end 0 $mode }]
+    }
+    return $all
+}
+set before_ends [hold_ends "before the ECO" $eco_hold_margin]
+
+# the fillers and decaps laid after routing make way for the buffers, and are laid again below
+set block [ord::get_db_block]
+set fillers 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] in $filler_cells} {
+        odb::dbInst_destroy $inst
+        incr fillers
+    }
+}
+puts "ECO: $fillers fillers and decaps taken out"
+# Every cell that stands now is locked, so that legalisation moves only the new buffers.
+set old_locations [dict create]
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        dict set old_locations [$inst getName] [$inst getLocation]
+        $inst setPlacementStatus LOCKED
+    }
+}
+set old_nets [dict create]
+foreach net [$block getNets] {
+    dict set old_nets [$net getName] [lsort [lmap iterm [$net getITerms] { list [[$iterm getInst] getName] [[$iterm getMTerm] getName] }]]
+}
+
+global_route -start_incremental
+set before_cells [instance_names]
+foreach {mode sdc} $modes {
+    read_mode $sdc
+    puts "ECO: hold repair in $mode"
+    eco_hold_repair $eco_hold_margin
+}
+detailed_placement
+check_placement
+
+# only new cells may have moved
+set moved 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $old_locations $name]} {
+        if {[$inst getLocation] ne [dict get $old_locations $name]} { incr moved }
+        $inst setPlacementStatus PLACED
+    }
+}
+if {$moved} { error "ECO: $moved cells that stood before the ECO were moved" }
+
+# the wires of every net whose pins changed are taken out and routed anew
+set new_cells {}
+foreach inst [$block getInsts] {
+    if {![dict exists $before_cells [$inst getName]]} { lappend new_cells [$inst getName] }
+}
+set touched 0
+foreach net [$block getNets] {
+    set name [$net getName]
+    set pins [lsort [lmap iterm [$net getITerms] { list [[$iterm getInst] getName] [[$iterm getMTerm] getName] }]]
+    if {[dict exists $old_nets $name] && [dict get $old_nets $name] eq $pins} continue
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    incr touched
+}
+puts "ECO: [llength $new_cells] new cells, $touched nets routed anew"
+global_route -end_incremental -congestion_report_file $::env(STAGE_DIR)/reports/congestion.rpt
+run_hook eco_global_route_end
+
+detailed_route -output_drc $::env(STAGE_DIR)/reports/route_drc.rpt -droute_end_iter $route_iterations
+run_hook eco_detailed_route_end
+
+filler_placement $filler_cells
+global_connect
+check_placement
+
+# routed timing
+extract_parasitics -ext_model_file $extraction_rules
+write_spef $::env(STAGE_DIR)/$design_top.spef
+foreach corner $corners { read_spef -corner $corner $::env(STAGE_DIR)/$design_top.spef }
+set after_ends [hold_ends "after the ECO" $eco_hold_floor]
+check_antennas -report_file $::env(STAGE_DIR)/reports/antenna.rpt
+check_macros
+check_supplies
+# the checks and reports go by the functional constraints
+read_mode $::env(SDC_FILE)
+check_constraints
+clock_arrival_table $::env(STAGE_DIR)/reports/clock_arrivals.txt $macro_clock_pin core_clk $corners
+write_reports $::env(STAGE_DIR)/reports
+run_hook eco_end
+
+# a layout that keeps ends under the floor is saved apart, for reading, and the stage fails
+if {[llength $after_ends]} {
+    save_stage $::env(STAGE_DIR)/failed
+    error "ECO: [llength $after_ends] ends keep under $eco_hold_floor ps of hold"
+}
+save_stage $::env(STAGE_DIR)
+write_verilog $::env(STAGE_DIR)/$design_top.v
