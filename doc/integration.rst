@@ -184,9 +184,9 @@ and the length of each chain, are written by the layout flow with the chains.
 Hand-off views
 --------------
 
-The layout flow writes these views of the routed block. ``make views`` writes the abstract and
-the timing models into ``build/views``, and ``make views-check`` reads them back and compares them
-with the routed netlist.
+The layout flow writes these views of the final block, after its routed ECO stage. ``make views``
+writes the abstract and the timing models into ``build/views``, and ``make views-check`` reads
+them back and compares them with the final netlist.
 
 .. list-table::
    :header-rows: 1
@@ -242,11 +242,14 @@ tighter than the block's own timing.
      - FF, 0.77 V, 0 C
      - 571.5
 
-The figures are from the signed-off layout with the root macro branch, written by ``make views``
-in the clone of that sign-off run (run record "Sign-off of the layout with the root macro branch"). Every model is
-written in its own session, with only its own corner loaded. Written with the slow corner loaded
+The figures are from the signed-off layout after the routed ECO, written by ``make views`` from
+that build (run record "Routed ECO for hold margin"); the layout before the ECO gave the same
+periods. Every model is written in its own session, with only its own corner loaded. Written with the slow corner loaded
 as well, the fast model takes the slow corner's minimum period and hides hold misses at the chip,
 so ``make views-check`` rejects a fast model that is not faster than the typical one.
+
+Hold inside the block keeps at least 7.9 ps at FF in both modes, on the block's own parasitics
+and clock. Flat timing at the chip can read it a few picoseconds worse; the margin is kept for that.
 
 Estimates
 ---------

@@ -570,6 +570,16 @@ Each port flip-flop is within 30 ps of the mean clock arrival, because the port 
 that mean. Clock wires are on M5 and above. LVT is the main flavour, and SLVT is at most 25% of the
 cells.
 
+Hold margin
+~~~~~~~~~~~
+
+Timing the block flat inside the chip, with the chip's parasitics and clock around it, reads hold
+a few picoseconds worse than the block alone. The routed block therefore keeps at least 6 ps of
+hold at FF at every end in both modes. After routing, an ECO stage puts hold buffers ahead of the
+ends that keep under 8 ps in either mode, each mode with its own constraints, with every other cell
+locked, and routes them incrementally. It fails if a standing cell moves or if any end stays under
+6 ps. The figures are in the run records.
+
 Read-path budget
 ~~~~~~~~~~~~~~~~
 
