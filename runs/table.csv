@@ -36,3 +36,6 @@ grid2_routed,detailed routing with extracted parasitics (slow setup; fast hold),
 macroroot_cts,clock tree and repair (slow setup; fast hold),5.0,0,9.7,not routed,not routed,7273
 macroroot_routed,detailed routing with extracted parasitics (slow setup; fast hold),23.0,0,2.2,0,0,7692
 root_branch_signoff,whole sign-off from a fresh clone (make signoff),24.0,0,1.7,0,0,7692
+eco_padded,routed ECO with every end padded (slow setup; fast hold),-6.9,-6.9,12.5,0,0,7884
+eco_routed,routed ECO on ends that miss 8 ps (slow setup; fast hold),23.0,0,8.1,0,0,7697
+eco_signoff,whole sign-off of the ECO layout (make signoff),22.1,0,7.9,0,0,7697
