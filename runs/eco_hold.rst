@@ -72,6 +72,13 @@ that no standing cell moves was shown failing on a copy of the stage that shifts
 by one site after legalisation (build/eco_probe): ``ECO: 1 cells that stood before the ECO were
 moved``. The locked cells themselves could not be moved by the copy until it unlocked one.
 
+``make signoff`` in a fresh clone of the repository at df845e3 (eight threads, 29 minutes from
+synthesis) rebuilt the level to the GDS with this stage, and its final DEF has the same hash as the
+working build's (``96d79ca788cc``). Every step passed there too: floorplan check, equivalence
+exit 0, scan shift through 16 chains, the four-state run, ``SIGNOFF PASS arles_l2t: 28 passed``
+(the lock check not applicable in a clone outside the project's folder, the record check passed
+against the leaf-branch figures), the read-slack table and the clock check.
+
 The taken run's outputs were written again after its hold repair moved into a hook of its own, and
 its database, DEF, netlist and parasitics were byte-identical, so the sign-off below stands for
 the committed scripts.
