@@ -2,6 +2,7 @@ set corners {slow fast}
 source [file dirname [info script]]/load.tcl
 source $::env(FLOW_DIR)/checks.tcl
 source $::env(FLOW_DIR)/clock.tcl
+source $::env(FLOW_DIR)/finish.tcl
 
 load_stage $::env(DPLACE_DIR)/$design_top.odb
 read_constraints $::env(SDC_FILE)
@@ -46,14 +47,7 @@ detailed_placement
 check_placement
 
 estimate_parasitics -placement
-check_macros
-check_supplies
-# the checks and reports go by the sign-off constraints alone
-read_constraints $::env(SDC_FILE)
-set_propagated_clock [all_clocks]
-check_constraints
-clock_arrival_table $::env(STAGE_DIR)/reports/clock_arrivals.txt $macro_clock_pin core_clk $corners
-write_reports $::env(STAGE_DIR)/reports
+finish_stage
 run_hook cts_end
 
 save_stage $::env(STAGE_DIR)

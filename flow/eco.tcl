@@ -13,6 +13,7 @@ set corners {slow fast}
 source [file dirname [info script]]/load.tcl
 source $::env(FLOW_DIR)/checks.tcl
 source $::env(FLOW_DIR)/clock.tcl
+source $::env(FLOW_DIR)/finish.tcl
 
 # hold slack that the ECO aims at, and what the repair must leave at least, in ps
 set eco_hold_margin 8
@@ -121,23 +122,11 @@ run_hook eco_global_route_end
 detailed_route -output_drc $::env(STAGE_DIR)/reports/route_drc.rpt -droute_end_iter $route_iterations
 run_hook eco_detailed_route_end
 
-filler_placement $filler_cells
-global_connect
-check_placement
-
-# routed timing
-extract_parasitics -ext_model_file $extraction_rules
-write_spef $::env(STAGE_DIR)/$design_top.spef
-foreach corner $corners { read_spef -corner $corner $::env(STAGE_DIR)/$design_top.spef }
+# fill and routed timing
+fill_and_extract
 set after_ends [hold_ends "after the ECO" $eco_hold_floor]
 check_antennas -report_file $::env(STAGE_DIR)/reports/antenna.rpt
-check_macros
-check_supplies
-# the checks and reports go by the functional constraints
-read_mode $::env(SDC_FILE)
-check_constraints
-clock_arrival_table $::env(STAGE_DIR)/reports/clock_arrivals.txt $macro_clock_pin core_clk $corners
-write_reports $::env(STAGE_DIR)/reports
+finish_stage
 run_hook eco_end
 
 # a layout that keeps ends under the floor is saved apart, for reading, and the stage fails

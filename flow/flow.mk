@@ -82,21 +82,21 @@ $(DPLACE_OUT): $(FLOW_BUILD)/dplace/inputs.sha
 	$(call run_stage,repair and detailed placement,PLACE_DIR=$(dir $(PLACE_OUT)) SDC_FILE=$(SDC_FUNC) STAGE_DIR=$(@D) $(PNR_RUN) $(FLOW_DIR)/dplace.tcl)
 
 $(FLOW_BUILD)/cts/inputs.sha: $(DPLACE_OUT) $(SDC_FUNC) $(FLOW_SCRIPTS) $(FLOW_HOOKS) \
-		$(addprefix $(FLOW_DIR)/,cts.tcl clock.tcl repair.sdc) FORCE
+		$(addprefix $(FLOW_DIR)/,cts.tcl clock.tcl finish.tcl repair.sdc) FORCE
 	$(call write_stamp,)
 
 $(CTS_OUT): $(FLOW_BUILD)/cts/inputs.sha
 	$(call run_stage,clock tree and repair,DPLACE_DIR=$(dir $(DPLACE_OUT)) SDC_FILE=$(SDC_FUNC) STAGE_DIR=$(@D) $(PNR_RUN) $(FLOW_DIR)/cts.tcl)
 
 $(FLOW_BUILD)/route/inputs.sha: $(CTS_OUT) $(SDC_FUNC) $(FLOW_SCRIPTS) $(FLOW_HOOKS) \
-		$(addprefix $(FLOW_DIR)/,route.tcl clock.tcl repair.sdc) FORCE
+		$(addprefix $(FLOW_DIR)/,route.tcl clock.tcl finish.tcl repair.sdc) FORCE
 	$(call write_stamp,)
 
 $(ROUTE_OUT): $(FLOW_BUILD)/route/inputs.sha
 	$(call run_stage,routing,CTS_DIR=$(dir $(CTS_OUT)) SDC_FILE=$(SDC_FUNC) STAGE_DIR=$(@D) $(PNR_RUN) $(FLOW_DIR)/route.tcl)
 
 $(FLOW_BUILD)/eco/inputs.sha: $(ROUTE_OUT) $(SDC_FUNC) $(SDC_SHIFT) $(FLOW_SCRIPTS) $(FLOW_HOOKS) $(ECO_HOOKS) \
-		$(addprefix $(FLOW_DIR)/,eco.tcl clock.tcl) FORCE
+		$(addprefix $(FLOW_DIR)/,eco.tcl clock.tcl finish.tcl) FORCE
 	$(call write_stamp,)
 
 $(ECO_OUT): $(FLOW_BUILD)/eco/inputs.sha

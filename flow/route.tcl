@@ -2,6 +2,7 @@ set corners {slow fast}
 source [file dirname [info script]]/load.tcl
 source $::env(FLOW_DIR)/checks.tcl
 source $::env(FLOW_DIR)/clock.tcl
+source $::env(FLOW_DIR)/finish.tcl
 
 load_stage $::env(CTS_DIR)/$design_top.odb
 set ::clock_tree_built 1
@@ -41,25 +42,11 @@ run_hook global_route_end
 detailed_route -output_drc $::env(STAGE_DIR)/reports/route_drc.rpt -droute_end_iter $route_iterations
 run_hook detailed_route_end
 
-# fill after routing, so that the router keeps the decap's metal clear
-filler_placement $filler_cells
-global_connect
-check_placement
-
-# routed timing
-extract_parasitics -ext_model_file $extraction_rules
-write_spef $::env(STAGE_DIR)/$design_top.spef
-foreach corner $corners { read_spef -corner $corner $::env(STAGE_DIR)/$design_top.spef }
+# fill and routed timing
+fill_and_extract
 report_corner_slack routed
 check_antennas -report_file $::env(STAGE_DIR)/reports/antenna.rpt
-check_macros
-check_supplies
-# the checks and reports go by the sign-off constraints alone
-read_constraints $::env(SDC_FILE)
-set_propagated_clock [all_clocks]
-check_constraints
-clock_arrival_table $::env(STAGE_DIR)/reports/clock_arrivals.txt $macro_clock_pin core_clk $corners
-write_reports $::env(STAGE_DIR)/reports
+finish_stage
 run_hook route_end
 
 save_stage $::env(STAGE_DIR)
