@@ -143,3 +143,9 @@ with ``signoff run signoff/arles_l2t.toml -j 6 -D build=build/eco/flow --record`
 (``SIGNOFF PASS arles_l2t: 28 passed``, the record check not applicable while it writes the file),
 so that the record check compares later runs with the ECO layout rather than the leaf-branch one.
 The layout picture ``runs/routed_layout.png`` was drawn from this stage's DEF by the GDS step.
+
+At 1798abb the end of the clock tree, routing and ECO stages moved into ``flow/finish.tcl``. The
+stages from the clock tree on were run again from the same detailed placement (eight threads,
+about 8 minutes to the GDS), and the DEF, netlist and parasitics of the clock tree, routing and
+ECO stages were byte-identical to those signed off above; the GDS differed only in its
+timestamps.
