@@ -6,7 +6,7 @@ FLOW_DIR := $(FLOW_ROOT)/flow
 DESIGN_TOP := arles_l2t
 THREADS ?= 8
 PLATFORM_DIR ?= $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7
-# five entries bring the placed functional cells nearest the planned 48,000
+# four entries bring the placed functional cells nearest the planned 48,000 (47,296 against 49,639 at five)
 WRITE_QUEUE_DEPTH ?= 4
 RTL_FILES ?= $(addprefix $(FLOW_ROOT)/,$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(FLOW_ROOT)/design.json))
 SDC_FUNC := $(FLOW_ROOT)/constraints/func.sdc
