@@ -124,7 +124,7 @@ clock check passed.
    * - clock: latency at SS, skew, slew at TT, port skew
      - 426 ps, 26.4 ps, 39.3 ps, 10.6 ps
      - unchanged
-   * - DRC violations
+   * - DRC violations (deck on 145 of the 722 windows)
      - 0
      - 0
 
