@@ -134,6 +134,11 @@ incremental route rewired 144 nets and may move wires around them. The read-slac
 every bank pair and the clock arrival table are unchanged to the tenth of a picosecond (worst pair:
 bank 0, 42.9 ps).
 
+The sign-off command runs its DRC deck on a draw of 145 of the die's 722 windows. Two further
+draws on this layout, ``signoff run signoff/arles_l2t.toml --only drc --seed 2`` and ``--seed 3``
+(six threads each, about 14 minutes each), also passed with 0 violations. How far the three draws
+overlap was not established, so the windows that no draw covered are not known.
+
 The hand-off views were written again from this stage (``make views-check views-check-bad``, four
 threads): the check and all five bad copies behaved as before, and the minimum periods of
 ``core_clk`` stay 816.1, 651.9 and 571.5 ps.
