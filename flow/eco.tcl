@@ -54,7 +54,7 @@ proc hold_ends {label margin} {
     }
     return $all
 }
-set before_ends [hold_ends "before the ECO" $eco_hold_margin]
+hold_ends "before the ECO" $eco_hold_margin
 
 # the fillers and decaps laid after routing make way for the buffers, and are laid again below
 set block [ord::get_db_block]
@@ -74,10 +74,12 @@ foreach inst [$block getInsts] {
         $inst setPlacementStatus LOCKED
     }
 }
-set old_nets [dict create]
-foreach net [$block getNets] {
-    dict set old_nets [$net getName] [lsort [lmap iterm [$net getITerms] { list [[$iterm getInst] getName] [[$iterm getMTerm] getName] }]]
+# each net's pins as instance and pin names, to find the nets that the repair changed
+proc net_pins {net} {
+    lsort [lmap iterm [$net getITerms] { list [[$iterm getInst] getName] [[$iterm getMTerm] getName] }]
 }
+set old_nets [dict create]
+foreach net [$block getNets] { dict set old_nets [$net getName] [net_pins $net] }
 
 global_route -start_incremental
 set before_cells [instance_names]
@@ -108,8 +110,7 @@ foreach inst [$block getInsts] {
 set touched 0
 foreach net [$block getNets] {
     set name [$net getName]
-    set pins [lsort [lmap iterm [$net getITerms] { list [[$iterm getInst] getName] [[$iterm getMTerm] getName] }]]
-    if {[dict exists $old_nets $name] && [dict get $old_nets $name] eq $pins} continue
+    if {[dict exists $old_nets $name] && [dict get $old_nets $name] eq [net_pins $net]} continue
     if {[$net getSigType] in {POWER GROUND}} continue
     set wire [$net getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }

@@ -153,4 +153,5 @@ At 1798abb the end of the clock tree, routing and ECO stages moved into ``flow/f
 stages from the clock tree on were run again from the same detailed placement (eight threads,
 about 8 minutes to the GDS), and the DEF, netlist and parasitics of the clock tree, routing and
 ECO stages were byte-identical to those signed off above; the GDS differed only in its
-timestamps.
+timestamps. The ECO stage's net snapshot was then written as one procedure, and the stage run
+again on that build gave the same database, DEF, netlist and parasitics byte for byte.
