@@ -36,6 +36,9 @@ grid2_routed,detailed routing with extracted parasitics (slow setup; fast hold),
 macroroot_cts,clock tree and repair (slow setup; fast hold),5.0,0,9.7,not routed,not routed,7273
 macroroot_routed,detailed routing with extracted parasitics (slow setup; fast hold),23.0,0,2.2,0,0,7692
 root_branch_signoff,whole sign-off from a fresh clone (make signoff),24.0,0,1.7,0,0,7692
+eco_no_room,routed ECO with the fillers left in place: no buffer fitted (slow setup; fast hold),23.0,0,2.1,0,0,7692
+eco_margin12_scan_free,routed ECO aiming 12 ps with scan left free (slow setup; fast hold),22.8,0,14.5,0,0,7938
+eco_margin8_scan_free,routed ECO aiming 8 ps with scan left free (slow setup; fast hold),22.9,0,12.5,0,0,7862
 eco_padded,routed ECO with every end padded (slow setup; fast hold),-6.9,-6.9,12.5,0,0,7884
 eco_routed,routed ECO on ends that miss 8 ps (slow setup; fast hold),23.0,0,8.1,0,0,7697
 eco_signoff,whole sign-off of the ECO layout (make signoff),22.1,0,7.9,0,0,7697
