@@ -181,36 +181,49 @@ proc split_macro_clock {pin_name root_net buffer_master} {
 }
 
 # The macro tree reaches the far macros no sooner than the register tree reaches its flops, so the
-# offset is made at the register side. Buffers go between the clock port and the register tree until
-# the flops' mean arrives the given offset after the latest macro clock pin. The register tree is
-# not rebuilt, so each pass moves every flop by the same amount.
-proc delay_register_tree {root_net macro_buffer buffer_master corner offset} {
+# offset is made at the register side. Buffers go between the clock port and the register tree while
+# a whole buffer still fits in what the offset lacks, and then buffers of the chain are swapped one
+# at a time to the slower flavour, a step of about 2 ps, until the flops' mean arrives the given offset
+# after the latest macro clock pin. The register tree is not rebuilt, so each step moves every flop
+# by the same amount.
+proc delay_register_tree {root_net macro_buffer buffer_master slow_master corner offset} {
     set block [ord::get_db_block]
     set master [[ord::get_db] findMaster $buffer_master]
+    set slow [[ord::get_db] findMaster $slow_master]
     set port_net [$block findNet $root_net]
     set port_box [[$block findBTerm $root_net] getBBox]
     set x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
     set y [[$block getCoreArea] yMin]
-    set count 0
-    set step 15.0
-    for {set pass 0} {$pass < 4} {incr pass} {
+    set chain {}
+    set swapped 0
+    set step 0.0
+    for {set pass 0} {$pass < 40} {incr pass} {
         estimate_parasitics -placement
         set latest [tcl::mathfunc::max {*}[lmap inst [macro_instances] {
             clock_arrival [sta_pin [$inst findITerm $::macro_clock_pin]] $corner
         }]]
         set mean [mean_register_arrival $root_net $corner]
-        puts [format "macro clock: %d delay buffers, flops' mean %.1f ps, latest macro %.1f ps at the %s corner" \
-            $count $mean $latest $corner]
-        if {$count == 0} {
+        puts [format "macro clock: %d delay buffers, %d slow, flops' mean %.1f ps, latest macro %.1f ps at the %s corner" \
+            [llength $chain] $swapped $mean $latest $corner]
+        if {[llength $chain] == 0} {
             set first_mean $mean
-        } else {
-            set step [expr {max(5.0, ($mean - $first_mean) / $count)}]
+        } elseif {$swapped == 0} {
+            set step [expr {($mean - $first_mean) / [llength $chain]}]
         }
         set short [expr {$offset - ($mean - $latest)}]
         if {$short <= 0} break
-        for {set added [expr {int(ceil($short / $step))}]} {$added > 0} {incr added -1} {
-            set buffer [odb::dbInst_create $block $master register_clock_delay_$count]
-            set net [odb::dbNet_create $block register_clock_delay_${count}_out]
+
+        # whole buffers first, then the slower flavour, then one more buffer
+        set added [expr {$step > 0 ? int(floor($short / $step)) : 1}]
+        if {$added == 0 && $swapped < [llength $chain]} {
+            [lindex $chain $swapped] swapMaster $slow
+            incr swapped
+            continue
+        }
+        for {set count [expr {max(1, $added)}]} {$count > 0} {incr count -1} {
+            set index [llength $chain]
+            set buffer [odb::dbInst_create $block $master register_clock_delay_$index]
+            set net [odb::dbNet_create $block register_clock_delay_${index}_out]
             $net setSigType CLOCK
             $buffer setLocation $x $y
             $buffer setPlacementStatus PLACED
@@ -225,12 +238,13 @@ proc delay_register_tree {root_net macro_buffer buffer_master corner offset} {
                 if {[$pin isInputSignal]} { $pin connect $port_net }
                 if {[$pin isOutputSignal]} { $pin connect $net }
             }
-            incr count
+            lappend chain $buffer
         }
         global_connect
         detailed_placement
     }
-    return $count
+    if {$short > 0} { error "register tree delay: still [format %.1f $short] ps short of the macro offset" }
+    return [llength $chain]
 }
 
 # flops of a clock, without macros and clock gates

@@ -3,6 +3,8 @@ source [file dirname [info script]]/load.tcl
 source $::env(FLOW_DIR)/checks.tcl
 source $::env(FLOW_DIR)/clock.tcl
 source $::env(FLOW_DIR)/finish.tcl
+source $::env(FLOW_DIR)/repair.tcl
+source $::env(FLOW_DIR)/scan_order.tcl
 
 load_stage $::env(DPLACE_DIR)/$design_top.odb
 read_constraints $::env(SDC_FILE)
@@ -17,6 +19,9 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
 set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
 
+# scan chains leaf by leaf
+for {set chain 0} {$chain <= $scan_register_chain} {incr chain} { reorder_chain $chain }
+
 # early branch for the macros
 if {$macro_clock_branch eq "root"} {
     # The macro tree must not wait for the register tree or skew for data paths, because its offset
@@ -25,24 +30,17 @@ if {$macro_clock_branch eq "root"} {
     clock_tree_synthesis -clk_nets $macro_net -buf_list $clock_buffers \
         -max_skew $clock_max_skew -max_slew $clock_max_slew -no_tree_balance -no_timing
     set_propagated_clock [all_clocks]
-    delay_register_tree core_clk macro_clock_root_buffer $macro_clock_delay_buffer fast $macro_clock_fast_offset
+    delay_register_tree core_clk macro_clock_root_buffer $macro_clock_delay_buffer $macro_clock_delay_slow_buffer fast \
+        [expr {$macro_clock_fast_offset - $macro_clock_route_shift}]
 } else {
     attach_macro_clocks $macro_clock_pin core_clk $macro_clock_offset $macro_clock_reach \
         $macro_clock_buffer $macro_clock_buffer_delay $macro_clock_wire_delay
 }
 clock_arrival_table $::env(STAGE_DIR)/clock_tree.txt $macro_clock_pin core_clk $corners
 
-# port budgets now count from the tree, and shift paths are repaired too
-read_constraints $::env(SDC_FILE)
-set_propagated_clock [all_clocks]
-read_sdc $::env(FLOW_DIR)/repair.sdc
-
+# port budgets now count from the tree
 estimate_parasitics -placement
-repair_design
-repair_timing -setup -setup_margin $setup_margin
-set before_hold [instance_names]
-repair_timing -hold -hold_margin $hold_margin
-puts "hold buffers on macro inputs: [count_macro_input_buffers $before_hold]"
+repair_modes "clock tree" $setup_margin $hold_margin
 detailed_placement
 check_placement
 

@@ -2,23 +2,20 @@
 # margin at the fast corner in either sign-off mode, placed with every other cell locked, then
 # routed incrementally.
 #
-# The routed layout passes hold at every corner, but with 1.7 ps at the fast corner on the lookup
-# key inputs. Timing the block flat inside the chip reads hold a few picoseconds worse than the block
-# alone, so the routed block keeps at least eco_hold_floor at every end.
-#
-# Each sign-off mode is repaired with its own constraints, in turn, functional first. The earlier
-# stages repair with scan enable and scan mode left free, which also times paths that neither mode
-# has; here the ECO mends only what the modes themselves time.
+# The routing stage aims at 10 ps of hold but can keep less at the fast corner once extracted. Timing
+# the block flat inside the chip reads hold a few picoseconds worse than the block alone, so the
+# routed block keeps at least eco_hold_floor at every end. Each sign-off mode is repaired with its
+# own constraints, in turn, functional first.
 set corners {slow fast}
 source [file dirname [info script]]/load.tcl
 source $::env(FLOW_DIR)/checks.tcl
 source $::env(FLOW_DIR)/clock.tcl
 source $::env(FLOW_DIR)/finish.tcl
+source $::env(FLOW_DIR)/repair.tcl
 
 # hold slack that the ECO aims at, and what the repair must leave at least, in ps
 set eco_hold_margin 8
 set eco_hold_floor 6
-set modes [list func $::env(SDC_FILE) shift $::env(SHIFT_SDC_FILE)]
 
 load_stage $::env(ROUTE_DIR)/$design_top.odb
 set_layer_values
@@ -26,10 +23,6 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 foreach corner $corners { read_spef -corner $corner $::env(ROUTE_DIR)/$design_top.spef }
 # the port delays count from the routed clock's mean arrival, so they are read after the parasitics
 set ::clock_tree_built 1
-proc read_mode {sdc} {
-    read_constraints $sdc
-    set_propagated_clock [all_clocks]
-}
 # Hold repair on the routed database, with the repair's own defaults unless a hook gives more.
 proc eco_hold_repair {margin} {
     repair_timing -hold -hold_margin $margin

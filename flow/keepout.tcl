@@ -34,3 +34,10 @@ set tech [ord::get_db_tech]
 foreach layer $keepout_layers {
     odb::dbObstruction_create $block [$tech findLayer $layer] $x0 $y0 $x1 $y1
 }
+
+# corridor from the square's south edge to the die edge
+set corridor [list [expr {round(($keepout_center_x - $corridor_width / 2.0) * $dbu)}] [[$block getDieArea] yMin] \
+                   [expr {round(($keepout_center_x + $corridor_width / 2.0) * $dbu)}] $y0]
+foreach layer $corridor_layers {
+    odb::dbObstruction_create $block [$tech findLayer $layer] {*}$corridor
+}

@@ -37,4 +37,6 @@ foreach name $north_ports {
     if {$name ni $spanned} { error "north port $name belongs to no stream span" }
 }
 
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
+# no pin in the monitor corridor, nor within a micron of it
+set corridor_span [list [expr {$keepout_center_x - $corridor_width / 2.0 - 1.0}] [expr {$keepout_center_x + $corridor_width / 2.0 + 1.0}]]
+place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -exclude bottom:[join $corridor_span -]

@@ -3,12 +3,11 @@ source [file dirname [info script]]/load.tcl
 source $::env(FLOW_DIR)/checks.tcl
 source $::env(FLOW_DIR)/clock.tcl
 source $::env(FLOW_DIR)/finish.tcl
+source $::env(FLOW_DIR)/repair.tcl
 
 load_stage $::env(CTS_DIR)/$design_top.odb
 set ::clock_tree_built 1
-read_constraints $::env(SDC_FILE)
-set_propagated_clock [all_clocks]
-read_sdc $::env(FLOW_DIR)/repair.sdc
+read_mode $::env(SDC_FILE)
 set_layer_values
 set_routing_layers -signal $signal_layers -clock $clock_layers
 file mkdir $::env(STAGE_DIR)/reports
@@ -21,15 +20,9 @@ estimate_parasitics -global_routing
 # The port delays are fixed at the mean clock arrival when the constraints are read. Read them again
 # on the routed clock wires, which arrive about 20 ps later than placed ones, or input paths that
 # repair passes miss setup after extraction.
-read_constraints $::env(SDC_FILE)
-set_propagated_clock [all_clocks]
-read_sdc $::env(FLOW_DIR)/repair.sdc
+read_mode $::env(SDC_FILE)
 report_corner_slack "global route"
-repair_design
-repair_timing -setup -setup_margin $route_setup_margin
-set before_hold [instance_names]
-repair_timing -hold -hold_margin $hold_margin
-puts "hold buffers on macro inputs at global route: [count_macro_input_buffers $before_hold]"
+repair_modes "global route" $route_setup_margin $hold_margin
 detailed_placement
 check_placement
 global_route -congestion_report_file $::env(STAGE_DIR)/reports/congestion_repaired.rpt

@@ -58,6 +58,10 @@ set keepout_size 20.0
 set keepout_center_x [expr {0.4 * $die_width}]
 set keepout_center_y [expr {0.5 * $die_height}]
 set keepout_layers {M1 M2 M3 M4 M5}
+# The monitor's signals leave the square southwards on M5, in a corridor to the die edge that the
+# block's own wires and pins keep clear. Its 4 um lie between two pairs of M5 straps and hold 83 tracks.
+set corridor_width 4.0
+set corridor_layers {M5}
 
 # pins
 set pin_layer_horizontal M4
@@ -130,11 +134,16 @@ set macro_clock_buffer_delay 50
 set macro_clock_wire_delay 0.15
 # The root branch gives the macros their own tree from the clock port and delays the register tree
 # until the flops arrive 65 ps after the latest macro at the fast corner, 15 ps over the macros' 50 ps
-# of hold, for what routing moves. The leaf branch (leaf) hangs the macros on the register tree as above.
+# of hold. The routed layout clocked the macros 13 ps earlier and the flops 4 ps later at the fast
+# corner than the clock tree stage's estimate, so the chain is sized there for 17 ps less.
+# BUFx4f steps by about 9 ps at the fast corner and its slower flavour by about 2 ps more. The leaf
+# branch (leaf) hangs the macros on the register tree as above.
 set macro_clock_branch root
 set macro_clock_root_buffer BUFx12_ASAP7_75t_L
-set macro_clock_delay_buffer BUFx4_ASAP7_75t_L
+set macro_clock_delay_buffer BUFx4f_ASAP7_75t_L
+set macro_clock_delay_slow_buffer BUFx4f_ASAP7_75t_R
 set macro_clock_fast_offset 65
+set macro_clock_route_shift 17
 
 # repair after the tree
 set hold_margin 10

@@ -15,7 +15,7 @@ SETTINGS = [
     "die_width", "die_height", "core_width", "core_height", "margin_x", "margin_y", "target_utilization",
     "utilization_band", "keepout_size", "keepout_center_x", "keepout_center_y", "keepout_layers",
     "pair_channel_least", "macro_orient_north", "macro_orient_south", "north_spans", "signal_layers",
-    "scan_core_chains", "scan_register_chain",
+    "scan_core_chains", "scan_register_chain", "corridor_width", "corridor_layers",
 ]
 
 
@@ -278,7 +278,8 @@ class Checker:
         return [x, y, x + width * self.dbu, y + height * self.dbu]
 
     def run(self):
-        for check in (self.outline, self.utilization, self.flavours, self.keepout, self.pins, self.macros, self.chains, self.layers):
+        for check in (self.outline, self.utilization, self.flavours, self.keepout, self.corridor, self.pins, self.macros,
+                      self.chains, self.layers):
             check()
         return self.faults
 
@@ -376,6 +377,42 @@ class Checker:
                 self.fault("keepout", f"{net} has a {via or layer} shape below M6 in the keep-out")
                 break
         self.notes.append(f"keep-out: {self.um(box[0]):.3f} {self.um(box[1]):.3f} {self.um(box[2]):.3f} {self.um(box[3]):.3f} um")
+
+    def corridor_box(self):
+        half = self.settings["corridor_width"] / 2
+        keepout = self.keepout_box()
+        centre = self.settings["keepout_center_x"]
+        return [round((centre - half) * self.dbu), self.design["die"][1], round((centre + half) * self.dbu), keepout[1]]
+
+    def corridor(self):
+        box = self.corridor_box()
+        layers = list(self.settings["corridor_layers"])
+        if not layers or box[2] <= box[0]:
+            self.fault("corridor", "the settings give the monitor corridor no layer or no width")
+            return
+        kinds = {kind for kind, blockage in self.design["blockages"] if covers(blockage, box)}
+        for layer in layers:
+            if layer not in kinds:
+                self.fault("corridor", f"no {layer} blockage covers the corridor")
+        vias = dict(self.lef_vias)
+        vias.update(self.design["vias"])
+        shapes = [(net, layer, shape, via) for net, use, layer, shape, via in self.design["special"]]
+        shapes += [(name, layer, shape, via) for name, net in self.design["nets"].items() for layer, shape, via in net["shapes"]]
+        intruders = []
+        for net, layer, shape, via in shapes:
+            touched = vias.get(via, {layer}) if via else {layer}
+            reach = [shape[0] - 1, shape[1] - 1, shape[2] + 1, shape[3] + 1] if via else shape
+            if touched & set(layers) and overlaps(reach, box):
+                intruders.append(f"{net} ({via or layer})")
+        for intruder in intruders[:5]:
+            self.fault("corridor", f"{intruder} has a shape in the corridor")
+        if len(intruders) > 5:
+            self.fault("corridor", f"{len(intruders) - 5} more shapes lie in the corridor")
+        for name, pin in self.design["pins"].items():
+            if pin["at"] is not None and box[0] <= pin["at"][0] <= box[2] and pin["at"][1] <= box[3]:
+                self.fault("corridor", f"pin {name} lies in the corridor")
+        self.notes.append(f"corridor: {self.um(box[0]):.3f} {self.um(box[1]):.3f} {self.um(box[2]):.3f} {self.um(box[3]):.3f} um"
+                          f" on {' '.join(layers)}")
 
     def side(self, pin):
         x, y = pin["at"]
@@ -617,6 +654,11 @@ MUTATIONS = {
     "wire_in_keepout": ("keepout", lambda design, settings: next(iter(design["nets"].values()))["shapes"].append(
         ("M3", [settings["keepout_center_x"] * design["dbu"], settings["keepout_center_y"] * design["dbu"] - 5000,
                 settings["keepout_center_x"] * design["dbu"] + 18, settings["keepout_center_y"] * design["dbu"] + 5000], None))),
+    "wire_in_corridor": ("corridor", lambda design, settings: next(iter(design["nets"].values()))["shapes"].append(
+        ("M5", [settings["keepout_center_x"] * design["dbu"], 20000,
+                settings["keepout_center_x"] * design["dbu"] + 24, 30000], None))),
+    "pin_in_corridor": ("corridor", lambda design, settings: design["pins"]["reg_req"].update(
+        at=(settings["keepout_center_x"] * design["dbu"], design["die"][1]))),
     "north_pins_swapped": ("pins", lambda design, settings: swap_pins(design, "stream_in1_data[3]", "stream_in1_data[4]")),
     "pin_on_wrong_edge": ("pins", lambda design, settings: design["pins"]["lookup_key[0]"].update(
         at=(design["die"][2], design["pins"]["lookup_key[0]"]["at"][1]))),
