@@ -2,10 +2,10 @@ CONFIG  := signoff/arles_l2t.toml
 PYTHON  ?= python3
 SIGNOFF ?= signoff
 
-.PHONY: ci check-model model bench signoff-function
+.PHONY: ci check-model model bench signoff-function four-pipe-release
 
 # the landing test, as CI runs it
-ci: check-model signoff-function flow-ci
+ci: check-model signoff-function four-pipe-release flow-ci
 
 check-model:
 	$(PYTHON) -m unittest discover -s tests -p 'test_*.py'
@@ -19,6 +19,10 @@ model:
 
 bench:
 	$(MAKE) -C tb runs
+
+# four instances, with core reset released one cycle late in each in turn
+four-pipe-release:
+	$(MAKE) -C tb four-pipe-release
 
 include flow/flow.mk
 -include scripts/own_checks.mk

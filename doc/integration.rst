@@ -99,8 +99,20 @@ A word held across a core reset would reach a mirror after its clear, while the 
 entry and never ages it. The instances keep their stream readies low until their clears end, 256
 cycles after the reset, which gives the routing that time to discard its words.
 
-The four instances must be reset together and released in the same cycle. Their timestamps count
-cycles from the end of core reset, and the update merge orders the four streams by them.
+The four instances must be reset together and leave core reset in the same cycle, because their
+timestamps count cycles from their own release and the update merge orders the four streams by
+them. Each instance releases ``core_rst_n`` through a two-flop synchronizer of its own, so an
+asynchronous release can reach two instances one cycle apart. The chip therefore drives the release
+of all four ``core_rst_n`` inputs from one flip-flop clocked on the falling edge of ``core_clk``,
+whose clock is balanced to the block's register clock as for every port. The release then reaches
+each synchronizer about half a period after the rising edge before it, which meets the removal of
+its asynchronous flip-flop (``DFFASRHQNx1``), and it must reach each synchronizer a recovery time
+before the next rising edge. The chip times that path as a half-cycle path to each instance's
+``core_rst_n`` pin, adding the block's internal delay from its timing model. The assertion may stay
+asynchronous.
+
+A release one cycle apart leaves the table and the stream protocol correct, but the visibility
+bound is then not guaranteed (Arles-L2T specification, Timestamp).
 
 The chip's learn arbiter sends each learn request to the instance that owns the key's partition,
 bits 4:3 of the hashed key (Arles-L2T interface, Keys, hash and table). An instance drops and
@@ -169,7 +181,8 @@ inside the block. Both enter on the south edge. Setup uncertainty is 25 ps and h
 
 ``core_rst_n`` and ``reg_rst_n`` are active low and may be asserted asynchronously. Their minimum
 lengths are 8 ``core_clk`` cycles and 4 ``reg_clk`` cycles, with both clocks running. Each is
-synchronized inside the block.
+synchronized inside the block. The release of ``core_rst_n`` is timed to ``core_clk``, as Stream
+routing requires, and the release of ``reg_rst_n`` may be asynchronous.
 
 Scan
 ----

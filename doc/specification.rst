@@ -261,8 +261,27 @@ Timestamp
 
 Each change of the owner's copy leaves through ``stream_out`` with a timestamp. The timestamp is
 a 16-bit count of core cycles since the end of core reset, taken in the cycle in which the owner
-changes its copy, and it wraps every 65,536 cycles (55 us). The chip releases the four core resets
-in the same cycle, so the four counts agree.
+changes its copy, and it wraps every 65,536 cycles (55 us).
+
+The four instances must leave core reset in the same cycle, so that the four counts agree. Each
+instance releases ``core_rst_n`` through its own two-flop synchronizer, so an asynchronous release
+can reach two instances one cycle apart. The chip therefore releases ``core_rst_n`` synchronously
+to ``core_clk``, as given in Arles-L2T integration notes, Stream routing.
+
+An instance released one cycle after the others counts one less than they do until the next core
+reset. In the update merge its words tie with the others' words of the cycle before and go ahead of
+their words of the same cycle, so the order between streams changes. The words of one bucket all
+come from its owner's stream and are applied in their order, so the table is the same and no update
+is lost. That instance ends its clears, raises its stream readies and ``learn_ready``, and gives its
+first lookup result one cycle after the others, and the stream routing and the learn arbiter wait
+for it through ready. Aging is timed in each instance from its own clear.
+
+The visibility bound is not guaranteed after such a release. A word of an instance released one
+cycle after the instance of ``W`` can carry the timestamp of ``W``, reach its stream after ``W`` and
+go first on a lower stream number, which the derivation does not allow for. An owner sends at most
+one word per cycle, so each such instance adds at most one update ahead of ``W``. One late instance
+adds 4 cycles, which the margin covers. One early instance, whose stream 3 word can meet a tie from
+each of the other three, adds 12.
 
 Register port
 -------------
@@ -345,8 +364,11 @@ The chip's stream routing holds each word until all four instances have taken it
 across a core reset would be applied to a mirror after its clear, while the owner has no such
 entry and never ages it. The routing must therefore discard every word that it holds when core
 reset is asserted, before any instance raises a stream ready. The four instances are reset
-together and released in the same cycle. Each instance keeps its stream readies low until its
-clear ends, 256 cycles after the reset, which gives the routing that time.
+together and leave core reset in the same cycle (see Timestamp). Each instance keeps its stream
+readies low until its own clear ends, 256 cycles after its release, which gives the routing that
+time. The routing discards at the assertion, which the four instances see together, so an instance
+released one cycle late does not shorten that time, and the routing holds the other instances'
+words until it raises its readies.
 
 Minimum lengths
 ~~~~~~~~~~~~~~~
@@ -416,7 +438,8 @@ queue match four cycles later, which adds to the margin.
 The derivation assumes lookups spread over the bank's cycles. A burst that takes all cycles of a
 bank and then leaves it free for the same time takes half of its cycles, but can hold a word past
 the bound. Words that reach the block late with an older timestamp than ``W``, because the chip
-delivered one stream later than another, can also delay ``W`` beyond it.
+delivered one stream later than another, can also delay ``W`` beyond it. A core reset released
+one cycle apart in the four instances has the same effect (see Timestamp).
 
 Physical plan
 -------------

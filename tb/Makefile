@@ -26,7 +26,7 @@ $(shell mkdir -p $(BUILD) && { cat $(SOURCES) 2>/dev/null; echo '$(VERILATE_FLAG
 FOUR_BINARY := $(BUILD)/four/arles_l2t_four_tb
 FOUR_BENCH := $(ROOT)/tb/arles_l2t_tb_pkg.sv $(ROOT)/tests/four_pipe/arles_l2t_four_tb.sv
 
-.PHONY: all build runs random-start four-pipe clean $(RUNS)
+.PHONY: all build runs random-start four-pipe four-pipe-release clean $(RUNS)
 
 all: runs
 
@@ -81,6 +81,20 @@ four-pipe: $(FOUR_BINARY)
 	cd $(ROOT) && $(FOUR_BINARY) +seed=$(SEED) +period_ns=$(PERIOD_NS) > $(BUILD)/four/run.log 2>&1; \
 	  grep -E 'BENCH|four pipes' $(BUILD)/four/run.log | head -20; \
 	  grep -q '^BENCH PASS$$' $(BUILD)/four/run.log && ! grep -q 'BENCH FAIL' $(BUILD)/four/run.log
+
+# core reset released one cycle late in each instance in turn, and in all four together
+RELEASE_RUNS := aligned late0 late1 late2 late3
+
+four-pipe-release: $(FOUR_BINARY)
+	@mkdir -p $(BUILD)/four/release
+	@cd $(ROOT) && failed=0 && for run in $(RELEASE_RUNS); do \
+	  log=$(BUILD)/four/release/$$run.log; \
+	  case $$run in late*) late=+late_pipe=$${run#late} ;; *) late= ;; esac; \
+	  $(FOUR_BINARY) +seed=$(SEED) +period_ns=$(PERIOD_NS) $$late > $$log 2>&1; \
+	  if grep -q '^BENCH PASS$$' $$log && ! grep -q 'BENCH FAIL' $$log; then result=passed; \
+	  else result=failed; failed=1; fi; \
+	  echo "$$run $$result: $$(grep -E '^FIGURE (stale_lookups|lost_updates)' $$log | cut -d' ' -f2- | paste -sd' ')"; \
+	done; exit $$failed
 
 clean:
 	rm -rf $(BUILD)
