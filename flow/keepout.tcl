@@ -35,9 +35,11 @@ foreach layer $keepout_layers {
     odb::dbObstruction_create $block [$tech findLayer $layer] $x0 $y0 $x1 $y1
 }
 
-# corridor from the square's south edge to the die edge
+# Corridor from the square's south edge to the die edge. It takes no cells either, because a cell
+# under it could reach M6 and the clock wires only through the M5 that the corridor closes.
 set corridor [list [expr {round(($keepout_center_x - $corridor_width / 2.0) * $dbu)}] [[$block getDieArea] yMin] \
                    [expr {round(($keepout_center_x + $corridor_width / 2.0) * $dbu)}] $y0]
+odb::dbBlockage_create $block {*}$corridor
 foreach layer $corridor_layers {
     odb::dbObstruction_create $block [$tech findLayer $layer] {*}$corridor
 }

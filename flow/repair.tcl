@@ -20,9 +20,13 @@ proc hold_buffer_count {before} {
     return $count
 }
 
+# Slew and load repair holds in every mode, so the scan controls are freed for it. Under case
+# analysis their nets are constant, and the scan enable tree would keep its slews.
 proc repair_modes {label setup_margin hold_margin} {
     read_mode [dict get $::modes func]
+    unset_case_analysis [get_ports $::scan_control_ports]
     repair_design
+    read_mode [dict get $::modes func]
     repair_timing -setup -setup_margin $setup_margin
     foreach {mode sdc} $::modes {
         read_mode $sdc

@@ -62,6 +62,8 @@ set keepout_layers {M1 M2 M3 M4 M5}
 # block's own wires and pins keep clear. Its 4 um lie between two pairs of M5 straps and hold 83 tracks.
 set corridor_width 4.0
 set corridor_layers {M5}
+# the monitor takes its supply from the block's M6 straps over the square
+set monitor_supply_layer M6
 
 # pins
 set pin_layer_horizontal M4
@@ -108,6 +110,7 @@ set clock_layers M5-M7
 set scan_flop_swap {DFFHQNx1_ASAP7_75t_L SDFHx1_ASAP7_75t_L DFFHQNx2_ASAP7_75t_L SDFHx2_ASAP7_75t_L DFFHQNx3_ASAP7_75t_L SDFHx3_ASAP7_75t_L}
 set scan_core_chains 15
 set scan_register_chain 15
+set scan_control_ports {scan_en scan_mode}
 set scan_enable_buffer BUFx4_ASAP7_75t_L
 set scan_enable_fanout 24
 

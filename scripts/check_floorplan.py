@@ -391,9 +391,16 @@ class Checker:
             self.fault("corridor", "the settings give the monitor corridor no layer or no width")
             return
         kinds = {kind for kind, blockage in self.design["blockages"] if covers(blockage, box)}
-        for layer in layers:
-            if layer not in kinds:
-                self.fault("corridor", f"no {layer} blockage covers the corridor")
+        for kind in ["placement"] + layers:
+            if kind not in kinds:
+                self.fault("corridor", f"no {kind} blockage covers the corridor")
+        inside = [name for name, component in self.design["components"].items()
+                  if component["at"] is not None and not PHYSICAL.match(component["master"])
+                  and overlaps(self.box_of(name), box)]
+        for name in inside[:5]:
+            self.fault("corridor", f"{name} ({self.design['components'][name]['master']}) lies in the corridor")
+        if len(inside) > 5:
+            self.fault("corridor", f"{len(inside) - 5} more cells lie in the corridor")
         vias = dict(self.lef_vias)
         vias.update(self.design["vias"])
         shapes = [(net, layer, shape, via) for net, use, layer, shape, via in self.design["special"]]
@@ -657,6 +664,8 @@ MUTATIONS = {
     "wire_in_corridor": ("corridor", lambda design, settings: next(iter(design["nets"].values()))["shapes"].append(
         ("M5", [settings["keepout_center_x"] * design["dbu"], 20000,
                 settings["keepout_center_x"] * design["dbu"] + 24, 30000], None))),
+    "cell_in_corridor": ("corridor", lambda design, settings: first_cell(design).update(
+        at=(settings["keepout_center_x"] * design["dbu"], 20000))),
     "pin_in_corridor": ("corridor", lambda design, settings: design["pins"]["reg_req"].update(
         at=(settings["keepout_center_x"] * design["dbu"], design["die"][1]))),
     "north_pins_swapped": ("pins", lambda design, settings: swap_pins(design, "stream_in1_data[3]", "stream_in1_data[4]")),
