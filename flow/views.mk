@@ -96,7 +96,7 @@ views-check-only: $(VIEWS_NETLIST)
 
 # Each bad copy must fail the check with its own message.
 VIEWS_BAD := $(VIEWS_BUILD)/bad
-VIEWS_BAD_CASES := north_swap side_move clock_swap corner_copy two_corners
+VIEWS_BAD_CASES := north_swap side_move clock_swap corner_copy two_corners corridor_closed supply_hidden
 VIEWS_RENAME = -e 's/^\(\s*\(PIN\|END\)\) $(1)$$/\1 SWAP/' -e 's/^\(\s*\(PIN\|END\)\) $(2)$$/\1 $(3)/' \
 	-e 's/^\(\s*\(PIN\|END\)\) SWAP$$/\1 $(4)/'
 
@@ -117,6 +117,12 @@ VIEWS_BAD_EDIT_two_corners = cd $(VIEWS_ROOT) && $(VIEWS_ENV) VIEWS_STEP=liberty
 	ROUTE_SPEF=$(VIEWS_SPEF) SDC_FILE=$(VIEWS_SDC) VIEWS_OUT=$(VIEWS_BAD)/two_corners/$(VIEWS_TOP)_fast.lib \
 	$(PNR_RUN) flow/views.tcl > $(VIEWS_BAD)/two_corners/write.log 2>&1
 VIEWS_BAD_MESSAGE_two_corners := core_clk, period: typical gives
+# an obstruction across the monitor corridor
+VIEWS_BAD_EDIT_corridor_closed = sed -i '0,/^\s*OBS/s//  OBS\n    LAYER M5 ;\n      RECT 150.0 10.0 152.0 20.0 ;/' $(VIEWS_TOP).lef
+VIEWS_BAD_MESSAGE_corridor_closed := reach into the monitor corridor
+# the supply straps over the square left out of the VDD pin
+VIEWS_BAD_EDIT_supply_hidden = python3 $(VIEWS_ROOT)/flow/bad/hide_supply.py $(VIEWS_TOP).lef M6
+VIEWS_BAD_MESSAGE_supply_hidden := VDD has no M6 pin shape over the monitor square
 
 views-check-bad: $(addprefix views-bad-,$(VIEWS_BAD_CASES))
 views-bad-%: override private THREADS = $(VIEWS_THREADS)

@@ -173,6 +173,26 @@ if {$step eq "check"} {
     }
     if {$intruders} { fail "$intruders obstructions on $keepout_layers reach into the keep-out $box" }
 
+    # the corridor stays open, and the straps over the square are the monitor's supply pins
+    set corridor [list [expr {$keepout_center_x - $corridor_width / 2.0}] 0 [expr {$keepout_center_x + $corridor_width / 2.0}] $ky0]
+    lassign $corridor cx0 cy0 cx1 cy1
+    set intruders 0
+    foreach shape $obstructions {
+        lassign $shape layer x0 y0 x1 y1
+        if {$layer ni $corridor_layers} continue
+        if {$x0 < $cx1 && $x1 > $cx0 && $y0 < $cy1 && $y1 > $cy0} { incr intruders }
+    }
+    if {$intruders} { fail "$intruders obstructions on $corridor_layers reach into the monitor corridor $corridor" }
+    foreach name {VDD VSS} {
+        if {![dict exists $pins $name]} continue
+        set inside 0
+        foreach rect [dict get $pins $name rects] {
+            lassign $rect layer x0 y0 x1 y1
+            if {$layer eq $monitor_supply_layer && $x0 >= $kx0 && $x1 <= $kx1 && $y0 >= $ky0 && $y1 <= $ky1} { incr inside }
+        }
+        if {$inside == 0} { fail "$name has no $monitor_supply_layer pin shape over the monitor square" }
+    }
+
     # timing models
     proc read_liberty_text {path} {
         set pins {}
@@ -326,8 +346,40 @@ load_stage $::env(ROUTE_ODB)
 if {$step eq "lef"} {
     # The keep-out's obstructions only keep the block's own router out of the monitor square. They
     # are dropped in this session, so that the abstract leaves the square open to the chip below M6.
+    # The corridor's obstruction on M5 goes with them.
     foreach obstruction [[ord::get_db_block] getObstructions] {
         if {[[[$obstruction getBBox] getTechLayer] getName] in $keepout_layers} { odb::dbObstruction_destroy $obstruction }
+    }
+
+    # the monitor's supply: the block's straps over the square become pin shapes of VDD and VSS
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set half [expr {$keepout_size / 2.0}]
+    lassign [lmap value [list [expr {$keepout_center_x - $half}] [expr {$keepout_center_y - $half}] \
+                              [expr {$keepout_center_x + $half}] [expr {$keepout_center_y + $half}]] {
+        expr {round($value * $dbu)}
+    }] kx0 ky0 kx1 ky1
+    foreach name {VDD VSS} {
+        set bterm [$block findBTerm $name]
+        set shapes 0
+        foreach swire [[$block findNet $name] getSWires] {
+            foreach wire [$swire getWires] {
+                if {[$wire isVia] || [[$wire getTechLayer] getName] ne $monitor_supply_layer} continue
+                # whole straps only, cut at the square's west and east edges
+                if {[$wire yMin] < $ky0 || [$wire yMax] > $ky1} continue
+                set x0 [expr {max([$wire xMin], $kx0)}]
+                set y0 [$wire yMin]
+                set x1 [expr {min([$wire xMax], $kx1)}]
+                set y1 [$wire yMax]
+                if {$x0 >= $x1} continue
+                set bpin [odb::dbBPin_create $bterm]
+                odb::dbBox_create $bpin [$wire getTechLayer] $x0 $y0 $x1 $y1
+                $bpin setPlacementStatus FIRM
+                incr shapes
+            }
+        }
+        if {$shapes == 0} { error "no $name strap on $monitor_supply_layer over the monitor square" }
+        puts "monitor supply: $shapes $name shapes on $monitor_supply_layer"
     }
     write_abstract_lef $::env(VIEWS_OUT)
     exit
