@@ -30,7 +30,7 @@ ROUTE_OUT := $(FLOW_BUILD)/route/$(DESIGN_TOP).odb
 ECO_OUT := $(FLOW_BUILD)/eco/$(DESIGN_TOP).odb
 GDS_OUT := $(FLOW_BUILD)/final/$(DESIGN_TOP).gds
 
-.PHONY: synth floorplan place dplace cts route eco final signoff signoff-slack read-slack check-clock check-clock-bad equiv early check-floorplan check-floorplan-bad flow-checks-bad layout-picture flow-ci flow-clean FORCE
+.PHONY: synth floorplan place dplace cts route eco final signoff signoff-slack read-slack congestion check-clock check-clock-bad equiv early check-floorplan check-floorplan-bad flow-checks-bad layout-picture flow-ci flow-clean FORCE
 synth: $(SYNTH_OUT)
 floorplan: $(FLOOR_OUT)
 place: $(PLACE_OUT)
@@ -164,6 +164,12 @@ read-slack: $(ECO_OUT)
 	cd $(FLOW_ROOT) && ROUTE_DIR=$(dir $(ECO_OUT)) SDC_FILE=$(SDC_FUNC) OUT_FILE=$(FLOW_BUILD)/eco/reports/read_slack.txt \
 		$(PNR_RUN) $(FLOW_ROOT)/scripts/read_slack.tcl > $(FLOW_BUILD)/eco/read_slack.log 2>&1 || { tail -n 20 $(FLOW_BUILD)/eco/read_slack.log; exit 1; }
 	@cat $(FLOW_BUILD)/eco/reports/read_slack.txt
+
+# congestion of a global route on the clock tree stage's database
+congestion: $(CTS_OUT)
+	cd $(FLOW_ROOT) && STAGE_DIR=$(FLOW_BUILD)/cts $(PNR_RUN) $(FLOW_ROOT)/scripts/congestion.tcl \
+		> $(FLOW_BUILD)/cts/reports/congestion.log 2>&1 || { tail -n 20 $(FLOW_BUILD)/cts/reports/congestion.log; exit 1; }
+	@sed -n '/Final congestion report/,/Total wirelength/p' $(FLOW_BUILD)/cts/reports/congestion.log
 
 # equivalence of the placed netlist with the RTL; only a proof passes
 equiv: $(FLOW_BUILD)/$(EQUIV_STAGE)/$(DESIGN_TOP).odb $(SYNTH_OUT)

@@ -103,3 +103,133 @@ four-state-bad: $(FOUR_DIR)/pass
 	  echo "NOT CAUGHT a stimulus without reset"; failed=1; \
 	else echo "caught a stimulus without reset"; grep -E 'FAULT|FAIL' $$dir/check.log | head -4 | sed 's/^/    /'; fi; \
 	exit $$failed
+
+# worst setup and hold of each port group, one session per corner and mode
+PLATFORM_DIR ?= $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7
+FLOW_BUILD ?= $(OWN_ROOT)/build/flow
+PORT_STAGE ?= $(FLOW_BUILD)/eco
+OUT_DIR ?= $(PORT_STAGE)/reports
+PORT_FUNC_SDC ?= $(OWN_ROOT)/constraints/func.sdc
+PORT_SHIFT_SDC ?= $(OWN_ROOT)/constraints/shift.sdc
+PORT_CORNERS := slow fast
+
+.PHONY: port-slack port-slack-bad cell-kinds cell-kinds-bad
+port-slack port-slack-bad: THREADS = $(OWN_THREADS)
+
+port-slack:
+	@for file in arles_l2t.odb arles_l2t.spef; do \
+	  test -f $(PORT_STAGE)/$$file || { echo "port-slack: $(PORT_STAGE)/$$file not found"; exit 1; }; done
+	@mkdir -p $(OUT_DIR)
+	@failed=0; start=1; rm -f $(OUT_DIR)/port_slack.txt; for corner in $(PORT_CORNERS); do for mode in func shift; do \
+	  name=port_slack_$${corner}_$$mode; rm -f $(OUT_DIR)/$$name.txt; \
+	  cd $(OWN_ROOT) && FLOW_DIR=$(OWN_ROOT)/flow PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) STAGE_DIR=$(PORT_STAGE) \
+	    CORNER=$$corner MODES=$$mode FUNC_SDC=$(PORT_FUNC_SDC) SHIFT_SDC=$(PORT_SHIFT_SDC) \
+	    OUT_FILE=$(OUT_DIR)/$$name.txt \
+	    $(PNR_RUN) $(OWN_ROOT)/scripts/port_slack.tcl > $(OUT_DIR)/$$name.log 2>&1 || failed=1; \
+	  if [ -f $(OUT_DIR)/$$name.txt ]; then \
+	    tail -n +$$start $(OUT_DIR)/$$name.txt >> $(OUT_DIR)/port_slack.txt; start=2; \
+	  else echo "ERROR $$corner $$mode: no table, see $(OUT_DIR)/$$name.log" >> $(OUT_DIR)/port_slack.txt; \
+	    tail -n 5 $(OUT_DIR)/$$name.log; fi; \
+	done; done; cat $(OUT_DIR)/port_slack.txt; \
+	if [ $$failed = 0 ]; then echo "port-slack PASS on $(PORT_STAGE)"; else echo "port-slack FAIL on $(PORT_STAGE)"; exit 1; fi
+
+# a group without input delays, and one port without any, must each fail the report
+port-slack-bad:
+	@failed=0; dir=$(OUT_DIR)/bad; mkdir -p $$dir; \
+	grep -v '_delay .*\$$lookup_inputs$$' $(PORT_FUNC_SDC) > $$dir/no_lookup_inputs.sdc; \
+	sed 's/ stream_out_ready}\]/}]/' $(PORT_FUNC_SDC) > $$dir/no_stream_out_ready.sdc; \
+	for fault in no_lookup_inputs no_stream_out_ready; do \
+	  if cmp -s $(PORT_FUNC_SDC) $$dir/$$fault.sdc; then echo "$$fault: the constraints did not change"; failed=1; continue; fi; \
+	  if $(MAKE) --no-print-directory -f $(OWN_ROOT)/scripts/own_checks.mk port-slack PORT_FUNC_SDC=$$dir/$$fault.sdc \
+	       OUT_DIR=$$dir/$$fault > $$dir/$$fault.log 2>&1; then echo "NOT CAUGHT $$fault"; failed=1; \
+	  else echo "caught $$fault"; grep -E '^ERROR|untimed' $$dir/$$fault.log | head -4 | sed 's/^/    /'; fi; \
+	done; exit $$failed
+
+# cells of each stage by kind, and the hold buffers of the last stage by endpoint
+KINDS_STAGES ?= dplace cts route eco
+KINDS_LEFS = $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
+KINDS_NETLISTS = $(foreach stage,$(KINDS_STAGES),--netlist $(stage)=$(FLOW_BUILD)/$(stage)/arles_l2t.v)
+
+cell-kinds:
+	@mkdir -p $(OUT_DIR)
+	@$(PYTHON) $(OWN_ROOT)/scripts/cell_kinds.py $(KINDS_NETLISTS) $(addprefix --lef ,$(KINDS_LEFS)) \
+	  --jobs $(OWN_THREADS) --out $(OUT_DIR)
+
+# an instance with positional pins, and one of a cell the libraries lack, must each stop the count
+cell-kinds-bad:
+	@failed=0; dir=$(OUT_DIR)/bad; mkdir -p $$dir; last=$(lastword $(KINDS_STAGES)); \
+	for fault in positional unknown_cell; do \
+	  mkdir -p $$dir/$$fault/$$last; \
+	  case $$fault in \
+	    positional) line=' BUFx2_ASAP7_75t_L spare_buffer (_00001_, _00002_);' ;; \
+	    unknown_cell) line=' BUFx2_ASAP7_75t_Q spare_buffer (.A(_00001_), .Y(_00002_));' ;; \
+	  esac; \
+	  sed "s/^endmodule/$$line\nendmodule/" $(FLOW_BUILD)/$$last/arles_l2t.v > $$dir/$$fault/$$last/arles_l2t.v; \
+	  if cmp -s $(FLOW_BUILD)/$$last/arles_l2t.v $$dir/$$fault/$$last/arles_l2t.v; then \
+	    echo "$$fault: the netlist did not change"; failed=1; continue; fi; \
+	  for stage in $(filter-out $(lastword $(KINDS_STAGES)),$(KINDS_STAGES)); do \
+	    ln -sfn $(FLOW_BUILD)/$$stage $$dir/$$fault/$$stage; done; \
+	  if $(MAKE) --no-print-directory -f $(OWN_ROOT)/scripts/own_checks.mk cell-kinds FLOW_BUILD=$$dir/$$fault \
+	       OUT_DIR=$$dir/$$fault/reports > $$dir/$$fault.log 2>&1; then echo "NOT CAUGHT $$fault"; failed=1; \
+	  else echo "caught $$fault"; grep 'cell kinds:' $$dir/$$fault.log | sed 's/^/    /'; fi; \
+	done; exit $$failed
+
+# clock insertion, skew, macro offset and clock slews at every corner and mode, one session each
+CLOCK_STAGE ?= $(PORT_STAGE)
+CLOCK_OUT_DIR = $(if $(filter command line environment,$(origin OUT_DIR)),$(OUT_DIR),$(CLOCK_STAGE)/reports)
+CLOCK_FUNC_SDC ?= $(PORT_FUNC_SDC)
+CLOCK_SHIFT_SDC ?= $(PORT_SHIFT_SDC)
+CLOCK_CORNERS ?= slow typical fast
+CLOCK_MODES ?= func shift
+CLOCK_FAULT ?=
+
+.PHONY: clock-figures clock-figures-bad
+clock-figures clock-figures-bad: THREADS = $(OWN_THREADS)
+
+# A session reads one mode only, because a second SDC read on top of the first keeps whatever the
+# second does not define anew, such as a clock that it lacks.
+clock-figures:
+	@for file in arles_l2t.odb arles_l2t.spef; do \
+	  test -f $(CLOCK_STAGE)/$$file || { echo "clock-figures: $(CLOCK_STAGE)/$$file not found"; exit 1; }; done
+	@mkdir -p $(CLOCK_OUT_DIR)
+	@failed=0; start=1; table=$(CLOCK_OUT_DIR)/clock_figures.txt; rm -f $$table; \
+	for corner in $(CLOCK_CORNERS); do for mode in $(CLOCK_MODES); do \
+	  name=clock_figures_$${corner}_$$mode; rm -f $(CLOCK_OUT_DIR)/$$name.txt; \
+	  cd $(OWN_ROOT) && FLOW_DIR=$(OWN_ROOT)/flow PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) STAGE_DIR=$(CLOCK_STAGE) \
+	    CORNER=$$corner MODES=$$mode FUNC_SDC=$(CLOCK_FUNC_SDC) SHIFT_SDC=$(CLOCK_SHIFT_SDC) \
+	    OUT_FILE=$(CLOCK_OUT_DIR)/$$name.txt CLOCK_FAULT=$(CLOCK_FAULT) \
+	    timeout $(OWN_TIMEOUT) $(PNR_RUN) $(OWN_ROOT)/scripts/clock_figures.tcl > $(CLOCK_OUT_DIR)/$$name.log 2>&1 || failed=1; \
+	  if [ -f $(CLOCK_OUT_DIR)/$$name.txt ]; then \
+	    tail -n +$$start $(CLOCK_OUT_DIR)/$$name.txt >> $$table; start=2; \
+	  else echo "ERROR $$corner $$mode: no table, see $(CLOCK_OUT_DIR)/$$name.log" >> $$table; \
+	    tail -n 5 $(CLOCK_OUT_DIR)/$$name.log; fi; \
+	done; done; cat $$table; \
+	if [ $$failed = 0 ]; then echo "clock-figures PASS on $(CLOCK_STAGE)"; else echo "clock-figures FAIL on $(CLOCK_STAGE)"; exit 1; fi
+
+# each fault must fail the report: a stage without its parasitics or with them cut short, a mode
+# without core_clk, one with no clock but core_clk, core_clk as a virtual clock, a derate on no
+# cell, and an AND gate in a branch of the core_clk tree
+CLOCK_BAD_FAULTS := no_spef short_spef no_core_clk only_core_clk virtual_core_clk unmatched_cells logic_in_tree
+
+clock-figures-bad:
+	@failed=0; dir=$(CLOCK_OUT_DIR)/bad; mkdir -p $$dir; \
+	for fault in $(CLOCK_BAD_FAULTS); do \
+	  stage=$(CLOCK_STAGE); func_sdc=$(CLOCK_FUNC_SDC); shift_sdc=$(CLOCK_SHIFT_SDC); injected=; mkdir -p $$dir/$$fault; \
+	  case $$fault in \
+	    no_spef) stage=$$dir/$$fault/stage; mkdir -p $$stage; ln -sfn $(CLOCK_STAGE)/arles_l2t.odb $$stage/arles_l2t.odb ;; \
+	    short_spef) stage=$$dir/$$fault/stage; mkdir -p $$stage; ln -sfn $(CLOCK_STAGE)/arles_l2t.odb $$stage/arles_l2t.odb; \
+	      awk '{ print } /^\*END/ && ++ends == 2000 { exit }' $(CLOCK_STAGE)/arles_l2t.spef > $$stage/arles_l2t.spef ;; \
+	    no_core_clk) shift_sdc=$$dir/$$fault/shift.sdc; grep -v '^create_clock -name core_clk ' $(CLOCK_SHIFT_SDC) > $$shift_sdc ;; \
+	    only_core_clk) func_sdc=$$dir/$$fault/func.sdc; grep '^create_clock -name core_clk ' $(CLOCK_FUNC_SDC) > $$func_sdc ;; \
+	    virtual_core_clk) func_sdc=$$dir/$$fault/func.sdc; sed 's/^\(create_clock -name core_clk -period [0-9]*\) .*/\1/' $(CLOCK_FUNC_SDC) > $$func_sdc ;; \
+	    unmatched_cells) func_sdc=$$dir/$$fault/func.sdc; sed 's|get_lib_cells {[^}]*}|get_lib_cells */fakeram_missing|' $(CLOCK_FUNC_SDC) > $$func_sdc ;; \
+	    logic_in_tree) injected=$$fault ;; \
+	  esac; \
+	  if cmp -s $(CLOCK_FUNC_SDC) $$func_sdc && cmp -s $(CLOCK_SHIFT_SDC) $$shift_sdc && [ $$stage = $(CLOCK_STAGE) ] && [ -z "$$injected" ]; then \
+	    echo "$$fault: the inputs did not change"; failed=1; continue; fi; \
+	  if $(MAKE) --no-print-directory -f $(OWN_ROOT)/scripts/own_checks.mk clock-figures CLOCK_STAGE=$$stage \
+	       CLOCK_FUNC_SDC=$$func_sdc CLOCK_SHIFT_SDC=$$shift_sdc CLOCK_CORNERS=slow CLOCK_FAULT=$$injected OUT_DIR=$$dir/$$fault > $$dir/$$fault.log 2>&1; then \
+	    echo "NOT CAUGHT $$fault"; failed=1; \
+	  else echo "caught $$fault"; grep -E '^ERROR|not found' $$dir/$$fault.log | head -4 | sed 's/^/    /'; fi; \
+	done; exit $$failed
