@@ -4,7 +4,9 @@ Arles-L2T design review
 The plan of Arles-L2T was checked against the requirements before design work started, by
 working concrete cases through it and recomputing its budgets. Each fault that could be shown with
 a failing case is listed below with the fix that the plan took. Rows R12 to R14 come from a
-later check of the same plan. A cover marked open has no test or run yet.
+later check of the same plan. Rows R15 to R17 come from a check of the monitor's corridor and
+supply by a reader who had only the requirements and that floorplan change. A cover marked open has
+no test or run yet.
 
 .. list-table::
    :header-rows: 1
@@ -152,9 +154,42 @@ later check of the same plan. A cover marked open has no test or run yet.
        lookup after the clear reads. The clear is part of the bank-pipeline model.
      - Bench run ``line_rate`` from the clear onwards (passes), and the bank-pipeline model (its
        variant that reuses after a clear lookup fails).
+   * - R15
+     - A flop of the register port placed under the monitor corridor at x = 151.4 um has its clock
+       pin below a strip with no M5. Its clock wire from M6 cannot drop there, so the detailed
+       router must bring the leaf in on M4, against the clock layers M5 to M7, or leave it open.
+     - medium
+     - yes
+     - A placement blockage covers the corridor as well as the M5 obstruction, so no cell stands
+       under it. Taps and fill may.
+     - The floorplan check fails on any logic cell, pin or M5 shape in the corridor (passes on
+       the final layout, and fails on each of the three mutations).
+   * - R16
+     - The M6 strap at y = 104.577 to 104.865 um crosses the square's north edge at 104.635.
+       Clipped to the square, its pin shape in the abstract is 0.058 um tall, which is no legal M6
+       width, and a via on it lands next to the block's own M5.
+     - low
+     - yes
+     - Only M6 straps that lie wholly inside the square become VDD and VSS pin shapes, cut at its
+       west and east edges. Their positions are given in the integration notes.
+     - The views check requires an M6 pin shape of each rail inside the square (passes, and fails
+       on a copy without them).
+   * - R17
+     - The monitor's supply current is not in the block's drop analysis. A tap midway between two
+       M7 feeds of an M6 strap sees about 3.6 ohm per rail, so each mA adds about 3.6 mV (0.6 % of
+       0.63 V) to the block's own drop.
+     - low
+     - yes
+     - The integration notes limit the monitor to 1 mA from each rail. With the block's own
+       worst drop of 0.9 % the total stays under the 2 % limit by this estimate.
+     - Open: no drop run with the monitor's current.
 
 The following were recomputed and not found faulty: the outline and region widths (374 by 187 um,
 105 um for each quadrant, and the learn engine only with its pairs stacked), the pin counts per
 edge (72 west, 71 east, 450 north, 121 south), the read path (about 270 ps of slack with a fuller
 OCV allowance, an estimate), the queue-match, merge and hit-select stages, two updates per cycle at queue depths
-from 2 to 6, routing around the keep-out, and the IR drop.
+from 2 to 6, routing around the keep-out, and the IR drop. For the monitor's corridor: its place
+(x = 149.416 to 153.416 um, from the square to the south edge), its 83 M5 tracks, the M5 straps on
+both sides of it, the pin exclusion on the south edge, the abstract's opening, the tracks that it
+takes from the spine (256 vertical tracks over its width fall to 173, in the square's shadow) and
+the steps of the register-side clock delay.
