@@ -1,5 +1,6 @@
 source [file dirname [info script]]/load.tcl
 source $::env(FLOW_DIR)/checks.tcl
+source $::env(FLOW_DIR)/ports.tcl
 
 load_stage $::env(PLACE_DIR)/$design_top.odb
 read_constraints $::env(SDC_FILE)
@@ -9,6 +10,7 @@ run_hook dplace_start
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $setup_margin
+buffer_bare_inputs $port_buffer_cell
 detailed_placement
 check_placement
 

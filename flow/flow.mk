@@ -75,28 +75,28 @@ $(FLOW_BUILD)/place/inputs.sha: $(FLOOR_OUT) $(SDC_FUNC) $(FLOW_SCRIPTS) $(FLOW_
 $(PLACE_OUT): $(FLOW_BUILD)/place/inputs.sha
 	$(call run_stage,global placement,FLOOR_DIR=$(dir $(FLOOR_OUT)) SDC_FILE=$(SDC_FUNC) STAGE_DIR=$(@D) $(PNR_RUN) $(FLOW_DIR)/place.tcl)
 
-$(FLOW_BUILD)/dplace/inputs.sha: $(PLACE_OUT) $(SDC_FUNC) $(FLOW_SCRIPTS) $(FLOW_HOOKS) $(FLOW_DIR)/dplace.tcl FORCE
+$(FLOW_BUILD)/dplace/inputs.sha: $(PLACE_OUT) $(SDC_FUNC) $(FLOW_SCRIPTS) $(FLOW_HOOKS) $(addprefix $(FLOW_DIR)/,dplace.tcl ports.tcl) FORCE
 	$(call write_stamp,)
 
 $(DPLACE_OUT): $(FLOW_BUILD)/dplace/inputs.sha
 	$(call run_stage,repair and detailed placement,PLACE_DIR=$(dir $(PLACE_OUT)) SDC_FILE=$(SDC_FUNC) STAGE_DIR=$(@D) $(PNR_RUN) $(FLOW_DIR)/dplace.tcl)
 
 $(FLOW_BUILD)/cts/inputs.sha: $(DPLACE_OUT) $(SDC_FUNC) $(SDC_SHIFT) $(FLOW_SCRIPTS) $(FLOW_HOOKS) \
-		$(addprefix $(FLOW_DIR)/,cts.tcl clock.tcl finish.tcl repair.tcl scan_order.tcl scan_lib.tcl) FORCE
+		$(addprefix $(FLOW_DIR)/,cts.tcl clock.tcl finish.tcl repair.tcl ports.tcl scan_order.tcl scan_lib.tcl) FORCE
 	$(call write_stamp,)
 
 $(CTS_OUT): $(FLOW_BUILD)/cts/inputs.sha
 	$(call run_stage,clock tree and repair,DPLACE_DIR=$(dir $(DPLACE_OUT)) SDC_FILE=$(SDC_FUNC) SHIFT_SDC_FILE=$(SDC_SHIFT) STAGE_DIR=$(@D) $(PNR_RUN) $(FLOW_DIR)/cts.tcl)
 
 $(FLOW_BUILD)/route/inputs.sha: $(CTS_OUT) $(SDC_FUNC) $(SDC_SHIFT) $(FLOW_SCRIPTS) $(FLOW_HOOKS) \
-		$(addprefix $(FLOW_DIR)/,route.tcl clock.tcl finish.tcl repair.tcl) FORCE
+		$(addprefix $(FLOW_DIR)/,route.tcl clock.tcl finish.tcl repair.tcl ports.tcl) FORCE
 	$(call write_stamp,)
 
 $(ROUTE_OUT): $(FLOW_BUILD)/route/inputs.sha
 	$(call run_stage,routing,CTS_DIR=$(dir $(CTS_OUT)) SDC_FILE=$(SDC_FUNC) SHIFT_SDC_FILE=$(SDC_SHIFT) STAGE_DIR=$(@D) $(PNR_RUN) $(FLOW_DIR)/route.tcl)
 
 $(FLOW_BUILD)/eco/inputs.sha: $(ROUTE_OUT) $(SDC_FUNC) $(SDC_SHIFT) $(FLOW_SCRIPTS) $(FLOW_HOOKS) $(ECO_HOOKS) \
-		$(addprefix $(FLOW_DIR)/,eco.tcl clock.tcl finish.tcl repair.tcl) FORCE
+		$(addprefix $(FLOW_DIR)/,eco.tcl clock.tcl finish.tcl repair.tcl ports.tcl) FORCE
 	$(call write_stamp,)
 
 $(ECO_OUT): $(FLOW_BUILD)/eco/inputs.sha

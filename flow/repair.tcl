@@ -1,6 +1,7 @@
 # Hold repair goes by each sign-off mode's own constraints in turn, functional first, so that it times
 # only paths that the modes have. Setup is repaired in the functional mode alone, because a repair
 # under the shift clock's slack swaps the functional paths' cells to slower ones.
+source $::env(FLOW_DIR)/ports.tcl
 set modes [list func $::env(SDC_FILE) shift $::env(SHIFT_SDC_FILE)]
 
 proc read_mode {sdc} {
@@ -34,6 +35,7 @@ proc repair_modes {label setup_margin hold_margin} {
         hold_repair $hold_margin
         puts "hold buffers at $label, $mode: [hold_buffer_count $before], [count_macro_input_buffers $before] on macro inputs"
     }
+    buffer_bare_inputs $::port_buffer_cell
     foreach {mode sdc} $::modes {
         read_mode $sdc
         report_corner_slack "$label, repaired, $mode"

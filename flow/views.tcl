@@ -62,9 +62,11 @@ if {$step eq "check"} {
         if {$section eq "pin"} {
             if {[regexp {^DIRECTION\s+(\S+)} $line -> value]} { dict set pins $pin direction [string tolower $value] }
             if {[regexp {^USE\s+(\S+)} $line -> value]} { dict set pins $pin use $value }
-            if {[regexp {^LAYER\s+(\S+)} $line -> layer] && [dict get $pins $pin layer] eq ""} { dict set pins $pin layer $layer }
+            if {[regexp {^LAYER\s+(\S+)} $line -> port_layer] && [dict get $pins $pin layer] eq ""} {
+                dict set pins $pin layer $port_layer
+            }
             if {[regexp {^RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)} $line -> x0 y0 x1 y1]} {
-                dict with pins $pin { lappend rects [list $layer $x0 $y0 $x1 $y1] }
+                dict with pins $pin { lappend rects [list $port_layer $x0 $y0 $x1 $y1] }
             }
         } elseif {$section eq "obs"} {
             if {[regexp {^LAYER\s+(\S+)} $line -> layer]} continue
