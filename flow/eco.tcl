@@ -13,9 +13,11 @@ source $::env(FLOW_DIR)/clock.tcl
 source $::env(FLOW_DIR)/finish.tcl
 source $::env(FLOW_DIR)/repair.tcl
 
-# hold slack that the ECO aims at, and what the repair must leave at least, in ps
-set eco_hold_margin 8
-set eco_hold_floor 6
+# Hold slack that the ECO aims at, and what the repair must leave at least, in ps. Sign-off read the
+# port inputs' hold at FF about 1 ps worse than the layout's own timing, so these hold 2 ps more
+# than the 6 ps that the block keeps for flat timing at the chip.
+set eco_hold_margin 10
+set eco_hold_floor 8
 
 load_stage $::env(ROUTE_DIR)/$design_top.odb
 set_layer_values
