@@ -181,7 +181,7 @@ no test or run yet.
      - low
      - yes
      - The integration notes limit the monitor to 1 mA from each rail. With the block's own
-       worst drop of 0.9 % the total stays under the 2 % limit by this estimate.
+       worst drop of 0.95 % the total stays under the 2 % limit by this estimate.
      - Open: no drop run with the monitor's current.
 
 The following were recomputed and not found faulty: the outline and region widths (374 by 187 um,

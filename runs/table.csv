@@ -42,3 +42,13 @@ eco_margin8_scan_free,routed ECO aiming 8 ps with scan left free (slow setup; fa
 eco_padded,routed ECO with every end padded (slow setup; fast hold),-6.9,-6.9,12.5,0,0,7884
 eco_routed,routed ECO on ends that miss 8 ps (slow setup; fast hold),23.0,0,8.1,0,0,7697
 eco_signoff,whole sign-off of the ECO layout (make signoff),22.1,0,7.9,0,0,7697
+modes_setup_in_shift,clock tree stage with setup also repaired under shift.sdc (slow setup; fast hold),-486.2,-1132918.4,10.0,not routed,not routed,
+modes_leaf_chains_padded,routed with hold by mode and chains by leaf (slow setup; fast hold),7.3,0,6.3,0,0,7256
+modes_missed_only,routed ECO with hold repaired only where missed (slow setup; fast hold),23.3,0,8.2,0,0,7063
+corridor_pins_moved,routed ECO with the monitor corridor's M5 obstruction (slow setup; fast hold),4.8,0,8.0,0,0,7084
+hold_keeps_setup,routed ECO with 20 ps of setup kept by hold repair (slow setup; fast hold),30.0,0,8.1,0,0,7170
+macro_tree_large_buffers,routed ECO with the macro tree of BUFx12 to BUFx24 (slow setup; fast hold),28.6,0,8.1,0,0,7124
+closure_scan_slew_fail,whole sign-off of the corridor layout: 15 SE pins over slew at SS (slow setup; fast hold),29.2,0,6.5,0,0,7171
+closure_port_buffer_fail,sign-off with the corridor's placement blockage: reg_rst_n without a buffer (slow setup; fast hold),38.2,0,7.4,0,0,7161
+closure_eco8_signoff,sign-off with the ECO aiming at 8 ps: passed (slow setup; fast hold),42.5,0,6.3,0,0,7132
+closure_signoff,whole sign-off of the final layout with the ECO aiming at 10 ps (slow setup; fast hold),40.6,0,7.0,0,0,7135

@@ -269,7 +269,7 @@ def cell_kind(name, cell, blocks):
         return "hold buffers"
     if name.startswith("clkbuf_") or re.fullmatch(r"register_clock_delay_\d+", name) or name == "macro_clock_root_buffer":
         return "clock tree"
-    if re.fullmatch(r"(input|output)\d+", name):
+    if re.fullmatch(r"(input|output)\d+|input_\S+", name):
         return "port buffers"
     if REPAIR_BUFFER.fullmatch(name):
         return "repair buffers"
