@@ -75,16 +75,18 @@ VIEWS_CHECK_LEF ?= $(VIEWS_LEF)
 VIEWS_CHECK_LIBS ?= $(VIEWS_LIBS)
 VIEWS_CHECK_OUT ?= $(VIEWS_BUILD)/check
 VIEWS_CHECK_PAIRS = $(foreach corner,$(VIEWS_CORNERS),$(corner)=$(filter %_$(corner).lib,$(VIEWS_CHECK_LIBS)))
+# a scan shift model, checked beside the functional ones where it is named
+VIEWS_CHECK_SHIFT ?=
 
 define views_check
 	@mkdir -p $(VIEWS_CHECK_OUT)
 	@echo "views check: $(VIEWS_CHECK_LEF) and $(words $(VIEWS_CHECK_LIBS)) timing models"
-	@cd $(VIEWS_ROOT) && $(VIEWS_ENV) VIEWS_STEP=read VIEWS_LEF=$(VIEWS_CHECK_LEF) VIEWS_LIBS="$(VIEWS_CHECK_LIBS)" \
+	@cd $(VIEWS_ROOT) && $(VIEWS_ENV) VIEWS_STEP=read VIEWS_LEF=$(VIEWS_CHECK_LEF) VIEWS_LIBS="$(strip $(VIEWS_CHECK_LIBS) $(VIEWS_CHECK_SHIFT))" \
 		openroad -no_init -threads 1 -exit flow/views.tcl > $(VIEWS_CHECK_OUT)/read.log 2>&1 \
 		|| { tail -n 20 $(VIEWS_CHECK_OUT)/read.log; echo "views: an open reader cannot load them"; exit 1; }
 	@grep "^read back" $(VIEWS_CHECK_OUT)/read.log
 	@cd $(VIEWS_ROOT) && $(VIEWS_ENV) VIEWS_STEP=check VIEWS_LEF=$(VIEWS_CHECK_LEF) VIEWS_LIBS="$(VIEWS_CHECK_PAIRS)" \
-		VIEWS_NETLIST=$(VIEWS_NETLIST) VIEWS_PINS=$(VIEWS_CHECK_OUT)/pins.txt tclsh flow/views.tcl
+		VIEWS_NETLIST=$(VIEWS_NETLIST) VIEWS_PINS=$(VIEWS_CHECK_OUT)/pins.txt VIEWS_SHIFT_LIB=$(VIEWS_CHECK_SHIFT) tclsh flow/views.tcl
 endef
 
 views-check: views $(VIEWS_NETLIST)
@@ -143,4 +145,203 @@ views-bad-%: views $(VIEWS_NETLIST)
 	    echo "bad copy $*: failed, $$(grep -F '$(VIEWS_BAD_MESSAGE_$*)' $(VIEWS_BAD)/$*/check.log | head -n 1)"; \
 	else \
 	    echo "bad copy $*: failed for another reason"; tail -n 5 $(VIEWS_BAD)/$*/check.log; exit 1; \
+	fi
+
+# Hand-off: every view of the final layout in one folder. The abstract and the functional models
+# come from the rules above, run in a work folder of the hand-off's own.
+HANDOFF_BUILD ?= $(VIEWS_ROOT)/build/handoff
+HANDOFF_FINAL := $(abspath $(VIEWS_STAGE)/../final)
+HANDOFF_WORK := $(HANDOFF_BUILD)/work
+HANDOFF_MODES := func shift
+HANDOFF_SDC_CORNERS ?= slow fast
+PYTHON_EXE ?= python3
+HANDOFF_SDCS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_SDC_CORNERS),$(VIEWS_TOP)_$(mode)_$(corner).sdc))
+HANDOFF_NAMES := $(VIEWS_TOP).gds $(VIEWS_TOP).lef $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_TOP)_$(corner).lib) \
+	$(VIEWS_TOP)_shift_slow.lib $(VIEWS_TOP).v $(VIEWS_TOP).spef $(HANDOFF_SDCS) $(VIEWS_TOP)_pins.txt
+HANDOFF_SDC_SCRIPTS := $(VIEWS_SCRIPTS) $(VIEWS_ROOT)/scripts/write_sdc.tcl
+HANDOFF_CONSTRAINTS := $(VIEWS_ROOT)/constraints/func.sdc $(VIEWS_ROOT)/constraints/shift.sdc
+
+.PHONY: handoff handoff-views handoff-check handoff-check-only handoff-check-bad
+
+handoff: $(addprefix $(HANDOFF_BUILD)/,$(HANDOFF_NAMES))
+
+# the final stage's netlist, parasitics and DEF come with its GDS
+$(HANDOFF_FINAL)/$(VIEWS_TOP).v $(HANDOFF_FINAL)/$(VIEWS_TOP).spef $(HANDOFF_FINAL)/$(VIEWS_TOP).def: $(HANDOFF_FINAL)/$(VIEWS_TOP).gds ;
+
+$(HANDOFF_BUILD)/$(VIEWS_TOP).gds $(HANDOFF_BUILD)/$(VIEWS_TOP).v $(HANDOFF_BUILD)/$(VIEWS_TOP).spef: $(HANDOFF_BUILD)/%: $(HANDOFF_FINAL)/%
+	@mkdir -p $(@D)
+	cp $< $@
+
+handoff-views:
+	@$(MAKE) --no-print-directory -f $(VIEWS_ROOT)/flow/views.mk views VIEWS_BUILD=$(HANDOFF_WORK) \
+		VIEWS_STAGE=$(VIEWS_STAGE) VIEWS_CORNERS="$(VIEWS_CORNERS)"
+
+$(addprefix $(HANDOFF_BUILD)/,$(VIEWS_TOP).lef $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_TOP)_$(corner).lib)): handoff-views
+	@if ! cmp -s $(HANDOFF_WORK)/$(@F) $@; then cp $(HANDOFF_WORK)/$(@F) $@; echo "hand-off: $@"; fi
+
+$(HANDOFF_BUILD)/$(VIEWS_TOP)_pins.txt: $(HANDOFF_BUILD)/$(VIEWS_TOP).lef $(VIEWS_ROOT)/scripts/pin_table.py
+	python3 $(VIEWS_ROOT)/scripts/pin_table.py --lef $< --out $@
+
+# scan shift model at the slow corner, without port drivers as for the functional ones
+$(HANDOFF_WORK)/shift_model.sdc: $(VIEWS_ROOT)/constraints/shift.sdc
+	@mkdir -p $(@D)
+	sed '/^\s*set_driving_cell/d' $< > $@.new
+	@if grep -q set_driving_cell $@.new; then echo "hand-off: set_driving_cell left in $@"; rm $@.new; exit 1; fi
+	@mv $@.new $@
+
+$(HANDOFF_WORK)/shift.sha: $(VIEWS_ODB) $(VIEWS_SPEF) $(HANDOFF_WORK)/shift_model.sdc $(VIEWS_SCRIPTS) FORCE
+	$(call views_stamp,shift slow $(VIEWS_ODB))
+
+$(HANDOFF_BUILD)/$(VIEWS_TOP)_shift_slow.lib: $(HANDOFF_WORK)/shift.sha
+	@echo "shift timing model: $(HANDOFF_WORK)/shift.log"
+	@cd $(VIEWS_ROOT) && $(VIEWS_ENV) VIEWS_STEP=liberty VIEWS_CORNER=slow VIEWS_LIBRARY=$(VIEWS_TOP)_shift_slow \
+		ROUTE_ODB=$(VIEWS_ODB) ROUTE_SPEF=$(VIEWS_SPEF) SDC_FILE=$(HANDOFF_WORK)/shift_model.sdc VIEWS_OUT=$@.new \
+		$(PNR_RUN) flow/views.tcl > $(HANDOFF_WORK)/shift.log 2>&1 \
+		|| { tail -n 20 $(HANDOFF_WORK)/shift.log; echo "shift timing model failed"; exit 1; }
+	@mv $@.new $@
+
+# standalone constraints, one session for each mode and corner
+$(HANDOFF_WORK)/sdc_%.sha: $(VIEWS_ODB) $(VIEWS_SPEF) $(HANDOFF_CONSTRAINTS) $(HANDOFF_SDC_SCRIPTS) FORCE
+	$(call views_stamp,$* $(VIEWS_ODB))
+
+handoff_mode = $(word 1,$(subst _, ,$(1)))
+handoff_corner = $(word 2,$(subst _, ,$(1)))
+
+$(HANDOFF_BUILD)/$(VIEWS_TOP)_%.sdc: $(HANDOFF_WORK)/sdc_%.sha
+	@echo "standalone constraints, $*: $(HANDOFF_WORK)/sdc_$*.log"
+	@cd $(VIEWS_ROOT) && $(VIEWS_ENV) VIEWS_CORNER=$(call handoff_corner,$*) SDC_MODE=$(call handoff_mode,$*) \
+		SDC_SOURCE=constraints/$(call handoff_mode,$*).sdc SDC_OUT=$@ ROUTE_ODB=$(VIEWS_ODB) ROUTE_SPEF=$(VIEWS_SPEF) \
+		$(PNR_RUN) scripts/write_sdc.tcl > $(HANDOFF_WORK)/sdc_$*.log 2>&1 \
+		|| { tail -n 20 $(HANDOFF_WORK)/sdc_$*.log; echo "standalone constraints $* failed"; exit 1; }
+
+# the layout timed with the signed-off constraints, for comparison with the standalone ones
+$(HANDOFF_WORK)/timing_%_signed.txt: $(HANDOFF_WORK)/sdc_%.sha
+	@echo "signed-off timing, $*: $(HANDOFF_WORK)/timing_$*_signed.log"
+	@cd $(VIEWS_ROOT) && $(VIEWS_ENV) VIEWS_STEP=timing VIEWS_CORNER=$(call handoff_corner,$*) \
+		SDC_FILE=constraints/$(call handoff_mode,$*).sdc VIEWS_OUT=$@ ROUTE_ODB=$(VIEWS_ODB) ROUTE_SPEF=$(VIEWS_SPEF) \
+		$(PNR_RUN) flow/views.tcl > $(HANDOFF_WORK)/timing_$*_signed.log 2>&1 \
+		|| { tail -n 20 $(HANDOFF_WORK)/timing_$*_signed.log; echo "signed-off timing $* failed"; exit 1; }
+
+.SECONDARY: $(HANDOFF_WORK)/shift.sha $(foreach name,$(basename $(HANDOFF_SDCS)),$(HANDOFF_WORK)/sdc_$(subst $(VIEWS_TOP)_,,$(name)).sha)
+HANDOFF_SIGNED := $(foreach name,$(basename $(HANDOFF_SDCS)),$(HANDOFF_WORK)/timing_$(subst $(VIEWS_TOP)_,,$(name))_signed.txt)
+$(HANDOFF_BUILD)/$(VIEWS_TOP)_shift_slow.lib $(addprefix $(HANDOFF_BUILD)/,$(HANDOFF_SDCS)) $(HANDOFF_SIGNED): \
+	override private THREADS = $(VIEWS_THREADS)
+handoff-check handoff-check-only: override private THREADS = $(VIEWS_THREADS)
+
+# Read every view back against the final layout. Each part runs even after another has failed.
+HANDOFF_CHECK_DIR ?= $(HANDOFF_BUILD)
+HANDOFF_CHECK_OUT ?= $(HANDOFF_BUILD)/check
+HANDOFF_CHECKER = python3 $(VIEWS_ROOT)/scripts/check_handoff.py
+
+define handoff_check
+	@mkdir -p $(HANDOFF_CHECK_OUT)
+	@echo "hand-off check: $(HANDOFF_CHECK_DIR)"
+	@cd $(VIEWS_ROOT) && failed=""; \
+	$(MAKE) --no-print-directory -f $(VIEWS_ROOT)/flow/views.mk views-check-only VIEWS_STAGE=$(VIEWS_STAGE) \
+	    VIEWS_CORNERS="$(VIEWS_CORNERS)" VIEWS_CHECK_LEF=$(HANDOFF_CHECK_DIR)/$(VIEWS_TOP).lef \
+	    VIEWS_CHECK_LIBS="$(foreach corner,$(VIEWS_CORNERS),$(HANDOFF_CHECK_DIR)/$(VIEWS_TOP)_$(corner).lib)" \
+	    VIEWS_CHECK_SHIFT=$(HANDOFF_CHECK_DIR)/$(VIEWS_TOP)_shift_slow.lib VIEWS_CHECK_OUT=$(HANDOFF_CHECK_OUT)/views \
+	    || failed="$$failed abstract-and-models"; \
+	$(PYTHON_EXE) scripts/check_handoff.py gds --gds $(HANDOFF_CHECK_DIR)/$(VIEWS_TOP).gds \
+	    --reference $(HANDOFF_FINAL)/$(VIEWS_TOP).gds --def $(HANDOFF_FINAL)/$(VIEWS_TOP).def || failed="$$failed gds"; \
+	$(HANDOFF_CHECKER) netlist --netlist $(HANDOFF_CHECK_DIR)/$(VIEWS_TOP).v --reference $(VIEWS_NETLIST) \
+	    --def $(HANDOFF_FINAL)/$(VIEWS_TOP).def || failed="$$failed netlist"; \
+	$(HANDOFF_CHECKER) spef --spef $(HANDOFF_CHECK_DIR)/$(VIEWS_TOP).spef --reference $(VIEWS_SPEF) || failed="$$failed spef"; \
+	python3 scripts/pin_table.py --check $(HANDOFF_CHECK_DIR)/$(VIEWS_TOP)_pins.txt --lef $(HANDOFF_CHECK_DIR)/$(VIEWS_TOP).lef \
+	    --netlist $(VIEWS_NETLIST) --settings flow/settings.tcl || failed="$$failed pin-table"; \
+	for name in $(basename $(HANDOFF_SDCS)); do \
+	    set=$${name#$(VIEWS_TOP)_}; mode=$${set%_*}; corner=$${set#*_}; \
+	    if $(VIEWS_ENV) VIEWS_STEP=timing VIEWS_CORNER=$$corner SDC_FILE=$(HANDOFF_CHECK_DIR)/$$name.sdc \
+	        VIEWS_OUT=$(HANDOFF_CHECK_OUT)/timing_$$set.txt ROUTE_ODB=$(VIEWS_ODB) ROUTE_SPEF=$(VIEWS_SPEF) \
+	        $(PNR_RUN) flow/views.tcl > $(HANDOFF_CHECK_OUT)/timing_$$set.log 2>&1; then \
+	        $(HANDOFF_CHECKER) sdc --label "$$mode $$corner" --sdc $(HANDOFF_CHECK_DIR)/$$name.sdc \
+	            --signed $(HANDOFF_WORK)/timing_$${set}_signed.txt --standalone $(HANDOFF_CHECK_OUT)/timing_$$set.txt \
+	            || failed="$$failed $$set.sdc"; \
+	    else tail -n 5 $(HANDOFF_CHECK_OUT)/timing_$$set.log; echo "FAIL $$mode $$corner: the standalone constraints cannot be timed"; \
+	        failed="$$failed $$set.sdc"; fi; \
+	done; \
+	if [ -n "$$failed" ]; then echo "hand-off check: failed in$$failed"; exit 1; fi; \
+	echo "hand-off check: pass"
+endef
+
+handoff-check: handoff $(VIEWS_NETLIST) $(HANDOFF_SIGNED)
+	$(handoff_check)
+
+# the check alone, on the folder that HANDOFF_CHECK_DIR names
+handoff-check-only: $(VIEWS_NETLIST) $(HANDOFF_SIGNED)
+	$(handoff_check)
+
+# Each bad copy must fail the hand-off check with its own message. A bad copy links every view of
+# the hand-off but the one that it spoils.
+HANDOFF_BAD := $(HANDOFF_BUILD)/bad
+HANDOFF_BAD_CASES := gds_truncated gds_renamed netlist_port spef_net spef_header sdc_func_slow_delay \
+	sdc_func_fast_source sdc_shift_slow_source sdc_shift_fast_delay shift_clock pin_swap
+
+# the GDS cut off halfway
+HANDOFF_BAD_FILE_gds_truncated := $(VIEWS_TOP).gds
+HANDOFF_BAD_EDIT_gds_truncated = head -c $$(($$(stat -c %s $(HANDOFF_BUILD)/$(VIEWS_TOP).gds) / 2)) $(HANDOFF_BUILD)/$(VIEWS_TOP).gds > $(VIEWS_TOP).gds
+HANDOFF_BAD_MESSAGE_gds_truncated := the GDS cannot be read
+# a cell of the layout under another name
+HANDOFF_BAD_FILE_gds_renamed := $(VIEWS_TOP).gds
+HANDOFF_BAD_EDIT_gds_renamed = $(PYTHON_EXE) -c 'import klayout.db as db; layout = db.Layout(); layout.read("$(VIEWS_TOP).gds"); \
+	layout.cell("INVx2_ASAP7_75t_L").name = "INVx2_OLD"; layout.write("$(VIEWS_TOP).gds")'
+HANDOFF_BAD_MESSAGE_gds_renamed := cell INVx2_ASAP7_75t_L: 0 instances in the GDS
+# a port left out of the netlist
+HANDOFF_BAD_FILE_netlist_port := $(VIEWS_TOP).v
+HANDOFF_BAD_EDIT_netlist_port = sed -i '/^\s*input learn_valid;/d' $(VIEWS_TOP).v
+HANDOFF_BAD_MESSAGE_netlist_port := port learn_valid of the final layout is missing from the netlist
+# the first net's parasitics left out
+HANDOFF_BAD_FILE_spef_net := $(VIEWS_TOP).spef
+HANDOFF_BAD_EDIT_spef_net = awk '/^\*D_NET/ && !done { skip = 1 } !skip { print } skip && /^\*END/ { skip = 0; done = 1 }' \
+	$(HANDOFF_BUILD)/$(VIEWS_TOP).spef > $(VIEWS_TOP).spef
+HANDOFF_BAD_MESSAGE_spef_net := has no parasitics in the SPEF
+# parasitics of another design
+HANDOFF_BAD_FILE_spef_header := $(VIEWS_TOP).spef
+HANDOFF_BAD_EDIT_spef_header = sed -i 's/^\*DESIGN "$(VIEWS_TOP)"/*DESIGN "$(VIEWS_TOP)_old"/' $(VIEWS_TOP).spef
+HANDOFF_BAD_MESSAGE_spef_header := SPEF header names the design
+# the lookup inputs' setup delay moved
+HANDOFF_BAD_FILE_sdc_func_slow_delay := $(VIEWS_TOP)_func_slow.sdc
+HANDOFF_BAD_EDIT_sdc_func_slow_delay = sed -i 's/^\(set_input_delay -clock core_clk -max \)[-0-9.]* \($$lookup_inputs\)$$/\1700.000 \2/' $(VIEWS_TOP)_func_slow.sdc
+HANDOFF_BAD_MESSAGE_sdc_func_slow_delay := func slow: 
+HANDOFF_BAD_MESSAGE2_sdc_func_slow_delay := inputs differ in setup slack
+# the helper sourced again
+HANDOFF_BAD_FILE_sdc_func_fast_source := $(VIEWS_TOP)_func_fast.sdc
+HANDOFF_BAD_EDIT_sdc_func_fast_source = sed -i '3i source /opt/signoff/sdc.tcl' $(VIEWS_TOP)_func_fast.sdc
+HANDOFF_BAD_MESSAGE_sdc_func_fast_source := func fast: line 3 sources another file
+HANDOFF_BAD_FILE_sdc_shift_slow_source := $(VIEWS_TOP)_shift_slow.sdc
+HANDOFF_BAD_EDIT_sdc_shift_slow_source = sed -i '3i source /opt/signoff/sdc.tcl' $(VIEWS_TOP)_shift_slow.sdc
+HANDOFF_BAD_MESSAGE_sdc_shift_slow_source := shift slow: line 3 sources another file
+# the register port's hold delay moved
+HANDOFF_BAD_FILE_sdc_shift_fast_delay := $(VIEWS_TOP)_shift_fast.sdc
+HANDOFF_BAD_EDIT_sdc_shift_fast_delay = sed -i 's/^\(set_input_delay -clock reg_clk -min \)[-0-9.]* \($$register_inputs\)$$/\1-200.000 \2/' $(VIEWS_TOP)_shift_fast.sdc
+HANDOFF_BAD_MESSAGE_sdc_shift_fast_delay := shift fast: 
+HANDOFF_BAD_MESSAGE2_sdc_shift_fast_delay := inputs differ in hold slack
+# the register chain's scan output timed from the core clock in the shift model
+HANDOFF_BAD_FILE_shift_clock := $(VIEWS_TOP)_shift_slow.lib
+HANDOFF_BAD_EDIT_shift_clock = sed -i '/pin("scan_out\[15\]")/,/^    }/s/related_pin : "reg_clk"/related_pin : "core_clk"/' $(VIEWS_TOP)_shift_slow.lib
+HANDOFF_BAD_MESSAGE_shift_clock := shift: pin scan_out[15] has arcs from {core_clk}, not reg_clk
+# two neighbouring rows of a north span trade places
+HANDOFF_BAD_FILE_pin_swap := $(VIEWS_TOP)_pins.txt
+HANDOFF_BAD_EDIT_pin_swap = sed -i '/^stream_in1_data\[5\]\t/{h;d};/^stream_in1_data\[6\]\t/G' $(VIEWS_TOP)_pins.txt
+HANDOFF_BAD_MESSAGE_pin_swap := pin stream_in1_data[6] is number 97 on the north edge where row order gives 96
+
+handoff-check-bad: $(addprefix handoff-bad-,$(HANDOFF_BAD_CASES))
+	@$(MAKE) --no-print-directory -f $(VIEWS_ROOT)/flow/views.mk views-check-bad VIEWS_BUILD=$(HANDOFF_WORK) \
+		VIEWS_STAGE=$(VIEWS_STAGE) VIEWS_CORNERS="$(VIEWS_CORNERS)"
+
+handoff-bad-%: handoff $(VIEWS_NETLIST) $(HANDOFF_SIGNED)
+	@rm -rf $(HANDOFF_BAD)/$* && mkdir -p $(HANDOFF_BAD)/$*
+	@for name in $(HANDOFF_NAMES); do ln -s $(HANDOFF_BUILD)/$$name $(HANDOFF_BAD)/$*/$$name; done
+	@rm $(HANDOFF_BAD)/$*/$(HANDOFF_BAD_FILE_$*) && cp $(HANDOFF_BUILD)/$(HANDOFF_BAD_FILE_$*) $(HANDOFF_BAD)/$*/
+	cd $(HANDOFF_BAD)/$* && $(HANDOFF_BAD_EDIT_$*)
+	@if cmp -s $(HANDOFF_BUILD)/$(HANDOFF_BAD_FILE_$*) $(HANDOFF_BAD)/$*/$(HANDOFF_BAD_FILE_$*); then \
+	    echo "bad copy $*: the edit changed nothing"; exit 1; fi
+	@if $(MAKE) --no-print-directory -f $(VIEWS_ROOT)/flow/views.mk handoff-check-only VIEWS_STAGE=$(VIEWS_STAGE) \
+	    VIEWS_CORNERS="$(VIEWS_CORNERS)" HANDOFF_BUILD=$(HANDOFF_BUILD) HANDOFF_CHECK_DIR=$(HANDOFF_BAD)/$* \
+	    HANDOFF_CHECK_OUT=$(HANDOFF_BAD)/$*/check > $(HANDOFF_BAD)/$*/check.log 2>&1; then \
+	    echo "bad copy $*: the check passed"; exit 1; \
+	elif grep -F '$(HANDOFF_BAD_MESSAGE_$*)' $(HANDOFF_BAD)/$*/check.log | grep -qF '$(HANDOFF_BAD_MESSAGE2_$*)'; then \
+	    echo "bad copy $*: failed, $$(grep -F '$(HANDOFF_BAD_MESSAGE_$*)' $(HANDOFF_BAD)/$*/check.log | grep -F '$(HANDOFF_BAD_MESSAGE2_$*)' | head -n 1)"; \
+	else \
+	    echo "bad copy $*: failed for another reason"; grep FAIL $(HANDOFF_BAD)/$*/check.log | head -n 5; exit 1; \
 	fi

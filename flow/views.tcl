@@ -287,6 +287,39 @@ if {$step eq "check"} {
         }
     }
 
+    # scan shift model: every chain's ports timed from its own clock, the scan controls held
+    if {[info exists ::env(VIEWS_SHIFT_LIB)] && $::env(VIEWS_SHIFT_LIB) ne ""} {
+        set path $::env(VIEWS_SHIFT_LIB)
+        if {[catch {read_liberty_text $path} found]} {
+            fail "shift: $found"
+        } else {
+            lassign $found cell unit lib_pins
+            if {$cell ne $design_top} { fail "shift: cell $cell, not $design_top" }
+            if {$unit ne "1ps"} { fail "shift: time unit $unit, not 1ps" }
+            set chains 0
+            foreach name [dict keys $ports] {
+                if {![dict exists $lib_pins $name]} { fail "shift: port $name has no pin"; continue }
+                set types [lsort -unique [lmap arc [dict get $lib_pins $name arcs] { dict get $arc type }]]
+                set related [lsort -unique [lmap arc [dict get $lib_pins $name arcs] { dict get $arc related }]]
+                if {$name in $scan_control_ports && [llength $types]} { fail "shift: $name has arcs {$types}, though it is held" }
+                if {![regexp {^scan_(in|out)\[(\d+)\]$} $name -> kind chain]} continue
+                set clock [expr {$chain == $scan_register_chain ? "reg_clk" : "core_clk"}]
+                if {$related ne $clock} { fail "shift: pin $name has arcs from {$related}, not $clock"; continue }
+                if {$kind eq "in" && ("setup_rising" ni $types || "hold_rising" ni $types)} {
+                    fail "shift: scan input $name lacks a setup or hold check, has {$types}"
+                }
+                if {$kind eq "out" && $types ne "rising_edge"} { fail "shift: scan output $name has {$types}, not a clock-to-output arc" }
+                incr chains
+            }
+            foreach name [dict keys $lib_pins] {
+                if {![dict exists $ports $name]} { fail "shift: pin $name is no port of the netlist" }
+            }
+            set expected [expr {2 * ($scan_core_chains + 1)}]
+            if {$chains != $expected} { fail "shift: $chains scan ports timed, the block has $expected" }
+            puts "shift model: $chains scan ports timed from their chains' clocks"
+        }
+    }
+
     # a fast view must give the shortest clock-to-output and period, a slow one the longest
     set order [lmap entry $::env(VIEWS_LIBS) { lindex [split $entry =] 0 }]
     set ratios {}
@@ -387,15 +420,61 @@ if {$step eq "lef"} {
     exit
 }
 
+# timing of the layout under the named constraints, for comparing two sets
+if {$step eq "timing"} {
+    read_spef -corner $corners $::env(ROUTE_SPEF)
+    set ::clock_tree_built 1
+    read_constraints $::env(SDC_FILE)
+    set_propagated_clock [all_clocks]
+    set handle [open $::env(VIEWS_OUT).new w]
+
+    with_output_to_variable report { check_setup -verbose -unconstrained_endpoints }
+    set unconstrained {}
+    foreach line [split $report \n] {
+        if {[regexp {^\s+(\S+)$} $line -> name]} { lappend unconstrained $name }
+    }
+    foreach side {max min} check {setup hold} {
+        set worst {}
+        set clocks {}
+        foreach path [find_timing_paths -path_delay $side -group_path_count 1000000 -endpoint_path_count 1] {
+            set name [get_full_name [get_property $path endpoint]]
+            set slack [get_property $path slack]
+            if {![dict exists $worst $name] || $slack < [dict get $worst $name]} { dict set worst $name $slack }
+            set clock [get_property $path endpoint_clock]
+            set clock [expr {$clock in {"" NULL} ? "unclocked" : [get_name $clock]}]
+            if {![dict exists $clocks $clock] || $slack < [dict get $clocks $clock]} { dict set clocks $clock $slack }
+        }
+        puts $handle "endpoints $check [dict size $worst]"
+        dict for {clock slack} $clocks { puts $handle [format "clock %s %s %.4f" $clock $check $slack] }
+        dict for {name slack} $worst { puts $handle [format "end %s %s %.4f" $check $name $slack] }
+        foreach port [all_inputs] {
+            set path [lindex [find_timing_paths -from $port -path_delay $side -group_path_count 1] 0]
+            if {$path eq ""} continue
+            puts $handle [format "input %s %s %.4f" $check [get_full_name $port] [get_property $path slack]]
+        }
+    }
+    # The signed-off constraints leave the unread inputs as unconstrained endpoints, and plain
+    # input delays do not, so those two are noted rather than compared.
+    set counted [lmap name $unconstrained { if {$name in $unread_inputs} continue; set name }]
+    puts $handle "endpoints unconstrained [llength $counted]"
+    foreach name $unconstrained {
+        puts $handle "[expr {$name in $unread_inputs ? {note unconstrained} : {unconstrained}}] $name 1"
+    }
+    close $handle
+    file rename -force $::env(VIEWS_OUT).new $::env(VIEWS_OUT)
+    exit
+}
+
 # timing model of the last corner named
 # The flow names one corner alone, because with several loaded the fast model takes the slow
 # corner's minimum period and some of its checks. The constraints lack set_driving_cell, which
 # would add the clock port's driver delay to every arc.
 set corner [lindex $corners end]
+set library [expr {[info exists ::env(VIEWS_LIBRARY)] ? $::env(VIEWS_LIBRARY) : "${design_top}_$corner"}]
 foreach loaded $corners { read_spef -corner $loaded $::env(ROUTE_SPEF) }
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 report_checks -corner $corner -path_delay min -format end -group_path_count 3
 report_checks -corner $corner -path_delay max -format end -group_path_count 3
-write_timing_model -corner $corner -library_name ${design_top}_$corner -cell_name $design_top $::env(VIEWS_OUT)
+write_timing_model -corner $corner -library_name $library -cell_name $design_top $::env(VIEWS_OUT)

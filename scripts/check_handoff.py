@@ -1,0 +1,235 @@
+import argparse
+import collections
+import hashlib
+import re
+import sys
+
+TOLERANCE_PS = 0.1
+
+
+def digest(path):
+    sha = hashlib.sha256()
+    with open(path, "rb") as handle:
+        for block in iter(lambda: handle.read(1 << 20), b""):
+            sha.update(block)
+    return sha.hexdigest()
+
+
+def def_sections(path):
+    """Die area in um, instances by master and pins by direction from a DEF."""
+    units, die, masters, pins = 1000.0, None, collections.Counter(), {}
+    section = None
+    pin = None
+    with open(path) as handle:
+        for line in handle:
+            words = line.split()
+            if not words:
+                continue
+            if section is None:
+                if words[0] == "UNITS":
+                    units = float(words[3])
+                elif words[0] == "DIEAREA":
+                    numbers = [float(word) for word in words if re.fullmatch(r"-?\d+", word)]
+                    die = tuple(value / units for value in numbers[:4])
+                elif words[0] in ("COMPONENTS", "PINS"):
+                    section = words[0]
+                elif words[0] == "NETS":
+                    break
+            elif words[0] == "END" and words[1] == section:
+                section = None
+            elif section == "COMPONENTS" and words[0] == "-":
+                masters[words[2]] += 1
+            elif section == "PINS":
+                if words[0] == "-":
+                    pin = words[1]
+                    pins[pin] = {"direction": "", "use": ""}
+                for key in ("DIRECTION", "USE"):
+                    if key in words and pin:
+                        pins[pin][key.lower()] = words[words.index(key) + 1].lower()
+    return die, masters, pins
+
+
+def check_gds(args, fail):
+    import klayout.db as db
+
+    die, masters, _ = def_sections(args.def_file)
+    layout = db.Layout()
+    try:
+        layout.read(args.gds)
+    except RuntimeError as error:
+        fail(f"the GDS cannot be read: {str(error).splitlines()[0]}")
+        return
+    tops = layout.top_cells()
+    if len(tops) != 1 or tops[0].name != args.top:
+        fail(f"the GDS's top cells are {', '.join(cell.name for cell in tops)}, not {args.top} alone")
+        return
+    top = tops[0]
+    box = top.dbbox()
+    found = (box.left, box.bottom, box.right, box.top)
+    if die is None or any(abs(a - b) > 0.0005 for a, b in zip(found, die)):
+        fail(f"the GDS spans {found} um, the final DEF's die area is {die}")
+    placed = collections.Counter()
+    for instance in top.each_inst():
+        name = layout.cell(instance.cell_index).name
+        if name.startswith("VIA") or "_VIA" in name:
+            continue
+        placed[name] += instance.size() if instance.is_regular_array() else 1
+    for name in sorted(set(placed) | set(masters)):
+        if placed[name] != masters[name]:
+            fail(f"cell {name}: {placed[name]} instances in the GDS, {masters[name]} in the final DEF")
+    if digest(args.gds) != digest(args.reference):
+        fail(f"the GDS differs from the final stage's {args.reference}")
+    print(f"gds: top cell {top.name}, {box.width():.3f} x {box.height():.3f} um, "
+          f"{sum(placed.values())} instances of {len(placed)} cells")
+
+
+def check_netlist(args, fail):
+    sys.path.insert(0, args.scripts)
+    from pin_table import netlist_ports
+
+    ports = netlist_ports(args.netlist, args.top)
+    _, _, pins = def_sections(args.def_file)
+    signals = {name: pin for name, pin in pins.items() if pin["use"] not in ("power", "ground")}
+    for name, pin in signals.items():
+        if name not in ports:
+            fail(f"port {name} of the final layout is missing from the netlist")
+        elif pin["direction"] != ports[name]:
+            fail(f"port {name} is {ports[name]} in the netlist and {pin['direction']} in the final layout")
+    for name in ports:
+        if name not in signals:
+            fail(f"port {name} of the netlist is not in the final layout")
+    if digest(args.netlist) != digest(args.reference):
+        fail(f"the netlist differs from the final stage's {args.reference}")
+    print(f"netlist: {len(ports)} ports, {len(signals)} signal pins in the final layout")
+
+
+def read_spef(path):
+    header, names, nets = [], {}, {}
+    section = "header"
+    with open(path, errors="replace") as handle:
+        for line in handle:
+            if section == "header":
+                if line.startswith(("*NAME_MAP", "*PORTS", "*D_NET")):
+                    section = "body"
+                elif line.startswith("*"):
+                    header.append(line.strip())
+                    continue
+                else:
+                    continue
+            if line.startswith("*D_NET"):
+                words = line.split()
+                nets[words[1]] = float(words[2])
+            elif line.startswith("*") and section == "body" and not nets:
+                words = line.split()
+                if len(words) == 2 and words[0][1:].isdigit():
+                    names[words[0]] = words[1]
+    return header, {names.get(key, key): cap for key, cap in nets.items()}
+
+
+def check_spef(args, fail):
+    header, nets = read_spef(args.spef)
+    reference_header, reference_nets = read_spef(args.reference)
+    design = [line for line in header if line.startswith("*DESIGN ")]
+    if design != [f'*DESIGN "{args.top}"']:
+        fail(f"SPEF header names the design {design}, not {args.top}")
+    for line in sorted(set(header) ^ set(reference_header)):
+        fail(f"SPEF header line {line!r} is in only one of the hand-off and final SPEF")
+    missing = [name for name in reference_nets if name not in nets]
+    for name in missing[:10]:
+        fail(f"net {name} has no parasitics in the SPEF")
+    if len(missing) > 10:
+        fail(f"{len(missing)} nets of the final SPEF have no parasitics in the SPEF")
+    for name in [name for name in nets if name not in reference_nets][:10]:
+        fail(f"net {name} of the SPEF is not in the final SPEF")
+    changed = [name for name in nets if name in reference_nets and abs(nets[name] - reference_nets[name]) > 1e-9]
+    if changed:
+        fail(f"{len(changed)} nets have another total capacitance than in the final SPEF, first {changed[0]}")
+    if digest(args.spef) != digest(args.reference):
+        fail(f"the SPEF differs from the final stage's {args.reference}")
+    print(f"spef: {len(nets)} nets, {len(header)} header lines")
+
+
+def read_summary(path):
+    summary = {}
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            words = line.split()
+            if len(words) < 3:
+                sys.exit(f"{path}:{number}: cannot read {line!r}")
+            summary[tuple(words[:-1])] = words[-1]
+    return summary
+
+
+def check_sdc(args, fail):
+    text = open(args.sdc).read().splitlines()
+    for number, line in enumerate(text, 1):
+        code = line.split("#", 1)[0]
+        if re.match(r"\s*source\b", code):
+            fail(f"{args.label}: line {number} sources another file")
+        for word in ("at_mean_arrival", "mean_clock_arrival", "-reference_pin", "{*}", "proc "):
+            if word in code:
+                fail(f"{args.label}: line {number} uses {word.strip()}, which a standalone SDC cannot")
+    for clock in ("core_clk", "reg_clk"):
+        if not any(re.match(rf"\s*create_clock\s+-name\s+{clock}\b", line) for line in text):
+            fail(f"{args.label}: no create_clock for {clock}")
+
+    signed, standalone = read_summary(args.signed), read_summary(args.standalone)
+    groups = collections.defaultdict(list)
+    for key in sorted(set(signed) | set(standalone)):
+        if key[0] == "note":
+            if key not in signed or key not in standalone:
+                print(f"{args.label}: note, {' '.join(key[1:])} only with the "
+                      f"{'signed-off' if key in signed else 'standalone'} constraints")
+            continue
+        if key not in signed or key not in standalone:
+            groups[key[0], key[1] if len(key) > 2 else ""].append((key, signed.get(key, "none"), standalone.get(key, "none")))
+            continue
+        if key[0] == "endpoints" or key[0] == "unconstrained":
+            if signed[key] != standalone[key]:
+                groups[key[0], key[1]].append((key, signed[key], standalone[key]))
+        elif abs(float(signed[key]) - float(standalone[key])) > TOLERANCE_PS:
+            groups[key[0], key[1]].append((key, signed[key], standalone[key]))
+    for (kind, check), entries in sorted(groups.items()):
+        key, before, after = max(entries, key=lambda entry: abs(float(entry[1]) - float(entry[2]))
+                                 if "none" not in entry[1:] else float("inf"))
+        name = " ".join(key[2:]) if len(key) > 2 else key[1]
+        if kind == "clock":
+            fail(f"{args.label}: worst {key[2]} slack of {key[1]} is {before} ps with the signed-off constraints, {after} ps with the standalone ones")
+        elif kind == "endpoints":
+            fail(f"{args.label}: {key[1]} endpoints timed {before} with the signed-off constraints, {after} with the standalone ones")
+        elif kind == "unconstrained":
+            fail(f"{args.label}: unconstrained endpoint {key[1]} only with the {'signed-off' if after == 'none' else 'standalone'} constraints")
+        elif kind == "input":
+            fail(f"{args.label}: {len(entries)} inputs differ in {check} slack, {name} {before} against {after} ps")
+        else:
+            fail(f"{args.label}: {len(entries)} endpoints differ in {check} slack, {name} {before} against {after} ps")
+    compared = sum(1 for key in signed if key[0] in ("end", "input", "clock"))
+    clocks = ", ".join(f"{key[1]} {key[2]} {signed[key]}" for key in sorted(signed) if key[0] == "clock")
+    print(f"{args.label}: {compared} slacks compared within {TOLERANCE_PS} ps; worst ({clocks} ps)")
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("view", choices=["gds", "netlist", "spef", "sdc"])
+    parser.add_argument("--top", default="arles_l2t")
+    parser.add_argument("--def", dest="def_file")
+    parser.add_argument("--reference", help="the final stage's copy")
+    parser.add_argument("--gds")
+    parser.add_argument("--netlist")
+    parser.add_argument("--scripts", default=sys.path[0])
+    parser.add_argument("--spef")
+    parser.add_argument("--sdc")
+    parser.add_argument("--signed", help="timing summary with the signed-off constraints")
+    parser.add_argument("--standalone", help="timing summary with the standalone constraints")
+    parser.add_argument("--label", default="sdc")
+    args = parser.parse_args()
+
+    failures = []
+    {"gds": check_gds, "netlist": check_netlist, "spef": check_spef, "sdc": check_sdc}[args.view](args, failures.append)
+    for message in failures:
+        print(f"FAIL {message}")
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
