@@ -2,7 +2,7 @@ CONFIG  := signoff/arles_l2t.toml
 PYTHON  ?= python3
 SIGNOFF ?= signoff
 
-.PHONY: ci check-model model bench signoff-function four-pipe-release
+.PHONY: ci check-model model bench signoff-function four-pipe-release release
 
 # the landing test, as CI runs it
 ci: check-model signoff-function four-pipe-release flow-ci
@@ -19,6 +19,11 @@ model:
 
 bench:
 	$(MAKE) -C tb runs
+
+# the release: the whole sign-off under the release bars, then the hand-off views and their check
+release:
+	$(MAKE) signoff SIGNOFF_FLAGS=--release
+	$(MAKE) handoff-check
 
 # four instances, with core reset released one cycle late in each in turn
 four-pipe-release:

@@ -13,8 +13,11 @@ specify the block, tell the chip how to integrate it and record the review of it
    * - `Arles-L2T interface <interface.rst>`_
      - ports, stream word, register map, resets and the outcome wherever requests meet
    * - `Arles-L2T specification <specification.rst>`_
-     - the design, its pipelines, the visibility bound, the physical plan and the verification
+     - the design, its pipelines, the visibility bound, the timing budgets and the verification
        plan
+   * - `Arles-L2T floorplan <floorplan.rst>`_
+     - the outline, regions and macros, the monitor keep-out and corridor, pins, power grid and
+       clock tree, with the figures of the final layout
    * - `Arles-L2T integration notes <integration.rst>`_
      - pins, the stream routing contract, bring-up, port budgets, clocks, scan and hand-off views
    * - `Arles-L2T design review <design_review.rst>`_

@@ -18,12 +18,44 @@ The block routes signals on M1 to M7 and its power mesh on M8 and M9, so the chi
 over it. The block is fed from flip-chip bumps above it, 16 um pads on a 50 um pitch for each rail,
 with VDD and VSS offset by half a pitch. The rows of pads alternate between VDD and VSS every 25 um
 from south to north, and each rail has 32 pads in 8 columns and 4 rows centered on the block. The
-chip's bump map must match this pattern over the block.
+drop analysis assumed this map, with each pad feeding the M9 straps of its net that lie wholly
+under it. The chip's bumps need not be aligned to the block: with the whole grid moved by half a
+pitch in x the worst drop was 0.93% on VDD and 0.99% on VSS, and moved in y 1.01% and 0.90%,
+against 0.91% and 0.95% as modelled and a limit of 2% (estimates, from the macros' assumed power,
+Arles-L2T floorplan, Power grid). The chip's bump map must keep this pad size and pitch over the
+block, and its offset from the block was seen not to matter within half a pitch.
 
 The chip's process and voltage monitor goes in a 20 by 20 um keep-out centered at x = 151.42 um and
 y = 94.64 um from the block's south-west corner. The block places no cells or macros there and
-routes nothing below M6 over it. Its own signals cross the square on M6 and M7. The block reserves
-no tracks for the monitor's connections, which therefore have no route yet.
+routes nothing below M6 over it. Its own signals cross the square on M6 and M7.
+
+The monitor's signals leave the square southwards in a corridor that the block keeps for them, from
+x = 149.416 to 153.416 um and from the square's south edge (y = 84.635 um) to the die edge. The block
+has no cells, pins or M5 shapes in it, so the corridor holds 83 free M5 tracks (at x = 0.012 +
+0.048 k um) from the square to the south edge, where the chip continues them. The chip may also use
+M1 to M5 inside the square to reach the monitor's pins. The abstract leaves both open. Because the
+die is 7886.25 M5 pitches wide, a mirrored (MY) instance keeps the corridor and the south pins on
+the chip's M5 grid only with its origin at 0.012 um modulo 0.048 um in x, against 0 for an R0
+instance.
+
+The monitor takes its supply from the block's M6 straps that cross the square from west to east.
+The abstract gives each strap that lies wholly inside the square as a pin shape of its net, cut
+at the square's west and east edges:
+
+.. list-table::
+   :header-rows: 1
+
+   * - net
+     - M6 straps over the square, y (um)
+   * - ``VDD``
+     - 88.233 to 88.521, 93.633 to 93.921, 99.033 to 99.321
+   * - ``VSS``
+     - 87.849 to 88.137, 93.249 to 93.537, 98.649 to 98.937, 104.049 to 104.337
+
+The monitor's M5 supply pins must cross at least one strap of each net and join it with V5 vias.
+It may draw up to 1 mA from each rail. A tap midway between two M7 feeds of a strap sees about
+3.6 ohm, so that current adds at most about 3.6 mV (0.6% of VDD at SS) to the block's own drop,
+which the block's drop analysis does not include.
 
 Pins
 ----
@@ -159,6 +191,90 @@ on outputs.
 The stream budget is the largest because the streams cross the die. In scan shift every port has
 40% of the 10 ns period.
 
+Slack at the boundary
+~~~~~~~~~~~~~~~~~~~~~
+
+The block's worst slack on each port group, on the final layout with the budgets above, in the
+functional mode, from the layout's own timer (``make port-slack``, one session for each corner and
+mode). In scan shift every group keeps at least 5,374 ps of setup at SS and the same hold as below.
+Sign-off's timer read the worst input hold at FF 2.3 ps lower, at 7.0 ps (``learn_key`` into the
+learn intake). The chip may use each setup figure less 5 ps and each hold figure less 8 ps: 5 ps
+stay with the block as an allowance for what flat timing at the chip reads differently (the clock's
+arrival at the block's pins and coupling to the chip's own wires), which is a margin and not a
+measured figure, and 3 ps cover the difference between the two timers. On inputs the chip's hold
+share is therefore about 1 ps, so the chip must not deliver an input earlier than the block's mean
+clock arrival.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - direction
+     - setup at SS (ps)
+     - hold at SS (ps)
+     - hold at FF (ps)
+     - the chip may use, setup and hold (ps)
+   * - ``lookup_*``
+     - input
+     - 205.8
+     - 48.0
+     - 9.4
+     - 200.8 and 1.4
+   * - ``lookup_*``
+     - output
+     - 172.4
+     - 118.4
+     - 44.8
+     - 167.4 and 36.8
+   * - ``learn_*``
+     - input
+     - 123.9
+     - 35.8
+     - 9.3
+     - 118.9 and 1.3
+   * - ``learn_*``
+     - output
+     - 213.5
+     - 118.5
+     - 59.4
+     - 208.5 and 51.4
+   * - ``stream_*``
+     - input
+     - 38.4
+     - 20.3
+     - 9.2
+     - 33.4 and 1.2
+   * - ``stream_*``
+     - output
+     - 124.9
+     - 75.2
+     - 35.3
+     - 119.9 and 27.3
+   * - ``reg_*``
+     - input
+     - 1,774.1
+     - 41.1
+     - 12.4
+     - 1,769.1 and 4.4
+   * - ``reg_*``
+     - output
+     - 1,938.3
+     - 163.9
+     - 78.4
+     - 1,933.3 and 70.4
+   * - ``scan_in``, ``scan_out``
+     - input
+     - 199.5
+     - 27.0
+     - 10.2
+     - 194.5 and 2.2
+   * - ``scan_in``, ``scan_out``
+     - output
+     - 178.6
+     - 116.0
+     - 48.1
+     - 173.6 and 40.1
+
 Clocks and resets
 -----------------
 
@@ -187,57 +303,106 @@ routing requires, and the release of ``reg_rst_n`` may be asynchronous.
 Scan
 ----
 
-The block has 16 scan chains, each from ``scan_in[i]`` to ``scan_out[i]``. Fifteen chains are on
-``core_clk`` and one is on ``reg_clk``, so no chain crosses a clock. In shift mode ``scan_en`` and
-``scan_mode`` are both high, and in functional operation both are low. The scan flip-flops have
-only an inverting output (QN), so each chain inverts its data once per flip-flop. The pattern
-generator must take each chain's length and inversion into account. Which chain is on ``reg_clk``,
-and the length of each chain, are written by the layout flow with the chains.
+The block has 16 scan chains, each from ``scan_in[i]`` to ``scan_out[i]``, all on the south edge.
+Chains 0 to 14 are on ``core_clk`` and chain 15 is on ``reg_clk``, so no chain crosses a clock. In
+shift mode ``scan_en`` and ``scan_mode`` are both high, at 100 MHz, and in functional operation
+both are low. The scan flip-flops have only an inverting output (QN), so data is inverted at each
+flip-flop, and a chain as a whole inverts where the count of flip-flops and inverters on it is odd.
+The pattern generator must take each chain's length and inversion into account. The figures below
+are traced from the final netlist by ``make scan-shift``, which also shifts a pattern through every
+chain in simulation.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - clock
+     - flip-flops
+     - ``scan_out`` inverted
+   * - 0, 2, 4, 7, 12, 14
+     - ``core_clk``
+     - 485 (0), 486 (2, 4, 7, 12, 14)
+     - no
+   * - 1, 3, 5, 6, 8, 9, 10, 11, 13
+     - ``core_clk``
+     - 485 (1, 3, 5, 6, 8, 10, 11, 13), 486 (9)
+     - yes
+   * - 15
+     - ``reg_clk``
+     - 83
+     - yes
+
+The chains are ordered leaf by leaf of the clock tree by the layout flow, so their order follows
+the layout and changes with it. No chain ends on a synchronizer's first stage.
 
 Hand-off views
 --------------
 
-The layout flow writes these views of the final block, after its routed ECO stage. ``make views``
-writes the abstract and the timing models into ``build/views``, and ``make views-check`` reads
-them back and compares them with the final netlist.
+``make handoff`` writes every view of the final block, from the routed ECO stage, into
+``build/handoff``, and ``make handoff-check`` reads each back against the final database.
 
 .. list-table::
    :header-rows: 1
 
    * - view
      - file
-     - contents
+     - contents, and how the check reads it back
    * - GDS
      - ``arles_l2t.gds``
-     - the layout, with the pins and the keep-out
+     - the layout, the macros as their abstracts; one top cell with the die's outline and, for each
+       cell, as many instances as the final DEF
    * - LEF
      - ``arles_l2t.lef``
-     - the abstract: 378.54 by 189.27 um, 714 signal pins, VDD and VSS on M9, and the routing
-       obstructions of M1 to M9, open below M6 over the monitor keep-out
-   * - Liberty
+     - the abstract: 378.54 by 189.27 um, 714 signal pins, VDD and VSS on M9 and on the M6 straps
+       over the monitor square, and the block's routing as obstructions, open below M6 over the
+       square and on M5 over the corridor; pins against the netlist's ports, edges and span order
+   * - Liberty, functional
      - ``arles_l2t_slow.lib``, ``arles_l2t_typical.lib``, ``arles_l2t_fast.lib``
-     - a timing model for each corner, in ps and fF
+     - a timing model for each corner, in ps and fF; every port timed from its own clock, and each
+       faster corner faster than the slower
+   * - Liberty, scan shift
+     - ``arles_l2t_shift_slow.lib``
+     - the scan ports at SS, each timed from its chain's clock
    * - netlist
      - ``arles_l2t.v``
-     - the final gate-level netlist with the scan chains
+     - the final gate-level netlist with the scan chains; ports against the final layout
    * - SPEF
      - ``arles_l2t.spef``
-     - the extracted parasitics, which serve every corner
+     - the extracted parasitics, which serve every corner; every net present
    * - SDC
-     - ``constraints/func.sdc``, ``constraints/shift.sdc``
-     - the block's constraints in both modes
+     - ``arles_l2t_func_slow.sdc``, ``arles_l2t_func_fast.sdc``, ``arles_l2t_shift_slow.sdc``,
+       ``arles_l2t_shift_fast.sdc``
+     - the constraints of each mode as signed off, with the port delays written out as numbers;
+       the final layout timed with each gives the signed-off slack at every end within 0.1 ps
+   * - pin table
+     - ``arles_l2t_pins.txt``
+     - name, direction, edge, order along the edge, layer and centre of each pin, written from the
+       abstract by ``scripts/pin_table.py``; against the ports and the planned north order
+
+``make handoff-check-bad`` applies a bad copy of each view, and the check must fail on each with
+its own message.
+
+The block's constraints count each port delay from the clock's mean arrival at the block's
+registers, through a reference register whose arrival the sign-off command's SDC helper finds on
+the layout. That arrival differs between the corners, so the SDCs that stand alone are written for
+each mode at SS and at FF, the corners of setup and hold. Input delays are the budget plus the
+reference register's late (for setup) or early (for hold) arrival. Output delays also take off the
+part of the clock path that the port's worst launching register shares with the reference register,
+which the timer credits back, so they differ from port to port. An SDC written at one corner does
+not time the other: the functional SDC of SS read at FF gives -179 ps of hold.
 
 West and east pins are on M4 and north and south pins on M5. Each north span holds its 90 pins at
 a 0.096 um pitch, from data bit 0 at its west end to valid and ready at its east end.
 
-Each timing model describes the functional mode. The arcs of the lookup, learn and stream ports
-are related to ``core_clk``, and those of the register port to ``reg_clk``. ``scan_en`` and
-``scan_mode`` are held low and have no arcs, and ``reg_addr[1:0]`` is never read. Each model
-contains the clock insertion delay of its corner and the block's on-chip variation derates, so
-the chip must not derate the block's cells again. The models are written without port drivers,
-and the chip gives the drivers of its own netlist. The writer leaves out the block's exceptions
-with ``-through`` or ``-to``, among them the bounds of the clock crossings, so the models can be
-tighter than the block's own timing.
+The functional timing models relate the arcs of the lookup, learn and stream ports to ``core_clk``,
+and those of the register port to ``reg_clk``. ``scan_en`` and ``scan_mode`` are held low and have
+no arcs, and ``reg_addr[1:0]`` is never read. Each model contains the clock insertion delay of its
+corner and the block's on-chip variation derates, so the chip must not derate the block's cells
+again. The models are written without port drivers, and the chip gives the drivers of its own
+netlist. The writer leaves out the block's exceptions with ``-through`` or ``-to``, among them the
+bounds of the clock crossings, so the models can be tighter than the block's own timing. The shift
+model holds ``scan_en`` and ``scan_mode`` high. Its minimum periods come from the functional paths
+that stay enabled in shift and do not bound the 10 ns shift clock.
 
 .. list-table::
    :header-rows: 1
@@ -245,24 +410,30 @@ tighter than the block's own timing.
    * - model
      - corner
      - ``core_clk`` minimum period (ps)
+     - ``core_clk`` insertion delay at the flops (ps)
    * - slow
      - SS, 0.63 V, 100 C
-     - 816.1
+     - 790.0
+     - 370.4
    * - typical
      - TT, 0.70 V, 25 C
-     - 651.9
+     - 648.3
+     - 272.4
    * - fast
      - FF, 0.77 V, 0 C
-     - 571.5
+     - 588.6
+     - 216.6
 
-The figures are from the signed-off layout after the routed ECO, written by ``make views`` from
-that build (run record "Routed ECO for hold margin"); the layout before the ECO gave the same
-periods. Every model is written in its own session, with only its own corner loaded. Written with the slow corner loaded
-as well, the fast model takes the slow corner's minimum period and hides hold misses at the chip,
-so ``make views-check`` rejects a fast model that is not faster than the typical one.
+The insertion delays are the flops' mean arrival, midway between early and late
+(``make clock-figures``), for balancing the chip's clock to the block. The macros' clock pins
+arrive 64.8 to 78.6 ps before that mean at FF (an estimate, from the macros' abstract views).
+Every model is written in its own session, with only its own corner loaded. Written with the slow
+corner loaded as well, the fast model takes the slow corner's minimum period and hides hold misses
+at the chip, so the check rejects a fast model that is not faster than the typical one.
 
-Hold inside the block keeps at least 7.9 ps at FF in both modes, on the block's own parasitics
-and clock. Flat timing at the chip can read it a few picoseconds worse; the margin is kept for that.
+Hold inside the block keeps at least 6 ps at FF in both modes, on the block's own parasitics and
+clock, as a margin for flat timing at the chip. The slack at the boundary is given under Port
+budgets.
 
 Estimates
 ---------

@@ -444,154 +444,10 @@ one cycle apart in the four instances has the same effect (see Timestamp).
 Physical plan
 -------------
 
-Outline
-~~~~~~~
-
-The outline is a rectangle of 2:1 with the long side north, at a starting utilization of 52% (cells
-and macros over the core), and is fixed at RTL freeze.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 70 30
-
-   * - item
-     - area (um²)
-   * - 20 macros of 256x128 (16 mirror, 4 learn engine), 16.72 x 84 um
-     - 28,090
-   * - 2 macros of 256x32 (age), 8.36 x 42 um
-     - 702
-   * - macros
-     - 28,792
-   * - standard cells, about 48,000
-     - 7,500
-   * - core at 52%
-     - about 70,000
-
-A 2:1 rectangle of 70,000 um² is 374 by 187 um. The height is fully used: 84 um of north macros,
-a 2 um halo, a 15 um mid-channel, a 2 um halo and 84 um of south macros.
-
-Regions
-~~~~~~~
-
-.. list-table::
-   :header-rows: 1
-   :widths: 18 16 66
-
-   * - region
-     - x (um)
-     - contents
-   * - west strip
-     - 0 to 20
-     - lookup input and output registers, hash
-   * - west quadrants
-     - 20 to 125
-     - banks 0 to 3, two bank pairs north and two south
-   * - spine
-     - 125 to 175
-     - merge at the north end, crossbar north of the keep-out, register port and clock entry at
-       the south end
-   * - east quadrants
-     - 175 to 280
-     - banks 4 to 7
-   * - learn engine
-     - 280 to 374
-     - four 256x128 macros as two facing pairs (one north, one south), the two 256x32 macros,
-       its logic, learn pins on the east edge and ``stream_out`` pins above it
-
-The mid-channel runs from west to east along the midline. The two macros of a bank pair face each
-other across a channel of at least 14 um, which holds the bank's queue, merge and port logic and
-leaves room for tap cells.
-
-Monitor keep-out
-~~~~~~~~~~~~~~~~
-
-The chip's process and voltage monitor takes a 20 by 20 um square centered 0.4 of the die width
-from the west edge on the horizontal midline, at x = 151.42 um and y = 94.64 um from the die's
-south-west corner. The square carries
-a placement blockage and routing blockages on M1 to M5, so it takes no cells, no macros and no
-routing below M6. It lies in the spine, where the crossbar would naturally go, so the crossbar is
-placed north of it. Read data from the south banks passes the keep-out on both sides below M6 and
-over it on M6 and M7.
-
-Pins
-~~~~
-
-.. list-table::
-   :header-rows: 1
-   :widths: 10 30 8 52
-
-   * - edge
-     - ports
-     - pins
-     - order
-   * - west
-     - lookup key and valid, lookup result
-     - 72
-     - beside the west strip
-   * - east
-     - learn request and ``learn_ready``
-     - 71
-     - beside the learn engine
-   * - north
-     - ``stream_in0`` to ``stream_in3``, ``stream_out``
-     - 450
-     - spans from west to east in the order ``stream_in0``, ``stream_in1``, ``stream_in2``,
-       ``stream_in3``, ``stream_out``, each contiguous with bit 0 at its west end and valid and
-       ready beside it
-   * - south
-     - register port, clocks, resets, scan
-     - 121
-     - at the south end of the spine
-
-The chip routes stream ``k`` to the same span of each instance. The port flip-flops are placed
-beside their pins.
-
-Macros
-~~~~~~
-
-The macros stay portrait (R0, MY, MX or R180). Their pins are on M4 along one long edge and need
-horizontal access, so a macro is never turned by 90 degrees. The read data is on the lower part of
-the pin edge. The north bank pairs therefore use R0 and MY, and the south ones MX and R180, which
-puts the read data of all macros next to the mid-channel.
-
-Power grid
-~~~~~~~~~~
-
-The grid has rails on M1 and M2, straps on M5 and M6, macro grids on M5 over the macros' M4 pins,
-M7 straps every 10.8 um that join M6 to the mesh, and a mesh of 2 um straps every 6 um for each
-net on M8 and M9. Signals use M1 to M7, and M8 and M9 carry power only. The block is fed from
-flip-chip bumps, modelled as 16 um pads on a 50 um pitch for each rail, with VDD and VSS offset by
-half a pitch along the height, so that the rows of pads alternate between the rails every 25 um
-and each rail has 32 pads. They are given to sign-off as the power sources, as points on the M9
-straps that lie under each pad. The first grid, with M7 straps every 21.6 um and a sparser mesh,
-dropped 2.9% on VDD and 4.7% on VSS (run record "Power grid and layout at depth 4").
-
-Static IR drop must stay within 2% per rail. The macro power is taken as 4 mW per 256x128 macro and
-1.5 mW per 256x32 macro, 83 mW in all. These figures, and the IR drop computed from them, are
-estimates, because the SRAM models are abstract.
-
-Clock tree
-~~~~~~~~~~
-
-The clock enters at the south end of the spine. The macros' clock pins hang on a branch that
-arrives early by at least 50 ps at FF, which is about 90 ps at SS. The macros' hold requirement is
-a flat 50 ps (55 ps derated) at all corners, while the offset shrinks to about 0.55 of itself at
-FF, so the FF figure binds. The offset meets the hold on the 2,844 macro inputs without hold
-buffers, and it is taken from the address and write-data paths, which have margin. Hold buffers
-that remain on macro inputs are counted in the run records. The macro hold figures are estimates
-from the abstract models.
-
-The branch is built as a tree of its own from the clock port. The macros lie up to about 340 um
-from the port, so no tree reaches them much sooner than the register tree reaches its flops, and
-the offset is made on the register side instead: delay buffers between the port and the register
-tree's root hold the flops at least 65 ps after the latest macro at FF. The offset is then a
-property of the structure and does not move when the register tree is buffered. It costs about
-130 ps of insertion delay at the flops, which the port budgets do not see because they count from
-the mean arrival.
-
-Each port flip-flop is within 30 ps of the mean clock arrival, because the port budgets count from
-that mean. Clock wires are on M5 and above. LVT is the main flavour, and SLVT is at most 25% of the
-cells.
+The block is placed flat in a rectangle of 2:1 with the long side north, at a starting utilization
+of 52% (cells and macros over the core), fixed at RTL freeze. The outline, the regions and macros,
+the monitor keep-out and its corridor, the pins, the power grid and the clock tree are given in
+Arles-L2T floorplan.
 
 Hold margin
 ~~~~~~~~~~~
@@ -601,7 +457,8 @@ a few picoseconds worse than the block alone. The routed block therefore keeps a
 hold at FF at every end in both modes. After routing, an ECO stage puts hold buffers ahead of the
 ends that keep under 8 ps in either mode, each mode with its own constraints, with every other cell
 locked, and routes them incrementally. It fails if a standing cell moves or if any end stays under
-6 ps. The figures are in the run records.
+6 ps. The clock tree and global routing stages repair hold in the same way, each mode with its
+own constraints, and only at ends that miss the margin. The figures are in the run records.
 
 Read-path budget
 ~~~~~~~~~~~~~~~~

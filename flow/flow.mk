@@ -127,6 +127,8 @@ $(GDS_OUT): $(FLOW_BUILD)/final/inputs.sha
 # of the project join as they get make targets; one that is still missing is named and fails the target.
 PROJECT_CHECKS ?= scan-shift four-state
 SIGNOFF_BUILD = $(patsubst $(FLOW_ROOT)/%,%,$(FLOW_BUILD))
+# --release applies the release bars, under which an open item fails
+SIGNOFF_FLAGS ?=
 signoff: final
 	$(MAKE) -f $(FLOW_DIR)/flow.mk check-floorplan CHECK_STAGE=eco
 	$(MAKE) -f $(FLOW_DIR)/flow.mk equiv EQUIV_STAGE=eco
@@ -135,7 +137,8 @@ signoff: final
 	        $(MAKE) -C $(FLOW_ROOT) $$check NETLIST=$(FLOW_BUILD)/final/$(DESIGN_TOP).v OWN_BUILD=$(FLOW_BUILD)/owncheck || exit 1; \
 	    else missing="$$missing $$check"; fi; \
 	done; \
-	cd $(FLOW_ROOT) && signoff run signoff/$(DESIGN_TOP).toml -j $(THREADS) -D build=$(SIGNOFF_BUILD) --out $(FLOW_BUILD)/signoff; \
+	cd $(FLOW_ROOT) && signoff run signoff/$(DESIGN_TOP).toml -j $(THREADS) -D build=$(SIGNOFF_BUILD) $(SIGNOFF_FLAGS) \
+	    --out $(FLOW_BUILD)/signoff; \
 	verdict=$$?; \
 	$(MAKE) -f $(FLOW_DIR)/flow.mk read-slack || verdict=1; \
 	$(MAKE) -f $(FLOW_DIR)/flow.mk check-clock || verdict=1; \

@@ -2,8 +2,11 @@
 
 Each rail has square pads on a square grid, and the VSS rows lie half a pitch north of the VDD rows.
 A pad feeds every strap of its own net that lies wholly under it, at points spread along the strap.
+The array is centred on the die unless --shift-x or --shift-y moves it, as the chip's bump grid need not
+line up with the block, and pads then pushed off the die are dropped.
 """
 import argparse
+import math
 import re
 import sys
 
@@ -40,10 +43,12 @@ def read_straps(def_file, layer):
     return die, straps
 
 
-def centred(length, step, edge):
+def centred(length, step, edge, shift=0.0):
     count = int((length - 2 * edge) // step) + 1
-    first = (length - (count - 1) * step) / 2
-    return [first + index * step for index in range(count)]
+    first = (length - (count - 1) * step) / 2 + shift
+    lowest = math.ceil((edge - first) / step)
+    highest = math.floor((length - edge - first) / step)
+    return {index: first + index * step for index in range(lowest, highest + 1)}
 
 
 def main():
@@ -54,6 +59,8 @@ def main():
     parser.add_argument("--pad", type=float, default=16.0)
     parser.add_argument("--edge", type=float, default=4.0, help="least distance of a pad centre from the die edge")
     parser.add_argument("--spread", type=float, default=6.0, help="distance between points along a strap")
+    parser.add_argument("--shift-x", type=float, default=0.0, help="move the whole bump array east by this much")
+    parser.add_argument("--shift-y", type=float, default=0.0, help="move the whole bump array north by this much")
     args = parser.parse_args()
 
     die, straps = read_straps(args.def_file, args.layer)
@@ -64,9 +71,12 @@ def main():
         straps[net] = vertical
 
     # one array of pad centres on the die, rows alternating between the rails every half pitch
-    columns = centred(die[2] - die[0], args.pitch, args.edge)
-    rows = centred(die[3] - die[1], args.pitch / 2, args.edge)
-    rails = {"VDD": rows[0::2], "VSS": rows[1::2]}
+    columns = list(centred(die[2] - die[0], args.pitch, args.edge, args.shift_x).values())
+    rows = centred(die[3] - die[1], args.pitch / 2, args.edge, args.shift_y)
+    rails = {
+        "VDD": [y for index, y in rows.items() if index % 2 == 0],
+        "VSS": [y for index, y in rows.items() if index % 2 == 1],
+    }
 
     half = args.pad / 2
     counts = {}

@@ -233,3 +233,36 @@ clock-figures-bad:
 	    echo "NOT CAUGHT $$fault"; failed=1; \
 	  else echo "caught $$fault"; grep -E '^ERROR|not found' $$dir/$$fault.log | head -4 | sed 's/^/    /'; fi; \
 	done; exit $$failed
+
+# static drop with the bump array moved by half a pitch along x and along y
+SIGNOFF ?= signoff
+IR_CONFIG ?= signoff/arles_l2t.toml
+IR_BUILD ?= build/flow
+IR_SHIFT_DIR ?= $(OWN_ROOT)/build/irshift
+IR_SHIFT_UM ?= 25
+IR_JOBS ?= 4
+IR_TIMEOUT ?= 3600
+
+.PHONY: ir-shifted
+
+# The shifted feed points go into copies of the sign-off configuration, so the committed lists stay
+# those of the centred array.
+ir-shifted:
+	@test -f $(OWN_ROOT)/$(IR_BUILD)/final/arles_l2t.def || { echo "ir-shifted: $(IR_BUILD)/final/arles_l2t.def not found"; exit 1; }
+	@failed=0; for axis in x y; do \
+	  dir=$(IR_SHIFT_DIR)/shift_$$axis; config=$$dir/arles_l2t_shift_$$axis.toml; mkdir -p $$dir; rm -f $$config; \
+	  if ! $(PYTHON) $(OWN_ROOT)/scripts/bump_sources.py --def $(OWN_ROOT)/$(IR_BUILD)/final/arles_l2t.def \
+	       --shift-$$axis $(IR_SHIFT_UM) > $$dir/sources.txt; then echo "shift $$axis: no feed points"; failed=1; continue; fi; \
+	  awk -v sources=$$dir/sources.txt '/^sources\.(VDD|VSS) = \[/ { skip = 1; if (!done) { while ((getline line < sources) > 0) print line; done = 1 } } \
+	    skip { if (/^\]/) skip = 0; next } { print }' $(OWN_ROOT)/$(IR_CONFIG) > $$config; \
+	  if [ "$$(grep -c '^sources\.V[DS][DS] = \[' $$config)" != 2 ] || cmp -s $(OWN_ROOT)/$(IR_CONFIG) $$config; then \
+	    echo "shift $$axis: the feed points were not replaced in $$config"; failed=1; continue; fi; \
+	  echo "shift $$axis by $(IR_SHIFT_UM) um: $$(grep '^#' $$dir/sources.txt | tr '\n' ' ')"; \
+	  rm -f $$dir/signoff.log $$dir/run/report.json; \
+	  (cd $(OWN_ROOT) && timeout $(IR_TIMEOUT) $(SIGNOFF) run $$config --only ir -D build=$(IR_BUILD) -j $(IR_JOBS) \
+	    --out $$dir/run > $$dir/signoff.log 2>&1); status=$$?; \
+	  grep -E '^(PASS|FAIL|SIGNOFF)' $$dir/signoff.log | sed 's/^/  /'; \
+	  if [ $$status = 0 ] && grep -q '^PASS  ir ' $$dir/signoff.log; then \
+	    echo "shift $$axis PASS"; else echo "shift $$axis FAIL (signoff exit $$status, see $$dir/signoff.log)"; failed=1; fi; \
+	done; \
+	if [ $$failed = 0 ]; then echo "ir-shifted PASS on $(IR_BUILD)"; else echo "ir-shifted FAIL on $(IR_BUILD)"; exit 1; fi

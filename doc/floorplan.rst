@@ -1,0 +1,294 @@
+Arles-L2T floorplan
+===================
+
+Arles-L2T is placed flat as one level, ``arles_l2t``, in a 2:1 rectangle with the long side north.
+Its 22 macros stand in two rows along the north and south edges, with the logic in the channels
+between them and along the horizontal midline. This note gives the floorplan as built by the
+layout flow (``flow/floorplan.tcl`` and the settings in ``flow/settings.tcl``) and the figures of the
+final layout. Unless a figure names another run, it comes from the sign-off run of the final layout
+(run record "Sign-off after the closure changes"). Figures that rest on the SRAM macros are
+estimates, because their models are abstract, with a typical-only timing view.
+
+Outline
+-------
+
+The outline follows from the macros, the standard cells and a starting utilization of 52%, cells
+and macros over the core, and was fixed at RTL freeze.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - item
+     - area (um2)
+   * - 20 macros of 256x128 (16 mirror, 4 learn engine), 16.72 x 84 um each
+     - 28,090
+   * - 2 macros of 256x32 (age), 8.36 x 42 um each
+     - 702
+   * - standard cells, planned at about 48,000
+     - about 7,500
+   * - core at 52%
+     - about 70,000
+
+The height is set by the macro rows: 84 um of north macros, a 2 um halo, a 15 um mid-channel, a 2 um
+halo and 84 um of south macros, rounded up to 693 rows of 0.27 um (187.11 um). At 2:1 the core is
+6,930 sites of 0.054 um wide (374.22 um), 70,020 um2. The die adds 2.16 um on the west and east and
+1.08 um on the north and south, so it is 378.54 x 189.27 um (71,646 um2), also 2:1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - functional cells
+     - cell area (um2)
+     - utilization
+   * - synthesis (run record "RTL freeze")
+     - 41,188
+     - 6,256
+     - 0.501
+   * - detailed placement
+     - 47,500
+     - 6,757
+     - 0.508
+   * - routed, after the ECO
+     - 50,829
+     - 7,132
+     - 0.513
+
+Regions and macros
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 16 66
+
+   * - region
+     - x (um)
+     - contents
+   * - west strip
+     - 0 to 20
+     - lookup input and output registers, hash
+   * - west quadrants
+     - 20 to 125
+     - banks 0 to 3: banks 0 and 1 north, banks 2 and 3 south
+   * - spine
+     - 125 to 175
+     - update merge at the north end, crossbar north of the monitor keep-out, register port and
+       clock entry at the south end
+   * - east quadrants
+     - 175 to 280
+     - banks 4 to 7: banks 4 and 5 north, banks 6 and 7 south
+   * - learn engine
+     - 280 to 374
+     - four 256x128 macros as two facing pairs (pair 0 north, pair 1 south), the two 256x32 age
+       macros, its logic, the learn pins on the east edge and the ``stream_out`` pins above it
+
+The two macros of a bank pair face each other across a channel of 19 um (at least 14 um), which
+holds the bank's write queue, merge and port logic and leaves room for tap cells. Their pins are on
+M4 along one long edge and need horizontal access, so no macro is turned by 90 degrees. The read
+data is on the lower part of the pin edge, so the north pairs use R0 and MY and the south pairs
+R180 and MX, which puts the read data of every macro next to the mid-channel, where the lookup
+pipeline compares the buckets. The age macros stand east of the learn engine's pairs, one north and
+one south, 15.4 um from them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - macros
+     - x of the west and east macro (um)
+     - y (um)
+     - orientation, west and east
+   * - banks 0 and 2
+     - 22.16, 57.88
+     - 104.16 (bank 0), 1.08 (bank 2)
+     - MY and R0 north, R180 and MX south
+   * - banks 1 and 3
+     - 74.60, 110.32
+     - as above
+     - as above
+   * - banks 4 and 6
+     - 177.16, 212.88
+     - as above
+     - as above
+   * - banks 5 and 7
+     - 229.60, 265.32
+     - as above
+     - as above
+   * - learn pairs 0 and 1
+     - 282.16, 317.88
+     - 104.16 (pair 0), 1.08 (pair 1)
+     - as above
+   * - age macros 0 and 1
+     - 350.00
+     - 104.16 (age 0), 43.08 (age 1)
+     - R0 and MX
+
+Each bank pair holds the low and the high half of its bucket's four entries, the low half in the
+west macro. The farthest bank pair's read data travels at most about 200 um to the compare in the
+mid-channel. The worst read-data slack at SS of each bank pair is given in the run record of the
+sign-off run (worst 84.6 ps, bank 3, an estimate).
+
+Monitor keep-out and corridor
+-----------------------------
+
+The chip's process and voltage monitor takes a 20 x 20 um square at x = 141.416 to 161.416 um and
+y = 84.635 to 104.635 um, centered 0.4 of the die width from the west edge on the horizontal
+midline. The square has no rows and carries a placement blockage and routing blockages on M1 to M5.
+It lies in the spine, where the crossbar would naturally go, so the crossbar is placed north of
+it. Read data from the south banks passes it on both sides below M6 and over it on M6 and M7.
+
+The monitor's signals leave the square southwards in a corridor to the die edge, x = 149.416 to
+153.416 um, with a placement blockage and a routing blockage on M5. The corridor lies between two
+pairs of M5 straps and holds 83 free M5 tracks, and no pin stands within 1 um of it. The monitor's
+supply comes from the block's M6 straps over the square, which the abstract gives as pin shapes.
+Arles-L2T integration notes, Placement, lists the straps and the current that the monitor may
+draw. The design and the review of the corridor are in the run record "Monitor corridor and
+supply".
+
+Pins
+----
+
+Input and output pins are on M4 on the west and east edges and on M5 on the north and south edges.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 30 8 52
+
+   * - edge
+     - ports
+     - pins
+     - span (um)
+   * - west
+     - lookup key and valid, lookup result
+     - 72
+     - y = 40 to 150, beside the west strip
+   * - east
+     - learn request and ``learn_ready``
+     - 71
+     - y = 40 to 150, beside the learn engine (placed at 143.2 to 150.0)
+   * - north
+     - ``stream_in0`` to ``stream_in3``, ``stream_out``
+     - 450
+     - ``stream_in0`` x = 72 to 110, ``stream_in1`` 112 to 150, ``stream_in2`` 152 to 190,
+       ``stream_in3`` 192 to 230, ``stream_out`` 300 to 358
+   * - south
+     - register port, clocks, resets, scan
+     - 121
+     - x = 100 to 205, less 148.4 to 154.4 around the corridor
+
+Each north span is contiguous, with data bit 0 at its west end and valid and ready after bit 87,
+at a 0.096 um pitch, and the chip routes stream ``k`` to the same span of every instance. The port
+flip-flops are placed beside their pins. ``core_clk`` enters at x = 168.68 um and ``reg_clk`` at
+x = 198.83 um on the south edge.
+
+Power grid
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - shapes
+     - width, spacing, pitch of a VDD and VSS pair (um)
+   * - M1, M2
+     - rails along the rows
+     - 0.018
+   * - M5
+     - vertical straps over the core
+     - 0.12, 0.072, 5.4
+   * - M5
+     - straps over the macros' M4 supply pins
+     - 0.12, 0.072, 5.4
+   * - M6
+     - horizontal straps
+     - 0.288, 0.096, 5.4
+   * - M7
+     - vertical straps
+     - 0.544, 0.544, 10.8
+   * - M8, M9
+     - mesh that the bumps feed
+     - 2.0, 1.0, 6.0
+
+Signals use M1 to M7, and M8 and M9 carry power only. The block is fed from flip-chip bumps,
+modelled as 16 um pads on a 50 um pitch for each rail, with the VSS rows half a pitch north of the
+VDD rows, so that the rows alternate between the rails every 25 um and each rail has 32 pads in 8
+columns and 4 rows centered on the block. Each pad feeds the M9 straps of its net that lie wholly
+under it, at points spread along each strap, and those points are sign-off's power sources
+(``scripts/bump_sources.py``).
+
+Static drop must stay within 2% per rail, 14 mV of 0.7 V. The macro power is taken as 4 mW per
+256x128 macro and 1.5 mW per 256x32 macro, 83 mW in all, on top of their own Liberty power, and the
+drop that follows is an estimate. The chip's bumps will not be aligned to the block, so the drop was
+also computed with the whole bump grid moved by half a pitch, 25 um, in x and, in another run, in y
+(``make ir-shifted``, copies of the sign-off configuration with moved feed points). Moved in x,
+only seven columns of pads fit on the die, and each rail keeps 28. Moved in y, the rows of the two
+rails trade places. The worst drop lies at the north or south edge in every run, at leaf buffers of
+the macros' clock tree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bump grid
+     - worst drop, VDD
+     - worst drop, VSS
+     - run
+   * - as modelled
+     - 6.40 mV, 0.91%
+     - 6.63 mV, 0.95%
+     - sign-off of the final layout
+   * - moved by 25 um in x
+     - 6.51 mV, 0.93% (28 pads)
+     - 6.95 mV, 0.99% (28 pads)
+     - ``make ir-shifted``
+   * - moved by 25 um in y
+     - 7.10 mV, 1.01%
+     - 6.28 mV, 0.90%
+     - ``make ir-shifted``
+
+Clock
+-----
+
+``core_clk`` enters at the south end of the spine. A BUFx12 beside the port drives the macros'
+own tree, which the tree builder makes for the 22 macro clock pins alone, without balancing them
+against the flops. The register tree is built first, with the macros off the clock net, by the
+tree builder with BUFx4 to BUFx12, at most 25 ps of skew and 60 ps of slew. Between the port and
+the register tree's root stands a chain of BUFx4f that holds the flops at least 65 ps after the
+latest macro at FF, because the macros' flat 50 ps of hold (55 ps derated) would otherwise need
+buffers on their 2,844 inputs. The offset falls to about half of itself at FF, so the FF figure
+binds. The chain is sized at the clock tree stage 17 ps short of the aim, for what routing adds, in
+steps of about 9 ps and, by swapping a buffer to its slower flavour, about 2 ps (run record "Macro
+clock offset in finer steps"). On the final layout it has six buffers. The clock gates stand in the
+register tree, so each gated branch is balanced with the free ones. ``reg_clk`` has a tree of its
+own for the 85 flops of the register bridge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (``make clock-figures``)
+     - SS
+     - TT
+     - FF
+   * - flops' insertion delay (ps)
+     - 370.4
+     - 272.4
+     - 216.6
+   * - skew over the flops (ps)
+     - 33.0
+     - 25.4
+     - 21.0
+   * - macros ahead of the flops' mean (ps, estimate)
+     - 137.0 to 144.0
+     - 90.7 to 101.6
+     - 64.8 to 78.6
+   * - worst clock-pin slew at a flop (ps, limit 60 at TT)
+     - 57.6
+     - 42.2
+     - 35.1
+   * - ``reg_clk`` insertion delay (ps)
+     - 132.2
+     - 97.4
+     - 77.2
+
+Clock wires are on M5 to M7. Every port flip-flop is within 30 ps of the mean arrival, from which
+the port budgets count. The scan chains, stitched by location before the tree exists, are ordered
+leaf by leaf once the register tree is built.
