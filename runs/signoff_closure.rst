@@ -160,5 +160,5 @@ Not checked
 The DRC deck ran on its draw of 145 of the 722 windows. The macros are black boxes in DRC and LVS.
 The power, the drop and every figure that touches the macros' timing are estimates, because their
 models are abstract with a typical-only view. The port groups' slack at the boundary is in
-Arles-L2T integration notes, Port budgets. ``make signoff`` from a clean checkout was run at the
-commit that these records land with (README).
+Arles-L2T integration notes, Port budgets. The release run of 4885ee3 repeated this sign-off from
+a clean checkout, under the release bars (run record "Release 1.0").

@@ -52,3 +52,4 @@ closure_scan_slew_fail,whole sign-off of the corridor layout: 15 SE pins over sl
 closure_port_buffer_fail,sign-off with the corridor's placement blockage: reg_rst_n without a buffer (slow setup; fast hold),38.2,0,7.4,0,0,7161
 closure_eco8_signoff,sign-off with the ECO aiming at 8 ps: passed (slow setup; fast hold),42.5,0,6.3,0,0,7132
 closure_signoff,whole sign-off of the final layout with the ECO aiming at 10 ps (slow setup; fast hold),40.6,0,7.0,0,0,7135
+release_1_0,release run from a clean checkout of 4885ee3 (make release; slow setup; fast hold),40.6,0,7.0,0,0,7135
