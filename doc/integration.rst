@@ -383,8 +383,8 @@ Hand-off views
 its own message.
 
 The block's constraints count each port delay from the clock's mean arrival at the block's
-registers, through a reference register whose arrival the sign-off command's SDC helper finds on
-the layout. That arrival differs between the corners, so the SDCs that stand alone are written for
+registers, through a reference register whose arrival the sign-off command's SDC procedures find
+on the layout. That arrival differs between the corners, so the SDCs that stand alone are written for
 each mode at SS and at FF, the corners of setup and hold. Input delays are the budget plus the
 reference register's late (for setup) or early (for hold) arrival. Output delays also take off the
 part of the clock path that the port's worst launching register shares with the reference register,

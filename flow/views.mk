@@ -304,7 +304,7 @@ HANDOFF_BAD_FILE_sdc_func_slow_delay := $(VIEWS_TOP)_func_slow.sdc
 HANDOFF_BAD_EDIT_sdc_func_slow_delay = sed -i 's/^\(set_input_delay -clock core_clk -max \)[-0-9.]* \($$lookup_inputs\)$$/\1700.000 \2/' $(VIEWS_TOP)_func_slow.sdc
 HANDOFF_BAD_MESSAGE_sdc_func_slow_delay := func slow: 
 HANDOFF_BAD_MESSAGE2_sdc_func_slow_delay := inputs differ in setup slack
-# the helper sourced again
+# the sign-off SDC procedures sourced again
 HANDOFF_BAD_FILE_sdc_func_fast_source := $(VIEWS_TOP)_func_fast.sdc
 HANDOFF_BAD_EDIT_sdc_func_fast_source = sed -i '3i source /opt/signoff/sdc.tcl' $(VIEWS_TOP)_func_fast.sdc
 HANDOFF_BAD_MESSAGE_sdc_func_fast_source := func fast: line 3 sources another file
