@@ -167,23 +167,21 @@ if {$step eq "check"} {
     set box [list [expr {$keepout_center_x - $half}] [expr {$keepout_center_y - $half}] \
                   [expr {$keepout_center_x + $half}] [expr {$keepout_center_y + $half}]]
     lassign $box kx0 ky0 kx1 ky1
-    set intruders 0
-    foreach shape $obstructions {
-        lassign $shape layer x0 y0 x1 y1
-        if {$layer ni $keepout_layers} continue
-        if {$x0 < $kx1 && $x1 > $kx0 && $y0 < $ky1 && $y1 > $ky0} { incr intruders }
+    proc obstructions_within {obstructions layers box} {
+        lassign $box bx0 by0 bx1 by1
+        set count 0
+        foreach shape $obstructions {
+            lassign $shape layer x0 y0 x1 y1
+            if {$layer in $layers && $x0 < $bx1 && $x1 > $bx0 && $y0 < $by1 && $y1 > $by0} { incr count }
+        }
+        return $count
     }
+    set intruders [obstructions_within $obstructions $keepout_layers $box]
     if {$intruders} { fail "$intruders obstructions on $keepout_layers reach into the keep-out $box" }
 
     # the corridor stays open, and the straps over the square are the monitor's supply pins
     set corridor [list [expr {$keepout_center_x - $corridor_width / 2.0}] 0 [expr {$keepout_center_x + $corridor_width / 2.0}] $ky0]
-    lassign $corridor cx0 cy0 cx1 cy1
-    set intruders 0
-    foreach shape $obstructions {
-        lassign $shape layer x0 y0 x1 y1
-        if {$layer ni $corridor_layers} continue
-        if {$x0 < $cx1 && $x1 > $cx0 && $y0 < $cy1 && $y1 > $cy0} { incr intruders }
-    }
+    set intruders [obstructions_within $obstructions $corridor_layers $corridor]
     if {$intruders} { fail "$intruders obstructions on $corridor_layers reach into the monitor corridor $corridor" }
     foreach name {VDD VSS} {
         if {![dict exists $pins $name]} continue
