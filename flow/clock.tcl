@@ -157,27 +157,49 @@ proc attach_macro_clocks {pin_name root_net offset reach buffer_master buffer_ps
     }
 }
 
-# The root branch gives the macros a tree of their own. A buffer beside the clock port drives every
-# macro clock pin, and the tree builder then builds that net alone, so the register tree neither
-# sees the macros nor carries their load.
-proc split_macro_clock {pin_name root_net buffer_master} {
+# The root branch gives the macros a tree of their own. A buffer beside the clock port starts a
+# trunk of placed buffers up the spine to the mid-channel, and the tree builder then builds the net
+# after the last of them alone, so the register tree neither sees the macros nor carries their load,
+# and no wire of the macro tree runs from the south edge to the far rows unbuffered.
+proc split_macro_clock {pin_name root_net buffer_master trunk_master trunk_points trunk_rule} {
     set block [ord::get_db_block]
-    set master [[ord::get_db] findMaster $buffer_master]
+    set dbu [$block getDbUnitsPerMicron]
     set port_net [$block findNet $root_net]
     set port_box [[$block findBTerm $root_net] getBBox]
-    set buffer [odb::dbInst_create $block $master macro_clock_root_buffer]
-    set net [odb::dbNet_create $block macro_clock_root]
-    $net setSigType CLOCK
-    $buffer setLocation [expr {([$port_box xMin] + [$port_box xMax]) / 2}] [[$block getCoreArea] yMin]
-    $buffer setPlacementStatus PLACED
-    foreach buffer_pin [$buffer getITerms] {
-        if {[$buffer_pin isInputSignal]} { $buffer_pin connect $port_net }
-        if {[$buffer_pin isOutputSignal]} { $buffer_pin connect $net }
+    set x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
+    set y [[$block getCoreArea] yMin]
+    set net [clock_buffer $block $buffer_master macro_clock_root_buffer macro_clock_root $port_net $x $y]
+    set trunk [list [$net getName]]
+    set index 0
+    foreach {trunk_x trunk_y} $trunk_points {
+        set net [clock_buffer $block $trunk_master macro_clock_trunk_$index macro_clock_trunk_$index $net \
+            [expr {round($trunk_x * $dbu)}] [expr {round($trunk_y * $dbu)}]]
+        lappend trunk [$net getName]
+        incr index
     }
     foreach inst [macro_instances] { [$inst findITerm $pin_name] connect $net }
     global_connect
     detailed_placement
+
+    # the trunk's nets at double width and spacing
+    create_ndr -name $trunk_rule -spacing *2 -width *2
+    foreach name $trunk { assign_ndr -ndr $trunk_rule -net $name }
     return [$net getName]
+}
+
+# a clock buffer at a point, on the row below it, driving a new clock net
+proc clock_buffer {block master_name name net_name input_net x y} {
+    set row [expr {round($::row_height * [$block getDbUnitsPerMicron])}]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $name]
+    set net [odb::dbNet_create $block $net_name]
+    $net setSigType CLOCK
+    $buffer setLocation $x [expr {$y - $y % $row}]
+    $buffer setPlacementStatus PLACED
+    foreach buffer_pin [$buffer getITerms] {
+        if {[$buffer_pin isInputSignal]} { $buffer_pin connect $input_net }
+        if {[$buffer_pin isOutputSignal]} { $buffer_pin connect $net }
+    }
+    return $net
 }
 
 # The macro tree reaches the far macros no sooner than the register tree reaches its flops, so the

@@ -128,6 +128,10 @@ set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_max_skew 25
 set clock_max_slew 60
+# The register tree's root buffer drove ten branches over 210 um of the mid-channel with 107 ps of
+# slew at the typical corner, against sign-off's 60 ps at clock pins. Buffers at most 60 um apart
+# keep every net of the network within that.
+set clock_buffer_distance 60
 # The macros hang on the register tree where it arrives 90 ps before the flops' mean at the slow
 # corner, which is about 50 ps at the fast one. That covers their flat 50 ps of hold without buffers.
 set macro_clock_pin clk
@@ -144,6 +148,12 @@ set macro_clock_wire_delay 0.15
 # branch (leaf) hangs the macros on the register tree as above.
 set macro_clock_branch root
 set macro_clock_root_buffer BUFx12_ASAP7_75t_L
+# The trunk runs north from the clock port on the spine, east of the monitor keep-out, to the
+# mid-channel at the macros' middle, about 95 um from either row. Without it the root buffer drove
+# some 440 um of wire to three far buffers, with 159 ps of slew at the slow corner.
+set macro_clock_trunk_buffer BUFx12_ASAP7_75t_L
+set macro_clock_trunk_points {170.0 46.0 180.0 94.0}
+set macro_clock_trunk_rule clock_trunk
 set macro_clock_delay_buffer BUFx4f_ASAP7_75t_L
 set macro_clock_delay_slow_buffer BUFx4f_ASAP7_75t_R
 set macro_clock_fast_offset 65
