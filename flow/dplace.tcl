@@ -10,7 +10,7 @@ run_hook dplace_start
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-buffer_bare_inputs $port_buffer_cell
+check_port_buffers
 detailed_placement
 check_placement
 

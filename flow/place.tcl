@@ -1,5 +1,6 @@
 source [file dirname [info script]]/load.tcl
 source $::env(FLOW_DIR)/checks.tcl
+source $::env(FLOW_DIR)/ports.tcl
 
 load_stage $::env(FLOOR_DIR)/$design_top.odb
 read_constraints $::env(SDC_FILE)
@@ -13,6 +14,7 @@ source $::env(FLOW_DIR)/scan_stitch.tcl
 
 # a buffer at every port that switches, for the electrical checks
 buffer_ports
+protect_port_buffers
 
 global_placement -timing_driven -density $place_density
 

@@ -1,9 +1,32 @@
-# Setup repair may take out a port's own buffer, and the electrical checks want a buffer or an
-# inverter ahead of every input that switches, so each stage that repairs puts back those it lost.
-proc buffer_bare_inputs {buffer_cell} {
-    set block [ord::get_db_block]
-    set added {}
-    foreach bterm [$block getBTerms] {
+# Every port that switches keeps the buffer that buffer_ports gives it, for the electrical checks and
+# so that the port's timing stays as the budgets assume. Repair would otherwise resize or take them
+# out, so they are set dont_touch as soon as they stand.
+proc port_buffers {} {
+    set found {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+        if {[$bterm getName] in $::scan_control_ports} continue
+        set input [expr {[$bterm getIoType] eq "INPUT"}]
+        foreach iterm [$net getITerms] {
+            if {$input ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} { lappend found $inst }
+        }
+    }
+    return $found
+}
+
+proc protect_port_buffers {} {
+    set buffers [port_buffers]
+    foreach inst $buffers { set_dont_touch [get_cells [string map {\\ {}} [$inst getName]]] }
+    puts "port buffers set dont_touch: [llength $buffers]"
+}
+
+# an input that switches and reaches anything but a buffer or an inverter stops the stage
+proc check_port_buffers {} {
+    set bare {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
         if {[$bterm getIoType] ne "INPUT" || [$bterm getNet] eq "NULL"} continue
         if {[$bterm getName] in $::scan_control_ports} continue
         set net [$bterm getNet]
@@ -13,9 +36,8 @@ proc buffer_bare_inputs {buffer_cell} {
         }]
         if {[llength [lsearch -all -inline -not -regexp $masters {^(BUF|INV)}]] == 0} continue
         if {"CLK" in [lmap iterm [$net getITerms] { [$iterm getMTerm] getName }]} continue
-        insert_buffer -buffer_cell $buffer_cell -net [get_nets [$net getName]] -buffer_name input_[$bterm getName]
-        lappend added [$bterm getName]
+        lappend bare [$bterm getName]
     }
-    puts "port buffers put back: [llength $added] $added"
-    return $added
+    if {[llength $bare]} { error "inputs without a port buffer: [llength $bare] [lrange $bare 0 9]" }
+    puts "port buffers: every switching input has one"
 }

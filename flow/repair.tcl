@@ -35,7 +35,7 @@ proc repair_modes {label setup_margin hold_margin} {
         hold_repair $hold_margin
         puts "hold buffers at $label, $mode: [hold_buffer_count $before], [count_macro_input_buffers $before] on macro inputs"
     }
-    buffer_bare_inputs $::port_buffer_cell
+    check_port_buffers
     foreach {mode sdc} $::modes {
         read_mode $sdc
         report_corner_slack "$label, repaired, $mode"

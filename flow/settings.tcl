@@ -118,7 +118,6 @@ set scan_enable_fanout 24
 set place_density 0.60
 
 # repair
-set port_buffer_cell BUFx2_ASAP7_75t_L
 # Repair keeps 80 ps in hand, because the crossbar paths lost about 125 ps to wire between the
 # placement estimate and global routing in a routing trial.
 set setup_margin 80
