@@ -27,12 +27,16 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 
 source /opt/signoff/sdc.tcl
 
+# The chip may deliver any input up to 10 ps before the reference register's clock, as its share
+# of hold, so input hold is checked with that much in hand.
+set input_hold_share 10
+
 # lookup port, west edge
 set outside [at_mean_arrival core_clk]
 set lookup_inputs [get_ports {lookup_valid lookup_key[*]}]
 set lookup_outputs [get_ports {lookup_result_valid lookup_result_hit lookup_result_port[*]}]
 set_input_delay {*}$outside -max 340 $lookup_inputs
-set_input_delay {*}$outside -min 0 $lookup_inputs
+set_input_delay {*}$outside -min -$input_hold_share $lookup_inputs
 set_output_delay {*}$outside -max 340 $lookup_outputs
 set_output_delay {*}$outside -min 0 $lookup_outputs
 
@@ -40,7 +44,7 @@ set_output_delay {*}$outside -min 0 $lookup_outputs
 set learn_inputs [get_ports {learn_valid learn_key[*] learn_port[*]}]
 set learn_outputs [get_ports learn_ready]
 set_input_delay {*}$outside -max 380 $learn_inputs
-set_input_delay {*}$outside -min 0 $learn_inputs
+set_input_delay {*}$outside -min -$input_hold_share $learn_inputs
 set_output_delay {*}$outside -max 380 $learn_outputs
 set_output_delay {*}$outside -min 0 $learn_outputs
 
@@ -48,7 +52,7 @@ set_output_delay {*}$outside -min 0 $learn_outputs
 set stream_inputs [get_ports {stream_in*_valid stream_in*_data[*] stream_out_ready}]
 set stream_outputs [get_ports {stream_in*_ready stream_out_valid stream_out_data[*]}]
 set_input_delay {*}$outside -max 460 $stream_inputs
-set_input_delay {*}$outside -min 0 $stream_inputs
+set_input_delay {*}$outside -min -$input_hold_share $stream_inputs
 set_output_delay {*}$outside -max 460 $stream_outputs
 set_output_delay {*}$outside -min 0 $stream_outputs
 
@@ -56,7 +60,7 @@ set_output_delay {*}$outside -min 0 $stream_outputs
 set scan_inputs [get_ports {scan_en scan_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
 set scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
 set_input_delay {*}$outside -max 336 $scan_inputs
-set_input_delay {*}$outside -min 0 $scan_inputs
+set_input_delay {*}$outside -min -$input_hold_share $scan_inputs
 set_output_delay {*}$outside -max 336 $scan_outputs
 set_output_delay {*}$outside -min 0 $scan_outputs
 
@@ -65,13 +69,13 @@ set outside [at_mean_arrival reg_clk]
 set register_inputs [get_ports {reg_req reg_write reg_addr[*] reg_wdata[*]}]
 set register_outputs [get_ports {reg_ack reg_rdata[*]}]
 set_input_delay {*}$outside -max 1600 $register_inputs
-set_input_delay {*}$outside -min 0 $register_inputs
+set_input_delay {*}$outside -min -$input_hold_share $register_inputs
 set_output_delay {*}$outside -max 1600 $register_outputs
 set_output_delay {*}$outside -min 0 $register_outputs
 
 # scan chain 15 on reg_clk
 set_input_delay {*}$outside -max 1600 [get_ports {scan_in[15]}]
-set_input_delay {*}$outside -min 0 [get_ports {scan_in[15]}]
+set_input_delay {*}$outside -min -$input_hold_share [get_ports {scan_in[15]}]
 set_output_delay {*}$outside -max 1600 [get_ports {scan_out[15]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[15]}]
 

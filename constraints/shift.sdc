@@ -27,12 +27,16 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 
 source /opt/signoff/sdc.tcl
 
+# The chip may deliver any input up to 10 ps before the reference register's clock, as its share
+# of hold, so input hold is checked with that much in hand.
+set input_hold_share 10
+
 # core ports and chains 0 to 14, at 40% of the shift period
 set outside [at_mean_arrival core_clk]
 set core_inputs [get_ports {lookup_valid lookup_key[*] learn_valid learn_key[*] learn_port[*] stream_in*_valid stream_in*_data[*] stream_out_ready scan_en scan_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
 set core_outputs [get_ports {lookup_result_valid lookup_result_hit lookup_result_port[*] learn_ready stream_in*_ready stream_out_valid stream_out_data[*] scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
 set_input_delay {*}$outside -max 4000 $core_inputs
-set_input_delay {*}$outside -min 0 $core_inputs
+set_input_delay {*}$outside -min -$input_hold_share $core_inputs
 set_output_delay {*}$outside -max 4000 $core_outputs
 set_output_delay {*}$outside -min 0 $core_outputs
 
@@ -41,7 +45,7 @@ set outside [at_mean_arrival reg_clk]
 set register_inputs [get_ports {reg_req reg_write reg_addr[*] reg_wdata[*] scan_in[15]}]
 set register_outputs [get_ports {reg_ack reg_rdata[*] scan_out[15]}]
 set_input_delay {*}$outside -max 4000 $register_inputs
-set_input_delay {*}$outside -min 0 $register_inputs
+set_input_delay {*}$outside -min -$input_hold_share $register_inputs
 set_output_delay {*}$outside -max 4000 $register_outputs
 set_output_delay {*}$outside -min 0 $register_outputs
 
