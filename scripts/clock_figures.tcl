@@ -21,6 +21,7 @@ foreach mode [split $::env(MODES)] {
 }
 set faults {}
 set rows {}
+set ::net_rows {}
 set block [ord::get_db_block]
 
 proc pin_name {iterm} {
@@ -121,6 +122,13 @@ if {[info exists ::env(CLOCK_FAULT)] && $::env(CLOCK_FAULT) eq "logic_in_tree"} 
     [$gate findITerm Y] connect $net
 }
 
+# The register tree's root buffer swapped for a weak one, for the failing run of the net slew limit.
+if {[info exists ::env(CLOCK_FAULT)] && $::env(CLOCK_FAULT) eq "slow_clock_net"} {
+    set root [$block findInst clkbuf_0_core_clk]
+    if {$root eq "NULL"} { error "clock fault: clkbuf_0_core_clk not found" }
+    $root swapMaster [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+}
+
 set unannotated [unannotated_drivers]
 
 foreach {mode sdc} $modes {
@@ -197,6 +205,33 @@ foreach {mode sdc} $modes {
         }
         if {$worst ne ""} { add_row $clock "slew worst" [time_text [lindex $worst 0]] [lindex $worst 1] }
 
+        # every net of the network by its slowest load, the port's net included
+        set net_worst ""
+        foreach driver [concat [list {}] [dict get $network drivers]] {
+            set net [expr {$driver eq "" ? [$block findNet [get_full_name [lindex $ports 0]]] : [$driver getNet]}]
+            set slowest ""
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set pin [timing_pin $iterm]
+                set slew [expr {$pin eq "" ? "" : [get_property $pin slew_max]}]
+                if {![string is double -strict $slew] || abs($slew) > 1e20} continue
+                if {$slowest eq "" || $slew > [lindex $slowest 0]} { set slowest [list $slew [pin_name $iterm]] }
+            }
+            if {$slowest eq ""} {
+                lappend faults "$mode, $corner: $clock net [$net getName] has no measured load"
+                continue
+            }
+            lappend ::net_rows [format "%-7s %-5s %-8s %-50s %8s  %s" $corner $mode $clock [$net getName] \
+                [time_text [lindex $slowest 0]] [lindex $slowest 1]]
+            if {$net_worst eq "" || [lindex $slowest 0] > [lindex $net_worst 0]} { set net_worst [list {*}$slowest [$net getName]] }
+        }
+        if {$net_worst ne ""} {
+            add_row $clock "net slew worst" [time_text [lindex $net_worst 0]] [lindex $net_worst 2]
+            if {$corner eq "typical" && [lindex $net_worst 0] > $::env(CLOCK_SLEW_LIMIT)} {
+                lappend faults "$mode, $corner: $clock net [lindex $net_worst 2] slew [time_text [lindex $net_worst 0]] ps over the limit of $::env(CLOCK_SLEW_LIMIT) ps"
+            }
+        }
+
         # insertion delay at the flops, midway between early and late arrival
         set arrivals {}
         set missing {}
@@ -246,6 +281,11 @@ foreach {mode sdc} $modes {
         add_row $clock "macro offset max" [time_text [expr {$mean - [lindex $first 0]}]] [lindex $first 1]
     }
 }
+
+set net_file [open $::env(NET_FILE) w]
+puts $net_file [format "%-7s %-5s %-8s %-50s %8s  %s" corner mode clock net "slew ps" "slowest load"]
+foreach row $::net_rows { puts $net_file $row }
+close $net_file
 
 set table [join [concat [list [format "%-7s %-5s %-8s %-20s %10s  %s" corner mode clock item "value ps" where]] $rows] \n]
 set file [open $::env(OUT_FILE) w]

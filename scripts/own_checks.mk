@@ -183,6 +183,8 @@ CLOCK_SHIFT_SDC ?= $(PORT_SHIFT_SDC)
 CLOCK_CORNERS ?= slow typical fast
 CLOCK_MODES ?= func shift
 CLOCK_FAULT ?=
+# sign-off's limit on clock-pin slew at the typical corner, held here for every net of the clock network
+CLOCK_SLEW_LIMIT ?= 60
 
 .PHONY: clock-figures clock-figures-bad
 clock-figures clock-figures-bad: THREADS = $(OWN_THREADS)
@@ -193,15 +195,17 @@ clock-figures:
 	@for file in arles_l2t.odb arles_l2t.spef; do \
 	  test -f $(CLOCK_STAGE)/$$file || { echo "clock-figures: $(CLOCK_STAGE)/$$file not found"; exit 1; }; done
 	@mkdir -p $(CLOCK_OUT_DIR)
-	@failed=0; start=1; table=$(CLOCK_OUT_DIR)/clock_figures.txt; rm -f $$table; \
+	@failed=0; start=1; table=$(CLOCK_OUT_DIR)/clock_figures.txt; nets=$(CLOCK_OUT_DIR)/clock_net_slews.txt; rm -f $$table $$nets; \
 	for corner in $(CLOCK_CORNERS); do for mode in $(CLOCK_MODES); do \
 	  name=clock_figures_$${corner}_$$mode; rm -f $(CLOCK_OUT_DIR)/$$name.txt; \
 	  cd $(OWN_ROOT) && FLOW_DIR=$(OWN_ROOT)/flow PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) STAGE_DIR=$(CLOCK_STAGE) \
 	    CORNER=$$corner MODES=$$mode FUNC_SDC=$(CLOCK_FUNC_SDC) SHIFT_SDC=$(CLOCK_SHIFT_SDC) \
-	    OUT_FILE=$(CLOCK_OUT_DIR)/$$name.txt CLOCK_FAULT=$(CLOCK_FAULT) \
+	    OUT_FILE=$(CLOCK_OUT_DIR)/$$name.txt NET_FILE=$(CLOCK_OUT_DIR)/$$name.nets.txt CLOCK_FAULT=$(CLOCK_FAULT) \
+	    CLOCK_SLEW_LIMIT=$(CLOCK_SLEW_LIMIT) \
 	    timeout $(OWN_TIMEOUT) $(PNR_RUN) $(OWN_ROOT)/scripts/clock_figures.tcl > $(CLOCK_OUT_DIR)/$$name.log 2>&1 || failed=1; \
 	  if [ -f $(CLOCK_OUT_DIR)/$$name.txt ]; then \
-	    tail -n +$$start $(CLOCK_OUT_DIR)/$$name.txt >> $$table; start=2; \
+	    tail -n +$$start $(CLOCK_OUT_DIR)/$$name.txt >> $$table; \
+	    if [ -f $(CLOCK_OUT_DIR)/$$name.nets.txt ]; then tail -n +$$start $(CLOCK_OUT_DIR)/$$name.nets.txt >> $$nets; fi; start=2; \
 	  else echo "ERROR $$corner $$mode: no table, see $(CLOCK_OUT_DIR)/$$name.log" >> $$table; \
 	    tail -n 5 $(CLOCK_OUT_DIR)/$$name.log; fi; \
 	done; done; cat $$table; \
@@ -209,13 +213,14 @@ clock-figures:
 
 # each fault must fail the report: a stage without its parasitics or with them cut short, a mode
 # without core_clk, one with no clock but core_clk, core_clk as a virtual clock, a derate on no
-# cell, and an AND gate in a branch of the core_clk tree
-CLOCK_BAD_FAULTS := no_spef short_spef no_core_clk only_core_clk virtual_core_clk unmatched_cells logic_in_tree
+# cell, an AND gate in a branch of the core_clk tree, and a weak root buffer whose net breaks the
+# slew limit at the typical corner
+CLOCK_BAD_FAULTS := no_spef short_spef no_core_clk only_core_clk virtual_core_clk unmatched_cells logic_in_tree slow_clock_net
 
 clock-figures-bad:
 	@failed=0; dir=$(CLOCK_OUT_DIR)/bad; mkdir -p $$dir; \
 	for fault in $(CLOCK_BAD_FAULTS); do \
-	  stage=$(CLOCK_STAGE); func_sdc=$(CLOCK_FUNC_SDC); shift_sdc=$(CLOCK_SHIFT_SDC); injected=; mkdir -p $$dir/$$fault; \
+	  stage=$(CLOCK_STAGE); func_sdc=$(CLOCK_FUNC_SDC); shift_sdc=$(CLOCK_SHIFT_SDC); injected=; corners=slow; mkdir -p $$dir/$$fault; \
 	  case $$fault in \
 	    no_spef) stage=$$dir/$$fault/stage; mkdir -p $$stage; ln -sfn $(CLOCK_STAGE)/arles_l2t.odb $$stage/arles_l2t.odb ;; \
 	    short_spef) stage=$$dir/$$fault/stage; mkdir -p $$stage; ln -sfn $(CLOCK_STAGE)/arles_l2t.odb $$stage/arles_l2t.odb; \
@@ -225,11 +230,12 @@ clock-figures-bad:
 	    virtual_core_clk) func_sdc=$$dir/$$fault/func.sdc; sed 's/^\(create_clock -name core_clk -period [0-9]*\) .*/\1/' $(CLOCK_FUNC_SDC) > $$func_sdc ;; \
 	    unmatched_cells) func_sdc=$$dir/$$fault/func.sdc; sed 's|get_lib_cells {[^}]*}|get_lib_cells */fakeram_missing|' $(CLOCK_FUNC_SDC) > $$func_sdc ;; \
 	    logic_in_tree) injected=$$fault ;; \
+	    slow_clock_net) injected=$$fault; corners=typical ;; \
 	  esac; \
 	  if cmp -s $(CLOCK_FUNC_SDC) $$func_sdc && cmp -s $(CLOCK_SHIFT_SDC) $$shift_sdc && [ $$stage = $(CLOCK_STAGE) ] && [ -z "$$injected" ]; then \
 	    echo "$$fault: the inputs did not change"; failed=1; continue; fi; \
 	  if $(MAKE) --no-print-directory -f $(OWN_ROOT)/scripts/own_checks.mk clock-figures CLOCK_STAGE=$$stage \
-	       CLOCK_FUNC_SDC=$$func_sdc CLOCK_SHIFT_SDC=$$shift_sdc CLOCK_CORNERS=slow CLOCK_FAULT=$$injected OUT_DIR=$$dir/$$fault > $$dir/$$fault.log 2>&1; then \
+	       CLOCK_FUNC_SDC=$$func_sdc CLOCK_SHIFT_SDC=$$shift_sdc CLOCK_CORNERS=$$corners CLOCK_FAULT=$$injected OUT_DIR=$$dir/$$fault > $$dir/$$fault.log 2>&1; then \
 	    echo "NOT CAUGHT $$fault"; failed=1; \
 	  else echo "caught $$fault"; grep -E '^ERROR|not found' $$dir/$$fault.log | head -4 | sed 's/^/    /'; fi; \
 	done; exit $$failed
