@@ -69,7 +69,7 @@ $(FLOOR_OUT): $(FLOW_BUILD)/floorplan/inputs.sha
 	$(call run_stage,floorplan,NETLIST=$(SYNTH_OUT) SDC_FILE=$(SDC_FUNC) STAGE_DIR=$(@D) $(PNR_RUN) $(FLOW_DIR)/floorplan.tcl)
 
 $(FLOW_BUILD)/place/inputs.sha: $(FLOOR_OUT) $(SDC_FUNC) $(FLOW_SCRIPTS) $(FLOW_HOOKS) \
-		$(addprefix $(FLOW_DIR)/,place.tcl scan_stitch.tcl scan_lib.tcl) FORCE
+		$(addprefix $(FLOW_DIR)/,place.tcl spares.tcl scan_stitch.tcl scan_lib.tcl) FORCE
 	$(call write_stamp,)
 
 $(PLACE_OUT): $(FLOW_BUILD)/place/inputs.sha

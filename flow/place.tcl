@@ -16,6 +16,9 @@ buffer_ports
 
 global_placement -timing_driven -density $place_density
 
+# spare cells, fixed before legalisation so that the logic makes way for them
+source $::env(FLOW_DIR)/spares.tcl
+
 # legal places, so that the keep-out and the rails can be checked
 detailed_placement
 check_placement

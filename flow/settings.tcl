@@ -117,6 +117,50 @@ set scan_enable_fanout 24
 # placement
 set place_density 0.60
 
+# spares
+# Every cluster holds one cell of each kind. The mux stands in as AO22 with one of the inverters on
+# its select, because the kit has no 2:1 mux. The tie-high cell holds the inputs of the NAND and AND,
+# so that either gate serves as an inverter or buffer once one input is taken, and the tie-low cell
+# holds the rest. Spare flops take core_clk from the start, so that they are sinks of the clock tree.
+set spare_prefix spare
+set spare_kinds {
+    inv INVx2_ASAP7_75t_L
+    buf BUFx4_ASAP7_75t_L
+    nand2 NAND2x1_ASAP7_75t_L
+    nor2 NOR2x1_ASAP7_75t_L
+    and2 AND2x2_ASAP7_75t_L
+    or2 OR2x2_ASAP7_75t_L
+    xor2 XOR2x2_ASAP7_75t_L
+    aoi21 AOI21x1_ASAP7_75t_L
+    oai21 OAI21x1_ASAP7_75t_L
+    aoi22 AOI22x1_ASAP7_75t_L
+    ao22 AO22x1_ASAP7_75t_L
+    dff DFFHQNx1_ASAP7_75t_L
+}
+set spare_tie_cells {tiehi TIEHIx1_ASAP7_75t_L tielo TIELOx1_ASAP7_75t_L}
+set spare_tie_high_kinds {nand2 and2}
+set spare_clock_port core_clk
+set spare_cluster_width 3.2
+# every logic cell must lie this near a cluster (um)
+set spare_reach 30.0
+# Cluster centres (x y, um): two along each bank channel at a quarter and three quarters of the macro
+# height, two columns in the spine clear of the keep-out and corridor, one in the mid-channel between
+# each two channels, and the learn engine's pair channel and age channels.
+set spare_clusters {
+    west {{11 65} {11 115} {11 165}}
+    bank0 {{48.38 120} {48.38 162}}
+    bank1 {{100.82 120} {100.82 162}}
+    bank2 {{48.38 26} {48.38 68}}
+    bank3 {{100.82 26} {100.82 68}}
+    bank4 {{203.38 120} {203.38 162}}
+    bank5 {{255.82 120} {255.82 162}}
+    bank6 {{203.38 26} {203.38 68}}
+    bank7 {{255.82 26} {255.82 68}}
+    spine {{137 22} {166 22} {137 64} {166 64} {134 94} {168 94} {137 125} {166 125} {137 167} {166 167}}
+    mid {{74.6 94.6} {227 94.6} {279 94.6}}
+    learn {{308.38 26} {308.38 68} {342.3 64} {326 94.6} {308.38 120} {342.3 125} {308.38 162}}
+}
+
 # repair
 set port_buffer_cell BUFx2_ASAP7_75t_L
 # Repair keeps 80 ps in hand, because the crossbar paths lost about 125 ps to wire between the
