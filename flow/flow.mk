@@ -30,7 +30,7 @@ ROUTE_OUT := $(FLOW_BUILD)/route/$(DESIGN_TOP).odb
 ECO_OUT := $(FLOW_BUILD)/eco/$(DESIGN_TOP).odb
 GDS_OUT := $(FLOW_BUILD)/final/$(DESIGN_TOP).gds
 
-.PHONY: synth floorplan place dplace cts route eco final signoff signoff-slack read-slack congestion check-clock check-clock-bad equiv early check-floorplan check-floorplan-bad flow-checks-bad layout-picture flow-ci flow-clean FORCE
+.PHONY: synth floorplan place dplace cts route eco final signoff signoff-slack read-slack congestion check-clock check-clock-bad equiv early check-floorplan check-floorplan-bad check-spares check-spares-bad flow-checks-bad layout-picture flow-ci flow-clean FORCE
 synth: $(SYNTH_OUT)
 floorplan: $(FLOOR_OUT)
 place: $(PLACE_OUT)
@@ -131,6 +131,7 @@ SIGNOFF_BUILD = $(patsubst $(FLOW_ROOT)/%,%,$(FLOW_BUILD))
 SIGNOFF_FLAGS ?=
 signoff: final
 	$(MAKE) -f $(FLOW_DIR)/flow.mk check-floorplan CHECK_STAGE=eco
+	$(MAKE) -f $(FLOW_DIR)/flow.mk check-spares CHECK_STAGE=eco
 	$(MAKE) -f $(FLOW_DIR)/flow.mk equiv EQUIV_STAGE=eco
 	@missing=""; for check in $(PROJECT_CHECKS); do \
 	    if $(MAKE) -C $(FLOW_ROOT) -n $$check > /dev/null 2>&1; then \
@@ -191,6 +192,24 @@ check-floorplan: $(FLOW_BUILD)/$(CHECK_STAGE)/$(DESIGN_TOP).odb
 check-floorplan-bad: $(FLOW_BUILD)/$(CHECK_STAGE)/$(DESIGN_TOP).odb
 	python3 $(FLOW_ROOT)/scripts/check_floorplan.py --def $(FLOW_BUILD)/$(CHECK_STAGE)/$(DESIGN_TOP).def \
 		--settings $(FLOW_DIR)/settings.tcl --platform $(PLATFORM_DIR) --expect-failures
+
+# spare cells on a layout against the record of their insertion, after the clock tree
+SPARE_DEF ?= $(FLOW_BUILD)/$(CHECK_STAGE)/$(DESIGN_TOP).def
+SPARE_RECORD := $(FLOW_BUILD)/place/spares.tsv
+check-spares: $(FLOW_BUILD)/$(CHECK_STAGE)/$(DESIGN_TOP).odb
+	python3 $(FLOW_ROOT)/scripts/check_spares.py --def $(SPARE_DEF) --record $(SPARE_RECORD) \
+		--settings $(FLOW_DIR)/settings.tcl --platform $(PLATFORM_DIR)
+
+# the layout with one cluster taken out must fail the check
+SPARE_DROPPED ?= spare_mid_2_
+check-spares-bad: $(FLOW_BUILD)/$(CHECK_STAGE)/$(DESIGN_TOP).odb
+	@mkdir -p $(FLOW_BUILD)/bad
+	sed -E -e '/^ *- $(SPARE_DROPPED)[a-z0-9]+ [A-Za-z0-9_]+ \+/d' -e 's/\( $(SPARE_DROPPED)[a-z0-9]+ [A-Z0-9]+ \) ?//g' \
+		$(SPARE_DEF) > $(FLOW_BUILD)/bad/spares_dropped.def
+	@if python3 $(FLOW_ROOT)/scripts/check_spares.py --def $(FLOW_BUILD)/bad/spares_dropped.def --record $(SPARE_RECORD) \
+	    --settings $(FLOW_DIR)/settings.tcl --platform $(PLATFORM_DIR); then \
+	    echo "spare check passed a layout without $(SPARE_DROPPED)*"; exit 1; \
+	else echo "spare check failed on the layout without $(SPARE_DROPPED)*, as it must"; fi
 
 # each bad input must stop global placement with its own message
 FLOW_BAD := $(FLOW_DIR)/bad

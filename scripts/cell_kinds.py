@@ -258,6 +258,7 @@ def parse_netlist(arguments):
 
 REPAIR_BUFFER = re.compile(r"(rebuffer|split|wire|load_slew|max_cap|max_length|fanout|buffer)\d+$")
 SYNTHESIZED = re.compile(r"_\d+_$")
+SPARE = re.compile(r"spare_[a-z]+\d*_\d+_[a-z0-9]+")
 
 
 def cell_kind(name, cell, blocks):
@@ -265,6 +266,9 @@ def cell_kind(name, cell, blocks):
         return "macros"
     if re.match(r"(TAPCELL|FILLER|DECAP)", cell):
         return "taps, fill and decap"
+    # spare cells and their ties stand apart from the functional count
+    if SPARE.fullmatch(name):
+        return "spares"
     if re.fullmatch(r"hold\d+", name):
         return "hold buffers"
     if name.startswith("clkbuf_") or re.fullmatch(r"register_clock_delay_\d+", name) or name == "macro_clock_root_buffer":
@@ -292,7 +296,7 @@ def kinds_table(stages, blocks):
     counts = {stage: Counter(cell_kind(name, cell, blocks) for name, (cell, _) in netlist[0].items())
               for stage, netlist in stages.items()}
     others = sorted({kind for counter in counts.values() for kind in counter
-                     if kind not in FUNCTIONAL_ORDER + ["macros", "taps, fill and decap"]})
+                     if kind not in FUNCTIONAL_ORDER + ["spares", "macros", "taps, fill and decap"]})
     rows = FUNCTIONAL_ORDER + others
     names = list(stages)
     lines = [f"{'kind':<28}" + "".join(f"{stage:>10}" for stage in names)]
@@ -300,7 +304,7 @@ def kinds_table(stages, blocks):
         lines.append(f"{kind:<28}" + "".join(f"{counts[stage][kind]:>10}" for stage in names))
     totals = {stage: sum(counts[stage][kind] for kind in rows) for stage in names}
     lines.append(f"{'functional cells':<28}" + "".join(f"{totals[stage]:>10}" for stage in names))
-    for kind in ("macros", "taps, fill and decap"):
+    for kind in ("spares", "macros", "taps, fill and decap"):
         lines.append(f"{kind:<28}" + "".join(f"{counts[stage][kind]:>10}" for stage in names))
     final = names[-1]
     lines.append("")

@@ -15,7 +15,7 @@ SETTINGS = [
     "die_width", "die_height", "core_width", "core_height", "margin_x", "margin_y", "target_utilization",
     "utilization_band", "keepout_size", "keepout_center_x", "keepout_center_y", "keepout_layers",
     "pair_channel_least", "macro_orient_north", "macro_orient_south", "north_spans", "signal_layers",
-    "scan_core_chains", "scan_register_chain", "corridor_width", "corridor_layers",
+    "scan_core_chains", "scan_register_chain", "corridor_width", "corridor_layers", "spare_prefix",
 ]
 
 
@@ -552,7 +552,8 @@ class Checker:
                       if "SI" in self.masters.get(component["master"], {"pins": {}})["pins"]}
         other_flops = [name for name, component in components.items()
                        if "CLK" in self.masters.get(component["master"], {"pins": {}})["pins"]
-                       and name not in scan_flops and not component["master"].startswith(("ICG", "DFFASRHQN"))]
+                       and name not in scan_flops and not component["master"].startswith(("ICG", "DFFASRHQN"))
+                       and not name.startswith(f"{self.settings['spare_prefix'][0]}_")]
         for name in other_flops[:10]:
             self.fault("chains", f"{name} ({components[name]['master']}) has no scan twin")
         chained, lengths = set(), {}

@@ -1,0 +1,302 @@
+#!/usr/bin/env python3
+import argparse
+import csv
+import math
+import re
+import subprocess
+import sys
+from collections import Counter, defaultdict
+
+from check_floorplan import DEF_ORIENT, PASS_THROUGH, PHYSICAL, Fault, read_lefs, tcl_list
+
+SETTINGS = ["spare_prefix", "spare_kinds", "spare_tie_cells", "spare_tie_high_kinds", "spare_clusters", "spare_reach"]
+
+
+def read_settings(path, platform):
+    names = " ".join(SETTINGS)
+    script = (f"set ::env(PLATFORM_DIR) {{{platform}}}\nsource {{{path}}}\n"
+              f"foreach name {{{names}}} {{ puts \"$name\\t[string map [list \\n {{ }}] [set $name]]\" }}\n")
+    result = subprocess.run(["tclsh"], input=script, capture_output=True, text=True)
+    if result.returncode:
+        raise Fault(f"settings could not be read: {result.stderr.strip()}")
+    values = dict(line.split("\t", 1) for line in result.stdout.splitlines())
+    missing = [name for name in SETTINGS if name not in values]
+    if missing:
+        raise Fault(f"settings lack {', '.join(missing)}")
+    pairs = lambda text: dict(zip(tcl_list(text)[::2], tcl_list(text)[1::2]))
+    clusters = {region: [tuple(float(value) for value in tcl_list(centre)) for centre in tcl_list(centres)]
+                for region, centres in pairs(values["spare_clusters"]).items()}
+    return {
+        "prefix": values["spare_prefix"].strip(),
+        "kinds": pairs(values["spare_kinds"]),
+        "ties": pairs(values["spare_tie_cells"]),
+        "tie_high": set(tcl_list(values["spare_tie_high_kinds"])),
+        "clusters": clusters,
+        "reach": float(values["spare_reach"]),
+    }
+
+
+def read_def(path):
+    design = {"components": {}, "nets": {}, "pins": set()}
+    section, net, connecting = None, None, False
+    with open(path) as handle:
+        for raw in handle:
+            line = raw.strip()
+            if not line:
+                continue
+            if line.startswith("UNITS"):
+                design["dbu"] = float(line.split()[3])
+            elif line.startswith(("COMPONENTS", "NETS", "PINS")) and line.endswith(";") and section is None:
+                section = line.split()[0]
+            elif line.startswith("END ") and section and line == f"END {section}":
+                section = None
+            elif section == "COMPONENTS" and line.startswith("- "):
+                match = re.match(r"- (\S+) (\S+)\s.*\+ (PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \) (\w+)", line)
+                if not match:
+                    raise Fault(f"unparsed component line: {line[:80]}")
+                name, master, status, x, y, orient = match.groups()
+                design["components"][name.replace("\\", "")] = {
+                    "master": master, "status": status, "at": (int(x), int(y)), "orient": DEF_ORIENT[orient]}
+            elif section == "PINS" and line.startswith("- "):
+                design["pins"].add(line.split()[1])
+            elif section == "NETS":
+                if line.startswith("- "):
+                    net = line.split()[1].replace("\\", "")
+                    design["nets"][net] = []
+                    connecting = True
+                    line = line.split(None, 2)[2] if len(line.split()) > 2 else ""
+                if line.startswith("+"):
+                    connecting = False
+                if connecting and net is not None:
+                    head = line.split(" + ", 1)[0]
+                    design["nets"][net] += [(inst.replace("\\", ""), pin) for inst, pin in re.findall(r"\( (\S+) (\S+) \)", head)]
+                    if " + " in line or line.endswith(";"):
+                        connecting = False
+    for key in ("dbu",):
+        if key not in design:
+            raise Fault(f"{path}: no {key}")
+    if not design["components"] or not design["nets"]:
+        raise Fault(f"{path}: no components or no nets")
+    return design
+
+
+def read_record(path):
+    with open(path) as handle:
+        rows = list(csv.DictReader(handle, delimiter="\t"))
+    if not rows or set(rows[0]) != {"name", "master", "x", "y", "orient", "inputs"}:
+        raise Fault(f"{path}: not an insertion record")
+    return {row["name"]: row for row in rows}
+
+
+class Checker:
+    def __init__(self, design, settings, masters, record):
+        self.design, self.settings, self.masters, self.record = design, settings, masters, record
+        self.dbu = design["dbu"]
+        self.faults = []
+        self.pattern = re.compile(rf"^{re.escape(settings['prefix'])}_([a-z]+\d*)_(\d+)_([a-z0-9]+)$")
+        self.pins_of = defaultdict(dict)
+        for net, connections in design["nets"].items():
+            for inst, pin in connections:
+                self.pins_of[inst][pin] = net
+
+    def fault(self, text):
+        self.faults.append(text)
+
+    def box(self, name):
+        component = self.design["components"][name]
+        master = self.masters.get(component["master"])
+        if master is None:
+            raise Fault(f"no LEF for {component['master']}")
+        width, height = master["size"]
+        x, y = component["at"]
+        return [x / self.dbu, y / self.dbu, x / self.dbu + width, y / self.dbu + height]
+
+    def spares(self):
+        found = {}
+        for name in self.design["components"]:
+            if name.startswith(self.settings["prefix"] + "_"):
+                match = self.pattern.match(name)
+                if not match:
+                    self.fault(f"{name} carries the spare prefix but not the naming")
+                    continue
+                found[name] = (match.group(1), int(match.group(2)), match.group(3))
+        return found
+
+    def regions(self):
+        macros = {name: self.box(name) for name, component in self.design["components"].items()
+                  if self.masters.get(component["master"], {}).get("block")}
+        if len(macros) != 22:
+            raise Fault(f"{len(macros)} macros, not 22")
+        pairs = defaultdict(list)
+        for name, box in macros.items():
+            match = re.search(r"gen_bank\[(\d+)\]", name)
+            if match:
+                pairs[f"bank{match.group(1)}"].append(box)
+            elif re.search(r"pair\d", name):
+                pairs["learn"].append(box)
+        regions = {}
+        for bank in range(8):
+            boxes = sorted(pairs[f"bank{bank}"])
+            if len(boxes) != 2:
+                raise Fault(f"bank {bank} has {len(boxes)} macros")
+            regions[f"bank{bank}"] = [boxes[0][2], boxes[0][1], boxes[1][0], boxes[0][3]]
+        south_top = max(box[3] for box in macros.values() if box[1] < 50)
+        north_bottom = min(box[1] for box in macros.values() if box[1] > 50)
+        west_end = min(box[0] for box in macros.values())
+        learn_start = min(box[0] for box in pairs["learn"])
+        spine_start = max(box[2] for box in macros.values() if box[2] < 150)
+        spine_end = min(box[0] for box in macros.values() if box[0] > 150)
+        regions["west"] = [0, 0, west_end, 1e9]
+        regions["spine"] = [spine_start, 0, spine_end, 1e9]
+        regions["learn"] = [learn_start, 0, 1e9, 1e9]
+        regions["mid"] = [west_end, south_top, learn_start, north_bottom]
+        return regions
+
+    def run(self):
+        spares = self.spares()
+        settings = self.settings
+        kinds = dict(settings["kinds"], **settings["ties"])
+        regions = self.regions()
+
+        # count by region and kind
+        counts = defaultdict(Counter)
+        clusters = defaultdict(list)
+        for name, (region, index, kind) in spares.items():
+            counts[region][kind] += 1
+            clusters[(region, index)].append(name)
+        for region, centres in settings["clusters"].items():
+            for kind in kinds:
+                if counts[region][kind] != len(centres):
+                    self.fault(f"{region} holds {counts[region][kind]} spare {kind}, not {len(centres)}")
+            for index in range(1, len(centres) + 1):
+                members = {spares[name][2] for name in clusters.get((region, index), [])}
+                if members != set(kinds):
+                    self.fault(f"cluster {region} {index} lacks {', '.join(sorted(set(kinds) - members)) or 'nothing'}")
+        for region in counts:
+            if region not in settings["clusters"]:
+                self.fault(f"spares in {region}, which the settings do not name")
+        for name, (region, index, kind) in spares.items():
+            master = self.design["components"][name]["master"]
+            if kinds.get(kind) != master:
+                self.fault(f"{name} is {master}, not {kinds.get(kind)}")
+
+        # unchanged since insertion
+        for name, row in self.record.items():
+            component = self.design["components"].get(name)
+            if component is None:
+                self.fault(f"{name} of the insertion record is gone")
+                continue
+            now = (component["master"], component["at"], component["orient"])
+            then = (row["master"], (int(row["x"]), int(row["y"])), row["orient"])
+            if now != then:
+                self.fault(f"{name} was {then} when inserted and is {now}")
+            for item in filter(None, row["inputs"].split(",")):
+                pin, net = item.split()
+                if pin != "CLK" and self.pins_of.get(name, {}).get(pin) != net:
+                    self.fault(f"{name}/{pin} was on {net} when inserted and is on {self.pins_of.get(name, {}).get(pin)}")
+            if component["status"] != "FIXED":
+                self.fault(f"{name} is {component['status']}, not FIXED")
+        for name in spares:
+            if name not in self.record:
+                self.fault(f"{name} is not in the insertion record")
+
+        # ties, open outputs and the clock
+        directions = lambda name: self.masters[self.design["components"][name]["master"]]["pins"]
+        for (region, index), members in clusters.items():
+            ties = {spares[name][2]: name for name in members if spares[name][2] in settings["ties"]}
+            for name in members:
+                kind = spares[name][2]
+                pins = self.pins_of.get(name, {})
+                for pin, direction in directions(name).items():
+                    if pin in ("VDD", "VSS"):
+                        continue
+                    net = pins.get(pin)
+                    if direction == "OUTPUT":
+                        if kind in settings["ties"]:
+                            others = [inst for inst, _ in self.design["nets"].get(net, []) if inst != name]
+                            if not others or any(inst not in members for inst in others):
+                                self.fault(f"{name}/{pin} does not hold its own cluster's inputs alone")
+                        elif net is not None and len(self.design["nets"][net]) > 1:
+                            self.fault(f"{name}/{pin} drives {net}")
+                    elif pin == "CLK":
+                        self.clock_pin(name, net)
+                    else:
+                        tie = ties.get("tiehi" if kind in settings["tie_high"] else "tielo")
+                        driver = [inst for inst, _ in self.design["nets"].get(net, []) if inst == tie]
+                        if net is None or not driver:
+                            self.fault(f"{name}/{pin} is not held by its cluster's {'tie-high' if kind in settings['tie_high'] else 'tie-low'} cell")
+                if "SI" in directions(name):
+                    self.fault(f"{name} is a scan flop")
+
+        # regions and reach
+        boxes = {}
+        for key, members in clusters.items():
+            cells = [self.box(name) for name in members]
+            boxes[key] = [min(b[0] for b in cells), min(b[1] for b in cells), max(b[2] for b in cells), max(b[3] for b in cells)]
+            region = regions.get(key[0])
+            box = boxes[key]
+            if region is None or not (region[0] <= box[0] and box[2] <= region[2] and region[1] <= box[1] and box[3] <= region[3]):
+                self.fault(f"cluster {key[0]} {key[1]} at {box[0]:.1f} {box[1]:.1f} lies outside its region")
+        worst = (0.0, None)
+        logic = 0
+        for name, component in self.design["components"].items():
+            master = self.masters.get(component["master"])
+            if name in spares or master is None or master["block"] or PHYSICAL.match(component["master"]):
+                continue
+            logic += 1
+            cell = self.box(name)
+            x, y = (cell[0] + cell[2]) / 2, (cell[1] + cell[3]) / 2
+            distance = min(math.hypot(max(b[0] - x, 0, x - b[2]), max(b[1] - y, 0, y - b[3])) for b in boxes.values()) if boxes else math.inf
+            if distance > worst[0]:
+                worst = (distance, name)
+        if worst[0] > settings["reach"]:
+            self.fault(f"{worst[1]} lies {worst[0]:.1f} um from the nearest spare cluster, over {settings['reach']} um")
+        return counts, worst, logic, len(boxes)
+
+    def clock_pin(self, name, net):
+        drivers = [(inst, self.design["components"][inst]["master"]) for inst, pin in self.design["nets"].get(net, [])
+                   if inst in self.design["components"]
+                   and self.masters[self.design["components"][inst]["master"]]["pins"].get(pin) == "OUTPUT"]
+        if len(drivers) != 1 or not PASS_THROUGH.match(drivers[0][1]):
+            self.fault(f"{name}/CLK is on {net}, which no buffer of the clock tree drives")
+
+
+def main():
+    parser = argparse.ArgumentParser(description="spare cells of the layout against their settings and insertion record")
+    parser.add_argument("--def", dest="def_path", required=True)
+    parser.add_argument("--record", required=True)
+    parser.add_argument("--settings", required=True)
+    parser.add_argument("--platform", required=True)
+    arguments = parser.parse_args()
+    try:
+        settings = read_settings(arguments.settings, arguments.platform)
+        masters, _ = read_lefs(arguments.platform)
+        design = read_def(arguments.def_path)
+        record = read_record(arguments.record)
+        checker = Checker(design, settings, masters, record)
+        counts, worst, logic, clusters = checker.run()
+    except (Fault, OSError, KeyError, ValueError) as error:
+        print(f"spares: FAIL, {error}")
+        return 1
+
+    kinds = list(settings["ties"]) + list(settings["kinds"])
+    print(f"{'region':<8}{'clusters':>9}" + "".join(f"{kind:>7}" for kind in kinds) + f"{'cells':>7}")
+    for region, centres in settings["clusters"].items():
+        print(f"{region:<8}{len(centres):>9}" + "".join(f"{counts[region][kind]:>7}" for kind in kinds)
+              + f"{sum(counts[region].values()):>7}")
+    total = Counter()
+    for counter in counts.values():
+        total.update(counter)
+    print(f"{'all':<8}{clusters:>9}" + "".join(f"{total[kind]:>7}" for kind in kinds) + f"{sum(total.values()):>7}")
+    print(f"reach: {worst[0]:.1f} um from the farthest of {logic} logic cells ({worst[1]}) to its nearest cluster, "
+          f"limit {settings['reach']} um")
+    for fault in checker.faults[:40]:
+        print(f"spare fault: {fault}")
+    if len(checker.faults) > 40:
+        print(f"spare fault: {len(checker.faults) - 40} more")
+    print(f"spares: {'FAIL' if checker.faults else 'PASS'} on {arguments.def_path}")
+    return 1 if checker.faults else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
