@@ -15,7 +15,7 @@ run_hook cts_start
 # register tree, with the macros off the clock net
 detach_macro_clocks $macro_clock_pin
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
-    -max_skew $clock_max_skew -max_slew $clock_max_slew -distance_between_buffers $clock_buffer_distance
+    -max_skew $clock_max_skew -max_slew $clock_max_slew -distance_between_buffers $register_tree_buffer_distance
 set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
 
@@ -29,8 +29,7 @@ if {$macro_clock_branch eq "root"} {
     set macro_net [split_macro_clock $macro_clock_pin core_clk $macro_clock_root_buffer $macro_clock_trunk_buffer \
         $macro_clock_trunk_points $macro_clock_trunk_rule]
     clock_tree_synthesis -clk_nets $macro_net -buf_list $clock_buffers \
-        -max_skew $clock_max_skew -max_slew $clock_max_slew -distance_between_buffers $clock_buffer_distance \
-        -no_tree_balance -no_timing
+        -max_skew $clock_max_skew -max_slew $clock_max_slew -no_tree_balance -no_timing
     set_propagated_clock [all_clocks]
     delay_register_tree core_clk macro_clock_root_buffer $macro_clock_delay_buffer $macro_clock_delay_slow_buffer fast \
         [expr {$macro_clock_fast_offset - $macro_clock_route_shift}]
