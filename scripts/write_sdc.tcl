@@ -43,10 +43,11 @@ foreach entry $entries {
         dict set references $name [list $clock $pin]
         continue
     }
-    if {[regexp {^(set_input_delay|set_output_delay)\s+\{\*\}\$(\w+)\s+(-max|-min)\s+(\S+)\s+(.+)$} $text -> command name side budget ports]} {
+    if {[regexp {^(set_input_delay|set_output_delay)\s+\{\*\}\$(\w+)\s+(?:(-clock_fall)\s+)?(-max|-min)\s+(\S+)\s+(.+)$} $text -> command name fall side budget ports]} {
         if {![dict exists $references $name]} { error "line $line: \$$name is no clock reference" }
+        if {$fall ne "" && $command ne "set_input_delay"} { error "line $line: only input delays may count from the falling edge" }
         uplevel #0 $text
-        dict set delays $line [list $command $side $budget $ports {*}[dict get $references $name]]
+        dict set delays $line [list $command $fall $side $budget $ports {*}[dict get $references $name]]
         continue
     }
     if {[regexp {at_mean_arrival|mean_clock_arrival|reference_pin|\{\*\}} $text]} {
@@ -57,13 +58,15 @@ foreach entry $entries {
 if {![dict size $delays]} { error "$source_path has no port delay against a clock reference" }
 set_propagated_clock [all_clocks]
 
-# early and late arrival of the clock's rising edge at the reference pin
-proc reference_arrival {pin clock} {
+# early and late arrival of the clock's rising or falling edge at the reference pin, after the edge
+proc reference_arrival {pin clock {fall ""}} {
     with_output_to_variable text { report_arrival -digits 6 $pin }
-    if {![regexp "\\($clock \\^\\) r (\[-0-9.e\]+):(\[-0-9.e\]+)" $text -> early late]} {
-        error "no arrival of $clock at [get_full_name $pin]: $text"
+    set pattern [expr {$fall eq "" ? "\\($clock \\^\\) r " : "\\($clock v\\) r \\S+ f "}]
+    if {![regexp "$pattern\(\[-0-9.e\]+\):\(\[-0-9.e\]+\)" $text -> early late]} {
+        error "no arrival of $clock [expr {$fall eq "" ? "rising" : "falling"}] at [get_full_name $pin]: $text"
     }
-    return [list $early $late]
+    set edge [sta::time_sta_ui [lindex [[lindex [get_clocks $clock] 0] waveform] [expr {$fall eq "" ? 0 : 1}]]]
+    return [list [expr {$early - $edge}] [expr {$late - $edge}]]
 }
 
 # common clock path credit of the worst path to an output
@@ -81,13 +84,13 @@ proc output_credit {port side clock} {
 # negative for hold), so that credit goes into each output's delay.
 set lines {}
 dict for {line delay} $delays {
-    lassign $delay command side budget ports clock pin
-    set words [list $command -clock $clock $side]
+    lassign $delay command fall side budget ports clock pin
+    set words [list $command -clock $clock {*}$fall $side]
     if {$pin eq ""} {
         dict set lines $line [list "$words $budget $ports"]
         continue
     }
-    lassign [reference_arrival $pin $clock] early late
+    lassign [reference_arrival $pin $clock $fall] early late
     if {$command eq "set_input_delay"} {
         set arrival [expr {$side eq "-max" ? $late : $early}]
         dict set lines $line [list [format "%s %.3f %s" $words [expr {$budget + $arrival}] $ports]]
