@@ -54,8 +54,15 @@ set_max_delay -ignore_clock_latency 840 -from [get_clocks reg_clk] -to [get_cloc
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks reg_clk]
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks core_clk]
 
-# asynchronous resets
-# Both resets are asserted asynchronously and released through their own two-flop synchronizer,
-# so they are bounded like a crossing and carry no hold check.
-set_max_delay -ignore_clock_latency 840 -from [get_ports {core_rst_n reg_rst_n}]
-set_false_path -hold -from [get_ports {core_rst_n reg_rst_n}]
+# resets
+# core_rst_n is asserted asynchronously. The chip releases it from a flop on the falling edge of
+# core_clk, so the release is a half-cycle path with recovery and removal at the synchronizer. Its
+# budget is 40% of the shift period, as for the other ports.
+set outside [at_mean_arrival core_clk]
+set_input_delay {*}$outside -clock_fall -max 4000 [get_ports core_rst_n]
+set_input_delay {*}$outside -clock_fall -min 0 [get_ports core_rst_n]
+
+# reg_rst_n is asserted and released asynchronously through its own two-flop synchronizer, so it
+# is bounded like a crossing and carries no hold check.
+set_max_delay -ignore_clock_latency 840 -from [get_ports reg_rst_n]
+set_false_path -hold -from [get_ports reg_rst_n]

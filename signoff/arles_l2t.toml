@@ -512,7 +512,7 @@ scheme = "reset"
 from = ["core_rst_n"]
 to = ["u_core_reset.first_stage", "u_core_reset.second_stage"]
 modes = ["func"]
-reason = "asserted asynchronously and released through the core domain's two-flop reset synchronizer"
+reason = "asserted asynchronously, so the raw reset reaches only the core domain's two-flop synchronizer; the chip releases it on the falling edge of core_clk, and the SDC times the release as recovery and removal at both flops"
 
 [[crossing]]
 scheme = "reset"
