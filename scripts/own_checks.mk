@@ -145,6 +145,40 @@ port-slack-bad:
 	  else echo "caught $$fault"; grep -E '^ERROR|untimed' $$dir/$$fault.log | head -4 | sed 's/^/    /'; fi; \
 	done; exit $$failed
 
+# recovery and removal of the core reset's release at the synchronizer, one session per corner and mode
+RESET_CORNERS := slow typical fast
+RESET_FLOW_ENV = FLOW_DIR=$(OWN_ROOT)/flow PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) STAGE_DIR=$(PORT_STAGE) \
+	RESET_PORT=core_rst_n RESET_FLOPS='u_core_reset.*' CLEAR_PIN=RESETN
+
+.PHONY: reset-slack reset-slack-bad
+reset-slack reset-slack-bad: THREADS = $(OWN_THREADS)
+
+reset-slack:
+	@for file in arles_l2t.odb arles_l2t.spef; do \
+	  test -f $(PORT_STAGE)/$$file || { echo "reset-slack: $(PORT_STAGE)/$$file not found"; exit 1; }; done
+	@mkdir -p $(OUT_DIR)
+	@failed=0; start=1; rm -f $(OUT_DIR)/reset_slack.txt; for mode in func shift; do for corner in $(RESET_CORNERS); do \
+	  name=reset_slack_$${corner}_$$mode; rm -f $(OUT_DIR)/$$name.txt; \
+	  sdc=$(PORT_FUNC_SDC); [ $$mode = shift ] && sdc=$(PORT_SHIFT_SDC); \
+	  cd $(OWN_ROOT) && $(RESET_FLOW_ENV) CORNER=$$corner MODE=$$mode SDC_FILE=$$sdc OUT_FILE=$(OUT_DIR)/$$name.txt \
+	    $(PNR_RUN) $(OWN_ROOT)/scripts/reset_slack.tcl > $(OUT_DIR)/$$name.log 2>&1 || failed=1; \
+	  if [ -f $(OUT_DIR)/$$name.txt ]; then \
+	    tail -n +$$start $(OUT_DIR)/$$name.txt >> $(OUT_DIR)/reset_slack.txt; start=2; \
+	  else echo "ERROR $$corner $$mode: no table, see $(OUT_DIR)/$$name.log" >> $(OUT_DIR)/reset_slack.txt; \
+	    tail -n 5 $(OUT_DIR)/$$name.log; fi; \
+	done; done; cat $(OUT_DIR)/reset_slack.txt; \
+	if [ $$failed = 0 ]; then echo "reset-slack PASS on $(PORT_STAGE)"; else echo "reset-slack FAIL on $(PORT_STAGE)"; exit 1; fi
+
+# the release cut from hold checks, as a bound alone would leave it, must fail the report
+reset-slack-bad:
+	@dir=$(OUT_DIR)/bad; mkdir -p $$dir; \
+	sed 's/^set_input_delay .* -min .*\[get_ports core_rst_n\]$$/set_false_path -hold -from [get_ports core_rst_n]/' \
+	  $(PORT_FUNC_SDC) > $$dir/no_removal.sdc; \
+	if cmp -s $(PORT_FUNC_SDC) $$dir/no_removal.sdc; then echo "no_removal: the constraints did not change"; exit 1; fi; \
+	if $(MAKE) --no-print-directory -f $(OWN_ROOT)/scripts/own_checks.mk reset-slack PORT_FUNC_SDC=$$dir/no_removal.sdc \
+	     RESET_CORNERS=fast OUT_DIR=$$dir/no_removal > $$dir/no_removal.log 2>&1; then echo "NOT CAUGHT no_removal"; exit 1; \
+	else echo "caught no_removal"; grep -E '^ERROR' $$dir/no_removal.log | head -4 | sed 's/^/    /'; fi
+
 # cells of each stage by kind, and the hold buffers of the last stage by endpoint
 KINDS_STAGES ?= dplace cts route eco
 KINDS_LEFS = $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
