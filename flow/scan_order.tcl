@@ -146,14 +146,16 @@ proc reorder_chain {index} {
         }
         set previous [[$inst findITerm QN] getNet]
     }
-    # the tail is the scan output's port buffer, which is dont_touch, so it is freed for the move alone
+    # a tail at the scan output's port buffer, which is dont_touch, frees it for the move alone
     if {[$tail_pin getNet] ne $previous} {
-        set tail_inst [$tail_pin getInst]
-        set held [$tail_inst isDoNotTouch]
-        $tail_inst setDoNotTouch 0
+        set tail_inst [expr {[string match *dbITerm $tail_pin] ? [$tail_pin getInst] : ""}]
+        if {$tail_inst ne ""} {
+            set held [$tail_inst isDoNotTouch]
+            $tail_inst setDoNotTouch 0
+        }
         $tail_pin disconnect
         $tail_pin connect $previous
-        $tail_inst setDoNotTouch $held
+        if {$tail_inst ne ""} { $tail_inst setDoNotTouch $held }
     }
     foreach net [lsort -unique $old_nets] { remove_dangling $net }
 
