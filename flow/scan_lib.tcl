@@ -72,7 +72,7 @@ proc remove_dangling {net} {
     set inputs {}
     foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
-        if {![regexp {^(BUF|TIE|INV|HB)} [[$inst getMaster] getName]]} return
+        if {![regexp {^(BUF|TIE|INV|HB|CKINV)} [[$inst getMaster] getName]]} return
         foreach pin [$inst getITerms] {
             if {[$pin isInputSignal] && [$pin getNet] ne "NULL"} { lappend inputs [$pin getNet] }
         }

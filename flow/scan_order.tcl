@@ -23,7 +23,7 @@ proc scan_readers {net} {
                     continue
                 }
                 set inst [$iterm getInst]
-                if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} continue
+                if {![regexp {^(BUF|INV|HB|CKINV)} [[$inst getMaster] getName]]} continue
                 foreach output [$inst getITerms] {
                     if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend next [$output getNet] }
                 }
@@ -45,7 +45,7 @@ proc port_branch {net bterm} {
         foreach iterm [$current getITerms] { if {[$iterm isInputSignal]} { incr loads } }
         if {$loads != 1} break
         lassign [driver_of $current] kind driver
-        if {$kind ne "pin" || ![regexp {^(BUF|INV|HB)} [[[$driver getInst] getMaster] getName]]} {
+        if {$kind ne "pin" || ![regexp {^(BUF|INV|HB|CKINV)} [[[$driver getInst] getMaster] getName]]} {
             error "[$bterm getName] is not driven from [$net getName]"
         }
         set branch [lindex [lmap pin [[$driver getInst] getITerms] { expr {[$pin isInputSignal] ? $pin : [continue]} }] 0]
