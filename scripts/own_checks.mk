@@ -4,6 +4,7 @@ include $(OWN_ROOT)/tools/tools.mk
 endif
 
 PYTHON ?= python3
+PYTHON_EXE ?= python3
 NETLIST ?= build/flow/dplace/arles_l2t.v
 NETLIST_PATH := $(abspath $(NETLIST))
 NETLIST_NAME ?= $(notdir $(patsubst %/,%,$(dir $(NETLIST_PATH))))
@@ -306,3 +307,35 @@ ir-shifted:
 	    echo "shift $$axis PASS"; else echo "shift $$axis FAIL (signoff exit $$status, see $$dir/signoff.log)"; failed=1; fi; \
 	done; \
 	if [ $$failed = 0 ]; then echo "ir-shifted PASS on $(IR_BUILD)"; else echo "ir-shifted FAIL on $(IR_BUILD)"; exit 1; fi
+
+# DRC on further window draws of the final layout, each in its own folder, and the windows that
+# all draws together have covered
+DRC_BUILD ?= build/flow
+DRC_SEEDS ?= 4 5 6 7
+DRC_DIR ?= $(OWN_ROOT)/build/drc_draws
+DRC_RUNS ?= $(OWN_ROOT)/$(DRC_BUILD)/signoff $(foreach seed,$(DRC_SEEDS),$(DRC_DIR)/seed_$(seed))
+DRC_JOBS ?= 4
+DRC_GRID ?= 38x19
+
+.PHONY: drc-draws drc-coverage drc-coverage-bad
+
+drc-draws:
+	@test -f $(OWN_ROOT)/$(DRC_BUILD)/final/arles_l2t.gds || { echo "drc-draws: $(DRC_BUILD)/final/arles_l2t.gds not found"; exit 1; }
+	@failed=0; for seed in $(DRC_SEEDS); do \
+	  dir=$(DRC_DIR)/seed_$$seed; mkdir -p $$dir; \
+	  (cd $(OWN_ROOT) && $(SIGNOFF) run $(IR_CONFIG) --only drc --seed $$seed -D build=$(DRC_BUILD) -j $(DRC_JOBS) \
+	    --out $$dir > $(DRC_DIR)/seed_$$seed.log 2>&1) || failed=1; \
+	  grep -E '^(PASS|FAIL)' $(DRC_DIR)/seed_$$seed.log | sed "s/^/  seed $$seed: /"; \
+	done; exit $$failed
+
+drc-coverage:
+	$(PYTHON_EXE) $(OWN_ROOT)/scripts/drc_windows.py --grid $(DRC_GRID) $(DRC_RUNS)
+
+# a draw with one window's file given twice must fail
+drc-coverage-bad:
+	@first=$(firstword $(DRC_RUNS)); bad=$(DRC_DIR)/bad_repeat; rm -rf $$bad; mkdir -p $$bad/drc; \
+	cp $$first/report.json $$bad/; cp $$first/drc/window0.gds $$first/drc/window1.gds $$bad/drc/; \
+	cp $$first/drc/window0.gds $$bad/drc/window2.gds; \
+	if $(PYTHON_EXE) $(OWN_ROOT)/scripts/drc_windows.py --grid $(DRC_GRID) $$bad; then \
+	  echo "drc coverage passed a draw with a repeated window"; exit 1; \
+	else echo "drc coverage failed on a draw with a repeated window, as it must"; fi
