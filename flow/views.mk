@@ -242,6 +242,9 @@ define handoff_check
 	    VIEWS_CHECK_LIBS="$(foreach corner,$(VIEWS_CORNERS),$(HANDOFF_CHECK_DIR)/$(VIEWS_TOP)_$(corner).lib)" \
 	    VIEWS_CHECK_SHIFT=$(HANDOFF_CHECK_DIR)/$(VIEWS_TOP)_shift_slow.lib VIEWS_CHECK_OUT=$(HANDOFF_CHECK_OUT)/views \
 	    || failed="$$failed abstract-and-models"; \
+	$(HANDOFF_CHECKER) reset --libs $(foreach corner,$(VIEWS_CORNERS),$(HANDOFF_CHECK_DIR)/$(VIEWS_TOP)_$(corner).lib) \
+	    $(HANDOFF_CHECK_DIR)/$(VIEWS_TOP)_shift_slow.lib --sdcs $(addprefix $(HANDOFF_CHECK_DIR)/,$(HANDOFF_SDCS)) \
+	    || failed="$$failed reset-release"; \
 	$(PYTHON_EXE) scripts/check_handoff.py gds --gds $(HANDOFF_CHECK_DIR)/$(VIEWS_TOP).gds \
 	    --reference $(HANDOFF_FINAL)/$(VIEWS_TOP).gds --def $(HANDOFF_FINAL)/$(VIEWS_TOP).def || failed="$$failed gds"; \
 	$(HANDOFF_CHECKER) netlist --netlist $(HANDOFF_CHECK_DIR)/$(VIEWS_TOP).v --reference $(VIEWS_NETLIST) \
@@ -275,7 +278,8 @@ handoff-check-only: $(VIEWS_NETLIST) $(HANDOFF_SIGNED)
 # the hand-off but the one that it spoils.
 HANDOFF_BAD := $(HANDOFF_BUILD)/bad
 HANDOFF_BAD_CASES := gds_truncated gds_renamed netlist_port spef_net spef_header sdc_func_slow_delay \
-	sdc_func_fast_source sdc_shift_slow_source sdc_shift_fast_delay shift_clock pin_swap
+	sdc_func_fast_source sdc_shift_slow_source sdc_shift_fast_delay shift_clock pin_swap reset_arcs reset_arc_names \
+	sdc_reset_delay
 
 # the GDS cut off halfway
 HANDOFF_BAD_FILE_gds_truncated := $(VIEWS_TOP).gds
@@ -320,6 +324,19 @@ HANDOFF_BAD_MESSAGE2_sdc_shift_fast_delay := inputs differ in hold slack
 HANDOFF_BAD_FILE_shift_clock := $(VIEWS_TOP)_shift_slow.lib
 HANDOFF_BAD_EDIT_shift_clock = sed -i '/pin("scan_out\[15\]")/,/^    }/s/related_pin : "reg_clk"/related_pin : "core_clk"/' $(VIEWS_TOP)_shift_slow.lib
 HANDOFF_BAD_MESSAGE_shift_clock := shift: pin scan_out[15] has arcs from {core_clk}, not reg_clk
+# the typical model without the arcs of the core reset's release
+HANDOFF_BAD_FILE_reset_arcs := $(VIEWS_TOP)_typical.lib
+HANDOFF_BAD_EDIT_reset_arcs = sed -i '/^\s*pin("core_rst_n")/,/^    }$$/{/^\s*timing()/,/^      }$$/d}' $(VIEWS_TOP)_typical.lib
+HANDOFF_BAD_MESSAGE_reset_arcs := arles_l2t_typical.lib: core_rst_n has no recovery_rising arc from core_clk (its arcs: none)
+# the shift model with the release as setup and hold, as the writer gives it
+HANDOFF_BAD_FILE_reset_arc_names := $(VIEWS_TOP)_shift_slow.lib
+HANDOFF_BAD_EDIT_reset_arc_names = sed -i '/^\s*pin("core_rst_n")/,/^    }$$/{s/recovery_rising/setup_rising/;s/removal_rising/hold_rising/}' \
+	$(VIEWS_TOP)_shift_slow.lib
+HANDOFF_BAD_MESSAGE_reset_arc_names := arles_l2t_shift_slow.lib: core_rst_n has no removal_rising arc from core_clk
+# the core reset's input delays left out of a standalone SDC
+HANDOFF_BAD_FILE_sdc_reset_delay := $(VIEWS_TOP)_func_slow.sdc
+HANDOFF_BAD_EDIT_sdc_reset_delay = sed -i '/^set_input_delay .*\[get_ports core_rst_n\]$$/d' $(VIEWS_TOP)_func_slow.sdc
+HANDOFF_BAD_MESSAGE_sdc_reset_delay := arles_l2t_func_slow.sdc: core_rst_n has no -max input delay from the falling edge of core_clk
 # two neighbouring rows of a north span trade places
 HANDOFF_BAD_FILE_pin_swap := $(VIEWS_TOP)_pins.txt
 HANDOFF_BAD_EDIT_pin_swap = sed -i '/^stream_in1_data\[5\]\t/{h;d};/^stream_in1_data\[6\]\t/G' $(VIEWS_TOP)_pins.txt

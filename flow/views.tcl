@@ -476,3 +476,25 @@ set_propagated_clock [all_clocks]
 report_checks -corner $corner -path_delay min -format end -group_path_count 3
 report_checks -corner $corner -path_delay max -format end -group_path_count 3
 write_timing_model -corner $corner -library_name $library -cell_name $design_top $::env(VIEWS_OUT)
+
+# The writer gives the timed release of core_rst_n as setup and hold arcs, although the block checks
+# it as recovery and removal at the clear pins. The arcs are renamed, so that the chip's timer
+# reports them as such. reg_rst_n keeps the setup arc of its crossing bound.
+set timed_releases {core_rst_n}
+set handle [open $::env(VIEWS_OUT)]
+set lines {}
+set pin ""
+set renamed 0
+foreach line [split [read $handle] \n] {
+    regexp {^\s*(?:pin|bus)\s*\(\s*"?([^")]*)"?\s*\)} $line -> pin
+    if {$pin in $timed_releases && [regexp {timing_type : (setup|hold)_(rising|falling);} $line -> check edge]} {
+        set line [string map [list ${check}_$edge [dict get {setup recovery hold removal} $check]_$edge] $line]
+        incr renamed
+    }
+    lappend lines $line
+}
+close $handle
+set handle [open $::env(VIEWS_OUT) w]
+puts -nonewline $handle [join $lines \n]
+close $handle
+puts "recovery and removal: $renamed arcs of [join $timed_releases {, }]"

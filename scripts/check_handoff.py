@@ -208,9 +208,90 @@ def check_sdc(args, fail):
     print(f"{args.label}: {compared} slacks compared within {TOLERANCE_PS} ps; worst ({clocks} ps)")
 
 
+def liberty_pin(path, name):
+    """The text of one pin group of a Liberty file, or None."""
+    text = open(path).read()
+    match = re.search(r'^\s*pin\s*\(\s*"?' + re.escape(name) + r'"?\s*\)\s*\{', text, re.M)
+    if not match:
+        return None
+    depth, end = 1, match.end()
+    while depth and end < len(text):
+        depth += {"{": 1, "}": -1}.get(text[end], 0)
+        end += 1
+    return text[match.end():end - 1]
+
+
+def pin_arcs(body):
+    """Related pin, timing type and first constraint value of each timing group."""
+    arcs = []
+    for group in re.split(r"\btiming\s*\(\s*\)\s*\{", body)[1:]:
+        related = re.search(r'related_pin\s*:\s*"?([^";]+)"?\s*;', group)
+        kind = re.search(r"timing_type\s*:\s*(\w+)\s*;", group)
+        value = re.search(r'rise_constraint\s*\([^)]*\)\s*\{[^}]*?values\s*\(\s*"\s*([-0-9.e]+)', group)
+        arcs.append((related.group(1) if related else "", kind.group(1) if kind else "",
+                     float(value.group(1)) if value else None))
+    return arcs
+
+
+def check_reset(args, fail):
+    wanted = (f"recovery_{args.edge}", f"removal_{args.edge}")
+    if not args.libs or not args.sdcs:
+        fail("reset: name both the timing models (--libs) and the standalone SDCs (--sdcs)")
+    for path in args.libs:
+        label = path.rsplit("/", 1)[-1]
+        try:
+            body = liberty_pin(path, args.port)
+        except OSError as error:
+            fail(f"{label}: cannot be read ({error.strerror})")
+            continue
+        if body is None:
+            fail(f"{label}: no pin {args.port}")
+            continue
+        arcs = pin_arcs(body)
+        found = {}
+        for related, kind, value in arcs:
+            if related == args.clock and kind in wanted:
+                found[kind] = value
+        for kind in wanted:
+            if kind not in found:
+                kinds = ", ".join(f"{other} from {related}" for related, other, _ in arcs) or "none"
+                fail(f"{label}: {args.port} has no {kind} arc from {args.clock} (its arcs: {kinds})")
+            elif found[kind] is None:
+                fail(f"{label}: the {kind} arc of {args.port} has no rise constraint")
+        if len(found) == len(wanted) and None not in found.values():
+            print(f"{label}: {args.port} {wanted[0]} {found[wanted[0]]:.1f} ps, {wanted[1]} {found[wanted[1]]:.1f} ps "
+                  f"from {args.clock} (first table entry)")
+
+    for path in args.sdcs:
+        label = path.rsplit("/", 1)[-1]
+        try:
+            lines = [line.split("#", 1)[0].strip() for line in open(path)]
+        except OSError as error:
+            fail(f"{label}: cannot be read ({error.strerror})")
+            continue
+        port = re.escape(args.port)
+        delays = {}
+        for line in lines:
+            words = re.fullmatch(r"set_input_delay\s+-clock\s+(\S+)\s+(-clock_fall\s+)?(-max|-min)\s+([-0-9.]+)\s+"
+                                 r"\[get_ports\s+\{?" + port + r"\}?\]", line)
+            if words:
+                if words.group(1) != args.clock or not words.group(2):
+                    fail(f"{label}: {args.port} has an input delay from {words.group(1)} "
+                         f"{'falling' if words.group(2) else 'rising'}, not from the falling edge of {args.clock}")
+                delays[words.group(3)] = float(words.group(4))
+            elif re.match(r"(set_max_delay|set_false_path|set_multicycle_path)\b", line) and re.search(
+                    r"\[get_ports\s+\{?[^]]*\b" + port + r"\b", line):
+                fail(f"{label}: {line.split()[0]} on {args.port} would take its release out of the recovery and removal checks")
+        for side in ("-max", "-min"):
+            if side not in delays:
+                fail(f"{label}: {args.port} has no {side} input delay from the falling edge of {args.clock}")
+        if len(delays) == 2:
+            print(f"{label}: {args.port} input delay from {args.clock} falling, max {delays['-max']:.3f}, min {delays['-min']:.3f} ps")
+
+
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("view", choices=["gds", "netlist", "spef", "sdc"])
+    parser.add_argument("view", choices=["gds", "netlist", "spef", "sdc", "reset"])
     parser.add_argument("--top", default="arles_l2t")
     parser.add_argument("--def", dest="def_file")
     parser.add_argument("--reference", help="the final stage's copy")
@@ -222,10 +303,16 @@ def main():
     parser.add_argument("--signed", help="timing summary with the signed-off constraints")
     parser.add_argument("--standalone", help="timing summary with the standalone constraints")
     parser.add_argument("--label", default="sdc")
+    parser.add_argument("--libs", nargs="*", default=[], help="timing models that must time the reset's release")
+    parser.add_argument("--sdcs", nargs="*", default=[], help="standalone SDCs that must delay the reset's release")
+    parser.add_argument("--port", default="core_rst_n")
+    parser.add_argument("--clock", default="core_clk")
+    parser.add_argument("--edge", default="rising", help="the clock edge of the recovery and removal arcs")
     args = parser.parse_args()
 
     failures = []
-    {"gds": check_gds, "netlist": check_netlist, "spef": check_spef, "sdc": check_sdc}[args.view](args, failures.append)
+    checks = {"gds": check_gds, "netlist": check_netlist, "spef": check_spef, "sdc": check_sdc, "reset": check_reset}
+    checks[args.view](args, failures.append)
     for message in failures:
         print(f"FAIL {message}")
     return 1 if failures else 0
