@@ -187,8 +187,9 @@ set macro_clock_buffer_delay 50
 set macro_clock_wire_delay 0.15
 # The root branch gives the macros their own tree from the clock port and delays the register tree
 # until the flops arrive 65 ps after the latest macro at the fast corner, 15 ps over the macros' 50 ps
-# of hold. The routed layout clocked the macros 13 ps earlier and the flops 4 ps later at the fast
-# corner than the clock tree stage's estimate, so the chain is sized there for 17 ps less.
+# of hold. With the trunk, routing moved the offset at the fast corner by 1.5 ps over the clock tree
+# stage's estimate (48.5 to 50.0 ps), so the chain is sized there for 2 ps less. Without the trunk the
+# long root wire had moved it by 17 ps.
 # BUFx4f steps by about 9 ps at the fast corner and its slower flavour by about 2 ps more. The leaf
 # branch (leaf) hangs the macros on the register tree as above.
 set macro_clock_branch root
@@ -202,7 +203,7 @@ set macro_clock_trunk_rule clock_trunk
 set macro_clock_delay_buffer BUFx4f_ASAP7_75t_L
 set macro_clock_delay_slow_buffer BUFx4f_ASAP7_75t_R
 set macro_clock_fast_offset 65
-set macro_clock_route_shift 17
+set macro_clock_route_shift 2
 
 # repair after the tree
 set hold_margin 10
