@@ -79,6 +79,8 @@ proc check_constraints {} {
         foreach name $names {
             if {[string match "*missing set_input_delay*" $heading] && $name in $::asynchronous_inputs} continue
             if {[string match "*unconstrained endpoints*" $heading] && $name in $::unread_inputs} continue
+            # spare flops keep their clock pins tied until an ECO takes them into use
+            if {[string match "*unclocked*" $heading] && [string match ${::spare_prefix}_* $name]} continue
             lappend faults "$heading $name"
         }
     }

@@ -13,9 +13,6 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 file mkdir $::env(STAGE_DIR)/reports
 run_hook route_start
 
-# the spare flops are held like the other spares once the tree has taken their clock pins
-set_dont_touch [get_cells ${spare_prefix}_*_dff]
-
 # global route and repair on its wires
 global_route -congestion_report_file $::env(STAGE_DIR)/reports/congestion.rpt
 estimate_parasitics -global_routing

@@ -121,7 +121,7 @@ set place_density 0.60
 # Every cluster holds one cell of each kind. The mux stands in as AO22 with one of the inverters on
 # its select, because the kit has no 2:1 mux. The tie-high cell holds the inputs of the NAND and AND,
 # so that either gate serves as an inverter or buffer once one input is taken, and the tie-low cell
-# holds the rest. Spare flops take core_clk from the start, so that they are sinks of the clock tree.
+# holds the rest, the clock pins of the flops too, so that the clock tree is built as without spares.
 set spare_prefix spare
 set spare_kinds {
     inv INVx2_ASAP7_75t_L
@@ -139,7 +139,6 @@ set spare_kinds {
 }
 set spare_tie_cells {tiehi TIEHIx1_ASAP7_75t_L tielo TIELOx1_ASAP7_75t_L}
 set spare_tie_high_kinds {nand2 and2}
-set spare_clock_port core_clk
 set spare_cluster_width 3.2
 # every logic cell must lie this near a cluster (um)
 set spare_reach 30.0

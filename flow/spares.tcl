@@ -44,9 +44,6 @@ proc free_x {y x width} {
     return ""
 }
 
-set clock_net [[$block findBTerm $spare_clock_port] getNet]
-if {$clock_net eq "NULL"} { error "spares: $spare_clock_port drives no net" }
-set held {}
 set record [open $::env(STAGE_DIR)/spares.tsv w]
 puts $record "name\tmaster\tx\ty\torient\tinputs"
 
@@ -83,16 +80,15 @@ dict for {region centres} $spare_clusters {
             $inst setLocation $x $y
             $inst setPlacementStatus FIRM
             dict lappend taken $y [list $x [expr {$x + $width}]]
-            if {$kind ne "dff"} { lappend held $name }
 
-            # inputs to the cluster's tie, the clock pin to the clock port's net, tie outputs to their nets
+            # every input to a tie, the flop's clock pin too, and the ties to their nets
             set tie [expr {$kind in $spare_tie_high_kinds ? $high : $low}]
             set inputs {}
             foreach mterm [$master getMTerms] {
                 if {[$mterm getSigType] in {POWER GROUND}} continue
                 set pin [$mterm getName]
                 if {[$mterm getIoType] eq "INPUT"} {
-                    set net [expr {$pin eq "CLK" ? $clock_net : $tie}]
+                    set net $tie
                     lappend inputs "$pin [$net getName]"
                 } elseif {$kind in {tiehi tielo}} {
                     set net [expr {$kind eq "tiehi" ? $high : $low}]
@@ -109,8 +105,6 @@ dict for {region centres} $spare_clusters {
 close $record
 global_connect
 
-# Spare flops stay free of dont_touch until the clock tree is built, because the tree builder must
-# move their clock pins onto its leaf nets. Their placement is fixed, and no path reaches them.
-set_dont_touch [get_cells $held]
+set_dont_touch [get_cells ${spare_prefix}_*]
 set_dont_touch [get_nets ${spare_prefix}_*]
 puts "spares: [llength [get_cells ${spare_prefix}_*]] cells in [dict size $spare_clusters] regions"

@@ -7,7 +7,7 @@ import subprocess
 import sys
 from collections import Counter, defaultdict
 
-from check_floorplan import DEF_ORIENT, PASS_THROUGH, PHYSICAL, Fault, read_lefs, tcl_list
+from check_floorplan import DEF_ORIENT, PHYSICAL, Fault, read_lefs, tcl_list
 
 SETTINGS = ["spare_prefix", "spare_kinds", "spare_tie_cells", "spare_tie_high_kinds", "spare_clusters", "spare_reach"]
 
@@ -192,7 +192,7 @@ class Checker:
                 self.fault(f"{name} was {then} when inserted and is {now}")
             for item in filter(None, row["inputs"].split(",")):
                 pin, net = item.split()
-                if pin != "CLK" and self.pins_of.get(name, {}).get(pin) != net:
+                if self.pins_of.get(name, {}).get(pin) != net:
                     self.fault(f"{name}/{pin} was on {net} when inserted and is on {self.pins_of.get(name, {}).get(pin)}")
             if component["status"] != "FIXED":
                 self.fault(f"{name} is {component['status']}, not FIXED")
@@ -200,7 +200,7 @@ class Checker:
             if name not in self.record:
                 self.fault(f"{name} is not in the insertion record")
 
-        # ties, open outputs and the clock
+        # ties and open outputs
         directions = lambda name: self.masters[self.design["components"][name]["master"]]["pins"]
         for (region, index), members in clusters.items():
             ties = {spares[name][2]: name for name in members if spares[name][2] in settings["ties"]}
@@ -218,8 +218,6 @@ class Checker:
                                 self.fault(f"{name}/{pin} does not hold its own cluster's inputs alone")
                         elif net is not None and len(self.design["nets"][net]) > 1:
                             self.fault(f"{name}/{pin} drives {net}")
-                    elif pin == "CLK":
-                        self.clock_pin(name, net)
                     else:
                         tie = ties.get("tiehi" if kind in settings["tie_high"] else "tielo")
                         driver = [inst for inst, _ in self.design["nets"].get(net, []) if inst == tie]
@@ -252,13 +250,6 @@ class Checker:
         if worst[0] > settings["reach"]:
             self.fault(f"{worst[1]} lies {worst[0]:.1f} um from the nearest spare cluster, over {settings['reach']} um")
         return counts, worst, logic, len(boxes)
-
-    def clock_pin(self, name, net):
-        drivers = [(inst, self.design["components"][inst]["master"]) for inst, pin in self.design["nets"].get(net, [])
-                   if inst in self.design["components"]
-                   and self.masters[self.design["components"][inst]["master"]]["pins"].get(pin) == "OUTPUT"]
-        if len(drivers) != 1 or not PASS_THROUGH.match(drivers[0][1]):
-            self.fault(f"{name}/CLK is on {net}, which no buffer of the clock tree drives")
 
 
 def main():
