@@ -501,6 +501,13 @@ sources.VSS = [
     ["M9", 359.160, 188.135],
 ]
 
+# The chip releases core_rst_n from a flop on the falling edge of core_clk, and the block's internal
+# delay and recovery take the rest of the half cycle (doc/integration.rst, Clocks and resets).
+[[timing.port]]
+name = ["core_rst_n"]
+modes = ["func"]
+input_ns = [0.0, 0.12]
+
 [[allow]]
 what = "unread_input"
 names = ["reg_addr[0]", "reg_addr[1]"]
