@@ -133,14 +133,13 @@ cycles after the reset, which gives the routing that time to discard its words.
 
 The four instances must be reset together and leave core reset in the same cycle, because their
 timestamps count cycles from their own release and the update merge orders the four streams by
-them. Each instance releases ``core_rst_n`` through a two-flop synchronizer of its own, so an
+them. Each instance passes ``core_rst_n`` through a two-flop synchronizer of its own, so an
 asynchronous release can reach two instances one cycle apart. The chip therefore drives the release
 of all four ``core_rst_n`` inputs from one flip-flop clocked on the falling edge of ``core_clk``,
-whose clock is balanced to the block's register clock as for every port. The release then reaches
-each synchronizer about half a period after the rising edge before it, which meets the removal of
-its asynchronous flip-flop (``DFFASRHQNx1``), and it must reach each synchronizer a recovery time
-before the next rising edge. The chip times that path as a half-cycle path to each instance's
-``core_rst_n`` pin, adding the block's internal delay from its timing model. The assertion may stay
+whose clock is balanced to the block's register clock as for every port. The release is then a
+half-cycle path into the asynchronous clear of both synchronizer flip-flops (``DFFASRHQNx1``), and
+the chip times it to each instance's ``core_rst_n`` pin against the recovery and removal arcs of the
+block's timing models, within the budget given under Clocks and resets. The assertion may stay
 asynchronous.
 
 A release one cycle apart leaves the table and the stream protocol correct, but the visibility
@@ -189,7 +188,8 @@ on outputs.
      - 1600
 
 The stream budget is the largest because the streams cross the die. In scan shift every port has
-40% of the 10 ns period.
+40% of the 10 ns period. The release of ``core_rst_n`` has a budget of its own, given under Clocks
+and resets.
 
 Slack at the boundary
 ~~~~~~~~~~~~~~~~~~~~~
@@ -296,9 +296,91 @@ inside the block. Both enter on the south edge. Setup uncertainty is 25 ps and h
 8 ps.
 
 ``core_rst_n`` and ``reg_rst_n`` are active low and may be asserted asynchronously. Their minimum
-lengths are 8 ``core_clk`` cycles and 4 ``reg_clk`` cycles, with both clocks running. Each is
-synchronized inside the block. The release of ``core_rst_n`` is timed to ``core_clk``, as Stream
-routing requires, and the release of ``reg_rst_n`` may be asynchronous.
+lengths are 8 ``core_clk`` cycles and 4 ``reg_clk`` cycles, with both clocks running. Each passes
+through a two-flop synchronizer inside the block, whose flip-flops it clears asynchronously. The
+release of ``reg_rst_n`` may be asynchronous, and the block bounds it like a clock crossing. The
+release of ``core_rst_n`` is timed to ``core_clk``, as Stream routing requires.
+
+The release of ``core_rst_n`` is launched by the chip on the falling edge of ``core_clk`` and must
+clear the recovery time of both synchronizer flip-flops before the next rising edge, and their
+removal time after the rising edge before it. Its budget counts, as for the other ports, from the
+block's mean clock arrival, here from the arrival of the falling edge. In the functional mode the
+chip may spend at most 120 ps from that edge to the ``core_rst_n`` pin of each instance, and must
+not release the reset before the edge (a minimum of 0 ps). In scan shift the budget is 40% of the 10
+ns period, as for every port. The half cycle at SS is shared out as below, from the recovery path of
+sign-off's timer (``signoff run signoff/arles_l2t.toml --only slack``, on the final layout):
+
+.. list-table::
+   :header-rows: 1
+
+   * - part of the half cycle at SS, func
+     - ps
+   * - half period of ``core_clk``
+     - 420.0
+   * - falling edge at the reference register (late) less the rising edge at the synchronizer
+       (early), derates included
+     - -73.3
+   * - setup uncertainty
+     - -25.0
+   * - recovery time of ``DFFASRHQNx1`` (negative, so it adds time)
+     - +23.9
+   * - the budget's port driver (BUFx4)
+     - -2.5
+   * - the block's internal delay, pin to clear pin (max)
+     - -200.9
+   * - left for the chip
+     - 142.2
+   * - budget
+     - 120.0
+   * - slack at sign-off
+     - 22.2
+
+The chip's share covers its flip-flop's clock-to-output and the distribution to the four pins. A
+``DFFLQx4`` (LVT) takes 88 to 99 ps at SS from its falling clock, for 10 to 20 ps of clock slew and
+5.8 to 11.5 fF of load (the kit's SS Liberty), or about 100 ps with the late derate, which leaves
+about 20 ps for the distribution. That is not enough for one net across four instances, whose pins
+lie at least 378.54 um apart. Most of the half cycle goes to the block's internal delay: six buffers
+carry the reset from the pin at x = 196.9 um on the south edge to the synchronizer near the middle
+of the block (x = 252.2 um, y = 95.0 um). A layout with the synchronizer next to the pin would
+leave the chip a realistic budget, and the budget of 120 ps is to be raised then.
+
+Removal has about 465 ps of slack at FF, because the release comes half a period after the rising
+edge that the removal time is checked against.
+
+The block's internal delay from the ``core_rst_n`` pin to the clear pin of each synchronizer
+flip-flop is the same for both flip-flops within 0.1 ps. The delays below are from the layout's
+own timer on the final layout (``make reset-slack``), with the on-chip variation derates and
+without the port driver. Sign-off's timer gives 200.9 ps at SS, against 208.3 ps. The arcs are
+read from the timing models that ``make handoff`` wrote from the same layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - internal delay, min (ps)
+     - internal delay, max (ps)
+     - recovery arc of the timing model (ps)
+     - removal arc of the timing model (ps)
+   * - SS
+     - 184.3
+     - 208.3
+     - -157.8
+     - 238.5
+   * - TT
+     - 128.4
+     - 144.9
+     - -126.8
+     - 184.6
+   * - FF
+     - 96.4
+     - 108.6
+     - -107.2
+     - 152.4
+
+Each arc of the timing models relates ``core_rst_n`` to the rising edge of ``core_clk`` at the
+block's clock pin, for the release (a rising ``core_rst_n``) alone. It contains the internal delay,
+the recovery or removal time and the block's clock insertion delay, so the chip adds nothing to it.
+The figures given are the tables' first entries (the fastest slews). The assertion has no arc.
 
 Scan
 ----
@@ -358,11 +440,13 @@ Hand-off views
        square and on M5 over the corridor; pins against the netlist's ports, edges and span order
    * - Liberty, functional
      - ``arles_l2t_slow.lib``, ``arles_l2t_typical.lib``, ``arles_l2t_fast.lib``
-     - a timing model for each corner, in ps and fF; every port timed from its own clock, and each
-       faster corner faster than the slower
+     - a timing model for each corner, in ps and fF; every port timed from its own clock, each
+       faster corner faster than the slower, and ``core_rst_n`` with a recovery and a removal arc
+       from ``core_clk``
    * - Liberty, scan shift
      - ``arles_l2t_shift_slow.lib``
-     - the scan ports at SS, each timed from its chain's clock
+     - the scan ports at SS, each timed from its chain's clock, and ``core_rst_n`` as in the
+       functional models
    * - netlist
      - ``arles_l2t.v``
      - the final gate-level netlist with the scan chains; ports against the final layout
@@ -373,7 +457,8 @@ Hand-off views
      - ``arles_l2t_func_slow.sdc``, ``arles_l2t_func_fast.sdc``, ``arles_l2t_shift_slow.sdc``,
        ``arles_l2t_shift_fast.sdc``
      - the constraints of each mode as signed off, with the port delays written out as numbers;
-       the final layout timed with each gives the signed-off slack at every end within 0.1 ps
+       the final layout timed with each gives the signed-off slack at every end within 0.1 ps, and
+       each has the input delays of ``core_rst_n`` from the falling edge
    * - pin table
      - ``arles_l2t_pins.txt``
      - name, direction, edge, order along the edge, layer and centre of each pin, written from the
@@ -386,7 +471,8 @@ The block's constraints count each port delay from the clock's mean arrival at t
 registers, through a reference register whose arrival the sign-off command's SDC procedures find
 on the layout. That arrival differs between the corners, so the SDCs that stand alone are written for
 each mode at SS and at FF, the corners of setup and hold. Input delays are the budget plus the
-reference register's late (for setup) or early (for hold) arrival. Output delays also take off the
+reference register's late (for setup) or early (for hold) arrival, of the falling edge for
+``core_rst_n``. Output delays also take off the
 part of the clock path that the port's worst launching register shares with the reference register,
 which the timer credits back, so they differ from port to port. An SDC written at one corner does
 not time the other: the functional SDC of SS read at FF gives -179 ps of hold.
@@ -396,8 +482,11 @@ a 0.096 um pitch, from data bit 0 at its west end to valid and ready at its east
 
 The functional timing models relate the arcs of the lookup, learn and stream ports to ``core_clk``,
 and those of the register port to ``reg_clk``. ``scan_en`` and ``scan_mode`` are held low and have
-no arcs, and ``reg_addr[1:0]`` is never read. Each model contains the clock insertion delay of its
-corner and the block's on-chip variation derates, so the chip must not derate the block's cells
+no arcs, and ``reg_addr[1:0]`` is never read. The model writer gives the release of ``core_rst_n``
+as setup and hold arcs, which the view flow renames to ``recovery_rising`` and ``removal_rising``.
+``reg_rst_n`` keeps the setup arc from ``reg_clk`` that the models had before, which the chip need
+not time because its release may be asynchronous. Each model contains the clock insertion delay of
+its corner and the block's on-chip variation derates, so the chip must not derate the block's cells
 again. The models are written without port drivers, and the chip gives the drivers of its own
 netlist. The writer leaves out the block's exceptions with ``-through`` or ``-to``, among them the
 bounds of the clock crossings, so the models can be tighter than the block's own timing. The shift

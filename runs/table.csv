@@ -54,3 +54,4 @@ closure_eco8_signoff,sign-off with the ECO aiming at 8 ps: passed (slow setup; f
 closure_signoff,whole sign-off of the final layout with the ECO aiming at 10 ps (slow setup; fast hold),40.6,0,7.0,0,0,7135
 release_1_0,release run from a clean checkout of 4885ee3 (make release; slow setup; fast hold),40.6,0,7.0,0,0,7135
 macro_root_repair_clock_nets,clock tree stage with repair_clock_nets on the macro tree: offsets 50.6 to 92.7 ps at FF; stopped,,,,not routed,not routed,
+reset_release_budget,sign-off slack check of the final layout with the core reset released 120 ps after the falling edge (slow setup and recovery; fast hold),22.2,0,7.0,not run,not run,
