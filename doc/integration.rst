@@ -307,7 +307,7 @@ removal time after the rising edge before it. Its budget counts, as for the othe
 block's mean clock arrival, here from the arrival of the falling edge. In the functional mode the
 chip may spend at most 120 ps from that edge to the ``core_rst_n`` pin of each instance, and must
 not release the reset before the edge (a minimum of 0 ps). In scan shift the budget is 40% of the 10
-ns period, as for every port. The half cycle at SS is shared out as below, from the recovery path of
+ns period, as for every port. The half cycle at SS is divided as below, from the recovery path of
 sign-off's timer (``signoff run signoff/arles_l2t.toml --only slack``, on the final layout):
 
 .. list-table::

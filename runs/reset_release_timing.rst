@@ -28,7 +28,7 @@ Further changes that the constraint needed:
 - The hand-off check reads each timing model (the three functional ones and the shift one) and
   each standalone SDC for those arcs and input delays (``check_handoff.py reset``), with three new
   bad copies.
-- ``make reset-slack`` times the release in the layout's own timer, one session per mode and
+- ``make reset-slack`` times the release in the layout's own timer, one run per mode and
   corner, and ``make reset-slack-bad`` shows it failing on a release cut from hold checks.
 - The reset crossing of ``core_rst_n`` stays, because the assertion is still asynchronous and the
   raw reset must still reach only the synchronizer. Its reason now says that the release is timed

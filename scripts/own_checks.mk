@@ -145,7 +145,7 @@ port-slack-bad:
 	  else echo "caught $$fault"; grep -E '^ERROR|untimed' $$dir/$$fault.log | head -4 | sed 's/^/    /'; fi; \
 	done; exit $$failed
 
-# recovery and removal of the core reset's release at the synchronizer, one session per corner and mode
+# recovery and removal of the core reset's release at the synchronizer, one timer run per corner and mode
 RESET_CORNERS := slow typical fast
 RESET_FLOW_ENV = FLOW_DIR=$(OWN_ROOT)/flow PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) STAGE_DIR=$(PORT_STAGE) \
 	RESET_PORT=core_rst_n RESET_FLOPS='u_core_reset.*' CLEAR_PIN=RESETN
