@@ -93,7 +93,7 @@ set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks core_clk]
 # core_clk, so the release is a half-cycle path with recovery and removal at the synchronizer. The
 # budget is derived in the integration notes.
 set outside [at_mean_arrival core_clk]
-set_input_delay {*}$outside -clock_fall -max 120 [get_ports core_rst_n]
+set_input_delay {*}$outside -clock_fall -max 220 [get_ports core_rst_n]
 set_input_delay {*}$outside -clock_fall -min 0 [get_ports core_rst_n]
 
 # reg_rst_n is asserted and released asynchronously through its own two-flop synchronizer, so it

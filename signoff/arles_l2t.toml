@@ -502,11 +502,11 @@ sources.VSS = [
 ]
 
 # The chip releases core_rst_n from a flop on the falling edge of core_clk, and the block's internal
-# delay and recovery take the rest of the half cycle (doc/integration.rst, Clocks and resets).
+# delay and recovery take the rest of the half cycle (Arles-L2T integration notes, Clocks and resets).
 [[timing.port]]
 name = ["core_rst_n"]
 modes = ["func"]
-input_ns = [0.0, 0.12]
+input_ns = [0.0, 0.22]
 
 [[allow]]
 what = "unread_input"
