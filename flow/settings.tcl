@@ -171,11 +171,11 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_max_skew 25
 set clock_max_slew 60
 # The register tree's root buffer drove ten branches over 210 um of the mid-channel with 107 ps of
-# slew at the typical corner, against sign-off's 60 ps at clock pins. Buffers at most 80 um apart
-# split those wires, and the skew at the clock tree stage fell from 26.7 to 16.0 ps at the slow
-# corner. The macro tree has no such limit, because every level that it adds delays the flops by
-# the same through the macro offset: at 60 um it took nine levels and 80 ps more at the fast corner.
-set register_tree_buffer_distance 80
+# slew at the typical corner, against sign-off's 60 ps at clock pins. Buffers at most 70 um apart
+# split those wires (at 80 um one upper net still had 60.6 ps). The macro tree has no such limit,
+# because every level that it adds delays the flops by the same through the macro offset: at 60 um
+# it took nine levels and 80 ps more at the fast corner.
+set register_tree_buffer_distance 70
 # The macros hang on the register tree where it arrives 90 ps before the flops' mean at the slow
 # corner, which is about 50 ps at the fast one. That covers their flat 50 ps of hold without buffers.
 set macro_clock_pin clk
