@@ -20,9 +20,11 @@ model:
 bench:
 	$(MAKE) -C tb runs
 
-# the release: the whole sign-off under the release bars, then the hand-off views and their check
+# the release: the whole sign-off under the release bars, then the hand-off views and their check;
+# RELEASE_FLAGS=--record also renews runs/signoff.csv from the run
+RELEASE_FLAGS ?=
 release:
-	$(MAKE) signoff SIGNOFF_FLAGS=--release
+	$(MAKE) signoff SIGNOFF_FLAGS="--release $(RELEASE_FLAGS)"
 	$(MAKE) handoff-check
 
 # four instances, with core reset released one cycle late in each in turn
