@@ -292,3 +292,151 @@ own for the 85 flops of the register bridge.
 Clock wires are on M5 to M7. Every port flip-flop is within 30 ps of the mean arrival, from which
 the port budgets count. The scan chains, stitched by location before the tree exists, are ordered
 leaf by leaf once the register tree is built.
+
+Spare cells
+-----------
+
+Spare cells let a functional fix after tape-out be made in the metal layers alone. The layout holds
+546 of them in 39 clusters, 468 gates and flops and 78 tie cells, against 50,989 functional cells
+(0.9% for the gates and flops). They are added at the global placement stage by
+``flow/spares.tcl``, after the timing-driven placement and ahead of legalization, so that the
+logic makes way for them, and ``flow/settings.tcl`` gives their kinds and the cluster centres. A
+spare is named ``spare_<region>_<n>_<kind>`` (``spare_bank3_2_xor2``), so that a tool or an
+``[[allow]]`` entry can name all of them at once. The figures here come from the run to GDS at
+88e23f8 (run record "Spare cells").
+
+Each cluster holds one cell of every kind and a tie-high and a tie-low cell, in two rows of about
+3.2 um. The units are mostly register pipelines, comparators, muxes and counters, and a fix needs a
+few gates of different kinds near its fault rather than many of one kind, so every cluster gets
+the whole mix and each kind is one twelfth of the spare gates and flops.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 24 8 8 50
+
+   * - kind
+     - cell
+     - inputs held
+     - in the layout
+     - use
+   * - inv
+     - INVx2_ASAP7_75t_L
+     - low
+     - 39
+     - a signal's polarity, and the select of the mux below
+   * - buf
+     - BUFx4_ASAP7_75t_L
+     - low
+     - 39
+     - drive for a long or loaded net, or delay on a hold path
+   * - nand2, nor2
+     - NAND2x1, NOR2x1
+     - high, low
+     - 39 each
+     - general logic; with one input freed and the other held, an inverter
+   * - and2, or2
+     - AND2x2, OR2x2
+     - high, low
+     - 39 each
+     - a qualifier added to a valid, enable or write term
+   * - xor2
+     - XOR2x2
+     - low
+     - 39
+     - a bit of a comparator or a counter
+   * - aoi21, oai21, aoi22
+     - AOI21x1, OAI21x1, AOI22x1
+     - low
+     - 39 each
+     - a term added to an existing condition, as synthesis builds them
+   * - ao22
+     - AO22x1
+     - low
+     - 39
+     - a 2:1 mux with the inverter on its select, because the kit has no mux cell; synthesis builds
+       the design's own muxes from AO22 and AO32 too
+   * - dff
+     - DFFHQNx1_ASAP7_75t_L
+     - low, clock too
+     - 39
+     - a pipeline stage or a state bit, in the plain flavour of the flops that scan replaces
+   * - tiehi, tielo
+     - TIEHIx1, TIELOx1
+     - none
+     - 39 each
+     - the held inputs, and a constant for a fix
+
+The NAND and AND take their inputs from the tie-high cell, so that either gate serves as an
+inverter or buffer of one input once that input is rewired, and every other input takes the tie-low
+cell. Outputs are left open. Every spare is of the LVT flavour, the flavour of the design's flops
+and its fastest one short of SLVT, so that a fix on a tight path does not lose time to its gates.
+
+Clusters stand in every region that holds logic. A bank channel has two, at a quarter and three
+quarters of the macro height on its centre line. The spine has two columns (x = 137 and 166 um) of
+four, clear of the keep-out and the corridor, and one on each side of the keep-out on the midline.
+The mid-channel has one between the channels of banks 0 and 1, one between those of banks 4 and
+5, and one between bank 5's channel and the learn engine. The learn engine has four along its pair
+channel, one in each age channel and one on the midline.
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - clusters
+     - cells of each kind
+     - cells
+   * - west strip
+     - 3
+     - 3
+     - 42
+   * - each bank channel (banks 0 to 7)
+     - 2
+     - 2
+     - 28, 224 in all
+   * - spine
+     - 10
+     - 10
+     - 140
+   * - mid-channel
+     - 3
+     - 3
+     - 42
+   * - learn engine
+     - 7
+     - 7
+     - 98
+   * - all
+     - 39
+     - 39
+     - 546
+
+Every logic cell must lie within 30 um of a cluster. On the final layout the farthest lies 26.4 um
+from one (``_55366_``, at the north end of bank 0's channel).
+
+Every spare is placed fixed and put under dont_touch, with its tie nets, when it is inserted, so
+that repair, legalization, the clock tree, routing and the routed ECO neither move, resize nor
+remove it. Insertion writes ``spares.tsv`` beside the global placement stage's database, with
+each spare's cell, place, orientation and input nets.
+
+The spare flops have their clock pins tied low like their other inputs. An ECO that takes a spare
+flop connects its clock pin to the nearest leaf net of the register tree (``clknet_leaf_*``) with
+its data pins, in metal alone. The leaf then drives one more clock pin (about 0.6 fF), and the
+ECO's timing run must cover it. Spare flops on the clock from the start would spare the ECO that
+connection, but the tree must then reach them, and several stand where no other flop does. With
+the spare flops on ``core_clk``, the tree had 124 buffers more than without spares and two levels
+more. The flops' insertion delay at SS rose by 40 ps and the routed ECO kept
+10.4 ps of setup. With the clock pins tied, the layout kept 36.7 ps (run record "Spare cells").
+The flow's constraint check lets the tied clock pins of the spares stand unclocked, and sign-off's
+``constrained`` and ``clocks`` checks pass on them.
+
+The spares are placed after the scan chains are stitched and are of the plain flop flavour, so
+they lie on no chain. The scan shift check traces the scan flops alone, and the floorplan check
+leaves the spares out of its flops without a scan twin. Sign-off's ``structure`` check passes
+with them and needs no ``[[allow]]`` entry.
+
+``make -f flow/flow.mk check-spares CHECK_STAGE=eco`` (``scripts/check_spares.py``, run by ``make
+signoff``) holds the layout to the settings and to ``spares.tsv``: the count by region and kind,
+each cluster inside its region, every spare fixed with its cell, place, orientation and input nets
+as inserted, every input on its own cluster's tie, every output open, no scan flop among them, and
+the reach of 30 um. ``check-spares-bad`` takes the cluster ``spare_mid_2`` out of a copy of the
+DEF, which must fail the check.

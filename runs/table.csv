@@ -54,3 +54,5 @@ closure_eco8_signoff,sign-off with the ECO aiming at 8 ps: passed (slow setup; f
 closure_signoff,whole sign-off of the final layout with the ECO aiming at 10 ps (slow setup; fast hold),40.6,0,7.0,0,0,7135
 release_1_0,release run from a clean checkout of 4885ee3 (make release; slow setup; fast hold),40.6,0,7.0,0,0,7135
 macro_root_repair_clock_nets,clock tree stage with repair_clock_nets on the macro tree: offsets 50.6 to 92.7 ps at FF; stopped,,,,not routed,not routed,
+spares_on_clock,routed ECO with 546 spare cells and the spare flops on core_clk (routed ECO's log; slow setup; fast hold),10.4,0,10.1,not measured,not measured,7254
+spares_tied,routed ECO with 546 spare cells and the spare flops' clock pins tied (routed ECO's log; slow setup; fast hold),36.7,0,10.1,0,0,7230
