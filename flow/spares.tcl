@@ -44,6 +44,10 @@ proc free_x {y x width} {
     return ""
 }
 
+# Supply pins are joined one by one, because a global connection would also mend any supply pin
+# that the placement stage's own check should find open.
+set power [$block findNet VDD]
+set ground [$block findNet VSS]
 set record [open $::env(STAGE_DIR)/spares.tsv w]
 puts $record "name\tmaster\tx\ty\torient\tinputs"
 
@@ -81,13 +85,14 @@ dict for {region centres} $spare_clusters {
             $inst setPlacementStatus FIRM
             dict lappend taken $y [list $x [expr {$x + $width}]]
 
-            # every input to a tie, the flop's clock pin too, and the ties to their nets
+            # supplies, every input to a tie, the flop's clock pin too, and the ties to their nets
             set tie [expr {$kind in $spare_tie_high_kinds ? $high : $low}]
             set inputs {}
             foreach mterm [$master getMTerms] {
-                if {[$mterm getSigType] in {POWER GROUND}} continue
                 set pin [$mterm getName]
-                if {[$mterm getIoType] eq "INPUT"} {
+                if {[$mterm getSigType] in {POWER GROUND}} {
+                    set net [expr {[$mterm getSigType] eq "POWER" ? $power : $ground}]
+                } elseif {[$mterm getIoType] eq "INPUT"} {
                     set net $tie
                     lappend inputs "$pin [$net getName]"
                 } elseif {$kind in {tiehi tielo}} {
@@ -95,7 +100,9 @@ dict for {region centres} $spare_clusters {
                 } else {
                     continue
                 }
-                [$inst findITerm $pin] connect $net
+                set iterm [$inst findITerm $pin]
+                $iterm connect $net
+                if {[$net isSpecial]} { $iterm setSpecial }
             }
             puts $record [join [list $name $master_name $x $y $orient [join $inputs ,]] \t]
             incr x $width
@@ -103,7 +110,6 @@ dict for {region centres} $spare_clusters {
     }
 }
 close $record
-global_connect
 
 set_dont_touch [get_cells ${spare_prefix}_*]
 set_dont_touch [get_nets ${spare_prefix}_*]
