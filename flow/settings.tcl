@@ -146,7 +146,7 @@ set spare_reach 30.0
 # height, two columns in the spine clear of the keep-out and corridor, one in the mid-channel between
 # each two channels, and the learn engine's pair channel and age channels.
 set spare_clusters {
-    west {{11 65} {11 115} {11 165}}
+    west {{11 22} {11 65} {11 115} {11 165}}
     bank0 {{48.38 120} {48.38 162}}
     bank1 {{100.82 120} {100.82 162}}
     bank2 {{48.38 26} {48.38 68}}
@@ -157,7 +157,7 @@ set spare_clusters {
     bank7 {{255.82 26} {255.82 68}}
     spine {{137 22} {166 22} {137 64} {166 64} {134 94} {168 94} {137 125} {166 125} {137 167} {166 167}}
     mid {{74.6 94.6} {227 94.6} {279 94.6}}
-    learn {{308.38 26} {308.38 68} {342.3 64} {326 94.6} {366 94.6} {308.38 120} {342.3 125} {308.38 162}}
+    learn {{308.38 26} {308.38 68} {342.3 64} {326 94.6} {368 44} {366 94.6} {368 146} {308.38 120} {342.3 125} {308.38 162}}
 }
 
 # repair
