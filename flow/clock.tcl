@@ -172,7 +172,7 @@ proc split_macro_clock {pin_name root_net buffer_master trunk_master trunk_point
     set trunk [list [$net getName]]
     set index 0
     foreach {trunk_x trunk_y} $trunk_points {
-        set net [clock_buffer $block $trunk_master macro_clock_trunk_$index macro_clock_trunk_$index $net \
+        set net [clock_buffer $block $trunk_master macro_clock_trunk_$index macro_clock_trunk_${index}_out $net \
             [expr {round($trunk_x * $dbu)}] [expr {round($trunk_y * $dbu)}]]
         lappend trunk [$net getName]
         incr index
