@@ -271,7 +271,8 @@ def cell_kind(name, cell, blocks):
         return "spares"
     if re.fullmatch(r"hold\d+", name):
         return "hold buffers"
-    if name.startswith("clkbuf_") or re.fullmatch(r"register_clock_delay_\d+", name) or name == "macro_clock_root_buffer":
+    if (name.startswith("clkbuf_") or re.fullmatch(r"register_clock_delay_\d+", name) or name == "macro_clock_root_buffer"
+            or re.fullmatch(r"macro_clock_trunk_\d+", name)):
         return "clock tree"
     if re.fullmatch(r"(input|output)\d+|input_\S+", name):
         return "port buffers"

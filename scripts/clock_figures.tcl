@@ -122,11 +122,23 @@ if {[info exists ::env(CLOCK_FAULT)] && $::env(CLOCK_FAULT) eq "logic_in_tree"} 
     [$gate findITerm Y] connect $net
 }
 
-# The register tree's root buffer swapped for a weak one, for the failing run of the net slew limit.
+# The leaf buffer of the register tree with the most loads swapped for a weak one, for the failing
+# run of the net slew limit.
 if {[info exists ::env(CLOCK_FAULT)] && $::env(CLOCK_FAULT) eq "slow_clock_net"} {
-    set root [$block findInst clkbuf_0_core_clk]
-    if {$root eq "NULL"} { error "clock fault: clkbuf_0_core_clk not found" }
-    $root swapMaster [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+    set leaf ""
+    set most 0
+    foreach inst [$block getInsts] {
+        if {![string match clkbuf_leaf_*_core_clk [$inst getName]]} continue
+        set output [$inst findITerm Y]
+        if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+        set loads [llength [[$output getNet] getITerms]]
+        if {$loads > $most} {
+            set most $loads
+            set leaf $inst
+        }
+    }
+    if {$leaf eq ""} { error "clock fault: no leaf buffer of core_clk found" }
+    $leaf swapMaster [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
 }
 
 set unannotated [unannotated_drivers]

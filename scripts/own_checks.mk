@@ -248,7 +248,7 @@ clock-figures:
 
 # each fault must fail the report: a stage without its parasitics or with them cut short, a mode
 # without core_clk, one with no clock but core_clk, core_clk as a virtual clock, a derate on no
-# cell, an AND gate in a branch of the core_clk tree, and a weak root buffer whose net breaks the
+# cell, an AND gate in a branch of the core_clk tree, and a weak leaf buffer whose net breaks the
 # slew limit at the typical corner
 CLOCK_BAD_FAULTS := no_spef short_spef no_core_clk only_core_clk virtual_core_clk unmatched_cells logic_in_tree slow_clock_net
 
