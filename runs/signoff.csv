@@ -7,16 +7,16 @@ arles_l2t,bench_lookups_per_kcycle,1000
 arles_l2t,bench_lost_updates,0
 arles_l2t,bench_stale_lookups,0
 arles_l2t,bench_updates_per_kcycle,2000
-arles_l2t,cell_area_um2,7134.59
+arles_l2t,cell_area_um2,7407.24
 arles_l2t,core_area_um2,70020.3
 arles_l2t,die_area_um2,71646.3
 arles_l2t,excepted_endpoints,700
 arles_l2t,exceptions,16
-arles_l2t,hold_slack_ns,0.007004
+arles_l2t,hold_slack_ns,0.00867
 arles_l2t,max_delays_ns,0.84
 arles_l2t,period_ns,0.84
-arles_l2t,power_mw,181.266
-arles_l2t,setup_slack_ns,0.022168
+arles_l2t,power_mw,182.006
+arles_l2t,setup_slack_ns,0.029248
 arles_l2t,synth_cells,41188
 arles_l2t,timed_endpoints,35640
-arles_l2t,wire_length_um,853819
+arles_l2t,wire_length_um,861662
