@@ -5,8 +5,10 @@ The plan of Arles-L2T was checked against the requirements before design work st
 working concrete cases through it and recomputing its budgets. Each fault that could be shown with
 a failing case is listed below with the fix that the plan took. Rows R12 to R14 come from a
 later check of the same plan. Rows R15 to R17 come from a check of the monitor's corridor and
-supply by a reader who had only the requirements and that floorplan change. A cover marked open has
-no test or run yet.
+supply by a reader who had only the requirements and that floorplan change, and rows R18 to R25 from
+a check of the spare cells, the timed core reset release and the macro clock trunk by a reader who
+had only the specification, the floorplan note and those changes. A cover marked open has no test
+or run yet.
 
 .. list-table::
    :header-rows: 1
@@ -183,6 +185,134 @@ no test or run yet.
      - The integration notes limit the monitor to 1 mA from each rail. With the block's own
        worst drop of 0.95 % the total stays under the 2 % limit by this estimate.
      - Open: no drop run with the monitor's current.
+   * - R18
+     - ``flow/spares.tcl`` connects every spare input named ``CLK`` to the cluster's tie-low net
+       (``<prefix>_low``). The ``core_clk`` net that it looks up is never used, so none of the 39
+       spare DFFHQNx1 is a clock-tree sink, and each one's D and CLK share one TIELOx1 with 22 other
+       inputs. The same file then makes every spare dont_touch, the flops included, although its own
+       last comment says they stay free until the tree is built. Moving CLK to ``core_clk`` alone
+       does not help. The tree builder must move each sink onto a leaf net, and the database refuses
+       to change a pin of a dont_touch instance. An ECO that uses a spare flop must
+       therefore cut CLK from the tie and route a register-tree leaf to it. That adds an unbalanced
+       sink to a built tree, and a metal-only ECO has no buffer to correct it.
+     - high
+     - yes
+     - The spare flip-flops keep their clock pins tied, as decided in the floorplan note. With the
+       39 flops on ``core_clk`` from the start, the register tree grew from 695 to 819 buffers and
+       the routed layout kept 10.4 ps of setup at SS against 41.5 ps without them. An ECO that takes
+       a spare flip-flop cuts its clock pin from the tie and connects it to the nearest leaf net of
+       the tree of the clock that it needs, a load of about 0.5 fF on a leaf that drives 10 to 40
+       pins. The ECO stage lifts dont_touch from the spares it uses before it rewires them.
+     - Spare check on the final layout (every spare flop's clock pin on its cluster's tie, passes).
+       Open: the ECO rehearsal used no spare flip-flop.
+   * - R19
+     - The 39 centres leave about 3,900 um2 of placeable area in the learn engine more than 30 um
+       (straight line) from any cluster. This area is the 16 um column east of the age macros (x
+       360.4 to 376.4), and the blocks east of x 336.6 above age macro 0 (y 148 to 188) and below
+       age macro 1 (y 1 to 41). The learn port flops beside the east pins (y 143.2 to 150, x about
+       374) are 37 to 40 um from the nearest cluster (342.3, 125) in a straight line, or 50 to 57 um
+       of Manhattan wire. The corners (376, 188) and (376, 1) are 72 um away. The west strip below y
+       36 adds about 600 um2, and its corner (2.2, 1.1) is 52 um from (48.38, 26). ``spare_reach``
+       is set to 30, but the spares step never measures it.
+     - medium
+     - yes
+     - The spare check measures every logic cell of the final layout to its nearest cluster and
+       fails above 30 um. On a trial layout with the trunk and the inputs' hold share it failed: the
+       port buffer of a learn input and its hold buffers stood at (362.8, 94.5) um, 35.6 um from a
+       cluster. Four clusters were added, at (366, 94.6), (368, 44) and (368, 146) um beside the
+       learn pins and at (11, 22) um in the west strip, which makes 43 clusters.
+     - Spare check on the final layout: worst logic cell 26.4 um from a cluster (passes), and fails
+       with one cluster removed.
+   * - R20
+     - Every spare flop is on ``core_clk``. The register bridge (85 flops on ``reg_clk`` at the
+       south end of the spine) has no spare flop on its own clock anywhere. An ECO that adds or
+       replaces a bridge register must take a ``core_clk`` spare and move its clock to a ``reg_clk``
+       leaf, which changes two clock nets. If the move is missed, the register becomes an
+       unsynchronized crossing, and only the clock-domain check would find it.
+     - low
+     - yes
+     - Because every spare flip-flop has its clock pin tied, an ECO on a ``reg_clk`` register takes
+       the nearest spare flip-flop and connects it to a ``reg_clk`` leaf, as it would a ``core_clk``
+       one. The two south spine clusters lie beside the register bridge. No spare flip-flop sits on
+       a clock net that an ECO must first take it off.
+     - Open: no rehearsal on a ``reg_clk`` register, and the crossing check runs on an ECO layout
+       only through its sign-off configuration.
+   * - R21
+     - The functional models come from ``write_timing_model``, which turns every check reached from
+       an input port into a setup or hold arc (OpenSTA's MakeTimingModel builds only those two
+       roles). ``core_rst_n`` therefore carries the DFFASRHQNx1's recovery and removal margins
+       (recovery -13 to -51 ps, removal 23 to 82 ps at SS) as ``setup_rising`` and ``hold_rising``,
+       and it has no recovery/removal arcs. The numbers are right, but a hand-off check or chip flow
+       that looks for recovery/removal on ``core_rst_n`` will not find them. The spares branch's
+       ``flow/settings.tcl`` still lists ``core_rst_n`` in ``asynchronous_inputs``. If that list
+       becomes a false path, the model gets no arc for ``core_rst_n`` at all, and the chip's half-
+       cycle path is untimed at the block's pin.
+     - low
+     - yes
+     - The view flow renames the two constraint groups of ``core_rst_n`` to ``recovery_rising`` and
+       ``removal_rising``, and the integration notes give their figures. ``reg_rst_n`` stays the
+       only asynchronous input.
+     - ``make handoff-check`` requires both arcs in every functional and the shift model and the
+       falling-edge input delays in every standalone SDC, and three bad copies fail it.
+   * - R22
+     - Specification, Timestamp, counts one update ahead of ``W`` for each late instance. A word of
+       the late instance can also tie with the word ahead of ``W`` in ``W``'s buffer. Step 1 of the
+       derivation does not allow for that tie either, so one late instance adds two updates (8
+       cycles, not 4), and one early instance adds 24 cycles, not 12. With 8 cycles, the bound holds
+       only when the 4 cycles between presentation and queue match are counted as well, and then
+       nothing is left.
+     - low
+     - not checked
+     - The timed release removes the late instance. The counts in the Timestamp section of the
+       specification were not changed in this release.
+     - Open: no testbench run with a late stream and forced ties on ``W`` and the word ahead of it.
+   * - R23
+     - At the clock tree stage, the chain is sized for 48 ps at FF. That is 65 ps less the 17 ps
+       that routing added on the tree without the trunk (macros 13 ps earlier, flops 4 ps later).
+       The trunk changes the macro side of that shift. 104 um of its path uses a double-width rule
+       that the placement estimate does not model, and the 60 um spacing removes the long unbuffered
+       spans whose estimate was pessimistic. If the macro side now moves by 0 ps, the routed offset
+       at FF is 48 + 4 = 52 ps. That is under the macros' 55 ps derated hold and 13 ps short of the
+       aim. At the clock tree stage itself, the hold repair (10 ps margin) sees the macros only 48
+       ps ahead, 2 ps under the 50 ps floor, and can buffer macro inputs that the routed layout
+       would not need. If the macro side moves more instead, the offset rises, and setup into the
+       macros at SS loses about 2 ps for each ps at FF (the old tree's 64.8 to 78.6 ps at FF went
+       with 137 to 144 ps at SS).
+     - medium
+     - yes
+     - The allowance was taken from a routed trial of the trunk: routing moved the offset by 1.5 ps
+       at FF, so the chain is now sized for 2 ps less than the aim. The routed offset at FF is 65 ps
+       or more on the final layout. The floor of the clock check stays at 50 ps, because a flop's
+       clock-to-output adds at least 25 ps at FF on every path into a macro before its 55 ps derated
+       hold is reached.
+     - ``make check-clock`` on the final layout (passes, aim 65 ps, floor 50 ps); run record "Macro
+       clock trunk".
+   * - R24
+     - The 60 um spacing rebuilds the register tree, and each figure given to the chip depends on
+       where the port flops fall in that tree. Inputs keep only 9.2 to 9.4 ps of hold at FF, and the
+       chip may use 1.2 to 1.4 ps of it. Suppose the rebuilt tree clocks a ``stream_in`` flop 2 ps
+       later relative to the reference register, which is well inside the 21 ps skew and the 30 ps
+       port rule. The chip's share then becomes negative, and the hold ECO (aim 8 ps, floor 6 ps)
+       does not restore it. Setup on the stream inputs is 38.4 ps at SS, against 33 ps of flop skew.
+       The tree also changes the insertion delays in the models (370.4, 272.4 and 216.6 ps), the
+       macro offset given to the chip and the scan chain table.
+     - medium
+     - yes
+     - The constraints give the chip 10 ps of hold on every input (minimum input delays of -10 ps in
+       both modes), so sign-off times every input with the share in hand, on whatever tree the
+       layout has. The port-slack, clock and scan tables were made again on the final layout.
+     - Sign-off slack check of the final layout; port-slack table in the integration notes.
+   * - R25
+     - The spares branch's ``flow/settings.tcl`` defines none of ``clock_buffer_distance``,
+       ``macro_clock_trunk_buffer``, ``macro_clock_trunk_points`` and ``macro_clock_trunk_rule``,
+       which ``flow/cts.tcl`` on main reads. The spares branch, run with main's clock tree script,
+       therefore stops at the first of them. Its cluster centres were also chosen without the trunk.
+       A recheck found no overlap: the nearest cluster, (168, 94), spans x 166.4 to 169.6 on the
+       rows at y 93.69 and 93.96, and the trunk buffers snap to (170, 45.9) and (180, 93.96).
+     - low
+     - yes
+     - The branches were merged before the layout trials.
+     - Layout trials r14 and later, run record "Macro clock trunk".
 
 The following were recomputed and not found faulty: the outline and region widths (374 by 187 um,
 105 um for each quadrant, and the learn engine only with its pairs stacked), the pin counts per
