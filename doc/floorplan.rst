@@ -297,13 +297,14 @@ Spare cells
 -----------
 
 Spare cells let a functional fix after tape-out be made in the metal layers alone. The layout holds
-546 of them in 39 clusters, 468 gates and flops and 78 tie cells, against 50,989 functional cells
-(0.9% for the gates and flops). They are added at the global placement stage by
+602 of them in 43 clusters, 516 gates and flops and 86 tie cells, against 52,929 functional
+cells (1.0% for the gates and flops). They are added at the global placement stage by
 ``flow/spares.tcl``, after the timing-driven placement and ahead of legalization, so that the
 logic makes way for them, and ``flow/settings.tcl`` gives their kinds and the cluster centres. A
 spare is named ``spare_<region>_<n>_<kind>`` (``spare_bank3_2_xor2``), so that a tool or an
-``[[allow]]`` entry can name all of them at once. The figures here come from the run to GDS at
-88e23f8 (run record "Spare cells").
+``[[allow]]`` entry can name all of them at once. The counts here come from the release run of
+Release 1.1, and the comparisons of clock choices from the trial runs of the run record "Spare
+cells".
 
 Each cluster holds one cell of every kind and a tie-high and a tie-low cell, in two rows of about
 3.2 um. The units are mostly register pipelines, comparators, muxes and counters, and a fix needs a
@@ -322,48 +323,48 @@ the whole mix and each kind is one twelfth of the spare gates and flops.
    * - inv
      - INVx2_ASAP7_75t_L
      - low
-     - 39
+     - 43
      - a signal's polarity, and the select of the mux below
    * - buf
      - BUFx4_ASAP7_75t_L
      - low
-     - 39
+     - 43
      - drive for a long or loaded net, or delay on a hold path
    * - nand2, nor2
      - NAND2x1, NOR2x1
      - high, low
-     - 39 each
+     - 43 each
      - general logic; with one input freed and the other held, an inverter
    * - and2, or2
      - AND2x2, OR2x2
      - high, low
-     - 39 each
+     - 43 each
      - a qualifier added to a valid, enable or write term
    * - xor2
      - XOR2x2
      - low
-     - 39
+     - 43
      - a bit of a comparator or a counter
    * - aoi21, oai21, aoi22
      - AOI21x1, OAI21x1, AOI22x1
      - low
-     - 39 each
+     - 43 each
      - a term added to an existing condition, as synthesis builds them
    * - ao22
      - AO22x1
      - low
-     - 39
+     - 43
      - a 2:1 mux with the inverter on its select, because the kit has no mux cell; synthesis builds
        the design's own muxes from AO22 and AO32 too
    * - dff
      - DFFHQNx1_ASAP7_75t_L
      - low, clock too
-     - 39
+     - 43
      - a pipeline stage or a state bit, in the plain flavour of the flops that scan replaces
    * - tiehi, tielo
      - TIEHIx1, TIELOx1
      - none
-     - 39 each
+     - 43 each
      - the held inputs, and a constant for a fix
 
 The NAND and AND take their inputs from the tie-high cell, so that either gate serves as an
@@ -376,7 +377,9 @@ quarters of the macro height on its centre line. The spine has two columns (x = 
 four, clear of the keep-out and the corridor, and one on each side of the keep-out on the midline.
 The mid-channel has one between the channels of banks 0 and 1, one between those of banks 4 and
 5, and one between bank 5's channel and the learn engine. The learn engine has four along its pair
-channel, one in each age channel and one on the midline.
+channel, one in each age channel, one on the midline, and three east of the age macros beside the
+learn pins, whose port and hold buffers lay up to 41 um from the others. The west strip has one
+more at its south end.
 
 .. list-table::
    :header-rows: 1
@@ -386,9 +389,9 @@ channel, one in each age channel and one on the midline.
      - cells of each kind
      - cells
    * - west strip
-     - 3
-     - 3
-     - 42
+     - 4
+     - 4
+     - 56
    * - each bank channel (banks 0 to 7)
      - 2
      - 2
@@ -402,16 +405,16 @@ channel, one in each age channel and one on the midline.
      - 3
      - 42
    * - learn engine
-     - 7
-     - 7
-     - 98
+     - 10
+     - 10
+     - 140
    * - all
-     - 39
-     - 39
-     - 546
+     - 43
+     - 43
+     - 602
 
-Every logic cell must lie within 30 um of a cluster. On the final layout the farthest lies 26.4 um
-from one (``_55366_``, at the north end of bank 0's channel).
+Every logic cell must lie within 30 um of a cluster. On the Release 1.1 layout the farthest lies
+26.4 um from one (``input554``), in the release run's spare check.
 
 Every spare is placed fixed and put under dont_touch, with its tie nets, when it is inserted, so
 that repair, legalization, the clock tree, routing and the routed ECO neither move, resize nor
