@@ -159,18 +159,37 @@ The views of release 1.0, written before this change, fail the new check: their 
 has a ``setup_rising`` arc alone, and their SDCs bound it by ``set_max_delay`` and
 ``set_false_path``.
 
+On the Release 1.1 layout
+-------------------------
+
+The layout of Release 1.1 was built with these constraints. The flow's repair and timing-driven
+placement put the synchronizer about 25 um from the ``core_rst_n`` pin, behind the pin's buffer,
+and the internal delay fell from 200.9 to 19.7 ps at SS in sign-off's timer. The budget was then
+raised from 120 to 220 ps, which leaves the chip about 120 ps for the distribution after its
+flip-flop.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure, func
+     - Release 1.0 layout, budget 120 ps
+     - Release 1.1 layout, budget 220 ps
+   * - internal delay, pin to clear pin, SS (sign-off)
+     - 200.9 ps
+     - 19.7 ps
+   * - recovery slack at SS (sign-off)
+     - 22.2 ps
+     - 84.2 ps
+   * - removal slack at FF (layout's timer)
+     - 465.0 ps (sign-off)
+     - 379.5 ps
+
 Not checked
 -----------
 
-The budget leaves the chip about 20 ps for distributing the release to four instances after its
-flip-flop's clock-to-output, which one net across four instances cannot meet. The block's internal
-delay (six buffers from the south pin to the synchronizer near the middle of the block) takes most
-of the half cycle. A layout with the synchronizer next to the pin was not tried.
+On the Release 1.0 layout the budget of 120 ps left the chip about 20 ps for the distribution,
+which four instances cannot meet. On the Release 1.1 layout no placement constraint keeps the
+synchronizer near the pin, so a later layout may move it, and only the recovery check would show it.
 
-The layout was not rebuilt with the new constraints, which every stage of the flow reads.
-``make handoff`` from the top make file started a rebuild because the constraints are inputs of
-every stage: synthesis, the floorplan, global placement and detailed placement read the new
-constraints without an error and gave the same synthesized netlist, and the clock tree stage was
-stopped before it ended. The routed stages were not run, so the flow's repair of the
-recovery path is untried. No whole sign-off was run, so the record check was not run against the
-two figures written into ``runs/signoff.csv``. The timing models were not read at a chip level.
+The figures above the Release 1.1 section come from the Release 1.0 layout, on which the new
+constraints were timed without a rebuild. The timing models were not read at a chip level.
