@@ -5,8 +5,8 @@ Arles-L2T is placed flat as one level, ``arles_l2t``, in a 2:1 rectangle with th
 Its 22 macros stand in two rows along the north and south edges, with the logic in the channels
 between them and along the horizontal midline. This note gives the floorplan as built by the
 layout flow (``flow/floorplan.tcl`` and the settings in ``flow/settings.tcl``) and the figures of the
-final layout. Unless a figure names another run, it comes from the sign-off run of the final layout
-(run record "Sign-off after the closure changes"). Figures that rest on the SRAM macros are
+final layout. Unless a figure names another run, it comes from the sign-off run that wrote the
+record of Release 1.1 (run record "Release 1.1"). Figures that rest on the SRAM macros are
 estimates, because their models are abstract, with a typical-only timing view.
 
 Outline
@@ -46,14 +46,14 @@ halo and 84 um of south macros, rounded up to 693 rows of 0.27 um (187.11 um). A
      - 41,188
      - 6,256
      - 0.501
-   * - detailed placement
-     - 47,500
-     - 6,757
-     - 0.508
-   * - routed, after the ECO
-     - 50,829
-     - 7,132
-     - 0.513
+   * - detailed placement (Release 1.1, cell kinds of the layout)
+     - 47,556
+     - not counted
+     - not counted
+   * - routed, after the ECO, with 602 spare cells
+     - 52,929
+     - 7,407
+     - 0.522
 
 Regions and macros
 ------------------
