@@ -57,3 +57,10 @@ macro_root_repair_clock_nets,clock tree stage with repair_clock_nets on the macr
 reset_release_budget,sign-off slack check of the final layout with the core reset released 120 ps after the falling edge (slow setup and recovery; fast hold),22.2,0,7.0,not run,not run,
 spares_on_clock,routed ECO with 546 spare cells and the spare flops on core_clk (routed ECO's log; slow setup; fast hold),10.4,0,10.1,not measured,not measured,7254
 spares_tied,routed ECO with 546 spare cells and the spare flops' clock pins tied (routed ECO's log; slow setup; fast hold),36.7,0,10.1,0,0,7230
+trunk_h8b,routed ECO with the macro clock trunk alone (Release 1.0 constraints; slow setup; fast hold; clock net slew 107.3 ps at TT),36.0,0,10.1,not checked,not run,
+trunk_dist60_r11,routed ECO with the trunk and buffers at most 60 um apart in both trees (slow setup; fast hold; macro offset 46.2 ps at FF under the floor),23.5,0,10.2,not checked,not run,
+trunk_dist80_r12,routed ECO with the trunk and 80 um in the register tree (slow setup; fast hold; macro offset 50.0 ps at FF),35.6,0,10.1,not checked,not run,
+trunk_shift2_r13,as r12 with the macro offset's routing allowance at 2 ps (slow setup; fast hold; clock net slew 61.3 ps at TT),25.2,0,10.0,not checked,not run,
+spares_trunk_r14,as r13 with the spares merged (slow setup; fast hold; clock net slew 60.6 ps at TT),30.6,0,10.1,not checked,not run,
+spares_reach_r15,as r14 at 70 um with the reset budget of 220 ps (slow setup; fast hold; spare check failed at 35.6 um),18.4,0,10.1,not checked,not run,
+release_1_1_record,whole sign-off with --record of the Release 1.1 layout at 5a4fd9a (slow setup; fast hold),29.2,0,8.7,0,0,7407
