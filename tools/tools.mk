@@ -23,3 +23,6 @@ SIM_ONES_START = --two-state=1 $(foreach module,$(1),--two-state-module $(module
 # the simulator's top and thread options
 SIM_TOP = --top $(1)
 SIM_THREADS = --threads $(1) --build-threads $(2)
+
+# the metal-only ECO's patch, mapped onto the masters of the free spares
+ECO_REMAP_RUN ?= $(SYNTH) $(TOOLS_DIR)/eco_remap.tcl
