@@ -237,3 +237,5 @@ flow-ci: place equiv early check-floorplan check-floorplan-bad flow-checks-bad
 flow-clean:
 	rm -rf $(FLOW_BUILD)/synth $(FLOW_BUILD)/floorplan $(FLOW_BUILD)/place $(FLOW_BUILD)/dplace \
 		$(FLOW_BUILD)/equiv_* $(FLOW_BUILD)/early $(FLOW_BUILD)/bad
+
+include $(FLOW_DIR)/metal_eco.mk

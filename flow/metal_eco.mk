@@ -1,0 +1,84 @@
+# Metal-only ECO of the released layout: the changed RTL is synthesized as the flow does, its changed
+# next-state logic is mapped onto free spare cells, and the routed database is rewired in metal alone.
+ECO_BUILD ?= $(FLOW_ROOT)/build/metal_eco
+ECO_BASE ?= $(FLOW_BUILD)
+ECO_RTL_DIR ?=
+ECO_RTL_FILES ?= $(if $(ECO_RTL_DIR),$(wildcard $(ECO_RTL_DIR)/*.sv $(ECO_RTL_DIR)/*.v))
+ECO_SPARES ?= spare_*
+ECO_HOLD ?= scan_en=0 scan_mode=0
+ECO_IGNORE ?= port scan_out*
+ECO_CHANGED := $(abspath $(ECO_RTL_FILES))
+ECO_RTL := $(foreach file,$(RTL_FILES),$(or $(filter %/$(notdir $(file)),$(ECO_CHANGED)),$(file)))
+ECO_UNMATCHED := $(filter-out $(addprefix %/,$(notdir $(RTL_FILES))),$(ECO_CHANGED))
+ECO_LIBERTY = $(foreach vt,LVT RVT SLVT,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_SS_nldm_*.lib) \
+	$(foreach group,INVBUF SIMPLE AO OA,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib.gz))) \
+	$(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib
+
+ECO_SYNTH_OUT := $(ECO_BUILD)/synth/$(DESIGN_TOP).v
+ECO_BASE_OUT := $(ECO_BUILD)/base/$(DESIGN_TOP).odb
+ECO_EDITS := $(ECO_BUILD)/patch/edits.tcl
+ECO_ROUTE_OUT := $(ECO_BUILD)/route/$(DESIGN_TOP).odb
+ECO_GDS := $(ECO_BUILD)/final/$(DESIGN_TOP).gds
+ECO_RECORD := $(ECO_BUILD)/record.txt
+
+ECO_BLOCKS := fakeram_256x128 fakeram7_256x32
+
+.PHONY: metal-eco
+metal-eco: $(ECO_RECORD)
+
+# each stage keeps its own run time in seconds
+define eco_stage
+	@echo "$(1): $(@D)/log.txt"
+	@start=$$(date +%s.%N); $(2) > $(@D)/log.txt 2>&1 || { tail -n 40 $(@D)/log.txt; echo "$(1) failed"; exit 1; }; \
+	    echo "$$start $$(date +%s.%N)" | awk '{printf "%.1f\n", $$2 - $$1}' > $(@D)/seconds
+endef
+
+# the released routed database, its netlist and DEF, copied so that the release stays untouched
+$(ECO_BUILD)/base/inputs.sha: $(addprefix $(ECO_BASE)/eco/$(DESIGN_TOP).,odb v def) FORCE
+	$(call write_stamp,)
+
+$(ECO_BASE_OUT): $(ECO_BUILD)/base/inputs.sha
+	@for kind in odb v def; do cp $(ECO_BASE)/eco/$(DESIGN_TOP).$$kind $(@D)/; done
+
+# each changed file replaces the design's file of the same name
+$(ECO_BUILD)/synth/inputs.sha: $(ECO_RTL) $(SDC_FUNC) $(TOOLS_DIR)/synth.tcl FORCE
+	@if [ -z "$(ECO_CHANGED)" ]; then echo "no changed RTL: give ECO_RTL_DIR or ECO_RTL_FILES"; exit 1; fi
+	@if [ -n "$(ECO_UNMATCHED)" ]; then echo "not a file of the design: $(ECO_UNMATCHED)"; exit 1; fi
+	$(call write_stamp,depth $(WRITE_QUEUE_DEPTH))
+
+$(ECO_SYNTH_OUT): $(ECO_BUILD)/synth/inputs.sha
+	@rm -rf $(@D)/stages $(@D)/hints
+	$(call eco_stage,synthesis of the changed RTL,RTL_FILES="$(ECO_RTL)" SDC_FILE=$(SDC_FUNC) SYNTH_DIR=$(@D) $(SYNTH_RUN))
+
+$(ECO_BUILD)/patch/inputs.sha: $(ECO_SYNTH_OUT) $(ECO_BASE_OUT) $(addprefix $(FLOW_ROOT)/scripts/,eco_patch.py eco_netlist.py) \
+		$(TOOLS_DIR)/eco_remap.tcl FORCE
+	$(call write_stamp,spares $(ECO_SPARES) hold $(ECO_HOLD))
+
+$(ECO_EDITS): $(ECO_BUILD)/patch/inputs.sha
+	$(call eco_stage,patch on the spares,python3 $(FLOW_ROOT)/scripts/eco_patch.py --new $(ECO_SYNTH_OUT) \
+		--layout $(ECO_BUILD)/base/$(DESIGN_TOP).v --def $(ECO_BUILD)/base/$(DESIGN_TOP).def \
+		--rtl $(ECO_RTL) --changed-rtl $(ECO_CHANGED) --liberty $(ECO_LIBERTY) --blocks $(ECO_BLOCKS) \
+		--hold $(ECO_HOLD) --ignore '$(ECO_IGNORE)' --spares '$(ECO_SPARES)' --remap '$(ECO_REMAP_RUN)' --out $(@D))
+	@sed -n '1,/^mapped patch/p' $(@D)/log.txt
+
+$(ECO_BUILD)/route/inputs.sha: $(ECO_EDITS) $(ECO_BASE_OUT) $(SDC_FUNC) $(SDC_SHIFT) $(FLOW_SCRIPTS) \
+		$(addprefix $(FLOW_DIR)/,metal_eco.tcl clock.tcl finish.tcl repair.tcl ports.tcl) FORCE
+	$(call write_stamp,)
+
+$(ECO_ROUTE_OUT): $(ECO_BUILD)/route/inputs.sha
+	$(call eco_stage,metal-only rewiring and routing,BASE_DIR=$(ECO_BUILD)/base EDITS_FILE=$(ECO_EDITS) SDC_FILE=$(SDC_FUNC) \
+		SHIFT_SDC_FILE=$(SDC_SHIFT) STAGE_DIR=$(@D) $(PNR_RUN) $(FLOW_DIR)/metal_eco.tcl)
+	@grep -h "spares used\|kept its master\|^slack at" $(@D)/log.txt
+
+$(ECO_BUILD)/final/inputs.sha: $(ECO_ROUTE_OUT) $(FLOW_DIR)/gds.py FORCE
+	$(call write_stamp,)
+
+$(ECO_GDS): $(ECO_BUILD)/final/inputs.sha
+	@for kind in def v spef; do cp $(ECO_BUILD)/route/$(DESIGN_TOP).$$kind $(@D)/; done
+	$(call eco_stage,GDS merge,$(PYTHON_EXE) $(FLOW_DIR)/gds.py --def $(@D)/$(DESIGN_TOP).def \
+		--tech $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(LAYOUT_LEFS) --cells $(CELL_GDS) \
+		--allow-empty 'fakeram*' --out $@)
+
+# spares by kind, nets rerouted, wires that differ from the release, and the run time
+$(ECO_RECORD): $(ECO_GDS) $(FLOW_ROOT)/scripts/eco_record.py
+	python3 $(FLOW_ROOT)/scripts/eco_record.py --build $(ECO_BUILD) --top $(DESIGN_TOP) --out $@

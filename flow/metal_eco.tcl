@@ -1,0 +1,174 @@
+# Metal-only ECO on the released routed database. The patch takes free spare cells: their tie
+# connections are cut, they are wired into the patch, and each changed register's pin moves onto the
+# patch's output. The old cone stays in place, dead where nothing else reads it, because removing it
+# would change the base layers. Only the nets whose connections changed lose their wires and are
+# routed again; every cell, filler and other wire stays as it was.
+set corners {slow fast}
+source [file dirname [info script]]/load.tcl
+source $::env(FLOW_DIR)/checks.tcl
+source $::env(FLOW_DIR)/clock.tcl
+source $::env(FLOW_DIR)/finish.tcl
+source $::env(FLOW_DIR)/repair.tcl
+
+load_stage $::env(BASE_DIR)/$design_top.odb
+set ::clock_tree_built 1
+set_layer_values
+set_routing_layers -signal $signal_layers -clock $clock_layers
+file mkdir $::env(STAGE_DIR)/reports
+run_hook metal_eco_start
+source $::env(EDITS_FILE)
+
+set block [ord::get_db_block]
+set instances [dict create]
+foreach inst [$block getInsts] { dict set instances [string map {\\ {}} [$inst getName]] $inst }
+
+proc cell_record {block} {
+    set record [dict create]
+    foreach inst [$block getInsts] {
+        dict set record [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] [$inst getPlacementStatus]]
+    }
+    return $record
+}
+set cells_before [cell_record $block]
+
+proc instance_of {name} {
+    if {![dict exists $::instances $name]} { error "metal ECO: no instance $name in the released layout" }
+    dict get $::instances $name
+}
+
+proc iterm_of {name pin} {
+    set iterm [[instance_of $name] findITerm $pin]
+    if {$iterm eq "NULL"} { error "metal ECO: $name has no pin $pin" }
+    return $iterm
+}
+
+# the nets that the patch reads, taken before any pin moves
+set nets [dict create]
+proc net_of {spec} {
+    if {[dict exists $::nets $spec]} { return [dict get $::nets $spec] }
+    lassign $spec kind name pin
+    switch $kind {
+        new {
+            if {[$::block findNet $name] ne "NULL"} { error "metal ECO: net $name exists already" }
+            set net [odb::dbNet_create $::block $name]
+        }
+        pin { set net [[iterm_of $name $pin] getNet] }
+        port { set net [[$::block findBTerm $name] getNet] }
+    }
+    if {$net eq "NULL"} { error "metal ECO: $spec has no net" }
+    dict set ::nets $spec $net
+    return $net
+}
+foreach spare $eco_spares {
+    foreach {pin spec} [lindex $spare 2] { if {[lindex $spec 0] ne "new"} { net_of $spec } }
+}
+foreach sink $eco_sinks {
+    if {[lindex $sink 1 0] ne "new"} { net_of [lindex $sink 1] }
+}
+
+# a pin moves to its new net, and both nets count as changed
+set changed [dict create]
+proc move_pin {iterm net} {
+    set inst [$iterm getInst]
+    set keep [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    set old [$iterm getNet]
+    if {$old ne "NULL"} {
+        dict set ::changed [$old getName] $old
+        $iterm disconnect
+    }
+    $iterm connect $net
+    dict set ::changed [$net getName] $net
+    $inst setDoNotTouch $keep
+}
+
+global_route -start_incremental
+
+# spares into the patch
+foreach spare $eco_spares {
+    lassign $spare name master pins
+    set inst [instance_of $name]
+    if {[[$inst getMaster] getName] ne $master} { error "metal ECO: $name is not a $master" }
+    foreach {pin spec} $pins { move_pin [iterm_of $name $pin] [net_of $spec] }
+    puts "metal ECO: spare $name ($master)"
+}
+
+# changed registers and macro pins onto the patch; a changed port's net takes the patch's driver
+foreach sink $eco_sinks {
+    lassign $sink where spec
+    lassign $where kind name pin
+    set net [net_of $spec]
+    if {$kind eq "pin"} {
+        move_pin [iterm_of $name $pin] $net
+    } else {
+        set port_net [[$block findBTerm $name] getNet]
+        foreach iterm [$port_net getITerms] {
+            if {[$iterm isOutputSignal]} { move_pin $iterm [odb::dbNet_create $block eco_unread_[[$iterm getInst] getName]] }
+        }
+        foreach iterm [$net getITerms] { move_pin $iterm $port_net }
+    }
+    puts "metal ECO: [join $where /] takes net [$net getName]"
+}
+
+# wires of the changed nets only
+set rerouted 0
+foreach name [lsort [dict keys $changed]] {
+    set net [dict get $changed $name]
+    if {[$net getSigType] in {POWER GROUND}} continue
+    if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+        odb::dbNet_destroy $net
+        puts "metal ECO: net $name removed, nothing left on it"
+        continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    incr rerouted
+    puts "metal ECO: net $name rerouted"
+}
+puts "metal ECO: [llength $eco_spares] spares used, $rerouted nets rerouted"
+
+global_route -end_incremental -congestion_report_file $::env(STAGE_DIR)/reports/congestion.rpt
+detailed_route -output_drc $::env(STAGE_DIR)/reports/route_drc.rpt -droute_end_iter $route_iterations
+run_hook metal_eco_detailed_route_end
+
+# a metal-only change: the same cells, masters and places
+set moved 0
+set cells_after [cell_record $block]
+if {[dict size $cells_after] != [dict size $cells_before]} {
+    error "metal ECO: [dict size $cells_before] cells before and [dict size $cells_after] after"
+}
+dict for {name record} $cells_before {
+    if {![dict exists $cells_after $name] || [dict get $cells_after $name] ne $record} {
+        puts "metal ECO: $name changed from $record"
+        incr moved
+    }
+}
+if {$moved} { error "metal ECO: $moved cells changed master, place or status" }
+puts "metal ECO: every cell kept its master and place"
+
+# extraction and timing, as the flow's last stage
+global_connect
+extract_parasitics -ext_model_file $extraction_rules
+write_spef $::env(STAGE_DIR)/$design_top.spef
+foreach corner $corners { read_spef -corner $corner $::env(STAGE_DIR)/$design_top.spef }
+foreach {mode sdc} $modes {
+    read_mode $sdc
+    report_corner_slack "metal ECO, $mode"
+}
+read_mode [dict get $modes func]
+set file [open $::env(STAGE_DIR)/reports/patch_paths.txt w]
+foreach sink $eco_sinks {
+    lassign [lindex $sink 0] kind name pin
+    if {$kind ne "pin"} continue
+    foreach delay {max min} {
+        with_output_to_variable text { report_checks -path_delay $delay -to [sta_pin [iterm_of $name $pin]] -digits 1 }
+        puts $file $text
+    }
+}
+close $file
+check_antennas -report_file $::env(STAGE_DIR)/reports/antenna.rpt
+finish_stage
+run_hook metal_eco_end
+
+save_stage $::env(STAGE_DIR)
+write_verilog $::env(STAGE_DIR)/$design_top.v

@@ -1,0 +1,549 @@
+import argparse
+import fnmatch
+import json
+import os
+import re
+import subprocess
+import sys
+
+import numpy
+
+from eco_netlist import Model, read_def_places, read_liberty, read_netlist, to_verilog
+
+# A net of the changed netlist matches a layout net once a run over every pattern of their common
+# support proves it. Where the support is too wide for that, an equal signature is taken, unless it has
+# fewer ones or zeros than RARE_SHARE of the patterns, because wide compares are 0 in every random one.
+RARE_SHARE = 1 / 64
+EXHAUSTIVE_INPUTS = 24
+CONE_LIMIT = 3000
+
+
+def cone(model, net):
+    gates = set()
+    support = set()
+    stack = [net]
+    seen = set()
+    while stack:
+        current = stack.pop()
+        if current in seen:
+            continue
+        seen.add(current)
+        if current in model.cuts:
+            support.add(current)
+            continue
+        driver = model.driver.get(current)
+        if driver is None or not driver[0]:
+            continue
+        name = driver[0]
+        if name in gates:
+            continue
+        gates.add(name)
+        if len(gates) > CONE_LIMIT:
+            return None, None
+        master, pins = model.netlist.instances[name]
+        for pin in model.cells[master].inputs:
+            if pin in pins:
+                stack.append(model.netlist.canonical(pins[pin]))
+    return gates, support
+
+
+def focus_patterns(changed, files):
+    modules = set()
+    for file_name in changed:
+        with open(file_name) as handle:
+            modules |= set(re.findall(r"^\s*module\s+(\w+)", handle.read(), flags=re.M))
+    patterns = set()
+    for file_name in files:
+        with open(file_name) as handle:
+            text = re.sub(r"//[^\n]*", "", handle.read())
+        for module in modules:
+            for instance in re.findall(r"\b%s\s*(?:#\s*\((?:[^()]|\([^()]*\))*\)\s*)?(\w+)\s*\(" % module, text):
+                patterns.add("*%s.*" % instance)
+    return sorted(patterns) or ["*"]
+
+
+def focus_ends(model, patterns):
+    ends = {key for key in model.ends if any(fnmatch.fnmatchcase(key, pattern) for pattern in patterns)}
+    # and the ends that the focused registers reach through logic alone
+    stack = [net for net, name in model.cuts.items() if any(fnmatch.fnmatchcase(name, pattern) for pattern in patterns)]
+    seen = set(stack)
+    by_net = {}
+    for key, (_, nets, _) in model.ends.items():
+        for net in nets.values():
+            by_net.setdefault(net, []).append(key)
+    while stack:
+        net = stack.pop()
+        ends.update(by_net.get(net, []))
+        for load, _ in model.loads.get(net, []):
+            if not load or load not in model.rank:
+                continue
+            master, pins = model.netlist.instances[load]
+            for output in model.cells[master].outputs:
+                if output in pins:
+                    following = model.netlist.canonical(pins[output])
+                    if following not in seen:
+                        seen.add(following)
+                        stack.append(following)
+    return ends
+
+
+def end_support(model, key):
+    gates = set()
+    support = set()
+    for net in model.ends[key][1].values():
+        more_gates, more_support = cone(model, net)
+        if more_gates is None:
+            return None, None
+        gates |= more_gates
+        support |= more_support
+    return gates, support
+
+
+def truth_tables(count):
+    size = 1 << count
+    full = (1 << size) - 1
+    patterns = numpy.arange(size, dtype=numpy.uint32)
+    tables = []
+    for index in range(count):
+        bits = ((patterns >> index) & 1).astype(numpy.uint8)
+        tables.append(int.from_bytes(numpy.packbits(bits, bitorder="little").tobytes(), "little"))
+    return tables, full
+
+
+def evaluate(model, gates, support_values, mask):
+    values = dict(support_values)
+    values["1'b0"] = 0
+    values["1'b1"] = mask
+    for name in sorted(gates, key=model.rank.__getitem__):
+        master, pins = model.netlist.instances[name]
+        for output, text in model.cells[master].outputs.items():
+            if output not in pins or text is None:
+                continue
+            function, variables = model.function(text)
+            arguments = [values.get(model.netlist.canonical(pins.get(pin, "")), 0) for pin in variables]
+            values[model.netlist.canonical(pins[output])] = function(mask, *arguments) if variables else function(mask, 0)
+    return values
+
+
+def evaluate_cone(model, gates, support_values, mask, net):
+    return evaluate(model, gates, support_values, mask).get(net, 0)
+
+
+class Matcher:
+    def __init__(self, new, layout, places, width):
+        self.new = new
+        self.layout = layout
+        self.places = places
+        self.width = width
+        self.mask = (1 << width) - 1
+        self.index = {}
+        for net, value in layout.values.items():
+            if net.startswith("1'b") or net not in layout.driver:
+                continue
+            self.index.setdefault(value, []).append(net)
+        self.cache = {}
+        self.proved = 0
+        self.by_signature = 0
+
+    def fixed(self, model, support):
+        values = {}
+        free = []
+        for net in support:
+            name = model.cuts[net]
+            if name in model.constants:
+                values[net] = self.mask_for(model, name)
+            else:
+                free.append((name, net))
+        return values, sorted(free)
+
+    def mask_for(self, model, name):
+        return -1 if model.constants[name] else 0
+
+    def end_differs(self, key):
+        """True or False where proved over every input pattern, None where the support is too wide."""
+        new_gates, new_support = end_support(self.new, key)
+        old_gates, old_support = end_support(self.layout, key)
+        if new_gates is None or old_gates is None:
+            return None
+        new_fixed, new_free = self.fixed(self.new, new_support)
+        old_fixed, old_free = self.fixed(self.layout, old_support)
+        names = sorted({name for name, _ in new_free} | {name for name, _ in old_free})
+        if len(names) > EXHAUSTIVE_INPUTS:
+            return None
+        tables, full = truth_tables(len(names))
+        table_of = dict(zip(names, tables))
+        results = []
+        for model, gates, fixed, free in ((self.new, new_gates, new_fixed, new_free), (self.layout, old_gates, old_fixed, old_free)):
+            values = {net: full if level else 0 for net, level in fixed.items()}
+            for name, net in free:
+                values[net] = table_of[name]
+            saved = model.values, model.mask
+            model.values, model.mask = evaluate(model, gates, values, full), full
+            results.append(model.end_value(key))
+            model.values, model.mask = saved
+        return results[0] != results[1]
+
+    def exact(self, net, candidate, inverted):
+        new_gates, new_support = cone(self.new, net)
+        old_gates, old_support = cone(self.layout, candidate)
+        if new_gates is None or old_gates is None:
+            return None
+        new_fixed, new_free = self.fixed(self.new, new_support)
+        old_fixed, old_free = self.fixed(self.layout, old_support)
+        names = sorted({name for name, _ in new_free} | {name for name, _ in old_free})
+        if len(names) > EXHAUSTIVE_INPUTS:
+            return None
+        if [name for name, _ in new_free] != [name for name, _ in old_free]:
+            return False
+        tables, full = truth_tables(len(new_free))
+        new_values = {key: full if value else 0 for key, value in new_fixed.items()}
+        old_values = {key: full if value else 0 for key, value in old_fixed.items()}
+        for table, (_, new_net), (_, old_net) in zip(tables, new_free, old_free):
+            new_values[new_net] = table
+            old_values[old_net] = table
+        first = evaluate_cone(self.new, new_gates, new_values, full, net)
+        second = evaluate_cone(self.layout, old_gates, old_values, full, candidate)
+        if inverted:
+            second ^= full
+        return first == second
+
+    def distance(self, net, anchor):
+        driver = self.layout.driver.get(net, ("", ""))[0]
+        if driver not in self.places or anchor is None:
+            return 0
+        _, x, y = self.places[driver]
+        return abs(x - anchor[0]) + abs(y - anchor[1])
+
+    def match(self, net, anchor):
+        if net in self.cache:
+            return self.cache[net]
+        value = self.new.values.get(net, 0)
+        candidates = [(other, False) for other in self.index.get(value, [])]
+        candidates += [(other, True) for other in self.index.get(value ^ self.mask, [])]
+        ones = bin(value).count("1")
+        rare = min(ones, self.width - ones) < self.width * RARE_SHARE
+        # the same name first, then the true polarity, then the nearest driver
+        candidates.sort(key=lambda item: (item[0] != net, item[1], self.distance(item[0], anchor)))
+        found = None
+        for candidate, inverted in candidates[:200]:
+            verdict = self.exact(net, candidate, inverted)
+            if verdict:
+                found = (candidate, inverted)
+                self.proved += 1
+                break
+            if verdict is None and not rare:
+                found = (candidate, inverted)
+                self.by_signature += 1
+                break
+        self.cache[net] = found
+        return found
+
+
+def end_root(model, key):
+    expression, nets, data = model.ends[key]
+    if expression == "buf":
+        return nets["A"]
+    if data is None:
+        pins = sorted(set(nets) - {"SE"})
+        if len(pins) != 1:
+            raise SystemExit("cannot take the data pin of %s from %s" % (key, sorted(nets)))
+        data = pins[0]
+    return nets[data]
+
+
+def sink_of(key):
+    if key.startswith("port "):
+        return ("port", key[5:])
+    instance, pin = key.rsplit("/", 1)
+    if pin == "next":
+        pin = "D"
+    elif pin == "enable":
+        pin = "ENA"
+    return ("pin", instance, pin)
+
+
+def tcl_word(text):
+    return "{" + text + "}"
+
+
+def main():
+    parser = argparse.ArgumentParser(description="patch of a changed netlist onto the spare cells of a routed layout")
+    parser.add_argument("--new", required=True, help="netlist of the changed RTL")
+    parser.add_argument("--layout", required=True, help="netlist of the released layout")
+    parser.add_argument("--rtl", nargs="+", required=True, help="every RTL file of the changed design")
+    parser.add_argument("--changed-rtl", nargs="+", required=True, help="the RTL files that replace released ones")
+    parser.add_argument("--def", dest="def_file", required=True, help="DEF of the released layout")
+    parser.add_argument("--liberty", nargs="+", required=True)
+    parser.add_argument("--blocks", nargs="*", default=[])
+    parser.add_argument("--hold", nargs="*", default=[], help="PORT=LEVEL held in both netlists")
+    parser.add_argument("--ignore", nargs="*", default=[], help="ends not compared, such as 'port scan_out*'")
+    parser.add_argument("--spares", default="spare_*")
+    parser.add_argument("--remap", required=True, help="command that maps the patch onto the spare cells")
+    parser.add_argument("--width", type=int, default=8192)
+    parser.add_argument("--out", required=True)
+    args = parser.parse_args()
+    os.makedirs(args.out, exist_ok=True)
+    report = []
+
+    cells = read_liberty(args.liberty, set(args.blocks))
+    constants = {}
+    for item in args.hold:
+        port, level = item.split("=")
+        constants[port] = int(level)
+    new = Model(read_netlist(args.new), cells, constants)
+    layout = Model(read_netlist(args.layout), cells, constants)
+    for model in (new, layout):
+        model.constants = {name: level for name, level in constants.items()}
+        model.rank = {name: index for index, name in enumerate(model.gates)}
+        model.simulate(args.width)
+    places = read_def_places(args.def_file)
+
+    # Every end is compared over random patterns. The ends of the changed modules, and those that
+    # their registers reach, are also compared over every pattern where the support is narrow enough.
+    focus = focus_patterns(args.changed_rtl, args.rtl)
+    focused = focus_ends(new, focus)
+    matcher = Matcher(new, layout, places, args.width)
+    changed = []
+    undecided = []
+    for key in sorted(new.ends):
+        if any(fnmatch.fnmatchcase(key, pattern) for pattern in args.ignore):
+            continue
+        if key not in layout.ends:
+            raise SystemExit("%s is new: a metal-only ECO takes no new register or macro pin" % key)
+        if new.end_value(key) != layout.end_value(key):
+            changed.append(key)
+        elif key in focused:
+            verdict = matcher.end_differs(key)
+            if verdict:
+                changed.append(key)
+            elif verdict is None:
+                undecided.append(key)
+    report.append("ends compared: %d, %d of them over every pattern where narrow enough (instances %s)"
+                  % (len(new.ends), len(focused), " ".join(focus)))
+    report.append("changed: %d, too wide for every pattern and equal over random ones: %d" % (len(changed), len(undecided)))
+    for key in changed:
+        report.append("  changed " + key)
+    if not changed:
+        raise SystemExit("no end of the changed netlist differs from the layout")
+
+    # the patch cone, from each changed end back to nets that the layout already has
+    patch_gates = set()
+    boundary = {}
+    roots = {}
+    for key in changed:
+        sink = sink_of(key)
+        anchor = places.get(sink[1])[1:] if sink[0] == "pin" and sink[1] in places else None
+        root = end_root(new, key)
+        roots.setdefault(root, []).append(key)
+        stack = [root]
+        while stack:
+            net = stack.pop()
+            if net in boundary or net.startswith("1'b"):
+                continue
+            driver = new.driver.get(net)
+            if driver and driver[0] and driver[0] in patch_gates:
+                continue
+            found = matcher.match(net, anchor)
+            if found is not None:
+                boundary[net] = found
+                continue
+            if net in new.cuts:
+                raise SystemExit("no net of the layout carries %s (%s)" % (net, new.cuts[net]))
+            if driver is None or not driver[0]:
+                raise SystemExit("net %s of the changed netlist has no driver" % net)
+            patch_gates.add(driver[0])
+            master, pins = new.netlist.instances[driver[0]]
+            for pin in cells[master].inputs:
+                if pin in pins:
+                    stack.append(new.netlist.canonical(pins[pin]))
+    report.append("patch: %d gates of the changed netlist, %d nets matched in the layout (%d proved over every pattern, %d by signature)"
+                  % (len(patch_gates), len(boundary), matcher.proved, matcher.by_signature))
+
+    # the patch as a module of its own
+    names = {}
+    inputs = []
+    lines = []
+    ports_of = {}
+    for net, (other, inverted) in sorted(boundary.items()):
+        if other not in ports_of:
+            ports_of[other] = "in%d" % len(inputs)
+            inputs.append((ports_of[other], other))
+        port = ports_of[other]
+        names[net] = "(~%s)" % port if inverted else port
+    outputs = []
+    for root in sorted(roots):
+        outputs.append(("out%d" % len(outputs), root))
+    for index, name in enumerate(sorted(patch_gates, key=new.rank.__getitem__)):
+        master, pins = new.netlist.instances[name]
+        for output in cells[master].outputs:
+            if output in pins:
+                names.setdefault(new.netlist.canonical(pins[output]), "w%d_%s" % (index, output))
+    body = []
+    for index, name in enumerate(sorted(patch_gates, key=new.rank.__getitem__)):
+        master, pins = new.netlist.instances[name]
+        for output, text in cells[master].outputs.items():
+            if output not in pins:
+                continue
+            mapping = {pin: names.get(new.netlist.canonical(pins[pin]), new.netlist.canonical(pins[pin]))
+                       for pin in cells[master].inputs if pin in pins}
+            for pin, value in list(mapping.items()):
+                if value.startswith("1'b"):
+                    continue
+                if value not in names.values():
+                    raise SystemExit("input %s of %s is neither matched nor in the patch" % (value, name))
+            body.append("  assign %s = %s;  // %s %s" % (names[new.netlist.canonical(pins[output])],
+                                                          to_verilog(text, mapping), master, name))
+    wires = sorted({value for value in names.values() if value.startswith("w")})
+    lines.append("module eco_patch (%s);" % ", ".join([port for port, *_ in inputs] + [port for port, _ in outputs]))
+    for port, other in inputs:
+        lines.append("  input %s;  // layout %s" % (port, other))
+    for port, root in outputs:
+        lines.append("  output %s;  // %s" % (port, ", ".join(roots[root])))
+    for wire in wires:
+        lines.append("  wire %s;" % wire)
+    lines.extend(body)
+    for port, root in outputs:
+        lines.append("  assign %s = %s;" % (port, names.get(root, root)))
+    lines.append("endmodule")
+    patch_file = os.path.join(args.out, "patch.v")
+    with open(patch_file, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+
+    # free spares: logic cells under the pattern whose outputs drive nothing
+    free = {}
+    for name, (master, pins) in layout.netlist.instances.items():
+        if not fnmatch.fnmatchcase(name, args.spares) or name not in places:
+            continue
+        cell = cells.get(master)
+        if cell is None or cell.sequential or cell.block or not cell.inputs or not cell.outputs:
+            continue
+        outputs_used = [pin for pin in cell.outputs if pin in pins and layout.loads.get(layout.netlist.canonical(pins[pin]))]
+        if outputs_used:
+            continue
+        free.setdefault(master, []).append(name)
+    if not free:
+        raise SystemExit("the layout has no free spare cell named %s" % args.spares)
+    report.append("free spares: " + ", ".join("%s %d" % (master, len(names)) for master, names in sorted(free.items())))
+
+    # the patch mapped onto the spare kinds
+    mapped_file = os.path.join(args.out, "mapped.v")
+    environment = dict(os.environ, PATCH_FILE=patch_file, PATCH_TOP="eco_patch", PATCH_CELLS=" ".join(sorted(free)),
+                       PATCH_OUT=mapped_file)
+    with open(os.path.join(args.out, "remap.log"), "w") as log:
+        status = subprocess.run(args.remap, shell=True, env=environment, stdout=log, stderr=subprocess.STDOUT).returncode
+    if status or not os.path.exists(mapped_file):
+        raise SystemExit("mapping the patch onto the spare cells failed, see %s/remap.log" % args.out)
+    mapped = Model(read_netlist(mapped_file), cells, {})
+    counts = {}
+    for name, (master, pins) in mapped.netlist.instances.items():
+        if master not in free:
+            raise SystemExit("the mapped patch uses %s, which no free spare is" % master)
+        counts[master] = counts.get(master, 0) + 1
+    for master, count in counts.items():
+        if count > len(free[master]):
+            raise SystemExit("the patch needs %d of %s and the layout has %d free" % (count, master, len(free[master])))
+
+    # every net of the mapped patch in terms of the layout
+    port_target = {}
+    for port, other in inputs:
+        driver = layout.driver[other]
+        port_target[port] = ("port", driver[1]) if not driver[0] else ("pin", driver[0], driver[1])
+    target = {}
+    for net in set(mapped.driver) | set(mapped.loads):
+        if net in port_target:
+            target[net] = port_target[net]
+    for port, root in outputs:
+        net = mapped.netlist.canonical(port)
+        if net in port_target:
+            target[port] = port_target[net]
+        elif net.startswith("1'b"):
+            raise SystemExit("the patch drives %s with a constant" % port)
+        else:
+            target[net] = ("new", "eco_%s" % port.replace("out", "d"))
+            target[port] = target[net]
+    for net in set(mapped.driver) | set(mapped.loads):
+        if net not in target and not net.startswith("1'b"):
+            target[net] = ("new", "eco_n%s" % net.strip("_"))
+
+    # nearest free spare of each kind, gate by gate from the inputs
+    def place_of(spec):
+        if spec[0] == "pin" and spec[1] in places:
+            return places[spec[1]][1:]
+        return None
+
+    sinks = {}
+    for port, root in outputs:
+        for key in roots[root]:
+            sinks.setdefault(mapped.netlist.canonical(port), []).append(sink_of(key))
+    fixed_points = [place_of(spec) for spec in port_target.values()]
+    fixed_points += [places[sink[1]][1:] for group in sinks.values() for sink in group if sink[0] == "pin" and sink[1] in places]
+    fixed_points = [point for point in fixed_points if point]
+    centre = (sum(point[0] for point in fixed_points) / len(fixed_points), sum(point[1] for point in fixed_points) / len(fixed_points))
+    assigned = {}
+    used = set()
+    spare_lines = []
+    for name in mapped.gates:
+        master, pins = mapped.netlist.instances[name]
+        cell = cells[master]
+        points = []
+        for pin, net in pins.items():
+            net = mapped.netlist.canonical(net)
+            if pin in cell.inputs:
+                driver = mapped.driver.get(net)
+                if driver and driver[0] in assigned:
+                    points.append(places[assigned[driver[0]]][1:])
+                elif net in target and place_of(target[net]):
+                    points.append(place_of(target[net]))
+            else:
+                for sink in sinks.get(net, []):
+                    if sink[0] == "pin" and sink[1] in places:
+                        points.append(places[sink[1]][1:])
+        if not points:
+            points = [centre]
+        x = sum(point[0] for point in points) / len(points)
+        y = sum(point[1] for point in points) / len(points)
+        choices = [spare for spare in free[master] if spare not in used]
+        spare = min(choices, key=lambda item: (abs(places[item][1] - x) + abs(places[item][2] - y), item))
+        used.add(spare)
+        assigned[name] = spare
+        distance = (abs(places[spare][1] - x) + abs(places[spare][2] - y)) / 1000
+        spare_lines.append((spare, master, name, distance, {pin: target[mapped.netlist.canonical(net)] for pin, net in pins.items()}))
+
+    # edits for the layout script
+    edits = ["# spare, its master, then each pin with the net it takes"]
+    edits.append("set eco_spares {")
+    for spare, master, name, distance, connections in spare_lines:
+        words = " ".join("%s {%s}" % (pin, " ".join(tcl_word(word) for word in spec)) for pin, spec in sorted(connections.items()))
+        edits.append("    {%s %s {%s}}" % (tcl_word(spare), master, words))
+    edits.append("}")
+    edits.append("# changed ends, with the net that their pin or port takes")
+    edits.append("set eco_sinks {")
+    for port, root in outputs:
+        spec = target[port]
+        for key in roots[root]:
+            sink = sink_of(key)
+            edits.append("    {{%s} {%s}}" % (" ".join(tcl_word(word) for word in sink), " ".join(tcl_word(word) for word in spec)))
+    edits.append("}")
+    with open(os.path.join(args.out, "edits.tcl"), "w") as handle:
+        handle.write("\n".join(edits) + "\n")
+
+    report.append("mapped patch: %d cells (%s)" % (len(spare_lines), ", ".join("%s %d" % item for item in sorted(counts.items()))))
+    for spare, master, name, distance, connections in spare_lines:
+        report.append("  %-28s %-22s %6.1f um from its target" % (spare, master, distance))
+    for port, other in inputs:
+        report.append("  input %-5s layout net %s" % (port, other))
+    summary = {
+        "changed": changed,
+        "patch_gates": len(patch_gates),
+        "matched_nets": len(boundary),
+        "spares": [{"spare": spare, "master": master, "distance_um": round(distance, 2)} for spare, master, _, distance, _ in spare_lines],
+    }
+    with open(os.path.join(args.out, "patch.json"), "w") as handle:
+        json.dump(summary, handle, indent=2)
+    with open(os.path.join(args.out, "patch.txt"), "w") as handle:
+        handle.write("\n".join(report) + "\n")
+    print("\n".join(report))
+
+
+if __name__ == "__main__":
+    sys.exit(main())

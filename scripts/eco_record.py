@@ -1,0 +1,87 @@
+import argparse
+import json
+import os
+import re
+import sys
+
+
+def def_wiring(file_name):
+    """Each net's routing text in a DEF's NETS section, with its connections apart."""
+    nets = {}
+    with open(file_name) as handle:
+        inside = False
+        name = None
+        for line in handle:
+            if line.startswith("NETS"):
+                inside = True
+                continue
+            if line.startswith("END NETS"):
+                break
+            if not inside:
+                continue
+            stripped = line.strip()
+            if stripped.startswith("- "):
+                name = stripped.split()[1].replace("\\", "")
+                nets[name] = [[], []]
+                part = 0
+                stripped = stripped.split(None, 2)[2] if len(stripped.split(None, 2)) > 2 else ""
+            if name is None:
+                continue
+            if "+ ROUTED" in stripped or "+ USE" in stripped:
+                part = 1
+            nets[name][part].append(stripped)
+    return {name: (" ".join(pins), " ".join(wires)) for name, (pins, wires) in nets.items()}
+
+
+def kind_of(master):
+    return re.sub(r"x\d+(p\d+)?(f|DC)?_ASAP7_75t_\w+$", "", master)
+
+
+def main():
+    parser = argparse.ArgumentParser(description="record of a metal-only ECO run")
+    parser.add_argument("--build", required=True)
+    parser.add_argument("--top", required=True)
+    parser.add_argument("--out", required=True)
+    args = parser.parse_args()
+
+    with open(os.path.join(args.build, "patch", "patch.json")) as handle:
+        patch = json.load(handle)
+    with open(os.path.join(args.build, "route", "log.txt")) as handle:
+        route_log = handle.read()
+    rerouted = re.findall(r"^metal ECO: net (\S+) rerouted", route_log, flags=re.M)
+    slack = re.findall(r"^slack at metal ECO, .*$", route_log, flags=re.M)
+    if not re.search(r"^metal ECO: every cell kept its master and place", route_log, flags=re.M):
+        sys.exit("the routing log does not confirm that every cell kept its place")
+
+    before = def_wiring(os.path.join(args.build, "base", args.top + ".def"))
+    after = def_wiring(os.path.join(args.build, "final", args.top + ".def"))
+    rewired = sorted(name for name in set(before) | set(after) if before.get(name) != after.get(name))
+    others = [name for name in rewired if name not in rerouted]
+
+    seconds = {}
+    for stage in ("synth", "patch", "route", "final"):
+        path = os.path.join(args.build, stage, "seconds")
+        seconds[stage] = float(open(path).read()) if os.path.exists(path) else None
+
+    kinds = {}
+    for spare in patch["spares"]:
+        kinds.setdefault(kind_of(spare["master"]), []).append(spare["spare"])
+    lines = ["changed ends: " + ", ".join(patch["changed"])]
+    lines.append("patch: %d gates of the changed netlist, %d cells on spares" % (patch["patch_gates"], len(patch["spares"])))
+    lines.append("spares by kind:")
+    for kind, names in sorted(kinds.items()):
+        lines.append("  %-8s %d  %s" % (kind, len(names), " ".join(names)))
+    lines.append("nets rerouted: %d  %s" % (len(rerouted), " ".join(rerouted)))
+    lines.append("nets whose DEF wiring differs from the release: %d, of them not rerouted by the ECO: %d  %s"
+                 % (len(rewired), len(others), " ".join(others[:40])))
+    lines.extend(slack)
+    total = sum(value for value in seconds.values() if value is not None)
+    lines.append("run time: " + ", ".join("%s %s s" % (stage, "-" if value is None else "%.1f" % value)
+                                          for stage, value in seconds.items()) + ", total %.1f s" % total)
+    with open(args.out, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+    print("\n".join(lines))
+
+
+if __name__ == "__main__":
+    main()
