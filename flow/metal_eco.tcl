@@ -66,20 +66,26 @@ foreach sink $eco_sinks {
     if {[lindex $sink 1 0] ne "new"} { net_of [lindex $sink 1] }
 }
 
-# a pin moves to its new net, and both nets count as changed
+# A pin moves to its new net, and both nets count as changed. Spares and their tie nets are under
+# dont_touch, which the database enforces on connections, so it is lifted for the move alone.
 set changed [dict create]
 proc move_pin {iterm net} {
     set inst [$iterm getInst]
-    set keep [$inst isDoNotTouch]
-    $inst setDoNotTouch 0
     set old [$iterm getNet]
+    set held {}
+    foreach object [list $inst $old $net] {
+        if {$object ne "NULL" && [$object isDoNotTouch]} {
+            lappend held $object
+            $object setDoNotTouch 0
+        }
+    }
     if {$old ne "NULL"} {
         dict set ::changed [$old getName] $old
         $iterm disconnect
     }
     $iterm connect $net
     dict set ::changed [$net getName] $net
-    $inst setDoNotTouch $keep
+    foreach object $held { $object setDoNotTouch 1 }
 }
 
 global_route -start_incremental
