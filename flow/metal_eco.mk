@@ -33,8 +33,9 @@ define eco_stage
 	    echo "$$start $$(date +%s.%N)" | awk '{printf "%.1f\n", $$2 - $$1}' > $(@D)/seconds
 endef
 
-# the released routed database, its netlist and DEF, copied so that the release stays untouched
-$(ECO_BUILD)/base/inputs.sha: $(addprefix $(ECO_BASE)/eco/$(DESIGN_TOP).,odb v def) FORCE
+# The released routed database, its netlist and DEF are copied, so that the release stays untouched.
+# The stamp names the DEF and netlist, which have no rule, so that no flow stage is ever run again.
+$(ECO_BUILD)/base/inputs.sha: $(addprefix $(ECO_BASE)/eco/$(DESIGN_TOP).,v def) FORCE
 	$(call write_stamp,)
 
 $(ECO_BASE_OUT): $(ECO_BUILD)/base/inputs.sha

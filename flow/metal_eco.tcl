@@ -162,13 +162,17 @@ foreach {mode sdc} $modes {
     report_corner_slack "metal ECO, $mode"
 }
 read_mode [dict get $modes func]
-set file [open $::env(STAGE_DIR)/reports/patch_paths.txt w]
+set file [open $::env(STAGE_DIR)/reports/patch_slack.txt w]
 foreach sink $eco_sinks {
     lassign [lindex $sink 0] kind name pin
     if {$kind ne "pin"} continue
-    foreach delay {max min} {
-        with_output_to_variable text { report_checks -path_delay $delay -to [sta_pin [iterm_of $name $pin]] -digits 1 }
-        puts $file $text
+    set end [sta_pin [iterm_of $name $pin]]
+    foreach corner $corners {
+        set setup [lindex [find_timing_paths -to $end -path_delay max -scene $corner] 0]
+        set hold [lindex [find_timing_paths -to $end -path_delay min -scene $corner] 0]
+        puts $file [format "%s/%s %s: setup %.1f ps from %s, hold %.1f ps from %s" $name $pin $corner \
+            [get_property $setup slack] [get_full_name [get_property $setup startpoint]] \
+            [get_property $hold slack] [get_full_name [get_property $hold startpoint]]]
     }
 }
 close $file

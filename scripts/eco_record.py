@@ -75,6 +75,9 @@ def main():
     lines.append("nets whose DEF wiring differs from the release: %d, of them not rerouted by the ECO: %d  %s"
                  % (len(rewired), len(others), " ".join(others[:40])))
     lines.extend(slack)
+    patch_slack = os.path.join(args.build, "route", "reports", "patch_slack.txt")
+    if os.path.exists(patch_slack):
+        lines.extend(line.rstrip() for line in open(patch_slack) if line.strip())
     total = sum(value for value in seconds.values() if value is not None)
     lines.append("run time: " + ", ".join("%s %s s" % (stage, "-" if value is None else "%.1f" % value)
                                           for stage, value in seconds.items()) + ", total %.1f s" % total)
