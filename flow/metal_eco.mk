@@ -83,3 +83,6 @@ $(ECO_GDS): $(ECO_BUILD)/final/inputs.sha
 # spares by kind, nets rerouted, wires that differ from the release, and the run time
 $(ECO_RECORD): $(ECO_GDS) $(FLOW_ROOT)/scripts/eco_record.py
 	python3 $(FLOW_ROOT)/scripts/eco_record.py --build $(ECO_BUILD) --top $(DESIGN_TOP) --out $@
+
+# the rehearsal on a trial change
+include $(FLOW_ROOT)/tests/metal_eco/trial.mk

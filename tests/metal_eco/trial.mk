@@ -1,0 +1,70 @@
+# Rehearsal of the metal-only ECO on a trial change that is never released: cmd_op of the register
+# block loads only on a command write that starts the command (go), not on every accepted write.
+TRIAL_DIR := $(FLOW_ROOT)/tests/metal_eco
+TRIAL_BUILD ?= $(FLOW_ROOT)/build/metal_eco_trial
+TRIAL_RTL_DIR := $(TRIAL_DIR)/rtl
+TRIAL_SIGNOFF = cd $(FLOW_ROOT) && signoff run signoff/$(DESIGN_TOP)_eco.toml -j 4 -D eco=$(patsubst $(FLOW_ROOT)/%,%,$(1))
+TRIAL_RTL = $(foreach file,$(RTL_FILES),$(or $(wildcard $(TRIAL_RTL_DIR)/$(notdir $(file))),$(file)))
+# the changed register, moved by one site in the bad copy of the ECO layout
+FROZEN_BAD_CELL ?= u_registers.cmd_op
+# sign-off runs wait for this much free memory, and give up after half an hour
+SIGNOFF_FREE_GB ?= 20
+
+.PHONY: metal-eco-trial metal-eco-trial-equiv metal-eco-trial-equiv-bad metal-eco-trial-signoff metal-eco-frozen-bad
+
+metal-eco-trial:
+	$(MAKE) -f $(FLOW_DIR)/flow.mk metal-eco ECO_RTL_DIR=$(TRIAL_RTL_DIR) ECO_BUILD=$(TRIAL_BUILD)
+
+# the ECO netlist against the trial RTL; only a proof passes
+metal-eco-trial-equiv: metal-eco-trial
+	RTL_FILES="$(TRIAL_RTL)" SYNTH_DIR=$(TRIAL_BUILD)/synth $(EQUIV_RUN) \
+		$(TRIAL_BUILD)/final/$(DESIGN_TOP).v $(TRIAL_BUILD)/equiv
+
+# the released layout's netlist, without the patch, must not prove equal to the trial RTL
+metal-eco-trial-equiv-bad: metal-eco-trial
+	@if RTL_FILES="$(TRIAL_RTL)" SYNTH_DIR=$(TRIAL_BUILD)/synth $(EQUIV_RUN) \
+	    $(TRIAL_BUILD)/base/$(DESIGN_TOP).v $(TRIAL_BUILD)/equiv_bad > $(TRIAL_BUILD)/equiv_bad.log 2>&1; then \
+	    echo "the released netlist proved equal to the trial RTL"; exit 1; \
+	else tail -n 3 $(TRIAL_BUILD)/equiv_bad.log; echo "the released netlist differs from the trial RTL, as it must"; fi
+
+define wait_for_memory
+	@for minute in $$(seq 30); do \
+	    free_gb=$$(free -g | awk '/^Mem:/ {print $$7}'); \
+	    if [ $$free_gb -ge $(SIGNOFF_FREE_GB) ]; then break; fi; \
+	    if [ $$minute -eq 30 ]; then echo "only $$free_gb GB free"; exit 1; fi; \
+	    echo "$$free_gb GB free, waiting"; sleep 60; \
+	done
+endef
+
+# each check with its own folder, so that one run never empties another's
+metal-eco-trial-signoff: metal-eco-trial
+	$(wait_for_memory)
+	$(call TRIAL_SIGNOFF,$(TRIAL_BUILD)) --only frozen --out $(TRIAL_BUILD)/signoff_frozen
+	$(wait_for_memory)
+	$(call TRIAL_SIGNOFF,$(TRIAL_BUILD)) --only equiv --out $(TRIAL_BUILD)/signoff_equiv
+	$(wait_for_memory)
+	$(call TRIAL_SIGNOFF,$(TRIAL_BUILD)) --only slack,electrical --out $(TRIAL_BUILD)/signoff_slack
+	$(wait_for_memory)
+	$(call TRIAL_SIGNOFF,$(TRIAL_BUILD)) --only drc --out $(TRIAL_BUILD)/signoff_drc
+
+# a copy of the ECO layout with one cell moved by a site must fail the frozen check on that cell
+metal-eco-frozen-bad: metal-eco-trial
+	@rm -rf $(TRIAL_BUILD)/bad && mkdir -p $(TRIAL_BUILD)/bad/final
+	@ln -s ../base $(TRIAL_BUILD)/bad/base && ln -s ../synth $(TRIAL_BUILD)/bad/synth
+	@ln -s ../../final/$(DESIGN_TOP).gds $(TRIAL_BUILD)/bad/final/$(DESIGN_TOP).gds
+	@awk -v cell='$(FROZEN_BAD_CELL)' '!moved && $$1 == "-" && index($$2, cell) == 1 && /PLACED/ { \
+	    for (field = 1; field < NF; field++) if ($$field == "(") { $$(field + 1) += 54; break } \
+	    moved = $$2 } { print } END { if (!moved) exit 1; print "moved " moved > "/dev/stderr" }' \
+	    $(TRIAL_BUILD)/final/$(DESIGN_TOP).def > $(TRIAL_BUILD)/bad/final/$(DESIGN_TOP).def
+	$(wait_for_memory)
+	@if $(call TRIAL_SIGNOFF,$(TRIAL_BUILD)/bad) --only frozen --out $(TRIAL_BUILD)/signoff_frozen_bad \
+	    > $(TRIAL_BUILD)/frozen_bad.log 2>&1; then \
+	    echo "the frozen check passed a layout with a moved cell"; exit 1; fi
+	@python3 -c 'import json, sys; check = json.load(open(sys.argv[1]))["checks"]["frozen"]; \
+	    failed = [item for item in check["items"] if item["status"] == "fail"]; \
+	    [print(item["name"], item["status"], item.get("text", "")[:200]) for item in failed]; \
+	    moved = check["figures"]["cells_moved"]["value"]; print("cells moved:", moved); \
+	    sys.exit(0 if moved == 1 and [item["name"] for item in failed] == ["base_layers"] else 1)' \
+	    $(TRIAL_BUILD)/signoff_frozen_bad/report.json \
+	    || { tail -n 20 $(TRIAL_BUILD)/frozen_bad.log; echo "the frozen check failed for another reason"; exit 1; }
+	@echo "the frozen check failed on the moved cell alone, as it must"
