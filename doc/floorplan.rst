@@ -440,3 +440,80 @@ each cluster inside its region, every spare fixed with its cell, place, orientat
 as inserted, every input on its own cluster's tie, every output open, no scan flop among them, and
 the reach of 30 um. ``check-spares-bad`` takes the cluster ``spare_mid_2`` out of a copy of the
 DEF, which must fail the check.
+
+Metal-only ECO
+--------------
+
+A functional fix after tape-out is made on the released routed database, in the metal layers
+alone, by ``make -f flow/flow.mk metal-eco ECO_RTL_DIR=DIR``. Each file in ``DIR`` replaces the
+design file of the same name (``ECO_RTL_FILES`` may list the files instead). ``ECO_BASE`` names
+the flow build folder of the release (``build/flow`` by default), whose ``eco/`` folder holds the
+routed database, netlist and DEF. The ECO writes into ``ECO_BUILD`` (``build/metal_eco`` by
+default), which holds a folder for each step.
+
+.. list-table::
+   :header-rows: 1
+
+   * - folder
+     - step
+     - contents
+   * - ``base/``
+     - copy of the release
+     - the routed database, netlist and DEF that the ECO starts from
+   * - ``synth/``
+     - synthesis of the changed RTL, with the flow's script and settings
+     - the new netlist, and the stages that the equivalence checker reads
+   * - ``patch/``
+     - ``scripts/eco_patch.py``
+     - the changed ends, the patch as a module (``patch.v``), the patch mapped onto the spares'
+       cells (``mapped.v``), and the edits for the layout script (``edits.tcl``)
+   * - ``route/``
+     - ``flow/metal_eco.tcl``
+     - the rewired and routed database, DEF, netlist and parasitics, and the timing reports
+   * - ``final/``
+     - GDS merge, as in the flow's final stage
+     - DEF, netlist, SPEF and GDS of the ECO layout
+   * - ``record.txt``
+     - ``scripts/eco_record.py``
+     - the spares used by kind, the nets rerouted, the nets whose wiring differs from the release,
+       and each step's run time
+
+The patch is found by simulation of the new netlist and the release's layout netlist on the same
+8,192 random patterns. Both are cut at registers, ports and macro pins, which keep their names
+through synthesis and layout, and ``scan_en`` and ``scan_mode`` are held at 0. A quarter of the
+patterns give every bus a small value or its complement, so that compares with constants see both
+outcomes. Every register's next state, every macro input and every output is compared. The ends of
+the changed modules, and those that their registers reach through logic, are also compared over
+every pattern of their support where it holds 24 inputs or fewer, because a change behind a wide
+address compare shows in no random pattern. From each changed end, the new netlist's gates are
+followed back until a net equals one of the layout, in either polarity. A match is proved over
+every pattern of the two nets' common support where that holds 24 inputs or fewer, and is taken
+on its signature alone only where the support is wider and the signature is not nearly constant.
+The gates in between form the patch. Synthesis maps the patch onto the masters of the free spares
+alone (``tools/README.rst``), and each mapped cell takes the nearest free spare of its master to the
+drivers and loads that it connects. A spare is free while no net reads its outputs.
+
+The layout script cuts each spare used from its tie nets, wires it into the patch and moves the
+changed register's pin onto the patch's output. The old cone stays in place, dead where nothing
+else reads it, because removing it would change the base layers. Only the nets whose connections
+changed lose their wires, and they are routed incrementally. The step fails if any cell changed
+master, place or status. Extraction and the timing reports follow the routing stage's.
+
+The equivalence check is the proof of the patch. The ECO layout is signed off with
+``signoff/arles_l2t_eco.toml``, which holds the base layers, pins, pin order and outline to the
+released DEF in ``base/`` (``[frozen]``) and takes ``files.synth`` from ``synth/``. Its checks run
+one group at a time, from the project's root:
+
+::
+
+    signoff run signoff/arles_l2t_eco.toml -j 4 -D eco=build/metal_eco --only frozen --out build/metal_eco/signoff_frozen
+
+and the same with ``--only equiv``, ``--only slack,electrical`` and ``--only drc``, each with its own
+``--out``. ``tools/equiv.sh`` also proves the ECO netlist against the changed RTL. The rehearsal on
+a trial change (``tests/metal_eco``) and its figures are in the run record "Metal-only ECO
+rehearsal".
+
+A metal-only ECO takes no new register or macro pin, and the spare flops are not yet used by the
+patch. An end whose support is wider than 24 inputs and whose random runs agree is taken as
+unchanged. The spare check (``check-spares``) fails on an ECO layout, because the spares used are
+no longer held by their ties.
