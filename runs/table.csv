@@ -56,3 +56,4 @@ release_1_0,release run from a clean checkout of 4885ee3 (make release; slow set
 macro_root_repair_clock_nets,clock tree stage with repair_clock_nets on the macro tree: offsets 50.6 to 92.7 ps at FF; stopped,,,,not routed,not routed,
 spares_on_clock,routed ECO with 546 spare cells and the spare flops on core_clk (routed ECO's log; slow setup; fast hold),10.4,0,10.1,not measured,not measured,7254
 spares_tied,routed ECO with 546 spare cells and the spare flops' clock pins tied (routed ECO's log; slow setup; fast hold),36.7,0,10.1,0,0,7230
+metal_eco_rehearsal,metal-only ECO of the spare-bearing layout on a trial change of one register (sign-off slack; slow setup; fast hold; two spares and 7 nets rerouted),34.5,0,6.2,not measured,0,7230
