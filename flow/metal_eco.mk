@@ -51,15 +51,17 @@ $(ECO_SYNTH_OUT): $(ECO_BUILD)/synth/inputs.sha
 	@rm -rf $(@D)/stages $(@D)/hints
 	$(call eco_stage,synthesis of the changed RTL,RTL_FILES="$(ECO_RTL)" SDC_FILE=$(SDC_FUNC) SYNTH_DIR=$(@D) $(SYNTH_RUN))
 
+ECO_PATCH = python3 $(FLOW_ROOT)/scripts/eco_patch.py --liberty $(ECO_LIBERTY) --blocks $(ECO_BLOCKS) --hold $(ECO_HOLD) \
+	--ignore '$(ECO_IGNORE)' --spares '$(ECO_SPARES)' --remap '$(ECO_REMAP_RUN)'
+
 $(ECO_BUILD)/patch/inputs.sha: $(ECO_SYNTH_OUT) $(ECO_BASE_OUT) $(addprefix $(FLOW_ROOT)/scripts/,eco_patch.py eco_netlist.py) \
 		$(TOOLS_DIR)/eco_remap.tcl FORCE
 	$(call write_stamp,spares $(ECO_SPARES) hold $(ECO_HOLD))
 
 $(ECO_EDITS): $(ECO_BUILD)/patch/inputs.sha
-	$(call eco_stage,patch on the spares,python3 $(FLOW_ROOT)/scripts/eco_patch.py --new $(ECO_SYNTH_OUT) \
+	$(call eco_stage,patch on the spares,$(ECO_PATCH) --new $(ECO_SYNTH_OUT) \
 		--layout $(ECO_BUILD)/base/$(DESIGN_TOP).v --def $(ECO_BUILD)/base/$(DESIGN_TOP).def \
-		--rtl $(ECO_RTL) --changed-rtl $(ECO_CHANGED) --liberty $(ECO_LIBERTY) --blocks $(ECO_BLOCKS) \
-		--hold $(ECO_HOLD) --ignore '$(ECO_IGNORE)' --spares '$(ECO_SPARES)' --remap '$(ECO_REMAP_RUN)' --out $(@D))
+		--rtl $(ECO_RTL) --changed-rtl $(ECO_CHANGED) --out $(@D))
 	@sed -n '1,/^mapped patch/p' $(@D)/log.txt
 
 $(ECO_BUILD)/route/inputs.sha: $(ECO_EDITS) $(ECO_BASE_OUT) $(SDC_FUNC) $(SDC_SHIFT) $(FLOW_SCRIPTS) \

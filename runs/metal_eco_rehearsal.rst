@@ -117,6 +117,14 @@ In a copy of the ECO DEF with ``u_registers.cmd_op$_DFFE_PP_`` moved by one site
     base_layers fail 2 changes: u_registers.cmd_op$_DFFE_PP_ (SDFHx1_ASAP7_75t_L gone from 304.614 90.45 MX), u_registers.cmd_op$_DFFE_PP_ (SDFHx1_ASAP7_75t_L new at 304.668 90.45 MX)
     cells moved: 1
 
+The stage's own checks failed on their bad cases too. With a hook that moves the same register by
+one site after routing (``metal-eco-moved-bad``), the layout step stopped::
+
+    metal ECO: u_registers.cmd_op$_DFFE_PP_ changed from SDFHx1_ASAP7_75t_L {304614 90450} MX PLACED
+
+and with the release's own synthesis as the changed netlist (``metal-eco-patch-bad``), the patch
+step stopped on finding no changed end.
+
 That target ran the routing step again after its slack report was added. The ECO's DEF, netlist
 and SPEF came out with the same MD5 as those signed off above, so the GDS merge did not run again.
 

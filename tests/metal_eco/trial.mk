@@ -10,7 +10,8 @@ FROZEN_BAD_CELL ?= u_registers.cmd_op
 # sign-off runs wait for this much free memory, and give up after half an hour
 SIGNOFF_FREE_GB ?= 20
 
-.PHONY: metal-eco-trial metal-eco-trial-equiv metal-eco-trial-equiv-bad metal-eco-trial-signoff metal-eco-frozen-bad
+.PHONY: metal-eco-trial metal-eco-trial-equiv metal-eco-trial-equiv-bad metal-eco-trial-signoff metal-eco-frozen-bad \
+	metal-eco-patch-bad metal-eco-moved-bad
 
 metal-eco-trial:
 	$(MAKE) -f $(FLOW_DIR)/flow.mk metal-eco ECO_RTL_DIR=$(TRIAL_RTL_DIR) ECO_BUILD=$(TRIAL_BUILD)
@@ -68,3 +69,26 @@ metal-eco-frozen-bad: metal-eco-trial
 	    $(TRIAL_BUILD)/signoff_frozen_bad/report.json \
 	    || { tail -n 20 $(TRIAL_BUILD)/frozen_bad.log; echo "the frozen check failed for another reason"; exit 1; }
 	@echo "the frozen check failed on the moved cell alone, as it must"
+
+# the release's own synthesis holds no change, and the patch step must stop on it
+metal-eco-patch-bad: metal-eco-trial
+	@rm -rf $(TRIAL_BUILD)/bad_patch && mkdir -p $(TRIAL_BUILD)/bad_patch
+	@if $(ECO_PATCH) --new $(ECO_BASE)/synth/$(DESIGN_TOP).v --layout $(TRIAL_BUILD)/base/$(DESIGN_TOP).v \
+	    --def $(TRIAL_BUILD)/base/$(DESIGN_TOP).def --rtl $(RTL_FILES) --changed-rtl $(TRIAL_RTL_DIR)/l2t_registers.sv \
+	    --out $(TRIAL_BUILD)/bad_patch > $(TRIAL_BUILD)/bad_patch/log.txt 2>&1; then \
+	    echo "the patch step passed the unchanged netlist"; exit 1; \
+	elif grep -q "no end of the changed netlist differs" $(TRIAL_BUILD)/bad_patch/log.txt; then \
+	    echo "the patch step found no change in the released synthesis, as it must"; \
+	else tail -n 5 $(TRIAL_BUILD)/bad_patch/log.txt; echo "the patch step stopped for another reason"; exit 1; fi
+
+# a hook that moves one standing cell after routing must stop the layout step
+metal-eco-moved-bad: metal-eco-trial
+	@rm -rf $(TRIAL_BUILD)/bad_route && mkdir -p $(TRIAL_BUILD)/bad_route
+	@if cd $(FLOW_ROOT) && HOOK_DIR=$(TRIAL_DIR)/bad BASE_DIR=$(TRIAL_BUILD)/base EDITS_FILE=$(TRIAL_BUILD)/patch/edits.tcl \
+	    SDC_FILE=$(SDC_FUNC) SHIFT_SDC_FILE=$(SDC_SHIFT) STAGE_DIR=$(TRIAL_BUILD)/bad_route \
+	    $(PNR_RUN) $(FLOW_DIR)/metal_eco.tcl > $(TRIAL_BUILD)/bad_route/log.txt 2>&1; then \
+	    echo "the layout step passed a moved cell"; exit 1; \
+	elif grep -q "cells changed master, place or status" $(TRIAL_BUILD)/bad_route/log.txt; then \
+	    grep "^metal ECO: .* changed from" $(TRIAL_BUILD)/bad_route/log.txt; \
+	    echo "the layout step stopped on the moved cell, as it must"; \
+	else tail -n 5 $(TRIAL_BUILD)/bad_route/log.txt; echo "the layout step stopped for another reason"; exit 1; fi
