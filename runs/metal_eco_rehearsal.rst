@@ -11,7 +11,9 @@ The released layout was the spare-bearing layout of branch ``spares`` at 88e23f8
 branch and built to GDS with ``make -f flow/flow.mk final THREADS=4`` in this worktree's own build
 folder. Its routed netlist has the same MD5 as the build of that branch. The rehearsal ran
 ``make -f flow/flow.mk metal-eco-trial THREADS=4`` (``tests/metal_eco/trial.mk``) into
-``build/metal_eco_trial``, and then the checks below.
+``build/metal_eco_trial``, and then the checks below. The later commit a4ed831 of ``spares`` was
+merged after the rehearsal. With it, global placement wrote the same database, so no later stage
+ran again, and the routed DEF and the GDS kept their MD5.
 
 Patch
 -----

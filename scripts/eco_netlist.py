@@ -479,6 +479,7 @@ class Model:
         if len(order) != len(self.gates):
             raise ValueError("%d gates in combinational loops" % (len(self.gates) - len(order)))
         self.gates = order
+        self.rank = {name: index for index, name in enumerate(order)}
 
     def function(self, expression):
         if expression not in self.functions:

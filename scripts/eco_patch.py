@@ -151,13 +151,10 @@ class Matcher:
         for net in support:
             name = model.cuts[net]
             if name in model.constants:
-                values[net] = self.mask_for(model, name)
+                values[net] = model.constants[name]
             else:
                 free.append((name, net))
         return values, sorted(free)
-
-    def mask_for(self, model, name):
-        return -1 if model.constants[name] else 0
 
     def end_differs(self, key):
         """True or False where proved over every input pattern, None where the support is too wide."""
@@ -293,8 +290,6 @@ def main():
     new = Model(read_netlist(args.new), cells, constants)
     layout = Model(read_netlist(args.layout), cells, constants)
     for model in (new, layout):
-        model.constants = {name: level for name, level in constants.items()}
-        model.rank = {name: index for index, name in enumerate(model.gates)}
         model.simulate(args.width)
     places = read_def_places(args.def_file)
 
