@@ -147,3 +147,37 @@ had OAI22 but no AO22) and eight nets, in 156 s.
   sign-off checks were not run on it.
 - The equivalence script gave no counterexample on the released netlist against the trial RTL, only
   no proof (exit 2) after ten minutes.
+
+On the Release 1.1 layout
+-------------------------
+
+The same trial was run again on the Release 1.1 layout (build ``r16`` of the record run at
+5a4fd9a), with ``make -f flow/flow.mk metal-eco-trial FLOW_BUILD=build/r16
+TRIAL_BUILD=build/metal_eco_r11 THREADS=4``, and then sign-off's frozen and equivalence checks with
+``signoff/arles_l2t_eco.toml``, each in its own folder::
+
+   changed ends: u_registers.cmd_op$_DFFE_PP_/next
+   patch: 1 gates of the changed netlist, 2 cells on spares
+     AO22     1  spare_learn_4_ao22
+     INV      1  spare_learn_4_inv
+   nets rerouted: 7  _41131_ _41200_ _43468_ _43469_ eco_d0 eco_n01 spare_learn_4_low
+   nets whose DEF wiring differs from the release: 11, of them not rerouted by the ECO: 4
+   slack at metal ECO, func, slow: setup 28.9, hold 19.5
+   slack at metal ECO, func, fast: setup 131.9, hold 10.1
+   run time: synth 41.3 s, patch 49.2 s, route 38.1 s, final 70.6 s, total 199.2 s
+   PASS  frozen       4 of 4 items passed (base_layers, pins, pin_order, outline: 0 changes)
+   PASS  equiv        6 of 6 items passed
+
+The frozen check counted 0 cells added, removed, resized or moved and 11 nets rerouted. Four of
+them (``_09923_``, ``net3792`` and two leaf nets of the register tree) were not touched by the
+ECO: the router moved their wires while it routed the patch, so the ECO holds every base layer but
+not every other wire. The layout's slack in the ECO stage's own timer equals the release's. ``make -f flow/flow.mk
+metal-eco-frozen-bad`` with the same build moved ``u_registers.cmd_op`` by one site in a copy of
+the ECO layout, and the frozen check failed on it alone::
+
+   base_layers fail 2 changes: u_registers.cmd_op$_DFFE_PP_ (SDFHx1_ASAP7_75t_L gone from 304.02 91.53 MX), ...
+   cells moved: 1
+   the frozen check failed on the moved cell alone, as it must
+
+Sign-off's slack, electrical and DRC checks were run on the ECO of the branch layout above and not
+on this one.
