@@ -41,6 +41,13 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched during layout; the RTL leaves scan_in unread and scan_out low"
 
+# The chip releases core_rst_n from a flop on the falling edge of core_clk (Arles-L2T integration
+# notes, Clocks and resets).
+[[timing.port]]
+name = ["core_rst_n"]
+modes = ["func"]
+input_ns = [0.0, 0.22]
+
 [[allow]]
 what = "unread_input"
 names = ["reg_addr[0]", "reg_addr[1]"]
@@ -52,7 +59,7 @@ scheme = "reset"
 from = ["core_rst_n"]
 to = ["u_core_reset.first_stage", "u_core_reset.second_stage"]
 modes = ["func"]
-reason = "asserted asynchronously and released through the core domain's two-flop reset synchronizer"
+reason = "asserted asynchronously, so the raw reset reaches only the core domain's two-flop synchronizer; the chip releases it on the falling edge of core_clk, and the SDC times the release as recovery and removal at both flops"
 
 [[crossing]]
 scheme = "reset"
