@@ -35,10 +35,11 @@ Further changes that the constraint needed:
   by the SDC. Sign-off's crossing rules take an input with an input delay as synchronous unless an
   entry names it, and the entry names it.
 - Sign-off's SDC check asks every input delay for a port budget, so the configuration gives
-  ``core_rst_n`` one of 0 to 0.12 ns in the functional mode. The locked limits were not changed.
-- ``runs/signoff.csv`` takes the two figures that the change moves, from the partial runs below:
-  ``setup_slack_ns`` 0.022168 (the recovery check now has the least setup-type slack) and
-  ``excepted_endpoints`` 700 (708 before).
+  ``core_rst_n`` one of 0 to 0.12 ns in the functional mode (0 to 0.22 ns from Release 1.1). The
+  locked limits were not changed.
+- The two figures that the change moved in ``runs/signoff.csv`` were first written by hand from
+  the partial runs below. The whole sign-off with ``--record`` of the Release 1.1 layout has since
+  written the file anew.
 
 Runs
 ----
