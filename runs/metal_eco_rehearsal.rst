@@ -179,5 +179,6 @@ the ECO layout, and the frozen check failed on it alone::
    cells moved: 1
    the frozen check failed on the moved cell alone, as it must
 
-Sign-off's slack, electrical and DRC checks were run on the ECO of the branch layout above and not
-on this one.
+Sign-off's slack and electrical checks on this ECO layout (``--only slack,electrical``, own
+folder) passed, with 29.6 ps of setup at SS and 8.0 ps of hold at FF. Its DRC check was run on the
+ECO of the branch layout above and not on this one.
