@@ -47,6 +47,8 @@ foreach entry $entries {
         if {![dict exists $references $name]} { error "line $line: \$$name is no clock reference" }
         if {$fall ne "" && $command ne "set_input_delay"} { error "line $line: only input delays may count from the falling edge" }
         uplevel #0 $text
+        set budget [uplevel #0 [list subst $budget]]
+        if {![string is double -strict $budget]} { error "line $line: the budget $budget is no number" }
         dict set delays $line [list $command $fall $side $budget $ports {*}[dict get $references $name]]
         continue
     }
