@@ -194,16 +194,17 @@ and resets.
 Slack at the boundary
 ~~~~~~~~~~~~~~~~~~~~~
 
-The block's worst slack on each port group, on the final layout with the budgets above, in the
-functional mode, from the layout's own timer (``make port-slack``, one session for each corner and
-mode). In scan shift every group keeps at least 5,374 ps of setup at SS and the same hold as below.
-Sign-off's timer read the worst input hold at FF 2.3 ps lower, at 7.0 ps (``learn_key`` into the
-learn intake). The chip may use each setup figure less 5 ps and each hold figure less 8 ps: 5 ps
-stay with the block as an allowance for what flat timing at the chip reads differently (the clock's
-arrival at the block's pins and coupling to the chip's own wires), which is a margin and not a
-measured figure, and 3 ps cover the difference between the two timers. On inputs the chip's hold
-share is therefore about 1 ps, so the chip must not deliver an input earlier than the block's mean
-clock arrival.
+The constraints give the chip 10 ps of hold on every input: an input may change up to 10 ps before
+the block's mean clock arrival (a minimum input delay of -10 ps), and sign-off checks every input
+with that share. The table gives the block's worst slack on each port group beyond it, on the
+Release 1.1 layout with the budgets above, in the functional mode, from the layout's own timer
+(``make port-slack``, one session for each corner and mode). In scan shift every group keeps at
+least 5,469 ps of setup at SS and the same hold as below. The chip may use each setup figure less
+5 ps, and each hold figure less 8 ps on top of the 10 ps share on inputs: 5 ps stay with the block
+as an allowance for what flat timing at the chip reads differently (the clock's arrival at the
+block's pins and coupling to the chip's own wires), which is a margin and not a measured figure,
+and 3 ps cover the difference between the layout's timer and sign-off's (run record "Input hold in
+the layout's timer and in sign-off").
 
 .. list-table::
    :header-rows: 1
@@ -216,64 +217,64 @@ clock arrival.
      - the chip may use, setup and hold (ps)
    * - ``lookup_*``
      - input
-     - 205.8
-     - 48.0
-     - 9.4
-     - 200.8 and 1.4
+     - 204.0
+     - 29.8
+     - 10.5
+     - 199.0 and 12.5
    * - ``lookup_*``
      - output
-     - 172.4
-     - 118.4
-     - 44.8
-     - 167.4 and 36.8
-   * - ``learn_*``
-     - input
-     - 123.9
-     - 35.8
-     - 9.3
-     - 118.9 and 1.3
-   * - ``learn_*``
-     - output
-     - 213.5
-     - 118.5
-     - 59.4
-     - 208.5 and 51.4
-   * - ``stream_*``
-     - input
-     - 38.4
-     - 20.3
-     - 9.2
-     - 33.4 and 1.2
-   * - ``stream_*``
-     - output
-     - 124.9
+     - 190.1
      - 75.2
-     - 35.3
-     - 119.9 and 27.3
+     - 37.2
+     - 185.1 and 29.2
+   * - ``learn_*``
+     - input
+     - 124.5
+     - 43.2
+     - 10.0
+     - 119.5 and 12.0
+   * - ``learn_*``
+     - output
+     - 240.1
+     - 94.7
+     - 47.1
+     - 235.1 and 39.1
+   * - ``stream_*``
+     - input
+     - 28.3
+     - 35.9
+     - 9.9
+     - 23.3 and 11.9
+   * - ``stream_*``
+     - output
+     - 145.0
+     - 50.5
+     - 26.0
+     - 140.0 and 18.0
    * - ``reg_*``
      - input
-     - 1,774.1
-     - 41.1
-     - 12.4
-     - 1,769.1 and 4.4
+     - 1,869.7
+     - 43.0
+     - 10.6
+     - 1,864.7 and 12.6
    * - ``reg_*``
      - output
-     - 1,938.3
-     - 163.9
-     - 78.4
-     - 1,933.3 and 70.4
+     - 1,971.7
+     - 122.1
+     - 68.1
+     - 1,966.7 and 60.1
    * - ``scan_in``, ``scan_out``
      - input
-     - 199.5
-     - 27.0
-     - 10.2
-     - 194.5 and 2.2
+     - 154.1
+     - 31.0
+     - 10.5
+     - 149.1 and 12.5
    * - ``scan_in``, ``scan_out``
      - output
-     - 178.6
-     - 116.0
-     - 48.1
-     - 173.6 and 40.1
+     - 142.8
+     - 84.0
+     - 48.4
+     - 137.8 and 40.4
 
 Clocks and resets
 -----------------
@@ -305,10 +306,10 @@ The release of ``core_rst_n`` is launched by the chip on the falling edge of ``c
 clear the recovery time of both synchronizer flip-flops before the next rising edge, and their
 removal time after the rising edge before it. Its budget counts, as for the other ports, from the
 block's mean clock arrival, here from the arrival of the falling edge. In the functional mode the
-chip may spend at most 120 ps from that edge to the ``core_rst_n`` pin of each instance, and must
+chip may spend at most 220 ps from that edge to the ``core_rst_n`` pin of each instance, and must
 not release the reset before the edge (a minimum of 0 ps). In scan shift the budget is 40% of the 10
 ns period, as for every port. The half cycle at SS is divided as below, from the recovery path of
-sign-off's timer (``signoff run signoff/arles_l2t.toml --only slack``, on the final layout):
+sign-off's timer on the Release 1.1 layout (the sign-off run that wrote the record of Release 1.1):
 
 .. list-table::
    :header-rows: 1
@@ -319,39 +320,39 @@ sign-off's timer (``signoff run signoff/arles_l2t.toml --only slack``, on the fi
      - 420.0
    * - falling edge at the reference register (late) less the rising edge at the synchronizer
        (early), derates included
-     - -73.3
+     - -88.9
    * - setup uncertainty
      - -25.0
    * - recovery time of ``DFFASRHQNx1`` (negative, so it adds time)
-     - +23.9
+     - +23.4
    * - the budget's port driver (BUFx4)
-     - -2.5
+     - -5.5
    * - the block's internal delay, pin to clear pin (max)
-     - -200.9
+     - -19.7
    * - left for the chip
-     - 142.2
+     - 304.3
    * - budget
-     - 120.0
+     - 220.0
    * - slack at sign-off
-     - 22.2
+     - 84.2
 
 The chip's share covers its flip-flop's clock-to-output and the distribution to the four pins. A
 ``DFFLQx4`` (LVT) takes 88 to 99 ps at SS from its falling clock, for 10 to 20 ps of clock slew and
 5.8 to 11.5 fF of load (the kit's SS Liberty), or about 100 ps with the late derate, which leaves
-about 20 ps for the distribution. That is not enough for one net across four instances, whose pins
-lie at least 378.54 um apart. Most of the half cycle goes to the block's internal delay: six buffers
-carry the reset from the pin at x = 196.9 um on the south edge to the synchronizer near the middle
-of the block (x = 252.2 um, y = 95.0 um). A layout with the synchronizer next to the pin would
-leave the chip a realistic budget, and the budget of 120 ps is to be raised then.
+about 120 ps for the distribution to four instances. Timing-driven placement put the synchronizer
+about 25 um from the ``core_rst_n`` pin on the south edge, behind the pin's own buffer, so the
+block's internal delay is about 20 ps at SS. No placement constraint holds it there, and sign-off's
+recovery check is what guards the budget on a later layout. On the Release 1.0 layout the synchronizer stood near the middle of the block,
+six buffers from the pin, and the internal delay was 200.9 ps.
 
-Removal has about 465 ps of slack at FF, because the release comes half a period after the rising
-edge that the removal time is checked against.
+Removal has about 369 ps of slack at SS and 380 ps at FF in the layout's timer, because the release
+comes half a period after the rising edge that the removal time is checked against.
 
 The block's internal delay from the ``core_rst_n`` pin to the clear pin of each synchronizer
 flip-flop is the same for both flip-flops within 0.1 ps. The delays below are from the layout's
-own timer on the final layout (``make reset-slack``), with the on-chip variation derates and
-without the port driver. Sign-off's timer gives 200.9 ps at SS, against 208.3 ps. The arcs are
-read from the timing models that ``make handoff`` wrote from the same layout.
+own timer on the Release 1.1 layout (``make reset-slack``), with the on-chip variation derates and
+without the port driver. The arcs are read from the timing models that ``make handoff`` wrote from
+the same layout in the release run.
 
 .. list-table::
    :header-rows: 1
@@ -362,20 +363,20 @@ read from the timing models that ``make handoff`` wrote from the same layout.
      - recovery arc of the timing model (ps)
      - removal arc of the timing model (ps)
    * - SS
-     - 184.3
-     - 208.3
-     - -157.8
-     - 238.5
+     - 18.6
+     - 21.2
+     - -428.1
+     - 496.5
    * - TT
-     - 128.4
-     - 144.9
-     - -126.8
-     - 184.6
+     - 13.9
+     - 15.8
+     - -310.1
+     - 359.3
    * - FF
-     - 96.4
-     - 108.6
-     - -107.2
-     - 152.4
+     - 11.3
+     - 12.9
+     - -241.6
+     - 280.6
 
 Each arc of the timing models relates ``core_rst_n`` to the rising edge of ``core_clk`` at the
 block's clock pin, for the release (a rising ``core_rst_n``) alone. It contains the internal delay,
