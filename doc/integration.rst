@@ -342,8 +342,9 @@ The chip's share covers its flip-flop's clock-to-output and the distribution to 
 about 120 ps for the distribution to four instances. Timing-driven placement put the synchronizer
 about 25 um from the ``core_rst_n`` pin on the south edge, behind the pin's own buffer, so the
 block's internal delay is about 20 ps at SS. No placement constraint holds it there, and sign-off's
-recovery check is what guards the budget on a later layout. On the Release 1.0 layout the synchronizer stood near the middle of the block,
-six buffers from the pin, and the internal delay was 200.9 ps.
+recovery check is what guards the budget on a later layout. On the Release 1.0 layout the
+synchronizer stood near the middle of the block, six buffers from the pin, and the internal delay
+was 200.9 ps.
 
 Removal has about 369 ps of slack at SS and 380 ps at FF in the layout's timer, because the release
 comes half a period after the rising edge that the removal time is checked against.
