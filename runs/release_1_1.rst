@@ -32,6 +32,10 @@ release run's layout and passed::
    func fast: 36748 slacks compared within 0.1 ps; worst (core_clk hold 9.9445, core_clk setup 131.8217, ...)
    hand-off check: pass
 
+``make handoff-check-bad`` in the same clone: all 21 bad copies failed the check, as they must
+(the GDS, netlist, SPEF, each SDC, the pin table, the shift model, the corridor, the supply pins and
+the core reset's arcs and delays).
+
 .. list-table::
    :header-rows: 1
 
