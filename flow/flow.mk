@@ -8,7 +8,11 @@ THREADS ?= 8
 PLATFORM_DIR ?= $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7
 # four entries bring the placed functional cells nearest the planned 48,000 (47,296 against 49,639 at five)
 WRITE_QUEUE_DEPTH ?= 4
-RTL_FILES ?= $(addprefix $(FLOW_ROOT)/,$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(FLOW_ROOT)/design.json))
+DESIGN_FILES := $(addprefix $(FLOW_ROOT)/,$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(FLOW_ROOT)/design.json))
+# The base layout stays the Release 1.1 layout: its frozen RTL keeps, in BASE_RTL_DIR, each file that
+# a later release changes by a metal-only ECO.
+BASE_RTL_DIR ?= $(FLOW_ROOT)/rtl/release_1_1
+RTL_FILES ?= $(foreach file,$(DESIGN_FILES),$(or $(wildcard $(BASE_RTL_DIR)/$(notdir $(file))),$(file)))
 SDC_FUNC := $(FLOW_ROOT)/constraints/func.sdc
 SDC_SHIFT := $(FLOW_ROOT)/constraints/shift.sdc
 EQUIV_STAGE ?= place
