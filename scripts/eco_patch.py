@@ -1,5 +1,6 @@
 import argparse
 import fnmatch
+import itertools
 import json
 import os
 import re
@@ -263,6 +264,163 @@ def tcl_word(text):
     return "{" + text + "}"
 
 
+# A changed end is first rewired, where it can be: its new next state as a function of its old data
+# net and at most two nets that the layout already has, driven within REWIRE_UM of the end. The
+# function is read from the random patterns and checked on a wider run, and equivalence proves it.
+REWIRE_UM = 25
+REWIRE_CHECK_WIDTH = 65536
+
+
+def cell_masks(inputs, mask):
+    cells = [mask]
+    for value in inputs:
+        cells = [cell & ~value & mask for cell in cells] + [cell & value for cell in cells]
+    return cells
+
+
+def function_table(target, inputs, mask):
+    """Minterms where the target is 1, and those never seen, or None where the inputs cannot decide it."""
+    ones = 0
+    unseen = 0
+    for index, cell in enumerate(cell_masks(inputs, mask)):
+        if not cell:
+            unseen |= 1 << index
+            continue
+        high = cell & target
+        if high == cell:
+            ones |= 1 << index
+        elif high:
+            return None
+    return ones, unseen
+
+
+def cover_cost(table, count):
+    """Inputs used, then literals of the smallest sum of products, for a function of up to three inputs."""
+    size = 1 << count
+    cubes = []
+    for care in range(size):
+        for level in range(size):
+            if level & ~care:
+                continue
+            minterms = [index for index in range(size) if index & care == level]
+            if all(table >> index & 1 for index in minterms):
+                cubes.append((bin(care).count("1"), sum(1 << index for index in minterms), care, level))
+    target = table
+    best = None
+    if not target:
+        return (0, 0), []
+    for number in range(1, 5):
+        for chosen in itertools.combinations(cubes, number):
+            covered = 0
+            for cube in chosen:
+                covered |= cube[1]
+            if covered != target:
+                continue
+            used = 0
+            for cube in chosen:
+                used |= cube[2]
+            cost = (bin(used).count("1"), sum(cube[0] for cube in chosen))
+            if best is None or cost < best[0]:
+                best = (cost, [(cube[2], cube[3]) for cube in chosen])
+        if best is not None:
+            break
+    return best
+
+
+def table_expression(table, count, names):
+    if table == 0:
+        return "1'b0"
+    if table == (1 << (1 << count)) - 1:
+        return "1'b1"
+    _, chosen = cover_cost(table, count)
+    terms = []
+    for care, level in chosen:
+        literals = [("%s" if level >> index & 1 else "~%s") % names[index] for index in range(count) if care >> index & 1]
+        terms.append("(" + " & ".join(literals) + ")" if literals else "1'b1")
+    return " | ".join(terms)
+
+
+def rewire(new, layout, places, changed, width, spares):
+    mask = layout.mask
+    loads_clock = set()
+    for net, loads in layout.loads.items():
+        if any(pin in ("CLK", "GCLK") for _, pin in loads):
+            loads_clock.add(net)
+    plans = []
+    for key in changed:
+        sink = sink_of(key)
+        if sink[0] != "pin" or sink[1] not in places or key not in layout.ends:
+            return None
+        _, sink_x, sink_y = places[sink[1]]
+        root = end_root(new, key)
+        target = new.values.get(root, 0)
+        old = end_root(layout, key)
+        old_value = layout.values.get(old, 0)
+        candidates = []
+        for net, (instance, _) in layout.driver.items():
+            if not instance or instance not in places or net == old or net in loads_clock:
+                continue
+            if fnmatch.fnmatchcase(instance, spares) or net.startswith("1'b"):
+                continue
+            value = layout.values.get(net)
+            if value is None:
+                continue
+            ones = bin(value).count("1")
+            if min(ones, width - ones) < width * RARE_SHARE:
+                continue
+            _, x, y = places[instance]
+            distance = (abs(x - sink_x) + abs(y - sink_y)) / 1000
+            if distance <= REWIRE_UM:
+                candidates.append((distance, net, value))
+        candidates.sort()
+        found = []
+        for distance, net, value in candidates:
+            table = function_table(target, [old_value, value], mask)
+            if table is not None:
+                found.append((distance, [net], table))
+        if not found:
+            for (first_distance, first, first_value), (second_distance, second, second_value) in itertools.combinations(candidates, 2):
+                table = function_table(target, [old_value, first_value, second_value], mask)
+                if table is not None:
+                    found.append((first_distance + second_distance, [first, second], table))
+        if not found:
+            return None
+        choices = []
+        for distance, nets, (ones, unseen) in found:
+            count = 1 + len(nets)
+            unseen_minterms = [index for index in range(1 << count) if unseen >> index & 1]
+            best = None
+            for filling in range(1 << len(unseen_minterms)):
+                table = ones
+                for bit, index in enumerate(unseen_minterms):
+                    if filling >> bit & 1:
+                        table |= 1 << index
+                cost = cover_cost(table, count)[0] if table else (0, 0)
+                if best is None or cost < best[0]:
+                    best = (cost, table)
+            choices.append((best[0], distance, nets, best[1]))
+        choices.sort(key=lambda item: (item[0], item[1], item[2]))
+        cost, distance, nets, table = choices[0]
+        plans.append((key, root, old, nets, table, distance))
+    return plans
+
+
+def rewire_holds(new, layout, plans, width):
+    """The rewired functions, again over wider random runs of both netlists."""
+    for model in (new, layout):
+        model.simulate(width)
+    mask = (1 << width) - 1
+    for key, root, old, nets, table, _ in plans:
+        inputs = [layout.values.get(net, 0) for net in [old] + nets]
+        value = 0
+        for index, cell in enumerate(cell_masks(inputs, mask)):
+            if table >> index & 1:
+                value |= cell
+        if value != new.values.get(root, 0):
+            return False
+    return True
+
+
 def main():
     parser = argparse.ArgumentParser(description="patch of a changed netlist onto the spare cells of a routed layout")
     parser.add_argument("--new", required=True, help="netlist of the changed RTL")
@@ -321,88 +479,128 @@ def main():
     if not changed:
         raise SystemExit("no end of the changed netlist differs from the layout")
 
-    # the patch cone, from each changed end back to nets that the layout already has
+    # a rewiring of the old data nets where one is found, else a copy of the changed cones
+    plans = rewire(new, layout, places, changed, args.width, args.spares)
+    if plans is not None and not rewire_holds(new, layout, plans, REWIRE_CHECK_WIDTH):
+        report.append("rewiring found over %d patterns failed over %d, so the cones are copied" % (args.width, REWIRE_CHECK_WIDTH))
+        plans = None
+    for model in (new, layout):
+        model.simulate(args.width)
     patch_gates = set()
     boundary = {}
-    roots = {}
-    for key in changed:
-        sink = sink_of(key)
-        anchor = places.get(sink[1])[1:] if sink[0] == "pin" and sink[1] in places else None
-        root = end_root(new, key)
-        roots.setdefault(root, []).append(key)
-        stack = [root]
-        while stack:
-            net = stack.pop()
-            if net in boundary or net.startswith("1'b"):
-                continue
-            driver = new.driver.get(net)
-            if driver and driver[0] and driver[0] in patch_gates:
-                continue
-            found = matcher.match(net, anchor)
-            if found is not None:
-                boundary[net] = found
-                continue
-            if net in new.cuts:
-                raise SystemExit("no net of the layout carries %s (%s)" % (net, new.cuts[net]))
-            if driver is None or not driver[0]:
-                raise SystemExit("net %s of the changed netlist has no driver" % net)
-            patch_gates.add(driver[0])
-            master, pins = new.netlist.instances[driver[0]]
-            for pin in cells[master].inputs:
-                if pin in pins:
-                    stack.append(new.netlist.canonical(pins[pin]))
-    report.append("patch: %d gates of the changed netlist, %d nets matched in the layout (%d proved over every pattern, %d by signature)"
-                  % (len(patch_gates), len(boundary), matcher.proved, matcher.by_signature))
-
-    # the patch as a module of its own
-    names = {}
-    inputs = []
-    lines = []
-    ports_of = {}
-    for net, (other, inverted) in sorted(boundary.items()):
-        if other not in ports_of:
-            ports_of[other] = "in%d" % len(inputs)
-            inputs.append((ports_of[other], other))
-        port = ports_of[other]
-        names[net] = "(~%s)" % port if inverted else port
-    outputs = []
-    for root in sorted(roots):
-        outputs.append(("out%d" % len(outputs), root))
-    for index, name in enumerate(sorted(patch_gates, key=new.rank.__getitem__)):
-        master, pins = new.netlist.instances[name]
-        for output in cells[master].outputs:
-            if output in pins:
-                names.setdefault(new.netlist.canonical(pins[output]), "w%d_%s" % (index, output))
-    body = []
-    for index, name in enumerate(sorted(patch_gates, key=new.rank.__getitem__)):
-        master, pins = new.netlist.instances[name]
-        for output, text in cells[master].outputs.items():
-            if output not in pins:
-                continue
-            mapping = {pin: names.get(new.netlist.canonical(pins[pin]), new.netlist.canonical(pins[pin]))
-                       for pin in cells[master].inputs if pin in pins}
-            for pin, value in list(mapping.items()):
-                if value.startswith("1'b"):
+    if plans is not None:
+        inputs = []
+        outputs = []
+        roots = {}
+        ports_of = {}
+        lines = []
+        body = []
+        for key, root, old, nets, table, distance in plans:
+            names = []
+            for net in [old] + nets:
+                if net not in ports_of:
+                    ports_of[net] = "in%d" % len(inputs)
+                    inputs.append((ports_of[net], net))
+                names.append(ports_of[net])
+            port = "out%d" % len(outputs)
+            outputs.append((port, root))
+            roots.setdefault(root, []).append(key)
+            body.append("  assign %s = %s;" % (port, table_expression(table, len(names), names)))
+            report.append("rewired %s: %s of %s (old data), %s; %.1f um from the end" % (
+                key, port, old, ", ".join(nets), distance))
+        lines.append("module eco_patch (%s);" % ", ".join([port for port, _ in inputs] + [port for port, _ in outputs]))
+        for port, other in inputs:
+            lines.append("  input %s;  // layout %s" % (port, other))
+        for port, root in outputs:
+            lines.append("  output %s;  // %s" % (port, ", ".join(roots[root])))
+        lines.extend(body)
+        lines.append("endmodule")
+        patch_file = os.path.join(args.out, "patch.v")
+        with open(patch_file, "w") as handle:
+            handle.write("\n".join(lines) + "\n")
+    else:
+        # the patch cone, from each changed end back to nets that the layout already has
+        patch_gates = set()
+        boundary = {}
+        roots = {}
+        for key in changed:
+            sink = sink_of(key)
+            anchor = places.get(sink[1])[1:] if sink[0] == "pin" and sink[1] in places else None
+            root = end_root(new, key)
+            roots.setdefault(root, []).append(key)
+            stack = [root]
+            while stack:
+                net = stack.pop()
+                if net in boundary or net.startswith("1'b"):
                     continue
-                if value not in names.values():
-                    raise SystemExit("input %s of %s is neither matched nor in the patch" % (value, name))
-            body.append("  assign %s = %s;  // %s %s" % (names[new.netlist.canonical(pins[output])],
-                                                          to_verilog(text, mapping), master, name))
-    wires = sorted({value for value in names.values() if value.startswith("w")})
-    lines.append("module eco_patch (%s);" % ", ".join([port for port, *_ in inputs] + [port for port, _ in outputs]))
-    for port, other in inputs:
-        lines.append("  input %s;  // layout %s" % (port, other))
-    for port, root in outputs:
-        lines.append("  output %s;  // %s" % (port, ", ".join(roots[root])))
-    for wire in wires:
-        lines.append("  wire %s;" % wire)
-    lines.extend(body)
-    for port, root in outputs:
-        lines.append("  assign %s = %s;" % (port, names.get(root, root)))
-    lines.append("endmodule")
-    patch_file = os.path.join(args.out, "patch.v")
-    with open(patch_file, "w") as handle:
-        handle.write("\n".join(lines) + "\n")
+                driver = new.driver.get(net)
+                if driver and driver[0] and driver[0] in patch_gates:
+                    continue
+                found = matcher.match(net, anchor)
+                if found is not None:
+                    boundary[net] = found
+                    continue
+                if net in new.cuts:
+                    raise SystemExit("no net of the layout carries %s (%s)" % (net, new.cuts[net]))
+                if driver is None or not driver[0]:
+                    raise SystemExit("net %s of the changed netlist has no driver" % net)
+                patch_gates.add(driver[0])
+                master, pins = new.netlist.instances[driver[0]]
+                for pin in cells[master].inputs:
+                    if pin in pins:
+                        stack.append(new.netlist.canonical(pins[pin]))
+        report.append("patch: %d gates of the changed netlist, %d nets matched in the layout (%d proved over every pattern, %d by signature)"
+                      % (len(patch_gates), len(boundary), matcher.proved, matcher.by_signature))
+
+        # the patch as a module of its own
+        names = {}
+        inputs = []
+        lines = []
+        ports_of = {}
+        for net, (other, inverted) in sorted(boundary.items()):
+            if other not in ports_of:
+                ports_of[other] = "in%d" % len(inputs)
+                inputs.append((ports_of[other], other))
+            port = ports_of[other]
+            names[net] = "(~%s)" % port if inverted else port
+        outputs = []
+        for root in sorted(roots):
+            outputs.append(("out%d" % len(outputs), root))
+        for index, name in enumerate(sorted(patch_gates, key=new.rank.__getitem__)):
+            master, pins = new.netlist.instances[name]
+            for output in cells[master].outputs:
+                if output in pins:
+                    names.setdefault(new.netlist.canonical(pins[output]), "w%d_%s" % (index, output))
+        body = []
+        for index, name in enumerate(sorted(patch_gates, key=new.rank.__getitem__)):
+            master, pins = new.netlist.instances[name]
+            for output, text in cells[master].outputs.items():
+                if output not in pins:
+                    continue
+                mapping = {pin: names.get(new.netlist.canonical(pins[pin]), new.netlist.canonical(pins[pin]))
+                           for pin in cells[master].inputs if pin in pins}
+                for pin, value in list(mapping.items()):
+                    if value.startswith("1'b"):
+                        continue
+                    if value not in names.values():
+                        raise SystemExit("input %s of %s is neither matched nor in the patch" % (value, name))
+                body.append("  assign %s = %s;  // %s %s" % (names[new.netlist.canonical(pins[output])],
+                                                              to_verilog(text, mapping), master, name))
+        wires = sorted({value for value in names.values() if value.startswith("w")})
+        lines.append("module eco_patch (%s);" % ", ".join([port for port, *_ in inputs] + [port for port, _ in outputs]))
+        for port, other in inputs:
+            lines.append("  input %s;  // layout %s" % (port, other))
+        for port, root in outputs:
+            lines.append("  output %s;  // %s" % (port, ", ".join(roots[root])))
+        for wire in wires:
+            lines.append("  wire %s;" % wire)
+        lines.extend(body)
+        for port, root in outputs:
+            lines.append("  assign %s = %s;" % (port, names.get(root, root)))
+        lines.append("endmodule")
+        patch_file = os.path.join(args.out, "patch.v")
+        with open(patch_file, "w") as handle:
+            handle.write("\n".join(lines) + "\n")
 
     # free spares: logic cells under the pattern whose outputs drive nothing
     free = {}
