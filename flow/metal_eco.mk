@@ -7,6 +7,8 @@ ECO_RTL_FILES ?= $(if $(ECO_RTL_DIR),$(wildcard $(ECO_RTL_DIR)/*.sv $(ECO_RTL_DI
 ECO_SPARES ?= spare_*
 ECO_HOLD ?= scan_en=0 scan_mode=0
 ECO_IGNORE ?= port scan_out*
+# the routing layers of the changed nets; pin access may still use M1
+ECO_LAYERS ?= M2-M3
 ECO_CHANGED := $(abspath $(ECO_RTL_FILES))
 ECO_RTL := $(foreach file,$(RTL_FILES),$(or $(filter %/$(notdir $(file)),$(ECO_CHANGED)),$(file)))
 ECO_UNMATCHED := $(filter-out $(addprefix %/,$(notdir $(RTL_FILES))),$(ECO_CHANGED))
@@ -23,7 +25,7 @@ ECO_RECORD := $(ECO_BUILD)/record.txt
 
 ECO_BLOCKS := fakeram_256x128 fakeram7_256x32
 
-.PHONY: metal-eco
+.PHONY: metal-eco metal-eco-moved-wire-bad
 metal-eco: $(ECO_RECORD)
 
 # each stage keeps its own run time in seconds
@@ -66,10 +68,10 @@ $(ECO_EDITS): $(ECO_BUILD)/patch/inputs.sha
 
 $(ECO_BUILD)/route/inputs.sha: $(ECO_EDITS) $(ECO_BASE_OUT) $(SDC_FUNC) $(SDC_SHIFT) $(FLOW_SCRIPTS) \
 		$(addprefix $(FLOW_DIR)/,metal_eco.tcl clock.tcl finish.tcl repair.tcl ports.tcl) FORCE
-	$(call write_stamp,)
+	$(call write_stamp,layers $(ECO_LAYERS))
 
 $(ECO_ROUTE_OUT): $(ECO_BUILD)/route/inputs.sha
-	$(call eco_stage,metal-only rewiring and routing,BASE_DIR=$(ECO_BUILD)/base EDITS_FILE=$(ECO_EDITS) SDC_FILE=$(SDC_FUNC) \
+	$(call eco_stage,metal-only rewiring and routing,BASE_DIR=$(ECO_BUILD)/base EDITS_FILE=$(ECO_EDITS) ECO_LAYERS=$(ECO_LAYERS) SDC_FILE=$(SDC_FUNC) \
 		SHIFT_SDC_FILE=$(SDC_SHIFT) STAGE_DIR=$(@D) $(PNR_RUN) $(FLOW_DIR)/metal_eco.tcl)
 	@grep -h "spares used\|kept its master\|^slack at" $(@D)/log.txt
 
@@ -88,3 +90,16 @@ $(ECO_RECORD): $(ECO_GDS) $(FLOW_ROOT)/scripts/eco_record.py
 
 # the rehearsal on a trial change
 include $(FLOW_ROOT)/tests/metal_eco/trial.mk
+
+# a copy of the ECO layout in which one held net's wire moved by a track must fail the record
+MOVED_BAD_NET ?= net1565
+metal-eco-moved-wire-bad: $(ECO_RECORD)
+	@rm -rf $(ECO_BUILD)/bad_wire && mkdir -p $(ECO_BUILD)/bad_wire/final
+	@for stage in base patch route; do ln -s ../$$stage $(ECO_BUILD)/bad_wire/$$stage; done
+	@awk -v net='$(MOVED_BAD_NET)' '$$1 == "-" { inside = ($$2 == net) } \
+	    inside && !moved && /NEW M[0-9]+ \( [0-9]+ [0-9]+ \)/ { for (field = 1; field < NF; field++) if ($$field == "(") { $$(field + 2) += 36; break } moved = 1 } \
+	    { print } END { if (!moved) exit 1 }' $(ECO_BUILD)/final/$(DESIGN_TOP).def > $(ECO_BUILD)/bad_wire/final/$(DESIGN_TOP).def
+	@if python3 $(FLOW_ROOT)/scripts/eco_record.py --build $(ECO_BUILD)/bad_wire --top $(DESIGN_TOP) \
+	    --out $(ECO_BUILD)/bad_wire/record.txt > $(ECO_BUILD)/bad_wire/log.txt 2>&1; then \
+	    echo "the ECO record passed a layout in which $(MOVED_BAD_NET) moved"; exit 1; \
+	else tail -n 1 $(ECO_BUILD)/bad_wire/log.txt; echo "the ECO record failed on the moved wire of $(MOVED_BAD_NET), as it must"; fi

@@ -33,6 +33,17 @@ def def_wiring(file_name):
     return {name: (" ".join(pins), " ".join(wires)) for name, (pins, wires) in nets.items()}
 
 
+def wiring_layers(text):
+    """Metal and cut layers of a net's routing text."""
+    layers = set(re.findall(r"\b(?:ROUTED|NEW)\s+(M\d)\b", text))
+    layers |= {"V%s" % lower for lower, _ in re.findall(r"\bVIA(\d)(\d)", text)}
+    return layers
+
+
+def layer_order(name):
+    return (int(name[1:]), name[0] == "V")
+
+
 def kind_of(master):
     return re.sub(r"x\d+(p\d+)?(f|DC)?_ASAP7_75t_\w+$", "", master)
 
@@ -42,6 +53,7 @@ def main():
     parser.add_argument("--build", required=True)
     parser.add_argument("--top", required=True)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--allow-moved", action="store_true", help="record wires of other nets that moved, without failing")
     args = parser.parse_args()
 
     with open(os.path.join(args.build, "patch", "patch.json")) as handle:
@@ -57,6 +69,9 @@ def main():
     after = def_wiring(os.path.join(args.build, "final", args.top + ".def"))
     rewired = sorted(name for name in set(before) | set(after) if before.get(name) != after.get(name))
     others = [name for name in rewired if name not in rerouted]
+    changed_layers = set()
+    for name in rewired:
+        changed_layers |= wiring_layers(before.get(name, ("", ""))[1]) | wiring_layers(after.get(name, ("", ""))[1])
 
     seconds = {}
     for stage in ("synth", "patch", "route", "final"):
@@ -74,6 +89,7 @@ def main():
     lines.append("nets rerouted: %d  %s" % (len(rerouted), " ".join(rerouted)))
     lines.append("nets whose DEF wiring differs from the release: %d, of them not rerouted by the ECO: %d  %s"
                  % (len(rewired), len(others), " ".join(others[:40])))
+    lines.append("layers whose wiring changed: %s" % " ".join(sorted(changed_layers, key=layer_order)))
     lines.extend(slack)
     patch_slack = os.path.join(args.build, "route", "reports", "patch_slack.txt")
     if os.path.exists(patch_slack):
@@ -84,6 +100,11 @@ def main():
     with open(args.out, "w") as handle:
         handle.write("\n".join(lines) + "\n")
     print("\n".join(lines))
+    with open(os.path.splitext(args.out)[0] + ".json", "w") as handle:
+        json.dump({"spares_used": [spare["spare"] for spare in patch["spares"]], "nets_rerouted": rerouted,
+                   "nets_moved": others, "layers_changed": sorted(changed_layers, key=layer_order)}, handle, indent=2)
+    if others and not args.allow_moved:
+        sys.exit("wiring of %d nets that the ECO did not reroute has changed" % len(others))
 
 
 if __name__ == "__main__":

@@ -84,7 +84,7 @@ metal-eco-patch-bad: metal-eco-trial
 # a hook that moves one standing cell after routing must stop the layout step
 metal-eco-moved-bad: metal-eco-trial
 	@rm -rf $(TRIAL_BUILD)/bad_route && mkdir -p $(TRIAL_BUILD)/bad_route
-	@if cd $(FLOW_ROOT) && HOOK_DIR=$(TRIAL_DIR)/bad BASE_DIR=$(TRIAL_BUILD)/base EDITS_FILE=$(TRIAL_BUILD)/patch/edits.tcl \
+	@if cd $(FLOW_ROOT) && HOOK_DIR=$(TRIAL_DIR)/bad BASE_DIR=$(TRIAL_BUILD)/base EDITS_FILE=$(TRIAL_BUILD)/patch/edits.tcl ECO_LAYERS=$(ECO_LAYERS) \
 	    SDC_FILE=$(SDC_FUNC) SHIFT_SDC_FILE=$(SDC_SHIFT) STAGE_DIR=$(TRIAL_BUILD)/bad_route \
 	    $(PNR_RUN) $(FLOW_DIR)/metal_eco.tcl > $(TRIAL_BUILD)/bad_route/log.txt 2>&1; then \
 	    echo "the layout step passed a moved cell"; exit 1; \
