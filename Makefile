@@ -20,12 +20,13 @@ model:
 bench:
 	$(MAKE) -C tb runs
 
-# the release: the whole sign-off under the release bars, then the hand-off views and their check;
-# RELEASE_FLAGS=--record also renews runs/signoff.csv from the run
+# the release: the base layout and its metal-only ECO, the whole sign-off of the ECO layout under the
+# release bars, then the hand-off views, their check and their comparison with the base layout's
 RELEASE_FLAGS ?=
 release:
 	$(MAKE) signoff SIGNOFF_FLAGS="--release $(RELEASE_FLAGS)"
 	$(MAKE) handoff-check
+	$(MAKE) handoff-compare
 
 # four instances, with core reset released one cycle late in each in turn
 four-pipe-release:

@@ -34,7 +34,7 @@ ROUTE_OUT := $(FLOW_BUILD)/route/$(DESIGN_TOP).odb
 ECO_OUT := $(FLOW_BUILD)/eco/$(DESIGN_TOP).odb
 GDS_OUT := $(FLOW_BUILD)/final/$(DESIGN_TOP).gds
 
-.PHONY: synth floorplan place dplace cts route eco final signoff signoff-slack read-slack congestion check-clock check-clock-bad equiv early check-floorplan check-floorplan-bad check-spares check-spares-bad flow-checks-bad layout-picture flow-ci flow-clean FORCE
+.PHONY: synth floorplan place dplace cts route eco final signoff-base signoff-slack read-slack congestion check-clock check-clock-bad equiv early check-floorplan check-floorplan-bad check-spares check-spares-bad flow-checks-bad layout-picture flow-ci flow-clean FORCE
 synth: $(SYNTH_OUT)
 floorplan: $(FLOOR_OUT)
 place: $(PLACE_OUT)
@@ -127,13 +127,14 @@ $(GDS_OUT): $(FLOW_BUILD)/final/inputs.sha
 	@grep "^gds:" $(@D)/log.txt
 	$(PYTHON_EXE) $(FLOW_DIR)/draw_layout.py $(@D)/$(DESIGN_TOP).def $(@D)/$(DESIGN_TOP).png $(PLATFORM_DIR)
 
-# The whole sign-off run, after the project's own checks on the final layout. Checks of other parts
-# of the project join as they get make targets; one that is still missing is named and fails the target.
+# The whole sign-off run of the base layout, after the project's own checks on it, as Release 1.1 was
+# signed off. Checks of other parts of the project join as they get make targets; one that is still
+# missing is named and fails the target.
 PROJECT_CHECKS ?= scan-shift four-state
 SIGNOFF_BUILD = $(patsubst $(FLOW_ROOT)/%,%,$(FLOW_BUILD))
 # --release applies the release bars, under which an open item fails
 SIGNOFF_FLAGS ?=
-signoff: final
+signoff-base: final
 	$(MAKE) -f $(FLOW_DIR)/flow.mk check-floorplan CHECK_STAGE=eco
 	$(MAKE) -f $(FLOW_DIR)/flow.mk check-spares CHECK_STAGE=eco
 	$(MAKE) -f $(FLOW_DIR)/flow.mk equiv EQUIV_STAGE=eco

@@ -3,7 +3,9 @@
 ECO_BUILD ?= $(FLOW_ROOT)/build/metal_eco
 ECO_BASE ?= $(FLOW_BUILD)
 ECO_RTL_DIR ?=
-ECO_RTL_FILES ?= $(if $(ECO_RTL_DIR),$(wildcard $(ECO_RTL_DIR)/*.sv $(ECO_RTL_DIR)/*.v))
+# a trial names its own folder; else the design's files that have a frozen copy are the change
+ECO_RTL_FILES ?= $(if $(ECO_RTL_DIR),$(wildcard $(ECO_RTL_DIR)/*.sv $(ECO_RTL_DIR)/*.v),\
+	$(foreach file,$(DESIGN_FILES),$(if $(wildcard $(BASE_RTL_DIR)/$(notdir $(file))),$(file))))
 ECO_SPARES ?= spare_*
 ECO_HOLD ?= scan_en=0 scan_mode=0
 ECO_IGNORE ?= port scan_out*
@@ -45,7 +47,7 @@ $(ECO_BASE_OUT): $(ECO_BUILD)/base/inputs.sha
 
 # each changed file replaces the design's file of the same name
 $(ECO_BUILD)/synth/inputs.sha: $(ECO_RTL) $(SDC_FUNC) $(TOOLS_DIR)/synth.tcl FORCE
-	@if [ -z "$(ECO_CHANGED)" ]; then echo "no changed RTL: give ECO_RTL_DIR or ECO_RTL_FILES"; exit 1; fi
+	@if [ -z "$(ECO_CHANGED)" ]; then echo "no changed RTL: no design file has a frozen copy, and no ECO_RTL_DIR or ECO_RTL_FILES is given"; exit 1; fi
 	@if [ -n "$(ECO_UNMATCHED)" ]; then echo "not a file of the design: $(ECO_UNMATCHED)"; exit 1; fi
 	$(call write_stamp,depth $(WRITE_QUEUE_DEPTH))
 
@@ -88,8 +90,6 @@ $(ECO_GDS): $(ECO_BUILD)/final/inputs.sha
 $(ECO_RECORD): $(ECO_GDS) $(FLOW_ROOT)/scripts/eco_record.py
 	python3 $(FLOW_ROOT)/scripts/eco_record.py --build $(ECO_BUILD) --top $(DESIGN_TOP) --out $@
 
-# the rehearsal on a trial change
-include $(FLOW_ROOT)/tests/metal_eco/trial.mk
 
 # a copy of the ECO layout in which one held net's wire moved by a track must fail the record
 MOVED_BAD_NET ?= net1565
@@ -103,3 +103,60 @@ metal-eco-moved-wire-bad: $(ECO_RECORD)
 	    --out $(ECO_BUILD)/bad_wire/record.txt > $(ECO_BUILD)/bad_wire/log.txt 2>&1; then \
 	    echo "the ECO record passed a layout in which $(MOVED_BAD_NET) moved"; exit 1; \
 	else tail -n 1 $(ECO_BUILD)/bad_wire/log.txt; echo "the ECO record failed on the moved wire of $(MOVED_BAD_NET), as it must"; fi
+
+# The release's sign-off: the Release 1.1 layout rebuilt and held to the SHA-256 of its release run,
+# the metal-only ECO of it with the design's RTL, the project's checks on the ECO layout, and the
+# sign-off run of the ECO's configuration.
+BASE_SHA256 := $(FLOW_DIR)/release_1_1.sha256
+ECO_SIGNOFF_BUILD = $(patsubst $(FLOW_ROOT)/%,%,$(ECO_BUILD))
+ECO_PROJECT_CHECKS ?= scan-shift four-state
+
+.PHONY: signoff base-check metal-eco-equiv metal-eco-equiv-base metal-eco-equiv-base-bad metal-eco-checks
+
+base-check: final
+	cd $(FLOW_BUILD) && sha256sum --check $(BASE_SHA256)
+
+# the ECO netlist against the changed RTL; only a proof passes
+metal-eco-equiv: metal-eco
+	RTL_FILES="$(ECO_RTL)" SYNTH_DIR=$(ECO_BUILD)/synth $(EQUIV_RUN) $(ECO_BUILD)/final/$(DESIGN_TOP).v $(ECO_BUILD)/equiv
+
+# Sign-off's equivalence check of the ECO layout against the frozen RTL's netlist must fail, at the
+# patched registers alone.
+ECO_SIGNOFF_RUN = cd $(FLOW_ROOT) && signoff run signoff/$(DESIGN_TOP)_eco.toml -D eco=$(ECO_SIGNOFF_BUILD)
+metal-eco-equiv-base: metal-eco
+	-$(ECO_SIGNOFF_RUN) -D reference=$(patsubst $(FLOW_ROOT)/%,%,$(FLOW_BUILD))/synth --only equiv -j $(THREADS) \
+	    --out $(ECO_BUILD)/signoff_equiv_base > $(ECO_BUILD)/signoff_equiv_base.log 2>&1
+	python3 $(FLOW_ROOT)/scripts/eco_equiv_points.py --report $(ECO_BUILD)/signoff_equiv_base/report.json \
+	    --patch $(ECO_BUILD)/patch/patch.json
+
+# the same comparison against the changed RTL's netlist, which passes, must fail the points script
+metal-eco-equiv-base-bad: metal-eco
+	-$(ECO_SIGNOFF_RUN) --only equiv -j $(THREADS) --out $(ECO_BUILD)/signoff_equiv_changed > $(ECO_BUILD)/signoff_equiv_changed.log 2>&1
+	@if python3 $(FLOW_ROOT)/scripts/eco_equiv_points.py --report $(ECO_BUILD)/signoff_equiv_changed/report.json \
+	    --patch $(ECO_BUILD)/patch/patch.json; then echo "the points script passed a netlist equal to its reference"; exit 1; \
+	else echo "the points script failed on a netlist equal to its reference, as it must"; fi
+
+metal-eco-checks: metal-eco
+	python3 $(FLOW_ROOT)/scripts/check_floorplan.py --def $(ECO_BUILD)/final/$(DESIGN_TOP).def \
+		--settings $(FLOW_DIR)/settings.tcl --platform $(PLATFORM_DIR)
+	$(MAKE) -f $(FLOW_DIR)/flow.mk check-spares-eco
+	$(MAKE) -f $(FLOW_DIR)/flow.mk metal-eco-equiv
+	$(MAKE) -f $(FLOW_DIR)/flow.mk metal-eco-equiv-base
+	@for check in $(ECO_PROJECT_CHECKS); do \
+	    $(MAKE) -C $(FLOW_ROOT) $$check NETLIST=$(ECO_BUILD)/final/$(DESIGN_TOP).v OWN_BUILD=$(ECO_BUILD)/owncheck || exit 1; \
+	done
+
+signoff: base-check metal-eco
+	$(MAKE) -f $(FLOW_DIR)/flow.mk metal-eco-checks
+	cd $(FLOW_ROOT) && signoff run signoff/$(DESIGN_TOP)_eco.toml -j $(THREADS) -D eco=$(ECO_SIGNOFF_BUILD) $(SIGNOFF_FLAGS) \
+	    --out $(ECO_BUILD)/signoff; \
+	verdict=$$?; \
+	cd $(FLOW_ROOT) && ROUTE_DIR=$(ECO_BUILD)/route/ SDC_FILE=$(SDC_FUNC) OUT_FILE=$(ECO_BUILD)/route/reports/read_slack.txt \
+	    $(PNR_RUN) $(FLOW_ROOT)/scripts/read_slack.tcl > $(ECO_BUILD)/route/read_slack.log 2>&1 \
+	    && cat $(ECO_BUILD)/route/reports/read_slack.txt || { tail -n 20 $(ECO_BUILD)/route/read_slack.log; verdict=1; }; \
+	python3 $(FLOW_ROOT)/scripts/check_clock.py $(ECO_BUILD)/route/reports/clock_arrivals.txt || verdict=1; \
+	$(MAKE) -C $(FLOW_ROOT) clock-figures CLOCK_STAGE=$(ECO_BUILD)/route || verdict=1; \
+	exit $$verdict
+
+# the rehearsal on a trial change
+include $(FLOW_ROOT)/tests/metal_eco/trial.mk

@@ -3,8 +3,9 @@ ifeq ($(origin PNR_RUN),undefined)
 include $(VIEWS_ROOT)/tools/tools.mk
 endif
 
-# the final stage that the views are written from; its folder holds the database, netlist and parasitics
-VIEWS_STAGE ?= $(or $(FLOW_BUILD),$(VIEWS_ROOT)/build/flow)/eco
+# the final stage that the views are written from, the metal-only ECO's; its folder holds the
+# database, netlist and parasitics
+VIEWS_STAGE ?= $(or $(ECO_BUILD),$(VIEWS_ROOT)/build/metal_eco)/route
 VIEWS_BUILD ?= $(VIEWS_ROOT)/build/views
 VIEWS_CORNERS ?= slow typical fast
 VIEWS_THREADS ?= 4
@@ -362,3 +363,21 @@ handoff-bad-%: handoff $(VIEWS_NETLIST) $(HANDOFF_SIGNED)
 	else \
 	    echo "bad copy $*: failed for another reason"; grep FAIL $(HANDOFF_BAD)/$*/check.log | head -n 5; exit 1; \
 	fi
+
+# The hand-off abstract and pin table against those of the base layout, which a metal-only ECO
+# keeps: every difference is printed, and one in the pin table fails.
+BASE_VIEWS_BUILD ?= $(VIEWS_ROOT)/build/views_base
+BASE_VIEWS_STAGE ?= $(or $(FLOW_BUILD),$(VIEWS_ROOT)/build/flow)/eco
+
+.PHONY: handoff-compare
+handoff-compare: $(HANDOFF_BUILD)/$(VIEWS_TOP).lef $(HANDOFF_BUILD)/$(VIEWS_TOP)_pins.txt
+	@$(MAKE) --no-print-directory -f $(VIEWS_ROOT)/flow/views.mk VIEWS_STAGE=$(BASE_VIEWS_STAGE) VIEWS_BUILD=$(BASE_VIEWS_BUILD) \
+		$(BASE_VIEWS_BUILD)/$(VIEWS_TOP).lef
+	python3 $(VIEWS_ROOT)/scripts/pin_table.py --lef $(BASE_VIEWS_BUILD)/$(VIEWS_TOP).lef --out $(BASE_VIEWS_BUILD)/$(VIEWS_TOP)_pins.txt
+	@if diff $(BASE_VIEWS_BUILD)/$(VIEWS_TOP).lef $(HANDOFF_BUILD)/$(VIEWS_TOP).lef > $(HANDOFF_BUILD)/lef_against_base.diff; then \
+	    echo "abstract: the same as the base layout's"; \
+	else echo "abstract: $$(grep -c '^[<>]' $(HANDOFF_BUILD)/lef_against_base.diff) lines differ from the base layout's"; \
+	    head -n 20 $(HANDOFF_BUILD)/lef_against_base.diff; fi
+	@if diff $(BASE_VIEWS_BUILD)/$(VIEWS_TOP)_pins.txt $(HANDOFF_BUILD)/$(VIEWS_TOP)_pins.txt; then \
+	    echo "pin table: the same as the base layout's"; \
+	else echo "pin table: differs from the base layout's"; exit 1; fi

@@ -1,12 +1,14 @@
 include = "signoff/arles_l2t.common.toml"
 
 # The ECO's build folder: its base/ holds the released layout that it started from, synth/ the
-# changed RTL's netlist and final/ the ECO layout. make passes its own.
+# changed RTL's netlist and final/ the ECO layout. make passes its own, and gives the reference
+# netlist of the equivalence check apart, so that the ECO layout can also be held to the frozen RTL's.
 [vars]
 eco = "build/metal_eco"
+reference = "build/metal_eco/synth"
 
 [files]
-synth = "$eco/synth/arles_l2t.v"
+synth = "$reference/arles_l2t.v"
 def = "$eco/final/arles_l2t.def"
 gds = "$eco/final/arles_l2t.gds"
 
