@@ -496,11 +496,26 @@ The gates in between form the patch. Synthesis maps the patch onto the masters o
 alone (``tools/README.rst``), and each mapped cell takes the nearest free spare of its master to the
 drivers and loads that it connects. A spare is free while no net reads its outputs.
 
+Before the cones are copied, each changed end is tried as a rewiring of its old data net. Its new
+next state is sought as a function of that net and at most two nets of the layout whose drivers lie
+within 25 um of the end, read from the random patterns. Nets that are nearly constant over the
+patterns, clock nets and spare outputs are not candidates. Among the functions found, the one with
+the fewest inputs and literals, then the nearest nets, is kept. It must hold again over 65,536
+patterns, else the cones are copied. A rewiring needs fewer spares than a copied cone, because the
+layout often has a net that equals the new logic wherever the end reads it. The equivalence check
+remains the proof.
+
 The layout script cuts each spare used from its tie nets, wires it into the patch and moves the
 changed register's pin onto the patch's output. The old cone stays in place, dead where nothing
 else reads it, because removing it would change the base layers. Only the nets whose connections
-changed lose their wires, and they are routed incrementally. The step fails if any cell changed
-master, place or status. Extraction and the timing reports follow the routing stage's.
+changed lose their wires, and they are routed incrementally. Every other signal net is set
+dont_touch for the routing, because the detailed router otherwise moves neighbouring wires out of
+the way of the new ones (four nets in the first rehearsal, among them two clock leaves). The
+changed nets are given the layers M2 and M3 (``ECO_LAYERS``), and reach their pins on M1. The step
+fails if any cell changed master, place or status, and the record fails if the DEF wiring of any
+net other than the rerouted ones differs from the release's. The record also lists the layers
+whose wiring changed, which are the masks to be remade. Extraction and the timing reports follow
+the routing stage's.
 
 The equivalence check is the proof of the patch. The ECO layout is signed off with
 ``signoff/arles_l2t_eco.toml``, which holds the base layers, pins, pin order and outline to the
