@@ -263,6 +263,49 @@ def tcl_word(text):
     return "{" + text + "}"
 
 
+def is_buffer(cell):
+    outputs = list(cell.outputs.values())
+    return (not cell.sequential and not cell.block and len(cell.inputs) == 1 and len(outputs) == 1
+            and outputs[0] is not None and outputs[0].strip() == cell.inputs[0])
+
+
+def is_flop(cell):
+    return cell is not None and bool(cell.next_state) and not cell.clock_gate and not cell.block
+
+
+def clock_leaves(model, port):
+    """Nets that the clock port reaches through buffers alone and that clock flip-flops or clock gates
+    and nothing else, at least one flip-flop, with each one's driver and sinks."""
+    leaves = {}
+    seen = set()
+    stack = [model.netlist.canonical(port)]
+    while stack:
+        net = stack.pop()
+        if net in seen:
+            continue
+        seen.add(net)
+        loads = model.loads.get(net, [])
+        flops = []
+        leaf = bool(loads)
+        for name, pin in loads:
+            master = model.netlist.instances[name][0] if name else None
+            cell = model.cells.get(master) if master else None
+            if cell is not None and is_buffer(cell):
+                leaf = False
+                _, pins = model.netlist.instances[name]
+                output = next(iter(cell.outputs))
+                if output in pins:
+                    stack.append(model.netlist.canonical(pins[output]))
+            elif cell is not None and cell.sequential and not cell.block and pin in cell.clocks:
+                if is_flop(cell):
+                    flops.append(name)
+            else:
+                leaf = False
+        if leaf and flops and net != model.netlist.canonical(port):
+            leaves[net] = (model.driver.get(net), [name for name, _ in loads])
+    return leaves
+
+
 def main():
     parser = argparse.ArgumentParser(description="patch of a changed netlist onto the spare cells of a routed layout")
     parser.add_argument("--new", required=True, help="netlist of the changed RTL")
@@ -300,11 +343,16 @@ def main():
     matcher = Matcher(new, layout, places, args.width)
     changed = []
     undecided = []
+    new_registers = []
     for key in sorted(new.ends):
         if any(fnmatch.fnmatchcase(key, pattern) for pattern in args.ignore):
             continue
         if key not in layout.ends:
-            raise SystemExit("%s is new: a metal-only ECO takes no new register or macro pin" % key)
+            name = key.rsplit("/", 1)[0]
+            if not key.endswith("/next") or not is_flop(cells[new.netlist.instances[name][0]]):
+                raise SystemExit("%s is new: a metal-only ECO takes no new macro pin or clock gate" % key)
+            new_registers.append(name)
+            continue
         if new.end_value(key) != layout.end_value(key):
             changed.append(key)
         elif key in focused:
@@ -321,11 +369,34 @@ def main():
     if not changed:
         raise SystemExit("no end of the changed netlist differs from the layout")
 
+    # A new register must be a plain flip-flop on a clock port, because a spare flop has no reset and
+    # its clock pin can only join the port's tree.
+    register_outputs = {}
+    register_clocks = {}
+    for name in new_registers:
+        master, pins = new.netlist.instances[name]
+        cell = cells[master]
+        clock_pins = [pin for pin in cell.clocks if pin in pins]
+        clock_net = new.netlist.canonical(pins[clock_pins[0]]) if len(clock_pins) == 1 else None
+        if clock_net not in new.netlist.port_bits or new.netlist.port_bits[clock_net] != "input":
+            raise SystemExit("new register %s is not clocked from a clock port: a spare flop joins only a port's tree" % name)
+        data_pins = [pin for pin in cell.inputs if pin not in cell.clocks]
+        if data_pins != ["D"]:
+            raise SystemExit("new register %s (%s) has inputs %s besides its clock, which a spare flop lacks"
+                             % (name, master, " ".join(data_pins)))
+        if len([pin for pin in cell.outputs if pin in pins]) != 1:
+            raise SystemExit("new register %s uses %s, not one output" % (name, " ".join(pin for pin in cell.outputs if pin in pins)))
+        register_clocks[name] = clock_net
+        for pin in cell.outputs:
+            if pin in pins:
+                register_outputs[new.netlist.canonical(pins[pin])] = (name, pin)
+        report.append("  new register %s (%s), clock %s" % (name, master, clock_net))
+
     # the patch cone, from each changed end back to nets that the layout already has
     patch_gates = set()
     boundary = {}
     roots = {}
-    for key in changed:
+    for key in changed + [name + "/next" for name in new_registers]:
         sink = sink_of(key)
         anchor = places.get(sink[1])[1:] if sink[0] == "pin" and sink[1] in places else None
         root = end_root(new, key)
@@ -337,6 +408,9 @@ def main():
                 continue
             driver = new.driver.get(net)
             if driver and driver[0] and driver[0] in patch_gates:
+                continue
+            if net in register_outputs:
+                boundary[net] = (register_outputs[net], False)
                 continue
             found = matcher.match(net, anchor)
             if found is not None:
@@ -391,7 +465,10 @@ def main():
     wires = sorted({value for value in names.values() if value.startswith("w")})
     lines.append("module eco_patch (%s);" % ", ".join([port for port, *_ in inputs] + [port for port, _ in outputs]))
     for port, other in inputs:
-        lines.append("  input %s;  // layout %s" % (port, other))
+        if isinstance(other, tuple):
+            lines.append("  input %s;  // new register %s/%s" % (port, *other))
+        else:
+            lines.append("  input %s;  // layout %s" % (port, other))
     for port, root in outputs:
         lines.append("  output %s;  // %s" % (port, ", ".join(roots[root])))
     for wire in wires:
@@ -419,6 +496,18 @@ def main():
     if not free:
         raise SystemExit("the layout has no free spare cell named %s" % args.spares)
     report.append("free spares: " + ", ".join("%s %d" % (master, len(names)) for master, names in sorted(free.items())))
+    free_flops = []
+    if new_registers:
+        for name, (master, pins) in layout.netlist.instances.items():
+            if not fnmatch.fnmatchcase(name, args.spares) or name not in places or not is_flop(cells.get(master)):
+                continue
+            if any(pin in pins and layout.loads.get(layout.netlist.canonical(pins[pin])) for pin in cells[master].outputs):
+                continue
+            free_flops.append(name)
+        if len(free_flops) < len(new_registers):
+            raise SystemExit("%d new registers and %d free spare flip-flops named %s"
+                             % (len(new_registers), len(free_flops), args.spares))
+        report.append("free spare flip-flops: %d" % len(free_flops))
 
     # the patch mapped onto the spare kinds
     mapped_file = os.path.join(args.out, "mapped.v")
@@ -440,9 +529,17 @@ def main():
 
     # every net of the mapped patch in terms of the layout
     port_target = {}
+    register_nets = {}
     for port, other in inputs:
+        if isinstance(other, tuple):
+            register_nets[other[0]] = ("new", "eco_q%d" % len(register_nets))
+            port_target[port] = register_nets[other[0]]
+            continue
         driver = layout.driver[other]
         port_target[port] = ("port", driver[1]) if not driver[0] else ("pin", driver[0], driver[1])
+    for name in new_registers:
+        if name not in register_nets:
+            raise SystemExit("new register %s is read by no changed end" % name)
     target = {}
     for net in set(mapped.driver) | set(mapped.loads):
         if net in port_target:
@@ -461,10 +558,12 @@ def main():
             target[net] = ("new", "eco_n%s" % net.strip("_"))
 
     # nearest free spare of each kind, gate by gate from the inputs
+    new_places = {}
+
     def place_of(spec):
         if spec[0] == "pin" and spec[1] in places:
             return places[spec[1]][1:]
-        return None
+        return new_places.get(spec)
 
     sinks = {}
     for port, root in outputs:
@@ -474,6 +573,54 @@ def main():
     fixed_points += [places[sink[1]][1:] for group in sinks.values() for sink in group if sink[0] == "pin" and sink[1] in places]
     fixed_points = [point for point in fixed_points if point]
     centre = (sum(point[0] for point in fixed_points) / len(fixed_points), sum(point[1] for point in fixed_points) / len(fixed_points))
+
+    # Each new register takes the free spare flop nearest the centre of the patch's fixed ends. Its
+    # clock pin joins the leaf of its port's tree whose driver or nearest sink stands closest to it.
+    register_spares = {}
+    flop_lines = []
+    leaves_of = {}
+    for name in new_registers:
+        master, pins = new.netlist.instances[name]
+        cell = cells[master]
+        output = next(pin for pin in cell.outputs if pin in pins)
+        choices = []
+        for spare in free_flops:
+            spare_cell = cells[layout.netlist.instances[spare][0]]
+            if (spare not in register_spares.values() and spare_cell.next_state == cell.next_state
+                    and spare_cell.inputs == cell.inputs and spare_cell.outputs.get(output) == cell.outputs[output]):
+                choices.append(spare)
+        if not choices:
+            raise SystemExit("no free spare flip-flop works as %s (%s)" % (name, master))
+        spare = min(choices, key=lambda item: (abs(places[item][1] - centre[0]) + abs(places[item][2] - centre[1]), item))
+        register_spares[name] = spare
+        spare_x, spare_y = places[spare][1:]
+        new_places[register_nets[name]] = (spare_x, spare_y)
+
+        clock = register_clocks[name]
+        if clock not in leaves_of:
+            leaves_of[clock] = clock_leaves(layout, clock)
+        if not leaves_of[clock]:
+            raise SystemExit("the layout has no leaf of the clock tree of %s" % clock)
+        best = None
+        for net, (driver, loads) in leaves_of[clock].items():
+            members = [driver[0]] + loads if driver and driver[0] else loads
+            reach = min((abs(places[member][1] - spare_x) + abs(places[member][2] - spare_y), member)
+                        for member in members if member in places)
+            if best is None or (reach[0], net) < (best[0], best[1]):
+                best = (reach[0], net, driver, reach[1], len(loads))
+        distance, leaf, driver, member, sink_count = best
+        clock_pin = next(iter(cell.clocks))
+        connections = {clock_pin: ("pin", driver[0], driver[1]), output: register_nets[name]}
+        flop_lines.append((spare, layout.netlist.instances[spare][0], name, leaf, distance / 1000, member, sink_count,
+                           connections))
+
+    def on_spare(sink):
+        if sink[0] == "pin" and sink[1] in register_spares:
+            return ("pin", register_spares[sink[1]], sink[2])
+        return sink
+
+    for group in sinks.values():
+        group[:] = [on_spare(sink) for sink in group]
     assigned = {}
     used = set()
     spare_lines = []
@@ -507,7 +654,8 @@ def main():
     # edits for the layout script
     edits = ["# spare, its master, then each pin with the net it takes"]
     edits.append("set eco_spares {")
-    for spare, master, name, distance, connections in spare_lines:
+    cells_used = [(line[0], line[1], line[-1]) for line in flop_lines] + [(line[0], line[1], line[-1]) for line in spare_lines]
+    for spare, master, connections in cells_used:
         words = " ".join("%s {%s}" % (pin, " ".join(tcl_word(word) for word in spec)) for pin, spec in sorted(connections.items()))
         edits.append("    {%s %s {%s}}" % (tcl_word(spare), master, words))
     edits.append("}")
@@ -516,7 +664,7 @@ def main():
     for port, root in outputs:
         spec = target[port]
         for key in roots[root]:
-            sink = sink_of(key)
+            sink = on_spare(sink_of(key))
             edits.append("    {{%s} {%s}}" % (" ".join(tcl_word(word) for word in sink), " ".join(tcl_word(word) for word in spec)))
     edits.append("}")
     with open(os.path.join(args.out, "edits.tcl"), "w") as handle:
@@ -525,13 +673,23 @@ def main():
     report.append("mapped patch: %d cells (%s)" % (len(spare_lines), ", ".join("%s %d" % item for item in sorted(counts.items()))))
     for spare, master, name, distance, connections in spare_lines:
         report.append("  %-28s %-22s %6.1f um from its target" % (spare, master, distance))
+    for spare, master, name, leaf, distance, member, sink_count, _ in flop_lines:
+        report.append("new register %s on %s (%s), clock from %s (%d sinks), %.1f um from %s"
+                      % (name, spare, master, leaf, sink_count, distance, member))
     for port, other in inputs:
-        report.append("  input %-5s layout net %s" % (port, other))
+        if isinstance(other, tuple):
+            report.append("  input %-5s new register %s" % (port, other[0]))
+        else:
+            report.append("  input %-5s layout net %s" % (port, other))
     summary = {
         "changed": changed,
         "patch_gates": len(patch_gates),
         "matched_nets": len(boundary),
-        "spares": [{"spare": spare, "master": master, "distance_um": round(distance, 2)} for spare, master, _, distance, _ in spare_lines],
+        "spares": [{"spare": spare, "master": master, "distance_um": round(distance, 2)} for spare, master, _, distance, _ in spare_lines]
+        + [{"spare": line[0], "master": line[1], "distance_um": None} for line in flop_lines],
+        "registers": [{"register": name, "spare": spare, "clock_leaf": leaf, "leaf_sinks": sink_count,
+                       "leaf_distance_um": round(distance, 2), "nearest": member}
+                      for spare, _, name, leaf, distance, member, sink_count, _ in flop_lines],
     }
     with open(os.path.join(args.out, "patch.json"), "w") as handle:
         json.dump(summary, handle, indent=2)
