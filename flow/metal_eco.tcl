@@ -99,6 +99,20 @@ foreach spare $eco_spares {
     puts "metal ECO: spare $name ($master)"
 }
 
+# A spare flop keeps its clock pin on its tie unless the edits move it, and it would then hold a
+# constant that only the equivalence check could show, so each used one must be on a clock net.
+foreach spare $eco_spares {
+    set name [lindex $spare 0]
+    foreach iterm [[instance_of $name] getITerms] {
+        if {[[$iterm getMTerm] getSigType] ne "CLOCK"} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
+            error "metal ECO: spare $name has its clock pin on [expr {$net eq "NULL" ? "no net" : [$net getName]}], not on a clock net"
+        }
+        puts "metal ECO: spare $name clocked from [$net getName]"
+    }
+}
+
 # changed registers and macro pins onto the patch; a changed port's net takes the patch's driver
 foreach sink $eco_sinks {
     lassign $sink where spec
