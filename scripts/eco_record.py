@@ -71,6 +71,11 @@ def main():
     lines.append("spares by kind:")
     for kind, names in sorted(kinds.items()):
         lines.append("  %-8s %d  %s" % (kind, len(names), " ".join(names)))
+    clocked = dict(re.findall(r"^metal ECO: spare (\S+) clocked from (\S+)", route_log, flags=re.M))
+    for register in patch.get("registers", []):
+        lines.append("new register %s on %s, clock from %s in the layout (chosen %s, %d sinks, %.1f um from %s)"
+                     % (register["register"], register["spare"], clocked.get(register["spare"], "nothing"),
+                        register["clock_leaf"], register["leaf_sinks"], register["leaf_distance_um"], register["nearest"]))
     lines.append("nets rerouted: %d  %s" % (len(rerouted), " ".join(rerouted)))
     lines.append("nets whose DEF wiring differs from the release: %d, of them not rerouted by the ECO: %d  %s"
                  % (len(rewired), len(others), " ".join(others[:40])))
