@@ -92,3 +92,106 @@ metal-eco-moved-bad: metal-eco-trial
 	    grep "^metal ECO: .* changed from" $(TRIAL_BUILD)/bad_route/log.txt; \
 	    echo "the layout step stopped on the moved cell, as it must"; \
 	else tail -n 5 $(TRIAL_BUILD)/bad_route/log.txt; echo "the layout step stopped for another reason"; exit 1; fi
+
+# A second trial adds a register, so the patch takes a spare flop: the stall counter counts a stall
+# of several cycles once, from a one-cycle delayed copy of ev_stream_stall.
+FLOP_RTL_DIR := $(TRIAL_DIR)/flop_rtl
+FLOP_BUILD ?= $(FLOW_ROOT)/build/metal_eco_flop
+FLOP_TRIAL = $(MAKE) -f $(FLOW_DIR)/flow.mk TRIAL_RTL_DIR=$(FLOP_RTL_DIR) TRIAL_BUILD=$(FLOP_BUILD)
+FLOP_SPARES = $$(python3 -c 'import json, sys; print(" ".join(item["spare"] for item in json.load(open(sys.argv[1]))["registers"]))' \
+	$(FLOP_BUILD)/patch/patch.json)
+FLOP_CORNERS ?= slow typical fast
+# the new sink's clock figures, one corner per session, on a layout folder with its database and parasitics
+FLOP_CLOCK = cd $(FLOW_ROOT) && STAGE_DIR=$(1) SDC_FILE=$(SDC_FUNC) CORNER=$(2) SPARES="$(FLOP_SPARES)" OUT_FILE=$(3) \
+	$(PNR_RUN) $(FLOW_ROOT)/scripts/eco_flop_clock.tcl
+
+.PHONY: metal-eco-flop-trial metal-eco-flop-trial-equiv metal-eco-flop-trial-equiv-bad metal-eco-flop-trial-signoff \
+	metal-eco-flop-clock metal-eco-flop-clock-bad metal-eco-flop-patch-bad metal-eco-flop-unclocked-bad metal-eco-flop-register-bad
+
+metal-eco-flop-trial:
+	$(FLOP_TRIAL) metal-eco-trial
+
+metal-eco-flop-trial-equiv:
+	$(FLOP_TRIAL) metal-eco-trial-equiv
+
+metal-eco-flop-trial-equiv-bad:
+	$(FLOP_TRIAL) metal-eco-trial-equiv-bad
+
+# DRC is left to the first trial's target: a flop adds no rule of its own
+metal-eco-flop-trial-signoff: metal-eco-flop-trial
+	$(wait_for_memory)
+	$(call TRIAL_SIGNOFF,$(FLOP_BUILD)) --only frozen --out $(FLOP_BUILD)/signoff_frozen
+	$(wait_for_memory)
+	$(call TRIAL_SIGNOFF,$(FLOP_BUILD)) --only equiv --out $(FLOP_BUILD)/signoff_equiv
+	$(wait_for_memory)
+	$(call TRIAL_SIGNOFF,$(FLOP_BUILD)) --only slack,electrical --out $(FLOP_BUILD)/signoff_slack
+
+# the macros' early branch on the ECO's arrival table, then the new sink against its leaf and the tree
+metal-eco-flop-clock: metal-eco-flop-trial
+	python3 $(FLOW_ROOT)/scripts/check_clock.py $(FLOP_BUILD)/route/reports/clock_arrivals.txt
+	@mkdir -p $(FLOP_BUILD)/clock
+	@rm -f $(FLOP_BUILD)/clock/flop_clock.txt
+	@for corner in $(FLOP_CORNERS); do \
+	    ( $(call FLOP_CLOCK,$(FLOP_BUILD)/route,$$corner,$(FLOP_BUILD)/clock/$$corner.txt) ) \
+	        > $(FLOP_BUILD)/clock/$$corner.log 2>&1 || { tail -n 5 $(FLOP_BUILD)/clock/$$corner.log; exit 1; }; \
+	    tail -n +2 $(FLOP_BUILD)/clock/$$corner.txt >> $(FLOP_BUILD)/clock/flop_clock.txt; \
+	done
+	@cat $(FLOP_BUILD)/clock/flop_clock.txt
+
+# the released layout, where the same spare flop still has its clock pin on its tie, must fail
+metal-eco-flop-clock-bad: metal-eco-flop-trial
+	@mkdir -p $(FLOP_BUILD)/clock_bad
+	@if ( $(call FLOP_CLOCK,$(ECO_BASE)/eco,slow,$(FLOP_BUILD)/clock_bad/slow.txt) ) > $(FLOP_BUILD)/clock_bad/slow.log 2>&1; then \
+	    echo "the flop clock report passed a spare flop on its tie"; exit 1; \
+	elif grep -q "^ERROR .*not on a clock net" $(FLOP_BUILD)/clock_bad/slow.txt; then \
+	    grep "^ERROR" $(FLOP_BUILD)/clock_bad/slow.txt; echo "the flop clock report failed on the tied spare flop, as it must"; \
+	else tail -n 5 $(FLOP_BUILD)/clock_bad/slow.log; echo "the flop clock report stopped for another reason"; exit 1; fi
+
+# with the spare flops (and buffers, whose names also end in f) left out of the pattern, the patch step
+# must stop on the new register
+metal-eco-flop-patch-bad: metal-eco-flop-trial
+	@rm -rf $(FLOP_BUILD)/bad_patch && mkdir -p $(FLOP_BUILD)/bad_patch
+	@if $(ECO_PATCH) --spares 'spare_*[!f]' --new $(FLOP_BUILD)/synth/$(DESIGN_TOP).v \
+	    --layout $(FLOP_BUILD)/base/$(DESIGN_TOP).v --def $(FLOP_BUILD)/base/$(DESIGN_TOP).def --rtl $(RTL_FILES) \
+	    --changed-rtl $(FLOP_RTL_DIR)/l2t_registers.sv --out $(FLOP_BUILD)/bad_patch > $(FLOP_BUILD)/bad_patch/log.txt 2>&1; then \
+	    echo "the patch step placed a new register without a spare flop"; exit 1; \
+	elif grep -q "free spare flip-flops named" $(FLOP_BUILD)/bad_patch/log.txt; then \
+	    tail -n 1 $(FLOP_BUILD)/bad_patch/log.txt; echo "the patch step found no spare flop, as it must"; \
+	else tail -n 5 $(FLOP_BUILD)/bad_patch/log.txt; echo "the patch step stopped for another reason"; exit 1; fi
+
+# edits that leave the spare flop's clock pin on its tie must stop the layout step
+metal-eco-flop-unclocked-bad: metal-eco-flop-trial
+	@rm -rf $(FLOP_BUILD)/bad_route && mkdir -p $(FLOP_BUILD)/bad_route
+	@sed -E 's/\{CLK \{\{pin\} \{[^}]*\} \{[^}]*\}\} /{/' $(FLOP_BUILD)/patch/edits.tcl > $(FLOP_BUILD)/bad_route/edits.tcl
+	@if cmp -s $(FLOP_BUILD)/patch/edits.tcl $(FLOP_BUILD)/bad_route/edits.tcl; then echo "the edits kept every clock pin"; exit 1; fi
+	@if cd $(FLOW_ROOT) && BASE_DIR=$(FLOP_BUILD)/base EDITS_FILE=$(FLOP_BUILD)/bad_route/edits.tcl \
+	    SDC_FILE=$(SDC_FUNC) SHIFT_SDC_FILE=$(SDC_SHIFT) STAGE_DIR=$(FLOP_BUILD)/bad_route \
+	    $(PNR_RUN) $(FLOW_DIR)/metal_eco.tcl > $(FLOP_BUILD)/bad_route/log.txt 2>&1; then \
+	    echo "the layout step passed a spare flop without a clock"; exit 1; \
+	elif grep -q "not on a clock net" $(FLOP_BUILD)/bad_route/log.txt; then \
+	    grep -m 1 "not on a clock net" $(FLOP_BUILD)/bad_route/log.txt; \
+	    echo "the layout step stopped on the unclocked spare flop, as it must"; \
+	else tail -n 5 $(FLOP_BUILD)/bad_route/log.txt; echo "the layout step stopped for another reason"; exit 1; fi
+
+# The new register with an asynchronous reset, and on a gated clock, must each stop the patch step:
+# a spare flop has no reset pin, and its clock pin joins only the tree of a clock port.
+FLOP_BAD_CASES := reset gated
+FLOP_BAD_reset := always_ff @(posedge clk or negedge rst_n)\n    if (!rst_n) stall_previous <= 1'b0;\n    else stall_previous <= ev_stream_stall;
+FLOP_BAD_gated := always_ff @(posedge control_clk)\n    stall_previous <= ev_stream_stall;
+FLOP_BAD_MESSAGE_reset := besides its clock, which a spare flop lacks
+FLOP_BAD_MESSAGE_gated := is not clocked from a clock port
+
+metal-eco-flop-register-bad: $(addprefix metal-eco-flop-register-bad-,$(FLOP_BAD_CASES))
+
+metal-eco-flop-register-bad-%:
+	@rm -rf $(FLOP_BUILD)/bad_$* && mkdir -p $(FLOP_BUILD)/bad_$*/rtl
+	@python3 -c 'import sys; text = open(sys.argv[1]).read(); old = "always_ff @(posedge clk)\n    stall_previous <= ev_stream_stall;"; \
+	    assert text.count(old) == 1; \
+	    open(sys.argv[2], "w").write(text.replace(old, sys.argv[3].encode().decode("unicode_escape")))' \
+	    $(FLOP_RTL_DIR)/l2t_registers.sv $(FLOP_BUILD)/bad_$*/rtl/l2t_registers.sv "$(FLOP_BAD_$*)"
+	@if $(MAKE) -f $(FLOW_DIR)/flow.mk metal-eco ECO_RTL_DIR=$(FLOP_BUILD)/bad_$*/rtl ECO_BUILD=$(FLOP_BUILD)/bad_$* \
+	    > $(FLOP_BUILD)/bad_$*/log.txt 2>&1; then \
+	    echo "bad register $*: the ECO passed"; exit 1; \
+	elif grep -q "$(FLOP_BAD_MESSAGE_$*)" $(FLOP_BUILD)/bad_$*/patch/log.txt; then \
+	    tail -n 1 $(FLOP_BUILD)/bad_$*/patch/log.txt; echo "bad register $*: the patch step stopped, as it must"; \
+	else tail -n 5 $(FLOP_BUILD)/bad_$*/log.txt; echo "bad register $*: stopped for another reason"; exit 1; fi
