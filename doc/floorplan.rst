@@ -421,11 +421,17 @@ that repair, legalization, the clock tree, routing and the routed ECO neither mo
 remove it. Insertion writes ``spares.tsv`` beside the global placement stage's database, with
 each spare's cell, place, orientation and input nets.
 
-The spare flops have their clock pins tied low like their other inputs. An ECO that takes a spare
-flop connects its clock pin to the nearest leaf net of the register tree (``clknet_leaf_*``) with
-its data pins, in metal alone. The leaf then drives one more clock pin (about 0.6 fF), and the
-ECO's timing run must cover it. Spare flops on the clock from the start would spare the ECO that
-connection, but the tree must then reach them, and several stand where no other flop does. With
+The spare flops have their clock pins tied low like their other inputs. An ECO that adds a
+register puts it on a free spare flop and cuts the flop's clock pin from its tie, in metal alone.
+The pin joins the leaf net of the register tree whose driver or nearest sink lies closest to the
+flop, by the Manhattan distance between cell origins. Leaves are the nets that ``core_clk`` reaches
+through buffers alone and that clock flops and clock gates only, so a branch behind a clock gate is
+never taken. The whole leaf net is routed again, and the ECO's timing run covers the added pin. In
+the rehearsal the nearest sink stood 5.5 um from the flop, the leaf's slew rose by 2 ps to 40.1 ps
+at SS, and the new sink arrived 0.8 ps after the mean of the leaf's other sinks and inside the
+tree's spread, so the skew stayed at 36.2 ps at SS (run record "Spare flip-flop rehearsal"). Spare
+flops on the clock from the start would spare the ECO that connection, but the tree must then
+reach them, and several stand where no other flop does. With
 the spare flops on ``core_clk``, the tree had 124 buffers more than without spares and two levels
 more. The flops' insertion delay at SS rose by 40 ps and the routed ECO kept
 10.4 ps of setup. With the clock pins tied, the layout kept 36.7 ps (run record "Spare cells").
@@ -516,7 +522,8 @@ and the same with ``--only equiv``, ``--only slack,electrical`` and ``--only drc
 a trial change (``tests/metal_eco``) and its figures are in the run record "Metal-only ECO
 rehearsal".
 
-A metal-only ECO takes no new register or macro pin, and the spare flops are not yet used by the
-patch. An end whose support is wider than 24 inputs and whose random runs agree is taken as
+A metal-only ECO takes no new macro pin or clock gate. A new register must be a plain flop without
+reset, clocked from a clock port, and it goes onto a spare flop as given under Spare cells, off the
+scan chains. An end whose support is wider than 24 inputs and whose random runs agree is taken as
 unchanged. The spare check (``check-spares``) fails on an ECO layout, because the spares used are
 no longer held by their ties.
