@@ -80,6 +80,55 @@ def read_def(path):
     return design
 
 
+def read_edits(path):
+    script = (f"source {{{path}}}\n"
+              "if {![info exists eco_spares]} { puts stderr {no eco_spares}; exit 1 }\n"
+              "foreach spare $eco_spares {\n"
+              "    lassign $spare name master pins\n"
+              "    puts \"spare\\t$name\\t$master\"\n"
+              "    foreach {pin spec} $pins { puts \"pin\\t$pin\\t[join $spec \\t]\" }\n"
+              "}\n")
+    result = subprocess.run(["tclsh"], input=script, capture_output=True, text=True)
+    if result.returncode:
+        raise Fault(f"{path}: the ECO's spares could not be read: {result.stderr.strip()}")
+    spares, name = {}, None
+    for line in result.stdout.splitlines():
+        fields = line.split("\t")
+        if fields[0] == "spare" and len(fields) == 3:
+            name = fields[1]
+            if name in spares:
+                raise Fault(f"{path}: {name} is listed twice")
+            spares[name] = {"master": fields[2], "pins": {}}
+        elif fields[0] == "pin" and name and len(fields) >= 4 and fields[2] in ("new", "pin", "port"):
+            spares[name]["pins"][fields[1]] = tuple(fields[2:])
+        else:
+            raise Fault(f"{path}: unparsed line of eco_spares: {line}")
+    return spares
+
+
+# Each pin's net is named as the layout step took it, before any pin moved, so nets given by an
+# instance's pin or a port are looked up in the ECO's base layout.
+def resolve_edits(edits, base):
+    pins_of = defaultdict(dict)
+    for net, connections in base["nets"].items():
+        for inst, pin in connections:
+            pins_of[inst][pin] = net
+    used = {}
+    for name, spare in edits.items():
+        nets = {}
+        for pin, spec in spare["pins"].items():
+            if spec[0] == "new":
+                nets[pin] = spec[1]
+            elif spec[0] == "pin":
+                nets[pin] = pins_of.get(spec[1], {}).get(spec[2])
+            else:
+                nets[pin] = pins_of["PIN"].get(spec[1])
+            if nets[pin] is None:
+                raise Fault(f"{name}/{pin} takes {' '.join(spec)}, which has no net in the base layout")
+        used[name] = {"master": spare["master"], "nets": nets}
+    return used
+
+
 def read_record(path):
     with open(path) as handle:
         rows = list(csv.DictReader(handle, delimiter="\t"))
@@ -89,8 +138,9 @@ def read_record(path):
 
 
 class Checker:
-    def __init__(self, design, settings, masters, record):
+    def __init__(self, design, settings, masters, record, used=None):
         self.design, self.settings, self.masters, self.record = design, settings, masters, record
+        self.used = used
         self.dbu = design["dbu"]
         self.faults = []
         self.pattern = re.compile(rf"^{re.escape(settings['prefix'])}_([a-z]+\d*)_(\d+)_([a-z0-9]+)$")
@@ -152,6 +202,62 @@ class Checker:
         regions["mid"] = [west_end, south_top, learn_start, north_bottom]
         return regions
 
+    # A spare has left its ties once an input is off its inserted net or an output drives anything
+    # but its own cluster.
+    def lost_ties(self, name, spares, clusters):
+        region, index, kind = spares[name]
+        pins = self.pins_of.get(name, {})
+        row = self.record.get(name)
+        if row:
+            for item in filter(None, row["inputs"].split(",")):
+                pin, net = item.split()
+                if pins.get(pin) != net:
+                    return True
+        for pin, direction in self.masters[self.design["components"][name]["master"]]["pins"].items():
+            net = pins.get(pin)
+            if direction != "OUTPUT" or net is None:
+                continue
+            others = [inst for inst, _ in self.design["nets"][net] if inst != name]
+            if kind in self.settings["ties"]:
+                if any(inst not in clusters[(region, index)] for inst in others):
+                    return True
+            elif others:
+                return True
+        return False
+
+    def check_used(self, spares, clusters):
+        for name in sorted(spares):
+            lost = self.lost_ties(name, spares, clusters)
+            if name in self.used and not lost:
+                self.fault(f"{name} is listed by the ECO but still held as inserted")
+            elif name not in self.used and lost:
+                self.fault(f"{name} has left its ties but the ECO does not list it")
+        for name, spare in sorted(self.used.items()):
+            if name not in spares:
+                self.fault(f"{name} is listed by the ECO but is no spare of the layout")
+                continue
+            component = self.design["components"][name]
+            if component["master"] != spare["master"]:
+                self.fault(f"{name} is {component['master']}, and the ECO lists it as {spare['master']}")
+                continue
+            inserted = dict(item.split() for item in filter(None, self.record.get(name, {}).get("inputs", "").split(",")))
+            pins = self.pins_of.get(name, {})
+            for pin, direction in self.masters[component["master"]]["pins"].items():
+                if pin in ("VDD", "VSS"):
+                    continue
+                net = pins.get(pin)
+                if pin in spare["nets"]:
+                    if net != spare["nets"][pin]:
+                        self.fault(f"{name}/{pin} is on {net or 'no net'}, and the ECO puts it on {spare['nets'][pin]}")
+                elif direction == "OUTPUT":
+                    if net is not None and len(self.design["nets"][net]) > 1:
+                        self.fault(f"{name}/{pin} drives {net}, which the ECO does not list")
+                elif net != inserted.get(pin):
+                    self.fault(f"{name}/{pin} is on {net or 'no net'}, and was on {inserted.get(pin)} when inserted")
+            for pin in spare["nets"]:
+                if pin not in self.masters[component["master"]]["pins"]:
+                    self.fault(f"{name} has no pin {pin}, which the ECO lists")
+
     def run(self):
         spares = self.spares()
         settings = self.settings
@@ -160,10 +266,13 @@ class Checker:
 
         # count by region and kind
         counts = defaultdict(Counter)
+        used = defaultdict(Counter)
         clusters = defaultdict(list)
         for name, (region, index, kind) in spares.items():
             counts[region][kind] += 1
             clusters[(region, index)].append(name)
+            if self.used and name in self.used:
+                used[region][kind] += 1
         for region, centres in settings["clusters"].items():
             for kind in kinds:
                 if counts[region][kind] != len(centres):
@@ -190,6 +299,10 @@ class Checker:
             then = (row["master"], (int(row["x"]), int(row["y"])), row["orient"])
             if now != then:
                 self.fault(f"{name} was {then} when inserted and is {now}")
+            if self.used is not None and name in self.used:
+                if component["status"] != "FIXED":
+                    self.fault(f"{name} is {component['status']}, not FIXED")
+                continue
             for item in filter(None, row["inputs"].split(",")):
                 pin, net = item.split()
                 if self.pins_of.get(name, {}).get(pin) != net:
@@ -202,10 +315,19 @@ class Checker:
 
         # ties and open outputs
         directions = lambda name: self.masters[self.design["components"][name]["master"]]["pins"]
+        if self.used is not None:
+            self.check_used(spares, clusters)
         for (region, index), members in clusters.items():
             ties = {spares[name][2]: name for name in members if spares[name][2] in settings["ties"]}
+            free = [name for name in members if self.used is None or name not in self.used]
+            levels = {"tiehi" if spares[name][2] in settings["tie_high"] else "tielo"
+                      for name in free if spares[name][2] not in settings["ties"]}
             for name in members:
                 kind = spares[name][2]
+                if name not in free:
+                    if "SI" in directions(name):
+                        self.fault(f"{name} is a scan flop")
+                    continue
                 pins = self.pins_of.get(name, {})
                 for pin, direction in directions(name).items():
                     if pin in ("VDD", "VSS"):
@@ -214,7 +336,8 @@ class Checker:
                     if direction == "OUTPUT":
                         if kind in settings["ties"]:
                             others = [inst for inst, _ in self.design["nets"].get(net, []) if inst != name]
-                            if not others or any(inst not in members for inst in others):
+                            unheld = not others and (self.used is None or kind in levels)
+                            if unheld or any(inst not in members for inst in others):
                                 self.fault(f"{name}/{pin} does not hold its own cluster's inputs alone")
                         elif net is not None and len(self.design["nets"][net]) > 1:
                             self.fault(f"{name}/{pin} drives {net}")
@@ -235,6 +358,14 @@ class Checker:
             box = boxes[key]
             if region is None or not (region[0] <= box[0] and box[2] <= region[2] and region[1] <= box[1] and box[3] <= region[3]):
                 self.fault(f"cluster {key[0]} {key[1]} at {box[0]:.1f} {box[1]:.1f} lies outside its region")
+        if self.used is not None:
+            boxes = {}
+            for key, members in clusters.items():
+                free = [name for name in members if name not in self.used]
+                if any(spares[name][2] not in settings["ties"] for name in free):
+                    cells = [self.box(name) for name in free]
+                    boxes[key] = [min(b[0] for b in cells), min(b[1] for b in cells),
+                                  max(b[2] for b in cells), max(b[3] for b in cells)]
         worst = (0.0, None)
         logic = 0
         for name, component in self.design["components"].items():
@@ -249,7 +380,35 @@ class Checker:
                 worst = (distance, name)
         if worst[0] > settings["reach"]:
             self.fault(f"{worst[1]} lies {worst[0]:.1f} um from the nearest spare cluster, over {settings['reach']} um")
-        return counts, worst, logic, len(boxes)
+        return counts, used, worst, logic, len(clusters), len(boxes)
+
+
+def report_eco(arguments, settings, checker, kinds, counts, used_counts, worst, logic, clusters, reach_clusters):
+    print("used/free spares by region and kind")
+    print(f"{'region':<8}{'clusters':>9}" + "".join(f"{kind:>7}" for kind in kinds) + f"{'used':>7}{'free':>7}")
+    total, total_used = Counter(), Counter()
+    for region, centres in settings["clusters"].items():
+        cells = [f"{used_counts[region][kind]}/{counts[region][kind] - used_counts[region][kind]}" for kind in kinds]
+        used_sum = sum(used_counts[region].values())
+        print(f"{region:<8}{len(centres):>9}" + "".join(f"{cell:>7}" for cell in cells)
+              + f"{used_sum:>7}{sum(counts[region].values()) - used_sum:>7}")
+        total.update(counts[region])
+        total_used.update(used_counts[region])
+    cells = [f"{total_used[kind]}/{total[kind] - total_used[kind]}" for kind in kinds]
+    used_sum = sum(total_used.values())
+    print(f"{'all':<8}{clusters:>9}" + "".join(f"{cell:>7}" for cell in cells)
+          + f"{used_sum:>7}{sum(total.values()) - used_sum:>7}")
+    for name, spare in sorted(checker.used.items()):
+        print(f"used: {name} {spare['master']} " + " ".join(f"{pin}={net}" for pin, net in sorted(spare["nets"].items())))
+    print(f"reach of the free spares: {worst[0]:.1f} um from the farthest of {logic} logic cells ({worst[1]}) "
+          f"to its nearest of {reach_clusters} clusters with a free gate or flop, limit {settings['reach']} um")
+    for fault in checker.faults[:40]:
+        print(f"spare fault: {fault}")
+    if len(checker.faults) > 40:
+        print(f"spare fault: {len(checker.faults) - 40} more")
+    print(f"spares: {'FAIL' if checker.faults else 'PASS'} on {arguments.def_path}, "
+          f"{len(checker.used)} used as {arguments.eco_edits} lists")
+    return 1 if checker.faults else 0
 
 
 def main():
@@ -258,19 +417,27 @@ def main():
     parser.add_argument("--record", required=True)
     parser.add_argument("--settings", required=True)
     parser.add_argument("--platform", required=True)
+    parser.add_argument("--eco-edits", help="an ECO's edits.tcl, whose eco_spares lists the spares that it used")
+    parser.add_argument("--eco-base", help="the DEF that the ECO started from, for the nets that its edits name")
     arguments = parser.parse_args()
+    if bool(arguments.eco_edits) != bool(arguments.eco_base):
+        print("spares: FAIL, --eco-edits and --eco-base go together")
+        return 1
     try:
         settings = read_settings(arguments.settings, arguments.platform)
         masters, _ = read_lefs(arguments.platform)
         design = read_def(arguments.def_path)
         record = read_record(arguments.record)
-        checker = Checker(design, settings, masters, record)
-        counts, worst, logic, clusters = checker.run()
+        used = resolve_edits(read_edits(arguments.eco_edits), read_def(arguments.eco_base)) if arguments.eco_edits else None
+        checker = Checker(design, settings, masters, record, used)
+        counts, used_counts, worst, logic, clusters, reach_clusters = checker.run()
     except (Fault, OSError, KeyError, ValueError) as error:
         print(f"spares: FAIL, {error}")
         return 1
 
     kinds = list(settings["ties"]) + list(settings["kinds"])
+    if used is not None:
+        return report_eco(arguments, settings, checker, kinds, counts, used_counts, worst, logic, clusters, reach_clusters)
     print(f"{'region':<8}{'clusters':>9}" + "".join(f"{kind:>7}" for kind in kinds) + f"{'cells':>7}")
     for region, centres in settings["clusters"].items():
         print(f"{region:<8}{len(centres):>9}" + "".join(f"{counts[region][kind]:>7}" for kind in kinds)
