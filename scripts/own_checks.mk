@@ -316,14 +316,17 @@ DRC_DIR ?= $(OWN_ROOT)/build/drc_draws
 DRC_RUNS ?= $(OWN_ROOT)/$(DRC_BUILD)/signoff $(foreach seed,$(DRC_SEEDS),$(DRC_DIR)/seed_$(seed))
 DRC_JOBS ?= 4
 DRC_GRID ?= 38x19
+# an ECO layout takes its own configuration: DRC_CONFIG=signoff/arles_l2t_eco.toml DRC_DEFINE=eco=$(DRC_BUILD)
+DRC_CONFIG ?= $(IR_CONFIG)
+DRC_DEFINE ?= build=$(DRC_BUILD)
 
-.PHONY: drc-draws drc-coverage drc-coverage-bad
+.PHONY: drc-draws drc-coverage drc-coverage-bad drc-net-windows drc-net-windows-bad
 
 drc-draws:
 	@test -f $(OWN_ROOT)/$(DRC_BUILD)/final/arles_l2t.gds || { echo "drc-draws: $(DRC_BUILD)/final/arles_l2t.gds not found"; exit 1; }
 	@failed=0; for seed in $(DRC_SEEDS); do \
 	  dir=$(DRC_DIR)/seed_$$seed; mkdir -p $$dir; \
-	  (cd $(OWN_ROOT) && $(SIGNOFF) run $(IR_CONFIG) --only drc --seed $$seed -D build=$(DRC_BUILD) -j $(DRC_JOBS) \
+	  (cd $(OWN_ROOT) && $(SIGNOFF) run $(DRC_CONFIG) --only drc --seed $$seed -D $(DRC_DEFINE) -j $(DRC_JOBS) \
 	    --out $$dir > $(DRC_DIR)/seed_$$seed.log 2>&1) || failed=1; \
 	  grep -E '^(PASS|FAIL)' $(DRC_DIR)/seed_$$seed.log | sed "s/^/  seed $$seed: /"; \
 	done; exit $$failed
@@ -339,3 +342,30 @@ drc-coverage-bad:
 	if $(PYTHON_EXE) $(OWN_ROOT)/scripts/drc_windows.py --grid $(DRC_GRID) $$bad; then \
 	  echo "drc coverage passed a draw with a repeated window"; exit 1; \
 	else echo "drc coverage failed on a draw with a repeated window, as it must"; fi
+
+# The windows that the wiring of an ECO's rerouted nets crosses, each with the finished draws that
+# checked it on the ECO layout. NET_FLAGS=--moved adds the nets whose wires the router moved.
+NET_BUILD ?= build/metal_eco
+NET_DRAWS ?= $(foreach seed,$(DRC_SEEDS),$(DRC_DIR)/seed_$(seed))
+NET_FLAGS ?=
+NET_WINDOWS = $(PYTHON_EXE) $(OWN_ROOT)/scripts/net_windows.py --def $(OWN_ROOT)/$(NET_BUILD)/final/arles_l2t.def \
+	--record $(OWN_ROOT)/$(NET_BUILD)/record.txt --grid $(DRC_GRID) $(NET_FLAGS)
+
+drc-net-windows:
+	$(NET_WINDOWS) $(NET_DRAWS)
+
+# the same draws, each said to have run on another DEF, must leave every window unchecked
+drc-net-windows-bad:
+	@bad=$(DRC_DIR)/net_bad; rm -rf $$bad; failed=0; \
+	for draw in $(NET_DRAWS); do \
+	  copy=$$bad/$$(basename $$draw); mkdir -p $$copy; ln -s $$draw/drc $$copy/drc; \
+	  $(PYTHON_EXE) -c 'import json, sys; report = json.load(open(sys.argv[1])); \
+	    report["inputs"] = {key: "0" * 64 if key.endswith(".def") else value for key, value in report["inputs"].items()}; \
+	    json.dump(report, open(sys.argv[2], "w"))' $$draw/report.json $$copy/report.json || failed=1; \
+	done; \
+	if [ $$failed = 1 ]; then echo "drc net windows: the draws could not be copied"; exit 1; fi; \
+	if $(NET_WINDOWS) $$bad/* > $$bad/log.txt 2>&1; then \
+	  tail -n 3 $$bad/log.txt; echo "drc net windows passed draws of another layout"; exit 1; \
+	elif grep -q " 0 checked on this layout" $$bad/log.txt; then \
+	  tail -n 2 $$bad/log.txt; echo "drc net windows failed on draws of another layout, as it must"; \
+	else tail -n 5 $$bad/log.txt; echo "drc net windows failed for another reason"; exit 1; fi
