@@ -444,6 +444,18 @@ as inserted, every input on its own cluster's tie, every output open, no scan fl
 the reach of 30 um. ``check-spares-bad`` takes the cluster ``spare_mid_2`` out of a copy of the
 DEF, which must fail the check.
 
+On a metal-only ECO layout the check runs as ``make -f flow/flow.mk check-spares-eco
+ECO_BUILD=DIR`` and takes the spares used from ``eco_spares`` in the ECO's ``patch/edits.tcl``,
+the list that the layout script applied. A listed spare must have left its ties, keep its cell,
+place, orientation and fixed status, and have each pin on the net that the edits give it (a net
+named by a pin or port is looked up in the released DEF in ``base/``), with its other inputs still
+tied. Every other spare is held as in the plain check, so a spare that lost its ties without being
+listed fails, and so does a listed one that is still tied. The counts are printed as used and free
+by region and kind, and the reach is measured to the clusters that still hold a free gate or flop.
+``check-spares-eco-bad``, ``check-spares-eco-unlisted-bad`` and ``check-spares-eco-tied-bad`` must
+fail on the ECO layout without ``spare_mid_2``, on edits without their first spare and on edits that
+also list a free spare.
+
 Metal-only ECO
 --------------
 
