@@ -65,3 +65,4 @@ spares_trunk_r14,as r13 with the spares merged (slow setup; fast hold; clock net
 spares_reach_r15,as r14 at 70 um with the reset budget of 220 ps (slow setup; fast hold; spare check failed at 35.6 um),18.4,0,10.1,not checked,not run,
 release_1_1_record,whole sign-off with --record of the Release 1.1 layout at 5a4fd9a (slow setup; fast hold),29.2,0,8.7,0,0,7407
 metal_eco_rehearsal,metal-only ECO of the spare-bearing layout on a trial change of one register (sign-off slack; slow setup; fast hold; two spares and 7 nets rerouted),34.5,0,6.2,not measured,0,7230
+metal_eco_r11_drc_seeds_2_1,sign-off DRC of the metal-only ECO rehearsal on the Release 1.1 layout on seeds 2 and 1 (every window of the 7 rerouted nets checked; 211 of 722 windows),not measured,not measured,not measured,not measured,0,
