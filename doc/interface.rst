@@ -219,8 +219,12 @@ when ``learn_valid`` and ``learn_ready`` are both high. ``learn_ready`` is low d
 until the clear after it ends, while ``LEARN_EN`` is clear, and while the learn engine cannot
 take a request.
 
+An IEEE 802 MAC address whose individual/group (I/G) bit is set is a group address, and a group
+address is never a valid source. The MAC's first octet, the first on the wire, is in key bits
+47:40, so the I/G bit is key bit 40, and a key with that bit set is a group key.
+
 Requests are applied to the owner's copy in the order in which they were transferred. The owner's
-bucket of a key is found from its hashed key. The outcomes:
+bucket of a key is found from its hashed key. The first row that applies gives the outcome:
 
 .. list-table::
    :header-rows: 1
@@ -228,6 +232,8 @@ bucket of a key is found from its hashed key. The outcomes:
 
    * - case
      - outcome
+   * - key bit 40 set (group key), in any partition
+     - dropped, nothing changes and nothing is sent, ``LEARN_DROPS`` counts it once
    * - partition of the key is not ``PIPE_ID``
      - dropped, ``LEARN_DROPS`` counts it
    * - key absent, a way is invalid
@@ -240,6 +246,10 @@ bucket of a key is found from its hashed key. The outcomes:
      - port replaced, age set to 0, a MOVE word is sent
    * - key present, static
      - nothing changes and nothing is sent
+
+A learn request for a group key that software has installed as a static entry is therefore dropped
+and counted, and the entry stays as it is. Table commands take group keys like any other key, and
+lookups of group keys are answered like any other lookup.
 
 The learn engine sustains at least one LEARN or MOVE word every two cycles for requests whose keys
 are uniformly hashed.
@@ -450,7 +460,7 @@ reset.
    * - 0x0054
      - ``LEARN_DROPS``
      - RO
-     - learn requests dropped for a full bucket or another partition
+     - learn requests dropped for a group key, another partition or a full bucket
    * - 0x0058
      - ``MIRROR_ERRORS``
      - RO
@@ -550,6 +560,10 @@ Requests that meet
      - Dropped and counted in ``MIRROR_ERRORS``.
    * - a learn request for a full owner bucket
      - Dropped and counted in ``LEARN_DROPS``.
+   * - a learn request for a group key
+     - Dropped and counted once in ``LEARN_DROPS``, in any partition and also where the key is
+       installed as a static entry. When a table command waits in the same cycle, the command
+       goes first.
    * - a stream word with an unknown operation or another partition's key
      - Dropped at the receiver and counted in ``STREAM_DROPS``. The stream is not held.
    * - a table command while another is busy
