@@ -17,8 +17,8 @@ Modules
    * - module
      - contents
    * - ``model/l2t_table.py``
-     - the hash ``H``, its inverse ``H_inverse`` and each XOR layer with its inverse, the fields
-       of the hashed key, the owner's local pair and local row, the key rebuild, the entry,
+     - the hash ``H``, its inverse ``H_inverse`` and each XOR layer with its inverse, the group
+       bit of a key (``is_group_key``), the fields of the hashed key, the owner's local pair and local row, the key rebuild, the entry,
        bucket and stream-word encodings, serial timestamp comparison, the merge tournament and
        the mirror's update rule
    * - ``model/l2t_model.py``
@@ -68,8 +68,8 @@ Instance interface
      - returns ``hit``, ``port`` and ``reads_memory`` from the visible state, at most once a
        cycle
    * - ``learn(key, port)``
-     - applies a transferred learn request and returns its outcome, and raises
-       ``ProtocolError`` while ``learn_ready`` is low
+     - applies a transferred learn request and returns its outcome (``GROUP_SOURCE`` first for a
+       group key), and raises ``ProtocolError`` while ``learn_ready`` is low
    * - ``stream_in(k, word)``
      - offers an 88-bit word on ``stream_in<k>`` and returns whether it was transferred
    * - ``stream_out_valid``, ``pop_stream_out()``

@@ -4,8 +4,8 @@ from typing import NamedTuple
 
 from l2t_table import (
     BANKS, EMPTY, EMPTY_BUCKET, KNOWN_OPS, LOCAL_PAIRS, OWNER_BUCKETS, PARTITIONS,
-    PORT_MASK, ROWS, TIMESTAMP_MASK, WAYS, Entry, H, Op, StreamWord, apply_update,
-    bank_of, local_pair_of, local_row_of, lowest_invalid_way, matching_way,
+    PORT_MASK, ROWS, TIMESTAMP_MASK, WAYS, Entry, H, H_inverse, Op, StreamWord, apply_update,
+    bank_of, is_group_key, local_pair_of, local_row_of, lowest_invalid_way, matching_way,
     mirror_location, owner_location, partition_of, rebuild_hashed, remainder_of,
     replace_way, row_of, tournament,
 )
@@ -25,6 +25,7 @@ class ProtocolError(Exception):
 
 
 class LearnOutcome(Enum):
+    GROUP_SOURCE = "dropped, group key"
     WRONG_PARTITION = "dropped, another partition"
     LEARNED = "written to the lowest invalid way"
     BUCKET_FULL = "dropped, bucket full"
@@ -107,6 +108,8 @@ class OwnerCopy:
         self.ages[local_pair][local_row][way] = 0
 
     def learn(self, hashed, port, pipe_id):
+        if is_group_key(H_inverse(hashed)):
+            return LearnOutcome.GROUP_SOURCE
         if partition_of(hashed) != pipe_id:
             return LearnOutcome.WRONG_PARTITION
         local_pair, local_row = local_pair_of(hashed), local_row_of(hashed)
@@ -336,7 +339,8 @@ class ArlesL2T:
             raise ValueError(f"port {port} does not fit in 9 bits")
         hashed = H(key)
         outcome = self.owner.learn(hashed, port, self.pipe_id)
-        if outcome in (LearnOutcome.WRONG_PARTITION, LearnOutcome.BUCKET_FULL):
+        if outcome in (LearnOutcome.GROUP_SOURCE, LearnOutcome.WRONG_PARTITION,
+                       LearnOutcome.BUCKET_FULL):
             self._count("LEARN_DROPS")
         elif outcome == LearnOutcome.LEARNED:
             self._send(Op.LEARN, hashed, port)

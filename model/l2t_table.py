@@ -17,6 +17,8 @@ TIMESTAMP_BITS = 16
 TIMESTAMP_MASK = (1 << TIMESTAMP_BITS) - 1
 TIMESTAMP_HALF = 1 << (TIMESTAMP_BITS - 1)
 WORD_BITS = 88
+# the I/G bit of the MAC's first octet, which is in key bits 47:40
+GROUP_BIT = 40
 
 
 # hash layers in order: (shift, towards the msb)
@@ -66,6 +68,10 @@ def H_inverse(hashed):
     for layer in reversed(range(len(LAYERS))):
         value = invert_layer(value, layer)
     return value
+
+
+def is_group_key(key):
+    return bool(key >> GROUP_BIT & 1)
 
 
 # fields of the hashed key

@@ -13,8 +13,8 @@ from l2t_model import (  # noqa: E402
     Mirror, OwnerCopy, ProtocolError,
 )
 from l2t_table import (  # noqa: E402
-    EMPTY, EMPTY_BUCKET, KEY_MASK, LAYERS, TIMESTAMP_MASK, Entry, H, H_inverse, Op,
-    StreamWord, apply_layer, apply_update, bank_of, compose_hashed, invert_layer,
+    EMPTY, EMPTY_BUCKET, GROUP_BIT, KEY_MASK, LAYERS, TIMESTAMP_MASK, Entry, H, H_inverse, Op,
+    StreamWord, apply_layer, apply_update, bank_of, compose_hashed, invert_layer, is_group_key,
     local_pair_of, local_row_of, mirror_location, older, owner_location, pack_bucket,
     partition_of, rebuild_hashed, rebuild_key, remainder_of, row_of, tournament, unpack_bucket,
 )
@@ -34,6 +34,14 @@ def key_at(bank, row, remainder):
 def key_in_owner_bucket(pipe_id, local_pair, local_row, remainder):
     bank, row = mirror_location(local_pair, local_row, pipe_id)
     return key_at(bank, row, remainder)
+
+
+def source_key_in_owner_bucket(pipe_id, local_pair, local_row, remainder, group=False):
+    # remainder bit 0 is hashed-key bit 11, which flips key bit 40
+    key = key_in_owner_bucket(pipe_id, local_pair, local_row, remainder)
+    if is_group_key(key) != group:
+        key = key_in_owner_bucket(pipe_id, local_pair, local_row, remainder ^ 1)
+    return key
 
 
 def running_instance(pipe_id=0, control=LEARN_EN, aging=None):
@@ -125,6 +133,15 @@ class HashTests(unittest.TestCase):
             self.assertEqual(H(key), hashed, f"key {key:015x}")
         words = [int(line, 16) for line in (CASES / "hash_vectors.hex").read_text().split()]
         self.assertEqual(list(zip(words[0::2], words[1::2])), pairs)
+
+    def test_remainder_bit_0_flips_the_group_bit(self):
+        self.assertTrue(is_group_key(H_inverse(1 << 11)))
+        rng = random.Random(6)
+        for _ in range(1000):
+            hashed = rng.getrandbits(60)
+            self.assertNotEqual(is_group_key(H_inverse(hashed)),
+                                is_group_key(H_inverse(hashed ^ 1 << 11)))
+        self.assertEqual(GROUP_BIT, 40)
 
     def test_fields(self):
         hashed = compose_hashed(5, 0xB6, 0x1ABCDEF012345)
@@ -225,7 +242,7 @@ class LearnTests(unittest.TestCase):
         self.assertEqual(drain_words(self.instance), [])
 
     def test_absent_key_goes_to_lowest_invalid_way(self):
-        keys = [self.key(100 + way) for way in range(3)]
+        keys = [self.key(100 + 2 * way) for way in range(3)]
         for key in keys:
             self.assertEqual(self.instance.learn(key, 7), LearnOutcome.LEARNED)
         issue_command(self.instance, keys[0], 0, CommandOp.DELETE)
@@ -242,7 +259,7 @@ class LearnTests(unittest.TestCase):
 
     def test_full_bucket_dropped(self):
         for way in range(4):
-            self.instance.learn(self.key(100 + way), 7)
+            self.instance.learn(self.key(100 + 2 * way), 7)
         drain_words(self.instance)
         self.assertEqual(self.instance.learn(self.key(300), 7), LearnOutcome.BUCKET_FULL)
         self.assertEqual(self.instance.counters["LEARN_DROPS"], 1)
@@ -289,11 +306,92 @@ class LearnTests(unittest.TestCase):
             self.instance.learn(self.key(1), 0)
 
 
+class GroupSourceTests(unittest.TestCase):
+
+    def setUp(self):
+        self.instance = running_instance(pipe_id=1)
+
+    def owner_state(self):
+        return [list(pair) for pair in self.instance.owner.buckets], \
+            [[list(ages) for ages in pair] for pair in self.instance.owner.ages]
+
+    def test_dropped_in_every_partition(self):
+        for pipe_id in range(4):
+            key = source_key_in_owner_bucket(pipe_id, 1, 17, 0x1234567, group=True)
+            before = self.owner_state()
+            self.assertEqual(self.instance.learn(key, 3), LearnOutcome.GROUP_SOURCE)
+            self.assertEqual(self.instance.counters["LEARN_DROPS"], pipe_id + 1)
+            self.assertEqual(self.owner_state(), before)
+            self.assertEqual(drain_words(self.instance), [])
+
+    def test_individual_twin_still_learned(self):
+        group = source_key_in_owner_bucket(1, 0, 9, 40, group=True)
+        individual = source_key_in_owner_bucket(1, 0, 9, 40)
+        self.assertEqual(H(group) ^ H(individual), 1 << 11)
+        self.assertEqual(self.instance.learn(group, 3), LearnOutcome.GROUP_SOURCE)
+        self.assertEqual(self.instance.learn(individual, 3), LearnOutcome.LEARNED)
+        self.assertEqual(self.instance.learn(group, 4), LearnOutcome.GROUP_SOURCE)
+        hashed = H(individual)
+        bucket = self.instance.owner_bucket(bank_of(hashed), row_of(hashed))
+        self.assertEqual(bucket[0], Entry(remainder_of(hashed), 3, True, False))
+        self.assertEqual(bucket[1:], EMPTY_BUCKET[1:])
+        self.assertEqual([word.hashed for word in drain_words(self.instance)], [hashed])
+        self.assertEqual(self.instance.counters["LEARN_DROPS"], 2)
+        self.assertEqual(self.instance.counters["LEARNS"], 1)
+
+    def test_full_bucket_counted_once(self):
+        for way in range(4):
+            self.instance.learn(source_key_in_owner_bucket(1, 0, 9, 100 + 2 * way), 7)
+        drain_words(self.instance)
+        key = source_key_in_owner_bucket(1, 0, 9, 300, group=True)
+        self.assertEqual(self.instance.learn(key, 7), LearnOutcome.GROUP_SOURCE)
+        self.assertEqual(self.instance.counters["LEARN_DROPS"], 1)
+
+    def test_static_group_entry(self):
+        key = source_key_in_owner_bucket(1, 1, 200, 0xABCDE, group=True)
+        hashed = H(key)
+        location = (bank_of(hashed), row_of(hashed))
+        fields = command_fields(issue_command(self.instance, key, 0x44, CommandOp.STATIC_ADD))
+        self.assertEqual(fields["result"], 0)
+        self.assertEqual([(word.op, word.hashed, word.port) for word in drain_words(self.instance)],
+                         [(Op.STATIC_ADD, hashed, 0x44)])
+        entry = Entry(remainder_of(hashed), 0x44, True, True)
+        self.assertEqual(self.instance.owner_bucket(*location)[0], entry)
+        for port in (0x44, 0x45):
+            self.assertEqual(self.instance.learn(key, port), LearnOutcome.GROUP_SOURCE)
+        self.assertEqual(self.instance.counters["LEARN_DROPS"], 2)
+        self.assertEqual(self.instance.owner_bucket(*location)[0], entry)
+        self.assertEqual(drain_words(self.instance), [])
+        fields = command_fields(issue_command(self.instance, key, 0, CommandOp.DELETE))
+        self.assertEqual(fields["result"], 0)
+        self.assertEqual([word.op for word in drain_words(self.instance)], [Op.DELETE])
+        self.assertEqual(self.instance.owner_bucket(*location), EMPTY_BUCKET)
+
+    def test_lookups_hit_only_static_group_entries(self):
+        chip = Chip()
+        for _ in range(CLEAR_CYCLES):
+            chip.step()
+        chip.configure()
+        static = source_key_in_owner_bucket(2, 0, 33, 0x777, group=True)
+        learned = source_key_in_owner_bucket(2, 0, 34, 0x777, group=True)
+        issue_command(chip.instances[2], static, 9, CommandOp.STATIC_ADD)
+        for instance in chip.instances:
+            self.assertEqual(instance.learn(static, 10), LearnOutcome.GROUP_SOURCE)
+            self.assertEqual(instance.learn(learned, 10), LearnOutcome.GROUP_SOURCE)
+        chip.settle()
+        for instance in chip.instances:
+            self.assertEqual(tuple(instance.lookup(static)[:2]), (True, 9))
+            chip.step()
+            self.assertEqual(tuple(instance.lookup(learned)[:2]), (False, 0))
+            chip.step()
+            self.assertEqual(instance.counters["LEARN_DROPS"], 2)
+
+
 class CommandTests(unittest.TestCase):
 
     def setUp(self):
         self.instance = running_instance(pipe_id=2)
-        self.key = key_in_owner_bucket(2, 1, 40, 555)
+        self.key = key_in_owner_bucket(2, 1, 40, 556)
         hashed = H(self.key)
         self.location = (bank_of(hashed), row_of(hashed))
 
@@ -312,20 +410,20 @@ class CommandTests(unittest.TestCase):
         drain_words(self.instance)
         fields = command_fields(issue_command(self.instance, self.key, 5, CommandOp.STATIC_ADD))
         self.assertEqual(fields["result"], 0)
-        self.assertEqual(self.bucket()[0], Entry(555, 5, True, True))
+        self.assertEqual(self.bucket()[0], Entry(556, 5, True, True))
         self.assertEqual(self.instance.owner.ages[1][40][0], 0)
         self.assertEqual([(word.op, word.port) for word in drain_words(self.instance)],
                          [(Op.STATIC_ADD, 5)])
 
     def test_static_add_absent(self):
-        self.instance.learn(key_in_owner_bucket(2, 1, 40, 1), 7)
+        self.instance.learn(key_in_owner_bucket(2, 1, 40, 2), 7)
         fields = command_fields(issue_command(self.instance, self.key, 5, CommandOp.STATIC_ADD))
         self.assertEqual(fields["result"], 0)
-        self.assertEqual(self.bucket()[1], Entry(555, 5, True, True))
+        self.assertEqual(self.bucket()[1], Entry(556, 5, True, True))
 
     def test_static_add_full(self):
         for way in range(4):
-            self.instance.learn(key_in_owner_bucket(2, 1, 40, way + 1), 7)
+            self.instance.learn(key_in_owner_bucket(2, 1, 40, 2 * way + 2), 7)
         drain_words(self.instance)
         fields = command_fields(issue_command(self.instance, self.key, 5, CommandOp.STATIC_ADD))
         self.assertEqual(fields["result"], 2)
@@ -357,7 +455,7 @@ class CommandTests(unittest.TestCase):
         instance.advance(1)
         fields = command_fields(instance.reg_read(CMD_CTRL))
         self.assertEqual((fields["busy"], fields["done"], fields["result"]), (0, 1, 0))
-        self.assertEqual(instance.owner_bucket(*self.location)[0], Entry(555, 5, True, True))
+        self.assertEqual(instance.owner_bucket(*self.location)[0], Entry(556, 5, True, True))
         self.assertEqual([word.op for word in drain_words(instance)], [Op.STATIC_ADD])
 
 
@@ -366,7 +464,7 @@ class AgingTests(unittest.TestCase):
     def test_deletes_exactly_at_limit(self):
         for limit in (0, 1, 5, 255):
             owner = OwnerCopy()
-            hashed = rebuild_hashed(77, 0, 0, 0)
+            hashed = rebuild_hashed(78, 0, 0, 0)
             owner.learn(hashed, 3, 0)
             for visit in range(limit):
                 owner.sweep_position = 0
@@ -392,7 +490,7 @@ class AgingTests(unittest.TestCase):
 
     def test_age_word_carries_rebuilt_key(self):
         instance = running_instance(pipe_id=3, aging=0x00000010)
-        key = key_in_owner_bucket(3, 0, 0, 0x1F0F0F0F0F0F)
+        key = key_in_owner_bucket(3, 0, 0, 0x1F0F0F0F0F0E)
         instance.learn(key, 0x1A5)
         drain_words(instance)
         instance.reg_write(CONTROL, 3 | LEARN_EN | AGING_EN)
@@ -418,7 +516,7 @@ class AgingTests(unittest.TestCase):
     def test_visit_order(self):
         instance = running_instance(pipe_id=1, aging=0x00000010)
         order = [(0, 1), (0, 0), (1, 0), (0, 255)]
-        keys = {place: key_in_owner_bucket(1, *place, 9) for place in order}
+        keys = {place: source_key_in_owner_bucket(1, *place, 9) for place in order}
         for key in keys.values():
             instance.learn(key, 2)
         drain_words(instance)
@@ -753,7 +851,8 @@ class ChipTests(unittest.TestCase):
         for pipe in range(4):
             for sweep_position in range(0, 512, 40):
                 local_pair, local_row = divmod(sweep_position, 256)
-                pool.extend(key_in_owner_bucket(pipe, local_pair, local_row, rng.getrandbits(49))
+                pool.extend(source_key_in_owner_bucket(pipe, local_pair, local_row,
+                                                       rng.getrandbits(49))
                             for _ in range(6))
 
         for cycle in range(9000):
@@ -806,7 +905,7 @@ class ChipTests(unittest.TestCase):
         for _ in range(CLEAR_CYCLES):
             chip.step()
         chip.configure()
-        for remainder in range(4):
+        for remainder in range(0, 8, 2):
             self.assertEqual(chip.instances[0].learn(key_in_owner_bucket(0, 1, 3, remainder), 1),
                              LearnOutcome.LEARNED)
         chip.settle()
