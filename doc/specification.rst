@@ -550,7 +550,8 @@ each lookup against the model's visible state. Each run is selected by ``+test=N
      - traffic
    * - ``workload``
      - a lookup in every cycle, learn requests at 0.5 per cycle and stream updates at 2 per cycle,
-       uniformly hashed, for at least 20,000 cycles, whose activity gives the power figures
+       uniformly hashed, for at least 20,000 cycles, whose activity gives the power figures, with
+       learn requests for group keys at 0.125 per cycle besides
    * - ``line_rate``
      - a single flow at line rate with updates to its bank and bucket, from the clear onwards
    * - ``neighbour_rows``
@@ -563,9 +564,11 @@ each lookup against the model's visible state. Each run is selected by ``+test=N
    * - ``aging``
      - the aging sweep, with each AGE word checked against the model
    * - ``full_bucket``
-     - learn requests and stream words for full buckets
+     - learn requests and stream words for full buckets, and learn requests for group keys in
+       every partition
    * - ``commands``
-     - table commands, alone and meeting learn requests on the same key
+     - table commands, alone and meeting learn requests on the same key, and static entries for
+       group keys with learn requests for them
    * - ``core_reset``
      - core reset alone at its minimum length, in mid-traffic and in each cycle of a register
        transfer, with an access in the first cycle after it ends
