@@ -183,6 +183,7 @@ module l2t_learn_engine (
   logic [59:0] source_key;
   logic [59:0] source_hashed;
   logic [1:0]  source_kind;
+  logic        group_source;
   logic [10:0] aging_address;
 
   assign issue_free = !issue_valid | issue_go;
@@ -207,6 +208,9 @@ module l2t_learn_engine (
       source_kind = KIND_LEARN;
   end
 
+  // group source keys
+  assign group_source = (source_kind == KIND_LEARN) & source_key[40];
+
   // a visited bucket in hashed-key bit order (row 5:0, partition, pair, row 7:6)
   assign aging_address = {aging_pointer[6:1], pipe_id, aging_pointer[0], aging_pointer[8:7]};
 
@@ -219,7 +223,7 @@ module l2t_learn_engine (
 
   always_ff @(posedge issue_gated_clk) begin
     issue_kind <= source_kind;
-    issue_drop <= (source_kind != KIND_AGE) & (source_hashed[4:3] != pipe_id);
+    issue_drop <= ((source_kind != KIND_AGE) & (source_hashed[4:3] != pipe_id)) | group_source;
     issue_hashed <= (source_kind == KIND_AGE) ? {49'd0, aging_address} : source_hashed;
     issue_port <= command_waiting ? command_port : intake_head_port;
   end
