@@ -549,3 +549,16 @@ scheme = "qualified"
 from = ["u_registers.core_rdata"]
 to = ["u_reg_bridge.reg_rdata"]
 reason = "held by the core while it acknowledges, and loaded by the bridge only on the synchronized acknowledge"
+
+# group source drop of Release 1.2: each term of the learn engine's drop, broken in turn
+[[fault]]
+patch = "tests/faults/group_bit_removed.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/group_any_kind.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/group_bit_41.patch"
+fails = "bench"
