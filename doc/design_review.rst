@@ -262,10 +262,15 @@ or run yet.
        only when the 4 cycles between presentation and queue match are counted as well, and then
        nothing is left.
      - low
-     - not checked
-     - The timed release removes the late instance. The counts in the Timestamp section of the
-       specification were not changed in this release.
-     - Open: no testbench run with a late stream and forced ties on ``W`` and the word ahead of it.
+     - yes
+     - The timed release removes the late instance. The Timestamp section of the specification
+       now counts two updates for each late instance, 8 cycles for one late instance and 24 for
+       one early instance, and says that one late instance leaves no margin.
+     - Bench run ``merge_wrap`` (passes). Stream 0, stamped one cycle late, ties with ``W`` and
+       with the word ahead of it on stream 2 into a full bank looked up on alternate cycles, and
+       ``W`` is seen 32 to 34 cycles after its transfer at seeds 1 to 3. The block's own stream
+       takes no forced stamps, so two streams compete with ``W``, not three (run record "Group
+       source addresses").
    * - R23
      - At the clock tree stage, the chain is sized for 48 ps at FF. That is 65 ps less the 17 ps
        that routing added on the tree without the trunk (macros 13 ps earlier, flops 4 ps later).

@@ -287,10 +287,13 @@ for it through ready. Aging is timed in each instance from its own clear.
 
 The visibility bound is not guaranteed after such a release. A word of an instance released one
 cycle after the instance of ``W`` can carry the timestamp of ``W``, reach its stream after ``W`` and
-go first on a lower stream number, which the derivation does not allow for. An owner sends at most
-one word per cycle, so each such instance adds at most one update ahead of ``W``. One late instance
-adds 4 cycles, which the margin covers. One early instance, whose stream 3 word can meet a tie from
-each of the other three, adds 12.
+go first on a lower stream number, which the derivation does not allow for. Such a word can tie in
+the same way with the word ahead of ``W`` in ``W``'s buffer. An owner sends at most one word per
+cycle, so each such instance adds at most two updates ahead of ``W``, one in each of the first two
+steps of the derivation. One late instance adds 8 cycles, which is more than the margin, so the
+bound then holds only when the 4 cycles from a lookup's presentation to its queue match are counted
+as well, and nothing is left. One early instance, whose stream 3 words can meet a tie from each of
+the other three in both steps, adds 24 cycles.
 
 Register port
 -------------
@@ -577,7 +580,9 @@ each lookup against the model's visible state. Each run is selected by ``+test=N
        transfer, with an access in the first cycle after it ends
    * - ``merge_wrap``
      - a bank starved by lookups over different rows until its queue is full, with the held
-       heads stamped 0, 20000 and 40000 so that no head is older than all others, then released
+       heads stamped 0, 20000 and 40000 so that no head is older than all others, then released,
+       and a stream stamped one cycle late whose words tie with ``W`` and with the word ahead of
+       it
    * - ``registers``
      - reset values, field widths, unlisted and read-only addresses, and learn requests held while
        ``LEARN_EN`` is clear
