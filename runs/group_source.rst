@@ -98,7 +98,8 @@ unchanged.
 Release 1.2 RTL
 ---------------
 
-The same bench on the changed RTL, at commit 8cb5995::
+The same bench on the changed RTL, at commit 8cb5995, and all of it again at 97c4648 after the
+late-stream case below, with the same results::
 
    make check-model
    make bench
@@ -153,7 +154,8 @@ The workload keeps its LEARN and MOVE rate of 500 words per 1,000 cycles with a 
 takes one issue cycle and no cycle of a local pair. The four-instance bench passed in all five
 release orders, with 6,932 words sent for 6,604 entries and no stale lookup or lost update. The
 model's 60 tests passed, the 5 new ones among them, and each new test failed on the model before
-its change.
+its change. The bench check of sign-off took 131 s at 97c4648 with its build, of which 3.1 s were
+simulation.
 
 Sign-off's function checks passed: design 14 of 14, bench 16 of 16, line and branch coverage
 100% (584 of 584 lines, 247 of 247 branches), and mutants 30 of 30 over all modules and 19 of 20
@@ -185,6 +187,26 @@ Three faults in ``signoff/arles_l2t.toml`` break the new terms in turn, with pat
    * - ``group_bit_41``
      - key bit 41 taken for the I/G bit
      - all twelve runs, first the workload (LEARN words for group keys)
+
+Late stream ties (design review R22)
+------------------------------------
+
+The Timestamp section of the specification counted one update ahead of ``W`` for each late
+instance. A word of the late instance can also tie with the word ahead of ``W``, so the section now
+counts two, 8 cycles for one late instance and 24 for one early instance. The ``merge_wrap`` run
+gained a case for it. Bank 5 is looked up on alternate cycles and filled from streams 0 to 2.
+Stream 2 holds ``W`` behind the word ahead of it, and stream 0, stamped one cycle late, sends a
+word stamped as each of them after older words. Both ties went to stream 0:
+
+.. code-block:: text
+
+   late stream: W transferred at edge 681 and first seen by a lookup presented 32 cycles later, its tie on stream 0 transferred at edge 689 and seen 20 cycles later
+
+Seeds 2 to 8 gave 34 cycles for ``W``. The check that the tie is seen no later than ``W`` failed
+on a scratch copy of the update merge whose tie went to the higher stream (``the word on stream 0
+stamped as W was seen after W``). The case has two competing streams, not three, because the
+block's own stream carries its own words and takes no forced stamps, and it stays well inside the
+64-cycle bound, so it shows the order of the ties rather than the worst case of the derivation.
 
 What was not run
 ----------------
