@@ -233,6 +233,15 @@ addresses the other pair and two when it addresses the same pair, 1.5 cycles on 
 uniformly hashed keys. This gives two thirds of a request per cycle, against the required one
 LEARN or MOVE every two cycles. With the aging sweep at its fastest it still gives about 0.6.
 
+A group address is never a valid source, so a learn request whose key has the I/G bit (key bit 40)
+set is dropped at the issue stage, whatever its partition, in the same way as a request for another
+partition. It reads no bucket or age, writes nothing, sends no word and is counted once in
+``LEARN_DROPS``. The check applies to learn requests alone. Table commands with group keys and the
+aging sweep run as before, so a static entry that software has installed for a group key stays
+until it is deleted, and a learn request for that key is dropped. A dropped request takes one
+issue cycle and no cycle of a local pair, as a request for another partition does, so
+``learn_ready`` and the rate of the engine are as before.
+
 Owner's copy clear
 ~~~~~~~~~~~~~~~~~~
 
@@ -278,10 +287,13 @@ for it through ready. Aging is timed in each instance from its own clear.
 
 The visibility bound is not guaranteed after such a release. A word of an instance released one
 cycle after the instance of ``W`` can carry the timestamp of ``W``, reach its stream after ``W`` and
-go first on a lower stream number, which the derivation does not allow for. An owner sends at most
-one word per cycle, so each such instance adds at most one update ahead of ``W``. One late instance
-adds 4 cycles, which the margin covers. One early instance, whose stream 3 word can meet a tie from
-each of the other three, adds 12.
+go first on a lower stream number, which the derivation does not allow for. Such a word can tie in
+the same way with the word ahead of ``W`` in ``W``'s buffer. An owner sends at most one word per
+cycle, so each such instance adds at most two updates ahead of ``W``, one in each of the first two
+steps of the derivation. One late instance adds 8 cycles, which is more than the margin, so the
+bound then holds only when the 4 cycles from a lookup's presentation to its queue match are counted
+as well, and nothing is left. One early instance, whose stream 3 words can meet a tie from each of
+the other three in both steps, adds 24 cycles.
 
 Register port
 -------------
@@ -541,7 +553,8 @@ each lookup against the model's visible state. Each run is selected by ``+test=N
      - traffic
    * - ``workload``
      - a lookup in every cycle, learn requests at 0.5 per cycle and stream updates at 2 per cycle,
-       uniformly hashed, for at least 20,000 cycles, whose activity gives the power figures
+       uniformly hashed, for at least 20,000 cycles, whose activity gives the power figures, with
+       learn requests for group keys at 0.125 per cycle besides
    * - ``line_rate``
      - a single flow at line rate with updates to its bank and bucket, from the clear onwards
    * - ``neighbour_rows``
@@ -554,9 +567,11 @@ each lookup against the model's visible state. Each run is selected by ``+test=N
    * - ``aging``
      - the aging sweep, with each AGE word checked against the model
    * - ``full_bucket``
-     - learn requests and stream words for full buckets
+     - learn requests and stream words for full buckets, and learn requests for group keys in
+       every partition
    * - ``commands``
-     - table commands, alone and meeting learn requests on the same key
+     - table commands, alone and meeting learn requests on the same key, and static entries for
+       group keys with learn requests for them
    * - ``core_reset``
      - core reset alone at its minimum length, in mid-traffic and in each cycle of a register
        transfer, with an access in the first cycle after it ends
@@ -565,7 +580,9 @@ each lookup against the model's visible state. Each run is selected by ``+test=N
        transfer, with an access in the first cycle after it ends
    * - ``merge_wrap``
      - a bank starved by lookups over different rows until its queue is full, with the held
-       heads stamped 0, 20000 and 40000 so that no head is older than all others, then released
+       heads stamped 0, 20000 and 40000 so that no head is older than all others, then released,
+       and a stream stamped one cycle late whose words tie with ``W`` and with the word ahead of
+       it
    * - ``registers``
      - reset values, field widths, unlisted and read-only addresses, and learn requests held while
        ``LEARN_EN`` is clear

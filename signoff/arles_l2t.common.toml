@@ -540,3 +540,16 @@ scheme = "qualified"
 from = ["u_registers.core_rdata"]
 to = ["u_reg_bridge.reg_rdata"]
 reason = "held by the core while it acknowledges, and loaded by the bridge only on the synchronized acknowledge"
+
+# the group source drop of the learn engine, each term taken out or moved in turn
+[[fault]]
+patch = "tests/faults/group_bit_removed.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/group_any_kind.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/group_bit_41.patch"
+fails = "bench"
