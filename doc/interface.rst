@@ -252,7 +252,8 @@ and counted, and the entry stays as it is. Table commands take group keys like a
 lookups of group keys are answered like any other lookup.
 
 The learn engine sustains at least one LEARN or MOVE word every two cycles for requests whose keys
-are uniformly hashed.
+are individual (key bit 40 clear) and uniformly hashed. Requests for group keys are dropped one in
+each cycle and do not lower that bound.
 
 Learn streams
 -------------
