@@ -236,7 +236,7 @@ LEARN or MOVE every two cycles. With the aging sweep at its fastest it still giv
 A group address is never a valid source, so a learn request whose key has the I/G bit (key bit 40)
 set is marked for dropping at the issue stage, whatever its partition, in the same way as a request
 for another partition. It reads no bucket or age, writes nothing, sends no word and is counted once
-in ``LEARN_DROPS``, which rises two cycles after the request leaves the issue stage. The check applies to learn requests alone. Table commands with group keys and the
+in ``LEARN_DROPS`` when it leaves the merge stage, as the other drops are. The check applies to learn requests alone. Table commands with group keys and the
 aging sweep run as before, so a static entry that software has installed for a group key stays
 until it is deleted, and a learn request for that key is dropped. A dropped request takes one
 issue cycle and no cycle of a local pair, as a request for another partition does, so

@@ -131,7 +131,7 @@ metal-eco-equiv-base: metal-eco
 
 # the same comparison against the changed RTL's netlist, which passes, must fail the points script
 metal-eco-equiv-base-bad: metal-eco
-	-$(ECO_SIGNOFF_RUN) --only equiv -j $(THREADS) --out $(ECO_BUILD)/signoff_equiv_changed > $(ECO_BUILD)/signoff_equiv_changed.log 2>&1
+	-$(ECO_SIGNOFF_RUN) -D reference=$(ECO_SIGNOFF_BUILD)/synth --only equiv -j $(THREADS) --out $(ECO_BUILD)/signoff_equiv_changed > $(ECO_BUILD)/signoff_equiv_changed.log 2>&1
 	@if python3 $(FLOW_ROOT)/scripts/eco_equiv_points.py --report $(ECO_BUILD)/signoff_equiv_changed/report.json \
 	    --patch $(ECO_BUILD)/patch/patch.json; then echo "the points script passed a netlist equal to its reference"; exit 1; \
 	else echo "the points script failed on a netlist equal to its reference, as it must"; fi
@@ -148,7 +148,8 @@ metal-eco-checks: metal-eco
 
 signoff: base-check metal-eco
 	$(MAKE) -f $(FLOW_DIR)/flow.mk metal-eco-checks
-	cd $(FLOW_ROOT) && signoff run signoff/$(DESIGN_TOP)_eco.toml -j $(THREADS) -D eco=$(ECO_SIGNOFF_BUILD) $(SIGNOFF_FLAGS) \
+	cd $(FLOW_ROOT) && signoff run signoff/$(DESIGN_TOP)_eco.toml -j $(THREADS) -D eco=$(ECO_SIGNOFF_BUILD) \
+	    -D reference=$(ECO_SIGNOFF_BUILD)/synth $(SIGNOFF_FLAGS) \
 	    --out $(ECO_BUILD)/signoff; \
 	verdict=$$?; \
 	cd $(FLOW_ROOT) && ROUTE_DIR=$(ECO_BUILD)/route/ SDC_FILE=$(SDC_FUNC) OUT_FILE=$(ECO_BUILD)/route/reports/read_slack.txt \

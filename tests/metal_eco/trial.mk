@@ -3,7 +3,7 @@
 TRIAL_DIR := $(FLOW_ROOT)/tests/metal_eco
 TRIAL_BUILD ?= $(FLOW_ROOT)/build/metal_eco_trial
 TRIAL_RTL_DIR := $(TRIAL_DIR)/rtl
-TRIAL_SIGNOFF = cd $(FLOW_ROOT) && signoff run signoff/$(DESIGN_TOP)_eco.toml -j 4 -D eco=$(patsubst $(FLOW_ROOT)/%,%,$(1))
+TRIAL_SIGNOFF = cd $(FLOW_ROOT) && signoff run signoff/$(DESIGN_TOP)_eco.toml -j 4 -D eco=$(patsubst $(FLOW_ROOT)/%,%,$(1)) -D reference=$(patsubst $(FLOW_ROOT)/%,%,$(1))/synth
 TRIAL_RTL = $(foreach file,$(RTL_FILES),$(or $(wildcard $(TRIAL_RTL_DIR)/$(notdir $(file))),$(file)))
 # the changed register, moved by one site in the bad copy of the ECO layout
 FROZEN_BAD_CELL ?= u_registers.cmd_op
