@@ -111,7 +111,8 @@ BASE_SHA256 := $(FLOW_DIR)/release_1_1.sha256
 ECO_SIGNOFF_BUILD = $(patsubst $(FLOW_ROOT)/%,%,$(ECO_BUILD))
 ECO_PROJECT_CHECKS ?= scan-shift four-state
 
-.PHONY: signoff base-check metal-eco-equiv metal-eco-equiv-base metal-eco-equiv-base-bad metal-eco-checks
+comma := ,
+.PHONY: signoff base-check metal-eco-equiv metal-eco-equiv-base metal-eco-equiv-base-bad metal-eco-masks metal-eco-masks-bad metal-eco-checks
 
 base-check: final
 	cd $(FLOW_BUILD) && sha256sum --check $(BASE_SHA256)
@@ -136,7 +137,21 @@ metal-eco-equiv-base-bad: metal-eco
 	    --patch $(ECO_BUILD)/patch/patch.json; then echo "the points script passed a netlist equal to its reference"; exit 1; \
 	else echo "the points script failed on a netlist equal to its reference, as it must"; fi
 
+# the masks that a metal-only ECO may change, as the GDS shows them against the release's
+ECO_MASKS ?= M1,V1,M2,V2,M3
+ECO_GDS_MASKS = $(PYTHON_EXE) $(FLOW_ROOT)/scripts/gds_masks.py --before $(ECO_BASE)/final/$(DESIGN_TOP).gds \
+	--after $(ECO_GDS) --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --cells '.*_ASAP7_75t_|fakeram'
+metal-eco-masks: metal-eco
+	$(ECO_GDS_MASKS) --allowed $(ECO_MASKS)
+
+# with M3 left out of the allowed masks the check must fail
+metal-eco-masks-bad: metal-eco
+	@if $(ECO_GDS_MASKS) --allowed $(subst $(comma)M3,,$(ECO_MASKS)) > $(ECO_BUILD)/masks_bad.log 2>&1; then \
+	    echo "the mask check passed an ECO whose M3 differs"; exit 1; \
+	else grep "^M3 " $(ECO_BUILD)/masks_bad.log; echo "the mask check failed on M3, as it must"; fi
+
 metal-eco-checks: metal-eco
+	$(MAKE) -f $(FLOW_DIR)/flow.mk metal-eco-masks
 	python3 $(FLOW_ROOT)/scripts/check_floorplan.py --def $(ECO_BUILD)/final/$(DESIGN_TOP).def \
 		--settings $(FLOW_DIR)/settings.tcl --platform $(PLATFORM_DIR)
 	$(MAKE) -f $(FLOW_DIR)/flow.mk check-spares-eco
