@@ -7,8 +7,10 @@ a failing case is listed below with the fix that the plan took. Rows R12 to R14 
 later check of the same plan. Rows R15 to R17 come from a check of the monitor's corridor and
 supply by a reader who had only the requirements and that floorplan change, and rows R18 to R25 from
 a check of the spare cells, the timed core reset release and the macro clock trunk by a reader who
-had only the specification, the floorplan note and those changes. A cover marked open has no test
-or run yet.
+had only the specification, the floorplan note and those changes. Rows R26 to R34 come from a check
+of the Release 1.2 change (group source addresses are not learned) and its metal-only ECO by a
+reader who had only the specification, the interface, the RTL change and the ECO's patch, edits and
+record. A cover marked open has no test or run yet.
 
 .. list-table::
    :header-rows: 1
@@ -318,6 +320,98 @@ or run yet.
      - yes
      - The branches were merged before the layout trials.
      - Layout trials r14 and later, run record "Macro clock trunk".
+   * - R26
+     - The patch rests on random patterns: the changed end ``u_learn.issue_drop`` has a support too
+       wide for every pattern, so its rewiring onto three nets of the layout was read from 8,192
+       patterns and checked on 65,536, and 793 other ends were taken as unchanged on random
+       patterns alone.
+     - high
+     - yes
+     - Equivalence is the proof, and it is part of ``make signoff``: the ECO netlist against the
+       changed RTL, by sign-off's check and by the project's equivalence script.
+     - Release 1.2 record run: sign-off ``equiv`` 6 of 6 items (7,368 registers' next states
+       proved), ``rtl`` 6 of 6; ``make metal-eco-equiv`` exit 0.
+   * - R27
+     - The patch ``out0 = in0 | ~(in1 | in2)`` equals the change in every state only if ``in1``
+       covers ``command_waiting | aging_due`` and ``in2`` is the inverted key bit 40 of the
+       intake head. A net built from ``load_learn`` would agree only while the issue register loads.
+     - medium
+     - yes
+     - In the base netlist ``in1`` (``_20493_``) is a NAND2 whose first input is the command
+       select of the hash input's mux, and ``in2`` (``_42322_``) is that mux's inverted bit 40. The
+       NAND2's second input was not traced by hand. Sign-off compares each register's next state
+       from any matching state, so a patch right only under ``issue_load`` would fail there.
+     - Release 1.2 record run, ``equiv``; and against the frozen RTL's netlist it fails at
+       ``u_learn.issue_drop`` alone (``make metal-eco-equiv-base``).
+   * - R28
+     - The tie-low net ``spare_learn_4_low`` is rerouted and still ties every other input of the
+       cluster's free spares. An open in its new wiring would leave spare inputs floating, and the
+       spare check compares the DEF's net names, not the metal.
+     - high
+     - yes
+     - LVS traces the GDS's metal and vias to every pin, and is in the ECO's sign-off.
+     - Release 1.2 record run: ``lvs`` 7 of 7 items (opens, shorts, ports); ``check-spares-eco``
+       (passes, and fails on its three bad cases).
+   * - R29
+     - The masks come from the GDS, but the frozen check and the record read the DEF. Fill, the
+       merge and deleted wire segments of the three rerouted nets are not compared in the GDS, and
+       "above M3" does not say whether V3 is held.
+     - medium
+     - yes
+     - ``scripts/gds_masks.py`` compares the ECO GDS with the release's, placed cells, via
+       instances and the top cell's shapes layer by layer. The frozen check lists V3 to V9 and
+       M4 to M9 by name.
+     - ``make metal-eco-masks``: only M1, V1, M2, V2 and M3 differ (passes); with M3 not allowed
+       it fails (``metal-eco-masks-bad``).
+   * - R30
+     - The ECO's final netlist is not simulated, and production test patterns captured at
+       ``issue_drop`` no longer hold.
+     - medium
+     - yes
+     - Sign-off's gate simulation runs every bench run on the ECO's final netlist. The project
+       has no production patterns. The integration notes, ECO, say that patterns must be made
+       again for the ECO netlist.
+     - Release 1.2 record run, ``gatesim``; ``make scan-shift`` and ``make four-state`` on the ECO
+       netlist (pass).
+   * - R31
+     - Interface, Learn requests: the rate bound is for uniformly hashed keys, and half of uniform
+       random keys are group keys, so the bound no longer holds for them.
+     - medium
+     - yes
+     - The bound is stated for individual keys, and group requests are said to be dropped one a
+       cycle without lowering it. The bench makes individual keys wherever an entry is meant.
+     - Bench run ``workload`` with group requests at 0.125 per cycle: 500 LEARN words per 1,000
+       cycles (run record "Group source addresses").
+   * - R32
+     - A dropped request reads no macro, so the macro model gives X read data in the next cycle,
+       and the drop count rests on ``merge_drop`` forcing ``learn_drop`` at gate level. Group keys
+       of the pipe's own partition are new to this path.
+     - low
+     - no
+     - The partition drop already takes this path in every run, and the gate simulation starts
+       from random and all-ones states, not from X.
+     - Open: no four-state run of group keys in the pipe's own partition right after the clear.
+   * - R33
+     - Cases not run: a group request at the intake head when ``aging_due`` rises; a group request
+       in issue during a revisit; group requests with ``stream_out_ready`` low and two words held;
+       core reset with group requests in each stage; ``LEARN_EN`` cleared with two group requests
+       queued; 1,000 group requests back to back.
+     - medium
+     - no
+     - By reading the RTL each case is handled (a drop ignores message room and the pair, a
+       revisit masks ``merge_drop``, and ``learn_ready`` is unchanged). The bench has no free run
+       for them.
+     - Open. Bench runs ``commands`` and ``full_bucket`` cover a static group entry, a command
+       beside a group request and group keys in every partition.
+   * - R34
+     - Specification, Request handling: the request is "dropped at the issue stage", but
+       ``LEARN_DROPS`` moves later, and "the rate of the engine is as before" is not exact, since a
+       group request takes one cycle where a learned one takes more.
+     - low
+     - yes
+     - The specification says the drop is marked at issue and counted when it leaves the merge
+       stage, and that the rate bound still holds.
+     - Text only.
 
 The following were recomputed and not found faulty: the outline and region widths (374 by 187 um,
 105 um for each quadrant, and the learn engine only with its pairs stacked), the pin counts per
