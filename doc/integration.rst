@@ -419,6 +419,12 @@ chain in simulation.
 The chains are ordered leaf by leaf of the clock tree by the layout flow, so their order follows
 the layout and changes with it. No chain ends on a synchronizer's first stage.
 
+Every register of the block is on a chain, except the flip-flops of the two reset synchronizers.
+The spare flip-flops are not scan flip-flops, so a register that a metal-only ECO adds on one of
+them is off the chains. Release 1.2 adds no register, and its chains are those of Release 1.1. Its
+patch changes the next state of ``u_learn.issue_drop``, so test patterns that capture that
+register must be made again from the Release 1.2 netlist.
+
 Hand-off views
 --------------
 

@@ -22,9 +22,10 @@ EARLY_STAGE ?= place
 export DESIGN_TOP THREADS PLATFORM_DIR WRITE_QUEUE_DEPTH FLOW_DIR HOOK_DIR
 
 FLOW_SCRIPTS := $(addprefix $(FLOW_DIR)/,settings.tcl load.tcl checks.tcl)
-# the routed ECO's hooks bear on its stage alone
-FLOW_HOOKS = $(filter-out $(HOOK_DIR)/eco_%,$(wildcard $(HOOK_DIR)/*.tcl))
+# the routed ECO's and the metal-only ECO's hooks bear on their stages alone
+FLOW_HOOKS = $(filter-out $(HOOK_DIR)/eco_% $(HOOK_DIR)/metal_eco_%,$(wildcard $(HOOK_DIR)/*.tcl))
 ECO_HOOKS = $(wildcard $(HOOK_DIR)/eco_*.tcl)
+METAL_ECO_HOOKS = $(wildcard $(HOOK_DIR)/metal_eco_*.tcl)
 SYNTH_OUT := $(FLOW_BUILD)/synth/$(DESIGN_TOP).v
 FLOOR_OUT := $(FLOW_BUILD)/floorplan/$(DESIGN_TOP).odb
 PLACE_OUT := $(FLOW_BUILD)/place/$(DESIGN_TOP).odb

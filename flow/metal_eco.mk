@@ -69,7 +69,7 @@ $(ECO_EDITS): $(ECO_BUILD)/patch/inputs.sha
 	@sed -n '1,/^mapped patch/p' $(@D)/log.txt
 
 $(ECO_BUILD)/route/inputs.sha: $(ECO_EDITS) $(ECO_BASE_OUT) $(SDC_FUNC) $(SDC_SHIFT) $(FLOW_SCRIPTS) \
-		$(addprefix $(FLOW_DIR)/,metal_eco.tcl clock.tcl finish.tcl repair.tcl ports.tcl) FORCE
+		$(addprefix $(FLOW_DIR)/,metal_eco.tcl clock.tcl finish.tcl repair.tcl ports.tcl) $(METAL_ECO_HOOKS) FORCE
 	$(call write_stamp,layers $(ECO_LAYERS))
 
 $(ECO_ROUTE_OUT): $(ECO_BUILD)/route/inputs.sha

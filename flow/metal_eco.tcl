@@ -147,8 +147,8 @@ foreach name [lsort [dict keys $changed]] {
 }
 puts "metal ECO: [llength $eco_spares] spares used, $rerouted nets rerouted"
 
-# Every other net is held as it is, so that routing cannot move a neighbour to make way, and the
-# changed nets keep to the layers that the patch may change.
+# Every other net is set dont_touch, so that routing moves no neighbour unless it must, and a hook
+# keeps the changed nets to the layers that the patch may change.
 set held {}
 foreach net [$block getNets] {
     if {[dict exists $changed [$net getName]] || [$net getSigType] in {POWER GROUND} || [$net isDoNotTouch]} continue
@@ -159,8 +159,8 @@ set routed_nets {}
 foreach name [dict keys $changed] {
     if {[$block findNet $name] ne "NULL"} { lappend routed_nets $name }
 }
-set_net_routing -layers $::env(ECO_LAYERS) $routed_nets
-puts "metal ECO: [llength $held] nets held, [llength $routed_nets] routed on $::env(ECO_LAYERS)"
+puts "metal ECO: [llength $held] nets held"
+run_hook metal_eco_global_route_start
 
 global_route -end_incremental -congestion_report_file $::env(STAGE_DIR)/reports/congestion.rpt
 detailed_route -output_drc $::env(STAGE_DIR)/reports/route_drc.rpt -droute_end_iter $route_iterations
