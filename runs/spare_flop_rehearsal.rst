@@ -237,8 +237,30 @@ The first trial gave the same ``patch.v``, ``mapped.v`` and ``edits.tcl`` as its
 and its final DEF kept its MD5, with ``make -f flow/flow.mk metal-eco-trial
 TRIAL_BUILD=build/metal_eco_r11``.
 
+Rerun with held routing
+-----------------------
+
+The ECO stage later held every other net under dont_touch while routing, and routed the changed
+nets on ``ECO_LAYERS`` alone, and its record fails when a net that it did not reroute has other
+wiring than the release. The trial was run again so, with ``make -f flow/flow.mk
+metal-eco-flop-trial THREADS=4``, first on M2 and M3, then with ``ECO_LAYERS=M2-M5``. Both runs
+took the same four spares and twelve nets, and both failed the record::
+
+    ECO_LAYERS=M2-M3: wiring of 82 nets that the ECO did not reroute has changed
+                      layers whose wiring changed: M1 V1 M2 V2 M3 V3 M4 V4 M5 V5 M6 V6 M7
+    ECO_LAYERS=M2-M5: wiring of 21 nets that the ECO did not reroute has changed
+
+The patch spans three clusters (``spare_mid_2``, ``spare_bank4_1`` and ``spare_bank5_1``), so its
+new nets run about 40 um across busy rows, and the router moved dont_touch wires to make way for
+them (the first iteration had 101 shorts and spacing faults on M2 and M3). The fewer layers the
+nets may take, the more neighbours moved. The patch of the group source change lies in one cluster
+and moved none. A trial whose patch spans clusters therefore needs either more layers or wiring
+that is held as fixed shapes, and is listed below.
+
 Open items
 ----------
+
+- With held routing the trial fails its record: 82 nets moved on M2 and M3, 21 on M2 to M5.
 
 - The spare flop is a plain flop, so the new register is on no scan chain, and its fault coverage
   is lost. The scan shift check was not run on the ECO netlist.
