@@ -536,21 +536,40 @@ whose wiring changed, which are the masks to be remade. Extraction and the timin
 the routing stage's.
 
 The equivalence check is the proof of the patch. The ECO layout is signed off with
-``signoff/arles_l2t_eco.toml``, which holds the base layers, pins, pin order and outline to the
-released DEF in ``base/`` (``[frozen]``) and takes ``files.synth`` from ``synth/``. Its checks run
-one group at a time, from the project's root:
+``signoff/arles_l2t_eco.toml``, which takes every check of the base layout's configuration (both
+include ``signoff/arles_l2t.common.toml``), holds the base layers, pins, pin order, outline and
+every layer above M3 to the released DEF in ``base/`` (``[frozen]``), and takes ``files.synth`` from
+``synth/`` (the ``reference`` entry of its ``[vars]``). From Release 1.2 on, ``make signoff``
+rebuilds the base layout, holds its DEF and netlist to the SHA-256 of the Release 1.1 release run
+(``flow/release_1_1.sha256``), runs the ECO with the design's RTL (each design file with a copy in
+``rtl/release_1_1`` is the change), and then checks the ECO layout:
 
-::
+.. list-table::
+   :header-rows: 1
 
-    signoff run signoff/arles_l2t_eco.toml -j 4 -D eco=build/metal_eco --only frozen --out build/metal_eco/signoff_frozen
+   * - check
+     - what it holds
+   * - ``check-floorplan``, ``check-spares-eco``
+     - the floorplan as before; the spares that ``edits.tcl`` lists as used and no others
+   * - ``metal-eco-masks``
+     - the GDS against the release's, layer by layer: only M1, V1, M2, V2 and M3 may differ
+   * - ``metal-eco-equiv``
+     - the ECO netlist proved equal to the changed RTL by the project's equivalence script
+   * - ``metal-eco-equiv-base``
+     - sign-off's equivalence against the frozen RTL's netlist fails at the patched registers alone
+   * - ``scan-shift``, ``four-state``
+     - on the ECO's final netlist
+   * - sign-off, read slack, clock check, clock figures
+     - the whole configuration, then the ECO stage's tables
 
-and the same with ``--only equiv``, ``--only slack,electrical`` and ``--only drc``, each with its own
-``--out``. ``tools/equiv.sh`` also proves the ECO netlist against the changed RTL. The rehearsal on
-a trial change (``tests/metal_eco``) and its figures are in the run record "Metal-only ECO
-rehearsal".
+Each of the project's checks here has a bad case that fails (``metal-eco-masks-bad``,
+``metal-eco-equiv-base-bad``, ``metal-eco-moved-wire-bad``, ``check-spares-eco-bad`` and its two
+companions). The rehearsals on trial changes (``tests/metal_eco``) are in the run records
+"Metal-only ECO rehearsal" and "Spare flip-flop rehearsal", and Release 1.2 in "Release 1.2".
 
 A metal-only ECO takes no new macro pin or clock gate. A new register must be a plain flop without
 reset, clocked from a clock port, and it goes onto a spare flop as given under Spare cells, off the
 scan chains. An end whose support is wider than 24 inputs and whose random runs agree is taken as
-unchanged. The spare check (``check-spares``) fails on an ECO layout, because the spares used are
-no longer held by their ties.
+unchanged, and a rewiring rests on random patterns, until equivalence proves them. dont_touch does
+not bar the router from moving another net's wire to make way: a patch whose nets cross busy rows
+between clusters moved neighbours in the flop trial, and the record then fails.

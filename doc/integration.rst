@@ -532,6 +532,46 @@ Hold inside the block keeps at least 6 ps at FF in both modes, on the block's ow
 clock, as a margin for flat timing at the chip. The slack at the boundary is given under Port
 budgets.
 
+Release 1.2 ECO
+---------------
+
+Release 1.2 changes the function of the block by a metal-only ECO of the Release 1.1 layout: a
+learn request for a group source address (key bit 40 set) is dropped and counted in
+``LEARN_DROPS`` (Arles-L2T interface, Learn requests). Table commands, lookups, the ports and the
+port budgets do not change.
+
+Only the masks M1, V1, M2, V2 and M3 change. Every base layer, every other metal and via layer, the
+pins and the outline are those of Release 1.1, which sign-off's frozen check and a layer-by-layer
+comparison of the GDS hold.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - Release 1.2
+   * - register whose next state changes
+     - ``u_learn.issue_drop``
+   * - spares used
+     - ``spare_learn_4_nor2`` (NOR2) and ``spare_learn_4_or2`` (OR2), 4.6 and 3.5 um from the
+       pins that they join; 600 of 602 spares stay free
+   * - nets rerouted
+     - ``_20493_``, ``_42322_``, ``_43513_``, ``eco_n01``, ``eco_d0``, ``spare_learn_4_low``; no
+       other net's wiring changed
+   * - cells added, removed, resized, moved
+     - none
+   * - setup at SS, func and shift
+     - 29.2 and 179.6 ps, as in Release 1.1
+   * - hold at FF, both modes
+     - 8.5 ps (Release 1.1: 8.7 ps), on ``learn_key[38]``; the inputs' 10 ps hold share is kept
+   * - scan
+     - the chains of Release 1.1, no register added
+
+Every hand-off view was written again from the ECO layout. The abstract (LEF) and the pin table are
+the same as those of the base layout, byte for byte, so the chip's floorplan and routing do not
+change. The GDS, netlist, SPEF, the four standalone SDCs and the four timing models changed; the
+timing models' minimum periods are those of Release 1.1 (core_clk 803.1, 662.4 and 590.2 ps at
+slow, typical and fast).
+
 Estimates
 ---------
 

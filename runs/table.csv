@@ -67,3 +67,6 @@ release_1_1_record,whole sign-off with --record of the Release 1.1 layout at 5a4
 metal_eco_rehearsal,metal-only ECO of the spare-bearing layout on a trial change of one register (sign-off slack; slow setup; fast hold; two spares and 7 nets rerouted),34.5,0,6.2,not measured,0,7230
 metal_eco_flop_trial,metal-only ECO of the Release 1.1 layout on a trial change that adds a register on a spare flop (sign-off slack; slow setup; fast hold; four spares and 12 nets rerouted),29.5,0,8.2,not measured,not run,7407
 metal_eco_r11_drc_seeds_2_1,sign-off DRC of the metal-only ECO rehearsal on the Release 1.1 layout on seeds 2 and 1 (every window of the 7 rerouted nets checked; 211 of 722 windows),not measured,not measured,not measured,not measured,0,
+release_1_2_record,whole sign-off with --record of the Release 1.2 metal-only ECO layout at 1a307dd (slow setup; fast hold; two spares and 6 nets rerouted; masks M1 V1 M2 V2 M3),29.2,0,8.5,not measured,0,7407
+release_1_2_drc_seeds_12_8,sign-off DRC of the Release 1.2 ECO layout on seeds 12 and 8 (every window of the 6 rerouted nets checked; 247 of 722 windows with the default draw),not measured,not measured,not measured,not measured,0,
+metal_eco_flop_trial_held,the flop trial again with held routing on M2-M3 and on M2-M5 (record failed: 82 and 21 neighbouring nets moved),not measured,not measured,not measured,not measured,not run,7407
