@@ -181,7 +181,43 @@ The three draws together cover 247 of the 722 windows (34.2%), with 0 violations
 Release run
 -----------
 
-Not yet run.
+A clean clone of 41431c9 beside the project's own checkout, ``make release THREADS=8``, 42 minutes.
+It rebuilt the base layout from synthesis and held it to the Release 1.1 release run, and its ECO
+layout's DEF and netlist have the same SHA-256 as the record run's. From its log::
+
+    final/arles_l2t.def: OK
+    final/arles_l2t.v: OK
+    gds masks: PASS, only M1 M2 M3 V1 V2 may differ
+    spares: PASS on .../metal_eco/final/arles_l2t.def, 2 used as .../metal_eco/patch/edits.tcl lists
+    the ECO netlist differs from the frozen RTL at the patched registers alone
+    SCAN SHIFT PASS: 16 chains, 15632 bits checked
+    FOUR STATE PASS
+    PASS  lock         1 of 1 items passed, 0 s
+    PASS  faults       3 of 3 items passed
+    PASS  record       23 of 23 items passed, 0 s
+    SIGNOFF PASS arles_l2t_eco: 31 passed; not applicable: antenna, rebuilt, levels
+    clock check: passed
+    clock-figures PASS on .../metal_eco/route
+    views check: pass
+    func fast: 36748 slacks compared within 0.1 ps; worst (core_clk hold 9.9445, core_clk setup 131.8217, ...)
+    hand-off check: pass
+    abstract: the same as the base layout's
+    pin table: the same as the base layout's
+
+An earlier release run of the same commit, in a clone elsewhere on the machine, gave the same
+results but ``SIGNOFF PASS arles_l2t_eco: 30 passed``, with the lock check not applicable because
+the locked limits are found only beside the project's own checkout.
+
+The abstract and pin table are also byte for byte those of the Release 1.1 hand-off, and the timing models' minimum periods equal Release 1.1's
+(core_clk 803.1, 662.4 and 590.2 ps at slow, typical and fast). The GDS, netlist, SPEF, SDCs and
+timing models were written anew and differ from Release 1.1's.
+
+In that earlier clone after its release run, each bad case failed as it must:
+``metal-eco-masks-bad`` (M3 not allowed), ``metal-eco-equiv-base-bad`` (the points script on a
+netlist equal to its reference), ``metal-eco-moved-wire-bad`` (one held wire moved by a track),
+``check-spares-eco-bad`` (a cluster removed), ``check-spares-eco-unlisted-bad`` and
+``check-spares-eco-tied-bad``; and ``make handoff-check-bad`` failed on all 21 bad copies of the new
+views.
 
 Not checked or not met
 ----------------------
