@@ -321,7 +321,7 @@ Hold buffers
 ------------
 
 The 3,941 hold buffers (``hold*``) are BUFx2 and BUFx4 of RVT (2,960 and 978) and three BUFx2
-of SLVT. Every one was added in the functional mode; the shift mode's passes found no violation
+of SLVT. Every one was added in the functional mode, and the shift mode's passes found no violation
 at any stage.
 
 .. list-table:: Hold buffers by stage
@@ -498,17 +498,17 @@ them and swaps most cells for another size or flavour:
      - setup repair
    * - detailed placement
      - 216 buffers for 62 slew misses, 129 resized
-     - 1,225 ends, worst -43.1 ps; 1,370 buffers in, 1,984 out, 551 cones rebuilt, 34,588
+     - 1,225 ends, worst -43.1 ps. 1,370 buffers in, 1,984 out, 551 cones rebuilt, 34,588
        resized (23,902 of them in flavour)
    * - clock tree
      - 10 buffers for 6 slew misses, 1 resized
-     - 2,906 ends, worst -75.1 ps at ``gen_bank[4].u_bank.u_high.u_macro/ce_in``; 1,242 buffers
-       in, 902 out, 442 cones rebuilt, 24,953 resized (17,117 in flavour); 142 ends short of the
+     - 2,906 ends, worst -75.1 ps at ``gen_bank[4].u_bank.u_high.u_macro/ce_in``. 1,242 buffers
+       in, 902 out, 442 cones rebuilt, 24,953 resized (17,117 in flavour). 142 ends short of the
        margin, setup slack 8.0 ps at SS
    * - global route
      - 51 buffers for 3 slew misses, 71 resized
-     - 20 ends, worst -31.8 ps; 842 buffers in, 629 out, 345 cones rebuilt, 9,023 resized (3,128
-       in flavour); setup slack 25.8 ps at SS
+     - 20 ends, worst -31.8 ps. 842 buffers in, 629 out, 345 cones rebuilt, 9,023 resized (3,128
+       in flavour). Setup slack 25.8 ps at SS
 
 At the clock tree stage the worst ends are macro inputs (``ce_in``) and the merge's slot clock
 gate enables (``u_merge.gen_stream[0].u_slot0_gate.u_icg/ENA``). The repair reports that it was
