@@ -1,0 +1,139 @@
+REVIEW_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))../..)
+ifeq ($(origin SIM_VERILATE),undefined)
+include $(REVIEW_ROOT)/tools/tools.mk
+endif
+
+PYTHON ?= python3
+REVIEW_BUILD ?= $(REVIEW_ROOT)/build/review
+REVIEW_THREADS ?= 2
+REVIEW_SEED ?= 1
+REVIEW_TIMEOUT ?= 1800
+REVIEW_CASES ?= aging_head revisit_issue held_stream reset_stages learn_en_off back_to_back after_clear
+REVIEW_FOUR_CASES ?= after_clear
+
+# a changed copy of the learn engine stands in for the design's own, under a name of its own
+LEARN_ENGINE ?= $(REVIEW_ROOT)/rtl/l2t_learn_engine.sv
+REVIEW_NAME ?= rtl
+
+# the netlist run takes NETLIST from the command line, else the ECO's final netlist
+REVIEW_NETLIST = $(abspath $(if $(filter command line,$(origin NETLIST)),$(NETLIST),$(REVIEW_ROOT)/build/metal_eco/final/arles_l2t.v))
+REVIEW_NETLIST_NAME ?= $(notdir $(patsubst %/,%,$(dir $(REVIEW_NETLIST))))
+
+REVIEW_DESIGN := $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(REVIEW_ROOT)/design.json)
+REVIEW_RTL := $(foreach file,$(REVIEW_DESIGN),$(if $(filter rtl/l2t_learn_engine.sv,$(file)),$(abspath $(LEARN_ENGINE)),$(REVIEW_ROOT)/$(file)))
+REVIEW_MACROS := $(REVIEW_ROOT)/sim/fakeram_256x128.v $(REVIEW_ROOT)/sim/fakeram7_256x32.v
+REVIEW_BENCH := $(REVIEW_ROOT)/tb/arles_l2t_tb_pkg.sv $(REVIEW_ROOT)/tests/review/arles_l2t_review_tb.sv
+REVIEW_SOURCES := $(REVIEW_MACROS) $(REVIEW_ROOT)/sim/ICGx2_ASAP7_75t_L.sv $(REVIEW_RTL) $(REVIEW_BENCH)
+REVIEW_DIR := $(REVIEW_BUILD)/$(REVIEW_NAME)
+REVIEW_BINARY := $(REVIEW_DIR)/obj/arles_l2t_review_tb
+REVIEW_VERILATE_FLAGS := --binary --timing -Wno-fatal -j $(REVIEW_THREADS) --top-module arles_l2t_review_tb
+
+.PHONY: review review-cases review-four-state review-netlist review-bad
+
+# rebuild on a change of content, not of file dates
+ifneq ($(filter review%,$(MAKECMDGOALS)),)
+$(shell mkdir -p $(REVIEW_DIR) && { cat $(REVIEW_SOURCES) 2>&1; echo '$(REVIEW_VERILATE_FLAGS)'; } | sha256sum > \
+  $(REVIEW_DIR)/sources.sha256.new && (cmp -s $(REVIEW_DIR)/sources.sha256.new $(REVIEW_DIR)/sources.sha256 || \
+  mv $(REVIEW_DIR)/sources.sha256.new $(REVIEW_DIR)/sources.sha256))
+endif
+
+review: review-cases review-four-state
+
+$(REVIEW_BINARY): $(REVIEW_DIR)/sources.sha256
+	@mkdir -p $(REVIEW_DIR)/obj
+	@$(SIM_VERILATE) $(REVIEW_VERILATE_FLAGS) --Mdir $(REVIEW_DIR)/obj -o arles_l2t_review_tb $(REVIEW_SOURCES) \
+	  > $(REVIEW_DIR)/build.log 2>&1 || { grep -E '%Error|error:' $(REVIEW_DIR)/build.log | head -20; exit 1; }
+
+# a case passes on its own passed line and BENCH PASS with no BENCH FAIL
+review-cases: $(REVIEW_BINARY)
+	@cd $(REVIEW_ROOT) && failed=0 && for name in $(REVIEW_CASES); do \
+	  log=$(REVIEW_DIR)/$$name.log; \
+	  timeout $(REVIEW_TIMEOUT) $(REVIEW_BINARY) +case=$$name +seed=$(REVIEW_SEED) > $$log 2>&1; \
+	  grep -E '^(CASE|reset_stages|REVIEW ERROR)' $$log | head -12; \
+	  if grep -q "^CASE $$name: passed" $$log && grep -q '^BENCH PASS$$' $$log && ! grep -q 'BENCH FAIL' $$log; then :; \
+	  else echo "case $$name failed, see $$log"; failed=1; fi; \
+	done; \
+	if [ $$failed = 0 ]; then echo "review-cases PASS on $(REVIEW_NAME)"; else echo "review-cases FAIL on $(REVIEW_NAME)"; exit 1; fi
+
+# the same bench in four states from an unknown start, on the RTL
+review-four-state:
+	@mkdir -p $(REVIEW_DIR)/four_state
+	@cd $(REVIEW_ROOT) && failed=0 && for name in $(REVIEW_FOUR_CASES); do \
+	  log=$(REVIEW_DIR)/four_state/$$name.log; \
+	  timeout $(REVIEW_TIMEOUT) $(SIM) $(call SIM_TOP,arles_l2t_review_tb) \
+	    $(call SIM_THREADS,$(REVIEW_THREADS),$(REVIEW_THREADS)) --seed $(REVIEW_SEED) $(REVIEW_SOURCES) \
+	    +case=$$name +seed=$(REVIEW_SEED) > $$log 2>&1; status=$$?; \
+	  grep -E '^(CASE|reset_stages|REVIEW ERROR)' $$log | head -12; \
+	  if [ $$status = 0 ] && grep -q "^CASE $$name: passed" $$log && grep -q '^BENCH PASS$$' $$log; then :; \
+	  else echo "four-state case $$name failed (exit $$status), see $$log"; failed=1; fi; \
+	done; \
+	if [ $$failed = 0 ]; then echo "review-four-state PASS on $(REVIEW_NAME)"; else echo "review-four-state FAIL on $(REVIEW_NAME)"; exit 1; fi
+
+# the four-state case on a netlist, with the kit's cell models and the project's macro models
+review-netlist:
+	@test -f $(REVIEW_NETLIST) || { echo "review-netlist: netlist $(REVIEW_NETLIST) not found"; exit 1; }
+	@dir=$(REVIEW_BUILD)/netlist/$(REVIEW_NETLIST_NAME); mkdir -p $$dir; \
+	$(PYTHON) $(REVIEW_ROOT)/scripts/scan/kit_cells.py --netlist $(REVIEW_NETLIST) --out $$dir/cells.v > $$dir/cells.log 2>&1 || \
+	  { cat $$dir/cells.log; exit 1; }; \
+	cd $(REVIEW_ROOT) && failed=0 && for name in $(REVIEW_FOUR_CASES); do \
+	  log=$$dir/$$name.log; \
+	  timeout $(REVIEW_TIMEOUT) $(SIM_GATE) $(call SIM_GATE_OPTIONS,arles_l2t_review_tb,$(REVIEW_SEED),$(REVIEW_THREADS)) \
+	    $$dir/cells.v $(REVIEW_MACROS) $(REVIEW_NETLIST) $(REVIEW_BENCH) +case=$$name +seed=$(REVIEW_SEED) > $$log 2>&1; \
+	  status=$$?; grep -E '^(CASE|REVIEW ERROR)' $$log | head -12; \
+	  if [ $$status = 0 ] && grep -q "^CASE $$name: passed" $$log && grep -q '^BENCH PASS$$' $$log; then :; \
+	  else echo "netlist case $$name failed (exit $$status), see $$log"; failed=1; fi; \
+	done; \
+	if [ $$failed = 0 ]; then echo "review-netlist PASS on $(REVIEW_NETLIST)"; else echo "review-netlist FAIL on $(REVIEW_NETLIST)"; exit 1; fi
+
+# Faulty copies of the learn engine, each with the cases that must fail on it. The copies are
+# written here from the design's file and kept only in the build folder.
+REVIEW_FAULTS ?= group_term revisit_unmasked drop_next_head drop_waits_room drop_reads_bucket drop_kept_in_reset \
+	learn_en_flush ready_ignores_learn_en drop_writes_message
+
+fault_edit_group_term := s/ | group_source;/;/
+fault_cases_group_term := $(REVIEW_CASES)
+fault_edit_revisit_unmasked := s/merge_drop <= !revisit_valid & issue_drop;/merge_drop <= issue_drop;/
+fault_cases_revisit_unmasked := revisit_issue
+fault_edit_drop_next_head := s/merge_drop <= !revisit_valid & issue_drop;/merge_drop <= !revisit_valid \& (issue_drop | group_source);/
+fault_cases_drop_next_head := aging_head held_stream back_to_back after_clear
+fault_edit_drop_waits_room := s/(issue_drop | (message_room & !issue_pair_busy))/(message_room \& (issue_drop | !issue_pair_busy))/
+fault_cases_drop_waits_room := held_stream
+fault_edit_drop_reads_bucket := s/(merge_drop | (!hit & !any_free))/((merge_drop \& !hit) | (!hit \& !any_free))/
+fault_four_drop_reads_bucket := after_clear
+fault_edit_drop_kept_in_reset := /ev_learn_drop <= 1'b0;/d
+fault_cases_drop_kept_in_reset := reset_stages
+fault_edit_learn_en_flush := s/intake_count <= intake_count_next;/intake_count <= learn_en ? intake_count_next : 2'd0;/
+fault_cases_learn_en_flush := learn_en_off
+fault_edit_ready_ignores_learn_en := s/learn_ready <= clear_done & learn_en & /learn_ready <= clear_done \& /
+fault_cases_ready_ignores_learn_en := learn_en_off
+fault_edit_drop_writes_message := s/.enable      (merge_writes \&\& message_write_pointer/.enable      (merge_valid \&\& message_write_pointer/
+fault_cases_drop_writes_message := held_stream
+
+REVIEW_BAD_RESULTS := $(foreach fault,$(REVIEW_FAULTS),$(REVIEW_BUILD)/bad/$(fault).result)
+
+review-bad: $(REVIEW_BAD_RESULTS)
+	@cat $(REVIEW_BAD_RESULTS)
+	@if grep -qE 'NOT CAUGHT|did not change' $(REVIEW_BAD_RESULTS); then echo "review-bad FAIL"; exit 1; \
+	else echo "review-bad PASS: every fault caught where it must be"; fi
+
+.PHONY: review-bad-force
+review-bad-force:
+
+$(REVIEW_BUILD)/bad/%.result: review-bad-force
+	@dir=$(REVIEW_BUILD)/bad/$*; mkdir -p $$dir; rm -f $@; \
+	sed "$(fault_edit_$*)" $(REVIEW_ROOT)/rtl/l2t_learn_engine.sv > $$dir/l2t_learn_engine.sv; \
+	if cmp -s $(REVIEW_ROOT)/rtl/l2t_learn_engine.sv $$dir/l2t_learn_engine.sv; then \
+	  echo "$*: the learn engine did not change" > $@; exit 0; fi; \
+	diff $(REVIEW_ROOT)/rtl/l2t_learn_engine.sv $$dir/l2t_learn_engine.sv | grep '^>' | sed 's/^> */$*: /' > $@; \
+	for name in $(fault_cases_$*); do \
+	  if $(MAKE) --no-print-directory -f $(REVIEW_ROOT)/tests/review/review.mk review-cases REVIEW_NAME=bad_$* \
+	       LEARN_ENGINE=$$dir/l2t_learn_engine.sv REVIEW_CASES=$$name > $$dir/$$name.log 2>&1; then \
+	    echo "  NOT CAUGHT in $$name" >> $@; \
+	  else echo "  caught in $$name: $$(grep -m 1 'REVIEW ERROR' $$dir/$$name.log | sed 's/^ *//')" >> $@; fi; \
+	done; \
+	for name in $(fault_four_$*); do \
+	  if $(MAKE) --no-print-directory -f $(REVIEW_ROOT)/tests/review/review.mk review-four-state REVIEW_NAME=bad_$* \
+	       LEARN_ENGINE=$$dir/l2t_learn_engine.sv REVIEW_FOUR_CASES=$$name > $$dir/four_$$name.log 2>&1; then \
+	    echo "  NOT CAUGHT in $$name, four states" >> $@; \
+	  else echo "  caught in $$name, four states: $$(grep -m 1 'REVIEW ERROR' $$dir/four_$$name.log | sed 's/^ *//')" >> $@; fi; \
+	done
