@@ -650,7 +650,6 @@ module arles_l2t_review_tb;
 
   // every entry of the owner copy, every group key and every aged key, looked up
   task automatic judge_table();
-    logic [59:0] key;
     int waited;
     for (int bucket = 0; bucket < BUCKETS; bucket++)
       for (int way = 0; way < WAYS; way++)
@@ -974,6 +973,9 @@ module arles_l2t_review_tb;
     write_control(1, 1, 0);
     for (int bank = 0; bank < BANKS; bank++)
       push_learn(group_key_in(bucket_at(bank, 4 * (3 * bank + 2) + 1)), random_port());
+    // a bad input for the unknown-value checks themselves
+    if ($test$plusargs("unknown_group_bit"))
+      learn_queue[BANKS - 1].key[GROUP_BIT] = 1'bx;
     push_learn(individual_key(bucket_at(0, 4 * 2 + 1)), random_port());
     for (int index = 0; index < 4; index++)
       push_learn(group_key_in(bucket_at(index, 4 * 2 + 1)), random_port());

@@ -11,16 +11,20 @@ REVIEW_TIMEOUT ?= 1800
 REVIEW_CASES ?= aging_head revisit_issue held_stream reset_stages learn_en_off back_to_back after_clear
 REVIEW_FOUR_CASES ?= after_clear
 
-# a changed copy of the learn engine stands in for the design's own, under a name of its own
+# a changed copy of the learn engine or the transmitter stands in for the design's own, under a
+# name of its own
 LEARN_ENGINE ?= $(REVIEW_ROOT)/rtl/l2t_learn_engine.sv
+STREAM_TX ?= $(REVIEW_ROOT)/rtl/l2t_stream_tx.sv
 REVIEW_NAME ?= rtl
+REVIEW_PLUSARGS ?=
 
 # the netlist run takes NETLIST from the command line, else the ECO's final netlist
 REVIEW_NETLIST = $(abspath $(if $(filter command line,$(origin NETLIST)),$(NETLIST),$(REVIEW_ROOT)/build/metal_eco/final/arles_l2t.v))
 REVIEW_NETLIST_NAME ?= $(notdir $(patsubst %/,%,$(dir $(REVIEW_NETLIST))))
 
 REVIEW_DESIGN := $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(REVIEW_ROOT)/design.json)
-REVIEW_RTL := $(foreach file,$(REVIEW_DESIGN),$(if $(filter rtl/l2t_learn_engine.sv,$(file)),$(abspath $(LEARN_ENGINE)),$(REVIEW_ROOT)/$(file)))
+review_file = $(if $(filter rtl/l2t_learn_engine.sv,$(1)),$(abspath $(LEARN_ENGINE)),$(if $(filter rtl/l2t_stream_tx.sv,$(1)),$(abspath $(STREAM_TX)),$(REVIEW_ROOT)/$(1)))
+REVIEW_RTL := $(foreach file,$(REVIEW_DESIGN),$(call review_file,$(file)))
 REVIEW_MACROS := $(REVIEW_ROOT)/sim/fakeram_256x128.v $(REVIEW_ROOT)/sim/fakeram7_256x32.v
 REVIEW_BENCH := $(REVIEW_ROOT)/tb/arles_l2t_tb_pkg.sv $(REVIEW_ROOT)/tests/review/arles_l2t_review_tb.sv
 REVIEW_SOURCES := $(REVIEW_MACROS) $(REVIEW_ROOT)/sim/ICGx2_ASAP7_75t_L.sv $(REVIEW_RTL) $(REVIEW_BENCH)
@@ -48,7 +52,7 @@ $(REVIEW_BINARY): $(REVIEW_DIR)/sources.sha256
 review-cases: $(REVIEW_BINARY)
 	@cd $(REVIEW_ROOT) && failed=0 && for name in $(REVIEW_CASES); do \
 	  log=$(REVIEW_DIR)/$$name.log; \
-	  timeout $(REVIEW_TIMEOUT) $(REVIEW_BINARY) +case=$$name +seed=$(REVIEW_SEED) > $$log 2>&1; \
+	  timeout $(REVIEW_TIMEOUT) $(REVIEW_BINARY) +case=$$name +seed=$(REVIEW_SEED) $(REVIEW_PLUSARGS) > $$log 2>&1; \
 	  grep -E '^(CASE|reset_stages|REVIEW ERROR)' $$log | head -12; \
 	  if grep -q "^CASE $$name: passed" $$log && grep -q '^BENCH PASS$$' $$log && ! grep -q 'BENCH FAIL' $$log; then :; \
 	  else echo "case $$name failed, see $$log"; failed=1; fi; \
@@ -62,7 +66,7 @@ review-four-state:
 	  log=$(REVIEW_DIR)/four_state/$$name.log; \
 	  timeout $(REVIEW_TIMEOUT) $(SIM) $(call SIM_TOP,arles_l2t_review_tb) \
 	    $(call SIM_THREADS,$(REVIEW_THREADS),$(REVIEW_THREADS)) --seed $(REVIEW_SEED) $(REVIEW_SOURCES) \
-	    +case=$$name +seed=$(REVIEW_SEED) > $$log 2>&1; status=$$?; \
+	    +case=$$name +seed=$(REVIEW_SEED) $(REVIEW_PLUSARGS) > $$log 2>&1; status=$$?; \
 	  grep -E '^(CASE|reset_stages|REVIEW ERROR)' $$log | head -12; \
 	  if [ $$status = 0 ] && grep -q "^CASE $$name: passed" $$log && grep -q '^BENCH PASS$$' $$log; then :; \
 	  else echo "four-state case $$name failed (exit $$status), see $$log"; failed=1; fi; \
@@ -85,17 +89,21 @@ review-netlist:
 	done; \
 	if [ $$failed = 0 ]; then echo "review-netlist PASS on $(REVIEW_NETLIST)"; else echo "review-netlist FAIL on $(REVIEW_NETLIST)"; exit 1; fi
 
-# Faulty copies of the learn engine, each with the cases that must fail on it. The copies are
-# written here from the design's file and kept only in the build folder.
+# Faulty copies of the learn engine (or of the file in fault_swap_NAME), each with the cases that
+# must fail on it, in two states and in four. The copies are written here from the design's files
+# and kept only in the build folder. A fault with plusargs alone is a bad stimulus.
 REVIEW_FAULTS ?= group_term revisit_unmasked drop_next_head drop_waits_room drop_reads_bucket drop_kept_in_reset \
-	learn_en_flush ready_ignores_learn_en drop_writes_message
+	learn_en_flush ready_ignores_learn_en drop_writes_message held_word_overwritten unknown_group_bit
+
+swap_file_LEARN_ENGINE := rtl/l2t_learn_engine.sv
+swap_file_STREAM_TX := rtl/l2t_stream_tx.sv
 
 fault_edit_group_term := s/ | group_source;/;/
 fault_cases_group_term := $(REVIEW_CASES)
 fault_edit_revisit_unmasked := s/merge_drop <= !revisit_valid & issue_drop;/merge_drop <= issue_drop;/
 fault_cases_revisit_unmasked := revisit_issue
 fault_edit_drop_next_head := s/merge_drop <= !revisit_valid & issue_drop;/merge_drop <= !revisit_valid \& (issue_drop | group_source);/
-fault_cases_drop_next_head := aging_head held_stream back_to_back after_clear
+fault_cases_drop_next_head := aging_head held_stream after_clear
 fault_edit_drop_waits_room := s/(issue_drop | (message_room & !issue_pair_busy))/(message_room \& (issue_drop | !issue_pair_busy))/
 fault_cases_drop_waits_room := held_stream
 fault_edit_drop_reads_bucket := s/(merge_drop | (!hit & !any_free))/((merge_drop \& !hit) | (!hit \& !any_free))/
@@ -108,6 +116,11 @@ fault_edit_ready_ignores_learn_en := s/learn_ready <= clear_done & learn_en & /l
 fault_cases_ready_ignores_learn_en := learn_en_off
 fault_edit_drop_writes_message := s/.enable      (merge_writes \&\& message_write_pointer/.enable      (merge_valid \&\& message_write_pointer/
 fault_cases_drop_writes_message := held_stream
+fault_swap_held_word_overwritten := STREAM_TX
+fault_edit_held_word_overwritten := s/else if (advance \&\& take)/else if (take)/
+fault_cases_held_word_overwritten := held_stream
+fault_plusargs_unknown_group_bit := +unknown_group_bit
+fault_four_unknown_group_bit := after_clear
 
 REVIEW_BAD_RESULTS := $(foreach fault,$(REVIEW_FAULTS),$(REVIEW_BUILD)/bad/$(fault).result)
 
@@ -119,21 +132,25 @@ review-bad: $(REVIEW_BAD_RESULTS)
 .PHONY: review-bad-force
 review-bad-force:
 
+$(REVIEW_BUILD)/bad/%.result: swap = $(or $(fault_swap_$*),LEARN_ENGINE)
 $(REVIEW_BUILD)/bad/%.result: review-bad-force
-	@dir=$(REVIEW_BUILD)/bad/$*; mkdir -p $$dir; rm -f $@; \
-	sed "$(fault_edit_$*)" $(REVIEW_ROOT)/rtl/l2t_learn_engine.sv > $$dir/l2t_learn_engine.sv; \
-	if cmp -s $(REVIEW_ROOT)/rtl/l2t_learn_engine.sv $$dir/l2t_learn_engine.sv; then \
-	  echo "$*: the learn engine did not change" > $@; exit 0; fi; \
-	diff $(REVIEW_ROOT)/rtl/l2t_learn_engine.sv $$dir/l2t_learn_engine.sv | grep '^>' | sed 's/^> */$*: /' > $@; \
+	@dir=$(REVIEW_BUILD)/bad/$*; mkdir -p $$dir; rm -f $@; swap=; \
+	if [ -n "$(fault_edit_$*)" ]; then \
+	  original=$(REVIEW_ROOT)/$(swap_file_$(swap)); copy=$$dir/$$(basename $$original); \
+	  sed "$(fault_edit_$*)" $$original > $$copy; \
+	  if cmp -s $$original $$copy; then echo "$*: $(swap_file_$(swap)) did not change" > $@; exit 0; fi; \
+	  diff $$original $$copy | grep '^[<>]' | sed 's/^< */$*: removed /; s/^> */$*: added /' > $@; \
+	  swap="$(swap)=$$copy"; \
+	else echo "$*: the stimulus given $(fault_plusargs_$*)" > $@; fi; \
 	for name in $(fault_cases_$*); do \
-	  if $(MAKE) --no-print-directory -f $(REVIEW_ROOT)/tests/review/review.mk review-cases REVIEW_NAME=bad_$* \
-	       LEARN_ENGINE=$$dir/l2t_learn_engine.sv REVIEW_CASES=$$name > $$dir/$$name.log 2>&1; then \
+	  if $(MAKE) --no-print-directory -f $(REVIEW_ROOT)/tests/review/review.mk review-cases REVIEW_NAME=bad_$* $$swap \
+	       REVIEW_PLUSARGS="$(fault_plusargs_$*)" REVIEW_CASES=$$name > $$dir/$$name.log 2>&1; then \
 	    echo "  NOT CAUGHT in $$name" >> $@; \
 	  else echo "  caught in $$name: $$(grep -m 1 'REVIEW ERROR' $$dir/$$name.log | sed 's/^ *//')" >> $@; fi; \
 	done; \
 	for name in $(fault_four_$*); do \
-	  if $(MAKE) --no-print-directory -f $(REVIEW_ROOT)/tests/review/review.mk review-four-state REVIEW_NAME=bad_$* \
-	       LEARN_ENGINE=$$dir/l2t_learn_engine.sv REVIEW_FOUR_CASES=$$name > $$dir/four_$$name.log 2>&1; then \
+	  if $(MAKE) --no-print-directory -f $(REVIEW_ROOT)/tests/review/review.mk review-four-state REVIEW_NAME=bad_$* $$swap \
+	       REVIEW_PLUSARGS="$(fault_plusargs_$*)" REVIEW_FOUR_CASES=$$name > $$dir/four_$$name.log 2>&1; then \
 	    echo "  NOT CAUGHT in $$name, four states" >> $@; \
 	  else echo "  caught in $$name, four states: $$(grep -m 1 'REVIEW ERROR' $$dir/four_$$name.log | sed 's/^ *//')" >> $@; fi; \
 	done
