@@ -742,8 +742,10 @@ module arles_l2t_review_tb;
     drain();
     if (age_words != entries)
       fail($sformatf("%0d AGE words, expected %0d", age_words, entries));
-    if (request_waits == waits_before)
-      fail("no request waited at an aging visit, so the case did not arise");
+    // every visit that found an entry fell due with a request at the intake head
+    if (request_waits - waits_before < entries)
+      fail($sformatf("requests waited %0d cycles at %0d visits, so the case did not arise", request_waits - waits_before,
+                     entries));
     note($sformatf("%0d cycles with a request waiting behind a visit", request_waits - waits_before));
     case_close("aging_head");
   endtask
@@ -823,8 +825,8 @@ module arles_l2t_review_tb;
                    group_edges[first + taken - 1] - group_edges[first] + 1, where));
   endtask
 
-  // Two words fill the transmitter's output and spare entries, and two more fill the learn
-  // engine's own message entries, after which a learned request has no message room.
+  // two words fill the transmitter's output and spare entries, and two more the learn engine's
+  // message entries, after which a request that sends a word has no message room
   task automatic fill_held_words(input int partition, input int words);
     out_ready = 0;
     for (int index = 0; index < words; index++)
@@ -1039,7 +1041,7 @@ module arles_l2t_review_tb;
     out_ready = 1;
     lookups_judged = 0;
 
-    // both resets from time zero; outputs are judged from the second edge after the release
+    // both resets from time zero, with outputs judged from the second edge after the release
     edge_now = 0;
     release_edge = 1 << 30;
     reset_assert_edge = 1;
