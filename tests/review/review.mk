@@ -82,7 +82,8 @@ review-netlist:
 	cd $(REVIEW_ROOT) && failed=0 && for name in $(REVIEW_FOUR_CASES); do \
 	  log=$$dir/$$name.log; \
 	  timeout $(REVIEW_TIMEOUT) $(SIM_GATE) $(call SIM_GATE_OPTIONS,arles_l2t_review_tb,$(REVIEW_SEED),$(REVIEW_THREADS)) \
-	    $$dir/cells.v $(REVIEW_MACROS) $(REVIEW_NETLIST) $(REVIEW_BENCH) +case=$$name +seed=$(REVIEW_SEED) > $$log 2>&1; \
+	    $$dir/cells.v $(REVIEW_MACROS) $(REVIEW_NETLIST) $(REVIEW_BENCH) +case=$$name +seed=$(REVIEW_SEED) $(REVIEW_PLUSARGS) \
+	    > $$log 2>&1; \
 	  status=$$?; grep -E '^(CASE|REVIEW ERROR)' $$log | head -12; \
 	  if [ $$status = 0 ] && grep -q "^CASE $$name: passed" $$log && grep -q '^BENCH PASS$$' $$log; then :; \
 	  else echo "netlist case $$name failed (exit $$status), see $$log"; failed=1; fi; \
