@@ -94,7 +94,7 @@ review-netlist:
 # must fail on it, in two states and in four. The copies are written here from the design's files
 # and kept only in the build folder. A fault with plusargs alone is a bad stimulus.
 REVIEW_FAULTS ?= group_term revisit_unmasked drop_next_head drop_waits_room drop_reads_bucket drop_kept_in_reset \
-	learn_en_flush ready_ignores_learn_en drop_writes_message held_word_overwritten unknown_group_bit
+	learn_en_flush ready_ignores_learn_en ready_in_clear drop_writes_message held_word_overwritten unknown_group_bit
 
 swap_file_LEARN_ENGINE := rtl/l2t_learn_engine.sv
 swap_file_STREAM_TX := rtl/l2t_stream_tx.sv
@@ -115,6 +115,8 @@ fault_edit_learn_en_flush := s/intake_count <= intake_count_next;/intake_count <
 fault_cases_learn_en_flush := learn_en_off
 fault_edit_ready_ignores_learn_en := s/learn_ready <= clear_done & learn_en & /learn_ready <= clear_done \& /
 fault_cases_ready_ignores_learn_en := learn_en_off
+fault_edit_ready_in_clear := s/learn_ready <= clear_done & learn_en & /learn_ready <= learn_en \& /
+fault_cases_ready_in_clear := after_clear
 fault_edit_drop_writes_message := s/.enable      (merge_writes \&\& message_write_pointer/.enable      (merge_valid \&\& message_write_pointer/
 fault_cases_drop_writes_message := held_stream
 fault_swap_held_word_overwritten := STREAM_TX
