@@ -390,7 +390,12 @@ record. A cover marked open has no test or run yet.
      - no
      - The partition drop already takes this path in every run, and the gate simulation starts
        from random and all-ones states, not from X.
-     - Open: no four-state run of group keys in the pipe's own partition right after the clear.
+     - Review case ``after_clear`` in four states from an unknown start, on the RTL and on the
+       Release 1.2 ECO's final netlist (``make -f tests/review/review.mk review-four-state`` and
+       ``review-netlist NETLIST=PATH``): 14 group requests taken from edge 260 after the release,
+       ``LEARN_DROPS`` 14, no unknown output or register read (passes on both). A drop count taken
+       through the read data fails it with ``LEARN_DROPS`` unknown (run record "Group source review
+       cases").
    * - R33
      - Cases not run: a group request at the intake head when ``aging_due`` rises; a group request
        in issue during a revisit; group requests with ``stream_out_ready`` low and two words held;
@@ -399,10 +404,14 @@ record. A cover marked open has no test or run yet.
      - medium
      - no
      - By reading the RTL each case is handled (a drop ignores message room and the pair, a
-       revisit masks ``merge_drop``, and ``learn_ready`` is unchanged). The bench has no free run
-       for them.
-     - Open. Bench runs ``commands`` and ``full_bucket`` cover a static group entry, a command
-       beside a group request and group keys in every partition.
+       revisit masks ``merge_drop``, and ``learn_ready`` is unchanged). The main bench has no free
+       run for them, so they run in a bench of their own.
+     - Review cases ``aging_head``, ``revisit_issue``, ``held_stream``, ``reset_stages``,
+       ``learn_en_off`` and ``back_to_back`` (``make -f tests/review/review.mk review-cases``) pass
+       on the RTL with seeds 1 to 3, and in four states on the RTL and the ECO's final netlist. Each
+       fails on the Release 1.1 RTL and on the faulty learn engines made for it (run record "Group
+       source review cases"). Bench runs ``commands`` and ``full_bucket`` cover a static group
+       entry, a command beside a group request and group keys in every partition.
    * - R34
      - Specification, Request handling: the request is "dropped at the issue stage", but
        ``LEARN_DROPS`` moves later, and "the rate of the engine is as before" is not exact, since a
