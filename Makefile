@@ -20,8 +20,8 @@ model:
 bench:
 	$(MAKE) -C tb runs
 
-# the release: the base layout and its metal-only ECO, the whole sign-off of the ECO layout under the
-# release bars, then the hand-off views, their check and their comparison with the base layout's
+# the release: the base layout and its whole sign-off under the release bars, then the hand-off views,
+# their check, and their outline and pins against Release 1.2's
 RELEASE_FLAGS ?=
 release:
 	$(MAKE) signoff SIGNOFF_FLAGS="--release $(RELEASE_FLAGS)"
@@ -34,4 +34,5 @@ four-pipe-release:
 
 include flow/flow.mk
 -include scripts/own_checks.mk
+-include tests/review/review.mk
 -include flow/views.mk

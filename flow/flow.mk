@@ -9,9 +9,9 @@ PLATFORM_DIR ?= $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7
 # four entries bring the placed functional cells nearest the planned 48,000 (47,296 against 49,639 at five)
 WRITE_QUEUE_DEPTH ?= 4
 DESIGN_FILES := $(addprefix $(FLOW_ROOT)/,$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(FLOW_ROOT)/design.json))
-# The base layout stays the Release 1.1 layout: its frozen RTL keeps, in BASE_RTL_DIR, each file that
-# a later release changes by a metal-only ECO.
-BASE_RTL_DIR ?= $(FLOW_ROOT)/rtl/release_1_1
+# A later metal-only ECO keeps, in BASE_RTL_DIR, the released copy of each file that it changes, and
+# the base layout is built from those copies. Release 1.3 is a new base layout of the design's RTL.
+BASE_RTL_DIR ?=
 RTL_FILES ?= $(foreach file,$(DESIGN_FILES),$(or $(wildcard $(BASE_RTL_DIR)/$(notdir $(file))),$(file)))
 SDC_FUNC := $(FLOW_ROOT)/constraints/func.sdc
 SDC_SHIFT := $(FLOW_ROOT)/constraints/shift.sdc
@@ -35,7 +35,7 @@ ROUTE_OUT := $(FLOW_BUILD)/route/$(DESIGN_TOP).odb
 ECO_OUT := $(FLOW_BUILD)/eco/$(DESIGN_TOP).odb
 GDS_OUT := $(FLOW_BUILD)/final/$(DESIGN_TOP).gds
 
-.PHONY: synth floorplan place dplace cts route eco final signoff-base signoff-slack read-slack congestion check-clock check-clock-bad equiv early check-floorplan check-floorplan-bad check-spares check-spares-bad check-spares-eco check-spares-eco-bad check-spares-eco-unlisted-bad check-spares-eco-tied-bad flow-checks-bad layout-picture flow-ci flow-clean FORCE
+.PHONY: synth floorplan place dplace cts route eco final signoff signoff-slack read-slack congestion check-clock check-clock-bad equiv early check-floorplan check-floorplan-bad check-spares check-spares-bad check-spares-eco check-spares-eco-bad check-spares-eco-unlisted-bad check-spares-eco-tied-bad flow-checks-bad layout-picture flow-ci flow-clean FORCE
 synth: $(SYNTH_OUT)
 floorplan: $(FLOOR_OUT)
 place: $(PLACE_OUT)
@@ -128,14 +128,14 @@ $(GDS_OUT): $(FLOW_BUILD)/final/inputs.sha
 	@grep "^gds:" $(@D)/log.txt
 	$(PYTHON_EXE) $(FLOW_DIR)/draw_layout.py $(@D)/$(DESIGN_TOP).def $(@D)/$(DESIGN_TOP).png $(PLATFORM_DIR)
 
-# The whole sign-off run of the base layout, after the project's own checks on it, as Release 1.1 was
-# signed off. Checks of other parts of the project join as they get make targets; one that is still
-# missing is named and fails the target.
+# The whole sign-off run of the base layout, after the project's own checks on it. Checks of other
+# parts of the project join as they get make targets; one that is still missing is named and fails
+# the target.
 PROJECT_CHECKS ?= scan-shift four-state
 SIGNOFF_BUILD = $(patsubst $(FLOW_ROOT)/%,%,$(FLOW_BUILD))
 # --release applies the release bars, under which an open item fails
 SIGNOFF_FLAGS ?=
-signoff-base: final
+signoff: final
 	$(MAKE) -f $(FLOW_DIR)/flow.mk check-floorplan CHECK_STAGE=eco
 	$(MAKE) -f $(FLOW_DIR)/flow.mk check-spares CHECK_STAGE=eco
 	$(MAKE) -f $(FLOW_DIR)/flow.mk equiv EQUIV_STAGE=eco
@@ -149,6 +149,7 @@ signoff-base: final
 	verdict=$$?; \
 	$(MAKE) -f $(FLOW_DIR)/flow.mk read-slack || verdict=1; \
 	$(MAKE) -f $(FLOW_DIR)/flow.mk check-clock || verdict=1; \
+	$(MAKE) -C $(FLOW_ROOT) clock-figures CLOCK_STAGE=$(FLOW_BUILD)/eco || verdict=1; \
 	if [ -n "$$missing" ]; then echo "not run, no make target:$$missing"; exit 1; fi; exit $$verdict
 
 # the macros' early clock branch of the plan, on the routed layout's arrival table

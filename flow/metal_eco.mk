@@ -104,18 +104,13 @@ metal-eco-moved-wire-bad: $(ECO_RECORD)
 	    echo "the ECO record passed a layout in which $(MOVED_BAD_NET) moved"; exit 1; \
 	else tail -n 1 $(ECO_BUILD)/bad_wire/log.txt; echo "the ECO record failed on the moved wire of $(MOVED_BAD_NET), as it must"; fi
 
-# The release's sign-off: the Release 1.1 layout rebuilt and held to the SHA-256 of its release run,
-# the metal-only ECO of it with the design's RTL, the project's checks on the ECO layout, and the
-# sign-off run of the ECO's configuration.
-BASE_SHA256 := $(FLOW_DIR)/release_1_1.sha256
+# A metal-only ECO's sign-off: the ECO of the base layout with the design's RTL, the project's checks
+# on the ECO layout, and the sign-off run of the ECO's configuration.
 ECO_SIGNOFF_BUILD = $(patsubst $(FLOW_ROOT)/%,%,$(ECO_BUILD))
 ECO_PROJECT_CHECKS ?= scan-shift four-state
 
 comma := ,
-.PHONY: signoff base-check metal-eco-equiv metal-eco-equiv-base metal-eco-equiv-base-bad metal-eco-masks metal-eco-masks-bad metal-eco-checks
-
-base-check: final
-	cd $(FLOW_BUILD) && sha256sum --check $(BASE_SHA256)
+.PHONY: signoff-metal-eco metal-eco-equiv metal-eco-equiv-base metal-eco-equiv-base-bad metal-eco-masks metal-eco-masks-bad metal-eco-checks
 
 # the ECO netlist against the changed RTL; only a proof passes
 metal-eco-equiv: metal-eco
@@ -161,7 +156,7 @@ metal-eco-checks: metal-eco
 	    $(MAKE) -C $(FLOW_ROOT) $$check NETLIST=$(ECO_BUILD)/final/$(DESIGN_TOP).v OWN_BUILD=$(ECO_BUILD)/owncheck || exit 1; \
 	done
 
-signoff: base-check metal-eco
+signoff-metal-eco: metal-eco
 	$(MAKE) -f $(FLOW_DIR)/flow.mk metal-eco-checks
 	cd $(FLOW_ROOT) && signoff run signoff/$(DESIGN_TOP)_eco.toml -j $(THREADS) -D eco=$(ECO_SIGNOFF_BUILD) \
 	    -D reference=$(ECO_SIGNOFF_BUILD)/synth $(SIGNOFF_FLAGS) \

@@ -3,9 +3,9 @@ ifeq ($(origin PNR_RUN),undefined)
 include $(VIEWS_ROOT)/tools/tools.mk
 endif
 
-# the final stage that the views are written from, the metal-only ECO's; its folder holds the
+# the final stage that the views are written from, the base layout's routed ECO; its folder holds the
 # database, netlist and parasitics
-VIEWS_STAGE ?= $(or $(ECO_BUILD),$(VIEWS_ROOT)/build/metal_eco)/route
+VIEWS_STAGE ?= $(or $(FLOW_BUILD),$(VIEWS_ROOT)/build/flow)/eco
 VIEWS_BUILD ?= $(VIEWS_ROOT)/build/views
 VIEWS_CORNERS ?= slow typical fast
 VIEWS_THREADS ?= 4
@@ -364,20 +364,24 @@ handoff-bad-%: handoff $(VIEWS_NETLIST) $(HANDOFF_SIGNED)
 	    echo "bad copy $*: failed for another reason"; grep FAIL $(HANDOFF_BAD)/$*/check.log | head -n 5; exit 1; \
 	fi
 
-# The hand-off abstract and pin table against those of the base layout, which a metal-only ECO
-# keeps: every difference is printed, and one in the pin table fails.
-BASE_VIEWS_BUILD ?= $(VIEWS_ROOT)/build/views_base
-BASE_VIEWS_STAGE ?= $(or $(FLOW_BUILD),$(VIEWS_ROOT)/build/flow)/eco
+# The hand-off abstract's outline and pins and the pin table against Release 1.2's, which the chip
+# keeps. The obstructions are drawn from the layout's own shapes and are listed, not compared.
+RELEASED_ABSTRACT ?= $(VIEWS_ROOT)/flow/release_1_2
+ABSTRACT_BAD_PIN ?= learn_key[5]
+ABSTRACT_TRACK ?= 0.048
 
-.PHONY: handoff-compare
-handoff-compare: $(HANDOFF_BUILD)/$(VIEWS_TOP).lef $(HANDOFF_BUILD)/$(VIEWS_TOP)_pins.txt
-	@$(MAKE) --no-print-directory -f $(VIEWS_ROOT)/flow/views.mk VIEWS_STAGE=$(BASE_VIEWS_STAGE) VIEWS_BUILD=$(BASE_VIEWS_BUILD) \
-		$(BASE_VIEWS_BUILD)/$(VIEWS_TOP).lef
-	python3 $(VIEWS_ROOT)/scripts/pin_table.py --lef $(BASE_VIEWS_BUILD)/$(VIEWS_TOP).lef --out $(BASE_VIEWS_BUILD)/$(VIEWS_TOP)_pins.txt
-	@if diff $(BASE_VIEWS_BUILD)/$(VIEWS_TOP).lef $(HANDOFF_BUILD)/$(VIEWS_TOP).lef > $(HANDOFF_BUILD)/lef_against_base.diff; then \
-	    echo "abstract: the same as the base layout's"; \
-	else echo "abstract: $$(grep -c '^[<>]' $(HANDOFF_BUILD)/lef_against_base.diff) lines differ from the base layout's"; \
-	    head -n 20 $(HANDOFF_BUILD)/lef_against_base.diff; fi
-	@if diff $(BASE_VIEWS_BUILD)/$(VIEWS_TOP)_pins.txt $(HANDOFF_BUILD)/$(VIEWS_TOP)_pins.txt; then \
-	    echo "pin table: the same as the base layout's"; \
-	else echo "pin table: differs from the base layout's"; exit 1; fi
+.PHONY: handoff-compare handoff-compare-bad
+handoff-compare: $(HANDOFF_BUILD)/$(VIEWS_TOP).lef
+	python3 $(VIEWS_ROOT)/scripts/compare_abstract.py --lef $< --reference $(RELEASED_ABSTRACT)
+
+# a copy of the abstract with one pin moved by an M4 track must fail
+handoff-compare-bad: $(HANDOFF_BUILD)/$(VIEWS_TOP).lef
+	@mkdir -p $(HANDOFF_BUILD)/bad_abstract
+	@awk -v pin='$(ABSTRACT_BAD_PIN)' -v track=$(ABSTRACT_TRACK) '$$1 == "PIN" { inside = ($$2 == pin) } \
+	    inside && !moved && $$1 == "RECT" { $$3 = sprintf("%.3f", $$3 + track); $$5 = sprintf("%.3f", $$5 + track); \
+	    $$0 = "        " $$0; moved = 1 } { print } END { if (!moved) exit 1 }' $< > $(HANDOFF_BUILD)/bad_abstract/$(VIEWS_TOP).lef
+	@if python3 $(VIEWS_ROOT)/scripts/compare_abstract.py --lef $(HANDOFF_BUILD)/bad_abstract/$(VIEWS_TOP).lef \
+	    --reference $(RELEASED_ABSTRACT) > $(HANDOFF_BUILD)/bad_abstract/log.txt 2>&1; then \
+	    echo "the abstract compare passed a pin moved by a track"; exit 1; \
+	else grep "^abstract compare:" $(HANDOFF_BUILD)/bad_abstract/log.txt; \
+	    echo "the abstract compare failed on $(ABSTRACT_BAD_PIN) moved by a track, as it must"; fi
