@@ -344,3 +344,90 @@ proc count_macro_input_buffers {before} {
     }
     dict size $counted
 }
+
+# The planned macro tree: hubs at fixed points below the trunk, one buffer for each pair of macro
+# clock pins that lie within reach of each other, and each pair buffer on its nearest last hub.
+# Placed by hand, it reaches the far macros in fewer levels than the tree builder's tree, so that the
+# register tree needs less delay behind the macro offset.
+proc build_macro_tree {trunk_net hubs pair_reach hub_master buffer_master rule} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set core [$block getCoreArea]
+    set row [expr {round($::row_height * $dbu)}]
+
+    # hubs, parents first; the trunk's first net is the root
+    set hub_nets [dict create trunk [$block findNet $trunk_net] root [$block findNet macro_clock_root]]
+    set parents {}
+    foreach {name x y parent} $hubs {
+        set net [clock_buffer $block $hub_master macro_clock_hub_$name macro_clock_hub_${name}_out \
+            [dict get $hub_nets $parent] [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]]
+        dict set hub_nets $name $net
+        assign_ndr -ndr $rule -net [$net getName]
+        lappend parents $parent
+    }
+    set last_hubs {}
+    foreach {name x y parent} $hubs {
+        if {$name ni $parents} { lappend last_hubs $name [expr {round($x * $dbu)}] [expr {round($y * $dbu)}] }
+    }
+
+    # pins straight on their nearest last hub, or pin pairs with a buffer each
+    set pins [lmap inst [macro_instances] { $inst findITerm $::macro_clock_pin }]
+    foreach pin $pins { $pin disconnect }
+    if {$pair_reach <= 0} {
+        foreach pin $pins {
+            lassign [$pin getAvgXY] ok x y
+            set best ""
+            set best_distance 1e12
+            foreach {name hub_x hub_y} $last_hubs {
+                set distance [expr {abs($hub_x - $x) + abs($hub_y - $y)}]
+                if {$distance < $best_distance} {
+                    set best_distance $distance
+                    set best $name
+                }
+            }
+            $pin disconnect
+            $pin connect [dict get $hub_nets $best]
+        }
+        global_connect
+        detailed_placement
+        return 0
+    }
+    set taken {}
+    set index 0
+    foreach pin $pins {
+        if {$pin in $taken} continue
+        lassign [$pin getAvgXY] ok x y
+        set group [list $pin]
+        foreach other $pins {
+            if {$other eq $pin || $other in $taken} continue
+            lassign [$other getAvgXY] ok other_x other_y
+            if {abs($other_x - $x) + abs($other_y - $y) <= $pair_reach * $dbu} { lappend group $other }
+        }
+        lappend taken {*}$group
+        set sum_x 0
+        set sum_y 0
+        foreach member $group {
+            lassign [$member getAvgXY] ok member_x member_y
+            incr sum_x $member_x
+            incr sum_y $member_y
+        }
+        set pair_x [expr {$sum_x / [llength $group]}]
+        set pair_y [expr {min(max($sum_y / [llength $group], [$core yMin] + $row), [$core yMax] - 2 * $row)}]
+        set best ""
+        set best_distance 1e12
+        foreach {name hub_x hub_y} $last_hubs {
+            set distance [expr {abs($hub_x - $pair_x) + abs($hub_y - $pair_y)}]
+            if {$distance < $best_distance} {
+                set best_distance $distance
+                set best $name
+            }
+        }
+        set net [clock_buffer $block $buffer_master macro_clock_pair_$index macro_clock_pair_${index}_out \
+            [dict get $hub_nets $best] $pair_x $pair_y]
+        foreach member $group { $member connect $net }
+        incr index
+    }
+    global_connect
+    detailed_placement
+    return $index
+}

@@ -15,7 +15,8 @@ run_hook cts_start
 # register tree, with the macros off the clock net
 detach_macro_clocks $macro_clock_pin
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
-    -max_skew $clock_max_skew -max_slew $clock_max_slew -distance_between_buffers $register_tree_buffer_distance
+    -max_skew $clock_max_skew -max_slew $clock_max_slew -distance_between_buffers $register_tree_buffer_distance \
+    -apply_ndr $clock_tree_ndr
 set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
 
@@ -28,8 +29,13 @@ if {$macro_clock_branch eq "root"} {
     # is set afterwards by the delay at the register side.
     set macro_net [split_macro_clock $macro_clock_pin core_clk $macro_clock_root_buffer $macro_clock_trunk_buffer \
         $macro_clock_trunk_points $macro_clock_trunk_rule]
-    clock_tree_synthesis -clk_nets $macro_net -buf_list $clock_buffers \
-        -max_skew $clock_max_skew -max_slew $clock_max_slew -no_tree_balance -no_timing
+    if {[info exists macro_clock_hubs]} {
+        build_macro_tree $macro_net $macro_clock_hubs $macro_clock_pair_reach $macro_clock_hub_buffer \
+            $macro_clock_tree_buffer $macro_clock_trunk_rule
+    } else {
+        clock_tree_synthesis -clk_nets $macro_net -buf_list $clock_buffers \
+            -max_skew $clock_max_skew -max_slew $clock_max_slew -no_tree_balance -no_timing
+    }
     set_propagated_clock [all_clocks]
     delay_register_tree core_clk macro_clock_root_buffer $macro_clock_delay_buffer $macro_clock_delay_slow_buffer fast \
         [expr {$macro_clock_fast_offset - $macro_clock_route_shift}]

@@ -170,12 +170,12 @@ set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_max_skew 25
 set clock_max_slew 60
-# The register tree's root buffer drove ten branches over 210 um of the mid-channel with 107 ps of
-# slew at the typical corner, against sign-off's 60 ps at clock pins. Buffers at most 70 um apart
-# split those wires (at 80 um one upper net still had 60.6 ps). The macro tree has no such limit,
-# because every level that it adds delays the flops by the same through the macro offset: at 60 um
-# it took nine levels and 80 ps more at the fast corner.
-set register_tree_buffer_distance 70
+set clock_tree_ndr full
+# The register tree's root buffer once drove ten branches over 210 um of the mid-channel with 107 ps
+# of slew at the typical corner, against sign-off's 60 ps at clock pins, and buffers at most 70 um
+# apart split those wires. That limit cost two levels and about 65 ps of insertion at SS. Since the
+# macros have a tree of their own, 100 um keeps every register tree net within the slew limit.
+set register_tree_buffer_distance 100
 # The macros hang on the register tree where it arrives 90 ps before the flops' mean at the slow
 # corner, which is about 50 ps at the fast one. That covers their flat 50 ps of hold without buffers.
 set macro_clock_pin clk
@@ -186,23 +186,37 @@ set macro_clock_buffer_delay 50
 set macro_clock_wire_delay 0.15
 # The root branch gives the macros their own tree from the clock port and delays the register tree
 # until the flops arrive 65 ps after the latest macro at the fast corner, 15 ps over the macros' 50 ps
-# of hold. With the trunk, routing moved the offset at the fast corner by 1.5 ps over the clock tree
-# stage's estimate (48.5 to 50.0 ps), so the chain is sized there for 2 ps less. Without the trunk the
-# long root wire had moved it by 17 ps.
+# of hold. Routing the planned macro tree took 11 ps from the clock tree stage's estimate of the
+# offset (64.5 to 53.5 ps at the fast corner), so the chain is sized there for 10 ps more.
 # BUFx4f steps by about 9 ps at the fast corner and its slower flavour by about 2 ps more. The leaf
 # branch (leaf) hangs the macros on the register tree as above.
 set macro_clock_branch root
-set macro_clock_root_buffer BUFx12_ASAP7_75t_L
+set macro_clock_root_buffer BUFx16f_ASAP7_75t_L
 # The trunk runs north from the clock port on the spine, east of the monitor keep-out, to the
 # mid-channel at the macros' middle, about 95 um from either row. Without it the root buffer drove
 # some 440 um of wire to three far buffers, with 159 ps of slew at the slow corner.
-set macro_clock_trunk_buffer BUFx12_ASAP7_75t_L
-set macro_clock_trunk_points {170.0 46.0 180.0 94.0}
+set macro_clock_trunk_buffer BUFx16f_ASAP7_75t_L
+set macro_clock_trunk_points {168.0 94.0}
 set macro_clock_trunk_rule clock_trunk
+# The macro tree is planned rather than left to the tree builder, whose tree took seven buffers to the
+# far macros and made the flops wait for them. From the trunk's end a hub on the spine at each row
+# drives a buffer beside each pair of clock pins (a bank pair's pins face each other across its
+# channel), and a hub in the learn engine's mid-channel does the same for its macros from a second
+# trunk buffer beside the first, so that no trunk net carries all three branches. Every macro is
+# four buffers from the port, and no long wire carries a macro pin's load.
+set macro_clock_hubs {
+    north 168.0 183.0 trunk
+    south 168.0 5.0 trunk
+    east_trunk 170.0 94.0 root
+    east 320.0 94.0 east_trunk
+}
+set macro_clock_pair_reach 25.0
+set macro_clock_hub_buffer BUFx24_ASAP7_75t_L
+set macro_clock_tree_buffer BUFx16f_ASAP7_75t_L
 set macro_clock_delay_buffer BUFx4f_ASAP7_75t_L
 set macro_clock_delay_slow_buffer BUFx4f_ASAP7_75t_R
 set macro_clock_fast_offset 65
-set macro_clock_route_shift 2
+set macro_clock_route_shift -10
 
 # repair after the tree
 set hold_margin 10

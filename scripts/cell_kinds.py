@@ -272,7 +272,7 @@ def cell_kind(name, cell, blocks):
     if re.fullmatch(r"hold\d+", name):
         return "hold buffers"
     if (name.startswith("clkbuf_") or re.fullmatch(r"register_clock_delay_\d+", name) or name == "macro_clock_root_buffer"
-            or re.fullmatch(r"macro_clock_trunk_\d+", name)):
+            or re.fullmatch(r"macro_clock_trunk_\d+", name) or re.fullmatch(r"macro_clock_(hub_[a-z_]+|pair_\d+)", name)):
         return "clock tree"
     if re.fullmatch(r"(input|output)\d+|input_\S+", name):
         return "port buffers"
@@ -307,6 +307,11 @@ def kinds_table(stages, blocks):
     lines.append(f"{'functional cells':<28}" + "".join(f"{totals[stage]:>10}" for stage in names))
     for kind in ("spares", "macros", "taps, fill and decap"):
         lines.append(f"{kind:<28}" + "".join(f"{counts[stage][kind]:>10}" for stage in names))
+    # flavour share of the functional cells, by the suffix of the kit's cell names
+    slvt = {stage: sum(1 for name, (cell, _) in stages[stage][0].items()
+                       if cell.endswith("_ASAP7_75t_SL") and cell_kind(name, cell, blocks) in rows)
+            for stage in names}
+    lines.append(f"{'SLVT share':<28}" + "".join(f"{100.0 * slvt[stage] / max(totals[stage], 1):>9.1f}%" for stage in names))
     final = names[-1]
     lines.append("")
     lines.append(f"{final} functional cells: {totals[final]} against the planned {PLANNED_CELLS:,} "
