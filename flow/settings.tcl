@@ -65,6 +65,11 @@ set corridor_layers {M5}
 # the monitor takes its supply from the block's M6 straps over the square
 set monitor_supply_layer M6
 
+# reset synchronizer region at its pin, width and height (um)
+set reset_sync_port core_rst_n
+set reset_sync_cells u_core_reset.*
+set reset_sync_region {10.0 5.0}
+
 # pins
 set pin_layer_horizontal M4
 set pin_layer_vertical M5
