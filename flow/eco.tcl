@@ -61,6 +61,11 @@ foreach inst [$block getInsts] {
     }
 }
 puts "ECO: $fillers fillers and decaps taken out"
+
+# The flavours are chosen by slack now that the clock and the wires are final. A slower cell only
+# delays data, so hold can only gain.
+read_mode [dict get $modes func]
+foreach {from to least} $vt_recovery { swap_flavour $from $to $least $vt_setup_floor }
 # Every cell that stands now is locked, so that legalisation moves only the new buffers.
 set old_locations [dict create]
 foreach inst [$block getInsts] {
@@ -81,7 +86,9 @@ set before_cells [instance_names]
 foreach {mode sdc} $modes {
     read_mode $sdc
     puts "ECO: hold repair in $mode"
+    unset_dont_use $hold_delay_cells
     eco_hold_repair $eco_hold_margin
+    set_dont_use $hold_delay_cells
 }
 detailed_placement
 check_placement

@@ -23,7 +23,7 @@ proc protect_port_buffers {} {
     puts "port buffers set dont_touch: [llength $buffers]"
 }
 
-# an input that switches and reaches anything but a buffer or an inverter stops the stage
+# an input that switches and reaches anything but a buffer, a delay cell or an inverter stops the stage
 proc check_port_buffers {} {
     set bare {}
     foreach bterm [[ord::get_db_block] getBTerms] {
@@ -34,7 +34,7 @@ proc check_port_buffers {} {
         set masters [lmap iterm [$net getITerms] {
             expr {[$iterm isInputSignal] ? [[[$iterm getInst] getMaster] getName] : [continue]}
         }]
-        if {[llength [lsearch -all -inline -not -regexp $masters {^(BUF|INV)}]] == 0} continue
+        if {[llength [lsearch -all -inline -not -regexp $masters {^(BUF|HB|INV)}]] == 0} continue
         if {"CLK" in [lmap iterm [$net getITerms] { [$iterm getMTerm] getName }]} continue
         lappend bare [$bterm getName]
     }

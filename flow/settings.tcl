@@ -225,9 +225,16 @@ set macro_clock_route_shift -10
 
 # repair after the tree
 set hold_margin 10
+# Hold repair may take the kit's delay cells, which the dont-use list bars with every other *xp* cell.
+# One of them stands in for two or three buffers on the input paths, whose hold needs 60 ps at FF.
+set hold_delay_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+
+# flavour recovery on the routed layout: from, to, and the setup slack that a cell's outputs must keep
+set vt_recovery {SL L 40 L R 80}
+set vt_setup_floor 30
 
 # routing
-set route_setup_margin 20
+set route_setup_margin 35
 set route_iterations 64
 # each flavour's rows of implant need fillers of their own
 set filler_cells {}
