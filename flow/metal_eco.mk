@@ -69,13 +69,16 @@ $(ECO_EDITS): $(ECO_BUILD)/patch/inputs.sha
 	@sed -n '1,/^mapped patch/p' $(@D)/log.txt
 
 $(ECO_BUILD)/route/inputs.sha: $(ECO_EDITS) $(ECO_BASE_OUT) $(SDC_FUNC) $(SDC_SHIFT) $(FLOW_SCRIPTS) \
-		$(addprefix $(FLOW_DIR)/,metal_eco.tcl clock.tcl finish.tcl repair.tcl ports.tcl) $(METAL_ECO_HOOKS) FORCE
+		$(addprefix $(FLOW_DIR)/,metal_eco.tcl metal_eco_held.tcl wiring.tcl clock.tcl finish.tcl repair.tcl ports.tcl) $(METAL_ECO_HOOKS) FORCE
 	$(call write_stamp,layers $(ECO_LAYERS))
+
+# the layout step starts a session of its own for the held routing, with the same command
+export PNR_RUN
 
 $(ECO_ROUTE_OUT): $(ECO_BUILD)/route/inputs.sha
 	$(call eco_stage,metal-only rewiring and routing,BASE_DIR=$(ECO_BUILD)/base EDITS_FILE=$(ECO_EDITS) ECO_LAYERS=$(ECO_LAYERS) SDC_FILE=$(SDC_FUNC) \
 		SHIFT_SDC_FILE=$(SDC_SHIFT) STAGE_DIR=$(@D) $(PNR_RUN) $(FLOW_DIR)/metal_eco.tcl)
-	@grep -h "spares used\|kept its master\|^slack at" $(@D)/log.txt
+	@grep -h "spares used\|held as\|nets spliced\|router's check\|kept its master\|^slack at" $(@D)/log.txt
 
 $(ECO_BUILD)/final/inputs.sha: $(ECO_ROUTE_OUT) $(FLOW_DIR)/gds.py FORCE
 	$(call write_stamp,)

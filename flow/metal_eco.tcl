@@ -9,6 +9,7 @@ source $::env(FLOW_DIR)/checks.tcl
 source $::env(FLOW_DIR)/clock.tcl
 source $::env(FLOW_DIR)/finish.tcl
 source $::env(FLOW_DIR)/repair.tcl
+source $::env(FLOW_DIR)/wiring.tcl
 
 load_stage $::env(BASE_DIR)/$design_top.odb
 set ::clock_tree_built 1
@@ -69,6 +70,7 @@ foreach sink $eco_sinks {
 # A pin moves to its new net, and both nets count as changed. Spares and their tie nets are under
 # dont_touch, which the database enforces on connections, so it is lifted for the move alone.
 set changed [dict create]
+set cut [dict create]
 proc move_pin {iterm net} {
     set inst [$iterm getInst]
     set old [$iterm getNet]
@@ -81,14 +83,13 @@ proc move_pin {iterm net} {
     }
     if {$old ne "NULL"} {
         dict set ::changed [$old getName] $old
+        dict set ::cut [$old getName] 1
         $iterm disconnect
     }
     $iterm connect $net
     dict set ::changed [$net getName] $net
     foreach object $held { $object setDoNotTouch 1 }
 }
-
-global_route -start_incremental
 
 # spares into the patch
 foreach spare $eco_spares {
@@ -130,7 +131,8 @@ foreach sink $eco_sinks {
     puts "metal ECO: [join $where /] takes net [$net getName]"
 }
 
-# wires of the changed nets only
+# A net that lost a pin loses its wires, which still reach that pin. A net that only gained pins
+# keeps them, and the router adds the branches to its new pins.
 set rerouted 0
 foreach name [lsort [dict keys $changed]] {
     set net [dict get $changed $name]
@@ -141,31 +143,55 @@ foreach name [lsort [dict keys $changed]] {
         continue
     }
     set wire [$net getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    if {$wire ne "NULL" && [dict exists $cut $name]} { odb::dbWire_destroy $wire }
     incr rerouted
-    puts "metal ECO: net $name rerouted"
+    puts "metal ECO: net $name rerouted[expr {$wire ne "NULL" && ![dict exists $cut $name] ? ", its wires kept" : ""}]"
 }
 puts "metal ECO: [llength $eco_spares] spares used, $rerouted nets rerouted"
 
-# Every other net is set dont_touch, so that routing moves no neighbour unless it must, and a hook
-# keeps the changed nets to the layers that the patch may change.
-set held {}
-foreach net [$block getNets] {
-    if {[dict exists $changed [$net getName]] || [$net getSigType] in {POWER GROUND} || [$net isDoNotTouch]} continue
-    $net setDoNotTouch 1
-    lappend held $net
-}
+# The router moves other nets' wires to make way for new ones, whatever their dont_touch or wire
+# type. So the changed nets are routed in a session of its own, from the rewired DEF, in which every
+# other net is special wiring that the router cannot move, and only their new wires come back here.
 set routed_nets {}
-foreach name [dict keys $changed] {
+foreach name [lsort [dict keys $changed]] {
     if {[$block findNet $name] ne "NULL"} { lappend routed_nets $name }
 }
-puts "metal ECO: [llength $held] nets held"
-run_hook metal_eco_global_route_start
+set held_dir $::env(STAGE_DIR)/held
+file mkdir $held_dir
+set file [open $held_dir/routed_nets.txt w]
+puts $file [join $routed_nets \n]
+close $file
+write_def $held_dir/$design_top.def
+set ::env(HELD_DIR) $held_dir
+set held_start [clock milliseconds]
+if {[catch {exec {*}$::env(PNR_RUN) $::env(FLOW_DIR)/metal_eco_held.tcl > $held_dir/log.txt 2>@1} message]} {
+    if {[file exists $held_dir/log.txt]} { puts [exec tail -n 20 $held_dir/log.txt] }
+    error "metal ECO: routing of the changed nets failed: $message"
+}
+puts "metal ECO: held routing took [format %.1f [expr {([clock milliseconds] - $held_start) / 1000.0}]] s"
+puts [exec grep "^metal ECO: " $held_dir/log.txt]
+foreach report {route_drc.rpt congestion.rpt} {
+    if {[file exists $held_dir/$report]} { file copy -force $held_dir/$report $::env(STAGE_DIR)/reports/$report }
+}
 
-global_route -end_incremental -congestion_report_file $::env(STAGE_DIR)/reports/congestion.rpt
-detailed_route -output_drc $::env(STAGE_DIR)/reports/route_drc.rpt -droute_end_iter $route_iterations
+# new wires spliced in, each read back to the same steps
+set spliced 0
+set file [open $held_dir/wiring.txt]
+while {[gets $file line] >= 0} {
+    lassign $line name steps
+    set net [$block findNet $name]
+    incr spliced
+    if {$steps eq ""} continue
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    encode_wire $net $steps
+    if {[wire_shape_steps [wire_steps [$net getWire]]] ne [wire_shape_steps $steps]} {
+        error "metal ECO: the wiring of $name differs from the routed one after the splice"
+    }
+}
+close $file
+if {$spliced != [llength $routed_nets]} { error "metal ECO: $spliced of [llength $routed_nets] nets spliced" }
+puts "metal ECO: wiring of $spliced nets spliced, every other net as it was"
 run_hook metal_eco_detailed_route_end
-foreach net $held { $net setDoNotTouch 0 }
 
 # a metal-only change: the same cells, masters and places
 set moved 0
