@@ -1,4 +1,5 @@
 import argparse
+import collections
 import json
 import os
 import re
@@ -33,10 +34,30 @@ def def_wiring(file_name):
     return {name: (" ".join(pins), " ".join(wires)) for name, (pins, wires) in nets.items()}
 
 
-def wiring_layers(text):
-    """Metal and cut layers of a net's routing text."""
-    layers = set(re.findall(r"\b(?:ROUTED|NEW)\s+(M\d)\b", text))
-    layers |= {"V%s" % lower for lower, _ in re.findall(r"\bVIA(\d)(\d)", text)}
+def wiring_statements(text):
+    """A net's routing text as a count of its statements, each a path, patch or via on one layer."""
+    statements = re.findall(r"\b(?:ROUTED|FIXED|COVER|NEW)\s+(M\d.*?)(?=\bNEW\b|\+|;|$)", text)
+    return collections.Counter(" ".join(statement.split()) for statement in statements)
+
+
+def statement_layers(statement):
+    """Metal and cut layers that one routing statement draws on; a via has both its metals."""
+    layers = {statement.split()[0]}
+    via = re.search(r"\)\s+(?!RECT\b)([A-Za-z]\w*)\s*$", statement)
+    if via:
+        cut = re.match(r"(?i)via(\d)_?(\d)", via.group(1))
+        if cut:
+            layers |= {"M" + cut.group(1), "V" + cut.group(1), "M" + cut.group(2)}
+    return layers
+
+
+def changed_layers_of(before, after):
+    """Layers of the statements that the ECO added or removed; statements kept in place do not count."""
+    old = wiring_statements(before)
+    new = wiring_statements(after)
+    layers = set()
+    for statement in (old - new) + (new - old):
+        layers |= statement_layers(statement)
     return layers
 
 
@@ -71,7 +92,7 @@ def main():
     others = [name for name in rewired if name not in rerouted]
     changed_layers = set()
     for name in rewired:
-        changed_layers |= wiring_layers(before.get(name, ("", ""))[1]) | wiring_layers(after.get(name, ("", ""))[1])
+        changed_layers |= changed_layers_of(before.get(name, ("", ""))[1], after.get(name, ("", ""))[1])
 
     seconds = {}
     for stage in ("synth", "patch", "route", "final"):
