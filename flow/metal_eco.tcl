@@ -149,9 +149,9 @@ foreach name [lsort [dict keys $changed]] {
 }
 puts "metal ECO: [llength $eco_spares] spares used, $rerouted nets rerouted"
 
-# The router moves other nets' wires to make way for new ones, whatever their dont_touch or wire
-# type. So the changed nets are routed in a session of its own, from the rewired DEF, in which every
-# other net is special wiring that the router cannot move, and only their new wires come back here.
+# The router moves other nets' wires to make way for new ones, even under dont_touch. So the changed
+# nets are routed in a session of its own, from the rewired DEF, in which every other net is special
+# wiring that the router cannot move, and only their new wires come back here.
 set routed_nets {}
 foreach name [lsort [dict keys $changed]] {
     if {[$block findNet $name] ne "NULL"} { lappend routed_nets $name }
