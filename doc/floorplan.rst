@@ -490,7 +490,8 @@ default), which holds a folder for each step.
        cells (``mapped.v``), and the edits for the layout script (``edits.tcl``)
    * - ``route/``
      - ``flow/metal_eco.tcl``
-     - the rewired and routed database, DEF, netlist and parasitics, and the timing reports
+     - the rewired and routed database, DEF, netlist and parasitics, and the timing reports; the
+       held routing session's DEF, log and new wiring in ``held/``
    * - ``final/``
      - GDS merge, as in the flow's final stage
      - DEF, netlist, SPEF and GDS of the ECO layout
@@ -525,15 +526,19 @@ remains the proof.
 
 The layout script cuts each spare used from its tie nets, wires it into the patch and moves the
 changed register's pin onto the patch's output. The old cone stays in place, dead where nothing
-else reads it, because removing it would change the base layers. Only the nets whose connections
-changed lose their wires, and they are routed incrementally. Every other signal net is set
-dont_touch for the routing, because the detailed router otherwise moves neighbouring wires out of
-the way of the new ones (four nets in the first rehearsal, among them two clock leaves). The
-changed nets are given the layers M2 and M3 (``ECO_LAYERS``), and reach their pins on M1. The step
-fails if any cell changed master, place or status, and the record fails if the DEF wiring of any
-net other than the rerouted ones differs from the release's. The record also lists the layers
-whose wiring changed, which are the masks to be remade. Extraction and the timing reports follow
-the routing stage's.
+else reads it, because removing it would change the base layers. A net that lost a pin loses its
+wires, which still reach that pin, and a net that only gained pins keeps them for the router to
+extend. The detailed router moves other nets' wires out of the way of new ones even when they are
+dont_touch, so the changed nets are routed in a second session read from the rewired DEF.
+In that session every other net is special, with each shape of its wiring as a special wire, which
+the router cannot move. The changed nets are given the layers M2 and M3 (``ECO_LAYERS``) and reach
+their pins on M1. Their new wiring is copied back into the rewired database and read back to the
+same paths and vias, and the router's own check then runs on the whole layout. That check also
+covers the wider spacing of the clock nets' non-default rules, which the held session does not see.
+The step fails if any cell changed master, place or status or if the check finds a violation, and
+the record fails if the DEF wiring of any net other than the rerouted ones differs from the
+release's. The record also lists the layers on which a routing statement was added or removed,
+which are the masks to be remade. Extraction and the timing reports follow the routing stage's.
 
 The equivalence check is the proof of the patch. The ECO layout is signed off with
 ``signoff/arles_l2t_eco.toml``, which takes every check of the base layout's configuration (both
@@ -570,6 +575,7 @@ companions). The rehearsals on trial changes (``tests/metal_eco``) are in the ru
 A metal-only ECO takes no new macro pin or clock gate. A new register must be a plain flop without
 reset, clocked from a clock port, and it goes onto a spare flop as given under Spare cells, off the
 scan chains. An end whose support is wider than 24 inputs and whose random runs agree is taken as
-unchanged, and a rewiring rests on random patterns, until equivalence proves them. dont_touch does
-not bar the router from moving another net's wire to make way: a patch whose nets cross busy rows
-between clusters moved neighbours in the flop trial, and the record then fails.
+unchanged, and a rewiring rests on random patterns, until equivalence proves them. Because other
+nets are held as special wiring, a patch whose nets cross busy rows between clusters must find its
+way around them, and the step fails if the router leaves a violation (run record "Held routing of
+the metal-only ECO").
