@@ -79,8 +79,10 @@ proc check_constraints {} {
         foreach name $names {
             if {[string match "*missing set_input_delay*" $heading] && $name in $::asynchronous_inputs} continue
             if {[string match "*unconstrained endpoints*" $heading] && $name in $::unread_inputs} continue
-            # spare flops keep their clock pins tied until an ECO takes them into use
+            # Spare flops keep their clock pins tied until an ECO takes them into use, so their scan
+            # input and enable, which sit on live nets, are checked against no clock.
             if {[string match "*unclocked*" $heading] && [string match ${::spare_prefix}_* $name]} continue
+            if {[string match "*unconstrained endpoints*" $heading] && [regexp "^${::spare_prefix}_\\S+/S\[EI\]\$" $name]} continue
             lappend faults "$heading $name"
         }
     }

@@ -3,38 +3,6 @@
 # tree is built, each chain keeps its flops and ports but visits them leaf by leaf.
 source $::env(FLOW_DIR)/scan_lib.tcl
 
-# the scan input behind a net, through buffers and inverters
-proc scan_readers {net} {
-    set found {}
-    set nets [list $net]
-    set seen [dict create]
-    while {[llength $nets]} {
-        set next {}
-        foreach net $nets {
-            if {[dict exists $seen [$net getName]]} continue
-            dict set seen [$net getName] 1
-            foreach bterm [$net getBTerms] {
-                if {[$bterm getIoType] eq "OUTPUT" && [string match scan_out* [$bterm getName]]} { lappend found $bterm }
-            }
-            foreach iterm [$net getITerms] {
-                if {![$iterm isInputSignal]} continue
-                if {[[$iterm getMTerm] getName] eq "SI"} {
-                    lappend found $iterm
-                    continue
-                }
-                set inst [$iterm getInst]
-                if {![regexp {^(BUF|INV|HB|CKINV)} [[$inst getMaster] getName]]} continue
-                foreach output [$inst getITerms] {
-                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend next [$output getNet] }
-                }
-            }
-        }
-        set nets $next
-    }
-    if {[llength $found] != 1} { error "[llength $found] scan readers behind [[lindex $nets 0] getName]" }
-    return [lindex $found 0]
-}
-
 # the pin that starts a port's own branch: back from the port through buffers and inverters that
 # feed nothing else, up to the flop's output or a net that also feeds logic
 proc port_branch {net bterm} {
@@ -82,18 +50,6 @@ proc nearest_order {insts start} {
     return $order
 }
 
-proc trace_chain {index} {
-    set block [ord::get_db_block]
-    set head [[$block findBTerm scan_in\[$index\]] getNet]
-    set flops {}
-    set reader [scan_readers $head]
-    while {[$reader getTypeName] ne "dbBTerm"} {
-        lappend flops [$reader getInst]
-        set reader [scan_readers [[[$reader getInst] findITerm QN] getNet]]
-    }
-    return [list $flops $reader]
-}
-
 # leaves in the chain's own snake, by their centres
 proc leaf_order {flops} {
     set groups [dict create]
@@ -121,7 +77,7 @@ proc leaf_order {flops} {
 
 proc reorder_chain {index} {
     set block [ord::get_db_block]
-    lassign [trace_chain $index] flops out
+    lassign [trace_chain $index] flops out spares
     set domain [clock_port [lindex $flops 0]]
     set head_net [[[lindex $flops 0] findITerm SI] getNet]
     set tail_pin [port_branch [[[lindex $flops end] findITerm QN] getNet] $out]
@@ -134,8 +90,13 @@ proc reorder_chain {index} {
     if {$last < 0} { error "every flop of chain $index samples another clock" }
     set order [concat [lreplace $order $last $last] [list [lindex $order $last]]]
 
+    # tapped spares leave their nets first, so that a net that fed only a moved scan input is freed
     set old_nets {}
     foreach inst $flops { lappend old_nets [[$inst findITerm SI] getNet] }
+    foreach si $spares {
+        lappend old_nets [$si getNet]
+        move_scan_input $si ""
+    }
     set previous $head_net
     set hops 0
     foreach inst $order {
@@ -159,6 +120,10 @@ proc reorder_chain {index} {
     }
     foreach net [lsort -unique $old_nets] { remove_dangling $net }
 
+    # each spare taps the chain again at its nearest flop in the new order
+    set farthest 0
+    foreach si $spares { set farthest [expr {max($farthest, [tap_spare $si $order])}] }
+
     set leaves 0
     set last_leaf ""
     foreach inst $order {
@@ -171,5 +136,6 @@ proc reorder_chain {index} {
         if {[flop_leaf $inst] ne $last_leaf} { incr before }
         set last_leaf [flop_leaf $inst]
     }
-    puts "scan chain $index: [llength $order] flops on $domain, leaf changes $before before and $leaves after"
+    puts [format "scan chain %d: %d flops on %s, leaf changes %d before and %d after, %d spares tapped, farthest %.1f um" \
+        $index [llength $order] $domain $before $leaves [llength $spares] [expr {$farthest / double([$block getDbUnitsPerMicron])}]]
 }

@@ -121,7 +121,9 @@ set place_density 0.60
 # Every cluster holds one cell of each kind. The mux stands in as AO22 with one of the inverters on
 # its select, because the kit has no 2:1 mux. The tie-high cell holds the inputs of the NAND and AND,
 # so that either gate serves as an inverter or buffer once one input is taken, and the tie-low cell
-# holds the rest, the clock pins of the flops too, so that the clock tree is built as without spares.
+# holds the rest. The flop is a scan flop: the tie-low cell holds its data and clock pins, so that the
+# clock tree is built as without spares, while its scan enable joins the enable tree and its scan
+# input taps a chain, so that a register that an ECO adds on it can be threaded into that chain.
 set spare_prefix spare
 set spare_kinds {
     inv INVx2_ASAP7_75t_L
@@ -135,7 +137,7 @@ set spare_kinds {
     oai21 OAI21x1_ASAP7_75t_L
     aoi22 AOI22x1_ASAP7_75t_L
     ao22 AO22x1_ASAP7_75t_L
-    dff DFFHQNx1_ASAP7_75t_L
+    dff SDFHx1_ASAP7_75t_L
 }
 set spare_tie_cells {tiehi TIEHIx1_ASAP7_75t_L tielo TIELOx1_ASAP7_75t_L}
 set spare_tie_high_kinds {nand2 and2}
