@@ -534,12 +534,19 @@ class Checker:
                     return pin
                 net = pins_of.get(cell, {}).get("CLK") or pins_of.get(cell, {}).get("A")
             return None
+        # a spare flop whose clock pin is still tied taps a chain but is no link of it
+        prefix = f"{self.settings['spare_prefix'][0]}_"
+        def tapped(inst):
+            return inst.startswith(prefix) and clock_port(inst) is None
+        taps = {}
         def follow(net, seen):
             found = []
             for inst, pin in nets.get(net, {"connections": []})["connections"]:
                 if inst == "PIN":
                     if direction(inst, pin) == "INPUT":
                         found.append(("PIN", pin))
+                elif pin == "SI" and tapped(inst):
+                    taps[inst] = current
                 elif pin == "SI":
                     found.append((inst, pin))
                 elif inst in components and direction(inst, pin) == "INPUT" and PASS_THROUGH.match(components[inst]["master"]):
@@ -562,8 +569,10 @@ class Checker:
         expected_chains = int(self.settings["scan_core_chains"]) + 1
         if len(ports) != expected_chains:
             self.fault("chains", f"{len(ports)} scan inputs, not {expected_chains}")
+        current = None
         for port in ports:
             index = int(re.search(r"\d+", port).group(0))
+            current = index
             net, chain, seen = self.design["pins"][port]["net"], [], set()
             while True:
                 targets = follow(net, seen)
@@ -610,7 +619,7 @@ class Checker:
                 frontier = following
             if crossing:
                 self.fault("chains", f"chain {index} ends on {tail}, which samples {crossing} of another clock")
-        missing = scan_flops - chained
+        missing = scan_flops - chained - set(taps)
         if missing:
             self.fault("chains", f"{len(missing)} scan flops are in no chain, such as {sorted(missing)[0]}")
         register = int(self.settings["scan_register_chain"])
@@ -621,7 +630,14 @@ class Checker:
             self.fault("chains", "a core chain runs on another clock than core_clk")
         if core and max(core) - min(core) > max(2, 0.02 * max(core)):
             self.fault("chains", f"core chains range from {min(core)} to {max(core)} flops")
+        # and again with every tapped spare threaded into its chain
+        spares = {index: sum(1 for chain in taps.values() if chain == index) for index in lengths}
+        threaded = [length + spares[index] for index, (length, clock) in lengths.items() if index != register]
+        if threaded and max(threaded) - min(threaded) > max(2, 0.02 * max(threaded)):
+            self.fault("chains", f"core chains with their spares range from {min(threaded)} to {max(threaded)} flops")
         self.notes.append("chains: " + ", ".join(f"{index}:{length}" for index, (length, clock) in sorted(lengths.items())))
+        self.notes.append(f"spare flops tapped: {len(taps)}, by chain " + ", ".join(
+            f"{index}:{spares[index]}" for index in sorted(lengths)))
 
     def layers(self):
         allowed = tcl_list(" ".join(self.settings["signal_layers"]).replace("-", " "))
