@@ -35,7 +35,7 @@ ROUTE_OUT := $(FLOW_BUILD)/route/$(DESIGN_TOP).odb
 ECO_OUT := $(FLOW_BUILD)/eco/$(DESIGN_TOP).odb
 GDS_OUT := $(FLOW_BUILD)/final/$(DESIGN_TOP).gds
 
-.PHONY: synth floorplan place dplace cts route eco final signoff-base signoff-slack read-slack congestion check-clock check-clock-bad equiv early check-floorplan check-floorplan-bad check-spares check-spares-bad check-spares-eco check-spares-eco-bad check-spares-eco-unlisted-bad check-spares-eco-tied-bad flow-checks-bad layout-picture flow-ci flow-clean FORCE
+.PHONY: synth floorplan place dplace cts route eco final signoff-base signoff-slack read-slack congestion check-clock check-clock-bad equiv early check-floorplan check-floorplan-bad check-spares check-spares-bad check-spares-tap-bad check-spares-eco check-spares-eco-bad check-spares-eco-unlisted-bad check-spares-eco-tied-bad flow-checks-bad layout-picture flow-ci flow-clean FORCE
 synth: $(SYNTH_OUT)
 floorplan: $(FLOOR_OUT)
 place: $(PLACE_OUT)
@@ -216,6 +216,19 @@ check-spares-bad: $(FLOW_BUILD)/$(CHECK_STAGE)/$(DESIGN_TOP).odb
 	    --settings $(FLOW_DIR)/settings.tcl --platform $(PLATFORM_DIR); then \
 	    echo "spare check passed a layout without $(SPARE_DROPPED)*"; exit 1; \
 	else echo "spare check failed on the layout without $(SPARE_DROPPED)*, as it must"; fi
+
+# the layout with one spare flop's scan input cut from its chain must fail the check on that flop
+SPARE_TAP_CUT ?= spare_spine_5_dff
+check-spares-tap-bad: $(FLOW_BUILD)/$(CHECK_STAGE)/$(DESIGN_TOP).odb
+	@mkdir -p $(FLOW_BUILD)/bad
+	sed -E 's/\( $(SPARE_TAP_CUT) SI \) ?//' $(SPARE_DEF) > $(FLOW_BUILD)/bad/spare_tap_cut.def
+	@if cmp -s $(SPARE_DEF) $(FLOW_BUILD)/bad/spare_tap_cut.def; then echo "$(SPARE_TAP_CUT)/SI is on no net to cut"; exit 1; fi
+	@if python3 $(FLOW_ROOT)/scripts/check_spares.py --def $(FLOW_BUILD)/bad/spare_tap_cut.def --record $(SPARE_RECORD) \
+	    --settings $(FLOW_DIR)/settings.tcl --platform $(PLATFORM_DIR) > $(FLOW_BUILD)/bad/spare_tap_cut.log 2>&1; then \
+	    echo "spare check passed a layout whose $(SPARE_TAP_CUT) taps no chain"; exit 1; \
+	elif grep -q "$(SPARE_TAP_CUT)/SI taps no chain" $(FLOW_BUILD)/bad/spare_tap_cut.log; then \
+	    grep "^spare fault" $(FLOW_BUILD)/bad/spare_tap_cut.log; echo "spare check failed on the cut tap of $(SPARE_TAP_CUT), as it must"; \
+	else tail -n 5 $(FLOW_BUILD)/bad/spare_tap_cut.log; echo "spare check failed on the cut tap for another reason"; exit 1; fi
 
 # spare cells of a metal-only ECO's layout, with the spares that its edits used
 ECO_SPARE_CHECK = python3 $(FLOW_ROOT)/scripts/check_spares.py --record $(ECO_BASE)/place/spares.tsv \

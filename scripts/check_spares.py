@@ -7,7 +7,7 @@ import subprocess
 import sys
 from collections import Counter, defaultdict
 
-from check_floorplan import DEF_ORIENT, PHYSICAL, Fault, read_lefs, tcl_list
+from check_floorplan import DEF_ORIENT, PASS_THROUGH, PHYSICAL, Fault, read_lefs, tcl_list
 
 SETTINGS = ["spare_prefix", "spare_kinds", "spare_tie_cells", "spare_tie_high_kinds", "spare_clusters", "spare_reach"]
 
@@ -37,7 +37,7 @@ def read_settings(path, platform):
 
 
 def read_def(path):
-    design = {"components": {}, "nets": {}, "pins": set()}
+    design = {"components": {}, "nets": {}, "pins": set(), "pins_net": {}}
     section, net, connecting = None, None, False
     with open(path) as handle:
         for raw in handle:
@@ -59,6 +59,9 @@ def read_def(path):
                     "master": master, "status": status, "at": (int(x), int(y)), "orient": DEF_ORIENT[orient]}
             elif section == "PINS" and line.startswith("- "):
                 design["pins"].add(line.split()[1])
+                match = re.search(r"\+ NET (\S+)", line)
+                if match:
+                    design["pins_net"][line.split()[1]] = match.group(1)
             elif section == "NETS":
                 if line.startswith("- "):
                     net = line.split()[1].replace("\\", "")
@@ -87,14 +90,22 @@ def read_edits(path):
               "    lassign $spare name master pins\n"
               "    puts \"spare\\t$name\\t$master\"\n"
               "    foreach {pin spec} $pins { puts \"pin\\t$pin\\t[join $spec \\t]\" }\n"
+              "}\n"
+              "if {[info exists eco_sinks]} {\n"
+              "    foreach sink $eco_sinks {\n"
+              "        lassign [lindex $sink 0] kind name pin\n"
+              "        if {$kind eq {pin}} { puts \"sink\\t$name\\t$pin\\t[join [lindex $sink 1] \\t]\" }\n"
+              "    }\n"
               "}\n")
     result = subprocess.run(["tclsh"], input=script, capture_output=True, text=True)
     if result.returncode:
         raise Fault(f"{path}: the ECO's spares could not be read: {result.stderr.strip()}")
-    spares, name = {}, None
+    spares, name, sinks = {}, None, []
     for line in result.stdout.splitlines():
         fields = line.split("\t")
-        if fields[0] == "spare" and len(fields) == 3:
+        if fields[0] == "sink" and len(fields) >= 5 and fields[3] in ("new", "pin", "port"):
+            sinks.append(fields[1:])
+        elif fields[0] == "spare" and len(fields) == 3:
             name = fields[1]
             if name in spares:
                 raise Fault(f"{path}: {name} is listed twice")
@@ -103,6 +114,10 @@ def read_edits(path):
             spares[name]["pins"][fields[1]] = tuple(fields[2:])
         else:
             raise Fault(f"{path}: unparsed line of eco_spares: {line}")
+    # a changed end on a spare, such as a spare flop's data pin, is one more of its pins
+    for inst, pin, *spec in sinks:
+        if inst in spares:
+            spares[inst]["pins"][pin] = tuple(spec)
     return spares
 
 
@@ -151,6 +166,99 @@ class Checker:
 
     def fault(self, text):
         self.faults.append(text)
+
+    def direction(self, inst, pin):
+        if inst == "PIN":
+            return "PORT"
+        component = self.design["components"].get(inst)
+        master = self.masters.get(component["master"]) if component else None
+        return master["pins"].get(pin, "INPUT") if master else "INPUT"
+
+    def driver(self, net):
+        """The output pin on a net, else the port, else None."""
+        connections = self.design["nets"].get(net, [])
+        for inst, pin in connections:
+            if inst != "PIN" and self.direction(inst, pin) == "OUTPUT":
+                return inst, pin
+        return next(((inst, pin) for inst, pin in connections if inst == "PIN"), None)
+
+    def passes(self, inst):
+        return inst != "PIN" and inst in self.design["components"] and PASS_THROUGH.match(self.design["components"][inst]["master"])
+
+    def source(self, net):
+        """The driver behind a net through buffers and inverters, and the number of inversions."""
+        inversions = 0
+        for _ in range(64):
+            found = self.driver(net)
+            if found is None or not self.passes(found[0]):
+                return found, inversions
+            inversions += self.design["components"][found[0]]["master"].startswith(("INV", "CKINV"))
+            net = self.pins_of[found[0]].get("A")
+        return None, inversions
+
+    def sinks(self, net, seen=None):
+        """Every pin and port below a net through buffers and inverters."""
+        seen = set() if seen is None else seen
+        if net is None or net in seen:
+            return []
+        seen.add(net)
+        found = []
+        for inst, pin in self.design["nets"].get(net, []):
+            if self.passes(inst) and pin == "A":
+                found += self.sinks(self.pins_of[inst].get("Y"), seen)
+            elif inst == "PIN" or self.direction(inst, pin) != "OUTPUT":
+                found.append((inst, pin))
+        return found
+
+    def scan_flop(self, inst):
+        component = self.design["components"].get(inst)
+        return bool(component) and "SI" in self.masters.get(component["master"], {"pins": {}})["pins"]
+
+    def clocked(self, inst):
+        """True where a port reaches the flop's clock pin through buffers and clock gates."""
+        net = self.pins_of.get(inst, {}).get("CLK")
+        for _ in range(64):
+            found = self.driver(net)
+            if found is None:
+                return False
+            if found[0] == "PIN":
+                return True
+            master = self.design["components"][found[0]]["master"]
+            if master.startswith("ICG"):
+                net = self.pins_of[found[0]].get("CLK")
+            elif self.passes(found[0]) and not master.startswith(("INV", "CKINV")):
+                net = self.pins_of[found[0]].get("A")
+            else:
+                return False
+        return False
+
+    # A chain link is the scan input of a clocked scan flop or a scan output port; a tapped spare's
+    # scan input is none.
+    def links(self, net):
+        return [(inst, pin) for inst, pin in self.sinks(net)
+                if (inst == "PIN" and pin.startswith("scan_out")) or (pin == "SI" and self.scan_flop(inst) and self.clocked(inst))]
+
+    def scan_faults(self, name, used):
+        """A spare scan flop: SE on the enable tree, SI on a chain, and once used, QN into the chain."""
+        pins = self.pins_of.get(name, {})
+        faults = []
+        found, inversions = self.source(pins.get("SE"))
+        if found != ("PIN", "scan_en") or inversions % 2:
+            faults.append(f"{name}/SE is not on the scan enable tree ({found and '/'.join(found)})")
+        found, _ = self.source(pins.get("SI"))
+        chained = found is not None and ((found[0] == "PIN" and found[1].startswith("scan_in"))
+                                          or (found[1] == "QN" and self.scan_flop(found[0]) and self.clocked(found[0])))
+        if not chained:
+            faults.append(f"{name}/SI taps no chain ({pins.get('SI') or 'no net'}, driven from {found and '/'.join(found)})")
+        elif not used and not self.links(self.pins_of.get(found[0], {}).get(found[1]) if found[0] != "PIN"
+                                         else self.design["pins_net"].get(found[1])):
+            faults.append(f"{name}/SI taps {pins.get('SI')}, which leads to no further link of a chain")
+        if used:
+            if not self.clocked(name):
+                faults.append(f"{name}/CLK is on {pins.get('CLK') or 'no net'}, which no clock port drives through buffers")
+            if not self.links(pins.get("QN")):
+                faults.append(f"{name}/QN leads to no chain link, so the chain does not pass through it")
+        return faults
 
     def box(self, name):
         component = self.design["components"][name]
@@ -242,8 +350,12 @@ class Checker:
                 continue
             inserted = dict(item.split() for item in filter(None, self.record.get(name, {}).get("inputs", "").split(",")))
             pins = self.pins_of.get(name, {})
+            scan = "SI" in self.masters[component["master"]]["pins"]
+            if scan:
+                for fault in self.scan_faults(name, used=True):
+                    self.fault(fault)
             for pin, direction in self.masters[component["master"]]["pins"].items():
-                if pin in ("VDD", "VSS"):
+                if pin in ("VDD", "VSS") or (scan and pin in ("SI", "SE") and pin not in spare["nets"]):
                     continue
                 net = pins.get(pin)
                 if pin in spare["nets"]:
@@ -325,12 +437,14 @@ class Checker:
             for name in members:
                 kind = spares[name][2]
                 if name not in free:
-                    if "SI" in directions(name):
-                        self.fault(f"{name} is a scan flop")
                     continue
                 pins = self.pins_of.get(name, {})
+                scan = "SI" in directions(name)
+                if scan:
+                    for fault in self.scan_faults(name, used=False):
+                        self.fault(fault)
                 for pin, direction in directions(name).items():
-                    if pin in ("VDD", "VSS"):
+                    if pin in ("VDD", "VSS") or (scan and pin in ("SI", "SE")):
                         continue
                     net = pins.get(pin)
                     if direction == "OUTPUT":
@@ -346,8 +460,6 @@ class Checker:
                         driver = [inst for inst, _ in self.design["nets"].get(net, []) if inst == tie]
                         if net is None or not driver:
                             self.fault(f"{name}/{pin} is not held by its cluster's {'tie-high' if kind in settings['tie_high'] else 'tie-low'} cell")
-                if "SI" in directions(name):
-                    self.fault(f"{name} is a scan flop")
 
         # regions and reach
         boxes = {}
