@@ -43,7 +43,7 @@ $(SCAN_DIR)/pass: $(SCAN_DIR)/inputs.sha
 	  { cat $(SCAN_DIR)/cells.log; exit 1; }
 	@traced=0; $(PYTHON) $(SCAN)/trace_chains.py --netlist $(NETLIST_PATH) --models $(SCAN_DIR)/cells.v $(MACRO_MODELS) \
 	  --table $(SCAN_DIR)/scan_chains_pkg.sv --report $(SCAN_DIR)/trace.txt > $(SCAN_DIR)/trace.log 2>&1 || traced=1; \
-	  grep -vE '^ *[0-9]+ +[0-9]+ |^(netlist|scan flip|chain +length|scan_en)' $(SCAN_DIR)/trace.log; \
+	  grep -vE '^ *[0-9]+ +[0-9]+ |^(netlist|scan flip|chain +length|scan_en|spare .* taps chain)' $(SCAN_DIR)/trace.log; \
 	  table=$(or $(SCAN_TABLE),$(SCAN_DIR)/scan_chains_pkg.sv); shifted=1; \
 	  if [ -f $$table ]; then \
 	    timeout $(OWN_TIMEOUT) $(SIM_GATE) $(call SIM_GATE_OPTIONS,scan_shift_tb,$(OWN_SEED),$(OWN_THREADS)) \
@@ -55,7 +55,7 @@ $(SCAN_DIR)/pass: $(SCAN_DIR)/inputs.sha
 	  else echo "scan-shift FAIL on $(NETLIST_PATH) (trace $$traced, shift $$shifted)"; exit 1; fi
 
 scan-shift: $(SCAN_DIR)/pass
-	@grep -E '^ *[0-9]+ +[0-9]+ |^scan_en' $(SCAN_DIR)/trace.txt | head -20
+	@grep -E '^scan flip|^ *chain +length|^ *[0-9]+ +[0-9]+ |^scan_en|^spare .* is link' $(SCAN_DIR)/trace.txt | head -24
 	@grep -E '^SCAN' $(SCAN_DIR)/shift.log
 
 # each fault must fail the check; skip also runs the shift with the good netlist's table

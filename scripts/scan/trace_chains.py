@@ -73,15 +73,29 @@ def clock_root(netlist, net):
     return f"deep {net}"
 
 
-def trace_chain(netlist, index, faults):
+def tapped_spare(netlist, name, prefix):
+    """A spare scan flop whose clock pin no port drives: it taps a chain but shifts nothing."""
+    return name.startswith(prefix) and clock_root(netlist, netlist.pin(name, "CLK")) not in netlist.inputs
+
+
+def trace_chain(netlist, index, faults, prefix="spare_", taps=None):
+    """Flops of a chain and its parity; tapped spares go to taps as (spare, position)."""
     net = f"scan_in[{index}]"
     parity = 0
     flops = []
     visited = set()
+    taps = [] if taps is None else taps
     while True:
-        successors = [sink for sink in forward(netlist, net, parity)
-                      if (sink[0] == "port" and sink[1].startswith("scan_out["))
-                      or (sink[0] != "port" and sink[1] == "SI" and SCAN_FLOP.match(base_cell(netlist.cell(sink[0]))))]
+        successors = []
+        for sink in forward(netlist, net, parity):
+            if sink[0] == "port":
+                if sink[1].startswith("scan_out["):
+                    successors.append(sink)
+            elif sink[1] == "SI" and SCAN_FLOP.match(base_cell(netlist.cell(sink[0]))):
+                if tapped_spare(netlist, sink[0], prefix):
+                    taps.append((sink[0], len(flops)))
+                else:
+                    successors.append(sink)
         where = flops[-1] if flops else f"scan_in[{index}]"
         if not successors:
             faults.append(f"chain {index} broken after {where} (position {len(flops)})")
@@ -115,6 +129,7 @@ def main():
     parser.add_argument("--chains", type=int, default=16)
     parser.add_argument("--table", required=True, help="chain table for the testbench")
     parser.add_argument("--report", required=True)
+    parser.add_argument("--spare-prefix", default="spare_", help="name prefix of spare cells")
     args = parser.parse_args()
 
     if os.path.exists(args.table):
@@ -133,8 +148,14 @@ def main():
     # chains
     chains = []
     placed = {}
+    tapped = {}
     for index in range(args.chains):
-        flops, parity = trace_chain(netlist, index, faults)
+        taps = []
+        flops, parity = trace_chain(netlist, index, faults, args.spare_prefix, taps)
+        for name, position in taps:
+            if name in tapped:
+                faults.append(f"spare {name} taps chains {tapped[name][0]} and {index}")
+            tapped[name] = (index, position)
         roots = sorted({clock_root(netlist, netlist.pin(name, "CLK")) for name in flops})
         if len(roots) != 1 or roots[0] not in netlist.inputs:
             faults.append(f"chain {index} is clocked from {', '.join(roots) or 'nothing'}")
@@ -143,7 +164,11 @@ def main():
                 faults.append(f"{name} is on chains {placed[name]} and {index}")
             placed[name] = index
         chains.append((index, flops, parity, roots))
-    unchained = [name for name in scan_flops if name not in placed]
+    spares = [name for name in scan_flops if tapped_spare(netlist, name, args.spare_prefix)]
+    untapped = [name for name in spares if name not in tapped]
+    if untapped:
+        faults.append(f"{len(untapped)} spare flip-flops tap no chain, first {untapped[0]}")
+    unchained = [name for name in scan_flops if name not in placed and name not in spares]
     if unchained:
         faults.append(f"{len(unchained)} scan flip-flops on no chain, first {unchained[0]}")
 
@@ -172,13 +197,22 @@ def main():
                 buffers.add(name)
                 pending.append(netlist.pin(name, "Y"))
 
+    # spares that an ECO clocked are links of their chain
+    used = {name: (index, position) for index, flops, _, _ in chains
+            for position, name in enumerate(flops) if name.startswith(args.spare_prefix)}
     with open(args.report, "w") as report:
         report.write(f"netlist {args.netlist}\n")
-        report.write(f"scan flip-flops {len(scan_flops)}, on chains {len(placed)}\n")
-        report.write(f"{'chain':>5} {'length':>6} {'inverted':>8}  clock\n")
+        report.write(f"scan flip-flops {len(scan_flops)}, on chains {len(placed)}, "
+                     f"spares tapped {len(tapped)}, spares on chains {len(used)}\n")
+        report.write(f"{'chain':>5} {'length':>6} {'spares':>6} {'with':>6} {'inverted':>8}  clock\n")
         for index, flops, parity, roots in chains:
             state = "-" if parity is None else ("yes" if parity else "no")
-            report.write(f"{index:>5} {len(flops):>6} {state:>8}  {' '.join(roots)}\n")
+            taps = sum(1 for chain, _ in tapped.values() if chain == index)
+            report.write(f"{index:>5} {len(flops):>6} {taps:>6} {len(flops) + taps:>6} {state:>8}  {' '.join(roots)}\n")
+        for name, (index, position) in sorted(tapped.items(), key=lambda item: (item[1], item[0])):
+            report.write(f"spare {name} taps chain {index} after position {position}\n")
+        for name, (index, position) in sorted(used.items(), key=lambda item: (item[1], item[0])):
+            report.write(f"spare {name} is link {position + 1} of chain {index}\n")
         report.write(f"scan_en: {len(buffers)} buffers and inverters, {enable_depth} levels at most, "
                      f"{'-'.join(str(depth) for depth in flop_depths[::max(1, len(flop_depths) - 1)])} to flip-flops, "
                      f"SE of {len(enabled)} flip-flops and {gates} clock gates, {others} other loads\n")
