@@ -9,7 +9,7 @@ import sys
 
 import numpy
 
-from eco_netlist import Model, read_def_places, read_liberty, read_netlist, to_verilog
+from eco_netlist import Model, compile_function, read_def_places, read_liberty, read_netlist, to_verilog
 
 # A net of the changed netlist matches a layout net once a run over every pattern of their common
 # support proves it. Where the support is too wide for that, an equal signature is taken, unless it has
@@ -431,6 +431,58 @@ def is_flop(cell):
     return cell is not None and bool(cell.next_state) and not cell.clock_gate and not cell.block
 
 
+# A spare scan flop works as a plain flop with its scan enable held low, whatever its scan input.
+SCAN_PINS = {"SE": 0, "SI": None}
+
+
+def works_as(spare_cell, cell, output):
+    """True where the spare flop's next state and output equal the register's with SE low."""
+    extra = [pin for pin in spare_cell.inputs if pin not in cell.inputs]
+    if any(pin not in spare_cell.inputs for pin in cell.inputs) or any(pin not in SCAN_PINS for pin in extra):
+        return False
+    if spare_cell.clocks != cell.clocks or spare_cell.outputs.get(output) != cell.outputs[output]:
+        return False
+    if spare_cell.next_state == cell.next_state:
+        return True
+    if not spare_cell.next_state or not cell.next_state:
+        return False
+    data = [pin for pin in spare_cell.inputs if pin not in spare_cell.clocks]
+    tables, full = truth_tables(len(data))
+    values = dict(zip(data, tables))
+    for pin, level in SCAN_PINS.items():
+        if pin in values and level is not None:
+            values[pin] = full if level else 0
+    results = []
+    for text in (spare_cell.next_state, cell.next_state):
+        body, variables = compile_function(text)
+        function = eval("lambda M, %s: %s" % (", ".join("v_" + name for name in variables) or "_", body))
+        results.append(function(full, *[values[name] for name in variables]) if variables else function(full, 0))
+    return results[0] == results[1]
+
+
+def chain_link(model, cells, net, spares, seen=None):
+    """The load on a net that carries a scan chain on: the scan input of a flop that is no spare,
+    or a buffer or inverter in front of one."""
+    seen = set() if seen is None else seen
+    if net in seen:
+        return None
+    seen.add(net)
+    for name, pin in model.loads.get(net, []):
+        if not name:
+            if pin.startswith("scan_out"):
+                return ("port", pin)
+            continue
+        master, pins = model.netlist.instances[name]
+        cell = cells[master]
+        if pin == "SI" and is_flop(cell) and not fnmatch.fnmatchcase(name, spares):
+            return ("pin", name, pin)
+        outputs = [output for output in cell.outputs if output in pins]
+        if not cell.sequential and len(cell.inputs) == 1 and len(outputs) == 1:
+            if chain_link(model, cells, model.netlist.canonical(pins[outputs[0]]), spares, seen):
+                return ("pin", name, pin)
+    return None
+
+
 def clock_leaves(model, port):
     """Nets that the clock port reaches through buffers alone and that clock flip-flops or clock gates
     and nothing else, at least one flip-flop, with each one's driver and sinks."""
@@ -776,6 +828,7 @@ def main():
     # clock pin joins the leaf of its port's tree whose driver or nearest sink stands closest to it.
     register_spares = {}
     flop_lines = []
+    chain_threads = []
     leaves_of = {}
     for name in new_registers:
         master, pins = new.netlist.instances[name]
@@ -784,8 +837,7 @@ def main():
         choices = []
         for spare in free_flops:
             spare_cell = cells[layout.netlist.instances[spare][0]]
-            if (spare not in register_spares.values() and spare_cell.next_state == cell.next_state
-                    and spare_cell.inputs == cell.inputs and spare_cell.outputs.get(output) == cell.outputs[output]):
+            if spare not in register_spares.values() and works_as(spare_cell, cell, output):
                 choices.append(spare)
         if not choices:
             raise SystemExit("no free spare flip-flop works as %s (%s)" % (name, master))
@@ -811,6 +863,16 @@ def main():
         connections = {clock_pin: ("pin", driver[0], driver[1]), output: register_nets[name]}
         flop_lines.append((spare, layout.netlist.instances[spare][0], name, leaf, distance / 1000, member, sink_count,
                            connections))
+
+        # A spare scan flop keeps its scan input on the chain that it taps, and the link that
+        # followed the tap moves onto its output, so that the chain shifts through the new register.
+        spare_pins = layout.netlist.instances[spare][1]
+        if "SI" in spare_pins:
+            tap = layout.netlist.canonical(spare_pins["SI"])
+            link = chain_link(layout, cells, tap, args.spares)
+            if link is None or link[0] != "pin":
+                raise SystemExit("spare flop %s taps %s, which leads to no chain link that a pin can leave" % (spare, tap))
+            chain_threads.append((spare, tap, link, register_nets[name]))
 
     def on_spare(sink):
         if sink[0] == "pin" and sink[1] in register_spares:
@@ -864,6 +926,8 @@ def main():
         for key in roots[root]:
             sink = on_spare(sink_of(key))
             edits.append("    {{%s} {%s}}" % (" ".join(tcl_word(word) for word in sink), " ".join(tcl_word(word) for word in spec)))
+    for spare, tap, link, spec in chain_threads:
+        edits.append("    {{%s} {%s}}" % (" ".join(tcl_word(word) for word in link), " ".join(tcl_word(word) for word in spec)))
     edits.append("}")
     with open(os.path.join(args.out, "edits.tcl"), "w") as handle:
         handle.write("\n".join(edits) + "\n")
@@ -874,6 +938,9 @@ def main():
     for spare, master, name, leaf, distance, member, sink_count, _ in flop_lines:
         report.append("new register %s on %s (%s), clock from %s (%d sinks), %.1f um from %s"
                       % (name, spare, master, leaf, sink_count, distance, member))
+    for spare, tap, link, spec in chain_threads:
+        report.append("scan chain through %s: its SI stays on %s, and %s/%s moves from there to its output %s"
+                      % (spare, tap, link[1], link[2], spec[1]))
     for port, other in inputs:
         if isinstance(other, tuple):
             report.append("  input %-5s new register %s" % (port, other[0]))
@@ -888,6 +955,8 @@ def main():
         "registers": [{"register": name, "spare": spare, "clock_leaf": leaf, "leaf_sinks": sink_count,
                        "leaf_distance_um": round(distance, 2), "nearest": member}
                       for spare, _, name, leaf, distance, member, sink_count, _ in flop_lines],
+        "chain_threads": [{"spare": spare, "tap": tap, "link": "%s/%s" % link[1:], "output": spec[1]}
+                          for spare, tap, link, spec in chain_threads],
     }
     with open(os.path.join(args.out, "patch.json"), "w") as handle:
         json.dump(summary, handle, indent=2)
