@@ -59,6 +59,8 @@ scan-shift: $(SCAN_DIR)/pass
 	@grep -E '^SCAN' $(SCAN_DIR)/shift.log
 
 # each fault must fail the check; skip also runs the shift with the good netlist's table
+# SCAN_FAULTS=unthread, on the netlist of an ECO that threaded a spare flop into its chain, puts the
+# link after the spare back on the spare's tap
 SCAN_FAULTS := link enable clock skip
 
 scan-shift-bad: $(SCAN_DIR)/pass

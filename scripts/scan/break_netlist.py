@@ -11,13 +11,24 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--models", nargs="+", required=True)
-    parser.add_argument("--fault", required=True, choices=["link", "enable", "clock", "skip"])
+    parser.add_argument("--fault", required=True, choices=["link", "enable", "clock", "skip", "unthread"])
     parser.add_argument("--chain", type=int, default=3)
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
     netlist = Netlist(args.netlist, read_output_pins(args.models))
     faults = []
+    # unthread: the flop after a spare that an ECO threaded into its chain takes the spare's tap again
+    if args.fault == "unthread":
+        for chain in range(16):
+            flops, _ = trace_chain(netlist, chain, faults)
+            for position, name in enumerate(flops[:-1]):
+                if name.startswith("spare_"):
+                    text = rewire(open(args.netlist).read(), flops[position + 1], "SI", netlist.pin(name, "SI"))
+                    open(args.out, "w").write(text)
+                    print(f"unthread: chain {chain}, {flops[position + 1]} back on the tap of {name} (position {position})")
+                    return
+        sys.exit("no spare flop is a link of a chain, short of its last")
     flops, _ = trace_chain(netlist, args.chain, faults)
     if faults or len(flops) < 3:
         sys.exit(f"chain {args.chain} of the good netlist does not trace: {faults}")
