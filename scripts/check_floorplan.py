@@ -690,6 +690,7 @@ MUTATIONS = {
         at=(design["die"][2], design["pins"]["lookup_key[0]"]["at"][1]))),
     "chain_broken": ("chains", lambda design, settings: break_chain(design)),
     "chain_ends_on_crossing": ("chains", lambda design, settings: cross_chain_tail(design)),
+    "spares_on_one_chain": ("chains", lambda design, settings: gather_spare_taps(design, settings)),
     "signal_on_m8": ("layers", lambda design, settings: next(iter(design["nets"].values()))["layers"].add("M8")),
     "macros_doubled": ("utilization", lambda design, settings: double_macros(design)),
     "slvt_everywhere": ("flavours", lambda design, settings: all_slvt(design)),
@@ -718,6 +719,18 @@ def break_chain(design):
         if len(kept) != len(net["connections"]):
             net["connections"] = kept
             return
+
+
+def gather_spare_taps(design, settings):
+    prefix = f"{settings['spare_prefix'][0]}_"
+    taps = []
+    for net in design["nets"].values():
+        kept = [connection for connection in net["connections"] if not (connection[0].startswith(prefix) and connection[1] == "SI")]
+        taps += [connection for connection in net["connections"] if connection not in kept]
+        net["connections"] = kept
+    if not taps:
+        raise ValueError("no spare flop taps a chain")
+    design["nets"][design["pins"]["scan_in[0]"]["net"]]["connections"] += taps
 
 
 def cross_chain_tail(design):
