@@ -357,10 +357,11 @@ the whole mix and each kind is one twelfth of the spare gates and flops.
      - a 2:1 mux with the inverter on its select, because the kit has no mux cell; synthesis builds
        the design's own muxes from AO22 and AO32 too
    * - dff
-     - DFFHQNx1_ASAP7_75t_L
-     - low, clock too
+     - SDFHx1_ASAP7_75t_L
+     - data and clock low
      - 43
-     - a pipeline stage or a state bit, in the plain flavour of the flops that scan replaces
+     - a pipeline stage or a state bit, a scan flop like the design's own, whose scan input taps a
+       chain
    * - tiehi, tielo
      - TIEHIx1, TIELOx1
      - none
@@ -369,7 +370,7 @@ the whole mix and each kind is one twelfth of the spare gates and flops.
 
 The NAND and AND take their inputs from the tie-high cell, so that either gate serves as an
 inverter or buffer of one input once that input is rewired, and every other input takes the tie-low
-cell. Outputs are left open. Every spare is of the LVT flavour, the flavour of the design's flops
+cell, apart from the scan enable and scan input of the flop (see below). Outputs are left open. Every spare is of the LVT flavour, the flavour of the design's flops
 and its fastest one short of SLVT, so that a fix on a tight path does not lose time to its gates.
 
 Clusters stand in every region that holds logic. A bank channel has two, at a quarter and three
@@ -421,8 +422,8 @@ that repair, legalization, the clock tree, routing and the routed ECO neither mo
 remove it. Insertion writes ``spares.tsv`` beside the global placement stage's database, with
 each spare's cell, place, orientation and input nets.
 
-The spare flops have their clock pins tied low like their other inputs. An ECO that adds a
-register puts it on a free spare flop and cuts the flop's clock pin from its tie, in metal alone.
+The spare flops have their data and clock pins tied low. An ECO that adds a register puts it on a
+free spare flop and cuts the flop's data and clock pins from their tie, in metal alone.
 The pin joins the leaf net of the register tree whose driver or nearest sink lies closest to the
 flop, by the Manhattan distance between cell origins. Leaves are the nets that ``core_clk`` reaches
 through buffers alone and that clock flops and clock gates only, so a branch behind a clock gate is
@@ -438,24 +439,48 @@ more. The flops' insertion delay at SS rose by 40 ps and the routed ECO kept
 The flow's constraint check lets the tied clock pins of the spares stand unclocked, and sign-off's
 ``constrained`` and ``clocks`` checks pass on them.
 
-The spares are placed after the scan chains are stitched and are of the plain flop flavour, so
-they lie on no chain. The scan shift check traces the scan flops alone, and the floorplan check
-leaves the spares out of its flops without a scan twin. Sign-off's ``structure`` check passes
-with them and needs no ``[[allow]]`` entry.
+The spare flops are scan flops, so that a register that an ECO adds is on a chain. A flop whose
+clock pin is tied cannot shift, so a free spare flop is not a link of its chain but taps it. Its
+scan enable joins the nearest net of the scan enable tree that drives fewer than 24 loads, and its
+scan input joins the net that feeds the scan input of a chain flop, its tap. An ECO that uses the
+spare moves the pin that followed the tap (the next flop's scan input, or the hold buffer in front
+of it) onto the spare's output, and the chain then shifts through the spare. The spare keeps its
+scan input on the tap, and no cell is added.
+
+The spares are inserted after the chains are stitched, and each spare flop then taps one of the
+core chains 0 to 14, at most three a chain (43 over 15), so that the chains stay balanced once
+every spare is threaded in. The register chain has none, because its clock is ``reg_clk``. The
+spares with the fewest chains near them choose first, each the chain whose nearest flop lies
+closest, and pairs of spares then swap chains wherever that shortens the longer of their two taps.
+After the clock tree stage has reordered a chain leaf by leaf, each of its spares taps the net in
+front of its nearest flop in the new order. The chains hold 485 or 486 flops without their spares
+and 487 to 489 with them, and the farthest tap flop lies 73 um from its spare
+(``spare_learn_5_dff``, east of the age macros, where no chain runs nearer). These figures come
+from the run record "Spare flip-flops on the scan chains". The Release 1.2 layout was built before
+this change, and its spare flops are plain flops on no chain.
+
+The floorplan check and the scan shift check take a spare flop with its clock pin tied as a tap of
+its chain, not a link, and report the spares of each chain. The flow's constraint check lets the
+scan input and enable of the spares stand without a clock, like their clock pins.
 
 ``make -f flow/flow.mk check-spares CHECK_STAGE=eco`` (``scripts/check_spares.py``, run by ``make
 signoff``) holds the layout to the settings and to ``spares.tsv``: the count by region and kind,
 each cluster inside its region, every spare fixed with its cell, place, orientation and input nets
-as inserted, every input on its own cluster's tie, every output open, no scan flop among them, and
-the reach of 30 um. ``check-spares-bad`` takes the cluster ``spare_mid_2`` out of a copy of the
-DEF, which must fail the check.
+as inserted, every input on its own cluster's tie, every output open, and the reach of 30 um. A
+spare flop must have its scan enable on the enable tree without inversion and its scan input on a
+chain, behind the output of a chain flop or a scan input port that leads on to a further link.
+``check-spares-bad`` takes the cluster ``spare_mid_2`` out of a copy of the DEF, and
+``check-spares-tap-bad`` cuts the scan input of ``spare_spine_5_dff``. Each must fail the check.
 
 On a metal-only ECO layout the check runs as ``make -f flow/flow.mk check-spares-eco
 ECO_BUILD=DIR`` and takes the spares used from ``eco_spares`` in the ECO's ``patch/edits.tcl``,
 the list that the layout script applied. A listed spare must have left its ties, keep its cell,
 place, orientation and fixed status, and have each pin on the net that the edits give it (a net
 named by a pin or port is looked up in the released DEF in ``base/``), with its other inputs still
-tied. Every other spare is held as in the plain check, so a spare that lost its ties without being
+tied. The edits give a used spare flop's data pin among the changed ends, and the check counts it
+with the spare's own pins. A used spare flop must have its clock on a port's tree through buffers
+and clock gates, its scan input still on its tap and its output leading into the chain. Every other
+spare is held as in the plain check, so a spare that lost its ties without being
 listed fails, and so does a listed one that is still tied. The counts are printed as used and free
 by region and kind, and the reach is measured to the clusters that still hold a free gate or flop.
 ``check-spares-eco-bad``, ``check-spares-eco-unlisted-bad`` and ``check-spares-eco-tied-bad`` must
@@ -568,8 +593,8 @@ companions). The rehearsals on trial changes (``tests/metal_eco``) are in the ru
 "Metal-only ECO rehearsal" and "Spare flip-flop rehearsal", and Release 1.2 in "Release 1.2".
 
 A metal-only ECO takes no new macro pin or clock gate. A new register must be a plain flop without
-reset, clocked from a clock port, and it goes onto a spare flop as given under Spare cells, off the
-scan chains. An end whose support is wider than 24 inputs and whose random runs agree is taken as
+reset, clocked from a clock port, and it goes onto a spare flop as given under Spare cells, which
+the edits thread into the chain that it taps. An end whose support is wider than 24 inputs and whose random runs agree is taken as
 unchanged, and a rewiring rests on random patterns, until equivalence proves them. dont_touch does
 not bar the router from moving another net's wire to make way: a patch whose nets cross busy rows
 between clusters moved neighbours in the flop trial, and the record then fails.

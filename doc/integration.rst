@@ -420,10 +420,18 @@ The chains are ordered leaf by leaf of the clock tree by the layout flow, so the
 the layout and changes with it. No chain ends on a synchronizer's first stage.
 
 Every register of the block is on a chain, except the flip-flops of the two reset synchronizers.
-The spare flip-flops are not scan flip-flops, so a register that a metal-only ECO adds on one of
-them is off the chains. Release 1.2 adds no register, and its chains are those of Release 1.1. Its
-patch changes the next state of ``u_learn.issue_drop``, so test patterns that capture that
-register must be made again from the Release 1.2 netlist.
+In the Release 1.2 layout the spare flip-flops are plain flip-flops, so a register that a
+metal-only ECO adds on one of them is off the chains. Release 1.2 adds no register, and its chains
+are those of Release 1.1. Its patch changes the next state of ``u_learn.issue_drop``, so test
+patterns that capture that register must be made again from the Release 1.2 netlist.
+
+Layouts built by the current flow have scan flip-flops as spares. A free spare has its clock pin
+tied, so it shifts nothing and is not counted in a chain's length, but its scan input taps one of
+chains 0 to 14, two or three spares a chain. When a metal-only ECO puts a new register on a spare,
+the chain is threaded through it: that chain grows by one flip-flop and its inversion flips, so
+test patterns must take the chain lengths and inversions from the ECO netlist's trace (``make
+scan-shift``). With every spare threaded in, the core chains would hold 487 to 489 flip-flops
+(run record "Spare flip-flops on the scan chains").
 
 Hand-off views
 --------------
