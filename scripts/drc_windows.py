@@ -2,8 +2,10 @@
 """Windows of the die that sign-off's DRC draws ran on, per draw and together."""
 import argparse
 import glob
+import hashlib
 import json
 import os
+import re
 import sys
 
 import klayout.db as db
@@ -53,14 +55,25 @@ def window_cells(drc_dir, columns, rows):
     return cells
 
 
+def sha256(path):
+    digest = hashlib.sha256()
+    with open(path, "rb") as handle:
+        for block in iter(lambda: handle.read(1 << 20), b""):
+            digest.update(block)
+    return digest.hexdigest()
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--grid", required=True, help="columns x rows of the die's windows, such as 38x19")
+    parser.add_argument("--gds", help="count only draws whose report names this GDS's SHA-256 among its inputs")
+    parser.add_argument("--all", action="store_true", help="fail unless the draws together cover every window")
     parser.add_argument("runs", nargs="+", help="sign-off output folders, each with drc/ and report.json")
     args = parser.parse_args()
 
     columns, rows_count = (int(value) for value in args.grid.split("x"))
     windows = columns * rows_count
+    layout = sha256(args.gds) if args.gds else None
     union = set()
     rows = []
     for run in args.runs:
@@ -80,19 +93,35 @@ def main():
             sys.exit(f"{run}: no window files")
         if len(set(cells)) != len(cells):
             sys.exit(f"{run}: two window files map to one window")
-        new = len(set(cells) - union)
-        union |= set(cells)
-        rows.append((os.path.basename(os.path.normpath(run)), check.get("status"), len(cells), new, violations))
+        # the report's own count of windows must match the files and the grid
+        noted = [re.search(r"ran on (\d+) of the die's (\d+) windows", note) for note in check.get("notes", [])]
+        noted = [match for match in noted if match]
+        if not noted or (int(noted[0].group(1)), int(noted[0].group(2))) != (len(cells), windows):
+            sys.exit(f"{report_path}: the report does not say that the deck ran on {len(cells)} of {windows} windows")
+        status = check.get("status")
+        new = 0
+        if layout and not any(key.endswith(".gds") and value == layout for key, value in report.get("inputs", {}).items()):
+            status = "another layout"
+        else:
+            new = len(set(cells) - union)
+            union |= set(cells)
+        rows.append((os.path.basename(os.path.normpath(run)), status, len(cells), new, violations))
 
-    print(f"{'draw':<24} {'status':<7} {'windows':>8} {'new':>5} {'violations':>10}")
+    print(f"{'draw':<24} {'status':<15} {'windows':>8} {'new':>5} {'violations':>10}")
     for row in rows:
-        print(f"{row[0]:<24} {row[1]:<7} {row[2]:>8} {row[3]:>5} {row[4]:>10}")
+        print(f"{row[0]:<24} {row[1]:<15} {row[2]:>8} {row[3]:>5} {row[4]:>10}")
     share = 100.0 * len(union) / windows
     print(f"together: {len(union)} of {windows} windows ({share:.1f}%)")
     failed = [row for row in rows if row[1] != "pass" or row[4] != 0]
     if failed:
-        print(f"draws with violations or not passed: {', '.join(row[0] for row in failed)}")
+        print(f"draws with violations, not passed or of another layout: {', '.join(row[0] for row in failed)}")
+    missing = sorted({(column, row) for column in range(columns) for row in range(rows_count)} - union)
+    if args.all and missing:
+        print(f"not covered, {len(missing)} windows (column,row): " + " ".join(f"{column},{row}" for column, row in missing))
+    if failed or (args.all and missing):
+        print("drc coverage: FAIL")
         return 1
+    print("drc coverage: PASS" + ("" if args.all else ", coverage of the whole die not required"))
     return 0
 
 
