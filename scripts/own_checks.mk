@@ -311,37 +311,123 @@ ir-shifted:
 # DRC on further window draws of the final layout, each in its own folder, and the windows that
 # all draws together have covered
 DRC_BUILD ?= build/flow
-DRC_SEEDS ?= 4 5 6 7
 DRC_DIR ?= $(OWN_ROOT)/build/drc_draws
+DRC_GDS = $(OWN_ROOT)/$(DRC_BUILD)/final/arles_l2t.gds
+DRC_PLAN ?= $(DRC_DIR)/plan.txt
+DRC_SEEDS ?= $(if $(wildcard $(DRC_PLAN)),$(shell cat $(DRC_PLAN)),4 5 6 7)
 DRC_RUNS ?= $(OWN_ROOT)/$(DRC_BUILD)/signoff $(foreach seed,$(DRC_SEEDS),$(DRC_DIR)/seed_$(seed))
 DRC_JOBS ?= 4
+DRC_PARALLEL ?= $(words $(DRC_SEEDS))
+DRC_TIMEOUT ?= 10800
 DRC_GRID ?= 38x19
 # an ECO layout takes its own configuration: DRC_CONFIG=signoff/arles_l2t_eco.toml DRC_DEFINE=eco=$(DRC_BUILD)
 DRC_CONFIG ?= $(IR_CONFIG)
 DRC_DEFINE ?= build=$(DRC_BUILD)
 
-.PHONY: drc-draws drc-coverage drc-coverage-bad drc-net-windows drc-net-windows-bad
+# seeds screened by their window files, and the plan chosen from them
+DRC_SCREEN_SEEDS ?= default 1-200
+DRC_SCREEN_DIR ?= $(DRC_DIR)/screen
+DRC_SCREEN_PARALLEL ?= 3
+DRC_SCREEN_JOBS ?= 1
+DRC_SCREEN_TIMEOUT ?= 900
+DRC_TABLE ?= $(DRC_SCREEN_DIR)/windows.tsv
+# the default draw is run by the release run itself
+DRC_GIVEN ?= default
+DRC_SCREEN = cd $(OWN_ROOT) && $(PYTHON_EXE) $(OWN_ROOT)/scripts/drc_screen.py --config $(DRC_CONFIG) \
+	$(addprefix --define ,$(DRC_DEFINE)) --signoff $(SIGNOFF)
+DRC_PLANNER = $(PYTHON_EXE) $(OWN_ROOT)/scripts/drc_plan.py --grid $(DRC_GRID) --gds $(DRC_GDS)
+DRC_COVERAGE = $(PYTHON_EXE) $(OWN_ROOT)/scripts/drc_windows.py --grid $(DRC_GRID) --gds $(DRC_GDS) --all
 
-drc-draws:
-	@test -f $(OWN_ROOT)/$(DRC_BUILD)/final/arles_l2t.gds || { echo "drc-draws: $(DRC_BUILD)/final/arles_l2t.gds not found"; exit 1; }
-	@failed=0; for seed in $(DRC_SEEDS); do \
-	  dir=$(DRC_DIR)/seed_$$seed; mkdir -p $$dir; \
-	  (cd $(OWN_ROOT) && $(SIGNOFF) run $(DRC_CONFIG) --only drc --seed $$seed -D $(DRC_DEFINE) -j $(DRC_JOBS) \
-	    --out $$dir > $(DRC_DIR)/seed_$$seed.log 2>&1) || failed=1; \
-	  grep -E '^(PASS|FAIL)' $(DRC_DIR)/seed_$$seed.log | sed "s/^/  seed $$seed: /"; \
+.PHONY: drc-screen drc-screen-bad drc-plan drc-plan-bad drc-draws drc-coverage drc-coverage-bad
+.PHONY: drc-net-windows drc-net-windows-bad
+
+# A screened run is stopped as soon as its deck starts, when every window file has been written,
+# and the table keeps its windows alone. Seeds already in the table are not run again.
+drc-screen:
+	$(DRC_SCREEN) --gds $(DRC_GDS) --grid $(DRC_GRID) --seeds "$(DRC_SCREEN_SEEDS)" --parallel $(DRC_SCREEN_PARALLEL) \
+	  --jobs $(DRC_SCREEN_JOBS) --timeout $(DRC_SCREEN_TIMEOUT) --work $(DRC_SCREEN_DIR) --table $(DRC_TABLE)
+
+# a layout that the run cannot find, a run stopped before its deck and a grid of 38 x 20, whose
+# sample would be 152 windows, must each fail the screen
+DRC_SCREEN_FAULTS ?= missing_layout early_stop wrong_grid
+
+drc-screen-bad:
+	@failed=0; dir=$(DRC_DIR)/screen_bad; rm -rf $$dir; mkdir -p $$dir/empty; \
+	for fault in $(DRC_SCREEN_FAULTS); do \
+	  define="$(addprefix --define ,$(DRC_DEFINE))"; grid=$(DRC_GRID); timeout=$(DRC_SCREEN_TIMEOUT); \
+	  case $$fault in \
+	    missing_layout) define="$(foreach define,$(DRC_DEFINE),--define $(firstword $(subst =, ,$(define)))=$$dir/empty)" ;; \
+	    early_stop) timeout=20 ;; \
+	    wrong_grid) grid=38x20 ;; \
+	  esac; \
+	  if (cd $(OWN_ROOT) && $(PYTHON_EXE) $(OWN_ROOT)/scripts/drc_screen.py --config $(DRC_CONFIG) $$define --signoff $(SIGNOFF) \
+	       --gds $(DRC_GDS) --grid $$grid --seeds 1 --parallel 1 --jobs $(DRC_SCREEN_JOBS) --timeout $$timeout \
+	       --work $$dir/$$fault --table $$dir/$$fault.tsv) > $$dir/$$fault.log 2>&1; then echo "NOT CAUGHT $$fault"; failed=1; \
+	  else echo "caught $$fault"; grep -E '^seed' $$dir/$$fault.log | sed 's/^/    /'; fi; \
 	done; exit $$failed
 
-drc-coverage:
-	$(PYTHON_EXE) $(OWN_ROOT)/scripts/drc_windows.py --grid $(DRC_GRID) $(DRC_RUNS)
+drc-plan:
+	$(DRC_PLANNER) --table $(DRC_TABLE) --given "$(DRC_GIVEN)" --plan $(DRC_PLAN)
 
-# a draw with one window's file given twice must fail
+# the table without every row that holds its rarest window must leave that window out and fail,
+# and a row screened on another GDS must be refused
+drc-plan-bad:
+	@failed=0; dir=$(DRC_DIR)/plan_bad; rm -rf $$dir; mkdir -p $$dir; \
+	rare=$$(awk -F'\t' '!/^#/ { n = split($$5, cells, " "); for (i = 1; i <= n; i++) count[cells[i]]++ } \
+	  END { for (cell in count) if (best == "" || count[cell] < count[best]) best = cell; print best }' $(DRC_TABLE)); \
+	awk -F'\t' -v cell="$$rare" '/^#/ || index(" " $$5 " ", " " cell " ") == 0' $(DRC_TABLE) > $$dir/no_rare.tsv; \
+	awk -F'\t' 'BEGIN { OFS = "\t" } !/^#/ && !done { $$2 = sprintf("%064d", 0); done = 1 } { print }' $(DRC_TABLE) > $$dir/other_layout.tsv; \
+	for fault in no_rare other_layout; do \
+	  if cmp -s $(DRC_TABLE) $$dir/$$fault.tsv; then echo "$$fault: the table did not change"; failed=1; continue; fi; \
+	  if $(DRC_PLANNER) --table $$dir/$$fault.tsv --given "" --plan $$dir/$$fault.plan > $$dir/$$fault.log 2>&1; then \
+	    echo "NOT CAUGHT $$fault"; failed=1; \
+	  elif [ $$fault = no_rare ] && ! grep -Eq "no screened draw:.* $$rare( |$$)" $$dir/$$fault.log; then \
+	    echo "no_rare: failed without naming window $$rare"; tail -n 2 $$dir/$$fault.log; failed=1; \
+	  else echo "caught $$fault$$([ $$fault = no_rare ] && echo ", window $$rare left out")"; \
+	    tail -n 1 $$dir/$$fault.log | cut -c 1-160 | sed 's/^/    /'; fi; \
+	done; exit $$failed
+
+drc-draws:
+	@test -f $(DRC_GDS) || { echo "drc-draws: $(DRC_BUILD)/final/arles_l2t.gds not found"; exit 1; }
+	@mkdir -p $(DRC_DIR); \
+	$(MAKE) --no-print-directory -k -j $(DRC_PARALLEL) -f $(OWN_ROOT)/scripts/own_checks.mk DRC_SEEDS="$(DRC_SEEDS)" \
+	  $(addprefix drc-draw-,$(DRC_SEEDS)); status=$$?; \
+	for seed in $(DRC_SEEDS); do \
+	  grep -E '^(PASS|FAIL|ERROR) +drc ' $(DRC_DIR)/seed_$$seed.log | sed "s/^/  seed $$seed: /" || \
+	    echo "  seed $$seed: no verdict, see $(DRC_DIR)/seed_$$seed.log"; done; \
+	exit $$status
+
+# one draw; the default draw is the one that a run without a seed makes
+drc-draw-%:
+	@mkdir -p $(DRC_DIR)/seed_$*
+	@cd $(OWN_ROOT) && timeout $(DRC_TIMEOUT) $(SIGNOFF) run $(DRC_CONFIG) --only drc $(if $(filter default,$*),,--seed $*) \
+	  $(addprefix -D ,$(DRC_DEFINE)) -j $(DRC_JOBS) --out $(DRC_DIR)/seed_$* > $(DRC_DIR)/seed_$*.log 2>&1 && \
+	  grep -q '^PASS  drc ' $(DRC_DIR)/seed_$*.log
+
+drc-coverage:
+	$(DRC_COVERAGE) $(DRC_RUNS)
+
+# a draw with one window's file given twice, the draws without the last one, and a draw whose
+# report names another GDS must each fail
 drc-coverage-bad:
-	@first=$(firstword $(DRC_RUNS)); bad=$(DRC_DIR)/bad_repeat; rm -rf $$bad; mkdir -p $$bad/drc; \
-	cp $$first/report.json $$bad/; cp $$first/drc/window0.gds $$first/drc/window1.gds $$bad/drc/; \
-	cp $$first/drc/window0.gds $$bad/drc/window2.gds; \
-	if $(PYTHON_EXE) $(OWN_ROOT)/scripts/drc_windows.py --grid $(DRC_GRID) $$bad; then \
-	  echo "drc coverage passed a draw with a repeated window"; exit 1; \
-	else echo "drc coverage failed on a draw with a repeated window, as it must"; fi
+	@failed=0; dir=$(DRC_DIR)/coverage_bad; rm -rf $$dir; mkdir -p $$dir; \
+	first=$(firstword $(DRC_RUNS)); \
+	mkdir -p $$dir/repeat/drc; cp $$first/report.json $$dir/repeat/; \
+	cp $$first/drc/window0.gds $$first/drc/window1.gds $$dir/repeat/drc/; cp $$first/drc/window0.gds $$dir/repeat/drc/window2.gds; \
+	mkdir -p $$dir/other_layout; ln -s $$first/drc $$dir/other_layout/drc; \
+	$(PYTHON_EXE) -c 'import json, sys; report = json.load(open(sys.argv[1])); \
+	  report["inputs"] = {key: "0" * 64 if key.endswith(".gds") else value for key, value in report["inputs"].items()}; \
+	  json.dump(report, open(sys.argv[2], "w"))' $$first/report.json $$dir/other_layout/report.json || failed=1; \
+	for fault in repeat dropped other_layout; do \
+	  case $$fault in \
+	    repeat) runs="$$dir/repeat"; reason="two window files map to one window" ;; \
+	    dropped) runs="$(filter-out $(lastword $(DRC_RUNS)),$(DRC_RUNS))"; reason="^not covered, [0-9]+ windows" ;; \
+	    other_layout) runs="$(DRC_RUNS) $$dir/other_layout"; reason="other_layout +another layout" ;; \
+	  esac; \
+	  if $(DRC_COVERAGE) $$runs > $$dir/$$fault.log 2>&1; then echo "NOT CAUGHT $$fault"; failed=1; \
+	  elif ! grep -Eq "$$reason" $$dir/$$fault.log; then echo "$$fault: failed for another reason"; tail -n 3 $$dir/$$fault.log; failed=1; \
+	  else echo "caught $$fault"; grep -E "$$reason" $$dir/$$fault.log | cut -c 1-160 | sed 's/^/    /'; fi; \
+	done; exit $$failed
 
 # The windows that the wiring of an ECO's rerouted nets crosses, each with the finished draws that
 # checked it on the ECO layout. NET_FLAGS=--moved adds the nets whose wires the router moved.
