@@ -317,7 +317,9 @@ DRC_PLAN ?= $(DRC_DIR)/plan.txt
 DRC_SEEDS ?= $(if $(wildcard $(DRC_PLAN)),$(shell cat $(DRC_PLAN)),4 5 6 7)
 DRC_RUNS ?= $(OWN_ROOT)/$(DRC_BUILD)/signoff $(foreach seed,$(DRC_SEEDS),$(DRC_DIR)/seed_$(seed))
 DRC_JOBS ?= 4
-DRC_PARALLEL ?= $(words $(DRC_SEEDS))
+# draws side by side within a budget of cores
+DRC_CPUS ?= $(DRC_JOBS)
+DRC_PARALLEL ?= $(shell echo $$(( $(DRC_CPUS) / $(DRC_JOBS) > 0 ? $(DRC_CPUS) / $(DRC_JOBS) : 1 )))
 DRC_TIMEOUT ?= 10800
 DRC_GRID ?= 38x19
 # an ECO layout takes its own configuration: DRC_CONFIG=signoff/arles_l2t_eco.toml DRC_DEFINE=eco=$(DRC_BUILD)
@@ -392,17 +394,21 @@ drc-draws:
 	@mkdir -p $(DRC_DIR); \
 	$(MAKE) --no-print-directory -k -j $(DRC_PARALLEL) -f $(OWN_ROOT)/scripts/own_checks.mk DRC_SEEDS="$(DRC_SEEDS)" \
 	  $(addprefix drc-draw-,$(DRC_SEEDS)); status=$$?; \
-	for seed in $(DRC_SEEDS); do \
-	  grep -E '^(PASS|FAIL|ERROR) +drc ' $(DRC_DIR)/seed_$$seed.log | sed "s/^/  seed $$seed: /" || \
-	    echo "  seed $$seed: no verdict, see $(DRC_DIR)/seed_$$seed.log"; done; \
+	for seed in $(DRC_SEEDS); do log=$(DRC_DIR)/seed_$$seed.log; \
+	  if grep -sqE '^(PASS|FAIL|ERROR) +drc ' $$log; then grep -E '^(PASS|FAIL|ERROR) +drc ' $$log | sed "s/^/  seed $$seed: /"; \
+	  else echo "  seed $$seed: no verdict, see $$log"; fi; done; \
 	exit $$status
 
-# one draw; the default draw is the one that a run without a seed makes
+# One draw; the default draw is the one that a run without a seed makes. A draw that passed on the
+# same GDS is kept, so a long plan can be resumed, and its seed_N.done is deleted to run it again.
 drc-draw-%:
-	@mkdir -p $(DRC_DIR)/seed_$*
-	@cd $(OWN_ROOT) && timeout $(DRC_TIMEOUT) $(SIGNOFF) run $(DRC_CONFIG) --only drc $(if $(filter default,$*),,--seed $*) \
+	@sha=$$(sha256sum < $(DRC_GDS) | cut -d ' ' -f 1); done=$(DRC_DIR)/seed_$*.done; \
+	if [ -f $$done ] && [ "$$(cat $$done)" = $$sha ] && [ -f $(DRC_DIR)/seed_$*/report.json ]; then \
+	  echo "seed $*: passed before on this GDS, not run again"; exit 0; fi; \
+	rm -f $$done; mkdir -p $(DRC_DIR)/seed_$*; \
+	cd $(OWN_ROOT) && timeout $(DRC_TIMEOUT) $(SIGNOFF) run $(DRC_CONFIG) --only drc $(if $(filter default,$*),,--seed $*) \
 	  $(addprefix -D ,$(DRC_DEFINE)) -j $(DRC_JOBS) --out $(DRC_DIR)/seed_$* > $(DRC_DIR)/seed_$*.log 2>&1 && \
-	  grep -q '^PASS  drc ' $(DRC_DIR)/seed_$*.log
+	  grep -q '^PASS  drc ' $(DRC_DIR)/seed_$*.log && echo $$sha > $$done
 
 drc-coverage:
 	$(DRC_COVERAGE) $(DRC_RUNS)
