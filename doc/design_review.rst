@@ -10,7 +10,9 @@ a check of the spare cells, the timed core reset release and the macro clock tru
 had only the specification, the floorplan note and those changes. Rows R26 to R34 come from a check
 of the Release 1.2 change (group source addresses are not learned) and its metal-only ECO by a
 reader who had only the specification, the interface, the RTL change and the ECO's patch, edits and
-record. A cover marked open has no test or run yet.
+record. Rows R35 to R46 come from a check of the Release 1.3 respin by a reader who had only the
+specification, the floorplan note and the changes of Release 1.3, worked on a full layout of the
+candidate (run record "Release 1.3 respin review"). A cover marked open has no test or run yet.
 
 .. list-table::
    :header-rows: 1
@@ -421,6 +423,137 @@ record. A cover marked open has no test or run yet.
      - The specification says the drop is marked at issue and counted when it leaves the merge
        stage, and that the rate bound still holds.
      - Text only.
+   * - R35
+     - The respin places its pins again. On the candidate 336 of the 714 pins stand elsewhere than
+       in the Release 1.2 pin table, from the floorplan stage on: ``lookup_result_port[2]`` moves
+       from y = 40.14 to 147.56 um and the learn keys from y = 145 to 149 um down to 85 to 88 um.
+       The pin placer works from the netlist, and nothing feeds it the released pins, so the chip's
+       floorplan and routing to the block would change.
+     - high
+     - yes
+     - Place every pin from the Release 1.2 pin table at the floorplan stage and keep the pin placer
+       for none of them, or state the new pinout to the chip.
+     - The comparison of ``handoff-compare`` on the candidate's abstract fails (672 lines of outline
+       and pins, 675 of the pin table). Open: no flow change yet (run record "Release 1.3 respin
+       review", Pins).
+   * - R36
+     - A 100 um buffer distance leaves a register tree net over the slew limit. On the routed
+       candidate ``clknet_1_0_0_core_clk`` (one BUFx8, three buffer loads, 244 um of wire) has 76.4
+       ps at TT (94.6 ps at SS), and the south hub's net (BUFx24, four pair buffers, 213 um) 62.8
+       ps, against 60 ps. The north and east hubs reach 58.7 and 58.0 ps over 213 and 270 um.
+     - high
+     - yes
+     - Not fixed. The register tree needs a buffer distance that keeps its upper nets under the
+       limit (the 70 um of Release 1.2 did), and each hub branch a buffer part way along, or a
+       stronger hub for the south row.
+     - ``make clock-figures`` on the candidate's ECO stage fails in both modes on
+       ``clknet_1_0_0_core_clk``. Open.
+   * - R37
+     - The routed macro offset misses its aim. The clock tree stage sized the chain for 68.7 ps at
+       FF, and routing left 63.2 ps (``u_learn.u_pair0_low``), under the 65 ps aim. The earliest
+       flop is only 52.3 ps after the latest macro. The macros also spread over 26.7 ps at FF and
+       36.5 ps at SS (158.1 to 194.6 ps), and the earliest ones cost setup into the macros: the
+       worst macro input keeps 35.0 ps at SS, against 68.5 ps at the clock tree stage.
+     - medium
+     - yes
+     - The clock check holds the 50 ps floor only, which the layout meets, and the ECO stage keeps
+       10.1 ps of hold at FF. The route shift must be taken from a routed run of this tree, and the
+       pair buffers of the nearer macros can balance them against the learn pairs.
+     - ``check_clock.py`` on the candidate (passes at 50 ps) and ``make clock-figures`` (63.2 to
+       89.9 ps at FF, 96.9 to 127.5 ps at TT, 158.1 to 194.6 ps at SS, the same in shift).
+   * - R38
+     - The port figures given to the chip no longer hold. The learn inputs keep 80.3 ps of setup at
+       SS, against 124.5 ps in the integration notes, because the flavour recovery put the
+       ``learn_valid`` path onto RVT cells. The stream inputs keep 28.3 ps while their delay cells
+       take up to 145.7 ps at SS, and two HB1 cells stand between ``stream_in2_data[30]`` and its
+       port buffer, so the pin no longer sees the port buffer.
+     - medium
+     - yes
+     - Every input keeps its 10 ps hold share (9.4 to 12.8 ps beyond it at FF) and every budget is
+       met. The port table of the integration notes must be made again on the release layout, and
+       the flavour recovery should leave port paths alone.
+     - ``make port-slack`` on the candidate's ECO stage (passes).
+   * - R39
+     - The speed-up before the flavour recovery skips clock cells by name, not hold cells. Three of
+       its 26 swaps made hold cells faster (``hold22577`` and ``hold27465`` HB1xp67 from RVT to
+       SLVT, ``hold24625`` BUFx2 from RVT to LVT), undoing padding that the repair had put in, two
+       of them onto an SLVT delay cell that the dont-use list bars.
+     - low
+     - yes
+     - The clock filter itself holds: no setup path's points start on the clock network, and all 979
+       clock cells match a name or the clock gate master. Hold cells and port buffers should be
+       skipped as the recovery skips port buffers.
+     - ``master_changes.py``, ``clock_cells.tcl`` and ``path_points.tcl`` on the candidate, in the
+       build folder (run record "Release 1.3 respin review", Inputs and flavours). Open.
+   * - R40
+     - A metal-only ECO that uses a spare flop changes masks up to M7. In the flop trial on the
+       candidate the tap net lost the link's pin, so its whole wire (M1 to M7) was removed and
+       routed again on M1 to M3, and two nets that kept their wires gained branches through VIA34
+       and VIA45 from M4 and M5. The record passes (no other net moved), but 13 masks differ.
+     - high
+     - yes
+     - Not fixed. A net that loses a pin should keep the wire that still reaches its other pins and
+       lose only the branch to the pin, and a branch from kept wire should be limited to the ECO's
+       layers or the extra masks stated before the ECO is chosen.
+     - ``metal-eco-flop-trial`` on a copy of the candidate's ECO stage, then ``gds_masks.py`` with
+       the allowed masks of ``metal-eco-masks``: fails, M1 to M7 and V1 to V6 differ. Open.
+   * - R41
+     - A spare flop whose tap reaches its chain flop through a hold buffer stops the metal-only ECO.
+       The link that moves is then the buffer's input, and the slack report of the changed ends asks
+       for paths to that pin, which ends none (``hold27448/A`` for ``spare_bank3_2_dff``).
+     - medium
+     - yes
+     - Not fixed. The report should time the chain flop behind the buffer. Until then ``ECO_SPARES``
+       can leave out the one such spare on the candidate.
+     - ``metal-eco-flop-trial ECO_SPARES='spare_bank3_*'`` on the copy: the layout step stops in the
+       slack report after its timing. Open.
+   * - R42
+     - A threaded spare flop clocks from its nearest leaf, which need not be that of its chain
+       neighbours, and a metal-only ECO has no hold buffer but the spare BUFx4. Threaded on
+       placement parasitics, 14 of the 43 spare flops gave a link under 0 ps of hold at FF.
+     - low
+     - no
+     - On routed parasitics the trial's link kept 11.5 ps at FF (``spare_bank5_1_dff``), and the
+       forced bank 3 trial kept at least 10.1 ps, the stage's worst, so the estimate is pessimistic.
+       The ECO stage times the link of each ECO.
+     - The two trials above. Open for the other 41 spare flops.
+   * - R43
+     - The reset region could hold the synchronizer far from its sinks or crowd the register port.
+     - low
+     - no
+     - The region keeps both flops beside ``input1`` and every other logic cell out of its 50 um2.
+       The synchronized reset is synchronous, with 815 data ends up to 285 um away, 62.7 ps of setup
+       at SS and 91.8 ps of hold at FF. The register port's receive buffers stand up to 130 um from
+       their pins, which was not traced to the region.
+     - ``make reset-slack`` (passes, recovery 107.1 ps and removal 359.4 ps at SS) and
+       ``reset_fanout.tcl`` on the candidate.
+   * - R44
+     - A new register on ``reg_clk`` takes a spare flop that taps a ``core_clk`` chain, because the
+       register chain has no spare, and the patch step does not refuse it. The scan shift check
+       fails only after the layout is made.
+     - low
+     - yes
+     - Not fixed. The patch step should refuse a spare whose chain runs on another clock.
+     - Reading only. Open.
+   * - R45
+     - The layout under review is not built from the committed flow. Its sources add the speed-up
+       step, a third learn hub and other hub places, a route shift of -3 ps and a routing setup
+       margin of 20 ps, where the branch has none of the first two, -10 ps and 35 ps.
+     - medium
+     - yes
+     - The candidate's flow must be committed, with its run records, before its layout is released.
+     - A comparison of the candidate's ``flow/`` with commit 1b7f1d2 (run record "Release 1.3 respin
+       review", Layout and runs).
+   * - R46
+     - The held routing session does not read the router's own violation report. A violation left
+       there is caught only by the router's check after the splice, which runs in a hook and is
+       skipped when ``HOOK_DIR`` is not set.
+     - low
+     - yes
+     - The make include sets ``HOOK_DIR``, so the flow's runs check. The held session could fail on
+       its own report as well.
+     - Reading only. Both trials routed with 0 violations, and the record found no other net moved.
+       Open.
 
 The following were recomputed and not found faulty: the outline and region widths (374 by 187 um,
 105 um for each quadrant, and the learn engine only with its pairs stacked), the pin counts per
