@@ -10,7 +10,7 @@ a check of the spare cells, the timed core reset release and the macro clock tru
 had only the specification, the floorplan note and those changes. Rows R26 to R34 come from a check
 of the Release 1.2 change (group source addresses are not learned) and its metal-only ECO by a
 reader who had only the specification, the interface, the RTL change and the ECO's patch, edits and
-record. Rows R35 to R46 come from a check of the Release 1.3 respin by a reader who had only the
+record. Rows R35 to R47 come from a check of the Release 1.3 respin by a reader who had only the
 specification, the floorplan note and the changes of Release 1.3, worked on a full layout of the
 candidate (run record "Release 1.3 respin review"). A cover marked open has no test or run yet.
 
@@ -554,6 +554,17 @@ candidate (run record "Release 1.3 respin review"). A cover marked open has no t
        its own report as well.
      - Reading only. Both trials routed with 0 violations, and the record found no other net moved.
        Open.
+   * - R47
+     - A free spare flop has its clock and data pins tied but its scan enable on the enable tree and
+       its scan input on a chain net, so the shift could take it as a link, and an ECO that threads
+       every spare of a chain could unbalance the chains.
+     - low
+     - no
+     - A tied flop stays out of every chain, and each chain has two or three taps, so threading all
+       of them gives 487 to 489 flops.
+     - ``make scan-shift`` on the candidate's ECO netlist (passes, 16 chains and 15,632 bits, 43
+       spares tapped and none on a chain) and ``check_floorplan.py`` on its DEF (chains of 485 or
+       486 flops).
 
 The following were recomputed and not found faulty: the outline and region widths (374 by 187 um,
 105 um for each quadrant, and the learn engine only with its pairs stacked), the pin counts per

@@ -7,7 +7,7 @@ held routing for the metal-only ECO and a placement region for the core reset sy
 record is a reader's attempt to break that respin on a full layout of the candidate. The reader had
 the specification, the interface, the floorplan note, the changes since commit 41431c9 and their run
 records ("Clock and hold trace", "Held routing of the metal-only ECO", "Spare flip-flops on the scan
-chains", "Group source review cases"). The findings are rows R35 to R46 of the design review.
+chains", "Group source review cases"). The findings are rows R35 to R47 of the design review.
 
 Layout and runs
 ---------------
@@ -43,6 +43,7 @@ project's own targets were run from the worktree with ``OWN_THREADS`` of 2 to 4:
     make -f scripts/own_checks.mk clock-figures CLOCK_STAGE=.../gA/build/flow/eco OUT_DIR=build/clock_eco
     make -f scripts/own_checks.mk port-slack PORT_STAGE=.../gA/build/flow/eco OUT_DIR=build/port_eco
     make -f scripts/own_checks.mk reset-slack PORT_STAGE=.../gA/build/flow/eco OUT_DIR=build/reset_eco
+    make -f scripts/own_checks.mk scan-shift NETLIST=.../gA/build/flow/eco/arles_l2t.v
     python3 scripts/check_clock.py .../gA/build/flow/eco/reports/clock_arrivals.txt
     python3 scripts/check_spares.py --def .../gA/build/flow/eco/arles_l2t.def --record .../gA/build/flow/place/spares.tsv ...
     python3 scripts/check_floorplan.py --def .../gA/build/flow/eco/arles_l2t.def ...
@@ -271,7 +272,11 @@ Spares and the metal-only ECO
 -----------------------------
 
 ``check_spares.py`` passed (reach 26.3 um) and ``check_floorplan.py`` passed, with chains of 485 or
-486 flops and two or three spare taps each, and no tap on the ``reg_clk`` chain.
+486 flops and two or three spare taps each, and no tap on the ``reg_clk`` chain. ``make scan-shift``
+on the ECO stage's netlist passed with every free spare off its chain::
+
+    scan flip-flops 7407, on chains 7364, spares tapped 43, spares on chains 0
+    SCAN SHIFT PASS: 16 chains, 15632 bits checked
 
 The flop trial on the candidate took ``spare_bank5_1_dff``, clocked from ``clknet_leaf_144_core_clk``
 (4 sinks), and threaded chain link ``gen_bank[5].u_bank.gen_entry[0].entry[12]`` through it::
@@ -323,5 +328,4 @@ What was not checked
   stop on the router's check after the splice was not seen on this layout.
 - Branch commit 1b7f1d2 as built. Its settings differ from the candidate's as listed above, and no
   layout of it was made here.
-- The scan shift and four-state checks on the candidate's netlist, and the equivalence of either ECO
-  netlist.
+- The four-state check on the candidate's netlist, and the equivalence of either ECO netlist.
