@@ -67,7 +67,7 @@ $(SYNTH_OUT): $(FLOW_BUILD)/synth/inputs.sha
 	@grep -h "cells, .* registers" $(@D)/log.txt || true
 
 $(FLOW_BUILD)/floorplan/inputs.sha: $(SYNTH_OUT) $(SDC_FUNC) $(FLOW_SCRIPTS) $(FLOW_HOOKS) \
-		$(addprefix $(FLOW_DIR)/,floorplan.tcl macros.tcl keepout.tcl pins.tcl scan_swap.tcl pdn.tcl) FORCE
+		$(addprefix $(FLOW_DIR)/,floorplan.tcl macros.tcl keepout.tcl pins.tcl scan_swap.tcl pdn.tcl release_1_2/arles_l2t_abstract.lef) FORCE
 	$(call write_stamp,)
 
 $(FLOOR_OUT): $(FLOW_BUILD)/floorplan/inputs.sha

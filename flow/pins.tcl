@@ -39,4 +39,71 @@ foreach name $north_ports {
 
 # no pin in the monitor corridor, nor within a micron of it
 set corridor_span [list [expr {$keepout_center_x - $corridor_width / 2.0 - 1.0}] [expr {$keepout_center_x + $corridor_width / 2.0 + 1.0}]]
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -exclude bottom:[join $corridor_span -]
+
+# A respin keeps the released abstract: each pin goes where the reference abstract has it, on its
+# layer and at its size, and a port that the reference lacks, or the other way round, stops the
+# floorplan. Without a reference the pins are placed under the constraints above.
+proc reference_pins {path} {
+    set handle [open $path]
+    set lines [split [read $handle] \n]
+    close $handle
+    set pins [dict create]
+    set name {}
+    foreach line $lines {
+        if {[regexp {^  PIN (\S+)$} $line -> name]} {
+            set layer {}
+            set shapes {}
+            set supply 0
+        } elseif {$name eq {}} {
+            continue
+        } elseif {[regexp {^\s+USE (POWER|GROUND) ;} $line]} {
+            set supply 1
+        } elseif {[regexp {^\s+LAYER (\S+) ;} $line -> layer]} {
+        } elseif {[regexp {^\s+RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+) ;} $line -> x0 y0 x1 y1]} {
+            lappend shapes [list $layer $x0 $y0 $x1 $y1]
+        } elseif {$line eq "  END $name"} {
+            if {!$supply} {
+                if {[llength $shapes] != 1} { error "pin reference $path: $name has [llength $shapes] shapes" }
+                dict set pins $name [lindex $shapes 0]
+            }
+            set name {}
+        }
+    }
+    if {![dict size $pins]} { error "pin reference $path: no pins read" }
+    return $pins
+}
+if {$pin_reference ne {}} {
+    set reference [reference_pins $::env(FLOW_DIR)/$pin_reference]
+    set ports {}
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getSigType] ni {POWER GROUND}} { lappend ports [$bterm getName] }
+    }
+    foreach name $ports {
+        if {![dict exists $reference $name]} { error "pin reference: port $name is not in $pin_reference" }
+    }
+    foreach name [dict keys $reference] {
+        if {$name ni $ports} { error "pin reference: $name of $pin_reference is no port of the design" }
+    }
+    dict for {name shape} $reference {
+        lassign $shape layer x0 y0 x1 y1
+        place_pin -pin_name $name -layer $layer -location [list [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}]] \
+            -pin_size [list [expr {$x1 - $x0}] [expr {$y1 - $y0}]]
+    }
+    # every pin must stand exactly where the reference has it
+    set dbu [$block getDbUnitsPerMicron]
+    set moved 0
+    dict for {name shape} $reference {
+        lassign $shape layer x0 y0 x1 y1
+        set box [lindex [[lindex [[$block findBTerm $name] getBPins] 0] getBoxes] 0]
+        set got [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        set want [list $layer {*}[lmap value [list $x0 $y0 $x1 $y1] { expr {round($value * $dbu)} }]]
+        if {$got ne $want} {
+            if {$moved < 5} { puts "pin reference: $name at $got, reference $want" }
+            incr moved
+        }
+    }
+    if {$moved} { error "pin reference: $moved pins differ from $pin_reference" }
+    puts "pins: [dict size $reference] placed as in $pin_reference"
+} else {
+    place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -exclude bottom:[join $corridor_span -]
+}

@@ -71,6 +71,9 @@ set reset_sync_cells u_core_reset.*
 set reset_sync_region {10.0 5.0}
 
 # pins
+# Release 1.3 keeps the pins of Release 1.2's abstract (a generated copy, relative to flow/); with
+# this empty the pins are placed afresh under the spans below.
+set pin_reference release_1_2/arles_l2t_abstract.lef
 set pin_layer_horizontal M4
 set pin_layer_vertical M5
 set west_pin_span {40 150}
