@@ -223,10 +223,19 @@ foreach sink $eco_sinks {
     lassign [lindex $sink 0] kind name pin
     if {$kind ne "pin"} continue
     set end [sta_pin [iterm_of $name $pin]]
+    # a changed pin that ends no path, such as a hold buffer's input in front of a chain flop, is
+    # timed through to the ends behind it
     foreach corner $corners {
         set setup [lindex [find_timing_paths -to $end -path_delay max -scene $corner] 0]
         set hold [lindex [find_timing_paths -to $end -path_delay min -scene $corner] 0]
-        puts $file [format "%s/%s %s: setup %.1f ps from %s, hold %.1f ps from %s" $name $pin $corner \
+        set through ""
+        if {$setup eq "" || $hold eq ""} {
+            set setup [lindex [find_timing_paths -through $end -path_delay max -scene $corner] 0]
+            set hold [lindex [find_timing_paths -through $end -path_delay min -scene $corner] 0]
+            set through " (through, to [expr {$hold eq {} ? {no end} : [get_full_name [get_property $hold endpoint]]}])"
+        }
+        if {$setup eq "" || $hold eq ""} { error "metal ECO: no timed path through the changed pin $name/$pin" }
+        puts $file [format "%s/%s %s%s: setup %.1f ps from %s, hold %.1f ps from %s" $name $pin $corner $through \
             [get_property $setup slack] [get_full_name [get_property $setup startpoint]] \
             [get_property $hold slack] [get_full_name [get_property $hold startpoint]]]
     }
