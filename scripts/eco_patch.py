@@ -483,6 +483,58 @@ def chain_link(model, cells, net, spares, seen=None):
     return None
 
 
+def clock_port(model, cells, net):
+    """The port that clocks a net through buffers and clock gates, or None."""
+    seen = set()
+    while net not in seen:
+        seen.add(net)
+        driver = model.driver.get(net)
+        if not driver:
+            return None
+        name, pin = driver
+        if not name:
+            return pin
+        master, pins = model.netlist.instances[name]
+        cell = cells.get(master)
+        if cell is None:
+            return None
+        if cell.clock_gate and cell.clocks:
+            net = model.netlist.canonical(pins[sorted(cell.clocks)[0]])
+        elif is_buffer(cell):
+            net = model.netlist.canonical(pins[cell.inputs[0]])
+        else:
+            return None
+    return None
+
+
+def chain_clock(model, cells, tap, spares):
+    """The clock port of the chain that a spare flop taps: that of the chain flop in front of the tap,
+    or, at the head of a chain, of the first flop behind it."""
+    net = tap
+    seen = set()
+    while net not in seen:
+        seen.add(net)
+        driver = model.driver.get(net)
+        if not driver or not driver[0]:
+            break
+        master, pins = model.netlist.instances[driver[0]]
+        cell = cells.get(master)
+        if is_flop(cell):
+            return clock_port(model, cells, model.netlist.canonical(pins[sorted(cell.clocks)[0]]))
+        if cell is None or cell.sequential or len(cell.inputs) != 1:
+            break
+        net = model.netlist.canonical(pins[cell.inputs[0]])
+    link = chain_link(model, cells, tap, spares)
+    while link is not None and link[0] == "pin":
+        master, pins = model.netlist.instances[link[1]]
+        cell = cells[master]
+        if is_flop(cell):
+            return clock_port(model, cells, model.netlist.canonical(pins[sorted(cell.clocks)[0]]))
+        output = next(pin for pin in cell.outputs if pin in pins)
+        link = chain_link(model, cells, model.netlist.canonical(pins[output]), spares)
+    return None
+
+
 def clock_leaves(model, port):
     """Nets that the clock port reaches through buffers alone and that clock flip-flops or clock gates
     and nothing else, at least one flip-flop, with each one's driver and sinks."""
@@ -834,13 +886,25 @@ def main():
         master, pins = new.netlist.instances[name]
         cell = cells[master]
         output = next(pin for pin in cell.outputs if pin in pins)
+        # A spare scan flop shifts with the chain that it taps, so it serves only a register of that
+        # chain's clock.
         choices = []
+        other_clock = []
         for spare in free_flops:
-            spare_cell = cells[layout.netlist.instances[spare][0]]
-            if spare not in register_spares.values() and works_as(spare_cell, cell, output):
-                choices.append(spare)
+            spare_master, spare_pins = layout.netlist.instances[spare]
+            spare_cell = cells[spare_master]
+            if spare in register_spares.values() or not works_as(spare_cell, cell, output):
+                continue
+            if "SI" in spare_pins:
+                chain = chain_clock(layout, cells, layout.netlist.canonical(spare_pins["SI"]), args.spares)
+                if chain != new.netlist.canonical(register_clocks[name]):
+                    other_clock.append((spare, chain))
+                    continue
+            choices.append(spare)
         if not choices:
-            raise SystemExit("no free spare flip-flop works as %s (%s)" % (name, master))
+            raise SystemExit("no free spare flip-flop works as %s (%s) on a chain of its clock %s%s"
+                             % (name, master, register_clocks[name],
+                                ", %d tap chains of another clock" % len(other_clock) if other_clock else ""))
         spare = min(choices, key=lambda item: (abs(places[item][1] - centre[0]) + abs(places[item][2] - centre[1]), item))
         register_spares[name] = spare
         spare_x, spare_y = places[spare][1:]

@@ -7,7 +7,7 @@ ROOT = Path(__file__).resolve().parents[1]
 sys.path.insert(0, str(ROOT / "scripts"))
 
 from eco_netlist import Cell, Model, read_netlist  # noqa: E402
-from eco_patch import chain_link, works_as  # noqa: E402
+from eco_patch import chain_clock, chain_link, works_as  # noqa: E402
 
 
 def cell(name, inputs, outputs, clocks=(), next_state=None):
@@ -78,6 +78,45 @@ class ChainThread(unittest.TestCase):
 
     def test_other_output(self):
         self.assertFalse(works_as(CELLS["SDF"], CELLS["DFF_Q"], "Q"))
+
+
+def gate_cell():
+    made = cell("ICG", ["CLK", "ENA"], {"GCLK": "CLK * ENA"}, clocks=["CLK"], next_state="ENA")
+    made.clock_gate = True
+    return made
+
+
+# two chains: one on clk behind a clock gate, one on clk2; a spare taps each
+TWO_CLOCKS = """
+module top (clk, clk2, en, scan_en, scan_in, scan_in2, d);
+  input clk, clk2, en, scan_en, scan_in, scan_in2, d;
+  wire gclk, p_q, q_q, r_q, low;
+  ICG gate (.CLK(clk), .ENA(en), .GCLK(gclk));
+  SDF p (.CLK(gclk), .D(d), .SE(scan_en), .SI(scan_in), .QN(p_q));
+  SDF q (.CLK(gclk), .D(d), .SE(scan_en), .SI(p_q), .QN(q_q));
+  SDF r (.CLK(clk2), .D(d), .SE(scan_en), .SI(scan_in2), .QN(r_q));
+  SDF spare_gated (.CLK(low), .D(low), .SE(scan_en), .SI(p_q));
+  SDF spare_other (.CLK(low), .D(low), .SE(scan_en), .SI(r_q));
+  SDF spare_head (.CLK(low), .D(low), .SE(scan_en), .SI(scan_in2));
+endmodule
+"""
+
+
+class ChainClock(unittest.TestCase):
+    def setUp(self):
+        self.cells = dict(CELLS, ICG=gate_cell())
+        with tempfile.NamedTemporaryFile("w", suffix=".v", delete=False) as handle:
+            handle.write(TWO_CLOCKS)
+        self.model = Model(read_netlist(handle.name), self.cells, {})
+
+    def test_chain_behind_a_clock_gate(self):
+        self.assertEqual(chain_clock(self.model, self.cells, "p_q", "spare_*"), "clk")
+
+    def test_chain_of_the_other_clock(self):
+        self.assertEqual(chain_clock(self.model, self.cells, "r_q", "spare_*"), "clk2")
+
+    def test_tap_at_the_head_of_a_chain(self):
+        self.assertEqual(chain_clock(self.model, self.cells, "scan_in2", "spare_*"), "clk2")
 
 
 if __name__ == "__main__":
