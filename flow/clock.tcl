@@ -182,8 +182,10 @@ proc split_macro_clock {pin_name root_net buffer_master trunk_master trunk_point
     detailed_placement
 
     # the trunk's nets at double width and spacing
-    create_ndr -name $trunk_rule -spacing *2 -width *2
-    foreach name $trunk { assign_ndr -ndr $trunk_rule -net $name }
+    if {$trunk_rule ne "none"} {
+        create_ndr -name $trunk_rule -spacing *2 -width *2
+        foreach name $trunk { assign_ndr -ndr $trunk_rule -net $name }
+    }
     return [$net getName]
 }
 
@@ -207,8 +209,10 @@ proc clock_buffer {block master_name name net_name input_net x y} {
 # a whole buffer still fits in what the offset lacks, and then buffers of the chain are swapped one
 # at a time to the slower flavour, a step of about 2 ps, until the flops' mean arrives the given offset
 # after the latest macro clock pin. The register tree is not rebuilt, so each step moves every flop
-# by the same amount.
-proc delay_register_tree {root_net macro_buffer buffer_master slow_master corner offset} {
+# by the same amount. On a routed layout (parasitics keep) the chain that stands is extended, with
+# the extracted parasitics of the other nets kept, and the new buffers' nets, a few microns at the
+# clock port, taken as ideal.
+proc delay_register_tree {root_net macro_buffer buffer_master slow_master corner offset {parasitics placement}} {
     set block [ord::get_db_block]
     set master [[ord::get_db] findMaster $buffer_master]
     set slow [[ord::get_db] findMaster $slow_master]
@@ -217,20 +221,26 @@ proc delay_register_tree {root_net macro_buffer buffer_master slow_master corner
     set x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
     set y [[$block getCoreArea] yMin]
     set chain {}
-    set swapped 0
+    foreach inst [$block getInsts] {
+        if {[regexp {^register_clock_delay_(\d+)$} [$inst getName] -> index]} { lappend chain [list $index $inst] }
+    }
+    set chain [lmap item [lsort -integer -decreasing -index 0 $chain] { lindex $item 1 }]
+    set swapped [llength [lmap inst $chain { expr {[[$inst getMaster] getName] eq $slow_master ? $inst : [continue]} }]]
+    set standing [llength $chain]
     set step 0.0
     for {set pass 0} {$pass < 40} {incr pass} {
-        estimate_parasitics -placement
+        if {$parasitics eq "placement"} { estimate_parasitics -placement }
         set latest [tcl::mathfunc::max {*}[lmap inst [macro_instances] {
             clock_arrival [sta_pin [$inst findITerm $::macro_clock_pin]] $corner
         }]]
         set mean [mean_register_arrival $root_net $corner]
         puts [format "macro clock: %d delay buffers, %d slow, flops' mean %.1f ps, latest macro %.1f ps at the %s corner" \
             [llength $chain] $swapped $mean $latest $corner]
-        if {[llength $chain] == 0} {
+        if {$pass == 0} {
             set first_mean $mean
-        } elseif {$swapped == 0} {
-            set step [expr {($mean - $first_mean) / [llength $chain]}]
+            set first_swapped $swapped
+        } elseif {$swapped == $first_swapped && [llength $chain] > $standing} {
+            set step [expr {($mean - $first_mean) / ([llength $chain] - $standing)}]
         }
         set short [expr {$offset - ($mean - $latest)}]
         if {$short <= 0} break
@@ -238,12 +248,15 @@ proc delay_register_tree {root_net macro_buffer buffer_master slow_master corner
         # whole buffers first, then the slower flavour, then one more buffer
         set added [expr {$step > 0 ? int(floor($short / $step)) : 1}]
         if {$added == 0 && $swapped < [llength $chain]} {
-            [lindex $chain $swapped] swapMaster $slow
+            foreach inst $chain {
+                if {[[$inst getMaster] getName] ne $slow_master} { $inst swapMaster $slow; break }
+            }
             incr swapped
             continue
         }
         for {set count [expr {max(1, $added)}]} {$count > 0} {incr count -1} {
-            set index [llength $chain]
+            set index 0
+            while {[$block findInst register_clock_delay_$index] ne "NULL"} { incr index }
             set buffer [odb::dbInst_create $block $master register_clock_delay_$index]
             set net [odb::dbNet_create $block register_clock_delay_${index}_out]
             $net setSigType CLOCK
@@ -362,7 +375,7 @@ proc build_macro_tree {trunk_net hubs pair_reach hub_master buffer_master rule} 
         set net [clock_buffer $block $hub_master macro_clock_hub_$name macro_clock_hub_${name}_out \
             [dict get $hub_nets $parent] [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]]
         dict set hub_nets $name $net
-        assign_ndr -ndr $rule -net [$net getName]
+        if {$rule ne "none"} { assign_ndr -ndr $rule -net [$net getName] }
         lappend parents $parent
     }
     set last_hubs {}
@@ -430,4 +443,95 @@ proc build_macro_tree {trunk_net hubs pair_reach hub_master buffer_master rule} 
     global_connect
     detailed_placement
     return $index
+}
+
+# least and greatest of a dict's values, and the key of one of them
+proc clock_spread {arrival} {
+    set values [dict values $arrival]
+    list [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]
+}
+
+proc clock_extreme {arrival which} {
+    set best ""
+    dict for {name value} $arrival {
+        if {$best eq "" || ($which eq "max" ? $value > $bestv : $value < $bestv)} {
+            set best $name
+            set bestv $value
+        }
+    }
+    return $best
+}
+
+# Routing spreads the flops' clock arrivals beyond what the tree builder balanced. The cells that
+# drive the flops' clock pins (leaf buffers and clock gates) are then trimmed by flavour, which keeps
+# their footprint and wiring: the driver of the latest flop takes the next faster flavour and that
+# of the earliest the next slower one, each kept only if the spread at the given corner shrinks and
+# setup keeps its floor (or what it had, if less): an early flop slowed is a later launch.
+# Each step moves that driver's flops together, by a few picoseconds.
+proc trim_clock_skew {clock corner target rounds} {
+    set block [ord::get_db_block]
+    set setup_floor [expr {min([sta::worst_slack -max], $::clock_skew_trim_setup)}]
+    set db [ord::get_db]
+    set arrival [dict create]
+    set drivers [dict create]
+    set sinks [dict create]
+    foreach pin [register_clock_pins $clock] {
+        set name [get_full_name $pin]
+        set value [clock_arrival $pin $corner]
+        if {$value eq ""} continue
+        dict set arrival $name $value
+        set inst [$block findInst [string map {\\ {}} [file dirname $name]]]
+        set net [[$inst findITerm [file tail $name]] getNet]
+        set driver [[$net getFirstOutput] getInst]
+        dict set drivers $name $driver
+        dict lappend sinks [$driver getName] $pin
+    }
+    set flavours {R L SL}
+    lassign [clock_spread $arrival] low high
+    set first [expr {$high - $low}]
+    set tried [dict create]
+    set kept 0
+    for {set round 0} {$round < $rounds && $high - $low > $target} {incr round} {
+        set moved 0
+        foreach {which step} {max 1 min -1} {
+            set name [clock_extreme $arrival $which]
+            set driver [dict get $drivers $name]
+            if {[dict exists $tried [$driver getName]]} continue
+            set master [$driver getMaster]
+            if {![regexp {^(.*_ASAP7_75t_)(R|L|SL)$} [$master getName] -> stem flavour]} {
+                dict set tried [$driver getName] 1
+                continue
+            }
+            set index [expr {[lsearch $flavours $flavour] + $step}]
+            if {$index < 0 || $index >= [llength $flavours]} {
+                dict set tried [$driver getName] 1
+                continue
+            }
+            set other [$db findMaster $stem[lindex $flavours $index]]
+            if {$other eq "NULL"} {
+                dict set tried [$driver getName] 1
+                continue
+            }
+            set before $arrival
+            $driver swapMaster $other
+            foreach pin [dict get $sinks [$driver getName]] {
+                dict set arrival [get_full_name $pin] [clock_arrival $pin $corner]
+            }
+            lassign [clock_spread $arrival] new_low new_high
+            if {$new_high - $new_low < $high - $low && [sta::worst_slack -max] >= $setup_floor} {
+                set low $new_low
+                set high $new_high
+                incr kept
+                incr moved
+            } else {
+                $driver swapMaster $master
+                set arrival $before
+                dict set tried [$driver getName] 1
+            }
+        }
+        if {!$moved && [dict exists $tried [[dict get $drivers [clock_extreme $arrival max]] getName]] \
+                && [dict exists $tried [[dict get $drivers [clock_extreme $arrival min]] getName]]} break
+    }
+    puts [format "clock skew trim at %s: %d flavour steps, spread %.1f to %.1f ps" $corner $kept $first [expr {$high - $low}]]
+    return $kept
 }

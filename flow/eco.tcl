@@ -18,6 +18,8 @@ source $::env(FLOW_DIR)/repair.tcl
 # than the 6 ps that the block keeps for flat timing at the chip.
 set eco_hold_margin 10
 set eco_hold_floor 8
+# setup slack that hold repair keeps where it can, in ps
+set eco_setup_floor 30
 
 load_stage $::env(ROUTE_DIR)/$design_top.odb
 set_layer_values
@@ -26,8 +28,10 @@ foreach corner $corners { read_spef -corner $corner $::env(ROUTE_DIR)/$design_to
 # the port delays count from the routed clock's mean arrival, so they are read after the parasitics
 set ::clock_tree_built 1
 # Hold repair on the routed database, with the repair's own defaults unless a hook gives more.
+# It keeps the setup slack that the flavour choice left where it can: a hold cell on a path that
+# also limits setup took 1 ps under the functional mode's floor in a trial.
 proc eco_hold_repair {margin} {
-    repair_timing -hold -hold_margin $margin
+    repair_timing -hold -hold_margin $margin -setup_margin $::eco_setup_floor
 }
 file mkdir $::env(STAGE_DIR)/reports
 run_hook eco_start
@@ -62,10 +66,6 @@ foreach inst [$block getInsts] {
 }
 puts "ECO: $fillers fillers and decaps taken out"
 
-# The flavours are chosen by slack now that the clock and the wires are final. A slower cell only
-# delays data, so hold can only gain.
-read_mode [dict get $modes func]
-foreach {from to least} $vt_recovery { swap_flavour $from $to $least $vt_setup_floor }
 # Every cell that stands now is locked, so that legalisation moves only the new buffers.
 set old_locations [dict create]
 foreach inst [$block getInsts] {
@@ -82,6 +82,25 @@ set old_nets [dict create]
 foreach net [$block getNets] { dict set old_nets [$net getName] [net_pins $net] }
 
 global_route -start_incremental
+# The delay at the register tree's root was sized on the clock tree stage's estimate. Here what
+# routing left short of the offset is made good on the extracted layout, ahead of the flavour steps
+# and hold repair, by the same steps, and the flops' clock spread is trimmed.
+if {$macro_clock_branch eq "root"} {
+    read_mode [dict get $modes func]
+    set chain [delay_register_tree core_clk macro_clock_root_buffer $macro_clock_delay_buffer \
+        $macro_clock_delay_slow_buffer fast $macro_clock_fast_offset keep]
+    puts "ECO: register tree delay chain of $chain buffers"
+}
+trim_clock_skew core_clk slow $clock_skew_trim $clock_skew_trim_rounds
+# The flavours are chosen by slack now that the clock and the wires are final (the cells are locked, and a swap keeps the footprint): faster ones on the
+# paths under the setup target, then slower ones wherever the slack allows. The hold repair below
+# mends what the faster cells take from hold.
+read_mode [dict get $modes func]
+speed_paths $vt_setup_target 10
+foreach {from to least} $vt_recovery { swap_flavour $from $to $least $vt_setup_target }
+# Hold buffers laid while the paths were of faster flavours, and now with room to spare, go first.
+set hold_removed [remove_spare_hold_buffers $corners $hold_recovery_room $hold_recovery_rounds]
+puts "ECO: $hold_removed hold buffers taken out"
 set before_cells [instance_names]
 foreach {mode sdc} $modes {
     read_mode $sdc

@@ -93,3 +93,114 @@ proc swap_flavour {from to least floor} {
     puts [format "flavour %s to %s: %d cells over %.0f ps of slack, %d kept, setup slack %.1f to %.1f ps" \
         $from $to $first $least [dict size $swapped] $before [sta::worst_slack -max]]
 }
+
+# Cells on the paths under the setup target move to the next faster flavour, a round at a time,
+# until no such path is left or no cell on them has a faster flavour. Flops, clock cells and hold
+# cells keep theirs: a faster hold cell gives back the hold that it was laid for, and the delay
+# cells' faster flavours are barred.
+proc speed_paths {target rounds} {
+    set db [ord::get_db]
+    set block [ord::get_db_block]
+    set faster {R L L SL}
+    set before [sta::worst_slack -max]
+    set count 0
+    for {set round 0} {$round < $rounds} {incr round} {
+        set paths [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max $target]
+        if {![llength $paths]} break
+        set changed 0
+        foreach path $paths {
+            # a clock gate that ends the path takes a faster flavour too: its enable's setup time
+            # falls with it (by 13 ps at SS from LVT to SLVT on a stream slot's gate in a trial)
+            set end [$block findInst [get_full_name [get_property [get_property $path endpoint] instance]]]
+            if {$end ne "NULL" && [regexp {^(ICG.*_ASAP7_75t_)(R|L)$} [[$end getMaster] getName] -> stem flavour]} {
+                set quicker [$db findMaster $stem[dict get $faster $flavour]]
+                if {$quicker ne "NULL"} {
+                    $end swapMaster $quicker
+                    incr changed
+                }
+            }
+            foreach point [get_property $path points] {
+                set inst [$block findInst [get_full_name [get_property [get_property $point pin] instance]]]
+                if {$inst eq "NULL"} continue
+                set master [$inst getMaster]
+                if {[$master isSequential] || [$master isBlock]} continue
+                set cell [$master getName]
+                if {[regexp {^(ICG|TAP|FILL|DECAP|HB)} $cell] || [regexp {^(clkbuf|macro_clock|register_clock|spare_|hold)} [$inst getName]]} continue
+                if {![regexp {_ASAP7_75t_(R|L)$} $cell -> flavour]} continue
+                set quicker [$db findMaster [regsub "_$flavour\$" $cell _[dict get $faster $flavour]]]
+                if {$quicker eq "NULL"} continue
+                $inst swapMaster $quicker
+                incr changed
+            }
+        }
+        incr count $changed
+        if {!$changed} break
+    }
+    puts [format "flavour speed-up: %d swaps on paths under %.0f ps, setup slack %.1f to %.1f ps" \
+        $count $target $before [sta::worst_slack -max]]
+}
+
+# Hold buffers that the flavour recovery left with room to spare: for each, the least hold slack
+# that its paths would keep without it, over both sign-off modes and both corners, its own delay on
+# its worst path taken off. A buffer on no timed path keeps no entry.
+proc hold_buffer_room {corners} {
+    set block [ord::get_db_block]
+    set names {}
+    foreach inst [$block getInsts] {
+        if {[regexp {^hold\d+$} [$inst getName]]} { lappend names [$inst getName] }
+    }
+    set room [dict create]
+    foreach {mode sdc} $::modes {
+        read_mode $sdc
+        foreach corner $corners {
+            foreach name $names {
+                set paths [find_timing_paths -through [get_pins $name/A] -path_delay min -corner $corner \
+                    -group_path_count 1 -endpoint_path_count 1]
+                if {![llength $paths]} continue
+                set path [lindex $paths 0]
+                set in {}
+                set out {}
+                foreach point [get_property $path points] {
+                    set pin [get_full_name [get_property $point pin]]
+                    if {$pin eq "$name/A"} { set in [get_property $point arrival] }
+                    if {$pin eq "$name/Y"} { set out [get_property $point arrival] }
+                }
+                if {$in eq {} || $out eq {}} continue
+                set left [expr {[get_property $path slack] - ($out - $in)}]
+                if {![dict exists $room $name] || $left < [dict get $room $name]} { dict set room $name $left }
+            }
+        }
+    }
+    read_mode [dict get $::modes func]
+    return $room
+}
+
+# Hold buffers whose paths keep the given hold slack without them are taken out, the roomiest
+# first and never two that drive one another in one round, since each was judged with the other in
+# place. The hold repair that follows mends any end that the removals take under its margin.
+proc remove_spare_hold_buffers {corners least rounds} {
+    set block [ord::get_db_block]
+    set total 0
+    for {set round 0} {$round < $rounds} {incr round} {
+        set room [hold_buffer_room $corners]
+        set chosen [dict create]
+        foreach {name left} [lsort -stride 2 -index 1 -real -decreasing $room] {
+            if {$left < $least} break
+            set inst [$block findInst $name]
+            set near {}
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+                foreach other [$net getITerms] { lappend near [[$other getInst] getName] }
+            }
+            if {[llength [lmap other $near { if {[dict exists $chosen $other]} { set other } else continue }]]} continue
+            dict set chosen $name $left
+        }
+        if {![dict size $chosen]} break
+        remove_buffers {*}[dict keys $chosen]
+        incr total [dict size $chosen]
+        puts [format "hold buffers taken out, round %d: %d with at least %.0f ps of hold to spare" \
+            [expr {$round + 1}] [dict size $chosen] $least]
+    }
+    return $total
+}

@@ -65,7 +65,7 @@ set corridor_layers {M5}
 # the monitor takes its supply from the block's M6 straps over the square
 set monitor_supply_layer M6
 
-# reset synchronizer region at its pin, width and height (um)
+# reset synchronizer region at its pin, width and height (um); an empty region places it freely
 set reset_sync_port core_rst_n
 set reset_sync_cells u_core_reset.*
 set reset_sync_region {10.0 5.0}
@@ -176,11 +176,23 @@ set spare_clusters {
 set setup_margin 80
 
 # clock tree
-set clock_root_buffer BUFx12_ASAP7_75t_L
-set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+# The register tree's upper levels take a BUFx16f: with BUFx12 at most, one BUFx8 drove 244 um to
+# three buffers and reached 76 ps of slew at TT once routed.
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set clock_max_skew 25
 set clock_max_slew 60
-set clock_tree_ndr full
+# Routing spreads the flops' arrivals from about 20 to 35 ps at SS. On the extracted layout the
+# cells that drive the flops' clock pins are trimmed by flavour to this spread at SS (sign-off's
+# limit is 25 ps), in at most so many steps, each kept only where the functional mode's setup keeps
+# the given slack or what it had.
+set clock_skew_trim 18
+set clock_skew_trim_rounds 200
+set clock_skew_trim_setup 30
+# No non-default rule on clock nets: the router drew every wire of a wide rule at the least width
+# (TAPER), so the rule only made the estimates faster than the routed nets (the macros' offset fell
+# by 18 ps at FF from the tree stage to the routed layout with it, and rises by about 8 ps without).
+set clock_tree_ndr none
 # The register tree's root buffer once drove ten branches over 210 um of the mid-channel with 107 ps
 # of slew at the typical corner, against sign-off's 60 ps at clock pins, and buffers at most 70 um
 # apart split those wires. That limit cost two levels and about 65 ps of insertion at SS. Since the
@@ -196,8 +208,7 @@ set macro_clock_buffer_delay 50
 set macro_clock_wire_delay 0.15
 # The root branch gives the macros their own tree from the clock port and delays the register tree
 # until the flops arrive 65 ps after the latest macro at the fast corner, 15 ps over the macros' 50 ps
-# of hold. Routing the planned macro tree took 11 ps from the clock tree stage's estimate of the
-# offset (64.5 to 53.5 ps at the fast corner), so the chain is sized there for 10 ps more.
+# of hold.
 # BUFx4f steps by about 9 ps at the fast corner and its slower flavour by about 2 ps more. The leaf
 # branch (leaf) hangs the macros on the register tree as above.
 set macro_clock_branch root
@@ -205,20 +216,27 @@ set macro_clock_root_buffer BUFx16f_ASAP7_75t_L
 # The trunk runs north from the clock port on the spine, east of the monitor keep-out, to the
 # mid-channel at the macros' middle, about 95 um from either row. Without it the root buffer drove
 # some 440 um of wire to three far buffers, with 159 ps of slew at the slow corner.
-set macro_clock_trunk_buffer BUFx16f_ASAP7_75t_L
+set macro_clock_trunk_buffer BUFx24_ASAP7_75t_L
 set macro_clock_trunk_points {168.0 94.0}
-set macro_clock_trunk_rule clock_trunk
+set macro_clock_trunk_rule none
 # The macro tree is planned rather than left to the tree builder, whose tree took seven buffers to the
-# far macros and made the flops wait for them. From the trunk's end a hub on the spine at each row
-# drives a buffer beside each pair of clock pins (a bank pair's pins face each other across its
-# channel), and a hub in the learn engine's mid-channel does the same for its macros from a second
-# trunk buffer beside the first, so that no trunk net carries all three branches. Every macro is
-# four buffers from the port, and no long wire carries a macro pin's load.
+# far macros and made the flops wait for them. From the trunk's end a buffer on the spine towards
+# each row drives that row's hub, and the hub a buffer beside each pair of clock pins (a bank pair's
+# pins face each other across its channel). The learn engine's macros hang on a chain of hubs along
+# the mid-channel from a second buffer beside the trunk's, so that no net carries all three branches.
+# Every macro is five buffers from the port, so the rows arrive with the learn engine (7.6 ps apart
+# at FF in a trial, against 27 with the rows a buffer nearer): an early macro only shortens the
+# setup of its inputs. No branch of a net runs much over 100 um, and every hub net stays under 60 ps
+# at TT: the row hubs stand midway along their rows, and the learn hub in the channel at x = 308 um
+# between its pairs' halves.
 set macro_clock_hubs {
-    north 168.0 183.0 trunk
-    south 168.0 5.0 trunk
+    north_trunk 160.0 140.0 trunk
+    south_trunk 160.0 48.0 trunk
+    north 152.0 183.0 north_trunk
+    south 155.0 5.0 south_trunk
     east_trunk 170.0 94.0 root
-    east 320.0 94.0 east_trunk
+    east_middle 245.0 94.0 east_trunk
+    east 308.0 94.0 east_middle
 }
 set macro_clock_pair_reach 25.0
 set macro_clock_hub_buffer BUFx24_ASAP7_75t_L
@@ -226,7 +244,9 @@ set macro_clock_tree_buffer BUFx16f_ASAP7_75t_L
 set macro_clock_delay_buffer BUFx4f_ASAP7_75t_L
 set macro_clock_delay_slow_buffer BUFx4f_ASAP7_75t_R
 set macro_clock_fast_offset 65
-set macro_clock_route_shift -10
+# The chain is sized at the clock tree stage for the aim less 6 ps, which routing has added in trials
+# of this tree without wide rules; the routed ECO stage adds what is still short.
+set macro_clock_route_shift 6
 
 # repair after the tree
 set hold_margin 10
@@ -234,9 +254,14 @@ set hold_margin 10
 # One of them stands in for two or three buffers on the input paths, whose hold needs 60 ps at FF.
 set hold_delay_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 
-# flavour recovery on the routed layout: from, to, and the setup slack that a cell's outputs must keep
-set vt_recovery {SL L 40 L R 80}
-set vt_setup_floor 30
+# flavours on the routed layout: the setup slack that every path is brought to where faster cells
+# allow, then for each recovery step the flavours and the slack that a cell's outputs must keep
+set vt_setup_target 40
+set vt_recovery {SL L 50 L R 90}
+# Hold buffers laid at the clock tree stage, while repair had made paths SLVT, are taken out on the
+# routed layout where their paths keep this much hold (ps) without them, in rounds.
+set hold_recovery_room 15
+set hold_recovery_rounds 3
 
 # routing
 set route_setup_margin 35
