@@ -535,3 +535,31 @@ proc trim_clock_skew {clock corner target rounds} {
     puts [format "clock skew trim at %s: %d flavour steps, spread %.1f to %.1f ps" $corner $kept $first [expr {$high - $low}]]
     return $kept
 }
+
+# A clock buffer whose net reaches a load with more than the given slew (ps, at the slowest corner
+# loaded) takes the next size of its kind, in the same flavour. A net that one buffer drives to every
+# flop moves them all alike; the skew trim of the routed layout takes up any other.
+proc size_clock_drivers {limit sizes} {
+    set db [ord::get_db]
+    set resized {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        set output [$net getFirstOutput]
+        if {$output eq "NULL"} continue
+        set driver [$output getInst]
+        if {![regexp {^(BUFx[0-9a-z]+)_ASAP7_75t_(R|L|SL)$} [[$driver getMaster] getName] -> size flavour]} continue
+        set index [lsearch $sizes $size]
+        if {$index < 0 || $index == [llength $sizes] - 1} continue
+        set worst 0.0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set slew [get_property [sta_pin $iterm] slew_max]
+            if {[string is double -strict $slew] && abs($slew) < 1e20 && $slew > $worst} { set worst $slew }
+        }
+        if {$worst <= $limit} continue
+        $driver swapMaster [$db findMaster [lindex $sizes [expr {$index + 1}]]_ASAP7_75t_$flavour]
+        lappend resized [format "%s (%s, %.1f ps)" [$driver getName] [$net getName] $worst]
+    }
+    puts "clock drivers sized up: [llength $resized] [join $resized {, }]"
+    return [llength $resized]
+}

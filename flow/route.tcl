@@ -21,6 +21,9 @@ estimate_parasitics -global_routing
 # on the routed clock wires, which arrive about 20 ps later than placed ones, or input paths that
 # repair passes miss setup after extraction.
 read_mode $::env(SDC_FILE)
+# Clock nets are first judged on their global routes: a buffer whose net reaches a load over the
+# limit at SS takes the next size.
+size_clock_drivers $clock_net_slew_sizing $clock_driver_sizes
 report_corner_slack "global route"
 repair_modes "global route" $route_setup_margin $hold_margin
 detailed_placement

@@ -193,11 +193,17 @@ set clock_skew_trim_setup 30
 # (TAPER), so the rule only made the estimates faster than the routed nets (the macros' offset fell
 # by 18 ps at FF from the tree stage to the routed layout with it, and rises by about 8 ps without).
 set clock_tree_ndr none
+# On the global routes a clock net that reaches a load with more than this slew at SS (ps; TT reads
+# 10 to 20% less) has its buffer sized up along this list: the register tree's common top net, one
+# BUFx16f over 203 um, read 65.7 ps at TT once routed.
+set clock_net_slew_sizing 58
+set clock_driver_sizes {BUFx4 BUFx8 BUFx12 BUFx12f BUFx16f BUFx24}
 # The register tree's root buffer once drove ten branches over 210 um of the mid-channel with 107 ps
 # of slew at the typical corner, against sign-off's 60 ps at clock pins, and buffers at most 70 um
 # apart split those wires. That limit cost two levels and about 65 ps of insertion at SS. Since the
-# macros have a tree of their own, 100 um keeps every register tree net within the slew limit.
-set register_tree_buffer_distance 100
+# macros have a tree of their own, 90 um, with the upper levels' buffers sized on the global
+# routes, keeps every register tree net within the slew limit (at 100 um, one net read 65.7 ps).
+set register_tree_buffer_distance 90
 # The macros hang on the register tree where it arrives 90 ps before the flops' mean at the slow
 # corner, which is about 50 ps at the fast one. That covers their flat 50 ps of hold without buffers.
 set macro_clock_pin clk
@@ -227,8 +233,8 @@ set macro_clock_trunk_rule none
 # Every macro is five buffers from the port, so the rows arrive with the learn engine (7.6 ps apart
 # at FF in a trial, against 27 with the rows a buffer nearer): an early macro only shortens the
 # setup of its inputs. No branch of a net runs much over 100 um, and every hub net stays under 60 ps
-# at TT: the row hubs stand midway along their rows, and the learn hub in the channel at x = 308 um
-# between its pairs' halves.
+# at TT: the row hubs stand midway along their rows, and two learn hubs in the channel at x = 308 um
+# between its pairs' halves, one for each row (one hub there read 58 to 69 ps over 270 um).
 set macro_clock_hubs {
     north_trunk 160.0 140.0 trunk
     south_trunk 160.0 48.0 trunk
@@ -236,7 +242,8 @@ set macro_clock_hubs {
     south 155.0 5.0 south_trunk
     east_trunk 170.0 94.0 root
     east_middle 245.0 94.0 east_trunk
-    east 308.0 94.0 east_middle
+    east_north 308.0 122.0 east_middle
+    east_south 308.0 66.0 east_middle
 }
 set macro_clock_pair_reach 25.0
 set macro_clock_hub_buffer BUFx24_ASAP7_75t_L
