@@ -186,7 +186,7 @@ set clock_max_slew 60
 # cells that drive the flops' clock pins are trimmed by flavour to this spread at SS (sign-off's
 # limit is 25 ps), in at most so many steps, each kept only where the functional mode's setup keeps
 # the given slack or what it had.
-set clock_skew_trim 18
+set clock_skew_trim 16
 set clock_skew_trim_rounds 200
 set clock_skew_trim_setup 30
 # No non-default rule on clock nets: the router drew every wire of a wide rule at the least width
@@ -267,7 +267,7 @@ set vt_setup_target 40
 set vt_recovery {SL L 50 L R 90}
 # Hold buffers laid at the clock tree stage, while repair had made paths SLVT, are taken out on the
 # routed layout where their paths keep this much hold (ps) without them, in rounds.
-set hold_recovery_room 15
+set hold_recovery_room 12
 set hold_recovery_rounds 3
 
 # routing
