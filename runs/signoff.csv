@@ -1,5 +1,5 @@
 name,figure,value
-arles_l2t,bench_cycles,27100
+arles_l2t,bench_cycles,27171
 arles_l2t,bench_latency_spread,0
 arles_l2t,bench_learn_messages_per_kcycle,500
 arles_l2t,bench_lookup_latency,8
@@ -7,19 +7,19 @@ arles_l2t,bench_lookups_per_kcycle,1000
 arles_l2t,bench_lost_updates,0
 arles_l2t,bench_stale_lookups,0
 arles_l2t,bench_updates_per_kcycle,2000
-arles_l2t,cell_area_um2,7407.24
+arles_l2t,cell_area_um2,7219.29
 arles_l2t,core_area_um2,70020.3
 arles_l2t,die_area_um2,71646.3
 arles_l2t,excepted_endpoints,700
 arles_l2t,exceptions,16
-arles_l2t,hold_slack_ns,0.00867
+arles_l2t,hold_slack_ns,0.006927
 arles_l2t,max_delays_ns,0.84
 arles_l2t,period_ns,0.84
-arles_l2t,power_mw,182.006
-arles_l2t,setup_slack_ns,0.029248
-arles_l2t,synth_cells,41188
+arles_l2t,power_mw,181.563
+arles_l2t,setup_slack_ns,0.028044
+arles_l2t,synth_cells,40753
 arles_l2t,timed_endpoints,35640
-arles_l2t,wire_length_um,861662
+arles_l2t,wire_length_um,852986
 arles_l2t_eco,bench_cycles,27171
 arles_l2t_eco,bench_latency_spread,0
 arles_l2t_eco,bench_learn_messages_per_kcycle,500
