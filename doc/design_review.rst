@@ -397,7 +397,8 @@ candidate (run record "Release 1.3 respin review"). A cover marked open has no t
        ``review-netlist NETLIST=PATH``): 14 group requests taken from edge 260 after the release,
        ``LEARN_DROPS`` 14, no unknown output or register read (passes on both). A drop count taken
        through the read data fails it with ``LEARN_DROPS`` unknown (run record "Group source review
-       cases").
+       cases"). Run again on the Release 1.3 release run's final netlist: passes (run record
+       "Release 1.3").
    * - R33
      - Cases not run: a group request at the intake head when ``aging_due`` rises; a group request
        in issue during a revisit; group requests with ``stream_out_ready`` low and two words held;
@@ -414,6 +415,7 @@ candidate (run record "Release 1.3 respin review"). A cover marked open has no t
        fails on the Release 1.1 RTL and on the faulty learn engines made for it (run record "Group
        source review cases"). Bench runs ``commands`` and ``full_bucket`` cover a static group
        entry, a command beside a group request and group keys in every partition.
+       On Release 1.3 the seven cases pass again on the RTL (run record "Release 1.3").
    * - R34
      - Specification, Request handling: the request is "dropped at the issue stage", but
        ``LEARN_DROPS`` moves later, and "the rate of the engine is as before" is not exact, since a
@@ -431,11 +433,12 @@ candidate (run record "Release 1.3 respin review"). A cover marked open has no t
        floorplan and routing to the block would change.
      - high
      - yes
-     - Place every pin from the Release 1.2 pin table at the floorplan stage and keep the pin placer
-       for none of them, or state the new pinout to the chip.
-     - The comparison of ``handoff-compare`` on the candidate's abstract fails (672 lines of outline
-       and pins, 675 of the pin table). Open: no flow change yet (run record "Release 1.3 respin
-       review", Pins).
+     - Fixed: the floorplan places every pin from the committed copy of the Release 1.2 abstract,
+       on its layer and at its size, and stops on a port that either side lacks or a pin that lands
+       elsewhere (Arles-L2T floorplan, Outline).
+     - ``make handoff-compare`` in the Release 1.3 release run: the abstract without its
+       obstructions and the pin table equal Release 1.2's; ``handoff-compare-bad`` fails on a pin
+       moved by one track (run record "Release 1.3").
    * - R36
      - A 100 um buffer distance leaves a register tree net over the slew limit. On the routed
        candidate ``clknet_1_0_0_core_clk`` (one BUFx8, three buffer loads, 244 um of wire) has 76.4
@@ -443,11 +446,12 @@ candidate (run record "Release 1.3 respin review"). A cover marked open has no t
        ps, against 60 ps. The north and east hubs reach 58.7 and 58.0 ps over 213 and 270 um.
      - high
      - yes
-     - Not fixed. The register tree needs a buffer distance that keeps its upper nets under the
-       limit (the 70 um of Release 1.2 did), and each hub branch a buffer part way along, or a
-       stronger hub for the south row.
-     - ``make clock-figures`` on the candidate's ECO stage fails in both modes on
-       ``clknet_1_0_0_core_clk``. Open.
+     - Fixed: the register tree's buffers stand at most 90 um apart with BUFx16f allowed, a clock
+       buffer whose net reaches a load over 58 ps at SS on the global routes is sized up, each row
+       hub is fed by a buffer of its own on the spine, and the learn engine has one hub for each
+       row.
+     - ``make clock-figures`` on the layout of the Release 1.3 release run: every clock net within
+       55.5 ps at TT (``macro_clock_hub_north_out``), passes.
    * - R37
      - The routed macro offset misses its aim. The clock tree stage sized the chain for 68.7 ps at
        FF, and routing left 63.2 ps (``u_learn.u_pair0_low``), under the 65 ps aim. The earliest
@@ -456,11 +460,12 @@ candidate (run record "Release 1.3 respin review"). A cover marked open has no t
        worst macro input keeps 35.0 ps at SS, against 68.5 ps at the clock tree stage.
      - medium
      - yes
-     - The clock check holds the 50 ps floor only, which the layout meets, and the ECO stage keeps
-       10.1 ps of hold at FF. The route shift must be taken from a routed run of this tree, and the
-       pair buffers of the nearer macros can balance them against the learn pairs.
-     - ``check_clock.py`` on the candidate (passes at 50 ps) and ``make clock-figures`` (63.2 to
-       89.9 ps at FF, 96.9 to 127.5 ps at TT, 158.1 to 194.6 ps at SS, the same in shift).
+     - Fixed: the offset chain is sized at the clock tree stage for what routing adds, the routed
+       ECO stage extends it where the extracted layout is still short, and the rows now arrive with
+       the learn engine (within 8.3 ps at FF), which gives the bank macros' inputs their setup
+       back.
+     - ``make clock-figures`` on the layout of the Release 1.3 release run: macros 67.0 to 75.3 ps
+       ahead of the flops' mean at FF, the earliest flop 56.2 ps after the latest macro.
    * - R38
      - The port figures given to the chip no longer hold. The learn inputs keep 80.3 ps of setup at
        SS, against 124.5 ps in the integration notes, because the flavour recovery put the
@@ -469,10 +474,11 @@ candidate (run record "Release 1.3 respin review"). A cover marked open has no t
        port buffer, so the pin no longer sees the port buffer.
      - medium
      - yes
-     - Every input keeps its 10 ps hold share (9.4 to 12.8 ps beyond it at FF) and every budget is
-       met. The port table of the integration notes must be made again on the release layout, and
-       the flavour recovery should leave port paths alone.
-     - ``make port-slack`` on the candidate's ECO stage (passes).
+     - Every input keeps its 10 ps hold share and every budget is met. The port table of the
+       integration notes is made again from the release layout; the flavour steps still act on port
+       paths where their slack allows.
+     - ``make port-slack`` on the layout of the Release 1.3 release run (integration notes, Port
+       budgets).
    * - R39
      - The speed-up before the flavour recovery skips clock cells by name, not hold cells. Three of
        its 26 swaps made hold cells faster (``hold22577`` and ``hold27465`` HB1xp67 from RVT to
@@ -480,11 +486,9 @@ candidate (run record "Release 1.3 respin review"). A cover marked open has no t
        of them onto an SLVT delay cell that the dont-use list bars.
      - low
      - yes
-     - The clock filter itself holds: no setup path's points start on the clock network, and all 979
-       clock cells match a name or the clock gate master. Hold cells and port buffers should be
-       skipped as the recovery skips port buffers.
-     - ``master_changes.py``, ``clock_cells.tcl`` and ``path_points.tcl`` on the candidate, in the
-       build folder (run record "Release 1.3 respin review", Inputs and flavours). Open.
+     - Fixed: the speed-up skips hold cells by name and the delay cells by master.
+     - Reading of ``speed_paths``; the release layout's log reports its swaps (run record "Release
+       1.3").
    * - R40
      - A metal-only ECO that uses a spare flop changes masks up to M7. In the flop trial on the
        candidate the tap net lost the link's pin, so its whole wire (M1 to M7) was removed and
@@ -503,10 +507,10 @@ candidate (run record "Release 1.3 respin review"). A cover marked open has no t
        for paths to that pin, which ends none (``hold27448/A`` for ``spare_bank3_2_dff``).
      - medium
      - yes
-     - Not fixed. The report should time the chain flop behind the buffer. Until then ``ECO_SPARES``
-       can leave out the one such spare on the candidate.
-     - ``metal-eco-flop-trial ECO_SPARES='spare_bank3_*'`` on the copy: the layout step stops in the
-       slack report after its timing. Open.
+     - Fixed: a changed pin that ends no path is timed through to the ends behind it, and a pin
+       with no timed path stops the stage.
+     - Reading only; the flop trial on the Release 1.3 layout took a spare whose link is a flop
+       (run record "Release 1.3"). Open for a forced run on a buffered link.
    * - R42
      - A threaded spare flop clocks from its nearest leaf, which need not be that of its chain
        neighbours, and a metal-only ECO has no hold buffer but the spare BUFx4. Threaded on
@@ -533,17 +537,18 @@ candidate (run record "Release 1.3 respin review"). A cover marked open has no t
        fails only after the layout is made.
      - low
      - yes
-     - Not fixed. The patch step should refuse a spare whose chain runs on another clock.
-     - Reading only. Open.
+     - Fixed: the patch step traces the clock of the chain that a spare taps, through buffers and
+       clock gates to the port, and takes the spare only for a register of that clock.
+     - Unit tests ``ChainClock`` in ``tests/test_eco_chain_thread.py`` (pass; one failed with the
+       clock gates not traced).
    * - R45
      - The layout under review is not built from the committed flow. Its sources add the speed-up
        step, a third learn hub and other hub places, a route shift of -3 ps and a routing setup
        margin of 20 ps, where the branch has none of the first two, -10 ps and 35 ps.
      - medium
      - yes
-     - The candidate's flow must be committed, with its run records, before its layout is released.
-     - A comparison of the candidate's ``flow/`` with commit 1b7f1d2 (run record "Release 1.3 respin
-       review", Layout and runs).
+     - Fixed: Release 1.3 is built by ``make release`` from a clean checkout of its commit.
+     - the Release 1.3 release run (run record "Release 1.3").
    * - R46
      - The held routing session does not read the router's own violation report. A violation left
        there is caught only by the router's check after the splice, which runs in a hook and is
