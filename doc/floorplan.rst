@@ -181,6 +181,12 @@ at a 0.096 um pitch, and the chip routes stream ``k`` to the same span of every 
 flip-flops are placed beside their pins. ``core_clk`` enters at x = 168.68 um and ``reg_clk`` at
 x = 198.83 um on the south edge.
 
+A respin keeps the pins of the released abstract: the floorplan places each pin where the committed
+copy of the Release 1.2 abstract has it (``pin_reference`` in the layout settings), on its layer and
+at its size, and stops on a port that either side lacks or on a pin that lands elsewhere. The pin
+placer, which works from the netlist, had moved 336 of the 714 pins of the same netlist. The
+hand-off step compares the abstract and the pin table with Release 1.2's (``make handoff-compare``).
+
 Power grid
 ----------
 
@@ -248,50 +254,72 @@ the macros' clock tree.
 Clock
 -----
 
-``core_clk`` enters at the south end of the spine. A BUFx12 beside the port drives the macros'
-own tree, which the tree builder makes for the 22 macro clock pins alone, without balancing them
-against the flops. The register tree is built first, with the macros off the clock net, by the
-tree builder with BUFx4 to BUFx12, at most 25 ps of skew and 60 ps of slew. Between the port and
-the register tree's root stands a chain of BUFx4f that holds the flops at least 65 ps after the
-latest macro at FF, because the macros' flat 50 ps of hold (55 ps derated) would otherwise need
-buffers on their 2,844 inputs. The offset falls to about half of itself at FF, so the FF figure
-binds. The chain is sized at the clock tree stage 17 ps short of the aim, for what routing adds, in
-steps of about 9 ps and, by swapping a buffer to its slower flavour, about 2 ps (run record "Macro
-clock offset in finer steps"). On the final layout it has six buffers. The clock gates stand in the
-register tree, so each gated branch is balanced with the free ones. ``reg_clk`` has a tree of its
-own for the 85 flops of the register bridge.
+``core_clk`` enters at the south end of the spine, at x = 168.68 um. Its port drives two trees.
 
-.. list-table::
+The macros' tree is placed by the flow, not left to the tree builder. A BUFx16f beside the port
+drives two BUFx24 on the spine at the mid-channel (x = 168 and 170 um, y = 94 um). The first feeds
+a BUFx24 towards each row (y = 140 and 48 um), and each of those a hub midway along its row (x = 152
+and 155 um, at the north and south edges), which drives a BUFx16f beside each pair of macro clock
+pins: a bank pair's pins face each other across its channel, within 25 um of the buffer. The
+second feeds a chain along the mid-channel (x = 245 um) to two hubs of the learn engine in the
+channel between its pairs' halves (x = 308 um, y = 122 and 66 um), one for each row. Every macro
+is thus five buffers from the port, so the rows arrive with the learn engine (within 8.3 ps at FF),
+and no branch of a net runs much over 100 um. An early macro would only shorten the setup of its
+inputs. The tree's nets carry no non-default rule: the router drew every wire of a wide rule at
+the least width, so the rule only made the estimates faster than the routed nets.
+
+The register tree is built by the tree builder with the macros off the clock net, with BUFx4 to
+BUFx16f at most 90 um apart, 25 ps of skew and 60 ps of slew. The clock gates stand in the tree, so
+each gated branch is balanced with the free ones. Between the port and its root stands a chain of
+BUFx4f that holds the flops' mean at least 65 ps after the latest macro at FF, because the macros'
+flat 50 ps of hold (55 ps derated) would otherwise need buffers on their 2,844 inputs; the clock
+check fails a layout under 50 ps. The offset at SS is about twice that at FF, so the FF figure
+binds. The chain is sized at the clock tree stage for the aim less 6 ps, which routing adds, in
+steps of about 9 ps and, by swapping a buffer to its slower flavour, about 2 ps, and the routed ECO
+stage adds what is still short on the extracted layout. On the global routes a clock buffer whose
+net reaches a load over 58 ps at SS is sized up. On the extracted layout the cells that drive the
+flops' clock pins, leaf buffers and clock gates, are trimmed by flavour: the driver of the latest
+flop takes the next faster flavour and that of the earliest the next slower one, a step kept only
+where the spread shrinks and the functional mode's setup keeps 30 ps or what it had. ``reg_clk``
+has a tree of its own for the 85 flops of the register bridge.
+
+.. list-table:: Clock figures of the Release 1.3 layout (``make clock-figures``, functional mode;
+   the shift mode reads the same)
    :header-rows: 1
 
-   * - figure (``make clock-figures``)
+   * - figure
      - SS
      - TT
      - FF
-   * - flops' insertion delay (ps)
-     - 370.4
-     - 272.4
-     - 216.6
+   * - flops' insertion delay, mean (ps)
+     - 361.8
+     - 268.5
+     - 215.5
    * - skew over the flops (ps)
-     - 33.0
-     - 25.4
-     - 21.0
-   * - macros ahead of the flops' mean (ps, estimate)
-     - 137.0 to 144.0
-     - 90.7 to 101.6
-     - 64.8 to 78.6
+     - 25.8
+     - 20.6
+     - 19.6
+   * - macros ahead of the flops' mean (ps)
+     - 141.0 to 155.8
+     - 93.4 to 103.9
+     - 67.0 to 75.3
    * - worst clock-pin slew at a flop (ps, limit 60 at TT)
-     - 57.6
-     - 42.2
-     - 35.1
-   * - ``reg_clk`` insertion delay (ps)
-     - 132.2
-     - 97.4
-     - 77.2
+     - 54.7
+     - 36.7
+     - 28.7
+   * - worst slew on any clock net (ps, limit 60 at TT)
+     - 60.3
+     - 55.5
+     - 54.3
+   * - ``reg_clk`` insertion delay, mean (ps)
+     - 115.8
+     - 87.9
+     - 72.1
 
 Clock wires are on M5 to M7. Every port flip-flop is within 30 ps of the mean arrival, from which
 the port budgets count. The scan chains, stitched by location before the tree exists, are ordered
-leaf by leaf once the register tree is built.
+leaf by leaf once the register tree is built. The run record "Release 1.3" traces the figures and
+their Release 1.2 values.
 
 Spare cells
 -----------
@@ -569,10 +597,10 @@ The equivalence check is the proof of the patch. The ECO layout is signed off wi
 ``signoff/arles_l2t_eco.toml``, which takes every check of the base layout's configuration (both
 include ``signoff/arles_l2t.common.toml``), holds the base layers, pins, pin order, outline and
 every layer above M3 to the released DEF in ``base/`` (``[frozen]``), and takes ``files.synth`` from
-``synth/`` (the ``reference`` entry of its ``[vars]``). From Release 1.2 on, ``make signoff``
-rebuilds the base layout, holds its DEF and netlist to the SHA-256 of the Release 1.1 release run
-(``flow/release_1_1.sha256``), runs the ECO with the design's RTL (each design file with a copy in
-``rtl/release_1_1`` is the change), and then checks the ECO layout:
+``synth/`` (the ``reference`` entry of its ``[vars]``). Release 1.2 was such an ECO of Release
+1.1. Release 1.3 is a new base layout, which ``make signoff`` builds and signs off with the base
+configuration. A later ECO of it is made with ``make -f flow/flow.mk metal-eco ECO_RTL_DIR=DIR``
+and signed off with ``make -f flow/flow.mk signoff-metal-eco``, which checks the ECO layout:
 
 .. list-table::
    :header-rows: 1
@@ -595,7 +623,10 @@ rebuilds the base layout, holds its DEF and netlist to the SHA-256 of the Releas
 Each of the project's checks here has a bad case that fails (``metal-eco-masks-bad``,
 ``metal-eco-equiv-base-bad``, ``metal-eco-moved-wire-bad``, ``check-spares-eco-bad`` and its two
 companions). The rehearsals on trial changes (``tests/metal_eco``) are in the run records
-"Metal-only ECO rehearsal" and "Spare flip-flop rehearsal", and Release 1.2 in "Release 1.2".
+"Metal-only ECO rehearsal" and "Spare flip-flop rehearsal", Release 1.2 in "Release 1.2", and the
+spare flip-flop trial on the Release 1.3 layout in "Release 1.3": no neighbour moved, but the
+changed nets, routed anew from nothing, changed masks up to M6, which ``metal-eco-masks`` and the
+frozen check fail (design review R40).
 
 A metal-only ECO takes no new macro pin or clock gate. A new register must be a plain flop without
 reset, clocked from a clock port, and it goes onto a spare flop as given under Spare cells, which
