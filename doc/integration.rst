@@ -197,9 +197,9 @@ Slack at the boundary
 The constraints give the chip 10 ps of hold on every input: an input may change up to 10 ps before
 the block's mean clock arrival (a minimum input delay of -10 ps), and sign-off checks every input
 with that share. The table gives the block's worst slack on each port group beyond it, on the
-Release 1.1 layout with the budgets above, in the functional mode, from the layout's own timer
-(``make port-slack``, one session for each corner and mode). In scan shift every group keeps at
-least 5,469 ps of setup at SS and the same hold as below. The chip may use each setup figure less
+Release 1.3 layout with the budgets above, in the functional mode, from the layout's own timer
+(``make port-slack`` on the release run's layout, one session for each corner and mode). In scan
+shift every group keeps at least 5,454 ps of setup at SS and the same hold as below. The chip may use each setup figure less
 5 ps, and each hold figure less 8 ps on top of the 10 ps share on inputs: 5 ps stay with the block
 as an allowance for what flat timing at the chip reads differently (the clock's arrival at the
 block's pins and coupling to the chip's own wires), which is a margin and not a measured figure,
@@ -217,64 +217,64 @@ the layout's timer and in sign-off").
      - the chip may use, setup and hold (ps)
    * - ``lookup_*``
      - input
-     - 204.0
-     - 29.8
-     - 10.5
-     - 199.0 and 12.5
+     - 217.2
+     - 48.0
+     - 9.7
+     - 212.2 and 11.7
    * - ``lookup_*``
      - output
-     - 190.1
-     - 75.2
-     - 37.2
-     - 185.1 and 29.2
+     - 206.4
+     - 89.9
+     - 43.4
+     - 201.4 and 35.4
    * - ``learn_*``
      - input
-     - 124.5
-     - 43.2
-     - 10.0
-     - 119.5 and 12.0
+     - 87.4
+     - 44.9
+     - 8.5
+     - 82.4 and 10.5
    * - ``learn_*``
      - output
-     - 240.1
-     - 94.7
-     - 47.1
-     - 235.1 and 39.1
+     - 226.1
+     - 109.4
+     - 51.1
+     - 221.1 and 43.1
    * - ``stream_*``
      - input
-     - 28.3
-     - 35.9
-     - 9.9
-     - 23.3 and 11.9
+     - 27.8
+     - 45.5
+     - 9.4
+     - 22.8 and 11.4
    * - ``stream_*``
      - output
-     - 145.0
-     - 50.5
-     - 26.0
-     - 140.0 and 18.0
+     - 137.8
+     - 58.5
+     - 27.6
+     - 132.8 and 19.6
    * - ``reg_*``
      - input
-     - 1,869.7
-     - 43.0
-     - 10.6
-     - 1,864.7 and 12.6
+     - 1,854.3
+     - 42.8
+     - 11.0
+     - 1,849.3 and 13.0
    * - ``reg_*``
      - output
-     - 1,971.7
-     - 122.1
-     - 68.1
-     - 1,966.7 and 60.1
+     - 2,017.1
+     - 111.7
+     - 53.5
+     - 2,012.1 and 45.5
    * - ``scan_in``, ``scan_out``
      - input
-     - 154.1
-     - 31.0
-     - 10.5
-     - 149.1 and 12.5
+     - 128.2
+     - 33.8
+     - 10.2
+     - 123.2 and 12.2
    * - ``scan_in``, ``scan_out``
      - output
-     - 142.8
-     - 84.0
-     - 48.4
-     - 137.8 and 40.4
+     - 171.6
+     - 73.7
+     - 36.0
+     - 166.6 and 28.0
 
 Clocks and resets
 -----------------
@@ -403,29 +403,31 @@ chain in simulation.
      - clock
      - flip-flops
      - ``scan_out`` inverted
-   * - 0, 2, 4, 7, 12, 14
+   * - 2, 4, 5, 7, 9, 10, 12
      - ``core_clk``
-     - 485 (0), 486 (2, 4, 7, 12, 14)
+     - 485 (5, 10), 486 (2, 4, 7, 9, 12)
      - no
-   * - 1, 3, 5, 6, 8, 9, 10, 11, 13
+   * - 0, 1, 3, 6, 8, 11, 13, 14
      - ``core_clk``
-     - 485 (1, 3, 5, 6, 8, 10, 11, 13), 486 (9)
+     - 485 (0, 1, 3, 6, 8, 11, 13), 486 (14)
      - yes
    * - 15
      - ``reg_clk``
      - 83
      - yes
 
+The table is that of the Release 1.3 layout (``make scan-shift`` in its release run); the spare
+flip-flops that tap each chain are not counted.
+
 The chains are ordered leaf by leaf of the clock tree by the layout flow, so their order follows
 the layout and changes with it. No chain ends on a synchronizer's first stage.
 
 Every register of the block is on a chain, except the flip-flops of the two reset synchronizers.
-In the Release 1.2 layout the spare flip-flops are plain flip-flops, so a register that a
-metal-only ECO adds on one of them is off the chains. Release 1.2 adds no register, and its chains
-are those of Release 1.1. Its patch changes the next state of ``u_learn.issue_drop``, so test
-patterns that capture that register must be made again from the Release 1.2 netlist.
+Release 1.3 is a new layout: its chains, their order and inversions differ from Release 1.2's, so
+test patterns must be made again from the Release 1.3 netlist. In the Release 1.2 layout the spare
+flip-flops were plain flip-flops, off the chains.
 
-Layouts built by the current flow have scan flip-flops as spares. A free spare has its clock pin
+In Release 1.3 the spares are scan flip-flops. A free spare has its clock pin
 tied, so it shifts nothing and is not counted in a chain's length, but its scan input taps one of
 chains 0 to 14, two or three spares a chain. When a metal-only ECO puts a new register on a spare,
 the chain is threaded through it: that chain grows by one flip-flop and its inversion flips, so
@@ -579,6 +581,41 @@ the same as those of the base layout, byte for byte, so the chip's floorplan and
 change. The GDS, netlist, SPEF, the four standalone SDCs and the four timing models changed; the
 timing models' minimum periods are those of Release 1.1 (core_clk 803.1, 662.4 and 590.2 ps at
 slow, typical and fast).
+
+Release 1.3 respin
+------------------
+
+Release 1.3 is a new base layout of the Release 1.2 RTL. The function, the ports, the port budgets
+and the modes are those of Release 1.2. Every mask changes: all base layers, every metal and via
+layer. The outline, the pins, their layers, sizes and order are those of Release 1.2: the abstract
+(LEF) without its obstructions and the pin table equal Release 1.2's (``make handoff-compare``),
+so the chip's floorplan and its routing to the block do not change. The abstract's obstructions
+are drawn from the layout and change with it.
+
+Every other view changed: the GDS, the netlist, the SPEF, the four standalone SDCs (their reference
+pins follow the new clock tree) and the four timing models. The models' arcs move with the clock:
+the flops' insertion delay fell by about 100 ps at SS (371.1 ps against 475.8 ps on the longest
+clock-tree path), so clock-to-output arcs are about 75 to 130 ps shorter at SS and input hold arcs
+about 70 to 140 ps smaller, while input setup arcs grow by about the same. The chip must time the
+block again with the Release 1.3 models. Minimum periods (ps) from ``scripts/compare_views.py`` on
+the hand-off models of the two releases:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - Release 1.2, slow, typical, fast
+     - Release 1.3, slow, typical, fast
+   * - ``core_clk``
+     - 803.1, 662.4, 590.2
+     - 807.6, 672.6, 626.0
+   * - ``reg_clk``
+     - 675.5, 449.9, 321.8
+     - 757.0, 519.2, 384.5
+
+The core reset's recovery arc at slow is -334.5 ps (Release 1.2: -428.1 ps) and its removal arc
+396.1 ps (496.5 ps). Both ``core_clk`` periods stay under the 840 ps of 1.19 GHz. Scan: see Scan
+above; the chains are new, and the spare flip-flops tap them.
 
 Estimates
 ---------
