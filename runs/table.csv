@@ -70,3 +70,8 @@ metal_eco_r11_drc_seeds_2_1,sign-off DRC of the metal-only ECO rehearsal on the 
 release_1_2_record,whole sign-off with --record of the Release 1.2 metal-only ECO layout at 1a307dd (slow setup; fast hold; two spares and 6 nets rerouted; masks M1 V1 M2 V2 M3),29.2,0,8.5,not measured,0,7407
 release_1_2_drc_seeds_12_8,sign-off DRC of the Release 1.2 ECO layout on seeds 12 and 8 (every window of the 6 rerouted nets checked; 247 of 722 windows with the default draw),not measured,not measured,not measured,not measured,0,
 metal_eco_flop_trial_held,the flop trial again with held routing on M2-M3 and on M2-M5 (record failed: 82 and 21 neighbouring nets moved),not measured,not measured,not measured,not measured,not run,7407
+release_1_3_trials,39 full flows of the Release 1.3 settings (run record Release 1.3; layout timer; q1 has the release settings),28.6 (q1),0,9.5 (q1; FF),not measured,not run,7219
+release_1_3_release_5500b64,make release of the Release 1.3 base layout at 5500b64 (sign-off failed only its record check against Release 1.2's figures; hand-off not reached),28.0,0,6.9,not measured,0 (default draw),7219
+release_1_3_record,sign-off with --record on the layout of the first release run (16 checks passed; figures renewed),28.0,0,6.9,not measured,not run,7219
+release_1_3_hold_margin_13,the release settings with the ECO hold margin at 13 ps (sign-off slack only: setup 15.5 ps; 50142 functional cells),15.5,0,9.4,not measured,not run,
+metal_eco_flop_trial_1_3,the flop trial on the Release 1.3 layout (record passed: 11 nets rerouted and no other; masks M1 to M6 changed; frozen check failed; sign-off slack passed),26.6,0,6.1,not measured,not run,
