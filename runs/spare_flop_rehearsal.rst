@@ -271,3 +271,12 @@ Open items
 - A new register with a reset, an enable pin, a gated or generated clock, or more than one output
   used stops the patch step. The spare flop is chosen by the centre of the patch, not by the
   timing of its paths.
+
+Later runs
+----------
+
+The held routing of run record "Held routing of the metal-only ECO" (every unchanged net kept as
+fixed wiring) took the moved nets of this trial from 82 to 0 on the Release 1.2 base. On the
+Release 1.3 layout, where the spare flip-flop is a scan flip-flop, the same trial rerouted 11 nets
+and no other, threaded the chain through the spare, and passed equivalence, scan shift, the spare
+check, the clock check and sign-off's slack, but changed masks up to M6 (run record "Release 1.3").
