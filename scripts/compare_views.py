@@ -21,12 +21,13 @@ def groups(text):
             elif text[index] == "}":
                 depth -= 1
             index += 1
-        body = text[match.end():index]
-        for timing in re.finditer(r"timing\(\)\s*\{(.*?)\n      \}", body, re.S):
-            block = timing.group(1)
-            related = re.search(r'related_pin : "([^"]+)"', block)
-            kind = re.search(r"timing_type : (\w+)", block)
-            value = re.search(r'values\("([-0-9.eE]+)', block)
+        body = text[match.end():index - 1]
+        # split at each timing group, as the hand-off check reads constraint arcs, so that the layout
+        # of the file does not matter; a group's first table is its own
+        for block in re.split(r"\btiming\s*\(\s*\)\s*\{", body)[1:]:
+            related = re.search(r'related_pin\s*:\s*"?([^";]+)"?\s*;', block)
+            kind = re.search(r"timing_type\s*:\s*(\w+)\s*;", block)
+            value = re.search(r'values\s*\(\s*"\s*([-0-9.eE]+)', block)
             if not value:
                 continue
             pins[name].append((related.group(1) if related else "-",
