@@ -75,3 +75,8 @@ release_1_3_release_5500b64,make release of the Release 1.3 base layout at 5500b
 release_1_3_record,sign-off with --record on the layout of the first release run (16 checks passed; figures renewed),28.0,0,6.9,not measured,not run,7219
 release_1_3_hold_margin_13,the release settings with the ECO hold margin at 13 ps (sign-off slack only: setup 15.5 ps; 50142 functional cells),15.5,0,9.4,not measured,not run,
 metal_eco_flop_trial_1_3,the flop trial on the Release 1.3 layout (record passed: 11 nets rerouted and no other; masks M1 to M6 changed; frozen check failed; sign-off slack passed),26.6,0,6.1,not measured,not run,
+release_1_3_release_b7dcf17,make release of Release 1.3 at b7dcf17 (SIGNOFF PASS with 29 checks; hand-off check and abstract comparison passed; 39 minutes),28.0,0,6.9,not measured,0 (default draw),7219
+release_1_3_reset_free,the release settings with the reset synchronizer placed freely (recovery 61.8 ps at SS against 107.9 ps with the region; layout timer),not measured,not measured,not measured,not measured,not run,
+release_1_3_drc_screen,61 seeds of sign-off's DRC stopped at their deck on the Release 1.3 GDS (663 windows drawn together; 59 by none),not measured,not measured,not measured,not measured,not run,
+release_1_3_drc_draws,sign-off's DRC on 19 seeds of the plan besides the default draw (546 of 722 windows; each draw passed),not measured,not measured,not measured,not measured,0,
+release_1_2_views_rebuilt,the Release 1.2 hand-off rebuilt from a clean worktree of 41431c9 for the timing model comparison (pin table equal to the committed copy),not measured,not measured,not measured,not measured,not run,
