@@ -1,7 +1,20 @@
 # times in ps, loads in fF
 
+# The core clock's period is the speed grade's: 840 ps at 1.19 GHz and 800 ps at 1.25 GHz. Each
+# grade's sign-off configuration sets CORE_PERIOD for its modes, and the layout flow sets it for the
+# grade that it builds at. Port budgets stay in picoseconds at both grades: they are the chip's wire
+# and flop delays outside the block, which a faster clock does not shorten.
+if {[info exists ::CORE_PERIOD]} {
+    set core_period $::CORE_PERIOD
+} elseif {[info exists ::env(CORE_PERIOD)]} {
+    set core_period $::env(CORE_PERIOD)
+} else {
+    error "CORE_PERIOD is not set: 840 for the 1.19 GHz grade, 800 for the 1.25 GHz grade"
+}
+if {$core_period ni {800 840}} { error "CORE_PERIOD $core_period is the period of neither grade (800, 840)" }
+
 # clocks
-create_clock -name core_clk -period 840 [get_ports core_clk]
+create_clock -name core_clk -period $core_period [get_ports core_clk]
 create_clock -name reg_clk -period 4000 [get_ports reg_clk]
 set_clock_uncertainty -setup 25 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
@@ -82,9 +95,13 @@ set_output_delay {*}$outside -min 0 [get_ports {scan_out[15]}]
 # clock crossings
 # core_clk and reg_clk are asynchronous, and every crossing goes through a two-flop synchronizer or
 # is qualified by one. The path is bounded by one core period so that the synchronizer keeps its
-# settling time, and it has no hold check because the clocks have no phase relation.
-set_max_delay -ignore_clock_latency 840 -from [get_clocks core_clk] -to [get_clocks reg_clk]
-set_max_delay -ignore_clock_latency 840 -from [get_clocks reg_clk] -to [get_clocks core_clk]
+# settling time, and it has no hold check because the clocks have no phase relation. The bound is the
+# grade's core period (800 ps at 1.25 GHz): the core reads a held register word on the edge after
+# the request's second synchronizer stage, at least two core periods after the first stage can
+# capture the request, and the bridge reads the core's word on reg_clk, at 4000 ps; so a word that
+# settles within one core period of its launch is stable at least one core period before it is read.
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks core_clk] -to [get_clocks reg_clk]
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks reg_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks reg_clk]
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks core_clk]
 
@@ -98,5 +115,5 @@ set_input_delay {*}$outside -clock_fall -min 0 [get_ports core_rst_n]
 
 # reg_rst_n is asserted and released asynchronously through its own two-flop synchronizer, so it
 # is bounded like a crossing and carries no hold check.
-set_max_delay -ignore_clock_latency 840 -from [get_ports reg_rst_n]
+set_max_delay -ignore_clock_latency $core_period -from [get_ports reg_rst_n]
 set_false_path -hold -from [get_ports reg_rst_n]

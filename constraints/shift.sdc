@@ -1,5 +1,16 @@
 # times in ps, loads in fF
 
+# The crossing bounds below stay at one functional core period, the speed grade's (CORE_PERIOD, as in
+# the functional constraints).
+if {[info exists ::CORE_PERIOD]} {
+    set core_period $::CORE_PERIOD
+} elseif {[info exists ::env(CORE_PERIOD)]} {
+    set core_period $::env(CORE_PERIOD)
+} else {
+    error "CORE_PERIOD is not set: 840 for the 1.19 GHz grade, 800 for the 1.25 GHz grade"
+}
+if {$core_period ni {800 840}} { error "CORE_PERIOD $core_period is the period of neither grade (800, 840)" }
+
 # clocks
 create_clock -name core_clk -period 10000 [get_ports core_clk]
 create_clock -name reg_clk -period 10000 [get_ports reg_clk]
@@ -53,8 +64,8 @@ set_output_delay {*}$outside -min 0 $register_outputs
 # core_clk and reg_clk are asynchronous, and every crossing goes through a two-flop synchronizer or
 # is qualified by one. The bound stays at one functional core period in shift, and there is no
 # hold check because the clocks have no phase relation.
-set_max_delay -ignore_clock_latency 840 -from [get_clocks core_clk] -to [get_clocks reg_clk]
-set_max_delay -ignore_clock_latency 840 -from [get_clocks reg_clk] -to [get_clocks core_clk]
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks core_clk] -to [get_clocks reg_clk]
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks reg_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks reg_clk]
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks core_clk]
 
@@ -68,5 +79,5 @@ set_input_delay {*}$outside -clock_fall -min 0 [get_ports core_rst_n]
 
 # reg_rst_n is asserted and released asynchronously through its own two-flop synchronizer, so it
 # is bounded like a crossing and carries no hold check.
-set_max_delay -ignore_clock_latency 840 -from [get_ports reg_rst_n]
+set_max_delay -ignore_clock_latency $core_period -from [get_ports reg_rst_n]
 set_false_path -hold -from [get_ports reg_rst_n]

@@ -8,6 +8,8 @@ THREADS ?= 8
 PLATFORM_DIR ?= $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7
 # four entries bring the placed functional cells nearest the planned 48,000 (47,296 against 49,639 at five)
 WRITE_QUEUE_DEPTH ?= 4
+# The layout is built at the 1.25 GHz grade's core period and signed off at both grades' periods.
+CORE_PERIOD ?= 800
 DESIGN_FILES := $(addprefix $(FLOW_ROOT)/,$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(FLOW_ROOT)/design.json))
 # A later metal-only ECO keeps, in BASE_RTL_DIR, the released copy of each file that it changes, and
 # the base layout is built from those copies. Release 1.3 is a new base layout of the design's RTL.
@@ -19,7 +21,7 @@ EQUIV_STAGE ?= place
 CHECK_STAGE ?= place
 EARLY_STAGE ?= place
 
-export DESIGN_TOP THREADS PLATFORM_DIR WRITE_QUEUE_DEPTH FLOW_DIR HOOK_DIR
+export DESIGN_TOP THREADS PLATFORM_DIR WRITE_QUEUE_DEPTH FLOW_DIR HOOK_DIR CORE_PERIOD
 
 FLOW_SCRIPTS := $(addprefix $(FLOW_DIR)/,settings.tcl load.tcl checks.tcl)
 # the routed ECO's and the metal-only ECO's hooks bear on their stages alone
@@ -59,7 +61,7 @@ define run_stage
 endef
 
 $(FLOW_BUILD)/synth/inputs.sha: $(RTL_FILES) $(SDC_FUNC) $(TOOLS_DIR)/synth.tcl FORCE
-	$(call write_stamp,depth $(WRITE_QUEUE_DEPTH))
+	$(call write_stamp,depth $(WRITE_QUEUE_DEPTH) period $(CORE_PERIOD))
 
 $(SYNTH_OUT): $(FLOW_BUILD)/synth/inputs.sha
 	@rm -rf $(@D)/stages $(@D)/hints
@@ -68,41 +70,41 @@ $(SYNTH_OUT): $(FLOW_BUILD)/synth/inputs.sha
 
 $(FLOW_BUILD)/floorplan/inputs.sha: $(SYNTH_OUT) $(SDC_FUNC) $(FLOW_SCRIPTS) $(FLOW_HOOKS) \
 		$(addprefix $(FLOW_DIR)/,floorplan.tcl macros.tcl keepout.tcl pins.tcl scan_swap.tcl pdn.tcl release_1_2/arles_l2t_abstract.lef) FORCE
-	$(call write_stamp,)
+	$(call write_stamp,period $(CORE_PERIOD))
 
 $(FLOOR_OUT): $(FLOW_BUILD)/floorplan/inputs.sha
 	$(call run_stage,floorplan,NETLIST=$(SYNTH_OUT) SDC_FILE=$(SDC_FUNC) STAGE_DIR=$(@D) $(PNR_RUN) $(FLOW_DIR)/floorplan.tcl)
 
 $(FLOW_BUILD)/place/inputs.sha: $(FLOOR_OUT) $(SDC_FUNC) $(FLOW_SCRIPTS) $(FLOW_HOOKS) \
 		$(addprefix $(FLOW_DIR)/,place.tcl spares.tcl scan_stitch.tcl scan_lib.tcl ports.tcl) FORCE
-	$(call write_stamp,)
+	$(call write_stamp,period $(CORE_PERIOD))
 
 $(PLACE_OUT): $(FLOW_BUILD)/place/inputs.sha
 	$(call run_stage,global placement,FLOOR_DIR=$(dir $(FLOOR_OUT)) SDC_FILE=$(SDC_FUNC) STAGE_DIR=$(@D) $(PNR_RUN) $(FLOW_DIR)/place.tcl)
 
 $(FLOW_BUILD)/dplace/inputs.sha: $(PLACE_OUT) $(SDC_FUNC) $(FLOW_SCRIPTS) $(FLOW_HOOKS) $(addprefix $(FLOW_DIR)/,dplace.tcl ports.tcl) FORCE
-	$(call write_stamp,)
+	$(call write_stamp,period $(CORE_PERIOD))
 
 $(DPLACE_OUT): $(FLOW_BUILD)/dplace/inputs.sha
 	$(call run_stage,repair and detailed placement,PLACE_DIR=$(dir $(PLACE_OUT)) SDC_FILE=$(SDC_FUNC) STAGE_DIR=$(@D) $(PNR_RUN) $(FLOW_DIR)/dplace.tcl)
 
 $(FLOW_BUILD)/cts/inputs.sha: $(DPLACE_OUT) $(SDC_FUNC) $(SDC_SHIFT) $(FLOW_SCRIPTS) $(FLOW_HOOKS) \
 		$(addprefix $(FLOW_DIR)/,cts.tcl clock.tcl finish.tcl repair.tcl ports.tcl scan_order.tcl scan_lib.tcl) FORCE
-	$(call write_stamp,)
+	$(call write_stamp,period $(CORE_PERIOD))
 
 $(CTS_OUT): $(FLOW_BUILD)/cts/inputs.sha
 	$(call run_stage,clock tree and repair,DPLACE_DIR=$(dir $(DPLACE_OUT)) SDC_FILE=$(SDC_FUNC) SHIFT_SDC_FILE=$(SDC_SHIFT) STAGE_DIR=$(@D) $(PNR_RUN) $(FLOW_DIR)/cts.tcl)
 
 $(FLOW_BUILD)/route/inputs.sha: $(CTS_OUT) $(SDC_FUNC) $(SDC_SHIFT) $(FLOW_SCRIPTS) $(FLOW_HOOKS) \
 		$(addprefix $(FLOW_DIR)/,route.tcl clock.tcl finish.tcl repair.tcl ports.tcl) FORCE
-	$(call write_stamp,)
+	$(call write_stamp,period $(CORE_PERIOD))
 
 $(ROUTE_OUT): $(FLOW_BUILD)/route/inputs.sha
 	$(call run_stage,routing,CTS_DIR=$(dir $(CTS_OUT)) SDC_FILE=$(SDC_FUNC) SHIFT_SDC_FILE=$(SDC_SHIFT) STAGE_DIR=$(@D) $(PNR_RUN) $(FLOW_DIR)/route.tcl)
 
 $(FLOW_BUILD)/eco/inputs.sha: $(ROUTE_OUT) $(SDC_FUNC) $(SDC_SHIFT) $(FLOW_SCRIPTS) $(FLOW_HOOKS) $(ECO_HOOKS) \
 		$(addprefix $(FLOW_DIR)/,eco.tcl clock.tcl finish.tcl repair.tcl ports.tcl) FORCE
-	$(call write_stamp,)
+	$(call write_stamp,period $(CORE_PERIOD))
 
 $(ECO_OUT): $(FLOW_BUILD)/eco/inputs.sha
 	@rm -rf $(@D)/failed
@@ -118,7 +120,7 @@ LAYOUT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,
 	$(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
 
 $(FLOW_BUILD)/final/inputs.sha: $(ECO_OUT) $(FLOW_DIR)/gds.py $(FLOW_DIR)/draw_layout.py FORCE
-	$(call write_stamp,)
+	$(call write_stamp,period $(CORE_PERIOD))
 
 $(GDS_OUT): $(FLOW_BUILD)/final/inputs.sha
 	@for kind in def v spef; do cp $(FLOW_BUILD)/eco/$(DESIGN_TOP).$$kind $(@D)/; done

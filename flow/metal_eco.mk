@@ -40,7 +40,7 @@ endef
 # The released routed database, its netlist and DEF are copied, so that the release stays untouched.
 # The stamp names the DEF and netlist, which have no rule, so that no flow stage is ever run again.
 $(ECO_BUILD)/base/inputs.sha: $(addprefix $(ECO_BASE)/eco/$(DESIGN_TOP).,v def) FORCE
-	$(call write_stamp,)
+	$(call write_stamp,period $(CORE_PERIOD))
 
 $(ECO_BASE_OUT): $(ECO_BUILD)/base/inputs.sha
 	@for kind in odb v def; do cp $(ECO_BASE)/eco/$(DESIGN_TOP).$$kind $(@D)/; done
@@ -49,7 +49,7 @@ $(ECO_BASE_OUT): $(ECO_BUILD)/base/inputs.sha
 $(ECO_BUILD)/synth/inputs.sha: $(ECO_RTL) $(SDC_FUNC) $(TOOLS_DIR)/synth.tcl FORCE
 	@if [ -z "$(ECO_CHANGED)" ]; then echo "no changed RTL: no design file has a frozen copy, and no ECO_RTL_DIR or ECO_RTL_FILES is given"; exit 1; fi
 	@if [ -n "$(ECO_UNMATCHED)" ]; then echo "not a file of the design: $(ECO_UNMATCHED)"; exit 1; fi
-	$(call write_stamp,depth $(WRITE_QUEUE_DEPTH))
+	$(call write_stamp,depth $(WRITE_QUEUE_DEPTH) period $(CORE_PERIOD))
 
 $(ECO_SYNTH_OUT): $(ECO_BUILD)/synth/inputs.sha
 	@rm -rf $(@D)/stages $(@D)/hints
@@ -81,7 +81,7 @@ $(ECO_ROUTE_OUT): $(ECO_BUILD)/route/inputs.sha
 	@grep -h "spares used\|held as\|nets spliced\|router's check\|kept its master\|^slack at" $(@D)/log.txt
 
 $(ECO_BUILD)/final/inputs.sha: $(ECO_ROUTE_OUT) $(FLOW_DIR)/gds.py FORCE
-	$(call write_stamp,)
+	$(call write_stamp,period $(CORE_PERIOD))
 
 $(ECO_GDS): $(ECO_BUILD)/final/inputs.sha
 	@for kind in def v spef; do cp $(ECO_BUILD)/route/$(DESIGN_TOP).$$kind $(@D)/; done

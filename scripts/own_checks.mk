@@ -263,8 +263,8 @@ clock-figures-bad:
 	    short_spef) stage=$$dir/$$fault/stage; mkdir -p $$stage; ln -sfn $(CLOCK_STAGE)/arles_l2t.odb $$stage/arles_l2t.odb; \
 	      awk '{ print } /^\*END/ && ++ends == 2000 { exit }' $(CLOCK_STAGE)/arles_l2t.spef > $$stage/arles_l2t.spef ;; \
 	    no_core_clk) shift_sdc=$$dir/$$fault/shift.sdc; grep -v '^create_clock -name core_clk ' $(CLOCK_SHIFT_SDC) > $$shift_sdc ;; \
-	    only_core_clk) func_sdc=$$dir/$$fault/func.sdc; grep '^create_clock -name core_clk ' $(CLOCK_FUNC_SDC) > $$func_sdc ;; \
-	    virtual_core_clk) func_sdc=$$dir/$$fault/func.sdc; sed 's/^\(create_clock -name core_clk -period [0-9]*\) .*/\1/' $(CLOCK_FUNC_SDC) > $$func_sdc ;; \
+	    only_core_clk) func_sdc=$$dir/$$fault/func.sdc; sed -n '1,/^create_clock -name core_clk /p' $(CLOCK_FUNC_SDC) > $$func_sdc ;; \
+	    virtual_core_clk) func_sdc=$$dir/$$fault/func.sdc; sed 's/^\(create_clock -name core_clk -period [^ ]*\) .*/\1/' $(CLOCK_FUNC_SDC) > $$func_sdc ;; \
 	    unmatched_cells) func_sdc=$$dir/$$fault/func.sdc; sed 's|get_lib_cells {[^}]*}|get_lib_cells */fakeram_missing|' $(CLOCK_FUNC_SDC) > $$func_sdc ;; \
 	    logic_in_tree) injected=$$fault ;; \
 	    slow_clock_net) injected=$$fault; corners=typical ;; \
@@ -280,6 +280,8 @@ clock-figures-bad:
 # static drop with the bump array moved by half a pitch along x and along y
 SIGNOFF ?= signoff
 IR_CONFIG ?= signoff/arles_l2t.toml
+# the shared settings that hold the feed points, which the grade's configuration includes
+IR_COMMON ?= signoff/arles_l2t.common.toml
 IR_BUILD ?= build/flow
 IR_SHIFT_DIR ?= $(OWN_ROOT)/build/irshift
 IR_SHIFT_UM ?= 25
@@ -293,13 +295,16 @@ IR_TIMEOUT ?= 3600
 ir-shifted:
 	@test -f $(OWN_ROOT)/$(IR_BUILD)/final/arles_l2t.def || { echo "ir-shifted: $(IR_BUILD)/final/arles_l2t.def not found"; exit 1; }
 	@failed=0; for axis in x y; do \
-	  dir=$(IR_SHIFT_DIR)/shift_$$axis; config=$$dir/arles_l2t_shift_$$axis.toml; mkdir -p $$dir; rm -f $$config; \
+	  dir=$(IR_SHIFT_DIR)/shift_$$axis; config=$$dir/arles_l2t_shift_$$axis.toml; common=$$dir/common_shift_$$axis.toml; \
+	  mkdir -p $$dir; rm -f $$config $$common; \
 	  if ! $(PYTHON) $(OWN_ROOT)/scripts/bump_sources.py --def $(OWN_ROOT)/$(IR_BUILD)/final/arles_l2t.def \
 	       --shift-$$axis $(IR_SHIFT_UM) > $$dir/sources.txt; then echo "shift $$axis: no feed points"; failed=1; continue; fi; \
 	  awk -v sources=$$dir/sources.txt '/^sources\.(VDD|VSS) = \[/ { skip = 1; if (!done) { while ((getline line < sources) > 0) print line; done = 1 } } \
-	    skip { if (/^\]/) skip = 0; next } { print }' $(OWN_ROOT)/$(IR_CONFIG) > $$config; \
-	  if [ "$$(grep -c '^sources\.V[DS][DS] = \[' $$config)" != 2 ] || cmp -s $(OWN_ROOT)/$(IR_CONFIG) $$config; then \
-	    echo "shift $$axis: the feed points were not replaced in $$config"; failed=1; continue; fi; \
+	    skip { if (/^\]/) skip = 0; next } { print }' $(OWN_ROOT)/$(IR_COMMON) > $$common; \
+	  if [ "$$(grep -c '^sources\.V[DS][DS] = \[' $$common)" != 2 ] || cmp -s $(OWN_ROOT)/$(IR_COMMON) $$common; then \
+	    echo "shift $$axis: the feed points were not replaced in $$common"; failed=1; continue; fi; \
+	  sed 's|"$(IR_COMMON)"|"'$$common'"|' $(OWN_ROOT)/$(IR_CONFIG) > $$config; \
+	  if cmp -s $(OWN_ROOT)/$(IR_CONFIG) $$config; then echo "shift $$axis: $(IR_CONFIG) does not include $(IR_COMMON)"; failed=1; continue; fi; \
 	  echo "shift $$axis by $(IR_SHIFT_UM) um: $$(grep '^#' $$dir/sources.txt | tr '\n' ' ')"; \
 	  rm -f $$dir/signoff.log $$dir/run/report.json; \
 	  (cd $(OWN_ROOT) && timeout $(IR_TIMEOUT) $(SIGNOFF) run $$config --only ir -D build=$(IR_BUILD) -j $(IR_JOBS) \

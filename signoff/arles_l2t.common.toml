@@ -1,13 +1,6 @@
-include = "signoff/arles_l2t.limits.toml"
+# Settings shared by both speed grades' configurations. This file includes no limits: each grade's
+# configuration includes its own limits and gives its modes the grade's core period.
 design = "design.json"
-
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
 
 [[macro]]
 name = "fakeram_256x128"

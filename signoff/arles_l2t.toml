@@ -1,4 +1,15 @@
-include = "signoff/arles_l2t.common.toml"
+# the 1.19 GHz grade: core_clk at 840 ps
+include = ["signoff/arles_l2t.limits.toml", "signoff/arles_l2t.common.toml"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+vars = { CORE_PERIOD = "840" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+vars = { CORE_PERIOD = "840" }
 
 # the layout flow's build folder; make signoff-base passes its own
 [vars]

@@ -1,4 +1,15 @@
-include = "signoff/arles_l2t.common.toml"
+# the metal-only ECO of the release layout, judged at the 1.25 GHz grade that the layout is built at
+include = ["signoff/arles_l2t_1250.limits.toml", "signoff/arles_l2t.common.toml"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+vars = { CORE_PERIOD = "800" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+vars = { CORE_PERIOD = "800" }
 
 # The ECO's build folder: its base/ holds the released layout that it started from, synth/ the
 # changed RTL's netlist and final/ the ECO layout. make passes its own, and gives the reference
