@@ -93,7 +93,6 @@ module l2t_update_merge #(
     logic       own_partition;
     logic       transfer;
     logic       push;
-    logic       slot0_load;
     logic [1:0] count;
 
     always_comb begin
@@ -111,19 +110,22 @@ module l2t_update_merge #(
     assign push = transfer && known_operation && own_partition;
     assign drop[stream] = transfer && !(known_operation && own_partition);
 
-    // the late pop only enables the slot 0 gate, its data select comes from the count
-    assign slot0_load = (count == 2'd0 && push) || (pop[stream] && (count == 2'd2 || push));
-
+    // The slot gates' enables hold no port input: the stream's valid and data reach only the count,
+    // the ready and the slots' data pins. A slot takes the incoming word in every cycle in which it
+    // is free to, and the count alone says whether the word is held: slot 0 while the buffer is
+    // empty or its head leaves, slot 1 while one word is held. A word that is not pushed is loaded
+    // into a slot that the count does not cover, and it is never read from there. Slot 1 is not
+    // loaded with two words held, since the ready is low then and no word arrives.
     l2t_clock_gate u_slot0_gate (
       .clk         (clk),
-      .enable      (slot0_load),
+      .enable      (count == 2'd0 || pop[stream]),
       .test_enable (scan_en),
       .gated_clk   (slot0_clk)
     );
 
     l2t_clock_gate u_slot1_gate (
       .clk         (clk),
-      .enable      (push && count == 2'd1),
+      .enable      (count == 2'd1),
       .test_enable (scan_en),
       .gated_clk   (slot1_clk)
     );
