@@ -36,3 +36,4 @@ include flow/flow.mk
 -include scripts/own_checks.mk
 -include tests/review/review.mk
 -include flow/views.mk
+-include tests/port_trace/port_trace.mk
