@@ -200,7 +200,10 @@ Update merge
 
 Each stream has a two-entry receive buffer beside its pins, and its ready comes from a flop there.
 A word with an unknown operation or another partition's key is counted and dropped at the
-receiver.
+receiver. The buffer's count alone says which entries hold words: the head entry takes the word on
+the pins in every cycle in which the buffer is empty or its head leaves, and the second entry in
+every cycle in which one word is held, whether or not a word arrives. No port input reaches the
+enable of a clock gate.
 
 In each cycle, for each bank whose queue has room, the merge takes one head that addresses that
 bank. It chooses by a fixed tournament: stream 0 against stream 1 and stream 2 against stream 3,
@@ -516,6 +519,34 @@ other parameter. It is chosen after the first synthesis to bring the count of fu
 (logic, flip-flops, buffers and clock cells) nearest 48,000. Taps, end caps, fill and decap are
 physical cells, about 11,000 in this floorplan, and are reported apart. The chosen value is
 recorded in the run records.
+
+1.25 GHz speed grade
+--------------------
+
+The chip's faster grade runs ``core_clk`` at 1.25 GHz (800 ps), 5% over line rate, so that the pipe
+has lookup slots to spare for recirculated and injected frames. The block serves both grades with
+one layout, in the same outline and with the same pins, so the chip keeps one abstract:
+
+- The functional mode's ``core_clk`` period is 800 ps; ``reg_clk`` stays at 4.0 ns and scan shift at
+  10 ns. Uncertainty (25 ps setup, 8 ps hold), OCV, drop, layers and the outline are those of the
+  1.19 GHz grade.
+- Port budgets stay in picoseconds (lookup 340, learn 380, stream 460, register 1,600 ps), as does
+  the inputs' 10 ps share of hold: they are the chip's delays outside the block, which a faster
+  clock does not shorten. The core reset's release keeps its budget from the falling edge, so its
+  half-cycle margin shrinks by 20 ps.
+- The bound on clock-domain crossings is one core period of the grade (800 ps at 1.25 GHz). The core
+  reads a held register word on the edge after the request's second synchronizer stage, at least two
+  core periods after the first stage can capture the request, so a word that settles within one
+  period is stable one period before it is read.
+- Function, latency and throughput per thousand cycles are those of the 1.19 GHz grade, and every
+  port behaves cycle for cycle as in Release 1.3. The lookup latency stays 8 cycles, the bucket
+  compare and hit select with the queue match close in one cycle, and the write queue's depth stays
+  in its range of 3 to 6.
+- The read path of the read-path budget keeps 290 ps before the early macro clock at 800 ps, and
+  the same-cycle merge to ``wd_in`` 450 ps, against about 300 ps of logic.
+
+Each grade has its own limits and sign-off configuration; the layout is built with the 800 ps
+constraints and signed off at both periods.
 
 Verification
 ------------
