@@ -137,6 +137,10 @@ PROJECT_CHECKS ?= scan-shift four-state
 SIGNOFF_BUILD = $(patsubst $(FLOW_ROOT)/%,%,$(FLOW_BUILD))
 # --release applies the release bars, under which an open item fails
 SIGNOFF_FLAGS ?=
+# The one layout is signed off at both speed grades side by side, each in its own folder: the 1.25 GHz
+# grade (core_clk at 800 ps) and the 1.19 GHz grade (840 ps), each with half of the threads.
+SIGNOFF_GRADES ?= $(DESIGN_TOP)_1250:signoff_1250 $(DESIGN_TOP):signoff
+SIGNOFF_JOBS ?= $(shell echo $$(( $(THREADS) / 2 > 0 ? $(THREADS) / 2 : 1 )))
 signoff: final
 	$(MAKE) -f $(FLOW_DIR)/flow.mk check-floorplan CHECK_STAGE=eco
 	$(MAKE) -f $(FLOW_DIR)/flow.mk check-spares CHECK_STAGE=eco
@@ -146,9 +150,16 @@ signoff: final
 	        $(MAKE) -C $(FLOW_ROOT) $$check NETLIST=$(FLOW_BUILD)/final/$(DESIGN_TOP).v OWN_BUILD=$(FLOW_BUILD)/owncheck || exit 1; \
 	    else missing="$$missing $$check"; fi; \
 	done; \
-	cd $(FLOW_ROOT) && signoff run signoff/$(DESIGN_TOP).toml -j $(THREADS) -D build=$(SIGNOFF_BUILD) $(SIGNOFF_FLAGS) \
-	    --out $(FLOW_BUILD)/signoff; \
-	verdict=$$?; \
+	cd $(FLOW_ROOT) && pids=""; for grade in $(SIGNOFF_GRADES); do \
+	    config=$${grade%%:*}; out=$(FLOW_BUILD)/$${grade#*:}; mkdir -p $$out; \
+	    echo "sign-off of $$config: $$out.log"; \
+	    signoff run signoff/$$config.toml -j $(SIGNOFF_JOBS) -D build=$(SIGNOFF_BUILD) $(SIGNOFF_FLAGS) --out $$out > $$out.log 2>&1 & \
+	    pids="$$pids $$!"; \
+	done; \
+	verdict=0; for pid in $$pids; do wait $$pid || verdict=1; done; \
+	for grade in $(SIGNOFF_GRADES); do out=$(FLOW_BUILD)/$${grade#*:}; \
+	    grep -E '^(PASS|FAIL|OPEN|N/A|ERROR) |^SIGNOFF|^LOCK' $$out.log || { echo "$$out.log: no verdict"; verdict=1; }; \
+	done; \
 	$(MAKE) -f $(FLOW_DIR)/flow.mk read-slack || verdict=1; \
 	$(MAKE) -f $(FLOW_DIR)/flow.mk check-clock || verdict=1; \
 	$(MAKE) -C $(FLOW_ROOT) clock-figures CLOCK_STAGE=$(FLOW_BUILD)/eco || verdict=1; \
@@ -167,9 +178,9 @@ check-clock-bad: $(ECO_OUT)
 	    echo "clock check passed a table without the fast corner"; exit 1; \
 	else echo "clock check failed on the table without the fast corner, as it must"; fi
 
-# slack and electrical checks alone, between layouts
+# slack and electrical checks alone, between layouts, at the 1.25 GHz grade
 signoff-slack: final
-	cd $(FLOW_ROOT) && signoff run signoff/$(DESIGN_TOP).toml -j $(THREADS) -D build=$(SIGNOFF_BUILD) --only slack,electrical \
+	cd $(FLOW_ROOT) && signoff run signoff/$(DESIGN_TOP)_1250.toml -j $(THREADS) -D build=$(SIGNOFF_BUILD) --only slack,electrical \
 		--out $(FLOW_BUILD)/signoff_slack
 
 # worst read data slack of each bank pair at the slow corner, from the final database and its parasitics
@@ -190,7 +201,7 @@ equiv: $(FLOW_BUILD)/$(EQUIV_STAGE)/$(DESIGN_TOP).odb $(SYNTH_OUT)
 		$(FLOW_BUILD)/$(EQUIV_STAGE)/$(DESIGN_TOP).v $(FLOW_BUILD)/equiv_$(EQUIV_STAGE)
 
 early: $(FLOW_BUILD)/$(EARLY_STAGE)/$(DESIGN_TOP).odb
-	cd $(FLOW_ROOT) && signoff run signoff/$(DESIGN_TOP).toml -j $(THREADS) --early $(FLOW_BUILD)/$(EARLY_STAGE)/$(DESIGN_TOP).def \
+	cd $(FLOW_ROOT) && signoff run signoff/$(DESIGN_TOP)_1250.toml -j $(THREADS) --early $(FLOW_BUILD)/$(EARLY_STAGE)/$(DESIGN_TOP).def \
 		--out $(FLOW_BUILD)/early
 
 check-floorplan: $(FLOW_BUILD)/$(CHECK_STAGE)/$(DESIGN_TOP).odb
