@@ -69,7 +69,7 @@ set_input_delay {*}$outside -min -$input_hold_share $stream_inputs
 set_output_delay {*}$outside -max 460 $stream_outputs
 set_output_delay {*}$outside -min 0 $stream_outputs
 
-# scan ports, chains 0 to 14 on core_clk
+# scan ports, chains 0 to 14 on core_clk, at 336 ps: 40% of the 1.19 GHz grade's period, kept at both grades
 set scan_inputs [get_ports {scan_en scan_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
 set scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
 set_input_delay {*}$outside -max 336 $scan_inputs

@@ -229,6 +229,10 @@ A learn request is a key and a port. The engine hashes the key and reads the buc
 row in its local bank pair. The outcomes (insert and LEARN, port change and MOVE, age refresh, and
 drops) are given in Arles-L2T interface, Learn requests.
 
+Requests wait in a two-entry intake. The entry at the write pointer takes the pins in every cycle in
+which ``learn_ready`` is high, since it is free then, and the count and the pointers alone say which
+entries hold requests, so ``learn_valid`` reaches no clock gate's enable.
+
 The read-modify-write takes two cycles of the local pair, the read and then the write. The compare
 and merge go from the read data to ``wd_in`` within one cycle. Requests are taken in order, and a
 request to the pair that is writing waits one cycle. A request therefore takes one cycle when it
@@ -532,8 +536,9 @@ one layout, in the same outline and with the same pins, so the chip keeps one ab
   1.19 GHz grade.
 - Port budgets stay in picoseconds (lookup 340, learn 380, stream 460, register 1,600 ps), as does
   the inputs' 10 ps share of hold: they are the chip's delays outside the block, which a faster
-  clock does not shorten. The core reset's release keeps its budget from the falling edge, so its
-  half-cycle margin shrinks by 20 ps.
+  clock does not shorten. The scan ports keep 336 ps in the functional mode, 40% of 840 ps, which
+  is 16 ps more than 40% of 800 ps. The core reset's release keeps its budget from the falling
+  edge, so its half-cycle margin shrinks by 20 ps.
 - The bound on clock-domain crossings is one core period of the grade (800 ps at 1.25 GHz). The core
   reads a held register word on the edge after the request's second synchronizer stage, at least two
   core periods after the first stage can capture the request, so a word that settles within one

@@ -92,13 +92,16 @@ module l2t_learn_engine (
     end
   end
 
+  // The entry at the write pointer takes the pins in every cycle in which the ready is high, since
+  // the entry is free then, and the count and pointer alone say whether it holds a request; so no
+  // port input reaches the gate's enable. A word taken without a push is never read.
   for (genvar entry = 0; entry < 2; entry++) begin : gen_intake
     logic        gated_clk;
     logic [68:0] request;
 
     l2t_clock_gate u_gate (
       .clk         (clk),
-      .enable      (intake_push && intake_write_pointer == entry[0]),
+      .enable      (learn_ready && intake_write_pointer == entry[0]),
       .test_enable (scan_en),
       .gated_clk   (gated_clk)
     );
