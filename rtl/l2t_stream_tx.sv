@@ -30,16 +30,22 @@ module l2t_stream_tx (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (advance && spare_valid)
-      stream_out_data <= spare_data;
-    else if (advance && take)
-      stream_out_data <= msg_data;
+  // stream_out_ready reaches 176 data flops. Each flop's next value is chosen for both values of the
+  // ready ahead of it, from the block's own registers and the message, so that the port drives the
+  // last select alone.
+  logic [87:0] data_if_advance;
+  logic [87:0] data_if_stalled;
+  logic [87:0] spare_if_stalled;
+
+  always_comb begin
+    data_if_advance = spare_valid ? spare_data : take ? msg_data : stream_out_data;
+    data_if_stalled = stream_out_valid ? stream_out_data : data_if_advance;
+    spare_if_stalled = stream_out_valid && take ? msg_data : spare_data;
   end
 
   always_ff @(posedge clk) begin
-    if (!advance && take)
-      spare_data <= msg_data;
+    stream_out_data <= stream_out_ready ? data_if_advance : data_if_stalled;
+    spare_data <= stream_out_ready ? spare_data : spare_if_stalled;
   end
 
 endmodule
