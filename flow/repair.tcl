@@ -80,6 +80,18 @@ proc swap_flavour {from to least floor} {
         dict set swapped $name $cell
     }
     set first [dict size $swapped]
+    # A slower cell drives its net more weakly: one whose loads would then see more than the slew
+    # limit at the slowest corner loaded takes its flavour back (in a trial an INVx1 over 34 loads,
+    # made RVT here, reached 342.5 ps at SS against the cells' 320 ps).
+    set slow_edges 0
+    dict for {name cell} $swapped {
+        set inst [$block findInst $name]
+        if {[output_load_slew $inst] > $::swap_slew_limit} {
+            $inst swapMaster [$db findMaster $cell]
+            dict unset swapped $name
+            incr slow_edges
+        }
+    }
     for {set round 0} {$round < 20 && [sta::worst_slack -max] < $floor - 0.05} {incr round} {
         foreach path [find_timing_paths -path_delay max -group_path_count 2000 -endpoint_path_count 1 -slack_max $floor] {
             foreach point [get_property $path points] {
@@ -90,8 +102,24 @@ proc swap_flavour {from to least floor} {
             }
         }
     }
-    puts [format "flavour %s to %s: %d cells over %.0f ps of slack, %d kept, setup slack %.1f to %.1f ps" \
-        $from $to $first $least [dict size $swapped] $before [sta::worst_slack -max]]
+    puts [format "flavour %s to %s: %d cells over %.0f ps of slack, %d back for slew, %d kept, setup slack %.1f to %.1f ps" \
+        $from $to $first $least $slow_edges [dict size $swapped] $before [sta::worst_slack -max]]
+}
+
+# the largest slew (ps) at the input pins that an instance's outputs drive, over the corners loaded
+proc output_load_slew {inst} {
+    set worst 0.0
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL"} continue
+        foreach load [$net getITerms] {
+            if {![$load isInputSignal]} continue
+            set slew [get_property [sta_pin $load] slew_max]
+            if {[string is double -strict $slew] && abs($slew) < 1e20 && $slew > $worst} { set worst $slew }
+        }
+    }
+    return $worst
 }
 
 # Cells on the paths under the setup target move to the next faster flavour, a round at a time,

@@ -265,6 +265,9 @@ set hold_delay_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_
 # allow, then for each recovery step the flavours and the slack that a cell's outputs must keep
 set vt_setup_target 40
 set vt_recovery {SL L 50 L R 90}
+# A slower flavour is kept only where the loads of its outputs stay within this slew (ps) at SS; the
+# cells' limit is 320 ps, and the routed layout's timer reads up to a few ps below sign-off.
+set swap_slew_limit 300
 # Hold buffers laid at the clock tree stage, while repair had made paths SLVT, are taken out on the
 # routed layout where their paths keep this much hold (ps) without them, in rounds.
 set hold_recovery_room 12
