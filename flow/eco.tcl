@@ -13,10 +13,12 @@ source $::env(FLOW_DIR)/clock.tcl
 source $::env(FLOW_DIR)/finish.tcl
 source $::env(FLOW_DIR)/repair.tcl
 
-# Hold slack that the ECO aims at, and what the repair must leave at least, in ps. Sign-off read the
-# port inputs' hold at FF about 1 ps worse than the layout's own timing, so these hold 2 ps more
-# than the 6 ps that the block keeps for flat timing at the chip.
-set eco_hold_margin 10
+# Hold slack that the ECO aims at, and what the repair must leave at least, in ps. The block keeps 8
+# ps of hold at SS and FF in sign-off, a few ps more than flat timing at the chip takes from it.
+# Sign-off, which extracts the layout afresh, read the worst hold at FF 3.3 ps under the layout's
+# own timer (a flop-to-flop path of the register tree in trial a1: 6.8 against 10.1 ps), so the ECO
+# aims at 12 ps.
+set eco_hold_margin 12
 set eco_hold_floor 8
 # setup slack that hold repair keeps where it can, in ps
 set eco_setup_floor 30
