@@ -19,3 +19,7 @@ build = "build/flow"
 synth = "$build/synth/arles_l2t.v"
 def = "$build/final/arles_l2t.def"
 gds = "$build/final/arles_l2t.gds"
+
+# the workload's activity at this grade's period: the bench takes its core clock from +period_ns
+[power]
+workload = "test=workload +period_ns=0.8"

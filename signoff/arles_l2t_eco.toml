@@ -31,3 +31,7 @@ start = "$eco/base/arles_l2t.def"
 keep = ["base_layers", "pins", "pin_order", "outline"]
 layers = ["V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9"]
 reason = "a metal-only ECO of the released layout rewires spare cells and keeps every base layer and the masks above M3"
+
+# the workload's activity at this grade's period: the bench takes its core clock from +period_ns
+[power]
+workload = "test=workload +period_ns=0.8"
