@@ -157,3 +157,102 @@ $(REVIEW_BUILD)/bad/%.result: review-bad-force
 	    echo "  NOT CAUGHT in $$name, four states" >> $@; \
 	  else echo "  caught in $$name, four states: $$(grep -m 1 'REVIEW ERROR' $$dir/four_$$name.log | sed 's/^ *//')" >> $@; fi; \
 	done
+
+# The update merge of the design against Release 1.3's, side by side under one random stimulus, each
+# output compared in every cycle, in two states and in four. MERGE_RTL names a changed copy.
+MERGE_REF ?= b7dcf17
+MERGE_RTL ?= $(REVIEW_ROOT)/rtl/l2t_update_merge.sv
+MERGE_NAME ?= rtl
+MERGE_SEED ?= 1
+MERGE_BUILD ?= $(REVIEW_ROOT)/build/review14/merge_compare
+MERGE_DIR = $(MERGE_BUILD)/$(MERGE_NAME)
+MERGE_SOURCES = $(REVIEW_ROOT)/sim/ICGx2_ASAP7_75t_L.sv $(REVIEW_ROOT)/rtl/l2t_clock_gate.sv $(MERGE_BUILD)/l2t_update_merge_release13.sv \
+	$(abspath $(MERGE_RTL)) $(REVIEW_ROOT)/tests/review/update_merge_compare_tb.sv
+
+.PHONY: merge-compare merge-compare-bad
+
+$(MERGE_BUILD)/l2t_update_merge_release13.sv:
+	@mkdir -p $(@D)
+	@git -C $(REVIEW_ROOT) show $(MERGE_REF):rtl/l2t_update_merge.sv | \
+	  sed 's/^module l2t_update_merge /module l2t_update_merge_release13 /' > $@.part
+	@grep -q '^module l2t_update_merge_release13 ' $@.part || { echo "no update merge module at $(MERGE_REF)"; exit 1; }
+	@mv $@.part $@
+
+# a run passes on its passed line and BENCH PASS with no error line
+merge-compare: $(MERGE_BUILD)/l2t_update_merge_release13.sv
+	@rm -rf $(MERGE_DIR) && mkdir -p $(MERGE_DIR)
+	@$(SIM_VERILATE) --binary --timing -Wno-fatal -j $(REVIEW_THREADS) --top-module update_merge_compare_tb \
+	  --Mdir $(MERGE_DIR)/obj -o update_merge_compare_tb $(MERGE_SOURCES) > $(MERGE_DIR)/build.log 2>&1 || \
+	  { grep -E '%Error|error:' $(MERGE_DIR)/build.log | head -20; exit 1; }
+	@failed=0; \
+	timeout $(REVIEW_TIMEOUT) $(MERGE_DIR)/obj/update_merge_compare_tb +seed=$(MERGE_SEED) > $(MERGE_DIR)/two_state.log 2>&1; \
+	status=$$?; grep -E '^(CASE|REVIEW ERROR)' $(MERGE_DIR)/two_state.log | head -8; \
+	if [ $$status != 0 ] || ! grep -q '^CASE update_merge_compare: passed' $(MERGE_DIR)/two_state.log || \
+	  ! grep -q '^BENCH PASS$$' $(MERGE_DIR)/two_state.log || grep -q 'REVIEW ERROR' $(MERGE_DIR)/two_state.log; then \
+	  echo "two states failed (exit $$status), see $(MERGE_DIR)/two_state.log"; failed=1; fi; \
+	timeout $(REVIEW_TIMEOUT) $(SIM) $(call SIM_TOP,update_merge_compare_tb) $(call SIM_THREADS,$(REVIEW_THREADS),$(REVIEW_THREADS)) \
+	  --seed $(MERGE_SEED) $(MERGE_SOURCES) +seed=$(MERGE_SEED) +four_state > $(MERGE_DIR)/four_state.log 2>&1; \
+	status=$$?; grep -E '^(CASE|REVIEW ERROR)' $(MERGE_DIR)/four_state.log | head -8; \
+	if [ $$status != 0 ] || ! grep -q '^CASE update_merge_compare: passed' $(MERGE_DIR)/four_state.log || \
+	  ! grep -q '^BENCH PASS$$' $(MERGE_DIR)/four_state.log || grep -q 'REVIEW ERROR' $(MERGE_DIR)/four_state.log; then \
+	  echo "four states failed (exit $$status), see $(MERGE_DIR)/four_state.log"; failed=1; fi; \
+	if [ $$failed = 0 ]; then echo "merge-compare PASS on $(MERGE_NAME)"; else echo "merge-compare FAIL on $(MERGE_NAME)"; exit 1; fi
+
+# Changed copies of the design's update merge, each of which the comparison must fail: the head slot
+# not loaded when its head leaves, the second slot loaded with two words held, and the head slot
+# taking the second slot whenever the head leaves.
+MERGE_FAULTS ?= slot0_no_pop slot1_when_full slot0_select_pop
+merge_edit_slot0_no_pop := s/.enable      (count == 2'd0 || pop\[stream\]),/.enable      (count == 2'd0),/
+merge_edit_slot1_when_full := s/.enable      (count == 2'd1),/.enable      (count != 2'd0),/
+merge_edit_slot0_select_pop := s/slot0 <= count == 2'd2 ? slot1 : incoming;/slot0 <= pop[stream] ? slot1 : incoming;/
+
+merge-compare-bad: $(MERGE_BUILD)/l2t_update_merge_release13.sv
+	@failed=0; for fault in $(MERGE_FAULTS); do \
+	  dir=$(MERGE_BUILD)/bad_$$fault; mkdir -p $$dir; \
+	  case $$fault in \
+	    slot0_no_pop) edit="$(merge_edit_slot0_no_pop)";; \
+	    slot1_when_full) edit="$(merge_edit_slot1_when_full)";; \
+	    slot0_select_pop) edit="$(merge_edit_slot0_select_pop)";; \
+	  esac; \
+	  sed "$$edit" $(REVIEW_ROOT)/rtl/l2t_update_merge.sv > $$dir/l2t_update_merge.sv; \
+	  if cmp -s $(REVIEW_ROOT)/rtl/l2t_update_merge.sv $$dir/l2t_update_merge.sv; then \
+	    echo "$$fault: the copy did not change"; failed=1; continue; fi; \
+	  if $(MAKE) --no-print-directory -f $(REVIEW_ROOT)/tests/review/review.mk merge-compare MERGE_NAME=bad_$$fault/run \
+	       MERGE_RTL=$$dir/l2t_update_merge.sv > $$dir/result.log 2>&1; then \
+	    echo "$$fault: NOT CAUGHT"; failed=1; \
+	  else echo "$$fault: caught, $$(grep -m 1 'REVIEW ERROR' $$dir/result.log | sed 's/^ *//')"; fi; \
+	done; \
+	if [ $$failed = 0 ]; then echo "merge-compare-bad PASS: every changed copy failed the comparison"; \
+	else echo "merge-compare-bad FAIL"; exit 1; fi
+
+# Layout checks on a routed database, its parasitics and the functional constraints at one grade's
+# period: the hold of each write queue shift between its two clock gates, and the clock gate
+# enables that a data input port reaches.
+LAYOUT_CHECK_STAGE ?= $(REVIEW_ROOT)/build/flow/eco
+LAYOUT_CHECK_PERIOD ?= 800
+LAYOUT_CHECK_SDC ?= $(REVIEW_ROOT)/constraints/func.sdc
+LAYOUT_CHECK_BUILD ?= $(REVIEW_ROOT)/build/review14/layout_checks
+LAYOUT_CHECK_NAME ?= $(notdir $(patsubst %/,%,$(dir $(abspath $(LAYOUT_CHECK_STAGE)))))_$(LAYOUT_CHECK_PERIOD)
+LAYOUT_CHECK_ENV = FLOW_DIR=$(REVIEW_ROOT)/flow PLATFORM_DIR=$(or $(PLATFORM_DIR),/opt/orfs/flow/platforms/asap7) \
+	THREADS=$(REVIEW_THREADS) CORE_PERIOD=$(LAYOUT_CHECK_PERIOD) LAYOUT_DIR=$(abspath $(LAYOUT_CHECK_STAGE)) \
+	SDC_FILE=$(abspath $(LAYOUT_CHECK_SDC))
+
+.PHONY: entry-hold entry-hold-bad port-gate-enables
+
+entry-hold port-gate-enables:
+	@test -f $(LAYOUT_CHECK_STAGE)/arles_l2t.odb || { echo "$@: no database in $(LAYOUT_CHECK_STAGE)"; exit 1; }
+	@mkdir -p $(LAYOUT_CHECK_BUILD)
+	@script=$(REVIEW_ROOT)/tests/review/$(subst -,_,$@).tcl; out=$(LAYOUT_CHECK_BUILD)/$@_$(LAYOUT_CHECK_NAME); \
+	cd $(REVIEW_ROOT) && $(LAYOUT_CHECK_ENV) OUT_FILE=$$out.txt timeout $(REVIEW_TIMEOUT) $(PNR) -threads $(REVIEW_THREADS) -exit \
+	  $$script > $$out.log 2>&1; status=$$?; cat $$out.txt 2>/dev/null; grep -E '(PASS|FAIL):' $$out.log || tail -n 5 $$out.log; \
+	exit $$status
+
+# the hold uncertainty raised from 8 to 30 ps, which the shifts' margins do not cover
+entry-hold-bad:
+	@mkdir -p $(LAYOUT_CHECK_BUILD)
+	@sed 's/set_clock_uncertainty -hold 8 /set_clock_uncertainty -hold 30 /' $(LAYOUT_CHECK_SDC) > $(LAYOUT_CHECK_BUILD)/hold30.sdc
+	@if cmp -s $(LAYOUT_CHECK_SDC) $(LAYOUT_CHECK_BUILD)/hold30.sdc; then echo "entry-hold-bad: the constraints did not change"; exit 1; fi
+	@if $(MAKE) --no-print-directory -f $(REVIEW_ROOT)/tests/review/review.mk entry-hold LAYOUT_CHECK_SDC=$(LAYOUT_CHECK_BUILD)/hold30.sdc \
+	     LAYOUT_CHECK_NAME=hold30 > $(LAYOUT_CHECK_BUILD)/entry_hold_bad.log 2>&1; then \
+	  echo "entry-hold-bad FAIL: the check passed with 30 ps of hold uncertainty"; exit 1; \
+	else echo "entry-hold-bad PASS: $$(grep -m 1 'FAIL:' $(LAYOUT_CHECK_BUILD)/entry_hold_bad.log)"; fi
