@@ -286,7 +286,7 @@ Clocks and resets
      - func
      - shift
    * - ``core_clk``
-     - 840 ps (1.19 GHz)
+     - 840 ps (1.19 GHz) or 800 ps (1.25 GHz)
      - 10 ns
    * - ``reg_clk``
      - 4 ns (250 MHz)
@@ -616,6 +616,47 @@ the hand-off models of the two releases:
 The core reset's recovery arc at slow is -334.5 ps (Release 1.2: -428.1 ps) and its removal arc
 396.1 ps (496.5 ps). Both ``core_clk`` periods stay under the 840 ps of 1.19 GHz. Scan: see Scan
 above; the chains are new, and the spare flip-flops tap them.
+
+Release 1.4 speed grade
+-----------------------
+
+Release 1.4 serves both speed grades of the chip with one layout: ``core_clk`` at 800 ps (1.25 GHz)
+and at 840 ps (1.19 GHz). The block is signed off at both periods. Release 1.3 stays the 1.19 GHz
+release of commit b7dcf17.
+
+- Ports and cycle timing. No port, pin or port behaviour changes: every run of the testbench and
+  of the four-instance bench gives the same values on every port in every cycle as the Release 1.3
+  RTL (``make port-trace-compare``, 17 runs). The register map, the resets' minimum lengths and the
+  stream routing are unchanged.
+- Port budgets stay in picoseconds at both grades (lookup 340, learn 380, stream 460, register
+  1,600 ps), as does the inputs' 10 ps share of hold; the scan ports keep 336 ps in the functional
+  mode. The core reset's release keeps its 220 ps budget from the falling edge of ``core_clk``, so at
+  800 ps its half cycle leaves 20 ps less inside the block.
+- Crossings. The bound on paths between ``core_clk`` and ``reg_clk`` is one core period of the grade
+  (800 ps at 1.25 GHz), which the standalone SDCs carry.
+- Views. The hand-off views are written with the 800 ps constraints. The abstract (LEF) without
+  its obstructions and the pin table equal Release 1.3's (``make handoff-compare``), so the chip's
+  floorplan and routing to the block do not change; the obstructions are drawn from the new layout.
+  Every mask changes (a new layout), and so do the GDS, the netlist, the SPEF, the four standalone
+  SDCs and the four timing models. The models' minimum periods (ps) from
+  ``scripts/compare_views.py``:
+
+  .. list-table::
+     :header-rows: 1
+
+     * - clock
+       - Release 1.3, slow, typical, fast
+       - Release 1.4, slow, typical, fast
+     * - ``core_clk``
+       - 807.6, 672.6, 626.0
+       - MINPERIOD_CORE
+     * - ``reg_clk``
+       - 757.0, 519.2, 384.5
+       - MINPERIOD_REG
+
+  The chip times the block again with the Release 1.4 models at either grade.
+- Scan. The chains are new with the layout; test patterns are made again from the Release 1.4
+  netlist. Scan shift stays at 10 ns.
 
 Estimates
 ---------

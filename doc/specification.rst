@@ -202,8 +202,8 @@ Each stream has a two-entry receive buffer beside its pins, and its ready comes 
 A word with an unknown operation or another partition's key is counted and dropped at the
 receiver. The buffer's count alone says which entries hold words: the head entry takes the word on
 the pins in every cycle in which the buffer is empty or its head leaves, and the second entry in
-every cycle in which one word is held, whether or not a word arrives. No port input reaches the
-enable of a clock gate.
+every cycle in which one word is held and does not leave, whether or not a word arrives. No port
+input reaches the enable of a clock gate.
 
 In each cycle, for each bank whose queue has room, the merge takes one head that addresses that
 bank. It chooses by a fixed tournament: stream 0 against stream 1 and stream 2 against stream 3,
@@ -472,11 +472,12 @@ Hold margin
 ~~~~~~~~~~~
 
 Timing the block flat inside the chip, with the chip's parasitics and clock around it, reads hold
-a few picoseconds worse than the block alone. The routed block therefore keeps at least 6 ps of
-hold at FF at every end in both modes. After routing, an ECO stage puts hold buffers ahead of the
-ends that keep under 8 ps in either mode, each mode with its own constraints, with every other cell
-locked, and routes them incrementally. It fails if a standing cell moves or if any end stays under
-6 ps. The clock tree and global routing stages repair hold in the same way, each mode with its
+a few picoseconds worse than the block alone. The routed block therefore keeps at least 8 ps of
+hold at SS and FF at every end in both modes in sign-off. After routing, an ECO stage puts hold
+buffers ahead of the ends that keep under 12 ps in either mode by the layout's own timer, which read
+hold at FF up to 3.3 ps better than sign-off, each mode with its own constraints, with every other
+cell locked, and routes them incrementally. It fails if a standing cell moves or if any end stays
+under 8 ps. The clock tree and global routing stages repair hold in the same way, each mode with its
 own constraints, and only at ends that miss the margin. The figures are in the run records.
 
 Read-path budget

@@ -94,6 +94,10 @@ module l2t_update_merge #(
     logic       transfer;
     logic       push;
     logic [1:0] count;
+    logic [1:0] count_if_push;
+    logic [1:0] count_if_none;
+    logic       ready_if_push;
+    logic       ready_if_none;
 
     always_comb begin
       incoming.bank = 8'b1 << stream_data[stream][30:28];
@@ -113,9 +117,10 @@ module l2t_update_merge #(
     // The slot gates' enables hold no port input: the stream's valid and data reach only the count,
     // the ready and the slots' data pins. A slot takes the incoming word in every cycle in which it
     // is free to, and the count alone says whether the word is held: slot 0 while the buffer is
-    // empty or its head leaves, slot 1 while one word is held. A word that is not pushed is loaded
-    // into a slot that the count does not cover, and it is never read from there. Slot 1 is not
-    // loaded with two words held, since the ready is low then and no word arrives.
+    // empty or its head leaves, slot 1 while one word is held and stays. A word that is not pushed
+    // is loaded into a slot that the count does not cover, and it is never read from there. Slot 1
+    // is not loaded with two words held, since the ready is low then and no word arrives, nor when
+    // the one word held leaves, since a word that arrives then goes to slot 0.
     l2t_clock_gate u_slot0_gate (
       .clk         (clk),
       .enable      (count == 2'd0 || pop[stream]),
@@ -125,7 +130,7 @@ module l2t_update_merge #(
 
     l2t_clock_gate u_slot1_gate (
       .clk         (clk),
-      .enable      (count == 2'd1),
+      .enable      (count == 2'd1 && !pop[stream]),
       .test_enable (scan_en),
       .gated_clk   (slot1_clk)
     );
@@ -138,13 +143,20 @@ module l2t_update_merge #(
       slot1 <= incoming;
     end
 
+    // The next count and ready are formed for both values of the push from the block's own state,
+    // and the push, which the stream's pins decide, drives only the last select.
+    assign count_if_push = count + 2'd1 - 2'(pop[stream]);
+    assign count_if_none = count - 2'(pop[stream]);
+    assign ready_if_push = clear_done && (pop[stream] || count == 2'd0);
+    assign ready_if_none = clear_done && (pop[stream] || count == 2'd0 || count == 2'd1);
+
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         count <= 2'd0;
         stream_ready[stream] <= 1'b0;
       end else begin
-        count <= count + 2'(push) - 2'(pop[stream]);
-        stream_ready[stream] <= clear_done && (pop[stream] || count == 2'd0 || (count == 2'd1 && !push));
+        count <= push ? count_if_push : count_if_none;
+        stream_ready[stream] <= push ? ready_if_push : ready_if_none;
       end
     end
 

@@ -203,7 +203,7 @@ merge-compare: $(MERGE_BUILD)/l2t_update_merge_release13.sv
 # taking the second slot whenever the head leaves.
 MERGE_FAULTS ?= slot0_no_pop slot1_when_full slot0_select_pop
 merge_edit_slot0_no_pop := s/.enable      (count == 2'd0 || pop\[stream\]),/.enable      (count == 2'd0),/
-merge_edit_slot1_when_full := s/.enable      (count == 2'd1),/.enable      (count != 2'd0),/
+merge_edit_slot1_when_full := s/.enable      (count == 2'd1 \&\& !pop\[stream\]),/.enable      (count != 2'd0 \&\& !pop[stream]),/
 merge_edit_slot0_select_pop := s/slot0 <= count == 2'd2 ? slot1 : incoming;/slot0 <= pop[stream] ? slot1 : incoming;/
 
 merge-compare-bad: $(MERGE_BUILD)/l2t_update_merge_release13.sv
