@@ -22,8 +22,12 @@ estimate_parasitics -global_routing
 # repair passes miss setup after extraction.
 read_mode $::env(SDC_FILE)
 # Clock nets are first judged on their global routes: a buffer whose net reaches a load over the
-# limit at SS takes the next size.
-size_clock_drivers $clock_net_slew_sizing $clock_driver_sizes
+# limit at SS takes the next size, and the next again until its net is within the limit or the
+# largest size is reached (in trial a4 one step left the register tree's clknet_1_0_0_core_clk,
+# 103.3 ps at SS on its global route, at 60.1 ps at TT once routed).
+for {set round 0} {$round < [llength $clock_driver_sizes]} {incr round} {
+    if {![size_clock_drivers $clock_net_slew_sizing $clock_driver_sizes]} break
+}
 report_corner_slack "global route"
 repair_modes "global route" $route_setup_margin $hold_margin
 detailed_placement
