@@ -12,7 +12,10 @@ of the Release 1.2 change (group source addresses are not learned) and its metal
 reader who had only the specification, the interface, the RTL change and the ECO's patch, edits and
 record. Rows R35 to R47 come from a check of the Release 1.3 respin by a reader who had only the
 specification, the floorplan note and the changes of Release 1.3, worked on a full layout of the
-candidate (run record "Release 1.3 respin review"). A cover marked open has no test or run yet.
+candidate (run record "Release 1.3 respin review"). Rows R48 to R55 come from a check of the
+1.25 GHz speed grade by a reader who had only the specification, the floorplan note and the speed
+grade's changes, tried on the routed trials of the run record "Release 1.4". A cover marked open
+has no test or run yet.
 
 .. list-table::
    :header-rows: 1
@@ -570,6 +573,118 @@ candidate (run record "Release 1.3 respin review"). A cover marked open has no t
      - ``make scan-shift`` on the candidate's ECO netlist (passes, 16 chains and 15,632 bits, 43
        spares tapped and none on a chain) and ``check_floorplan.py`` on its DEF (chains of 485 or
        486 flops).
+
+   * - R48
+     - The specification says that no port input reaches the enable of a clock gate, but
+       ``learn_valid`` still did: it enabled the two intake entry gates of the learn engine
+       (``u_learn.gen_intake[0..1].u_gate``) through ``intake_push = learn_valid & learn_ready``.
+       On trial a1 at 800 ps the path met, with 91.8 ps of setup at SS.
+     - low
+     - yes
+     - The entry at the write pointer takes the pins in every cycle in which ``learn_ready`` is
+       high, when it is free, and the count and pointers alone advance on a push, as the stream
+       slots do (RTL commit ee9e94b).
+     - ``make -f tests/review/review.mk port-gate-enables`` (``port_gate_enables.tcl``): on trial a1
+       it fails with the 2 intake gates, and on the Release 1.3 RTL at 800 ps (run b13) with 10
+       gates. On the release layout it passes: no port input reaches any of the 88 enables. The port traces of all 17 runs equal Release
+       1.3's after the change.
+   * - R49
+     - Does a port behave differently, cycle for cycle, from Release 1.3? The cases tried were a
+       dropped word arriving while the head leaves, back-to-back words with ready toggling, valid
+       dropped without a transfer, resets in mid-transfer, and unknown stream data while valid is
+       low.
+     - high
+     - no
+     - None needed. Only ``rtl/l2t_update_merge.sv`` differs from ``b7dcf17``, and its outputs were
+       the same, unknowns included, in every cycle tried.
+     - ``merge-compare``: 96,000 cycles for each of seeds 1 to 4, in two states and in four. Every
+       output (ready, lanes, stall, drops) was the same with ``!==`` in every cycle. All 11
+       reachable combinations of count, push, pop and drop were hit, none of the others was, and
+       the 3 changed copies in ``merge-compare-bad`` were each caught. ``make port-trace-compare``
+       gave 17 runs the same at 0.84 ns, and again at 0.80 ns.
+   * - R50
+     - The slots now load the pins in cycles whose word is not held. This includes unknown data
+       while valid is low, and the head slot of an empty buffer feeds the other heads' tournament
+       and bank compare. Such an unknown word could be read, or could make a pop or an enable
+       unknown.
+     - medium
+     - no
+     - None needed. An empty head is masked by ``head_valid`` in ``present``, in ``pop`` and in the
+       tournament, and a lane takes only granted heads. A word that is not pushed lands only in a
+       slot that the count does not cover. An unknown start already left both slots unknown in
+       Release 1.3.
+     - ``merge-compare`` in four states: 27,170 to 30,235 cycles with an unknown head slot in an
+       empty buffer, and outputs identical to Release 1.3. The review bench was also run with
+       stream data unknown while valid is low (a copy of the review bench, not kept). It passed
+       ``after_clear``, ``held_stream`` and ``back_to_back`` in four states on the RTL, and
+       ``after_clear`` and ``held_stream`` on trial a1's final netlist. Its
+       unknown-output check fails on ``+unknown_group_bit`` (``review-bad``, rerun).
+   * - R51
+     - Is one core period (800 ps) enough for the bridge's qualified words, or is a word read
+       earlier than the argument in the functional constraints says?
+     - high
+     - no
+     - None needed. Every core load of ``bridge_*`` is qualified by ``access`` (the register, key,
+       port and read-data gates, ``ctrl_accept`` and ``go``), so it falls on the edge after the
+       request's second stage, two core periods after the first stage can take the request. The
+       bridge loads ``core_rdata`` only on the synchronized acknowledge. A restart after reg reset
+       waits for ``ack_synced`` to fall. The 4-cycle minimum of reg reset keeps the restart clear of
+       the core's read of the abandoned word.
+     - Reading of the RTL, plus a timing probe on the trial at the slow corner
+       (a probe session of its own, not kept). The paths are: held word ``bridge_addr[15]`` to
+       ``core_rdata[31]`` through the read select, 617.6 ps with 77.6 ps to the bound; request
+       74.9 ps; acknowledge 32.4 ps; read word 85.4 ps. So the word settles about 1 ns before the
+       core reads it. Sign-off crossings passed 8 of 8 at both grades (structure only).
+   * - R52
+     - Write queue entry ``i`` takes entry ``i+1`` on the same edge under another clock gate. The
+       gates are different cells (``ICGx4DC`` for entries 0 and 2, ``ICGx3`` for entry 1 in bank
+       0), each drives 69 flops, and pessimism removal stops at their shared input. If the
+       capture branch runs later than the launch branch by more than a flop and a 2:1 select,
+       entry ``i`` takes the new word, and one update is lost while another is applied twice.
+     - medium
+     - no
+     - Met on the trial, and hold does not depend on the period, so the 840 ps sign-off adds
+       nothing here. The margin is small. A later flow change to hold buffers, gate sizing or
+       gate cloning must rerun the check.
+     - ``make -f tests/review/review.mk entry-hold`` (``entry_hold.tcl``) on trial a1 checked 24
+       shifts at 800 and 840 ps. The worst was 11.9 ps at the fast corner (bank 3, entry 2 to 1,
+       capture branch about 8.5 ps later) and at least 47 ps at the slow corner. ``entry-hold-bad``
+       with 30 ps of hold uncertainty fails at -10.1 ps. On the release layout the worst of the 24 shifts keeps 11.1 ps at FF at either grade, and ``entry-hold-bad`` fails at -10.9 ps.
+   * - R53
+     - The functional constraints keep the scan ports at 336 ps (40% of 840) at both grades. The
+       1.25 GHz limits give them 40% of the period (320 ps), and the specification's list of
+       budgets kept in picoseconds left scan out.
+     - low
+     - yes
+     - At 800 ps the constraints take 16 ps more outside the block than the limits ask, which is
+       the stricter side. The specification (1.25 GHz speed grade) and the constraints' comment
+       now state 336 ps at both grades; the locked limits are left as they are.
+     - Reading of the functional constraints (``-max 336`` on the scan ports) and of the 1.25 GHz
+       limits (``input_pct = [0.0, 40.0]``); sign-off's port check passed at both grades on the
+       release layout (its ``slack`` and ``sdc`` items).
+   * - R54
+     - Is anything true of the layout at 800 ps but not at 840 ps? The candidates were the
+       crossing bound, the core reset's half-cycle release, minimum period and pulse width, hold,
+       and the scan budgets.
+     - high
+     - no
+     - None needed. Every check that depends on the period is looser at 840 ps, and hold is the
+       same at both.
+     - Sign-off of trial a1 at both grades, functional mode: worst setup at SS/TT/FF
+       14.3/102.1/112.8 ps at 800 ps against 54.3/122.3/132.8 ps at 840 ps; core reset recovery at
+       SS 67.7 against 87.7 ps and removal 348.8 against 368.8 ps; macro minimum period slack 643
+       against 683 ps; worst hold at SS/TT/FF 13.7/15.4/6.8 ps at both. The release run signs off
+       the release layout at both grades (setup at SS 10.5 and 50.5 ps, hold alike).
+   * - R55
+     - Sign-off of trial a1 at 800 ps failed its electrical check on slew: 8 pins over the cells'
+       320 ps at SS, worst ``rebuffer1150/A`` at 342.5 ps, all loads of one INVx1 with 34 loads.
+     - medium
+     - yes
+     - The routed layout's flavour recovery had made that inverter RVT by setup slack alone; a cell
+       that it slows now takes its flavour back where a load of its outputs would read over 300 ps
+       at SS (commit 7b2e532).
+     - Sign-off's electrical check at both grades on trials a4 and a10 and on the release layout
+       (passes, 13 of 13 items); the recovery took back one cell in each step on a4.
 
 The following were recomputed and not found faulty: the outline and region widths (374 by 187 um,
 105 um for each quadrant, and the learn engine only with its pairs stacked), the pin counts per
