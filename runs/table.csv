@@ -80,3 +80,17 @@ release_1_3_reset_free,the release settings with the reset synchronizer placed f
 release_1_3_drc_screen,61 seeds of sign-off's DRC stopped at their deck on the Release 1.3 GDS (663 windows drawn together; 59 by none),not measured,not measured,not measured,not measured,not run,
 release_1_3_drc_draws,sign-off's DRC on 19 seeds of the plan besides the default draw (546 of 722 windows; each draw passed),not measured,not measured,not measured,not measured,0,
 release_1_2_views_rebuilt,the Release 1.2 hand-off rebuilt from a clean worktree of 41431c9 for the timing model comparison (pin table equal to the committed copy),not measured,not measured,not measured,not measured,not run,
+release_1_4_b13,"routed; Release 1.3 RTL and flow at 800 ps (layout timer, SS)",-3.3,-4.7,not measured,not measured,not run,
+release_1_4_a1,"final and sign-off at both grades (electrical failed on slew); merge slot gates",14.3,0,6.8,not measured,0,
+release_1_4_a2,"routed; gate groups joined onto one leaf after the tree (layout timer)",-59.4,-502.5,-0.4,not measured,not run,
+release_1_4_a2b,"clock tree; learn intake gates (layout timer at the tree stage)",-41.9,-3502.8,not measured,not measured,not run,
+release_1_4_a4,"final and sign-off at both grades (record and clock net slew failed); stream output selects",11.8,0,9.7,not measured,0,7351.2
+release_1_4_a5,"final and sign-off to timing; a4 with gate groups drawn together",8.9,0,8.4,not measured,not run,
+release_1_4_a6,"routed ECO; slot 1 closed while its word leaves, clock drivers sized in steps (layout timer)",-7.1,-7.1,12.0,not measured,not run,
+release_1_4_a7,"routed ECO; a6 with gate groups drawn together (layout timer)",8.1,0,11.9,not measured,not run,
+release_1_4_a8,"routed ECO; count and ready selected by the push last (layout timer)",8.7,0,12.1,not measured,not run,
+release_1_4_a9,"routed ECO; a8 with gate groups drawn together (layout timer)",8.9,0,11.9,not measured,not run,
+release_1_4_a10,"final and sign-off at both grades with --record; a8 with ECO hold margin 11 ps",10.5,0,8.7,not measured,not run,7281.16
+release_1_4_a11,"routed ECO; a8 without delay cells in the ECO (layout timer)",8.7,0,12.1,not measured,not run,
+release_1_4_a12,"routed ECO; a8 with ECO hold margin 11.5 ps (layout timer)",8.6,0,11.6,not measured,not run,
+release_1_4_f6568ec,"release run: SIGNOFF PASS at 800 and 840 ps, hand-off check and comparison passed",10.5,0,8.7,not measured,0,7281.16
