@@ -649,12 +649,14 @@ release of commit b7dcf17.
        - Release 1.4, slow, typical, fast
      * - ``core_clk``
        - 807.6, 672.6, 626.0
-       - MINPERIOD_CORE
+       - 769.5, 627.9, 576.1
      * - ``reg_clk``
        - 757.0, 519.2, 384.5
-       - MINPERIOD_REG
+       - 842.4, 571.3, 418.0
 
-  The chip times the block again with the Release 1.4 models at either grade.
+  ``reg_clk``'s minimum period grows with its new tree and stays far under its 4 ns. The core
+  reset's recovery arc at slow is -347.2 ps (Release 1.3: -334.5 ps) and its removal arc 406.1 ps
+  (396.1 ps). The chip times the block again with the Release 1.4 models at either grade.
 - Scan. The chains are new with the layout; test patterns are made again from the Release 1.4
   netlist. Scan shift stays at 10 ns.
 

@@ -94,3 +94,5 @@ release_1_4_a10,"final and sign-off at both grades with --record; a8 with ECO ho
 release_1_4_a11,"routed ECO; a8 without delay cells in the ECO (layout timer)",8.7,0,12.1,not measured,not run,
 release_1_4_a12,"routed ECO; a8 with ECO hold margin 11.5 ps (layout timer)",8.6,0,11.6,not measured,not run,
 release_1_4_f6568ec,"release run: SIGNOFF PASS at 800 and 840 ps, hand-off check and comparison passed",10.5,0,8.7,not measured,0,7281.16
+release_1_4_drc_screen,61 seeds of sign-off's DRC stopped at their deck on the Release 1.4 GDS (659 windows drawn together; 63 by none),not measured,not measured,not measured,not measured,not run,
+release_1_4_drc_draws,sign-off's DRC on the default draw and 21 seeds of the plan on the Release 1.4 GDS (551 of 722 windows; each draw passed),not measured,not measured,not measured,not measured,0,
