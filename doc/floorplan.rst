@@ -277,7 +277,8 @@ check fails a layout under 50 ps. The offset at SS is about twice that at FF, so
 binds. The chain is sized at the clock tree stage for the aim less 6 ps, which routing adds, in
 steps of about 9 ps and, by swapping a buffer to its slower flavour, about 2 ps, and the routed ECO
 stage adds what is still short on the extracted layout. On the global routes a clock buffer whose
-net reaches a load over 58 ps at SS is sized up. On the extracted layout the cells that drive the
+net reaches a load over 58 ps at SS is sized up, a step at a time, until its net is within that
+slew or the buffer is of the largest size. On the extracted layout the cells that drive the
 flops' clock pins, leaf buffers and clock gates, are trimmed by flavour: the driver of the latest
 flop takes the next faster flavour and that of the earliest the next slower one, a step kept only
 where the spread shrinks and the functional mode's setup keeps 30 ps or what it had. ``reg_clk``
