@@ -507,7 +507,8 @@ configurations on the final layout.
 
 - a1: the first change left no port-to-gate end within 50 ps of failing. Sign-off's worst hold at
   FF, 6.8 ps, was a register-tree path (``u_lookup.stage4_bank_valid[4]`` to
-  ``stage5_bank_valid[4]``, capture 45 ps after launch), 3.3 ps under the layout's timer (10.1 ps).
+  ``stage5_bank_valid[4]``, capture 45 ps after launch), 3.3 ps under the layout timer's worst hold
+  at FF after the ECO (10.1 ps; worst against worst, not the same path).
   Sign-off's electrical check failed on slew: 8 loads of one INVx1 that the flavour recovery had
   made RVT, 342.5 ps against 320 ps.
 - a2: the tree builder gives a gate's input the arrival that the gate's own subtree needs, so a gate
