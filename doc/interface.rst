@@ -396,9 +396,10 @@ request crosses to ``core_clk`` and the acknowledge back, each through a two-sta
 so a transfer takes about four ``reg_clk`` cycles and a few ``core_clk`` cycles.
 
 Addresses are byte addresses of 32-bit registers; bits 1:0 are ignored. Reading an address that
-is not listed returns zero, and writing it has no effect. Reads have no side effects. Every
-register is in the core domain and returns to its reset value (zero where none is given) at core
-reset.
+is not listed returns zero, and writing it has no effect. Read-only registers and fields ignore
+writes. A write-1-to-clear field is cleared by a write with its bit at 1 and kept by a 0. Reads
+have no side effects. Every register is in the core domain and returns to its reset value (zero
+where none is given) at core reset.
 
 .. list-table::
    :header-rows: 1
@@ -418,8 +419,10 @@ reset.
      - 15:0 ``AGING_INTERVAL`` in cycles (reset 0x0400), 23:16 ``AGING_LIMIT`` (reset 0xFF)
    * - 0x0008
      - ``STATUS``
-     - RO
-     - 0 ``CLEAR_DONE``, set once the clear after core reset has ended; 1 ``CMD_BUSY``
+     - RW
+     - 0 ``CLEAR_DONE``, set once the clear after core reset has ended; 1 ``CMD_BUSY``;
+       2 ``MIRROR_ERROR``; 3 ``STREAM_DROP``. Bits 1:0 are read-only. Bits 3:2 are sticky error
+       flags, write 1 to clear (see Error flags).
    * - 0x0010
      - ``CMD_KEY_LO``
      - RW
@@ -478,6 +481,22 @@ reset.
 Counters are 32 bits and wrap. ``LEARNS``, ``MOVES`` and ``AGES`` count a word in the cycle in
 which the owner's copy changes, not when ``stream_out`` transfers it.
 
+Error flags
+~~~~~~~~~~~
+
+``MIRROR_ERROR`` (``STATUS`` bit 2) follows ``MIRROR_ERRORS``, and ``STREAM_DROP`` (bit 3) follows
+``STREAM_DROPS``. A flag is set at the core edge at which its counter counts, for every cause that
+the counter counts, and stays set until software clears it. Software can therefore tell from one
+read of ``STATUS`` whether an error has happened since it last cleared the flag, without keeping
+the counters' last values.
+
+A write of ``STATUS`` clears ``MIRROR_ERROR`` if write data bit 2 is 1 and ``STREAM_DROP`` if bit
+3 is 1, at the core edge at which the write is performed. A flag whose bit is 0 is left as it is,
+and the other bits of the write data are ignored. If the flag's counter counts at the same edge as
+the clear, the flag stays set, so an error that comes while software clears the flag is not lost.
+Both flags are 0 after core reset, and reg reset does not change them. The counters are not
+changed by a write of ``STATUS``.
+
 Resets
 ------
 
@@ -496,13 +515,13 @@ The same holds for ``reg_rst_n`` and ``reg_clk``.
    * - reset
      - what it does alone
    * - core reset
-     - Clears every core register, counter and control field, the lookup pipeline (lookups in
-       flight give no result), the receive buffers, write queues and stream output, and the
-       learn engine's requests and commands in progress. Then the mirror and the owner's copy are
-       cleared, one row per cycle, for 256 cycles. Until that clear ends, the banks' memories
-       count as empty for lookups, the streams in and the learn port take nothing, and table
-       commands wait, so lookups miss. A lookup presented in the last cycles of the clear sees
-       an update that entered its bank's queue before its queue match, like any other. The
+     - Clears every core register, counter, error flag and control field, the lookup pipeline
+       (lookups in flight give no result), the receive buffers, write queues and stream output,
+       and the learn engine's requests and commands in progress. Then the mirror and the owner's
+       copy are cleared, one row per cycle, for 256 cycles. Until that clear ends, the banks'
+       memories count as empty for lookups, the streams in and the learn port take nothing, and
+       table commands wait, so lookups miss. A lookup presented in the last cycles of the clear
+       sees an update that entered its bank's queue before its queue match, like any other. The
        register bridge is not reset.
    * - reg reset
      - Clears the register bridge on ``reg_clk``: ``reg_ack`` falls and a transfer in progress is
@@ -567,5 +586,8 @@ Requests that meet
        goes first.
    * - a stream word with an unknown operation or another partition's key
      - Dropped at the receiver and counted in ``STREAM_DROPS``. The stream is not held.
+   * - a write of ``STATUS`` that clears an error flag, and a count of that flag's counter
+     - If both fall on the same core edge, the flag stays set. A count at an earlier edge is
+       cleared by the write, and one at a later edge sets the flag again.
    * - a table command while another is busy
      - ``GO`` is ignored.

@@ -24,7 +24,7 @@ Modules
    * - ``model/l2t_model.py``
      - ``ArlesL2T`` (one instance), ``OwnerCopy`` (the learn engine's copy with ages and the
        aging sweep), ``Mirror`` (buckets, receive buffers, merge, write queues) and the register
-       map
+       map with the error flags of ``STATUS``
    * - ``model/l2t_chip.py``
      - ``Chip``, four instances with ``StreamRouting``, which replicates each ``stream_out`` to
        every instance and discards every held word at core reset
@@ -84,6 +84,13 @@ interface's reset count). The clear takes cycles 0 to 255, so ``CLEAR_DONE`` rea
 256, and a word's timestamp is ``cycle`` modulo 2^16 in the cycle in which the owner changes its
 copy. The caller performs the cycle's lookup, learn request, stream offers and register writes,
 then calls ``advance``.
+
+The error flags of ``STATUS`` are set by the model's own counts: ``STREAM_DROPS`` when
+``stream_in`` drops a word, and ``MIRROR_ERRORS`` when ``advance`` drains an update that finds no
+way. A write of ``STATUS`` with a flag's bit at 1 clears the flag unless its counter counted in the
+same ``cycle``, whichever call came first, which is how the interface treats a count at the edge
+of the clear. The model's counts fall on its own transaction cycles, not on the block's edges, so
+the testbench judges the flags against the counters rather than cycle by cycle.
 
 A lookup answers from the bucket that the interface defines, which is the bank's memory with
 every queued update of that row applied in queue order. An update is therefore visible from the cycle in

@@ -312,6 +312,13 @@ stable by the handshake and are qualified by the synchronized request, so they n
 synchronizers of their own. All registers are in the core domain, and register reads have no side
 effects.
 
+The error flags of ``STATUS`` (``MIRROR_ERROR`` and ``STREAM_DROP``, given in Arles-L2T interface,
+Error flags) are two flip-flops on ``core_clk`` beside the event counters in ``l2t_registers``,
+reset synchronously with the other registers and not clock gated. Each is set from the same
+registered event that makes its counter count, so flag and counter change at the same edge. A
+write of ``STATUS`` is decoded like the other register writes, and its clear term is masked by the
+event term, so a count at the edge of the clear leaves the flag set.
+
 Clocks and modes
 ----------------
 
@@ -545,9 +552,9 @@ one layout, in the same outline and with the same pins, so the chip keeps one ab
   core periods after the first stage can capture the request, so a word that settles within one
   period is stable one period before it is read.
 - Function, latency and throughput per thousand cycles are those of the 1.19 GHz grade, and every
-  port behaves cycle for cycle as in Release 1.3. The lookup latency stays 8 cycles, the bucket
-  compare and hit select with the queue match close in one cycle, and the write queue's depth stays
-  in its range of 3 to 6.
+  port behaves cycle for cycle as in Release 1.3, apart from the later error flags of ``STATUS``.
+  The lookup latency stays 8 cycles, the bucket compare and hit select with the queue match close
+  in one cycle, and the write queue's depth stays in its range of 3 to 6.
 - The read path of the read-path budget keeps 290 ps before the early macro clock at 800 ps, and
   the same-cycle merge to ``wd_in`` 450 ps, against about 300 ps of logic.
 
@@ -621,8 +628,10 @@ each lookup against the model's visible state. Each run is selected by ``+test=N
        and a stream stamped one cycle late whose words tie with ``W`` and with the word ahead of
        it
    * - ``registers``
-     - reset values, field widths, unlisted and read-only addresses, and learn requests held while
-       ``LEARN_EN`` is clear
+     - reset values, field widths, unlisted and read-only addresses, learn requests held while
+       ``LEARN_EN`` is clear, and the error flags of ``STATUS``: each set by each cause of its
+       counter, cleared by a write with its bit at 1 and kept by a 0, a clear swept across the edge
+       at which an event is counted, and both flags under core reset and reg reset
 
 The runs print these figures:
 

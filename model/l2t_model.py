@@ -90,6 +90,9 @@ RESET_VALUES = {
 }
 CMD_GO = 1 << 31
 
+# sticky error flags of STATUS, each set whenever its counter counts
+STATUS_FLAGS = {"MIRROR_ERRORS": 2, "STREAM_DROPS": 3}
+
 
 class OwnerCopy:
     """The learn engine's copy of the 512 buckets of one partition, with ages."""
@@ -249,6 +252,8 @@ class ArlesL2T:
         self.cycle = 0
         self.registers = dict(RESET_VALUES)
         self.counters = dict.fromkeys(COUNTERS, 0)
+        self.error_flags = dict.fromkeys(STATUS_FLAGS, False)
+        self.counted_cycle = dict.fromkeys(STATUS_FLAGS)
         self.owner = OwnerCopy()
         self.mirror = Mirror(self._count, self.write_queue_depth)
         self.stream_out = deque()
@@ -293,6 +298,9 @@ class ArlesL2T:
 
     def _count(self, name, amount=1):
         self.counters[name] = (self.counters[name] + amount) & COUNTER_MASK
+        if name in STATUS_FLAGS and amount:
+            self.error_flags[name] = True
+            self.counted_cycle[name] = self.cycle
 
     def _send(self, op, hashed, port):
         self.stream_out.append(StreamWord(hashed, port, self.timestamp, int(op)))
@@ -432,6 +440,11 @@ class ArlesL2T:
         data &= COUNTER_MASK
         if name in WRITE_MASKS:
             self.registers[name] = data & WRITE_MASKS[name]
+        elif name == "STATUS":
+            # a count in the cycle of the clear wins, whichever call came first
+            for counter, bit in STATUS_FLAGS.items():
+                if data >> bit & 1 and self.counted_cycle[counter] != self.cycle:
+                    self.error_flags[counter] = False
         elif name == "CMD_CTRL":
             self.command_op = CommandOp(data & 1)
             if data & CMD_GO and not self.command_busy:
@@ -449,7 +462,8 @@ class ArlesL2T:
         if name in self.counters:
             return self.counters[name]
         if name == "STATUS":
-            return int(self.clear_done) | (int(self.command_busy) << 1)
+            flags = sum(int(self.error_flags[counter]) << bit for counter, bit in STATUS_FLAGS.items())
+            return int(self.clear_done) | (int(self.command_busy) << 1) | flags
         if name == "CMD_CTRL":
             return (int(self.command_op) | (int(self.command_busy) << 8)
                     | (int(self.command_done) << 9) | (self.command_result << 10))

@@ -825,6 +825,146 @@ class RegisterTests(unittest.TestCase):
         self.assertEqual(instance.reg_read(REGISTER_ADDRESSES["STATUS"]), 0)
 
 
+class StatusFlagTests(unittest.TestCase):
+
+    STATUS = REGISTER_ADDRESSES["STATUS"]
+    MIRROR_ERROR = 1 << 2
+    STREAM_DROP = 1 << 3
+
+    def flags(self, instance):
+        return instance.reg_read(self.STATUS) & (self.MIRROR_ERROR | self.STREAM_DROP)
+
+    def stream_drop(self, instance, stream, cause):
+        if cause == "partition":
+            word = stream_word((stream + 1) % 4, 1, 2, 3, 4)
+        else:
+            word = stream_word(stream, 1, 2, 3, 4, op=cause)
+        self.assertTrue(instance.stream_in(stream, word.pack()))
+
+    def mirror_error(self, instance, op, bank=1, stream=1):
+        # LEARN and STATIC_ADD miss only in a full bucket
+        if op in (Op.LEARN, Op.STATIC_ADD):
+            for way in range(4):
+                self.assertTrue(instance.stream_in(stream, stream_word(stream, bank, 9, 100 + way, 0).pack()))
+                instance.advance(4)
+        instance.stream_in(stream, stream_word(stream, bank, 9, 200, 0, op=op).pack())
+
+    def counted(self, instance, counter, before):
+        for _ in range(20):
+            if instance.counters[counter] != before:
+                return
+            instance.advance(1)
+        self.fail(f"{counter} did not count")
+
+    def test_reset_value(self):
+        instance = ArlesL2T()
+        self.assertEqual(instance.reg_read(self.STATUS), 0)
+        instance.advance(CLEAR_CYCLES)
+        self.assertEqual(instance.reg_read(self.STATUS), 1)
+
+    def test_every_stream_drop_cause(self):
+        instance = running_instance()
+        for stream in range(4):
+            for cause in (0, 6, 7, "partition"):
+                before = instance.counters["STREAM_DROPS"]
+                self.stream_drop(instance, stream, cause)
+                self.assertEqual(instance.counters["STREAM_DROPS"], before + 1)
+                self.assertEqual(self.flags(instance), self.STREAM_DROP, (stream, cause))
+                self.assertEqual(self.flags(instance), self.STREAM_DROP)
+                instance.advance(1)
+                instance.reg_write(self.STATUS, self.STREAM_DROP)
+                self.assertEqual(self.flags(instance), 0)
+
+    def test_every_mirror_error_cause(self):
+        instance = running_instance()
+        for bank, op in enumerate((Op.MOVE, Op.AGE, Op.DELETE, Op.LEARN, Op.STATIC_ADD)):
+            before = instance.counters["MIRROR_ERRORS"]
+            self.mirror_error(instance, op, bank)
+            self.counted(instance, "MIRROR_ERRORS", before)
+            self.assertEqual(instance.counters["MIRROR_ERRORS"], before + 1)
+            self.assertEqual(self.flags(instance), self.MIRROR_ERROR, op)
+            instance.reg_write(self.STATUS, self.MIRROR_ERROR)
+            self.assertEqual(self.flags(instance), 0)
+            instance.advance(1)
+
+    def test_write_one_clears_and_zero_keeps(self):
+        instance = running_instance()
+        self.stream_drop(instance, 0, 7)
+        self.mirror_error(instance, Op.AGE)
+        self.counted(instance, "MIRROR_ERRORS", 0)
+        both = self.MIRROR_ERROR | self.STREAM_DROP
+        for data in (0, 0xFFFFFFF3):
+            instance.reg_write(self.STATUS, data)
+            self.assertEqual(self.flags(instance), both)
+        instance.reg_write(self.STATUS | 2, self.MIRROR_ERROR)
+        self.assertEqual(self.flags(instance), self.STREAM_DROP)
+        instance.reg_write(self.STATUS, self.STREAM_DROP)
+        self.assertEqual(instance.reg_read(self.STATUS), 1)
+        self.assertEqual(instance.counters["STREAM_DROPS"], 1)
+        self.assertEqual(instance.counters["MIRROR_ERRORS"], 1)
+
+    def test_other_registers_do_not_clear(self):
+        instance = running_instance()
+        self.stream_drop(instance, 0, 0)
+        both_before = self.flags(instance)
+        for name in ("CONTROL", "CMD_PORT", "STREAM_DROPS", "MIRROR_ERRORS"):
+            instance.reg_write(REGISTER_ADDRESSES[name], instance.reg_read(REGISTER_ADDRESSES[name]) | 0xC)
+        instance.reg_write(0x000C, 0xFFFFFFFF)
+        self.assertEqual(self.flags(instance), both_before)
+
+    def test_count_in_the_cycle_of_the_clear_wins(self):
+        instance = running_instance()
+        self.stream_drop(instance, 2, 6)
+        instance.reg_write(self.STATUS, self.STREAM_DROP)
+        self.assertEqual(self.flags(instance), self.STREAM_DROP)
+        instance.advance(1)
+        instance.reg_write(self.STATUS, self.STREAM_DROP)
+        self.stream_drop(instance, 2, 6)
+        self.assertEqual(self.flags(instance), self.STREAM_DROP)
+        instance.advance(1)
+        instance.reg_write(self.STATUS, self.STREAM_DROP)
+        self.assertEqual(self.flags(instance), 0)
+
+        # the mirror counts inside advance, after the cycle's write
+        self.mirror_error(instance, Op.MOVE)
+        before = instance.counters["MIRROR_ERRORS"]
+        while instance.counters["MIRROR_ERRORS"] == before:
+            instance.reg_write(self.STATUS, self.MIRROR_ERROR)
+            instance.advance(1)
+        self.assertEqual(self.flags(instance), self.MIRROR_ERROR)
+        instance.reg_write(self.STATUS, self.MIRROR_ERROR)
+        self.assertEqual(self.flags(instance), 0)
+
+    def test_clear_of_one_flag_beside_a_count_of_the_other(self):
+        instance = running_instance()
+        self.mirror_error(instance, Op.DELETE)
+        self.counted(instance, "MIRROR_ERRORS", 0)
+        instance.advance(1)
+        self.stream_drop(instance, 1, "partition")
+        instance.reg_write(self.STATUS, self.MIRROR_ERROR)
+        self.assertEqual(self.flags(instance), self.STREAM_DROP)
+        instance.advance(1)
+        self.mirror_error(instance, Op.DELETE)
+        self.counted(instance, "MIRROR_ERRORS", 1)
+        instance.advance(1)
+        instance.reg_write(self.STATUS, self.STREAM_DROP)
+        self.stream_drop(instance, 1, 7)
+        self.assertEqual(self.flags(instance), self.MIRROR_ERROR | self.STREAM_DROP)
+
+    def test_core_reset_clears_and_writes_in_the_clear(self):
+        instance = running_instance()
+        self.stream_drop(instance, 0, 7)
+        self.mirror_error(instance, Op.AGE)
+        self.counted(instance, "MIRROR_ERRORS", 0)
+        instance.core_reset()
+        self.assertEqual(instance.reg_read(self.STATUS), 0)
+        instance.advance(10)
+        instance.reg_write(self.STATUS, 0xFFFFFFFF)
+        self.assertEqual(instance.reg_read(self.STATUS), 0)
+        instance.advance(CLEAR_CYCLES)
+        self.assertEqual(instance.reg_read(self.STATUS), 1)
+
+
 class ChipTests(unittest.TestCase):
 
     def start(self, control=LEARN_EN, aging=None):
