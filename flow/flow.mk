@@ -12,8 +12,9 @@ WRITE_QUEUE_DEPTH ?= 4
 CORE_PERIOD ?= 800
 DESIGN_FILES := $(addprefix $(FLOW_ROOT)/,$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(FLOW_ROOT)/design.json))
 # A later metal-only ECO keeps, in BASE_RTL_DIR, the released copy of each file that it changes, and
-# the base layout is built from those copies. Release 1.3 is a new base layout of the design's RTL.
-BASE_RTL_DIR ?=
+# the base layout is built from those copies. Release 1.5 is a metal-only ECO of the Release 1.4
+# layout, whose register block is kept in rtl/release_1_4.
+BASE_RTL_DIR ?= $(FLOW_ROOT)/rtl/release_1_4
 RTL_FILES ?= $(foreach file,$(DESIGN_FILES),$(or $(wildcard $(BASE_RTL_DIR)/$(notdir $(file))),$(file)))
 SDC_FUNC := $(FLOW_ROOT)/constraints/func.sdc
 SDC_SHIFT := $(FLOW_ROOT)/constraints/shift.sdc
