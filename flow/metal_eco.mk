@@ -58,7 +58,7 @@ $(ECO_SYNTH_OUT): $(ECO_BUILD)/synth/inputs.sha
 ECO_PATCH = python3 $(FLOW_ROOT)/scripts/eco_patch.py --liberty $(ECO_LIBERTY) --blocks $(ECO_BLOCKS) --hold $(ECO_HOLD) \
 	--ignore '$(ECO_IGNORE)' --spares '$(ECO_SPARES)' --remap '$(ECO_REMAP_RUN)'
 
-$(ECO_BUILD)/patch/inputs.sha: $(ECO_SYNTH_OUT) $(ECO_BASE_OUT) $(addprefix $(FLOW_ROOT)/scripts/,eco_patch.py eco_netlist.py) \
+$(ECO_BUILD)/patch/inputs.sha: $(ECO_SYNTH_OUT) $(ECO_BASE_OUT) $(addprefix $(FLOW_ROOT)/scripts/,eco_patch.py eco_netlist.py eco_smt.py) \
 		$(TOOLS_DIR)/eco_remap.tcl FORCE
 	$(call write_stamp,spares $(ECO_SPARES) hold $(ECO_HOLD))
 
@@ -72,8 +72,10 @@ $(ECO_BUILD)/route/inputs.sha: $(ECO_EDITS) $(ECO_BASE_OUT) $(SDC_FUNC) $(SDC_SH
 		$(addprefix $(FLOW_DIR)/,metal_eco.tcl metal_eco_held.tcl wiring.tcl clock.tcl finish.tcl repair.tcl ports.tcl) $(METAL_ECO_HOOKS) FORCE
 	$(call write_stamp,layers $(ECO_LAYERS))
 
-# the layout step starts a session of its own for the held routing, with the same command
-export PNR_RUN
+# the layout step starts a session of its own for the held routing, with the same command; the
+# masks that the ECO may change bound the trimming of the nets that lose pins
+ECO_MASKS ?= M1,V1,M2,V2,M3
+export PNR_RUN ECO_MASKS
 
 $(ECO_ROUTE_OUT): $(ECO_BUILD)/route/inputs.sha
 	$(call eco_stage,metal-only rewiring and routing,BASE_DIR=$(ECO_BUILD)/base EDITS_FILE=$(ECO_EDITS) ECO_LAYERS=$(ECO_LAYERS) SDC_FILE=$(SDC_FUNC) \
@@ -136,7 +138,6 @@ metal-eco-equiv-base-bad: metal-eco
 	else echo "the points script failed on a netlist equal to its reference, as it must"; fi
 
 # the masks that a metal-only ECO may change, as the GDS shows them against the release's
-ECO_MASKS ?= M1,V1,M2,V2,M3
 ECO_GDS_MASKS = $(PYTHON_EXE) $(FLOW_ROOT)/scripts/gds_masks.py --before $(ECO_BASE)/final/$(DESIGN_TOP).gds \
 	--after $(ECO_GDS) --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --cells '.*_ASAP7_75t_|fakeram'
 metal-eco-masks: metal-eco

@@ -488,11 +488,21 @@ class Model:
                 ", ".join("v_" + name for name in variables) or "_", body)), variables)
         return self.functions[expression]
 
-    def simulate(self, width):
-        mask = (1 << width) - 1
+    def simulate(self, width, extra=()):
+        """Random patterns, then one pattern for each assignment in extra (by cut name; a cut that an
+        assignment leaves out takes a random bit there)."""
+        total = width + len(extra)
+        mask = (1 << total) - 1
         values = {}
         for net, name in self.cuts.items():
-            values[net] = random_word(name, width)
+            word = random_word(name, width)
+            if extra:
+                spare = random_word(name + ":extra", max(64, len(extra) * 8))
+                for index, assignment in enumerate(extra):
+                    bit = assignment[name] if name in assignment else (spare >> index) & 1
+                    word |= int(bit) << (width + index)
+            values[net] = word
+        width = total
         for port, level in self.constants.items():
             net = self.netlist.canonical(port)
             if net in values:

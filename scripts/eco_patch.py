@@ -10,6 +10,7 @@ import sys
 import numpy
 
 from eco_netlist import Model, compile_function, read_def_places, read_liberty, read_netlist, to_verilog
+from eco_smt import Problem, Solver
 
 # A net of the changed netlist matches a layout net once a run over every pattern of their common
 # support proves it. Where the support is too wide for that, an equal signature is taken, unless it has
@@ -220,8 +221,9 @@ class Matcher:
         candidates += [(other, True) for other in self.index.get(value ^ self.mask, [])]
         ones = bin(value).count("1")
         rare = min(ones, self.width - ones) < self.width * RARE_SHARE
-        # the same name first, then the true polarity, then the nearest driver
-        candidates.sort(key=lambda item: (item[0] != net, item[1], self.distance(item[0], anchor)))
+        # the same name first, then the nearest driver, then the true polarity: a far net costs wire
+        # on a path, where the mapping takes an inversion into a cell of the patch
+        candidates.sort(key=lambda item: (item[0] != net, self.distance(item[0], anchor), item[1]))
         found = None
         for candidate, inverted in candidates[:200]:
             verdict = self.exact(net, candidate, inverted)
@@ -262,13 +264,6 @@ def sink_of(key):
 
 def tcl_word(text):
     return "{" + text + "}"
-
-
-# A changed end is first rewired, where it can be: its new next state as a function of its old data
-# net and at most two nets that the layout already has, driven within REWIRE_UM of the end. The
-# function is read from the random patterns and checked on a wider run, and equivalence proves it.
-REWIRE_UM = 25
-REWIRE_CHECK_WIDTH = 65536
 
 
 def cell_masks(inputs, mask):
@@ -340,8 +335,51 @@ def table_expression(table, count, names):
     return " | ".join(terms)
 
 
-def rewire(new, layout, places, changed, width, spares):
-    mask = layout.mask
+# A changed end is first rewritten, where it can be, as a function of its old data net and at most two
+# helper nets: nets that the layout already drives within REWIRE_UM of the end, outputs of the new
+# registers, or nets of the changed netlist whose cones take at most COPY_LIMIT gates to copy. The
+# function is read from the patterns, the witnesses of the change among them, and a solver proves it
+# before it is taken.
+REWIRE_UM = 25
+COPY_LIMIT = 6
+ROUNDS = 12
+NEIGHBOURS = 6
+WITNESSES = 24
+
+
+def copy_cost(new, net, matcher, anchor, register_outputs, limit):
+    """Gates of the changed netlist that copying the net takes, down to nets that the layout has or to
+    new registers; None beyond the limit."""
+    gates = set()
+    stack = [net]
+    seen = set()
+    while stack:
+        current = stack.pop()
+        if current in seen or current.startswith("1'b"):
+            continue
+        seen.add(current)
+        if current in register_outputs:
+            continue
+        if matcher.match(current, anchor) is not None:
+            continue
+        if current in new.cuts:
+            return None
+        driver = new.driver.get(current)
+        if driver is None or not driver[0]:
+            return None
+        gates.add(driver[0])
+        if len(gates) > limit:
+            return None
+        master, pins = new.netlist.instances[driver[0]]
+        for pin in new.cells[master].inputs:
+            if pin in pins:
+                stack.append(new.netlist.canonical(pins[pin]))
+    return len(gates)
+
+
+def decompose(new, layout, places, changed, matcher, solver, spares, register_outputs, report, extra, resimulate):
+    """Rewritings of the changed ends. A proof that fails gives a counterexample, which joins the
+    patterns (extra), so that the next functions read from them are true of it too."""
     loads_clock = set()
     for net, loads in layout.loads.items():
         if any(pin in ("CLK", "GCLK") for _, pin in loads):
@@ -350,12 +388,13 @@ def rewire(new, layout, places, changed, width, spares):
     for key in changed:
         sink = sink_of(key)
         if sink[0] != "pin" or sink[1] not in places or key not in layout.ends:
-            return None
+            continue
         _, sink_x, sink_y = places[sink[1]]
+        anchor = (sink_x, sink_y)
         root = end_root(new, key)
-        target = new.values.get(root, 0)
         old = end_root(layout, key)
-        old_value = layout.values.get(old, 0)
+        width = new.mask.bit_length()
+        # helpers: (gates to copy, distance in um, kind, net)
         candidates = []
         for net, (instance, _) in layout.driver.items():
             if not instance or instance not in places or net == old or net in loads_clock:
@@ -371,54 +410,142 @@ def rewire(new, layout, places, changed, width, spares):
             _, x, y = places[instance]
             distance = (abs(x - sink_x) + abs(y - sink_y)) / 1000
             if distance <= REWIRE_UM:
-                candidates.append((distance, net, value))
-        candidates.sort()
-        found = []
-        for distance, net, value in candidates:
-            table = function_table(target, [old_value, value], mask)
-            if table is not None:
-                found.append((distance, [net], table))
-        if not found:
-            for (first_distance, first, first_value), (second_distance, second, second_value) in itertools.combinations(candidates, 2):
-                table = function_table(target, [old_value, first_value, second_value], mask)
-                if table is not None:
-                    found.append((first_distance + second_distance, [first, second], table))
-        if not found:
-            return None
-        choices = []
-        for distance, nets, (ones, unseen) in found:
-            count = 1 + len(nets)
-            unseen_minterms = [index for index in range(1 << count) if unseen >> index & 1]
-            best = None
-            for filling in range(1 << len(unseen_minterms)):
-                table = ones
-                for bit, index in enumerate(unseen_minterms):
-                    if filling >> bit & 1:
-                        table |= 1 << index
-                cost = cover_cost(table, count)[0] if table else (0, 0)
-                if best is None or cost < best[0]:
-                    best = (cost, table)
-            choices.append((best[0], distance, nets, best[1]))
-        choices.sort(key=lambda item: (item[0], item[1], item[2]))
-        cost, distance, nets, table = choices[0]
-        plans.append((key, root, old, nets, table, distance))
+                candidates.append((0, distance, "layout", net))
+        gates, support = cone(new, root)
+        inside = set()
+        for name in gates or ():
+            master, pins = new.netlist.instances[name]
+            for output in new.cells[master].outputs:
+                if output in pins:
+                    inside.add(new.netlist.canonical(pins[output]))
+        inside |= {net for net in support or () if net in register_outputs}
+        inside.discard(root)
+        for net in sorted(inside):
+            cost = copy_cost(new, net, matcher, anchor, register_outputs, COPY_LIMIT)
+            if cost is not None:
+                candidates.append((cost, 0.0, "new", net))
+        candidates.sort(key=lambda item: (item[0], item[1], item[3]))
+        plan = None
+        tried = 0
+        # the cheapest rewriting over one helper or two, proved; a counterexample joins the patterns
+        for round_ in range(ROUNDS):
+            mask = new.mask
+            target = new.values.get(root, 0)
+            old_value = layout.values.get(old, 0)
+            values = {candidate: (new if candidate[2] == "new" else layout).values.get(candidate[3], 0) for candidate in candidates}
+            best_choice = None
+            for size in (1, 2):
+                choices = []
+                for helpers in itertools.combinations(candidates, size):
+                    table = function_table(target, [old_value] + [values[helper] for helper in helpers], mask)
+                    if table is None:
+                        continue
+                    ones, unseen = table
+                    count = 1 + len(helpers)
+                    unseen_minterms = [index for index in range(1 << count) if unseen >> index & 1]
+                    best = None
+                    for filling in range(1 << len(unseen_minterms)):
+                        table = ones
+                        for bit, index in enumerate(unseen_minterms):
+                            if filling >> bit & 1:
+                                table |= 1 << index
+                        cost = cover_cost(table, count)[0] if table else (0, 0)
+                        if best is None or cost < best[0]:
+                            best = (cost, table)
+                    copied = sum(helper[0] for helper in helpers)
+                    choices.append(((best[0][1] + copied, copied, sum(helper[1] for helper in helpers)), list(helpers), best[1]))
+                if choices:
+                    choice = min(choices, key=lambda item: (item[0], [helper[3] for helper in item[1]]))
+                    if best_choice is None or (choice[0], [helper[3] for helper in choice[1]]) < \
+                            (best_choice[0], [helper[3] for helper in best_choice[1]]):
+                        best_choice = choice
+            if best_choice is None:
+                break
+            cost, helpers, table = best_choice
+            tried += 1
+            counterexample = prove_plan(new, layout, solver, key, old, helpers, table)
+            print("rewriting of %s, try %d: %s over %s: %s" % (key, tried, table_expression(table, 1 + len(helpers), ["old"] + [helper[3] for helper in helpers]),
+                  ", ".join("%s %s" % (helper[2], helper[3]) for helper in helpers), "proved" if counterexample is None else "counterexample"),
+                  file=sys.stderr, flush=True)
+            if counterexample is None:
+                plan = (key, root, old, helpers, table, cost)
+                break
+            extra.append(counterexample)
+            resimulate()
+        if plan is None:
+            report.append("no proved rewriting of %s from its old data (%d functions tried), so its cone is copied"
+                          % (key, tried))
+            continue
+        report.append("rewriting of %s proved after %d counterexamples" % (key, tried - 1))
+        plans.append(plan)
     return plans
 
 
-def rewire_holds(new, layout, plans, width):
-    """The rewired functions, again over wider random runs of both netlists."""
-    for model in (new, layout):
-        model.simulate(width)
-    mask = (1 << width) - 1
-    for key, root, old, nets, table, _ in plans:
-        inputs = [layout.values.get(net, 0) for net in [old] + nets]
-        value = 0
-        for index, cell in enumerate(cell_masks(inputs, mask)):
-            if table >> index & 1:
-                value |= cell
-        if value != new.values.get(root, 0):
-            return False
-    return True
+def table_term(table, terms):
+    """The SMT term of a function table over the given input terms (first input lowest)."""
+    minterms = []
+    for index in range(1 << len(terms)):
+        if table >> index & 1:
+            literals = [term if index >> bit & 1 else "(not %s)" % term for bit, term in enumerate(terms)]
+            minterms.append("(and %s)" % " ".join(literals))
+    if not minterms:
+        return "false"
+    return "(or %s)" % " ".join(minterms) if len(minterms) > 1 else minterms[0]
+
+
+def prove_plan(new, layout, solver, key, old, helpers, table):
+    """None where no input of either netlist makes the function differ from the changed next state,
+    else an input assignment under which it differs."""
+    problem = Problem()
+    # the data pin's net, which the rewriting replaces, as the old one is read
+    changed_next = problem.net(new, "new", end_root(new, key))
+    terms = [problem.net(layout, "layout", old)]
+    for _, _, kind, net in helpers:
+        terms.append(problem.net(new if kind == "new" else layout, kind, net))
+    verdict, values = solver.check(problem, "(distinct %s %s)" % (changed_next, table_term(table, terms)),
+                                   sorted(problem.variables))
+    return None if verdict == "unsat" else values
+
+
+def differing_ends(new, layout, solver, keys):
+    """The ends among keys whose next state differs between the netlists, each decided by the solver."""
+    problem = Problem()
+    differences = {key: "(distinct %s %s)" % (problem.end(new, "new", key), problem.end(layout, "layout", key))
+                   for key in keys}
+    found = []
+    groups = [list(keys)]
+    while groups:
+        group = groups.pop()
+        assertion = differences[group[0]] if len(group) == 1 else "(or %s)" % " ".join(differences[key] for key in group)
+        verdict, _ = solver.check(problem, assertion)
+        if verdict == "unsat":
+            continue
+        if len(group) == 1:
+            found.append(group[0])
+        else:
+            groups.extend([group[:len(group) // 2], group[len(group) // 2:]])
+    return sorted(found)
+
+
+def change_witnesses(new, layout, solver, changed, count, neighbours):
+    """Assignments of registers and inputs under which each changed end differs between the netlists,
+    and, for the first few of them, each assignment with one variable flipped: a function that only
+    happens to be true of the witnesses is false of some of those."""
+    found = []
+    for key in changed:
+        if key not in layout.ends:
+            continue
+        problem = Problem()
+        difference = "(distinct %s %s)" % (problem.end(new, "new", key), problem.end(layout, "layout", key))
+        names = sorted(problem.variables)
+        witnesses = solver.witnesses(problem, difference, names, count)
+        found.extend(witnesses)
+        for witness in witnesses[:neighbours]:
+            for name in names:
+                flipped = dict(witness)
+                flipped[name] = not flipped[name]
+                found.append(flipped)
+    return found
 
 
 def is_buffer(cell):
@@ -582,6 +709,7 @@ def main():
     parser.add_argument("--spares", default="spare_*")
     parser.add_argument("--remap", required=True, help="command that maps the patch onto the spare cells")
     parser.add_argument("--width", type=int, default=8192)
+    parser.add_argument("--solver", default="z3 -smt2 -in", help="SMT solver that reads a script on its input")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
     os.makedirs(args.out, exist_ok=True)
@@ -623,6 +751,14 @@ def main():
                 changed.append(key)
             elif verdict is None:
                 undecided.append(key)
+    # The focused ends that are too wide for every pattern and equal over the random ones are put to
+    # the solver together: unsat proves them all equal, else they are split until each is decided.
+    if undecided:
+        undecided_changed = differing_ends(new, layout, Solver(args.solver, seconds=600), undecided)
+        report.append("too wide for every pattern: %d ends, the solver found %d of them changed and proved the rest equal"
+                      % (len(undecided), len(undecided_changed)))
+        changed = sorted(changed + undecided_changed)
+        undecided = []
     report.append("ends compared: %d, %d of them over every pattern where narrow enough (instances %s)"
                   % (len(new.ends), len(focused), " ".join(focus)))
     report.append("changed: %d, too wide for every pattern and equal over random ones: %d" % (len(changed), len(undecided)))
@@ -654,134 +790,153 @@ def main():
                 register_outputs[new.netlist.canonical(pins[pin])] = (name, pin)
         report.append("  new register %s (%s), clock %s" % (name, master, clock_net))
 
-    # a rewiring of the old data nets where one is found, else a copy of the changed cones
-    plans = rewire(new, layout, places, changed, args.width, args.spares) if not new_registers else None
-    if plans is not None and not rewire_holds(new, layout, plans, REWIRE_CHECK_WIDTH):
-        report.append("rewiring found over %d patterns failed over %d, so the cones are copied" % (args.width, REWIRE_CHECK_WIDTH))
-        plans = None
+    # Witnesses: patterns under which each changed end differs, from the solver, join the random ones,
+    # so that a change behind a wide compare shows in the patterns that the rewriting is read from.
+    solver = Solver(args.solver)
+    witnesses = change_witnesses(new, layout, solver, changed, WITNESSES, NEIGHBOURS)
+    width = args.width + len(witnesses)
     for model in (new, layout):
-        model.simulate(args.width)
+        model.simulate(args.width, witnesses)
+    matcher = Matcher(new, layout, places, width)
+    report.append("witnesses of the change from the solver: %d patterns" % len(witnesses))
+
+    # a rewriting of each changed end from its old data where one is proved, else a copy of its cone
+    def resimulate():
+        for model in (new, layout):
+            model.simulate(args.width, witnesses)
+
+    plans = decompose(new, layout, places, changed, matcher, solver, args.spares, register_outputs, report, witnesses, resimulate)
+    width = args.width + len(witnesses)
+    matcher = Matcher(new, layout, places, width)
+    planned = {plan[0] for plan in plans}
     patch_gates = set()
     boundary = {}
-    if plans is not None:
-        inputs = []
-        outputs = []
-        roots = {}
-        ports_of = {}
-        lines = []
-        body = []
-        for key, root, old, nets, table, distance in plans:
-            names = []
-            for net in [old] + nets:
-                if net not in ports_of:
-                    ports_of[net] = "in%d" % len(inputs)
-                    inputs.append((ports_of[net], net))
-                names.append(ports_of[net])
-            port = "out%d" % len(outputs)
-            outputs.append((port, root))
-            roots.setdefault(root, []).append(key)
-            body.append("  assign %s = %s;" % (port, table_expression(table, len(names), names)))
-            report.append("rewired %s: %s of %s (old data), %s; %.1f um from the end" % (
-                key, port, old, ", ".join(nets), distance))
-        lines.append("module eco_patch (%s);" % ", ".join([port for port, _ in inputs] + [port for port, _ in outputs]))
-        for port, other in inputs:
-            lines.append("  input %s;  // layout %s" % (port, other))
-        for port, root in outputs:
-            lines.append("  output %s;  // %s" % (port, ", ".join(roots[root])))
-        lines.extend(body)
-        lines.append("endmodule")
-        patch_file = os.path.join(args.out, "patch.v")
-        with open(patch_file, "w") as handle:
-            handle.write("\n".join(lines) + "\n")
-    else:
-        # the patch cone, from each changed end back to nets that the layout already has
-        patch_gates = set()
-        boundary = {}
-        roots = {}
-        for key in changed + [name + "/next" for name in new_registers]:
-            sink = sink_of(key)
-            anchor = places.get(sink[1])[1:] if sink[0] == "pin" and sink[1] in places else None
-            root = end_root(new, key)
-            roots.setdefault(root, []).append(key)
-            stack = [root]
-            while stack:
-                net = stack.pop()
-                if net in boundary or net.startswith("1'b"):
-                    continue
-                driver = new.driver.get(net)
-                if driver and driver[0] and driver[0] in patch_gates:
-                    continue
-                if net in register_outputs:
-                    boundary[net] = (register_outputs[net], False)
-                    continue
-                found = matcher.match(net, anchor)
-                if found is not None:
-                    boundary[net] = found
-                    continue
-                if net in new.cuts:
-                    raise SystemExit("no net of the layout carries %s (%s)" % (net, new.cuts[net]))
-                if driver is None or not driver[0]:
-                    raise SystemExit("net %s of the changed netlist has no driver" % net)
-                patch_gates.add(driver[0])
-                master, pins = new.netlist.instances[driver[0]]
-                for pin in cells[master].inputs:
-                    if pin in pins:
-                        stack.append(new.netlist.canonical(pins[pin]))
-        report.append("patch: %d gates of the changed netlist, %d nets matched in the layout (%d proved over every pattern, %d by signature)"
-                      % (len(patch_gates), len(boundary), matcher.proved, matcher.by_signature))
 
-        # the patch as a module of its own
-        names = {}
-        inputs = []
-        lines = []
-        ports_of = {}
-        for net, (other, inverted) in sorted(boundary.items()):
-            if other not in ports_of:
-                ports_of[other] = "in%d" % len(inputs)
-                inputs.append((ports_of[other], other))
-            port = ports_of[other]
-            names[net] = "(~%s)" % port if inverted else port
-        outputs = []
-        for root in sorted(roots):
-            outputs.append(("out%d" % len(outputs), root))
-        for index, name in enumerate(sorted(patch_gates, key=new.rank.__getitem__)):
-            master, pins = new.netlist.instances[name]
-            for output in cells[master].outputs:
-                if output in pins:
-                    names.setdefault(new.netlist.canonical(pins[output]), "w%d_%s" % (index, output))
-        body = []
-        for index, name in enumerate(sorted(patch_gates, key=new.rank.__getitem__)):
-            master, pins = new.netlist.instances[name]
-            for output, text in cells[master].outputs.items():
-                if output not in pins:
+    def copy_cone(start, anchor):
+        stack = [start]
+        while stack:
+            net = stack.pop()
+            if net in boundary or net.startswith("1'b"):
+                continue
+            driver = new.driver.get(net)
+            if driver and driver[0] and driver[0] in patch_gates:
+                continue
+            if net in register_outputs:
+                boundary[net] = (register_outputs[net], False)
+                continue
+            found = matcher.match(net, anchor)
+            if found is not None:
+                boundary[net] = found
+                continue
+            if net in new.cuts:
+                raise SystemExit("no net of the layout carries %s (%s)" % (net, new.cuts[net]))
+            if driver is None or not driver[0]:
+                raise SystemExit("net %s of the changed netlist has no driver" % net)
+            patch_gates.add(driver[0])
+            master, pins = new.netlist.instances[driver[0]]
+            for pin in cells[master].inputs:
+                if pin in pins:
+                    stack.append(new.netlist.canonical(pins[pin]))
+
+    def anchor_of(key):
+        """Where the patch of an end lies: at the end's cell, or, for a new register, at the middle
+        of the registers that its next state reads."""
+        sink = sink_of(key)
+        if sink[0] == "pin" and sink[1] in places:
+            return places[sink[1]][1:]
+        _, support = cone(new, end_root(new, key))
+        points = [places[new.cuts[net].rsplit("/", 1)[0]][1:] for net in support or ()
+                  if new.cuts[net].rsplit("/", 1)[0] in places]
+        if not points:
+            return None
+        return (sum(point[0] for point in points) / len(points), sum(point[1] for point in points) / len(points))
+
+    # roots: an output's id and the ends that take it
+    roots = {}
+    for key in changed + [name + "/next" for name in new_registers]:
+        if key in planned:
+            continue
+        root = end_root(new, key)
+        roots.setdefault(root, []).append(key)
+        copy_cone(root, anchor_of(key))
+    for key, root, old, helpers, table, cost in plans:
+        for _, _, kind, net in helpers:
+            if kind == "new":
+                copy_cone(net, anchor_of(key))
+        roots["plan " + key] = [key]
+        report.append("rewritten %s: from its old data %s and %s; %d literals and %d copied gates" % (
+            key, old, ", ".join("%s %s" % (kind, net) for _, _, kind, net in helpers), cost[0] - cost[1], cost[1]))
+    report.append("patch: %d gates of the changed netlist, %d nets matched in the layout (%d proved over every pattern, %d by signature), %d ends rewritten"
+                  % (len(patch_gates), len(boundary), matcher.proved, matcher.by_signature, len(plans)))
+
+    # the patch as a module of its own
+    names = {}
+    inputs = []
+    lines = []
+    ports_of = {}
+
+    def layout_port(other):
+        if other not in ports_of:
+            ports_of[other] = "in%d" % len(inputs)
+            inputs.append((ports_of[other], other))
+        return ports_of[other]
+
+    for net, (other, inverted) in sorted(boundary.items(), key=lambda item: (item[0], str(item[1]))):
+        port = layout_port(other)
+        names[net] = "(~%s)" % port if inverted else port
+    for key, root, old, helpers, table, cost in plans:
+        layout_port(old)
+        for _, _, kind, net in helpers:
+            if kind == "layout":
+                layout_port(net)
+    for index, name in enumerate(sorted(patch_gates, key=new.rank.__getitem__)):
+        master, pins = new.netlist.instances[name]
+        for output in cells[master].outputs:
+            if output in pins:
+                names.setdefault(new.netlist.canonical(pins[output]), "w%d_%s" % (index, output))
+    body = []
+    for index, name in enumerate(sorted(patch_gates, key=new.rank.__getitem__)):
+        master, pins = new.netlist.instances[name]
+        for output, text in cells[master].outputs.items():
+            if output not in pins:
+                continue
+            mapping = {pin: names.get(new.netlist.canonical(pins[pin]), new.netlist.canonical(pins[pin]))
+                       for pin in cells[master].inputs if pin in pins}
+            for pin, value in list(mapping.items()):
+                if value.startswith("1'b"):
                     continue
-                mapping = {pin: names.get(new.netlist.canonical(pins[pin]), new.netlist.canonical(pins[pin]))
-                           for pin in cells[master].inputs if pin in pins}
-                for pin, value in list(mapping.items()):
-                    if value.startswith("1'b"):
-                        continue
-                    if value not in names.values():
-                        raise SystemExit("input %s of %s is neither matched nor in the patch" % (value, name))
-                body.append("  assign %s = %s;  // %s %s" % (names[new.netlist.canonical(pins[output])],
-                                                              to_verilog(text, mapping), master, name))
-        wires = sorted({value for value in names.values() if value.startswith("w")})
-        lines.append("module eco_patch (%s);" % ", ".join([port for port, *_ in inputs] + [port for port, _ in outputs]))
-        for port, other in inputs:
-            if isinstance(other, tuple):
-                lines.append("  input %s;  // new register %s/%s" % (port, *other))
-            else:
-                lines.append("  input %s;  // layout %s" % (port, other))
-        for port, root in outputs:
-            lines.append("  output %s;  // %s" % (port, ", ".join(roots[root])))
-        for wire in wires:
-            lines.append("  wire %s;" % wire)
-        lines.extend(body)
-        for port, root in outputs:
-            lines.append("  assign %s = %s;" % (port, names.get(root, root)))
-        lines.append("endmodule")
-        patch_file = os.path.join(args.out, "patch.v")
-        with open(patch_file, "w") as handle:
-            handle.write("\n".join(lines) + "\n")
+                if value not in names.values():
+                    raise SystemExit("input %s of %s is neither matched nor in the patch" % (value, name))
+            body.append("  assign %s = %s;  // %s %s" % (names[new.netlist.canonical(pins[output])],
+                                                          to_verilog(text, mapping), master, name))
+    outputs = []
+    assigns = []
+    for root in sorted(roots):
+        port = "out%d" % len(outputs)
+        outputs.append((port, root))
+        if root.startswith("plan "):
+            key, _, old, helpers, table, _ = next(plan for plan in plans if plan[0] == root[5:])
+            terms = [ports_of[old]] + [ports_of[net] if kind == "layout" else names[net] for _, _, kind, net in helpers]
+            assigns.append("  assign %s = %s;" % (port, table_expression(table, len(terms), terms)))
+        else:
+            assigns.append("  assign %s = %s;" % (port, names.get(root, root)))
+    wires = sorted({value for value in names.values() if value.startswith("w")})
+    lines.append("module eco_patch (%s);" % ", ".join([port for port, *_ in inputs] + [port for port, _ in outputs]))
+    for port, other in inputs:
+        if isinstance(other, tuple):
+            lines.append("  input %s;  // new register %s/%s" % (port, *other))
+        else:
+            lines.append("  input %s;  // layout %s" % (port, other))
+    for port, root in outputs:
+        lines.append("  output %s;  // %s" % (port, ", ".join(roots[root])))
+    for wire in wires:
+        lines.append("  wire %s;" % wire)
+    lines.extend(body)
+    lines.extend(assigns)
+    lines.append("endmodule")
+    patch_file = os.path.join(args.out, "patch.v")
+    with open(patch_file, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
 
     # free spares: logic cells under the pattern whose outputs drive nothing
     free = {}
@@ -811,23 +966,76 @@ def main():
                              % (len(new_registers), len(free_flops), args.spares))
         report.append("free spare flip-flops: %d" % len(free_flops))
 
-    # the patch mapped onto the spare kinds
+    # The patch mapped onto the spare kinds of the clusters nearest to it: each cluster holds one cell
+    # of each kind, so the mapping is first tried on the nearest cluster's kinds, a kind that it needs
+    # more of than the clusters hold is barred and the mapping tried again, and the next cluster is
+    # added when no mapping fits. A patch of many kinds finds each of its cells a spare near the cells
+    # that it joins, where one of few kinds would reach far for the next spare of that kind.
+    points = []
+    for port, other in inputs:
+        if not isinstance(other, tuple):
+            driver = layout.driver.get(other)
+            if driver and driver[0] in places:
+                points.append(places[driver[0]][1:])
+    for root in roots.values():
+        for key in root:
+            sink = sink_of(key)
+            if sink[0] == "pin" and sink[1] in places:
+                points.append(places[sink[1]][1:])
+    if not points:
+        raise SystemExit("the patch reads no placed net and drives no placed cell")
+    patch_centre = (sum(point[0] for point in points) / len(points), sum(point[1] for point in points) / len(points))
+    clusters = {}
+    for master, names_of_kind in free.items():
+        for name in names_of_kind:
+            clusters.setdefault(name.rsplit("_", 1)[0], []).append(name)
+    def cluster_distance(cluster):
+        members = clusters[cluster]
+        x = sum(places[name][1] for name in members) / len(members)
+        y = sum(places[name][2] for name in members) / len(members)
+        return abs(x - patch_centre[0]) + abs(y - patch_centre[1])
+    cluster_order = sorted(clusters, key=lambda cluster: (cluster_distance(cluster), cluster))
     mapped_file = os.path.join(args.out, "mapped.v")
-    environment = dict(os.environ, PATCH_FILE=patch_file, PATCH_TOP="eco_patch", PATCH_CELLS=" ".join(sorted(free)),
-                       PATCH_OUT=mapped_file)
-    with open(os.path.join(args.out, "remap.log"), "w") as log:
-        status = subprocess.run(args.remap, shell=True, env=environment, stdout=log, stderr=subprocess.STDOUT).returncode
-    if status or not os.path.exists(mapped_file):
-        raise SystemExit("mapping the patch onto the spare cells failed, see %s/remap.log" % args.out)
-    mapped = Model(read_netlist(mapped_file), cells, {})
-    counts = {}
-    for name, (master, pins) in mapped.netlist.instances.items():
-        if master not in free:
-            raise SystemExit("the mapped patch uses %s, which no free spare is" % master)
-        counts[master] = counts.get(master, 0) + 1
-    for master, count in counts.items():
-        if count > len(free[master]):
-            raise SystemExit("the patch needs %d of %s and the layout has %d free" % (count, master, len(free[master])))
+    mapping = None
+    attempts = 0
+    for reach in range(1, len(cluster_order) + 1):
+        chosen = cluster_order[:reach]
+        available = {}
+        for cluster in chosen:
+            for name in clusters[cluster]:
+                available.setdefault(layout.netlist.instances[name][0], []).append(name)
+        barred = set()
+        while True:
+            kinds = sorted(master for master in available if master not in barred)
+            if not kinds:
+                break
+            attempts += 1
+            if os.path.exists(mapped_file):
+                os.remove(mapped_file)
+            environment = dict(os.environ, PATCH_FILE=patch_file, PATCH_TOP="eco_patch", PATCH_CELLS=" ".join(kinds),
+                               PATCH_OUT=mapped_file)
+            with open(os.path.join(args.out, "remap.log"), "w") as log:
+                status = subprocess.run(args.remap, shell=True, env=environment, stdout=log, stderr=subprocess.STDOUT).returncode
+            if status or not os.path.exists(mapped_file):
+                break
+            mapped = Model(read_netlist(mapped_file), cells, {})
+            counts = {}
+            for name, (master, pins) in mapped.netlist.instances.items():
+                if master not in kinds:
+                    raise SystemExit("the mapped patch uses %s, which it was not given" % master)
+                counts[master] = counts.get(master, 0) + 1
+            over = {master: count - len(available[master]) for master, count in counts.items() if count > len(available[master])}
+            if not over:
+                mapping = (chosen, available, counts)
+                break
+            barred.add(max(over, key=lambda master: (over[master], master)))
+        if mapping is not None:
+            break
+    if mapping is None:
+        raise SystemExit("mapping the patch onto the spare cells failed in every reach of clusters, see %s/remap.log" % args.out)
+    chosen, available, counts = mapping
+    report.append("mapped onto the kinds of the %d nearest spare clusters (%s) after %d mappings; each cell then takes the nearest free spare of its kind"
+                  % (len(chosen), " ".join(chosen), attempts))
 
     # every net of the mapped patch in terms of the layout
     port_target = {}
@@ -859,6 +1067,21 @@ def main():
         if net not in target and not net.startswith("1'b"):
             target[net] = ("new", "eco_n%s" % net.strip("_"))
 
+    # A changed end that the mapped patch leaves on the net it is on maps onto no cell: the ECO would
+    # then change nothing there, so the step stops.
+    input_nets = {mapped.netlist.canonical(port): other for port, other in inputs if not isinstance(other, tuple)}
+    for port, root in outputs:
+        net = mapped.netlist.canonical(port)
+        for key in roots[root]:
+            sink = sink_of(key)
+            if sink[0] != "pin" or sink[1] not in layout.netlist.instances:
+                continue
+            pins = layout.netlist.instances[sink[1]][1]
+            current = layout.netlist.canonical(pins[sink[2]]) if sink[2] in pins else None
+            if net in input_nets and input_nets[net] == current:
+                raise SystemExit("changed end %s maps onto no cell: the mapped patch leaves its pin on the layout net %s"
+                                 % (key, current))
+
     # nearest free spare of each kind, gate by gate from the inputs
     new_places = {}
 
@@ -876,7 +1099,7 @@ def main():
     fixed_points = [point for point in fixed_points if point]
     centre = (sum(point[0] for point in fixed_points) / len(fixed_points), sum(point[1] for point in fixed_points) / len(fixed_points))
 
-    # Each new register takes the free spare flop nearest the centre of the patch's fixed ends. Its
+    # Each new register takes the free spare flop nearest the changed ends that read it. Its
     # clock pin joins the leaf of its port's tree whose driver or nearest sink stands closest to it.
     register_spares = {}
     flop_lines = []
@@ -905,7 +1128,19 @@ def main():
             raise SystemExit("no free spare flip-flop works as %s (%s) on a chain of its clock %s%s"
                              % (name, master, register_clocks[name],
                                 ", %d tap chains of another clock" % len(other_clock) if other_clock else ""))
-        spare = min(choices, key=lambda item: (abs(places[item][1] - centre[0]) + abs(places[item][2] - centre[1]), item))
+        # nearest the changed ends that read the register, where its output is timed against a path
+        # that the patch makes longer; the patch's centre where none does
+        output_net = new.netlist.canonical(pins[output])
+        readers = []
+        for key in changed:
+            sink = sink_of(key)
+            if sink[0] != "pin" or sink[1] not in places:
+                continue
+            _, support = cone(new, end_root(new, key))
+            if support and output_net in support:
+                readers.append(places[sink[1]][1:])
+        spot = (sum(point[0] for point in readers) / len(readers), sum(point[1] for point in readers) / len(readers)) if readers else centre
+        spare = min(choices, key=lambda item: (abs(places[item][1] - spot[0]) + abs(places[item][2] - spot[1]), item))
         register_spares[name] = spare
         spare_x, spare_y = places[spare][1:]
         new_places[register_nets[name]] = (spare_x, spare_y)

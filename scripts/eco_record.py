@@ -82,6 +82,9 @@ def main():
     with open(os.path.join(args.build, "route", "log.txt")) as handle:
         route_log = handle.read()
     rerouted = re.findall(r"^metal ECO: net (\S+) rerouted", route_log, flags=re.M)
+    # a net that lost a pin keeps its wire but for the branch to that pin
+    trimmed = re.findall(r"^metal ECO: net (\S+) keeps its wire, trimmed by ([1-9]\d*) of", route_log, flags=re.M)
+    rerouted += [name for name, _ in trimmed]
     slack = re.findall(r"^slack at metal ECO, .*$", route_log, flags=re.M)
     if not re.search(r"^metal ECO: every cell kept its master and place", route_log, flags=re.M):
         sys.exit("the routing log does not confirm that every cell kept its place")
