@@ -71,9 +71,12 @@ foreach sink $eco_sinks {
 # dont_touch, which the database enforces on connections, so it is lifted for the move alone.
 set changed [dict create]
 set cut [dict create]
+set gained [dict create]
+set moved_pins 0
 proc move_pin {iterm net} {
     set inst [$iterm getInst]
     set old [$iterm getNet]
+    if {$old ne "NULL" && [$old getName] eq [$net getName]} return
     set held {}
     foreach object [list $inst $old $net] {
         if {$object ne "NULL" && [$object isDoNotTouch]} {
@@ -83,11 +86,19 @@ proc move_pin {iterm net} {
     }
     if {$old ne "NULL"} {
         dict set ::changed [$old getName] $old
-        dict set ::cut [$old getName] 1
+        # the shapes of the pin that the net loses, for trimming its branch, and the same on the metal
+        # above, where the pin's new net must reach it
+        set boxes [iterm_boxes $iterm]
+        foreach box $boxes {
+            if {[lindex $box 0] eq "M1"} { lappend boxes [lreplace $box 0 0 M2] }
+        }
+        dict lappend ::cut [$old getName] {*}$boxes
         $iterm disconnect
     }
     $iterm connect $net
     dict set ::changed [$net getName] $net
+    dict lappend ::gained [$net getName] [list [$inst getName] [[$iterm getMTerm] getName]]
+    incr ::moved_pins
     foreach object $held { $object setDoNotTouch 1 }
 }
 
@@ -131,35 +142,108 @@ foreach sink $eco_sinks {
     puts "metal ECO: [join $where /] takes net [$net getName]"
 }
 
-# A net that lost a pin loses its wires, which still reach that pin. A net that only gained pins
-# keeps them, and the router adds the branches to its new pins.
+# The ECO changes nothing unless some pin moves; with changed RTL that is an empty patch.
+if {$moved_pins == 0} { error "metal ECO: the ECO netlist equals the base's: no pin moved, while the RTL differs" }
+
+# A net that lost a pin keeps the wire that still reaches its other pins and loses only the branch to
+# that pin, on the masks that the ECO may change; what the branch had above them stays. A net that
+# gained pins keeps its wire and gets a branch to each new pin, drawn on the ECO's layers from its
+# nearest old pin. A net without wire is routed in full, on the same layers.
+set eco_masks [split $::env(ECO_MASKS) ,]
+regexp {^M(\d+)-M(\d+)$} $::env(ECO_LAYERS) - first_metal last_metal
+set eco_routing_layers {}
+for {set metal $first_metal} {$metal <= $last_metal} {incr metal} { lappend eco_routing_layers M$metal }
+set full_nets {}
+set branch_nets {}
 set rerouted 0
 foreach name [lsort [dict keys $changed]] {
     set net [dict get $changed $name]
     if {[$net getSigType] in {POWER GROUND}} continue
     if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
         odb::dbNet_destroy $net
         puts "metal ECO: net $name removed, nothing left on it"
         continue
     }
-    set wire [$net getWire]
-    if {$wire ne "NULL" && [dict exists $cut $name]} { odb::dbWire_destroy $wire }
+    set note ""
+    set new_pins [expr {[dict exists $gained $name] ? [dict get $gained $name] : {}}]
+    if {[$net getWire] ne "NULL" && [dict exists $cut $name]} {
+        lassign [trim_wire $net [dict get $cut $name] $eco_masks $new_pins] kept removed connected
+        set upper [lsort -unique [concat {*}[lmap element [concat $kept $removed] {
+            lmap layer [lindex $element 1] { expr {$layer in $eco_masks ? [continue] : $layer} } }]]]
+        odb::dbWire_destroy [$net getWire]
+        if {[llength $upper] == 0} {
+            set note ", its wire taken away whole: it lies on the ECO's masks alone"
+        } elseif {$connected} {
+            if {[llength $kept]} { encode_wire $net [element_steps $kept] }
+            set note ", trimmed by [llength $removed] of [expr {[llength $kept] + [llength $removed]}] wire elements"
+        } else {
+            error "metal ECO: net $name loses a pin whose branch cannot be trimmed without parting its other pins, and its wire reaches [join $upper {, }]"
+        }
+    }
+    set old_pins {}
+    foreach iterm [$net getITerms] {
+        set pin [list [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
+        if {$pin ni $new_pins} { lappend old_pins $iterm }
+    }
+    # a branch joins a segment on the ECO's routing layers; a wire with none, and nothing above the
+    # ECO's masks, is routed again in full
+    set joinable 0
+    set above {}
+    if {[$net getWire] ne "NULL" && [llength $new_pins]} {
+        foreach element [wire_elements $net [wire_steps [$net getWire]]] {
+            if {[lindex $element 0] eq "segment" && [lindex $element 1] in $eco_routing_layers} { set joinable 1 }
+            foreach layer [lindex $element 1] { if {$layer ni $eco_masks} { lappend above $layer } }
+        }
+        if {!$joinable && [llength $above] == 0} {
+            odb::dbWire_destroy [$net getWire]
+            append note ", its wire taken away whole: it has no segment on [join $eco_routing_layers {, }] for a branch to join"
+        } elseif {!$joinable} {
+            error "metal ECO: net $name gains a pin, and its wire has no segment on [join $eco_routing_layers {, }] for a branch to join but reaches [join [lsort -unique $above] {, }]"
+        }
+    }
     incr rerouted
-    puts "metal ECO: net $name rerouted[expr {$wire ne "NULL" && ![dict exists $cut $name] ? ", its wires kept" : ""}]"
+    if {[$net getWire] eq "NULL" || [llength $old_pins] == 0} {
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+        lappend full_nets $name
+        puts "metal ECO: net $name rerouted in full$note"
+    } elseif {[llength $new_pins]} {
+        # the old pin nearest to the new ones is where the branch starts
+        set x 0
+        set y 0
+        foreach pin $new_pins {
+            set box [[instance_of [lindex $pin 0]] getBBox]
+            set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0 / [llength $new_pins]}]
+            set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0 / [llength $new_pins]}]
+        }
+        set anchor ""
+        foreach iterm $old_pins {
+            set box [[$iterm getInst] getBBox]
+            set distance [expr {abs(([$box xMin] + [$box xMax]) / 2.0 - $x) + abs(([$box yMin] + [$box yMax]) / 2.0 - $y)}]
+            if {$anchor eq "" || $distance < [lindex $anchor 0]} {
+                set anchor [list $distance [list [[$iterm getInst] getName] [[$iterm getMTerm] getName]]]
+            }
+        }
+        lappend branch_nets [list $name [lindex $anchor 1] $new_pins]
+        puts "metal ECO: net $name rerouted as a branch from [join [lindex $anchor 1] /] to [join [lmap pin $new_pins { join $pin / }] {, }]$note"
+    } else {
+        incr rerouted -1
+        puts "metal ECO: net $name keeps its wire$note"
+    }
 }
-puts "metal ECO: [llength $eco_spares] spares used, $rerouted nets rerouted"
+puts "metal ECO: [llength $eco_spares] spares used, $rerouted nets rerouted ([llength $full_nets] in full, [llength $branch_nets] as branches)"
 
 # The router moves other nets' wires to make way for new ones, even under dont_touch. So the changed
 # nets are routed in a session of its own, from the rewired DEF, in which every other net is special
 # wiring that the router cannot move, and only their new wires come back here.
-set routed_nets {}
-foreach name [lsort [dict keys $changed]] {
-    if {[$block findNet $name] ne "NULL"} { lappend routed_nets $name }
-}
+set routed_nets [concat $full_nets [lmap entry $branch_nets { lindex $entry 0 }]]
 set held_dir $::env(STAGE_DIR)/held
 file mkdir $held_dir
 set file [open $held_dir/routed_nets.txt w]
-puts $file [join $routed_nets \n]
+puts $file [join $full_nets \n]
+close $file
+set file [open $held_dir/branch_nets.txt w]
+foreach entry $branch_nets { puts $file $entry }
 close $file
 write_def $held_dir/$design_top.def
 set ::env(HELD_DIR) $held_dir
@@ -182,7 +266,11 @@ while {[gets $file line] >= 0} {
     set net [$block findNet $name]
     incr spliced
     if {$steps eq ""} continue
-    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    # a branch joins the wire that the net kept
+    if {[$net getWire] ne "NULL"} {
+        set steps [concat [wire_steps [$net getWire]] $steps]
+        odb::dbWire_destroy [$net getWire]
+    }
     encode_wire $net $steps
     if {[wire_shape_steps [wire_steps [$net getWire]]] ne [wire_shape_steps $steps]} {
         error "metal ECO: the wiring of $name differs from the routed one after the splice"

@@ -87,3 +87,237 @@ proc encode_wire {net steps} {
     $encoder end
     odb::delete_dbWireEncoder $encoder
 }
+
+# A wire's steps as elements, each drawn on its own: a segment between two points of a path, a via
+# at a point, or a patch beside one. Each element keeps the steps that redraw it alone, with the
+# rule of its path, and its metal boxes for the connectivity that trimming follows.
+proc wire_elements {net steps} {
+    set block [$net getBlock]
+    set tech [$block getTech]
+    set elements {}
+    set junctions [dict create]
+    set layer ""
+    set type ""
+    set rule {}
+    set previous {}
+    for {set index 0} {$index < [llength $steps]} {incr index} {
+        set values [lassign [lindex $steps $index] kind]
+        switch $kind {
+            PATH - JUNCTION {
+                if {$kind eq "PATH"} {
+                    lassign $values layer type
+                    set previous {}
+                } else {
+                    lassign $values junction type
+                    lassign [dict get $junctions $junction] layer previous
+                }
+                set rule {}
+                if {[lindex $steps $index+1 0] eq "RULE"} { set rule [lindex $steps [incr index]] }
+            }
+            POINT - POINT_EXT {
+                set point [lrange $values 1 end]
+                if {$previous ne ""} {
+                    lappend elements [list segment $layer [list [list PATH $layer $type] {*}[expr {$rule eq {} ? {} : [list $rule]}] \
+                        [list [lindex $previous 0] 0 {*}[lindex $previous 1]] [list $kind 1 {*}$point]] \
+                        [segment_box $tech $layer $rule [lindex $previous 1] $point]]
+                }
+                set previous [list $kind $point]
+                dict set junctions [lindex $values 0] [list $layer $previous]
+            }
+            VIA - TECH_VIA {
+                if {$previous eq ""} { error "wiring: a via without a point on [$net getName]" }
+                set via [expr {$kind eq "VIA" ? [$block findVia [lindex $values 1]] : [$tech findVia [lindex $values 1]]}]
+                lassign [lindex $previous 1] x y
+                set boxes {}
+                set layers {}
+                foreach box [$via getBoxes] {
+                    set box_layer [[$box getTechLayer] getName]
+                    lappend layers $box_layer
+                    lappend boxes [list $box_layer [expr {[$box xMin] + $x}] [expr {[$box yMin] + $y}] [expr {[$box xMax] + $x}] [expr {[$box yMax] + $y}]]
+                }
+                set bottom [[$via getBottomLayer] getName]
+                set top [[$via getTopLayer] getName]
+                lappend elements [list via [lsort -unique $layers] [list [list PATH $layer $type] [list POINT 0 $x $y] [list $kind 1 [lindex $values 1]]] $boxes]
+                set layer [expr {$layer eq $bottom ? $top : $bottom}]
+                set previous [list POINT [list $x $y]]
+                dict set junctions [lindex $values 0] [list $layer $previous]
+            }
+            RECT {
+                if {$previous eq ""} { error "wiring: a patch without a point on [$net getName]" }
+                lassign [lindex $previous 1] x y
+                lassign $values x0 y0 x1 y1
+                lappend elements [list patch $layer [list [list PATH $layer $type] [list POINT 0 $x $y] [list RECT {*}$values]] \
+                    [list [list $layer [expr {$x + $x0}] [expr {$y + $y0}] [expr {$x + $x1}] [expr {$y + $y1}]]]]
+            }
+            ITERM - BTERM {}
+            default { error "wiring: step $kind of [$net getName] is not handled" }
+        }
+    }
+    return $elements
+}
+
+# the box of a segment, from its path's width or rule, each end extended by half the width unless given
+proc segment_box {tech layer rule from to} {
+    set tech_layer [$tech findLayer $layer]
+    set width [$tech_layer getWidth]
+    if {$rule ne ""} {
+        set ndr [$tech findNonDefaultRule [lindex $rule 1]]
+        if {$ndr eq "NULL"} { set ndr [[ord::get_db_block] findNonDefaultRule [lindex $rule 1]] }
+        if {$ndr ne "NULL"} { set width [[$ndr getLayerRule $tech_layer] getWidth] }
+    }
+    set half [expr {$width / 2}]
+    lassign $from x0 y0 ext0
+    lassign $to x1 y1 ext1
+    if {$ext0 eq ""} { set ext0 $half }
+    if {$ext1 eq ""} { set ext1 $half }
+    if {$x0 == $x1} {
+        set low [expr {min($y0, $y1)}]
+        set high [expr {max($y0, $y1)}]
+        set low_ext [expr {$y0 <= $y1 ? $ext0 : $ext1}]
+        set high_ext [expr {$y0 <= $y1 ? $ext1 : $ext0}]
+        return [list [list $layer [expr {$x0 - $half}] [expr {$low - $low_ext}] [expr {$x0 + $half}] [expr {$high + $high_ext}]]]
+    }
+    set low [expr {min($x0, $x1)}]
+    set high [expr {max($x0, $x1)}]
+    set low_ext [expr {$x0 <= $x1 ? $ext0 : $ext1}]
+    set high_ext [expr {$x0 <= $x1 ? $ext1 : $ext0}]
+    return [list [list $layer [expr {$low - $low_ext}] [expr {$y0 - $half}] [expr {$high + $high_ext}] [expr {$y0 + $half}]]]
+}
+
+proc boxes_touch {first second} {
+    foreach a $first {
+        lassign $a layer ax0 ay0 ax1 ay1
+        foreach b $second {
+            lassign $b other bx0 by0 bx1 by1
+            if {$layer eq $other && $ax0 <= $bx1 && $bx0 <= $ax1 && $ay0 <= $by1 && $by0 <= $ay1} { return 1 }
+        }
+    }
+    return 0
+}
+
+# the metal boxes of an instance pin, as placed
+proc iterm_boxes {iterm} {
+    set inst [$iterm getInst]
+    set transform [$inst getTransform]
+    set boxes {}
+    foreach mpin [[$iterm getMTerm] getMPins] {
+        foreach box [$mpin getGeometry] {
+            set layer [$box getTechLayer]
+            if {$layer eq "NULL"} continue
+            set rect [odb::Rect]
+            $rect init [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+            $transform apply $rect
+            lappend boxes [list [$layer getName] [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+        }
+    }
+    return $boxes
+}
+
+proc bterm_boxes {bterm} {
+    set boxes {}
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+            lappend boxes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+    return $boxes
+}
+
+# The branches of a net's wire that led to pins it has lost. An element that lies on a lost pin is
+# taken away first; then, from there, an element that touches no pin left on the net and at most one
+# other element is taken away, and so on along the branch, but only on the given layers (a via counts
+# by all its layers). What the branch has above them stays where it is, with the element that it
+# lands on. Returns the elements kept,
+# those taken, and whether the kept ones still join every old pin left on the net.
+proc trim_wire {net lost_boxes layers {new_pins {}}} {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} { return [list {} {} 1] }
+    set elements [wire_elements $net [wire_steps $wire]]
+    # the pins that the wire joins; a pin new to the net gets a branch of its own later
+    set kept_pins {}
+    foreach iterm [$net getITerms] {
+        if {[list [[$iterm getInst] getName] [[$iterm getMTerm] getName]] in $new_pins} continue
+        lappend kept_pins [iterm_boxes $iterm]
+    }
+    foreach bterm [$net getBTerms] { lappend kept_pins [bterm_boxes $bterm] }
+    set count [llength $elements]
+    set neighbours [dict create]
+    for {set i 0} {$i < $count} {incr i} { dict set neighbours $i {} }
+    for {set i 0} {$i < $count} {incr i} {
+        for {set j [expr {$i + 1}]} {$j < $count} {incr j} {
+            if {[boxes_touch [lindex $elements $i 3] [lindex $elements $j 3]]} {
+                dict lappend neighbours $i $j
+                dict lappend neighbours $j $i
+            }
+        }
+    }
+    set on_pin [dict create]
+    for {set i 0} {$i < $count} {incr i} {
+        foreach pin $kept_pins {
+            if {[boxes_touch [lindex $elements $i 3] $pin]} { dict set on_pin $i 1; break }
+        }
+    }
+    set taken [dict create]
+    set queue {}
+    for {set i 0} {$i < $count} {incr i} {
+        if {![boxes_touch [lindex $elements $i 3] $lost_boxes]} continue
+        if {[llength [lmap layer [lindex $elements $i 1] { expr {$layer in $layers ? [continue] : $layer} }]] == 0} {
+            dict set taken $i 1
+            lappend queue {*}[dict get $neighbours $i]
+        }
+    }
+    while {[llength $queue]} {
+        set queue [lassign $queue i]
+        if {[dict exists $taken $i] || [dict exists $on_pin $i]} continue
+        if {[llength [lmap layer [lindex $elements $i 1] { expr {$layer in $layers ? [continue] : $layer} }]]} continue
+        set others [lmap j [dict get $neighbours $i] { expr {[dict exists $taken $j] ? [continue] : $j} }]
+        if {[llength $others] > 1} continue
+        # the element that joins a part above the layers stays, so that part keeps its landing
+        set upper 0
+        foreach j $others {
+            if {[llength [lmap layer [lindex $elements $j 1] { expr {$layer in $layers ? [continue] : $layer} }]]} { set upper 1 }
+        }
+        if {$upper} continue
+        dict set taken $i 1
+        lappend queue {*}$others
+    }
+    set kept {}
+    set removed {}
+    set index_of [dict create]
+    for {set i 0} {$i < $count} {incr i} {
+        if {[dict exists $taken $i]} { lappend removed [lindex $elements $i] } else { dict set index_of $i [llength $kept]; lappend kept [lindex $elements $i] }
+    }
+    # every pin left on the net in one piece of the kept wire
+    set parent [dict create]
+    foreach i [dict keys $index_of] { dict set parent $i $i }
+    proc find_root {parent_var i} {
+        upvar $parent_var parent
+        while {[dict get $parent $i] != $i} { set i [dict get $parent $i] }
+        return $i
+    }
+    foreach i [dict keys $index_of] {
+        foreach j [dict get $neighbours $i] {
+            if {![dict exists $index_of $j]} continue
+            set a [find_root parent $i]
+            set b [find_root parent $j]
+            if {$a != $b} { dict set parent $a $b }
+        }
+    }
+    set roots {}
+    foreach pin $kept_pins {
+        set root ""
+        foreach i [dict keys $index_of] {
+            if {[boxes_touch [lindex $elements $i 3] $pin]} { set root [find_root parent $i]; break }
+        }
+        lappend roots $root
+    }
+    set connected [expr {[llength $kept_pins] < 2 || ("" ni $roots && [llength [lsort -unique $roots]] == 1)}]
+    return [list $kept $removed $connected]
+}
+
+# a wire redrawn from elements, each as a path of its own
+proc element_steps {elements} {
+    set steps {}
+    foreach element $elements { lappend steps {*}[lindex $element 2] }
+    return $steps
+}
