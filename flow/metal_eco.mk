@@ -55,12 +55,13 @@ $(ECO_SYNTH_OUT): $(ECO_BUILD)/synth/inputs.sha
 	@rm -rf $(@D)/stages $(@D)/hints
 	$(call eco_stage,synthesis of the changed RTL,RTL_FILES="$(ECO_RTL)" SDC_FILE=$(SDC_FUNC) SYNTH_DIR=$(@D) $(SYNTH_RUN))
 
+ECO_REGISTER_PLACE ?= readers-inputs
 ECO_PATCH = python3 $(FLOW_ROOT)/scripts/eco_patch.py --liberty $(ECO_LIBERTY) --blocks $(ECO_BLOCKS) --hold $(ECO_HOLD) \
-	--ignore '$(ECO_IGNORE)' --spares '$(ECO_SPARES)' --remap '$(ECO_REMAP_RUN)'
+	--ignore '$(ECO_IGNORE)' --spares '$(ECO_SPARES)' --remap '$(ECO_REMAP_RUN)' --register-place $(ECO_REGISTER_PLACE)
 
 $(ECO_BUILD)/patch/inputs.sha: $(ECO_SYNTH_OUT) $(ECO_BASE_OUT) $(addprefix $(FLOW_ROOT)/scripts/,eco_patch.py eco_netlist.py eco_smt.py) \
 		$(TOOLS_DIR)/eco_remap.tcl FORCE
-	$(call write_stamp,spares $(ECO_SPARES) hold $(ECO_HOLD))
+	$(call write_stamp,spares $(ECO_SPARES) hold $(ECO_HOLD) register place $(ECO_REGISTER_PLACE))
 
 $(ECO_EDITS): $(ECO_BUILD)/patch/inputs.sha
 	$(call eco_stage,patch on the spares,$(ECO_PATCH) --new $(ECO_SYNTH_OUT) \
@@ -109,13 +110,19 @@ metal-eco-moved-wire-bad: $(ECO_RECORD)
 	    echo "the ECO record passed a layout in which $(MOVED_BAD_NET) moved"; exit 1; \
 	else tail -n 1 $(ECO_BUILD)/bad_wire/log.txt; echo "the ECO record failed on the moved wire of $(MOVED_BAD_NET), as it must"; fi
 
-# A metal-only ECO's sign-off: the ECO of the base layout with the design's RTL, the project's checks
-# on the ECO layout, and the sign-off run of the ECO's configuration.
+# The release's sign-off: the Release 1.4 layout rebuilt and held to the SHA-256 of its rebuild, the
+# metal-only ECO of it with the design's RTL, the project's checks on the ECO layout, and the sign-off
+# runs of the ECO's configurations, one for each speed grade.
+BASE_SHA256 := $(FLOW_DIR)/release_1_4.sha256
 ECO_SIGNOFF_BUILD = $(patsubst $(FLOW_ROOT)/%,%,$(ECO_BUILD))
 ECO_PROJECT_CHECKS ?= scan-shift four-state
+ECO_GRADES ?= $(DESIGN_TOP)_eco_1250:signoff_1250 $(DESIGN_TOP)_eco:signoff
 
 comma := ,
-.PHONY: signoff-metal-eco metal-eco-equiv metal-eco-equiv-base metal-eco-equiv-base-bad metal-eco-masks metal-eco-masks-bad metal-eco-checks
+.PHONY: signoff base-check metal-eco-equiv metal-eco-equiv-base metal-eco-equiv-base-bad metal-eco-masks metal-eco-masks-bad metal-eco-checks
+
+base-check: final
+	cd $(FLOW_BUILD) && sha256sum --check $(BASE_SHA256)
 
 # the ECO netlist against the changed RTL; only a proof passes
 metal-eco-equiv: metal-eco
@@ -160,12 +167,19 @@ metal-eco-checks: metal-eco
 	    $(MAKE) -C $(FLOW_ROOT) $$check NETLIST=$(ECO_BUILD)/final/$(DESIGN_TOP).v OWN_BUILD=$(ECO_BUILD)/owncheck || exit 1; \
 	done
 
-signoff-metal-eco: metal-eco
+signoff: base-check metal-eco
 	$(MAKE) -f $(FLOW_DIR)/flow.mk metal-eco-checks
-	cd $(FLOW_ROOT) && signoff run signoff/$(DESIGN_TOP)_eco.toml -j $(THREADS) -D eco=$(ECO_SIGNOFF_BUILD) \
-	    -D reference=$(ECO_SIGNOFF_BUILD)/synth $(SIGNOFF_FLAGS) \
-	    --out $(ECO_BUILD)/signoff; \
-	verdict=$$?; \
+	@cd $(FLOW_ROOT) && pids=""; for grade in $(ECO_GRADES); do \
+	    config=$${grade%%:*}; out=$(ECO_BUILD)/$${grade#*:}; mkdir -p $$out; \
+	    echo "sign-off of $$config: $$out.log"; \
+	    signoff run signoff/$$config.toml -j $(SIGNOFF_JOBS) -D eco=$(ECO_SIGNOFF_BUILD) -D reference=$(ECO_SIGNOFF_BUILD)/synth \
+	        $(SIGNOFF_FLAGS) --out $$out > $$out.log 2>&1 & \
+	    pids="$$pids $$!"; \
+	done; \
+	verdict=0; for pid in $$pids; do wait $$pid || verdict=1; done; \
+	for grade in $(ECO_GRADES); do out=$(ECO_BUILD)/$${grade#*:}; \
+	    grep -E '^(PASS|FAIL|OPEN|N/A|ERROR) |^SIGNOFF|^LOCK' $$out.log || { echo "$$out.log: no verdict"; verdict=1; }; \
+	done; \
 	cd $(FLOW_ROOT) && ROUTE_DIR=$(ECO_BUILD)/route/ SDC_FILE=$(SDC_FUNC) OUT_FILE=$(ECO_BUILD)/route/reports/read_slack.txt \
 	    $(PNR_RUN) $(FLOW_ROOT)/scripts/read_slack.tcl > $(ECO_BUILD)/route/read_slack.log 2>&1 \
 	    && cat $(ECO_BUILD)/route/reports/read_slack.txt || { tail -n 20 $(ECO_BUILD)/route/read_slack.log; verdict=1; }; \

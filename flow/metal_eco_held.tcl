@@ -191,7 +191,7 @@ foreach violation [lrange [split [regsub -all {violation type:} $text "\x01"] "\
     # in for that segment here
     set routed_here [lmap net $nets { expr {[dict exists $routed $net] ? $net : [continue]} }]
     set at_pin 0
-    if {[regexp {bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\) on Layer (\S+)} $violation - x0 y0 x1 y1 layer]} {
+    if {[regexp {bbox = \(\s*([-\d.]+),\s*([-\d.]+)\s*\)\s*-\s*\(\s*([-\d.]+),\s*([-\d.]+)\s*\) on Layer (\S+)} $violation - x0 y0 x1 y1 layer]} {
         foreach net $routed_here {
             if {![dict exists $branch_of $net]} continue
             lassign [dict get $pin_box [dict get $branch_of $net]] pin_layer px0 py0 px1 py1

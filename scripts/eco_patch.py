@@ -427,44 +427,55 @@ def decompose(new, layout, places, changed, matcher, solver, spares, register_ou
         candidates.sort(key=lambda item: (item[0], item[1], item[3]))
         plan = None
         tried = 0
-        # the cheapest rewriting over one helper or two, proved; a counterexample joins the patterns
+        # The cheapest rewriting, proved; a counterexample joins the patterns. A rewriting reads the old
+        # data net and one or two helpers, or, in place of the old data, an input of the cell that drives
+        # it and two helpers of the changed netlist: that takes the old data's last cell off the path
+        # instead of adding one behind it, which the cost counts as two literals.
+        old_helper = (0, 0.0, "old", old)
+        news = [candidate for candidate in candidates if candidate[2] == "new"]
+        driver = layout.driver.get(old)
+        bypass = []
+        if driver and driver[0]:
+            master, pins = layout.netlist.instances[driver[0]]
+            for pin in layout.cells[master].inputs:
+                if pin in pins:
+                    bypass.append((0, 0.0, "layout", layout.netlist.canonical(pins[pin])))
+        shapes = [[old_helper] + list(combo) for size in (1, 2) for combo in itertools.combinations(candidates, size)]
+        shapes += [[first] + list(combo) for first in bypass for combo in itertools.combinations(news, 2)]
         for round_ in range(ROUNDS):
             mask = new.mask
             target = new.values.get(root, 0)
-            old_value = layout.values.get(old, 0)
-            values = {candidate: (new if candidate[2] == "new" else layout).values.get(candidate[3], 0) for candidate in candidates}
+            values = {candidate: (new if candidate[2] == "new" else layout).values.get(candidate[3], 0)
+                      for candidate in candidates + bypass + [old_helper]}
             best_choice = None
-            for size in (1, 2):
-                choices = []
-                for helpers in itertools.combinations(candidates, size):
-                    table = function_table(target, [old_value] + [values[helper] for helper in helpers], mask)
-                    if table is None:
-                        continue
-                    ones, unseen = table
-                    count = 1 + len(helpers)
-                    unseen_minterms = [index for index in range(1 << count) if unseen >> index & 1]
-                    best = None
-                    for filling in range(1 << len(unseen_minterms)):
-                        table = ones
-                        for bit, index in enumerate(unseen_minterms):
-                            if filling >> bit & 1:
-                                table |= 1 << index
-                        cost = cover_cost(table, count)[0] if table else (0, 0)
-                        if best is None or cost < best[0]:
-                            best = (cost, table)
-                    copied = sum(helper[0] for helper in helpers)
-                    choices.append(((best[0][1] + copied, copied, sum(helper[1] for helper in helpers)), list(helpers), best[1]))
-                if choices:
-                    choice = min(choices, key=lambda item: (item[0], [helper[3] for helper in item[1]]))
-                    if best_choice is None or (choice[0], [helper[3] for helper in choice[1]]) < \
-                            (best_choice[0], [helper[3] for helper in best_choice[1]]):
-                        best_choice = choice
+            for helpers in shapes:
+                table = function_table(target, [values[helper] for helper in helpers], mask)
+                if table is None:
+                    continue
+                ones, unseen = table
+                count = len(helpers)
+                unseen_minterms = [index for index in range(1 << count) if unseen >> index & 1]
+                best = None
+                for filling in range(1 << len(unseen_minterms)):
+                    table = ones
+                    for bit, index in enumerate(unseen_minterms):
+                        if filling >> bit & 1:
+                            table |= 1 << index
+                    cost = cover_cost(table, count)[0] if table else (0, 0)
+                    if best is None or cost < best[0]:
+                        best = (cost, table)
+                copied = sum(helper[0] for helper in helpers)
+                behind = 2 if helpers[0][2] == "old" else 0
+                choice = ((best[0][1] + copied + behind, copied, sum(helper[1] for helper in helpers)), helpers, best[1])
+                if best_choice is None or (choice[0], [helper[3] for helper in choice[1]]) < \
+                        (best_choice[0], [helper[3] for helper in best_choice[1]]):
+                    best_choice = choice
             if best_choice is None:
                 break
             cost, helpers, table = best_choice
             tried += 1
-            counterexample = prove_plan(new, layout, solver, key, old, helpers, table)
-            print("rewriting of %s, try %d: %s over %s: %s" % (key, tried, table_expression(table, 1 + len(helpers), ["old"] + [helper[3] for helper in helpers]),
+            counterexample = prove_plan(new, layout, solver, key, helpers, table)
+            print("rewriting of %s, try %d: %s over %s: %s" % (key, tried, table_expression(table, len(helpers), [helper[3] for helper in helpers]),
                   ", ".join("%s %s" % (helper[2], helper[3]) for helper in helpers), "proved" if counterexample is None else "counterexample"),
                   file=sys.stderr, flush=True)
             if counterexample is None:
@@ -481,6 +492,135 @@ def decompose(new, layout, places, changed, matcher, solver, spares, register_ou
     return plans
 
 
+# A new register's next state is rewritten, where it can be, from one net of the layout that already
+# computes its widest part (such as a counter's clock gate enable, which the events set) and up to
+# three nets of the changed netlist (its other registers, the new registers and small cones), so that
+# the patch reads that net and not every register behind it. The layout nets tried are the
+# REGISTER_LAYOUT_TRIED that tell most about the next state over the patterns, among those computed
+# from its registers alone.
+REGISTER_LAYOUT_TRIED = 24
+
+
+def mutual_information(first, second, width):
+    import math
+    total = 0.0
+    ones_first = bin(first).count("1")
+    ones_second = bin(second).count("1")
+    mask = (1 << width) - 1
+    for a_value, a_count in ((first, ones_first), (first ^ mask, width - ones_first)):
+        for b_value, b_count in ((second, ones_second), (second ^ mask, width - ones_second)):
+            joint = bin(a_value & b_value).count("1")
+            if joint and a_count and b_count:
+                total += joint / width * math.log(joint * width / (a_count * b_count), 2)
+    return total
+
+
+def decompose_registers(new, layout, places, registers, matcher, solver, spares, register_outputs, report, extra, resimulate):
+    plans = []
+    layout_by_name = {name: net for net, name in layout.cuts.items()}
+    # patterns under which each next state is 0 and under which it is 1, from the solver, so that a
+    # layout net that is rare over random patterns (such as an enable that any of eight events sets)
+    # is seen both ways
+    for name in registers:
+        problem = Problem()
+        term = problem.end(new, "new", name + "/next")
+        names = sorted(problem.variables)
+        for assertion in (term, "(not %s)" % term):
+            extra.extend(solver.witnesses(problem, assertion, names, WITNESSES // 2))
+    resimulate()
+    for name in registers:
+        key = name + "/next"
+        root = end_root(new, key)
+        gates, support = cone(new, root)
+        if gates is None:
+            continue
+        names = {new.cuts[net] for net in support}
+        # layout nets computed from these registers alone, forward from them through logic
+        starts = [layout_by_name[item] for item in names if item in layout_by_name]
+        seen = set(starts)
+        frontier = list(starts)
+        reach = []
+        for _ in range(8):
+            following = []
+            for net in frontier:
+                for load, _ in layout.loads.get(net, []):
+                    if not load or load not in layout.rank:
+                        continue
+                    master, pins = layout.netlist.instances[load]
+                    for output in layout.cells[master].outputs:
+                        if output in pins:
+                            out = layout.netlist.canonical(pins[output])
+                            if out not in seen:
+                                seen.add(out)
+                                following.append(out)
+            reach.extend(following)
+            frontier = following
+        width = new.mask.bit_length()
+        target = new.values.get(root, 0)
+        layout_candidates = []
+        for net in reach:
+            driver = layout.driver.get(net)
+            if not driver or driver[0] not in places or fnmatch.fnmatchcase(driver[0], spares):
+                continue
+            value = layout.values.get(net)
+            if value is None:
+                continue
+            _, net_support = cone(layout, net)
+            if net_support is None or not {layout.cuts[item] for item in net_support} <= names:
+                continue
+            layout_candidates.append((mutual_information(value, target, width), net))
+        layout_candidates.sort(key=lambda item: (-item[0], item[1]))
+        layouts = [(0, 0.0, "layout", net) for _, net in layout_candidates[:REGISTER_LAYOUT_TRIED]]
+        others = []
+        inside = set(support)
+        for gate in gates:
+            master, pins = new.netlist.instances[gate]
+            inside |= {new.netlist.canonical(pins[pin]) for pin in new.cells[master].outputs if pin in pins}
+        inside.discard(root)
+        for net in sorted(inside):
+            cost = 0 if net in new.cuts else copy_cost(new, net, matcher, None, register_outputs, COPY_LIMIT)
+            if cost is not None:
+                others.append((cost, 0.0, "new", net))
+        shapes = [[first] + list(combo) for first in layouts for size in (1, 2, 3) for combo in itertools.combinations(others, size)]
+        plan = None
+        tried = 0
+        for round_ in range(ROUNDS):
+            mask = new.mask
+            target = new.values.get(root, 0)
+            values = {candidate: (new if candidate[2] == "new" else layout).values.get(candidate[3], 0) for candidate in layouts + others}
+            best_choice = None
+            for helpers in shapes:
+                table = function_table(target, [values[helper] for helper in helpers], mask)
+                if table is None:
+                    continue
+                ones, unseen = table
+                count = len(helpers)
+                # the unseen minterms are filled as the table's nearest seen neighbours would not need
+                copied = sum(helper[0] for helper in helpers)
+                choice = ((count + copied, copied, 0.0), helpers, ones)
+                if best_choice is None or (choice[0], [helper[3] for helper in choice[1]]) < \
+                        (best_choice[0], [helper[3] for helper in best_choice[1]]):
+                    best_choice = choice
+            if best_choice is None:
+                break
+            cost, helpers, table = best_choice
+            tried += 1
+            counterexample = prove_plan(new, layout, solver, key, helpers, table)
+            print("rewriting of %s, try %d: over %s: %s" % (key, tried, ", ".join("%s %s" % (helper[2], helper[3]) for helper in helpers),
+                  "proved" if counterexample is None else "counterexample"), file=sys.stderr, flush=True)
+            if counterexample is None:
+                plan = (key, root, None, helpers, table, cost)
+                break
+            extra.append(counterexample)
+            resimulate()
+        if plan is None:
+            report.append("no proved rewriting of new register %s from a layout net (%d functions tried), so its cone is copied" % (name, tried))
+            continue
+        report.append("rewriting of new register %s proved after %d counterexamples" % (name, tried - 1))
+        plans.append(plan)
+    return plans
+
+
 def table_term(table, terms):
     """The SMT term of a function table over the given input terms (first input lowest)."""
     minterms = []
@@ -493,15 +633,15 @@ def table_term(table, terms):
     return "(or %s)" % " ".join(minterms) if len(minterms) > 1 else minterms[0]
 
 
-def prove_plan(new, layout, solver, key, old, helpers, table):
+def prove_plan(new, layout, solver, key, helpers, table):
     """None where no input of either netlist makes the function differ from the changed next state,
     else an input assignment under which it differs."""
     problem = Problem()
     # the data pin's net, which the rewriting replaces, as the old one is read
     changed_next = problem.net(new, "new", end_root(new, key))
-    terms = [problem.net(layout, "layout", old)]
+    terms = []
     for _, _, kind, net in helpers:
-        terms.append(problem.net(new if kind == "new" else layout, kind, net))
+        terms.append(problem.net(new if kind == "new" else layout, "new" if kind == "new" else "layout", net))
     verdict, values = solver.check(problem, "(distinct %s %s)" % (changed_next, table_term(table, terms)),
                                    sorted(problem.variables))
     return None if verdict == "unsat" else values
@@ -710,6 +850,8 @@ def main():
     parser.add_argument("--remap", required=True, help="command that maps the patch onto the spare cells")
     parser.add_argument("--width", type=int, default=8192)
     parser.add_argument("--solver", default="z3 -smt2 -in", help="SMT solver that reads a script on its input")
+    parser.add_argument("--register-place", choices=("readers", "readers-inputs"), default="readers-inputs",
+                        help="a new register's spare flop nearest the ends that read it, or those and the nets that it reads")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
     os.makedirs(args.out, exist_ok=True)
@@ -806,6 +948,8 @@ def main():
             model.simulate(args.width, witnesses)
 
     plans = decompose(new, layout, places, changed, matcher, solver, args.spares, register_outputs, report, witnesses, resimulate)
+    plans += decompose_registers(new, layout, places, new_registers, matcher, solver, args.spares, register_outputs, report,
+                                 witnesses, resimulate)
     width = args.width + len(witnesses)
     matcher = Matcher(new, layout, places, width)
     planned = {plan[0] for plan in plans}
@@ -864,8 +1008,9 @@ def main():
             if kind == "new":
                 copy_cone(net, anchor_of(key))
         roots["plan " + key] = [key]
-        report.append("rewritten %s: from its old data %s and %s; %d literals and %d copied gates" % (
-            key, old, ", ".join("%s %s" % (kind, net) for _, _, kind, net in helpers), cost[0] - cost[1], cost[1]))
+        report.append("rewritten %s: from %s; %d literals and %d copied gates" % (
+            key, ", ".join("%s %s" % ("old data" if kind == "old" else kind, net) for _, _, kind, net in helpers),
+            cost[0] - cost[1] - (2 if helpers[0][2] == "old" else 0), cost[1]))
     report.append("patch: %d gates of the changed netlist, %d nets matched in the layout (%d proved over every pattern, %d by signature), %d ends rewritten"
                   % (len(patch_gates), len(boundary), matcher.proved, matcher.by_signature, len(plans)))
 
@@ -885,9 +1030,8 @@ def main():
         port = layout_port(other)
         names[net] = "(~%s)" % port if inverted else port
     for key, root, old, helpers, table, cost in plans:
-        layout_port(old)
         for _, _, kind, net in helpers:
-            if kind == "layout":
+            if kind in ("layout", "old"):
                 layout_port(net)
     for index, name in enumerate(sorted(patch_gates, key=new.rank.__getitem__)):
         master, pins = new.netlist.instances[name]
@@ -916,7 +1060,7 @@ def main():
         outputs.append((port, root))
         if root.startswith("plan "):
             key, _, old, helpers, table, _ = next(plan for plan in plans if plan[0] == root[5:])
-            terms = [ports_of[old]] + [ports_of[net] if kind == "layout" else names[net] for _, _, kind, net in helpers]
+            terms = [ports_of[net] if kind in ("layout", "old") else names[net] for _, _, kind, net in helpers]
             assigns.append("  assign %s = %s;" % (port, table_expression(table, len(terms), terms)))
         else:
             assigns.append("  assign %s = %s;" % (port, names.get(root, root)))
@@ -1067,20 +1211,21 @@ def main():
         if net not in target and not net.startswith("1'b"):
             target[net] = ("new", "eco_n%s" % net.strip("_"))
 
-    # A changed end that the mapped patch leaves on the net it is on maps onto no cell: the ECO would
-    # then change nothing there, so the step stops.
-    input_nets = {mapped.netlist.canonical(port): other for port, other in inputs if not isinstance(other, tuple)}
+    # A changed end of the layout must take the output of a cell of the mapped patch. One that the
+    # mapping leaves on a net that the layout has already maps onto no cell: on its own net the ECO
+    # would change nothing there, and on another the change is no longer the patch that was proved.
+    # (A new register may take a layout net as it is.)
+    input_nets = {mapped.netlist.canonical(port): other for port, other in inputs}
     for port, root in outputs:
         net = mapped.netlist.canonical(port)
+        driven = net in mapped.driver and mapped.driver[net][0] in mapped.netlist.instances
         for key in roots[root]:
-            sink = sink_of(key)
-            if sink[0] != "pin" or sink[1] not in layout.netlist.instances:
+            if key.rsplit("/", 1)[0] in new_registers:
                 continue
-            pins = layout.netlist.instances[sink[1]][1]
-            current = layout.netlist.canonical(pins[sink[2]]) if sink[2] in pins else None
-            if net in input_nets and input_nets[net] == current:
-                raise SystemExit("changed end %s maps onto no cell: the mapped patch leaves its pin on the layout net %s"
-                                 % (key, current))
+            if not driven:
+                other = input_nets.get(net, net)
+                raise SystemExit("changed end %s maps onto no cell: the mapped patch leaves it on %s"
+                                 % (key, "layout net %s" % other if not isinstance(other, tuple) else "new register %s" % other[0]))
 
     # nearest free spare of each kind, gate by gate from the inputs
     new_places = {}
@@ -1099,7 +1244,8 @@ def main():
     fixed_points = [point for point in fixed_points if point]
     centre = (sum(point[0] for point in fixed_points) / len(fixed_points), sum(point[1] for point in fixed_points) / len(fixed_points))
 
-    # Each new register takes the free spare flop nearest the changed ends that read it. Its
+    # Each new register takes the free spare flop nearest the changed ends that read it and the nets
+    # that its next state reads. Its
     # clock pin joins the leaf of its port's tree whose driver or nearest sink stands closest to it.
     register_spares = {}
     flop_lines = []
@@ -1139,7 +1285,20 @@ def main():
             _, support = cone(new, end_root(new, key))
             if support and output_net in support:
                 readers.append(places[sink[1]][1:])
-        spot = (sum(point[0] for point in readers) / len(readers), sum(point[1] for point in readers) / len(readers)) if readers else centre
+        # and the layout nets that its next state reads, the readers counting twice
+        gates, support = cone(new, end_root(new, name + "/next"))
+        cone_nets = set(support or ())
+        for gate in gates or ():
+            gate_master, gate_pins = new.netlist.instances[gate]
+            cone_nets |= {new.netlist.canonical(gate_pins[pin]) for pin in cells[gate_master].outputs if pin in gate_pins}
+        inputs_read = []
+        for net in cone_nets:
+            if net in boundary and not isinstance(boundary[net][0], tuple):
+                driver = layout.driver.get(boundary[net][0])
+                if driver and driver[0] in places:
+                    inputs_read.append(places[driver[0]][1:])
+        points = readers * 2 + (inputs_read if args.register_place == "readers-inputs" else [])
+        spot = (sum(point[0] for point in points) / len(points), sum(point[1] for point in points) / len(points)) if points else centre
         spare = min(choices, key=lambda item: (abs(places[item][1] - spot[0]) + abs(places[item][2] - spot[1]), item))
         register_spares[name] = spare
         spare_x, spare_y = places[spare][1:]
@@ -1183,12 +1342,25 @@ def main():
     assigned = {}
     used = set()
     spare_lines = []
-    for name in mapped.gates:
+    # The cells that drive a changed end of the layout go first, each to the spare nearest that end,
+    # since they sit on a path that was timed without them; the rest follow from the inputs.
+    def drives_end(name):
+        master, pins = mapped.netlist.instances[name]
+        return any(sink[0] == "pin" and sink[1] in places and not sink[1] in register_spares.values()
+                   for pin, net in pins.items() if pin not in cells[master].inputs
+                   for sink in sinks.get(mapped.netlist.canonical(net), []))
+    # the rest from the outputs back, each between the cells that it drives and its fixed inputs
+    order = [name for name in mapped.gates if drives_end(name)] + [name for name in reversed(mapped.gates) if not drives_end(name)]
+    for name in order:
         master, pins = mapped.netlist.instances[name]
         cell = cells[master]
         points = []
+        end_points = [places[sink[1]][1:] for pin, net in pins.items() if pin not in cell.inputs
+                      for sink in sinks.get(mapped.netlist.canonical(net), []) if sink[0] == "pin" and sink[1] in places]
         for pin, net in pins.items():
             net = mapped.netlist.canonical(net)
+            if drives_end(name):
+                continue
             if pin in cell.inputs:
                 driver = mapped.driver.get(net)
                 if driver and driver[0] in assigned:
@@ -1199,6 +1371,18 @@ def main():
                 for sink in sinks.get(net, []):
                     if sink[0] == "pin" and sink[1] in places:
                         points.append(places[sink[1]][1:])
+                for load, _ in mapped.loads.get(net, []):
+                    if load in assigned:
+                        points.append(places[assigned[load]][1:])
+        if drives_end(name):
+            points = end_points
+        # a cell that reads layout nets alone stands among their drivers, so that it loads them with a
+        # short branch: they may lie on paths that were timed without it
+        fixed_inputs = [place_of(target[mapped.netlist.canonical(net)]) for pin, net in pins.items()
+                        if pin in cell.inputs and mapped.netlist.canonical(net) in target
+                        and target[mapped.netlist.canonical(net)][0] == "pin" and place_of(target[mapped.netlist.canonical(net)])]
+        if not drives_end(name) and fixed_inputs and len(fixed_inputs) == len([pin for pin in pins if pin in cell.inputs]):
+            points = fixed_inputs
         if not points:
             points = [centre]
         x = sum(point[0] for point in points) / len(points)
