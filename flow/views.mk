@@ -3,9 +3,9 @@ ifeq ($(origin PNR_RUN),undefined)
 include $(VIEWS_ROOT)/tools/tools.mk
 endif
 
-# the final stage that the views are written from, the base layout's routed ECO; its folder holds the
-# database, netlist and parasitics
-VIEWS_STAGE ?= $(or $(FLOW_BUILD),$(VIEWS_ROOT)/build/flow)/eco
+# the final stage that the views are written from, the metal-only ECO's layout step; its folder holds
+# the database, netlist and parasitics
+VIEWS_STAGE ?= $(or $(ECO_BUILD),$(VIEWS_ROOT)/build/metal_eco)/route
 VIEWS_BUILD ?= $(VIEWS_ROOT)/build/views
 VIEWS_CORNERS ?= slow typical fast
 VIEWS_THREADS ?= 4
@@ -385,3 +385,16 @@ handoff-compare-bad: $(HANDOFF_BUILD)/$(VIEWS_TOP).lef
 	    echo "the abstract compare passed a pin moved by a track"; exit 1; \
 	else grep "^abstract compare:" $(HANDOFF_BUILD)/bad_abstract/log.txt; \
 	    echo "the abstract compare failed on $(ABSTRACT_BAD_PIN) moved by a track, as it must"; fi
+
+# The hand-off timing models against those of the base layout, Release 1.4's, written anew by the same
+# rules: each clock's minimum period and each port group's arcs, corner by corner. A report.
+BASE_VIEWS_STAGE ?= $(or $(FLOW_BUILD),$(VIEWS_ROOT)/build/flow)/eco
+BASE_VIEWS_BUILD ?= $(VIEWS_ROOT)/build/views_base
+
+.PHONY: handoff-compare-models
+handoff-compare-models: $(addprefix $(HANDOFF_BUILD)/,$(foreach corner,$(VIEWS_CORNERS),$(VIEWS_TOP)_$(corner).lib))
+	@$(MAKE) --no-print-directory -f $(VIEWS_ROOT)/flow/views.mk views VIEWS_STAGE=$(BASE_VIEWS_STAGE) VIEWS_BUILD=$(BASE_VIEWS_BUILD) \
+		VIEWS_CORNERS="$(VIEWS_CORNERS)"
+	python3 $(VIEWS_ROOT)/scripts/compare_views.py \
+		--before $(foreach corner,$(VIEWS_CORNERS),$(corner)=$(BASE_VIEWS_BUILD)/$(VIEWS_TOP)_$(corner).lib) \
+		--after $(foreach corner,$(VIEWS_CORNERS),$(corner)=$(HANDOFF_BUILD)/$(VIEWS_TOP)_$(corner).lib)

@@ -1,18 +1,18 @@
-# the metal-only ECO of the release layout, judged at the 1.25 GHz grade that the layout is built at
-include = ["signoff/arles_l2t_1250.limits.toml", "signoff/arles_l2t.common.toml"]
+# Release 1.5 at the 1.19 GHz grade (core_clk at 840 ps): the metal-only ECO of the Release 1.4 layout
+include = ["signoff/arles_l2t.limits.toml", "signoff/arles_l2t.common.toml"]
 
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
-vars = { CORE_PERIOD = "800" }
+vars = { CORE_PERIOD = "840" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
-vars = { CORE_PERIOD = "800" }
+vars = { CORE_PERIOD = "840" }
 
-# The ECO's build folder: its base/ holds the released layout that it started from, synth/ the
-# changed RTL's netlist and final/ the ECO layout. make passes its own, and gives the reference
+# The ECO's build folder: its base/ holds the rebuilt Release 1.4 layout that it started from, synth/
+# the changed RTL's netlist and final/ the ECO layout. make passes its own, and gives the reference
 # netlist of the equivalence check apart, so that the ECO layout can also be held to the frozen RTL's.
 [vars]
 eco = "build/metal_eco"
@@ -30,8 +30,5 @@ gds = "$eco/final/arles_l2t.gds"
 start = "$eco/base/arles_l2t.def"
 keep = ["base_layers", "pins", "pin_order", "outline"]
 layers = ["V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9"]
-reason = "a metal-only ECO of the released layout rewires spare cells and keeps every base layer and the masks above M3"
+reason = "a metal-only ECO of the Release 1.4 layout rewires spare cells and keeps every base layer and the masks above M3"
 
-# the workload's activity at this grade's period: the bench takes its core clock from +period_ns
-[power]
-workload = "test=workload +period_ns=0.8"
