@@ -3,7 +3,7 @@
 TRIAL_DIR := $(FLOW_ROOT)/tests/metal_eco
 TRIAL_BUILD ?= $(FLOW_ROOT)/build/metal_eco_trial
 TRIAL_RTL_DIR := $(TRIAL_DIR)/rtl
-TRIAL_SIGNOFF = cd $(FLOW_ROOT) && signoff run signoff/$(DESIGN_TOP)_eco.toml -j 4 -D eco=$(patsubst $(FLOW_ROOT)/%,%,$(1)) -D reference=$(patsubst $(FLOW_ROOT)/%,%,$(1))/synth
+TRIAL_SIGNOFF = cd $(FLOW_ROOT) && signoff run signoff/$(DESIGN_TOP)_eco_1250.toml -j 4 -D eco=$(patsubst $(FLOW_ROOT)/%,%,$(1)) -D reference=$(patsubst $(FLOW_ROOT)/%,%,$(1))/synth
 TRIAL_RTL = $(foreach file,$(RTL_FILES),$(or $(wildcard $(TRIAL_RTL_DIR)/$(notdir $(file))),$(file)))
 # the changed register, moved by one site in the bad copy of the ECO layout
 FROZEN_BAD_CELL ?= u_registers.cmd_op
@@ -195,3 +195,40 @@ metal-eco-flop-register-bad-%:
 	elif grep -q "$(FLOP_BAD_MESSAGE_$*)" $(FLOP_BUILD)/bad_$*/patch/log.txt; then \
 	    tail -n 1 $(FLOP_BUILD)/bad_$*/patch/log.txt; echo "bad register $*: the patch step stopped, as it must"; \
 	else tail -n 5 $(FLOP_BUILD)/bad_$*/log.txt; echo "bad register $*: stopped for another reason"; exit 1; fi
+
+# The empty patch, each seen to fail: a mapping that leaves the rehearsal's changed end on its old
+# data net must stop the patch step, and edits that move no pin must stop the layout step.
+.PHONY: metal-eco-patch-empty-bad metal-eco-unchanged-bad metal-eco-held-violation-bad
+metal-eco-patch-empty-bad: metal-eco-trial
+	@rm -rf $(TRIAL_BUILD)/bad_empty && mkdir -p $(TRIAL_BUILD)/bad_empty
+	@if python3 $(FLOW_ROOT)/scripts/eco_patch.py --liberty $(ECO_LIBERTY) --blocks $(ECO_BLOCKS) --hold $(ECO_HOLD) \
+	    --ignore '$(ECO_IGNORE)' --spares '$(ECO_SPARES)' --remap 'python3 $(TRIAL_DIR)/bad/remap_onto_input.py' \
+	    --new $(TRIAL_BUILD)/synth/$(DESIGN_TOP).v --layout $(TRIAL_BUILD)/base/$(DESIGN_TOP).v \
+	    --def $(TRIAL_BUILD)/base/$(DESIGN_TOP).def --rtl $(TRIAL_RTL) --changed-rtl $(TRIAL_RTL_DIR)/l2t_registers.sv \
+	    --out $(TRIAL_BUILD)/bad_empty > $(TRIAL_BUILD)/bad_empty/log.txt 2>&1; then \
+	    echo "the patch step passed a patch mapped onto no cell"; exit 1; \
+	elif grep -q "maps onto no cell" $(TRIAL_BUILD)/bad_empty/log.txt; then \
+	    tail -n 1 $(TRIAL_BUILD)/bad_empty/log.txt; echo "the patch step stopped on the empty patch, as it must"; \
+	else tail -n 5 $(TRIAL_BUILD)/bad_empty/log.txt; echo "the patch step stopped for another reason"; exit 1; fi
+
+metal-eco-unchanged-bad: metal-eco-trial
+	@rm -rf $(TRIAL_BUILD)/bad_unchanged && mkdir -p $(TRIAL_BUILD)/bad_unchanged
+	@printf 'set eco_spares {}\nset eco_sinks {}\n' > $(TRIAL_BUILD)/bad_unchanged/edits.tcl
+	@if cd $(FLOW_ROOT) && BASE_DIR=$(TRIAL_BUILD)/base EDITS_FILE=$(TRIAL_BUILD)/bad_unchanged/edits.tcl ECO_LAYERS=$(ECO_LAYERS) \
+	    SDC_FILE=$(SDC_FUNC) SHIFT_SDC_FILE=$(SDC_SHIFT) STAGE_DIR=$(TRIAL_BUILD)/bad_unchanged \
+	    $(PNR_RUN) $(FLOW_DIR)/metal_eco.tcl > $(TRIAL_BUILD)/bad_unchanged/log.txt 2>&1; then \
+	    echo "the layout step passed an ECO that moves no pin"; exit 1; \
+	elif grep -q "the ECO netlist equals the base's" $(TRIAL_BUILD)/bad_unchanged/log.txt; then \
+	    grep -m 1 "the ECO netlist equals" $(TRIAL_BUILD)/bad_unchanged/log.txt; echo "the layout step stopped on the unchanged netlist, as it must"; \
+	else tail -n 5 $(TRIAL_BUILD)/bad_unchanged/log.txt; echo "the layout step stopped for another reason"; exit 1; fi
+
+# A violation left in the held routing's own report must stop the layout step there (R46).
+metal-eco-held-violation-bad: metal-eco-trial
+	@rm -rf $(TRIAL_BUILD)/bad_held && mkdir -p $(TRIAL_BUILD)/bad_held
+	@if cd $(FLOW_ROOT) && HOOK_DIR=$(TRIAL_DIR)/bad_held BASE_DIR=$(TRIAL_BUILD)/base EDITS_FILE=$(TRIAL_BUILD)/patch/edits.tcl \
+	    ECO_LAYERS=$(ECO_LAYERS) SDC_FILE=$(SDC_FUNC) SHIFT_SDC_FILE=$(SDC_SHIFT) STAGE_DIR=$(TRIAL_BUILD)/bad_held \
+	    $(PNR_RUN) $(FLOW_DIR)/metal_eco.tcl > $(TRIAL_BUILD)/bad_held/log.txt 2>&1; then \
+	    echo "the layout step passed a violation left by the held routing"; exit 1; \
+	elif grep -q "the held routing left 1 violations" $(TRIAL_BUILD)/bad_held/log.txt; then \
+	    grep -m 1 "violation left" $(TRIAL_BUILD)/bad_held/log.txt; echo "the held routing stopped on its own report, as it must"; \
+	else tail -n 5 $(TRIAL_BUILD)/bad_held/log.txt; echo "the held routing stopped for another reason"; exit 1; fi
