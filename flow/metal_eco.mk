@@ -56,12 +56,16 @@ $(ECO_SYNTH_OUT): $(ECO_BUILD)/synth/inputs.sha
 	$(call eco_stage,synthesis of the changed RTL,RTL_FILES="$(ECO_RTL)" SDC_FILE=$(SDC_FUNC) SYNTH_DIR=$(@D) $(SYNTH_RUN))
 
 ECO_REGISTER_PLACE ?= readers-inputs
+# read the registers' outputs that the patch takes through spare buffers beside them
+ECO_BUFFER_REGISTERS ?= yes
+# spare flops named for new registers (REGISTER=SPARE), where the nearest one by place is not the best
+ECO_REGISTER_SPARES ?=
 ECO_PATCH = python3 $(FLOW_ROOT)/scripts/eco_patch.py --liberty $(ECO_LIBERTY) --blocks $(ECO_BLOCKS) --hold $(ECO_HOLD) \
-	--ignore '$(ECO_IGNORE)' --spares '$(ECO_SPARES)' --remap '$(ECO_REMAP_RUN)' --register-place $(ECO_REGISTER_PLACE)
+	--ignore '$(ECO_IGNORE)' --spares '$(ECO_SPARES)' --remap '$(ECO_REMAP_RUN)' --register-place $(ECO_REGISTER_PLACE) $(if $(filter yes,$(ECO_BUFFER_REGISTERS)),--buffer-registers) $(if $(ECO_REGISTER_SPARES),--register-spare $(ECO_REGISTER_SPARES))
 
 $(ECO_BUILD)/patch/inputs.sha: $(ECO_SYNTH_OUT) $(ECO_BASE_OUT) $(addprefix $(FLOW_ROOT)/scripts/,eco_patch.py eco_netlist.py eco_smt.py) \
 		$(TOOLS_DIR)/eco_remap.tcl FORCE
-	$(call write_stamp,spares $(ECO_SPARES) hold $(ECO_HOLD) register place $(ECO_REGISTER_PLACE))
+	$(call write_stamp,spares $(ECO_SPARES) hold $(ECO_HOLD) register place $(ECO_REGISTER_PLACE) buffer registers $(ECO_BUFFER_REGISTERS) register spares $(ECO_REGISTER_SPARES))
 
 $(ECO_EDITS): $(ECO_BUILD)/patch/inputs.sha
 	$(call eco_stage,patch on the spares,$(ECO_PATCH) --new $(ECO_SYNTH_OUT) \

@@ -499,6 +499,9 @@ def decompose(new, layout, places, changed, matcher, solver, spares, register_ou
 # REGISTER_LAYOUT_TRIED that tell most about the next state over the patterns, among those computed
 # from its registers alone.
 REGISTER_LAYOUT_TRIED = 24
+BUFFER_REACH_UM = 20
+LONG_NET_UM = 35
+LONG_NET_NEAR_UM = 10
 
 
 def mutual_information(first, second, width):
@@ -850,6 +853,10 @@ def main():
     parser.add_argument("--remap", required=True, help="command that maps the patch onto the spare cells")
     parser.add_argument("--width", type=int, default=8192)
     parser.add_argument("--solver", default="z3 -smt2 -in", help="SMT solver that reads a script on its input")
+    parser.add_argument("--buffer-registers", action="store_true",
+                        help="read a layout net that a register drives through a spare buffer near it")
+    parser.add_argument("--register-spare", nargs="*", default=[],
+                        help="REGISTER=SPARE: the spare flop that a new register takes, by its RTL name")
     parser.add_argument("--register-place", choices=("readers", "readers-inputs"), default="readers-inputs",
                         help="a new register's spare flop nearest the ends that read it, or those and the nets that it reads")
     parser.add_argument("--out", required=True)
@@ -1300,6 +1307,13 @@ def main():
         points = readers * 2 + (inputs_read if args.register_place == "readers-inputs" else [])
         spot = (sum(point[0] for point in points) / len(points), sum(point[1] for point in points) / len(points)) if points else centre
         spare = min(choices, key=lambda item: (abs(places[item][1] - spot[0]) + abs(places[item][2] - spot[1]), item))
+        # or the spare flop that the ECO names for it
+        for choice in args.register_spare:
+            register, _, named = choice.partition("=")
+            if register == name.split("$")[0]:
+                if named not in choices:
+                    raise SystemExit("spare flop %s, named for %s, is not free on a chain of its clock" % (named, name))
+                spare = named
         register_spares[name] = spare
         spare_x, spare_y = places[spare][1:]
         new_places[register_nets[name]] = (spare_x, spare_y)
@@ -1342,6 +1356,41 @@ def main():
     assigned = {}
     used = set()
     spare_lines = []
+
+    # A layout net that a register drives lies on paths that were timed without the patch's load,
+    # and a register's output is weak. Where a free spare buffer stands within BUFFER_REACH_UM of that
+    # register, the patch reads the net through it: the register then drives a short branch, and the
+    # buffer the long one. (Only when the option is given.)
+    buffered = 0
+    if args.buffer_registers:
+        buffer_masters = [master for master in free if is_buffer(cells[master])]
+        for port, other in inputs:
+            if isinstance(other, tuple):
+                continue
+            net = mapped.netlist.canonical(port)
+            spec = target.get(net)
+            if spec is None or spec[0] != "pin" or spec[1] not in places:
+                continue
+            driver_cell = cells.get(layout.netlist.instances[spec[1]][0])
+            if driver_cell is None or not driver_cell.sequential or not mapped.loads.get(net):
+                continue
+            here = places[spec[1]][1:]
+            choices = [(abs(places[spare][1] - here[0]) + abs(places[spare][2] - here[1]), spare, master)
+                       for master in buffer_masters for spare in free[master] if spare not in used]
+            if not choices:
+                break
+            distance, spare, master = min(choices)
+            if distance > BUFFER_REACH_UM * 1000:
+                continue
+            used.add(spare)
+            buffer_net = ("new", "eco_b%d" % buffered)
+            buffered += 1
+            cell = cells[master]
+            output = next(iter(cell.outputs))
+            spare_lines.append((spare, master, "buffer of %s" % other, distance / 1000, {cell.inputs[0]: spec, output: buffer_net}))
+            new_places[buffer_net] = places[spare][1:]
+            target[net] = buffer_net
+        report.append("register outputs read through a spare buffer: %d" % buffered)
     # The cells that drive a changed end of the layout go first, each to the spare nearest that end,
     # since they sit on a path that was timed without them; the rest follow from the inputs.
     def drives_end(name):
@@ -1350,7 +1399,9 @@ def main():
                    for pin, net in pins.items() if pin not in cells[master].inputs
                    for sink in sinks.get(mapped.netlist.canonical(net), []))
     # the rest from the outputs back, each between the cells that it drives and its fixed inputs
-    order = [name for name in mapped.gates if drives_end(name)] + [name for name in reversed(mapped.gates) if not drives_end(name)]
+    order = [name for name in mapped.gates if drives_end(name)]
+    packed_at = {}
+    order += [name for name in reversed(mapped.gates) if name not in order]
     for name in order:
         master, pins = mapped.netlist.instances[name]
         cell = cells[master]
@@ -1376,12 +1427,14 @@ def main():
                         points.append(places[assigned[load]][1:])
         if drives_end(name):
             points = end_points
+        elif name in packed_at:
+            points = [packed_at[name]]
         # a cell that reads layout nets alone stands among their drivers, so that it loads them with a
         # short branch: they may lie on paths that were timed without it
         fixed_inputs = [place_of(target[mapped.netlist.canonical(net)]) for pin, net in pins.items()
                         if pin in cell.inputs and mapped.netlist.canonical(net) in target
                         and target[mapped.netlist.canonical(net)][0] == "pin" and place_of(target[mapped.netlist.canonical(net)])]
-        if not drives_end(name) and fixed_inputs and len(fixed_inputs) == len([pin for pin in pins if pin in cell.inputs]):
+        if not drives_end(name) and name not in packed_at and fixed_inputs and len(fixed_inputs) == len([pin for pin in pins if pin in cell.inputs]):
             points = fixed_inputs
         if not points:
             points = [centre]
@@ -1394,6 +1447,70 @@ def main():
         distance = (abs(places[spare][1] - x) + abs(places[spare][2] - y)) / 1000
         spare_lines.append((spare, master, name, distance, {pin: target[mapped.netlist.canonical(net)] for pin, net in pins.items()}))
 
+    # A net of the patch that a spare of one drive strength drives to a load far from it, such as a
+    # spare flop's output to the changed read path, takes a free spare buffer beside its driver, which
+    # drives the loads that lie more than LONG_NET_NEAR_UM away. (Only with --buffer-registers.)
+    end_loads = []
+    for port, root in outputs:
+        for key in roots[root]:
+            end_loads.append((on_spare(sink_of(key)), target[port]))
+    for spare, tap, link, spec in chain_threads:
+        end_loads.append((link, spec))
+    moved = {}
+    long_buffers = 0
+    if args.buffer_registers:
+        buffer_masters = [master for master in free if is_buffer(cells[master])]
+        lines = [(line[0], line[1], line[-1]) for line in flop_lines] + [(line[0], line[1], line[-1]) for line in spare_lines]
+        drivers = {}
+        loads = {}
+        for spare, master, connections in lines:
+            for pin, spec in connections.items():
+                if spec[0] != "new":
+                    continue
+                if pin in cells[master].outputs:
+                    drivers[spec] = (spare, master)
+                else:
+                    loads.setdefault(spec, []).append(((spare, pin), places[spare][1:]))
+        for sink, spec in end_loads:
+            if spec[0] == "new" and sink[0] == "pin" and sink[1] in places:
+                loads.setdefault(spec, []).append(((sink[1], sink[2]), places[sink[1]][1:]))
+        # the nets in name order, then the spare flops' outputs again, the weakest drivers, with three times
+        # the reach for a free buffer
+        done = set()
+        for spec, reach in [(spec, BUFFER_REACH_UM) for spec in sorted(drivers)] + \
+                [(spec, 3 * BUFFER_REACH_UM) for spec in sorted(drivers) if is_flop(cells[drivers[spec][1]])]:
+            driver, master = drivers[spec]
+            if is_buffer(cells[master]) or spec in done:
+                continue
+            here = places[driver][1:]
+            far = [(load, point) for load, point in loads.get(spec, [])
+                   if abs(point[0] - here[0]) + abs(point[1] - here[1]) > LONG_NET_NEAR_UM * 1000]
+            if not far or max(abs(point[0] - here[0]) + abs(point[1] - here[1]) for _, point in far) <= LONG_NET_UM * 1000:
+                continue
+            choices = [(abs(places[spare][1] - here[0]) + abs(places[spare][2] - here[1]), spare, buffer_master)
+                       for buffer_master in buffer_masters for spare in free[buffer_master] if spare not in used]
+            if not choices or min(choices)[0] > reach * 1000:
+                continue
+            distance, spare, buffer_master = min(choices)
+            used.add(spare)
+            done.add(spec)
+            far_spec = ("new", "%s_far" % spec[1])
+            cell = cells[buffer_master]
+            spare_lines.append((spare, buffer_master, "buffer of %s" % spec[1], distance / 1000,
+                                {cell.inputs[0]: spec, next(iter(cell.outputs)): far_spec}))
+            for load, _ in far:
+                moved[load] = far_spec
+            long_buffers += 1
+        for spare, master, name, distance, connections in spare_lines:
+            for pin in list(connections):
+                if (spare, pin) in moved:
+                    connections[pin] = moved[(spare, pin)]
+        for spare, master, name, leaf, distance, member, sink_count, connections in flop_lines:
+            for pin in list(connections):
+                if (spare, pin) in moved:
+                    connections[pin] = moved[(spare, pin)]
+        report.append("long patch nets driven through a spare buffer beside their driver: %d" % long_buffers)
+
     # edits for the layout script
     edits = ["# spare, its master, then each pin with the net it takes"]
     edits.append("set eco_spares {")
@@ -1404,13 +1521,10 @@ def main():
     edits.append("}")
     edits.append("# changed ends, with the net that their pin or port takes")
     edits.append("set eco_sinks {")
-    for port, root in outputs:
-        spec = target[port]
-        for key in roots[root]:
-            sink = on_spare(sink_of(key))
-            edits.append("    {{%s} {%s}}" % (" ".join(tcl_word(word) for word in sink), " ".join(tcl_word(word) for word in spec)))
-    for spare, tap, link, spec in chain_threads:
-        edits.append("    {{%s} {%s}}" % (" ".join(tcl_word(word) for word in link), " ".join(tcl_word(word) for word in spec)))
+    for sink, spec in end_loads:
+        if sink[0] == "pin" and (sink[1], sink[2]) in moved:
+            spec = moved[(sink[1], sink[2])]
+        edits.append("    {{%s} {%s}}" % (" ".join(tcl_word(word) for word in sink), " ".join(tcl_word(word) for word in spec)))
     edits.append("}")
     with open(os.path.join(args.out, "edits.tcl"), "w") as handle:
         handle.write("\n".join(edits) + "\n")
