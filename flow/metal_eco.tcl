@@ -126,13 +126,17 @@ foreach spare $eco_spares {
 }
 
 # changed registers and macro pins onto the patch; a changed port's net takes the patch's driver
+set moved_sinks 0
 foreach sink $eco_sinks {
     lassign $sink where spec
     lassign $where kind name pin
     set net [net_of $spec]
     if {$kind eq "pin"} {
+        set before $::moved_pins
         move_pin [iterm_of $name $pin] $net
+        if {$::moved_pins > $before} { incr moved_sinks }
     } else {
+        incr moved_sinks
         set port_net [[$block findBTerm $name] getNet]
         foreach iterm [$port_net getITerms] {
             if {[$iterm isOutputSignal]} { move_pin $iterm [odb::dbNet_create $block eco_unread_[[$iterm getInst] getName]] }
@@ -142,8 +146,11 @@ foreach sink $eco_sinks {
     puts "metal ECO: [join $where /] takes net [$net getName]"
 }
 
-# The ECO changes nothing unless some pin moves; with changed RTL that is an empty patch.
-if {$moved_pins == 0} { error "metal ECO: the ECO netlist equals the base's: no pin moved, while the RTL differs" }
+# The ECO changes nothing unless some changed end moves onto the patch; spares wired up with no end
+# moved leave the base's function, and with changed RTL that is an empty patch.
+if {$moved_pins == 0 || $moved_sinks == 0} {
+    error "metal ECO: the ECO netlist equals the base's: [expr {$moved_pins ? {no changed end moved} : {no pin moved}}], while the RTL differs"
+}
 
 # A net that lost a pin keeps the wire that still reaches its other pins and loses only the branch to
 # that pin, on the masks that the ECO may change; what the branch had above them stays. A net that
@@ -159,7 +166,15 @@ set rerouted 0
 foreach name [lsort [dict keys $changed]] {
     set net [dict get $changed $name]
     if {[$net getSigType] in {POWER GROUND}} continue
+    # a wire is taken away whole only where it lies on the ECO's masks
+    set whole_upper {}
+    if {[$net getWire] ne "NULL"} {
+        foreach element [wire_elements $net [wire_steps [$net getWire]]] {
+            foreach layer [lindex $element 1] { if {$layer ni $eco_masks} { lappend whole_upper $layer } }
+        }
+    }
     if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+        if {[llength $whole_upper]} { error "metal ECO: net $name has no pin left and its wire reaches [join [lsort -unique $whole_upper] {, }]" }
         if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
         odb::dbNet_destroy $net
         puts "metal ECO: net $name removed, nothing left on it"
@@ -204,6 +219,9 @@ foreach name [lsort [dict keys $changed]] {
     }
     incr rerouted
     if {[$net getWire] eq "NULL" || [llength $old_pins] == 0} {
+        if {[$net getWire] ne "NULL" && ![dict exists $cut $name] && [llength $whole_upper]} {
+            error "metal ECO: net $name keeps no old pin and its wire reaches [join [lsort -unique $whole_upper] {, }]"
+        }
         if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
         lappend full_nets $name
         puts "metal ECO: net $name rerouted in full$note"
