@@ -14,8 +14,11 @@ record. Rows R35 to R47 come from a check of the Release 1.3 respin by a reader 
 specification, the floorplan note and the changes of Release 1.3, worked on a full layout of the
 candidate (run record "Release 1.3 respin review"). Rows R48 to R55 come from a check of the
 1.25 GHz speed grade by a reader who had only the specification, the floorplan note and the speed
-grade's changes, tried on the routed trials of the run record "Release 1.4". A cover marked open
-has no test or run yet.
+grade's changes, tried on the routed trials of the run record "Release 1.4". Rows R56 to R61 come
+from a check of the STATUS error flags and their metal-only ECO by a reader who had only the
+specification, the interface, the RTL change and the ECO's flow, tried on an ECO trial of the run
+record "Release 1.5" and, where marked, on the release's ECO layout. A cover marked open has no
+test or run yet.
 
 .. list-table::
    :header-rows: 1
@@ -685,6 +688,93 @@ has no test or run yet.
        at SS (commit 7b2e532).
      - Sign-off's electrical check at both grades on trials a4 and a10 and on the release layout
        (passes, 13 of 13 items); the recovery took back one cell in each step on a4.
+
+   * - R56
+     - Does every cause that ``MIRROR_ERRORS`` or ``STREAM_DROPS`` counts set its flag, also when
+       several banks or streams have an event at one edge? The flag and the counter read the same
+       registered events, so they do. But no run of the main testbench brings two events of one
+       counter to one edge: a register block whose flags are set by a lone event only passes
+       ``registers``, ``bad_words``, ``full_bucket``, ``core_reset`` and ``reg_reset``, and no
+       status mutant treats several events apart.
+     - medium
+     - yes
+     - No change to the design. The review's block bench brings four bank events and four stream
+       events to one edge. The main testbench's gap stays open: its ``registers`` run has no such
+       case, and the status mutants no lone-event term.
+     - ``status-multi`` (passes in two and four states; fails on the Release 1.4 RTL and on the
+       lone-event copies of each flag), ``status-multi-netlist`` (passes on an ECO trial's netlist,
+       fails on the base's), ``status-monitor`` (0 edges with several events of one counter in six
+       runs of the main testbench), all in ``tests/review/review.mk``. Open for the main testbench.
+   * - R57
+     - Does a count at the edge at which a clear is performed leave the flag set, a count one edge
+       earlier get cleared, and a clear of one flag leave the other flag's count alone?
+     - high
+     - no
+     - None needed: the next state is ``event | (flag & !clear)``, and each clear reads its own bit.
+     - ``status-flags``: 32 directed clears from one edge before a count to two after, of each flag
+       and beside the other, and random traffic (seed 1 reached a clear at its flag's count 19 and
+       27 times); ``status-flags-bad`` (``count_loses``, ``wrong_bit``, ``any_address`` and
+       ``raw_event`` each fail); ``status-monitor`` and ``status-monitor-bad`` over the main
+       testbench (144 clears in ``registers``, two at a count).
+   * - R58
+     - What does a ``STATUS`` write do during the clear after core reset, and do the flags keep to
+       the resets? They are 0 after core reset and kept by reg reset alone, and a write during the
+       clear changes nothing. But a reg reset during a clear makes the core perform it again when
+       the bridge repeats the request, so a count between the two is cleared from its flag while
+       its counter keeps it.
+     - low
+     - yes
+     - No change to the design; Arles-L2T interface, Error flags, now says so.
+     - ``status-flags`` in two and four states (writes in the clear, both resets with flags set,
+       reg reset in a clear); ``status-flags-bad`` (``kept_in_reset`` fails).
+   * - R59
+     - Is the write applied at one core edge with its data stable, and can a read of bits 3:2 be
+       torn? The RTL is right: the bridge holds address and data for the whole transfer, the core
+       applies a write at the one edge at which it performs the access, and bits 3:2 come from two
+       flops captured by one register at one edge. The ECO layout misses the crossing's bound of
+       one core period on the flags' clear path, from the held address through the decode and the
+       spare cells: on an ECO trial by 80.4 and 24.6 ps at SS at 800 ps.
+     - medium
+     - yes
+     - No change to the RTL. The patch step now reads register outputs through spare buffers and
+       drives long patch nets through them (commit 834250d and after); on the release's ECO layout
+       the path still misses the bound at 800 ps (run record "Release 1.5"). Open.
+     - ``status-flags`` and ``status-flags-bad`` (``every_edge`` and ``rdata_free`` fail); sign-off's
+       slack check on the ECO layout at both grades.
+   * - R60
+     - Are the right spares used, tied, marked, clocked and threaded, do only M1 to M3 change, and
+       do the empty-patch stops stop an empty patch? The spares, ties, dont_touch marks and chains
+       are right, and the GDS differs on M1, V1, M2, V2 and M3 alone. But: the layout step's clock
+       guard and the spare check accept a spare flop on a gated clock or a ``reg_clk`` leaf; two
+       paths of the layout step took a wire away whole without checking its layers; the layout
+       step passed edits that wire spares but move no changed end; and the patch step passes a
+       mapping whose spare inverters rebuild the old data.
+     - medium
+     - yes
+     - The layout step now stops when no changed end moves and where a wire taken away whole
+       reaches above the ECO's masks (commit 3f85a0c). Open: the clock guard (only the patch step's
+       leaf search keeps a spare flop on its port's tree), and the patch step's stop, which catches
+       a changed end left on a layout net but not one that cells rebuild; the equivalence check of
+       the ECO netlist with the changed RTL stops that one.
+     - ``eco-spare-flops`` and ``eco-spare-flops-bad`` (a gated clock, ``reg_clk``, a tied scan
+       enable, a spare off its chain and a tied gate input each fail), ``eco-spare-marks`` and
+       ``-bad``, ``gds_masks.py`` on the ECO GDS (passes, M1 to M3), ``metal-eco-unchanged-bad``
+       (stops); ``eco-patch-empty`` fails, a listed miss, written against an ECO trial's patch
+       ports.
+   * - R61
+     - Does the ECO layout keep the Release 1.4 timing at 800 ps? On an ECO trial, setup at SS was
+       -80.4 ps on 16 ends: the patch read the mirror-error events at their registers' weak outputs,
+       which slowed the mirror-error counter's paths, and its cells spread over several clusters.
+     - high
+     - yes
+     - The patch step reads a register's output through a free spare buffer beside it, drives a
+       patch net longer than 35 um through a spare buffer, rewrites a changed read end from an
+       input of its old last cell, and places the cells that drive a changed end next to it; the
+       counter paths are back above the bound. The release's ECO layout still misses setup at SS on
+       the ``STREAM_DROP`` clear path and the slew limit on the outputs of one spare flop and one
+       OR2 (run record "Release 1.5"). Open.
+     - Sign-off's slack and electrical checks on the ECO trials and on the release's ECO layout at
+       both grades (run record "Release 1.5").
 
 The following were recomputed and not found faulty: the outline and region widths (374 by 187 um,
 105 um for each quadrant, and the learn engine only with its pairs stacked), the pin counts per

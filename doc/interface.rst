@@ -495,7 +495,9 @@ A write of ``STATUS`` clears ``MIRROR_ERROR`` if write data bit 2 is 1 and ``STR
 and the other bits of the write data are ignored. If the flag's counter counts at the same edge as
 the clear, the flag stays set, so an error that comes while software clears the flag is not lost.
 Both flags are 0 after core reset, and reg reset does not change them. The counters are not
-changed by a write of ``STATUS``.
+changed by a write of ``STATUS``. A reg reset during a write of ``STATUS`` can make the core perform
+the write again when the bridge repeats the request (Resets): a count that falls between the two
+clears is then cleared from its flag, while its counter keeps it.
 
 Resets
 ------
