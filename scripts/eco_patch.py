@@ -1447,6 +1447,101 @@ def main():
         distance = (abs(places[spare][1] - x) + abs(places[spare][2] - y)) / 1000
         spare_lines.append((spare, master, name, distance, {pin: target[mapped.netlist.canonical(net)] for pin, net in pins.items()}))
 
+    # The greedy choice above takes spares gate by gate, so a path can zigzag between clusters. Each
+    # spare gate then moves to another free spare of its kind, or swaps with a spare of its kind that
+    # the patch uses, wherever that shortens the patch's nets (half the perimeter of each net's box,
+    # its layout pins and the changed ends fixed), until no move does.
+    def patch_nets():
+        nets = {}
+        for line in flop_lines:
+            for pin, spec in line[-1].items():
+                if spec[0] == "new":
+                    nets.setdefault(spec, []).append(("cell", line[0]))
+        for index, line in enumerate(spare_lines):
+            for pin, spec in line[-1].items():
+                if spec[0] == "new":
+                    nets.setdefault(spec, []).append(("gate", index))
+                elif spec[0] == "pin" and spec[1] in places:
+                    nets.setdefault(("layout", spec[1], spec[2]), []).append(("gate", index))
+        for port, root in outputs:
+            for key in roots[root]:
+                sink = on_spare(sink_of(key))
+                if sink[0] == "pin" and sink[1] in places and target[port][0] == "new":
+                    nets.setdefault(target[port], []).append(("cell", sink[1]))
+        for spare, tap, link, spec in chain_threads:
+            if link[1] in places:
+                nets.setdefault(spec, []).append(("cell", link[1]))
+        for key in list(nets):
+            if key[0] == "layout":
+                nets[key].append(("cell", key[1]))
+        return nets
+
+    def box_cost(members, where):
+        xs = []
+        ys = []
+        for kind, item in members:
+            x, y = where[item] if kind == "gate" else places[item][1:]
+            xs.append(x)
+            ys.append(y)
+        return (max(xs) - min(xs)) + (max(ys) - min(ys)) if len(xs) > 1 else 0
+
+    if spare_lines:
+        nets = patch_nets()
+        nets_of = {}
+        for key, members in nets.items():
+            for kind, item in members:
+                if kind == "gate":
+                    nets_of.setdefault(item, set()).add(key)
+        where = {index: places[line[0]][1:] for index, line in enumerate(spare_lines)}
+        before_cost = sum(box_cost(members, where) for members in nets.values())
+        moves = 0
+        for _ in range(20):
+            improved = False
+            for index, line in enumerate(spare_lines):
+                master = line[1]
+                touched = nets_of.get(index, set())
+                current = sum(box_cost(nets[key], where) for key in touched)
+                best = None
+                for spare in free[master]:
+                    if spare == line[0] or spare in used:
+                        continue
+                    saved = where[index]
+                    where[index] = places[spare][1:]
+                    cost = sum(box_cost(nets[key], where) for key in touched)
+                    where[index] = saved
+                    if cost < current - 1 and (best is None or cost < best[0]):
+                        best = (cost, "free", spare)
+                for other, other_line in enumerate(spare_lines):
+                    if other == index or other_line[1] != master:
+                        continue
+                    both = touched | nets_of.get(other, set())
+                    old_cost = sum(box_cost(nets[key], where) for key in both)
+                    where[index], where[other] = where[other], where[index]
+                    cost = sum(box_cost(nets[key], where) for key in both)
+                    where[index], where[other] = where[other], where[index]
+                    if cost < old_cost - 1 and (best is None or cost - old_cost + current < best[0]):
+                        best = (cost - old_cost + current, "swap", other)
+                if best is None:
+                    continue
+                if best[1] == "free":
+                    used.discard(line[0])
+                    used.add(best[2])
+                    spare_lines[index] = (best[2],) + line[1:]
+                    where[index] = places[best[2]][1:]
+                else:
+                    other = best[2]
+                    other_line = spare_lines[other]
+                    spare_lines[index] = (other_line[0],) + line[1:]
+                    spare_lines[other] = (line[0],) + other_line[1:]
+                    where[index], where[other] = where[other], where[index]
+                moves += 1
+                improved = True
+            if not improved:
+                break
+        after_cost = sum(box_cost(members, where) for members in nets.values())
+        report.append("spare choice improved by %d moves: the patch nets' boxes from %.1f to %.1f um in all"
+                      % (moves, before_cost / 1000, after_cost / 1000))
+
     # A net of the patch that a spare of one drive strength drives to a load far from it, such as a
     # spare flop's output to the changed read path, takes a free spare buffer beside its driver, which
     # drives the loads that lie more than LONG_NET_NEAR_UM away. (Only with --buffer-registers.)
@@ -1474,11 +1569,11 @@ def main():
         for sink, spec in end_loads:
             if spec[0] == "new" and sink[0] == "pin" and sink[1] in places:
                 loads.setdefault(spec, []).append(((sink[1], sink[2]), places[sink[1]][1:]))
-        # the nets in name order, then the spare flops' outputs again, the weakest drivers, with three times
-        # the reach for a free buffer
+        # the spare flops' outputs first, the weakest drivers, then the other nets in name order
         done = set()
-        for spec, reach in [(spec, BUFFER_REACH_UM) for spec in sorted(drivers)] + \
-                [(spec, 3 * BUFFER_REACH_UM) for spec in sorted(drivers) if is_flop(cells[drivers[spec][1]])]:
+        flop_driven = [spec for spec in sorted(drivers) if is_flop(cells[drivers[spec][1]])]
+        for spec, reach in [(spec, BUFFER_REACH_UM) for spec in flop_driven] + \
+                [(spec, BUFFER_REACH_UM) for spec in sorted(drivers) if spec not in flop_driven]:
             driver, master = drivers[spec]
             if is_buffer(cells[master]) or spec in done:
                 continue
