@@ -1606,6 +1606,50 @@ def main():
                     connections[pin] = moved[(spare, pin)]
         report.append("long patch nets driven through a spare buffer beside their driver: %d" % long_buffers)
 
+        # A long net that a spare gate of the smallest drive still drives, with no free buffer in
+        # reach, moves its driver to the free spare of its kind that shortens it most, the driver's
+        # other nets counting once and this one twice.
+        def spec_points(spec, skip):
+            points = []
+            for index, line in enumerate(spare_lines):
+                if index != skip and spec in line[-1].values():
+                    points.append(places[line[0]][1:])
+            for line in flop_lines:
+                if spec in line[-1].values():
+                    points.append(places[line[0]][1:])
+            for sink, end_spec in end_loads:
+                if moved.get((sink[1], sink[2]) if sink[0] == "pin" else None, end_spec) == spec and sink[0] == "pin" and sink[1] in places:
+                    points.append(places[sink[1]][1:])
+            if spec[0] == "pin" and spec[1] in places:
+                points.append(places[spec[1]][1:])
+            return points
+
+        def span(points):
+            return (max(p[0] for p in points) - min(p[0] for p in points)) + (max(p[1] for p in points) - min(p[1] for p in points)) if len(points) > 1 else 0
+
+        moved_drivers = 0
+        for index, line in enumerate(spare_lines):
+            master = line[1]
+            if not re.search(r"x1_", master):
+                continue
+            output_specs = [spec for pin, spec in line[-1].items() if pin in cells[master].outputs and spec[0] == "new"]
+            for spec in output_specs:
+                here = places[line[0]][1:]
+                others = spec_points(spec, index)
+                if not others or span(others + [here]) <= LONG_NET_UM * 1000:
+                    continue
+                input_specs = [spec_in for pin, spec_in in line[-1].items() if pin not in cells[master].outputs]
+
+                def cost(point):
+                    return 2 * span(others + [point]) + sum(span(spec_points(spec_in, index) + [point]) for spec_in in input_specs)
+                best = min([(cost(places[spare][1:]), spare) for spare in free[master] if spare not in used] + [(cost(here), line[0])])
+                if best[1] != line[0]:
+                    used.discard(line[0])
+                    used.add(best[1])
+                    spare_lines[index] = (best[1],) + line[1:]
+                    moved_drivers += 1
+        report.append("weak drivers of long patch nets moved: %d" % moved_drivers)
+
     # edits for the layout script
     edits = ["# spare, its master, then each pin with the net it takes"]
     edits.append("set eco_spares {")
