@@ -54,14 +54,14 @@ arles_l2t_eco,core_area_um2,70020.3
 arles_l2t_eco,die_area_um2,71646.3
 arles_l2t_eco,excepted_endpoints,708
 arles_l2t_eco,exceptions,16
-arles_l2t_eco,hold_slack_ns,0.008852
+arles_l2t_eco,hold_slack_ns,0.00866
 arles_l2t_eco,max_delays_ns,0.84
 arles_l2t_eco,period_ns,0.84
-arles_l2t_eco,power_mw,182.345
-arles_l2t_eco,setup_slack_ns,0.035711
+arles_l2t_eco,power_mw,182.344
+arles_l2t_eco,setup_slack_ns,0.049665
 arles_l2t_eco,synth_cells,42422
 arles_l2t_eco,timed_endpoints,35648
-arles_l2t_eco,wire_length_um,854444
+arles_l2t_eco,wire_length_um,854156
 arles_l2t_eco_1250,bench_cycles,27214
 arles_l2t_eco_1250,bench_latency_spread,0
 arles_l2t_eco_1250,bench_learn_messages_per_kcycle,500
@@ -75,11 +75,11 @@ arles_l2t_eco_1250,core_area_um2,70020.3
 arles_l2t_eco_1250,die_area_um2,71646.3
 arles_l2t_eco_1250,excepted_endpoints,708
 arles_l2t_eco_1250,exceptions,16
-arles_l2t_eco_1250,hold_slack_ns,0.008852
+arles_l2t_eco_1250,hold_slack_ns,0.00866
 arles_l2t_eco_1250,max_delays_ns,0.8
 arles_l2t_eco_1250,period_ns,0.8
-arles_l2t_eco_1250,power_mw,187.18
-arles_l2t_eco_1250,setup_slack_ns,-0.004289
+arles_l2t_eco_1250,power_mw,187.179
+arles_l2t_eco_1250,setup_slack_ns,0.009665
 arles_l2t_eco_1250,synth_cells,42422
 arles_l2t_eco_1250,timed_endpoints,35648
-arles_l2t_eco_1250,wire_length_um,854444
+arles_l2t_eco_1250,wire_length_um,854156
