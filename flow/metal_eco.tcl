@@ -324,6 +324,15 @@ foreach {mode sdc} $modes {
     report_corner_slack "metal ECO, $mode"
 }
 read_mode [dict get $modes func]
+# the worst path over every path group: a query to one pin gives a path for each group that ends
+# there (a crossing bound and the core clock's own group), first in group order
+proc worst_patch_path {args} {
+    set worst ""
+    foreach path [find_timing_paths {*}$args] {
+        if {$worst eq "" || [get_property $path slack] < [get_property $worst slack]} { set worst $path }
+    }
+    return $worst
+}
 set file [open $::env(STAGE_DIR)/reports/patch_slack.txt w]
 foreach sink $eco_sinks {
     lassign [lindex $sink 0] kind name pin
@@ -332,12 +341,12 @@ foreach sink $eco_sinks {
     # a changed pin that ends no path, such as a hold buffer's input in front of a chain flop, is
     # timed through to the ends behind it
     foreach corner $corners {
-        set setup [lindex [find_timing_paths -to $end -path_delay max -scene $corner] 0]
-        set hold [lindex [find_timing_paths -to $end -path_delay min -scene $corner] 0]
+        set setup [worst_patch_path -to $end -path_delay max -scene $corner]
+        set hold [worst_patch_path -to $end -path_delay min -scene $corner]
         set through ""
         if {$setup eq "" || $hold eq ""} {
-            set setup [lindex [find_timing_paths -through $end -path_delay max -scene $corner] 0]
-            set hold [lindex [find_timing_paths -through $end -path_delay min -scene $corner] 0]
+            set setup [worst_patch_path -through $end -path_delay max -scene $corner]
+            set hold [worst_patch_path -through $end -path_delay min -scene $corner]
             set through " (through, to [expr {$hold eq {} ? {no end} : [get_full_name [get_property $hold endpoint]]}])"
         }
         if {$setup eq "" || $hold eq ""} { error "metal ECO: no timed path through the changed pin $name/$pin" }
