@@ -17,8 +17,9 @@ candidate (run record "Release 1.3 respin review"). Rows R48 to R55 come from a 
 grade's changes, tried on the routed trials of the run record "Release 1.4". Rows R56 to R61 come
 from a check of the STATUS error flags and their metal-only ECO by a reader who had only the
 specification, the interface, the RTL change and the ECO's flow, tried on an ECO trial of the run
-record "Release 1.5" and, where marked, on the release's ECO layout. A cover marked open has no
-test or run yet.
+record "Release 1.5" and, where marked, on the release's ECO layout; row R62 comes from reading the
+Release 1.5 release run's hand-off views against its sign-off. A cover marked open has no test or
+run yet.
 
 .. list-table::
    :header-rows: 1
@@ -502,11 +503,13 @@ test or run yet.
        and VIA45 from M4 and M5. The record passes (no other net moved), but 13 masks differ.
      - high
      - yes
-     - Not fixed. A net that loses a pin should keep the wire that still reaches its other pins and
-       lose only the branch to the pin, and a branch from kept wire should be limited to the ECO's
-       layers or the extra masks stated before the ECO is chosen.
-     - ``metal-eco-flop-trial`` on a copy of the candidate's ECO stage, then ``gds_masks.py`` with
-       the allowed masks of ``metal-eco-masks``: fails, M1 to M7 and V1 to V6 differ. Open.
+     - Fixed in Release 1.5 (commit 84b3135): a net that loses a pin keeps the wire that still
+       reaches its other pins and loses only the branch to that pin on M1 to M3, and a net that
+       gains a pin gets a branch from its nearest segment on M2 or M3, routed with the router's top
+       layer at M3.
+     - ``metal-eco-flop-trial`` on the Release 1.4 layout, then ``gds_masks.py`` with the allowed
+       masks of ``metal-eco-masks``: passes, only M1, V1, M2, V2 and M3 differ (it failed with M1 to
+       M7 and V1 to V6 before the fix). The Release 1.5 ECO's GDS likewise.
    * - R41
      - A spare flop whose tap reaches its chain flop through a hold buffer stops the metal-only ECO.
        The link that moves is then the buffer's input, and the slack report of the changed ends asks
@@ -526,7 +529,8 @@ test or run yet.
      - On routed parasitics the trial's link kept 11.5 ps at FF (``spare_bank5_1_dff``), and the
        forced bank 3 trial kept at least 10.1 ps, the stage's worst, so the estimate is pessimistic.
        The ECO stage times the link of each ECO.
-     - The two trials above. Open for the other 41 spare flops.
+     - The two trials above, and the two spare flops of Release 1.5, whose chain links keep 71.6
+       and 64.8 ps at FF in the layout step (run record "Release 1.5"). Open for the other 39.
    * - R43
      - The reset region could hold the synchronizer far from its sinks or crowd the register port.
      - low
@@ -561,10 +565,11 @@ test or run yet.
        skipped when ``HOOK_DIR`` is not set.
      - low
      - yes
-     - The make include sets ``HOOK_DIR``, so the flow's runs check. The held session could fail on
-       its own report as well.
-     - Reading only. Both trials routed with 0 violations, and the record found no other net moved.
-       Open.
+     - Fixed in Release 1.5 (commit 84b3135): the held session reads its own report and stops on a
+       violation that it leaves; those between a branch and the net that it joins, one net once
+       spliced, are left to the router's check after the splice.
+     - ``metal-eco-held-violation-bad`` adds a short to the held session's report, and the layout
+       step stops ("the held routing left 1 violations").
    * - R47
      - A free spare flop has its clock and data pins tied but its scan enable on the enable tree and
        its scan input on a chain net, so the shift could take it as a link, and an ECO that threads
@@ -736,9 +741,10 @@ test or run yet.
        spare cells: on an ECO trial by 80.4 and 24.6 ps at SS at 800 ps.
      - medium
      - yes
-     - No change to the RTL. The patch step now reads register outputs through spare buffers and
-       drives long patch nets through them (commit 834250d and after); on the release's ECO layout
-       the path still misses the bound at 800 ps (run record "Release 1.5"). Open.
+     - No change to the RTL. The patch step now reads register outputs through spare buffers,
+       drives long patch nets through them, and moves its cells where they shorten its nets
+       (commits 834250d to 8d16426); on the release's ECO layout the clear paths meet the bound at
+       both grades (sign-off's slack check passes; run record "Release 1.5").
      - ``status-flags`` and ``status-flags-bad`` (``every_edge`` and ``rdata_free`` fail); sign-off's
        slack check on the ECO layout at both grades.
    * - R60
@@ -769,12 +775,32 @@ test or run yet.
      - yes
      - The patch step reads a register's output through a free spare buffer beside it, drives a
        patch net longer than 35 um through a spare buffer, rewrites a changed read end from an
-       input of its old last cell, and places the cells that drive a changed end next to it; the
-       counter paths are back above the bound. The release's ECO layout still misses setup at SS on
-       the ``STREAM_DROP`` clear path and the slew limit on the outputs of one spare flop and one
-       OR2 (run record "Release 1.5"). Open.
+       input of its old last cell, places the cells that drive a changed end next to it, moves its
+       cells where they shorten its nets, and moves a weak driver of a long net nearer its loads.
+       On the release's ECO layout sign-off's slack and electrical checks pass at both grades;
+       setup at SS at 800 ps is 9.7 ps, 0.3 ps under the +10 ps target, on a path that the ECO
+       does not touch (run record "Release 1.5", where the trials are).
      - Sign-off's slack and electrical checks on the ECO trials and on the release's ECO layout at
        both grades (run record "Release 1.5").
+   * - R62
+     - Do the hand-off views of the ECO layout keep the 1.25 GHz grade? The slow timing model gives
+       ``core_clk`` a minimum period of 802.9 ps (Release 1.4: 769.5 ps), and the shipped
+       parasitics time the path from ``mirror_error_event[3]`` to ``gen_counter[6].count[23]`` at
+       -2.9 ps at 800 ps, where sign-off gives +14.2 ps: the patch reads that SDFHx1's output
+       through a spare buffer 12.4 um away (0.7 to 7.0 fF), and the layout's extraction reads the
+       path about 17 ps slower than sign-off's. The layout step's report of the changed paths took
+       the first path group at each pin, and gave ``spare_mid_2_dff/D`` 62.4 ps (the crossing
+       bound) where its core-clock path has 5.0 ps.
+     - medium
+     - yes
+     - The report takes the worst path over every group (commit 9ce121f). The patch is not changed
+       in Release 1.5: reading such an output at the buffer that the register already drives took
+       the load off that path in two trials but moved the crossing path to ``spare_bank6_2_dff``
+       (-16.0 and -5.5 ps in the layout step), and neither was kept. Open: the models' period and
+       the shipped parasitics' -2.9 ps stay, stated in the integration notes.
+     - ``make handoff-compare-models`` and the hand-off check's timing of the shipped parasitics
+       on the release run; ``route/reports/patch_slack.txt`` of the release run; trials t24 and t25
+       (run record "Release 1.5").
 
 The following were recomputed and not found faulty: the outline and region widths (374 by 187 um,
 105 um for each quadrant, and the learn engine only with its pairs stacked), the pin counts per
