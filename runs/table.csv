@@ -96,3 +96,9 @@ release_1_4_a12,"routed ECO; a8 with ECO hold margin 11.5 ps (layout timer)",8.6
 release_1_4_f6568ec,"release run: SIGNOFF PASS at 800 and 840 ps, hand-off check and comparison passed",10.5,0,8.7,not measured,0,7281.16
 release_1_4_drc_screen,61 seeds of sign-off's DRC stopped at their deck on the Release 1.4 GDS (659 windows drawn together; 63 by none),not measured,not measured,not measured,not measured,not run,
 release_1_4_drc_draws,sign-off's DRC on the default draw and 21 seeds of the plan on the Release 1.4 GDS (551 of 722 windows; each draw passed),not measured,not measured,not measured,not measured,0,
+release_1_5_t23,"metal-only ECO of the Release 1.4 layout, 37 spares, 81 nets; layout timer at 800 ps (sign-off: setup +9.7 ps)",-2.9,-2.9,9.9,not measured,0,7281.16
+release_1_5_f86dd75,"release run: SIGNOFF PASS at 800 and 840 ps, hand-off check and comparison passed; layout and figures those of t23",9.7,0,8.7,not measured,0,7281.16
+release_1_5_t24,"t23 with register outputs read at their layout buffer before the spare choice; layout timer, not signed off",-16.0,-16.0,9.9,not measured,0,
+release_1_5_t25,"t23 with register outputs read at their layout buffer after the spare choice; layout timer, not signed off",-5.5,-5.5,9.9,not measured,0,
+release_1_5_9ce121f,"release run: SIGNOFF PASS at 800 and 840 ps, 30 checks each, hand-off check and comparison passed; slow model core_clk period 802.9 ps",9.7,0,8.7,not measured,0,7281.16
+release_1_5_drc_screen,91 seeds of sign-off's DRC stopped at their deck on the Release 1.5 ECO GDS,not measured,not measured,not measured,not measured,not run,
