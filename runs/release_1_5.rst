@@ -427,8 +427,8 @@ Further draws, each in its own ``--out`` (``make -f scripts/own_checks.mk drc-dr
 ``DRC_BUILD=build/metal_eco``, the 800 ps ECO configuration and ``DRC_SEEDS=N``), ran on the ECO
 layout built on this machine by the release commit's flow, whose DEF and netlist equal the
 release's byte for byte and whose GDS equals the release's record by record but for 305 time
-stamps. Their seeds were chosen from a screen of 91 seeds (the default and 1 to 90, each run stopped
-at its deck, ``make drc-screen``) to reach the 107 windows that the changed nets cross
+stamps. Their seeds were chosen from a screen of 140 seeds (the default and 1 to 139, each run stopped
+at its deck, ``make drc-screen``; ``runs/drc_screen_1_5.tsv``) to reach the 107 windows that the changed nets cross
 (``scripts/net_windows.py`` on the ECO record's nets).
 
 .. list-table::
@@ -479,14 +479,57 @@ at its deck, ``make drc-screen``) to reach the 107 windows that the changed nets
      - 21
      - 52
      - 0
+   * - seed 64
+     - 145
+     - 14
+     - 38
+     - 0
+   * - seed 26
+     - 145
+     - 16
+     - 53
+     - 0
+   * - seed 11
+     - 145
+     - 11
+     - 55
+     - 0
+   * - seed 51
+     - 145
+     - 13
+     - 49
+     - 0
+   * - seed 31
+     - 145
+     - 16
+     - 46
+     - 0
+   * - seed 37
+     - 145
+     - 9
+     - 51
+     - 0
+   * - seed 50
+     - 145
+     - 7
+     - 47
+     - 0
+   * - seed 124
+     - 145
+     - 10
+     - 50
+     - 0
 
-Together the draws judge 364 of the 722 windows on the ECO GDS (a one-off union of their window
+Together the draws judge 460 of the 722 windows on the ECO GDS (a one-off union of their window
 files with the window reader of ``scripts/drc_windows.py``, which by itself counts the draws of one
-GDS only), and 96 of the 107 windows that the changed nets cross, each with 0 violations.
-11 changed-net windows are not judged: 16,2 16,5 21,2 22,6 22,11 23,6 23,7 23,8 26,7 27,6 28,7.
-Of these, 23,6 is drawn by none of the 91 screened seeds.
+GDS only), and 107 of the 107 windows that the changed nets cross, each with 0 violations.
 LVS passes at both grades in the release run (sign-off's check, 7 of 7 items, the macros as black
 boxes).
+
+The project's own check of the changed nets' windows, ``make -f scripts/own_checks.mk
+drc-net-windows`` with these draws, passes: 81 nets cross 107 windows, each judged on this layout
+by a finished draw (``runs/drc_net_windows_1_5.txt``, generated). The 262 windows that no draw
+judged on the ECO GDS hold no changed net's wiring.
 
 Design review
 -------------
@@ -500,7 +543,8 @@ Not run, open or estimated
 
 - Setup at SS at 800 ps misses the Release 1.4 target of +10 ps by 0.3 ps (9.7 ps), on a path
   that the ECO does not touch (above).
-- DRC windows that no draw judged on the ECO GDS (above).
+- 262 of the 722 windows were not judged on the ECO GDS; none of them holds a changed net's wiring
+  (above).
 - The slow timing model's ``core_clk`` minimum period is 802.9 ps, over 800 ps, and the shipped
   parasitics time the mirror-error counter path from ``mirror_error_event[3]`` at -2.9 ps at 800
   ps (sign-off: +14.2 ps); trials t24 and t25 were not kept (design review R62).

@@ -102,3 +102,4 @@ release_1_5_t24,"t23 with register outputs read at their layout buffer before th
 release_1_5_t25,"t23 with register outputs read at their layout buffer after the spare choice; layout timer, not signed off",-5.5,-5.5,9.9,not measured,0,
 release_1_5_9ce121f,"release run: SIGNOFF PASS at 800 and 840 ps, 30 checks each, hand-off check and comparison passed; slow model core_clk period 802.9 ps",9.7,0,8.7,not measured,0,7281.16
 release_1_5_drc_screen,91 seeds of sign-off's DRC stopped at their deck on the Release 1.5 ECO GDS,not measured,not measured,not measured,not measured,not run,
+release_1_5_drc_draws,"sign-off DRC on the release run's default draws and 14 seeds on the Release 1.5 ECO GDS (460 of 722 windows, all 107 that the changed nets cross; each draw passed)",not measured,not measured,not measured,not measured,0,
