@@ -325,13 +325,9 @@ foreach {mode sdc} $modes {
 }
 read_mode [dict get $modes func]
 # the worst path over every path group: a query to one pin gives a path for each group that ends
-# there (a crossing bound and the core clock's own group), first in group order
+# there (a crossing bound and the core clock's own group), in group order unless sorted by slack
 proc worst_patch_path {args} {
-    set worst ""
-    foreach path [find_timing_paths {*}$args] {
-        if {$worst eq "" || [get_property $path slack] < [get_property $worst slack]} { set worst $path }
-    }
-    return $worst
+    return [lindex [find_timing_paths {*}$args -sort_by_slack] 0]
 }
 set file [open $::env(STAGE_DIR)/reports/patch_slack.txt w]
 foreach sink $eco_sinks {
