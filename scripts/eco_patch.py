@@ -336,7 +336,7 @@ def table_expression(table, count, names):
 
 
 # A changed end is first rewritten, where it can be, as a function of its old data net and at most two
-# helper nets: nets that the layout already drives within REWIRE_UM of the end, outputs of the new
+# operand nets: nets that the layout already drives within REWIRE_UM of the end, outputs of the new
 # registers, or nets of the changed netlist whose cones take at most COPY_LIMIT gates to copy. The
 # function is read from the patterns, the witnesses of the change among them, and a solver proves it
 # before it is taken.
@@ -394,7 +394,7 @@ def decompose(new, layout, places, changed, matcher, solver, spares, register_ou
         root = end_root(new, key)
         old = end_root(layout, key)
         width = new.mask.bit_length()
-        # helpers: (gates to copy, distance in um, kind, net)
+        # operands: (gates to copy, distance in um, kind, net)
         candidates = []
         for net, (instance, _) in layout.driver.items():
             if not instance or instance not in places or net == old or net in loads_clock:
@@ -428,10 +428,10 @@ def decompose(new, layout, places, changed, matcher, solver, spares, register_ou
         plan = None
         tried = 0
         # The cheapest rewriting, proved; a counterexample joins the patterns. A rewriting reads the old
-        # data net and one or two helpers, or, in place of the old data, an input of the cell that drives
-        # it and two helpers of the changed netlist: that takes the old data's last cell off the path
+        # data net and one or two operands, or, in place of the old data, an input of the cell that drives
+        # it and two operands of the changed netlist: that takes the old data's last cell off the path
         # instead of adding one behind it, which the cost counts as two literals.
-        old_helper = (0, 0.0, "old", old)
+        old_operand = (0, 0.0, "old", old)
         news = [candidate for candidate in candidates if candidate[2] == "new"]
         driver = layout.driver.get(old)
         bypass = []
@@ -440,20 +440,20 @@ def decompose(new, layout, places, changed, matcher, solver, spares, register_ou
             for pin in layout.cells[master].inputs:
                 if pin in pins:
                     bypass.append((0, 0.0, "layout", layout.netlist.canonical(pins[pin])))
-        shapes = [[old_helper] + list(combo) for size in (1, 2) for combo in itertools.combinations(candidates, size)]
+        shapes = [[old_operand] + list(combo) for size in (1, 2) for combo in itertools.combinations(candidates, size)]
         shapes += [[first] + list(combo) for first in bypass for combo in itertools.combinations(news, 2)]
         for round_ in range(ROUNDS):
             mask = new.mask
             target = new.values.get(root, 0)
             values = {candidate: (new if candidate[2] == "new" else layout).values.get(candidate[3], 0)
-                      for candidate in candidates + bypass + [old_helper]}
+                      for candidate in candidates + bypass + [old_operand]}
             best_choice = None
-            for helpers in shapes:
-                table = function_table(target, [values[helper] for helper in helpers], mask)
+            for operands in shapes:
+                table = function_table(target, [values[operand] for operand in operands], mask)
                 if table is None:
                     continue
                 ones, unseen = table
-                count = len(helpers)
+                count = len(operands)
                 unseen_minterms = [index for index in range(1 << count) if unseen >> index & 1]
                 best = None
                 for filling in range(1 << len(unseen_minterms)):
@@ -464,22 +464,22 @@ def decompose(new, layout, places, changed, matcher, solver, spares, register_ou
                     cost = cover_cost(table, count)[0] if table else (0, 0)
                     if best is None or cost < best[0]:
                         best = (cost, table)
-                copied = sum(helper[0] for helper in helpers)
-                behind = 2 if helpers[0][2] == "old" else 0
-                choice = ((best[0][1] + copied + behind, copied, sum(helper[1] for helper in helpers)), helpers, best[1])
-                if best_choice is None or (choice[0], [helper[3] for helper in choice[1]]) < \
-                        (best_choice[0], [helper[3] for helper in best_choice[1]]):
+                copied = sum(operand[0] for operand in operands)
+                behind = 2 if operands[0][2] == "old" else 0
+                choice = ((best[0][1] + copied + behind, copied, sum(operand[1] for operand in operands)), operands, best[1])
+                if best_choice is None or (choice[0], [operand[3] for operand in choice[1]]) < \
+                        (best_choice[0], [operand[3] for operand in best_choice[1]]):
                     best_choice = choice
             if best_choice is None:
                 break
-            cost, helpers, table = best_choice
+            cost, operands, table = best_choice
             tried += 1
-            counterexample = prove_plan(new, layout, solver, key, helpers, table)
-            print("rewriting of %s, try %d: %s over %s: %s" % (key, tried, table_expression(table, len(helpers), [helper[3] for helper in helpers]),
-                  ", ".join("%s %s" % (helper[2], helper[3]) for helper in helpers), "proved" if counterexample is None else "counterexample"),
+            counterexample = prove_plan(new, layout, solver, key, operands, table)
+            print("rewriting of %s, try %d: %s over %s: %s" % (key, tried, table_expression(table, len(operands), [operand[3] for operand in operands]),
+                  ", ".join("%s %s" % (operand[2], operand[3]) for operand in operands), "proved" if counterexample is None else "counterexample"),
                   file=sys.stderr, flush=True)
             if counterexample is None:
-                plan = (key, root, old, helpers, table, cost)
+                plan = (key, root, old, operands, table, cost)
                 break
             extra.append(counterexample)
             resimulate()
@@ -592,27 +592,27 @@ def decompose_registers(new, layout, places, registers, matcher, solver, spares,
             target = new.values.get(root, 0)
             values = {candidate: (new if candidate[2] == "new" else layout).values.get(candidate[3], 0) for candidate in layouts + others}
             best_choice = None
-            for helpers in shapes:
-                table = function_table(target, [values[helper] for helper in helpers], mask)
+            for operands in shapes:
+                table = function_table(target, [values[operand] for operand in operands], mask)
                 if table is None:
                     continue
                 ones, unseen = table
-                count = len(helpers)
+                count = len(operands)
                 # the unseen minterms are filled as the table's nearest seen neighbours would not need
-                copied = sum(helper[0] for helper in helpers)
-                choice = ((count + copied, copied, 0.0), helpers, ones)
-                if best_choice is None or (choice[0], [helper[3] for helper in choice[1]]) < \
-                        (best_choice[0], [helper[3] for helper in best_choice[1]]):
+                copied = sum(operand[0] for operand in operands)
+                choice = ((count + copied, copied, 0.0), operands, ones)
+                if best_choice is None or (choice[0], [operand[3] for operand in choice[1]]) < \
+                        (best_choice[0], [operand[3] for operand in best_choice[1]]):
                     best_choice = choice
             if best_choice is None:
                 break
-            cost, helpers, table = best_choice
+            cost, operands, table = best_choice
             tried += 1
-            counterexample = prove_plan(new, layout, solver, key, helpers, table)
-            print("rewriting of %s, try %d: over %s: %s" % (key, tried, ", ".join("%s %s" % (helper[2], helper[3]) for helper in helpers),
+            counterexample = prove_plan(new, layout, solver, key, operands, table)
+            print("rewriting of %s, try %d: over %s: %s" % (key, tried, ", ".join("%s %s" % (operand[2], operand[3]) for operand in operands),
                   "proved" if counterexample is None else "counterexample"), file=sys.stderr, flush=True)
             if counterexample is None:
-                plan = (key, root, None, helpers, table, cost)
+                plan = (key, root, None, operands, table, cost)
                 break
             extra.append(counterexample)
             resimulate()
@@ -636,14 +636,14 @@ def table_term(table, terms):
     return "(or %s)" % " ".join(minterms) if len(minterms) > 1 else minterms[0]
 
 
-def prove_plan(new, layout, solver, key, helpers, table):
+def prove_plan(new, layout, solver, key, operands, table):
     """None where no input of either netlist makes the function differ from the changed next state,
     else an input assignment under which it differs."""
     problem = Problem()
     # the data pin's net, which the rewriting replaces, as the old one is read
     changed_next = problem.net(new, "new", end_root(new, key))
     terms = []
-    for _, _, kind, net in helpers:
+    for _, _, kind, net in operands:
         terms.append(problem.net(new if kind == "new" else layout, "new" if kind == "new" else "layout", net))
     verdict, values = solver.check(problem, "(distinct %s %s)" % (changed_next, table_term(table, terms)),
                                    sorted(problem.variables))
@@ -1010,14 +1010,14 @@ def main():
         root = end_root(new, key)
         roots.setdefault(root, []).append(key)
         copy_cone(root, anchor_of(key))
-    for key, root, old, helpers, table, cost in plans:
-        for _, _, kind, net in helpers:
+    for key, root, old, operands, table, cost in plans:
+        for _, _, kind, net in operands:
             if kind == "new":
                 copy_cone(net, anchor_of(key))
         roots["plan " + key] = [key]
         report.append("rewritten %s: from %s; %d literals and %d copied gates" % (
-            key, ", ".join("%s %s" % ("old data" if kind == "old" else kind, net) for _, _, kind, net in helpers),
-            cost[0] - cost[1] - (2 if helpers[0][2] == "old" else 0), cost[1]))
+            key, ", ".join("%s %s" % ("old data" if kind == "old" else kind, net) for _, _, kind, net in operands),
+            cost[0] - cost[1] - (2 if operands[0][2] == "old" else 0), cost[1]))
     report.append("patch: %d gates of the changed netlist, %d nets matched in the layout (%d proved over every pattern, %d by signature), %d ends rewritten"
                   % (len(patch_gates), len(boundary), matcher.proved, matcher.by_signature, len(plans)))
 
@@ -1036,8 +1036,8 @@ def main():
     for net, (other, inverted) in sorted(boundary.items(), key=lambda item: (item[0], str(item[1]))):
         port = layout_port(other)
         names[net] = "(~%s)" % port if inverted else port
-    for key, root, old, helpers, table, cost in plans:
-        for _, _, kind, net in helpers:
+    for key, root, old, operands, table, cost in plans:
+        for _, _, kind, net in operands:
             if kind in ("layout", "old"):
                 layout_port(net)
     for index, name in enumerate(sorted(patch_gates, key=new.rank.__getitem__)):
@@ -1066,8 +1066,8 @@ def main():
         port = "out%d" % len(outputs)
         outputs.append((port, root))
         if root.startswith("plan "):
-            key, _, old, helpers, table, _ = next(plan for plan in plans if plan[0] == root[5:])
-            terms = [ports_of[net] if kind in ("layout", "old") else names[net] for _, _, kind, net in helpers]
+            key, _, old, operands, table, _ = next(plan for plan in plans if plan[0] == root[5:])
+            terms = [ports_of[net] if kind in ("layout", "old") else names[net] for _, _, kind, net in operands]
             assigns.append("  assign %s = %s;" % (port, table_expression(table, len(terms), terms)))
         else:
             assigns.append("  assign %s = %s;" % (port, names.get(root, root)))
