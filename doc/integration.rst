@@ -737,9 +737,9 @@ layout's own extraction, and in it the path from ``u_registers.mirror_error_even
 ``u_registers.gen_counter[6].count[23]`` has -2.9 ps at 800 ps at slow; the block's sign-off, with
 its own extraction of the same layout, gives that path +14.2 ps and the block +9.7 ps. The chip's
 timing with the Release 1.5 models or parasitics at 1.25 GHz therefore reports this internal path
-2.9 ps short; at 1.19 GHz (840 ps) it has about 37 ps. The path is internal to the block and is not
-reached from any port; the block's sign-off at 800 ps is the reference for it (Arles-L2T README,
-Release 1.5, and design review R62).
+2.9 ps short; at 1.19 GHz (840 ps) it has about 37 ps. The path runs from register to register
+inside the block, on the block's own clock tree; the block's sign-off at 800 ps, with its own
+extraction, is the reference for it (Arles-L2T README, Release 1.5, and design review R62).
 
 Estimates
 ---------
