@@ -5,7 +5,7 @@ SIGNOFF ?= signoff
 .PHONY: ci check-model model bench signoff-function four-pipe-release release
 
 # the landing test, as CI runs it
-ci: check-model signoff-function four-pipe-release flow-ci
+ci: check-model signoff-function four-pipe-release eco-signoff-function eco-four-pipe-release flow-ci
 
 check-model:
 	$(PYTHON) -m unittest discover -s tests -p 'test_*.py'
@@ -20,11 +20,12 @@ model:
 bench:
 	$(MAKE) -C tb runs
 
-# the release: the base layout and its whole sign-off under the release bars, then the hand-off views,
-# their check, and their outline and pins against Release 1.2's
+# The release: the frozen Release 1.4 layout rebuilt and held to its SHA-256, the metal-only ECO of it
+# and the ECO's whole sign-off under the release bars, then the hand-off views, their check, and their
+# outline and pins against Release 1.2's. make signoff signs off the frozen base layout alone.
 RELEASE_FLAGS ?=
 release:
-	$(MAKE) signoff SIGNOFF_FLAGS="--release $(RELEASE_FLAGS)"
+	$(MAKE) signoff-metal-eco SIGNOFF_FLAGS="--release $(RELEASE_FLAGS)"
 	$(MAKE) handoff-check
 	$(MAKE) handoff-compare
 
@@ -35,5 +36,6 @@ four-pipe-release:
 include flow/flow.mk
 -include scripts/own_checks.mk
 -include tests/review/review.mk
+-include eco/tests/review.mk
 -include flow/views.mk
 -include tests/port_trace/port_trace.mk

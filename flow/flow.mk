@@ -12,9 +12,8 @@ WRITE_QUEUE_DEPTH ?= 4
 CORE_PERIOD ?= 800
 DESIGN_FILES := $(addprefix $(FLOW_ROOT)/,$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(FLOW_ROOT)/design.json))
 # A later metal-only ECO keeps, in BASE_RTL_DIR, the released copy of each file that it changes, and
-# the base layout is built from those copies. Release 1.5 is a metal-only ECO of the Release 1.4
-# layout, whose register block is kept in rtl/release_1_4.
-BASE_RTL_DIR ?= $(FLOW_ROOT)/rtl/release_1_4
+# the base layout is built from those copies. Release 1.3 is a new base layout of the design's RTL.
+BASE_RTL_DIR ?=
 RTL_FILES ?= $(foreach file,$(DESIGN_FILES),$(or $(wildcard $(BASE_RTL_DIR)/$(notdir $(file))),$(file)))
 SDC_FUNC := $(FLOW_ROOT)/constraints/func.sdc
 SDC_SHIFT := $(FLOW_ROOT)/constraints/shift.sdc
@@ -38,7 +37,7 @@ ROUTE_OUT := $(FLOW_BUILD)/route/$(DESIGN_TOP).odb
 ECO_OUT := $(FLOW_BUILD)/eco/$(DESIGN_TOP).odb
 GDS_OUT := $(FLOW_BUILD)/final/$(DESIGN_TOP).gds
 
-.PHONY: synth floorplan place dplace cts route eco final signoff-base signoff-slack read-slack congestion check-clock check-clock-bad equiv early check-floorplan check-floorplan-bad check-spares check-spares-bad check-spares-tap-bad check-spares-eco check-spares-eco-bad check-spares-eco-unlisted-bad check-spares-eco-tied-bad flow-checks-bad layout-picture flow-ci flow-clean FORCE
+.PHONY: synth floorplan place dplace cts route eco final signoff signoff-slack read-slack congestion check-clock check-clock-bad equiv early check-floorplan check-floorplan-bad check-spares check-spares-bad check-spares-tap-bad check-spares-eco check-spares-eco-bad check-spares-eco-unlisted-bad check-spares-eco-tied-bad flow-checks-bad layout-picture flow-ci flow-clean FORCE
 synth: $(SYNTH_OUT)
 floorplan: $(FLOOR_OUT)
 place: $(PLACE_OUT)
@@ -131,9 +130,9 @@ $(GDS_OUT): $(FLOW_BUILD)/final/inputs.sha
 	@grep "^gds:" $(@D)/log.txt
 	$(PYTHON_EXE) $(FLOW_DIR)/draw_layout.py $(@D)/$(DESIGN_TOP).def $(@D)/$(DESIGN_TOP).png $(PLATFORM_DIR)
 
-# The whole sign-off run of the base layout, after the project's own checks on it, as Release 1.4
-# was signed off (make signoff is the metal-only ECO's, in metal_eco.mk). Checks of other parts of the
-# project join as they get make targets; one that is still missing is named and fails the target.
+# The whole sign-off run of the base layout, after the project's own checks on it. Checks of other
+# parts of the project join as they get make targets; one that is still missing is named and fails
+# the target.
 PROJECT_CHECKS ?= scan-shift four-state
 SIGNOFF_BUILD = $(patsubst $(FLOW_ROOT)/%,%,$(FLOW_BUILD))
 # --release applies the release bars, under which an open item fails
@@ -142,7 +141,7 @@ SIGNOFF_FLAGS ?=
 # grade (core_clk at 800 ps) and the 1.19 GHz grade (840 ps), each with half of the threads.
 SIGNOFF_GRADES ?= $(DESIGN_TOP)_1250:signoff_1250 $(DESIGN_TOP):signoff
 SIGNOFF_JOBS ?= $(shell echo $$(( $(THREADS) / 2 > 0 ? $(THREADS) / 2 : 1 )))
-signoff-base: final
+signoff: final
 	$(MAKE) -f $(FLOW_DIR)/flow.mk check-floorplan CHECK_STAGE=eco
 	$(MAKE) -f $(FLOW_DIR)/flow.mk check-spares CHECK_STAGE=eco
 	$(MAKE) -f $(FLOW_DIR)/flow.mk equiv EQUIV_STAGE=eco

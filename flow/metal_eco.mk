@@ -3,9 +3,10 @@
 ECO_BUILD ?= $(FLOW_ROOT)/build/metal_eco
 ECO_BASE ?= $(FLOW_BUILD)
 ECO_RTL_DIR ?=
-# a trial names its own folder; else the design's files that have a frozen copy are the change
+include $(FLOW_ROOT)/eco/eco.mk
+# a trial names its own folder; else the RTL files that the ECO's patches change, in the patched copy
 ECO_RTL_FILES ?= $(if $(ECO_RTL_DIR),$(wildcard $(ECO_RTL_DIR)/*.sv $(ECO_RTL_DIR)/*.v),\
-	$(foreach file,$(DESIGN_FILES),$(if $(wildcard $(BASE_RTL_DIR)/$(notdir $(file))),$(file))))
+	$(addprefix $(ECO_COPY)/,$(filter rtl/%,$(ECO_PATCHED))))
 ECO_SPARES ?= spare_*
 ECO_HOLD ?= scan_en=0 scan_mode=0
 ECO_IGNORE ?= port scan_out*
@@ -47,7 +48,7 @@ $(ECO_BASE_OUT): $(ECO_BUILD)/base/inputs.sha
 
 # each changed file replaces the design's file of the same name
 $(ECO_BUILD)/synth/inputs.sha: $(ECO_RTL) $(SDC_FUNC) $(TOOLS_DIR)/synth.tcl FORCE
-	@if [ -z "$(ECO_CHANGED)" ]; then echo "no changed RTL: no design file has a frozen copy, and no ECO_RTL_DIR or ECO_RTL_FILES is given"; exit 1; fi
+	@if [ -z "$(ECO_CHANGED)" ]; then echo "no changed RTL: the ECO's patches change no RTL file, and no ECO_RTL_DIR or ECO_RTL_FILES is given"; exit 1; fi
 	@if [ -n "$(ECO_UNMATCHED)" ]; then echo "not a file of the design: $(ECO_UNMATCHED)"; exit 1; fi
 	$(call write_stamp,depth $(WRITE_QUEUE_DEPTH) period $(CORE_PERIOD))
 
@@ -123,7 +124,7 @@ ECO_PROJECT_CHECKS ?= scan-shift four-state
 ECO_GRADES ?= $(DESIGN_TOP)_eco_1250:signoff_1250 $(DESIGN_TOP)_eco:signoff
 
 comma := ,
-.PHONY: signoff base-check metal-eco-equiv metal-eco-equiv-base metal-eco-equiv-base-bad metal-eco-masks metal-eco-masks-bad metal-eco-checks
+.PHONY: signoff-metal-eco base-check metal-eco-equiv metal-eco-equiv-base metal-eco-equiv-base-bad metal-eco-masks metal-eco-masks-bad metal-eco-checks
 
 base-check: final
 	cd $(FLOW_BUILD) && sha256sum --check $(BASE_SHA256)
@@ -171,7 +172,7 @@ metal-eco-checks: metal-eco
 	    $(MAKE) -C $(FLOW_ROOT) $$check NETLIST=$(ECO_BUILD)/final/$(DESIGN_TOP).v OWN_BUILD=$(ECO_BUILD)/owncheck || exit 1; \
 	done
 
-signoff: base-check metal-eco
+signoff-metal-eco: base-check metal-eco eco-copy
 	$(MAKE) -f $(FLOW_DIR)/flow.mk metal-eco-checks
 	@cd $(FLOW_ROOT) && pids=""; for grade in $(ECO_GRADES); do \
 	    config=$${grade%%:*}; out=$(ECO_BUILD)/$${grade#*:}; mkdir -p $$out; \

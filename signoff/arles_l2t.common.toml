@@ -1,6 +1,5 @@
 # Settings shared by both speed grades' configurations. This file includes no limits: each grade's
-# configuration includes its own limits and gives its modes the grade's core period.
-design = "design.json"
+# configuration includes its own limits, names its design and gives its modes the grade's core period.
 
 [[macro]]
 name = "fakeram_256x128"

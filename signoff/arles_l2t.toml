@@ -1,5 +1,6 @@
 # the 1.19 GHz grade: core_clk at 840 ps
 include = ["signoff/arles_l2t.limits.toml", "signoff/arles_l2t.common.toml"]
+design = "design.json"
 
 [[mode]]
 name = "func"

@@ -1,5 +1,6 @@
 # the 1.25 GHz grade: core_clk at 800 ps, the same layout as the 1.19 GHz grade
 include = ["signoff/arles_l2t_1250.limits.toml", "signoff/arles_l2t.common.toml"]
+design = "design.json"
 
 [[mode]]
 name = "func"

@@ -26,7 +26,7 @@ $(shell mkdir -p $(BUILD) && { cat $(SOURCES) 2>/dev/null; echo '$(VERILATE_FLAG
 FOUR_BINARY := $(BUILD)/four/arles_l2t_four_tb
 FOUR_BENCH := $(ROOT)/tb/arles_l2t_tb_pkg.sv $(ROOT)/tests/four_pipe/arles_l2t_four_tb.sv
 
-.PHONY: all build runs random-start four-pipe four-pipe-release status-mutants status-mutants-bad clean $(RUNS)
+.PHONY: all build runs random-start four-pipe four-pipe-release clean $(RUNS)
 
 all: runs
 
@@ -95,23 +95,6 @@ four-pipe-release: $(FOUR_BINARY)
 	  else result=failed; failed=1; fi; \
 	  echo "$$run $$result: $$(grep -E '^FIGURE (stale_lookups|lost_updates)' $$log | cut -d' ' -f2- | paste -sd' ')"; \
 	done; exit $$failed
-
-# every term of the STATUS error flags changed in turn, each of which some run must fail
-STATUS_MUTANTS := $(BUILD)/status_mutants
-STATUS_MUTANT_OPTIONS = --verilate '$(SIM_VERILATE)' --flags '$(VERILATE_FLAGS)' --seed $(SEED) --period-ns $(PERIOD_NS)
-
-status-mutants:
-	cd $(ROOT) && python3 tb/status_mutants.py --out $(STATUS_MUTANTS) $(STATUS_MUTANT_OPTIONS)
-
-# a change that no run can see must be reported as a survivor
-status-mutants-bad:
-	@mkdir -p $(BUILD)
-	@cd $(ROOT) && if python3 tb/status_mutants.py --out $(STATUS_MUTANTS)_bad $(STATUS_MUTANT_OPTIONS) \
-	    --equivalent --only mirror_set_equivalent > $(BUILD)/status_mutants_bad.log 2>&1; then \
-	  echo "status-mutants-bad FAIL: an unchanged design passed as a caught mutant"; exit 1; \
-	elif grep -q 'FAIL: mirror_set_equivalent survived' $(BUILD)/status_mutants_bad.log; then \
-	  echo "status-mutants-bad PASS: $$(grep 'SURVIVED' $(BUILD)/status_mutants_bad.log)"; \
-	else echo "status-mutants-bad FAIL: no survivor reported, see $(BUILD)/status_mutants_bad.log"; exit 1; fi
 
 clean:
 	rm -rf $(BUILD)

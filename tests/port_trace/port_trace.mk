@@ -30,7 +30,9 @@ PORT_TRACE_FOUR_BENCH := $(PORT_TRACE_BENCH_DIR)/tb/arles_l2t_tb_pkg.sv \
 PORT_TRACE_BIND := $(PORT_TRACE_ROOT)/tests/port_trace/arles_l2t_port_trace.sv
 PORT_TRACE_DATA := $(PORT_TRACE_ROOT)/tests/cases/hash_vectors.hex
 PORT_TRACE_FLAGS := --binary --timing -Wno-fatal -j $(PORT_TRACE_THREADS)
-PORT_TRACE_NEW_RTL := $(addprefix $(PORT_TRACE_ROOT)/,$(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(PORT_TRACE_ROOT)/design.json))
+# the new side is the ECO's patched copy: the files that its patches change, from the copy
+PORT_TRACE_DESIGN := $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(PORT_TRACE_ROOT)/design.json)
+PORT_TRACE_NEW_RTL := $(foreach file,$(PORT_TRACE_DESIGN),$(if $(filter $(file),$(ECO_PATCHED)),$(ECO_COPY)/$(file),$(PORT_TRACE_ROOT)/$(file)))
 
 .PHONY: port-trace-compare port-trace-compare-bad
 
@@ -74,7 +76,7 @@ $(PORT_TRACE_BUILD)/ref/rtl.list: $(PORT_TRACE_BUILD)/ref/sources.sha256
 	@mv $@.part $@
 	@echo "reference RTL: $$(wc -l < $@) files of $(PORT_TRACE_REF) in $(PORT_TRACE_BUILD)/ref_rtl"
 
-$(PORT_TRACE_BUILD)/new/rtl.list: $(PORT_TRACE_BUILD)/new/sources.sha256
+$(PORT_TRACE_BUILD)/new/rtl.list: $(PORT_TRACE_BUILD)/new/sources.sha256 $(ECO_BUILD)/copy.done
 	@printf '%s\n' $(PORT_TRACE_NEW_RTL) > $@
 
 # both benches on each side, the trace module bound into every instance of the block
