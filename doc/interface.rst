@@ -484,6 +484,9 @@ which the owner's copy changes, not when ``stream_out`` transfers it.
 Error flags
 ~~~~~~~~~~~
 
+The flags are added by a metal-only ECO of the Release 1.4 layout. The block shipped from Release
+1.6 on has them, and a Release 1.4 block reads both bits as 0.
+
 ``MIRROR_ERROR`` (``STATUS`` bit 2) follows ``MIRROR_ERRORS``, and ``STREAM_DROP`` (bit 3) follows
 ``STREAM_DROPS``. A flag is set at the core edge at which its counter counts, for every cause that
 the counter counts, and stays set until software clears it. Software can therefore tell from one
