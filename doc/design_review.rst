@@ -704,12 +704,19 @@ run yet.
      - medium
      - yes
      - No change to the design. The review's block bench brings four bank events and four stream
-       events to one edge. The main testbench's gap stays open: its ``registers`` run has no such
-       case, and the status mutants no lone-event term.
+       events to one edge. The main testbench's ``registers`` run now brings drops on two to four
+       streams, mirror errors in two to four banks, and two of each, to one edge, checks both
+       counters and flags, and fails unless it counts such edges of both counters (Arles-L2T
+       testbench, Runs and Figures). The status mutants hold a set term of each flag that a lone
+       event alone sets.
      - ``status-multi`` (passes in two and four states; fails on the Release 1.4 RTL and on the
        lone-event copies of each flag), ``status-multi-netlist`` (passes on an ECO trial's netlist,
-       fails on the base's), ``status-monitor`` (0 edges with several events of one counter in six
-       runs of the main testbench), all in ``tests/review/review.mk``. Open for the main testbench.
+       fails on the base's), in ``tests/review/review.mk``. ``make -C tb runs`` (12 of 12 pass;
+       ``registers`` prints ``mirror_error_multi_edges`` 5 and ``stream_drop_multi_edges`` 5 at
+       seed 1, and ``status-monitor`` counts the same 5 and 5 edges inside the block);
+       ``multi-edges-bad`` (``bad_words`` with the bound fails, 0 and 0 edges);
+       ``status-mutants`` (57 of 57 caught, both lone-event mutants by ``registers``, which all
+       12 runs passed before); the Release 1.4 RTL fails the new cases of ``registers``.
    * - R57
      - Does a count at the edge at which a clear is performed leave the flag set, a count one edge
        earlier get cleared, and a clear of one flag leave the other flag's count alone?
@@ -758,15 +765,20 @@ run yet.
      - medium
      - yes
      - The layout step now stops when no changed end moves and where a wire taken away whole
-       reaches above the ECO's masks (commit 3f85a0c). Open: the clock guard (only the patch step's
-       leaf search keeps a spare flop on its port's tree), and the patch step's stop, which catches
-       a changed end left on a layout net but not one that cells rebuild; the equivalence check of
-       the ECO netlist with the changed RTL stops that one.
+       reaches above the ECO's masks (commit 3f85a0c). The layout step's clock guard and the spare
+       check now trace a used spare flop's clock pin up to its port through buffers alone, and stop
+       on a clock gate or on a port other than ``core_clk``. Open: the patch step's stop, which
+       catches a changed end left on a layout net but not one that cells rebuild; the equivalence
+       check of the ECO netlist with the changed RTL stops that one.
      - ``eco-spare-flops`` and ``eco-spare-flops-bad`` (a gated clock, ``reg_clk``, a tied scan
        enable, a spare off its chain and a tied gate input each fail), ``eco-spare-marks`` and
        ``-bad``, ``gds_masks.py`` on the ECO GDS (passes, M1 to M3), ``metal-eco-unchanged-bad``
        (stops); ``eco-patch-empty`` fails, a listed miss, written against an ECO trial's patch
-       ports.
+       ports. On the release's ECO build, ``check-spares-eco`` passes and the layout step passes
+       its clock guard (both spare flops 13 buffers below ``core_clk``; its DEF and netlist
+       unchanged); with ``spare_mid_2_dff`` moved to a leaf behind the ``MIRROR_ERRORS`` counter's
+       clock gate or to a ``reg_clk`` leaf, ``check-spares-eco-gated-bad``,
+       ``check-spares-eco-reg-clk-bad`` and ``metal-eco-clock-guard-bad`` each fail on that flop.
    * - R61
      - Does the ECO layout keep the Release 1.4 timing at 800 ps? On an ECO trial, setup at SS was
        -80.4 ps on 16 ends: the patch read the mirror-error events at their registers' weak outputs,

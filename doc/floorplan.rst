@@ -507,21 +507,26 @@ the list that the layout script applied. A listed spare must have left its ties,
 place, orientation and fixed status, and have each pin on the net that the edits give it (a net
 named by a pin or port is looked up in the released DEF in ``base/``), with its other inputs still
 tied. The edits give a used spare flop's data pin among the changed ends, and the check counts it
-with the spare's own pins. A used spare flop must have its clock on a port's tree through buffers
-and clock gates, its scan input still on its tap and its output leading into the chain. Every other
+with the spare's own pins. A used spare flop must have its clock on a leaf of ``core_clk``'s own
+tree, reached from the port through buffers alone (neither behind a clock gate nor on ``reg_clk``),
+its scan input still on its tap and its output leading into the chain. Every other
 spare is held as in the plain check, so a spare that lost its ties without being
 listed fails, and so does a listed one that is still tied. The counts are printed as used and free
 by region and kind, and the reach is measured to the clusters that still hold a free gate or flop.
 ``check-spares-eco-bad``, ``check-spares-eco-unlisted-bad`` and ``check-spares-eco-tied-bad`` must
 fail on the ECO layout without ``spare_mid_2``, on edits without their first spare and on edits that
-also list a free spare.
+also list a free spare. ``check-spares-eco-gated-bad`` and ``check-spares-eco-reg-clk-bad`` move a
+used spare flop's clock pin to a leaf behind a clock gate and to a ``reg_clk`` leaf, and the layout
+step's own clock guard stops on the same two copies (``metal-eco-clock-guard-bad``).
 
 Metal-only ECO
 --------------
 
 A functional fix after tape-out is made on the released routed database, in the metal layers
-alone, by ``make -f flow/flow.mk metal-eco ECO_RTL_DIR=DIR``. Each file in ``DIR`` replaces the
-design file of the same name (``ECO_RTL_FILES`` may list the files instead). ``ECO_BASE`` names
+alone, by ``make -f flow/flow.mk metal-eco``. The changed RTL is the ECO's patched copy (the RTL
+files that the patches in ``eco/`` change, in ``build/metal_eco/copy``), and a trial may name a
+folder instead with ``ECO_RTL_DIR=DIR``, each of whose files replaces the design file of the same
+name (``ECO_RTL_FILES`` may list the files instead). ``ECO_BASE`` names
 the flow build folder of the release (``build/flow`` by default), whose ``eco/`` folder holds the
 routed database, netlist and DEF. The ECO writes into ``ECO_BUILD`` (``build/metal_eco`` by
 default), which holds a folder for each step.

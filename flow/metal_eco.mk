@@ -102,6 +102,36 @@ $(ECO_RECORD): $(ECO_GDS) $(FLOW_ROOT)/scripts/eco_record.py
 	python3 $(FLOW_ROOT)/scripts/eco_record.py --build $(ECO_BUILD) --top $(DESIGN_TOP) --out $@
 
 
+# A used spare flop's clock pin moved, in a copy of the edits and of the ECO layout alike, to a leaf
+# behind the MIRROR_ERRORS counter's clock gate, and to a leaf of reg_clk. The leaves are cells of the
+# Release 1.4 layout, which every ECO of it starts from.
+SPARE_CLOCK_FLOP ?= spare_mid_2_dff
+SPARE_GATED_LEAF ?= clkbuf_leaf_0__10054_
+SPARE_REG_LEAF ?= clkbuf_leaf_0_reg_clk
+spare_clock_edit = s/(\{\{$(SPARE_CLOCK_FLOP)\} [A-Za-z0-9_]+ \{CLK \{\{pin\} \{)[^}]*(\} \{Y\}\})/\1$(1)\2/
+
+define eco_spare_clock_copy
+	@mkdir -p $(ECO_SPARE_BAD)
+	@test -f $(ECO_SPARE_DEF) -a -f $(ECO_EDITS) || { echo "no ECO layout or edits in $(ECO_BUILD)"; exit 1; }
+	sed -E -e 's/\( $(SPARE_CLOCK_FLOP) CLK \) ?//' -e 's/\( $(1) Y \)/& ( $(SPARE_CLOCK_FLOP) CLK )/' \
+		$(ECO_SPARE_DEF) > $(ECO_SPARE_BAD)/$(2).def
+	sed -E '$(call spare_clock_edit,$(1))' $(ECO_EDITS) > $(ECO_SPARE_BAD)/$(2).tcl
+	@if [ $$(grep -c "( $(SPARE_CLOCK_FLOP) CLK )" $(ECO_SPARE_BAD)/$(2).def) != 1 ] || \
+	    ! grep -q "( $(1) Y ) ( $(SPARE_CLOCK_FLOP) CLK )" $(ECO_SPARE_BAD)/$(2).def || \
+	    ! grep -q "{{$(SPARE_CLOCK_FLOP)} [A-Za-z0-9_]* {CLK {{pin} {$(1)} {Y}}" $(ECO_SPARE_BAD)/$(2).tcl; then \
+	    echo "$(SPARE_CLOCK_FLOP)/CLK could not be moved to $(1)"; exit 1; fi
+endef
+
+.PHONY: check-spares-eco-gated-bad check-spares-eco-reg-clk-bad
+check-spares-eco-gated-bad:
+	$(call eco_spare_clock_copy,$(SPARE_GATED_LEAF),clock_gated)
+	$(call eco_spare_bad,$(ECO_SPARE_BAD)/clock_gated.def,$(ECO_SPARE_BAD)/clock_gated.tcl,$(SPARE_CLOCK_FLOP) on a gated leaf,a gated clock behind the clock gate)
+
+check-spares-eco-reg-clk-bad:
+	$(call eco_spare_clock_copy,$(SPARE_REG_LEAF),clock_reg_clk)
+	$(call eco_spare_bad,$(ECO_SPARE_BAD)/clock_reg_clk.def,$(ECO_SPARE_BAD)/clock_reg_clk.tcl,$(SPARE_CLOCK_FLOP) on a reg_clk leaf,a leaf of the reg_clk tree)
+
+
 # a copy of the ECO layout in which one held net's wire moved by a track must fail the record
 MOVED_BAD_NET ?= net1565
 metal-eco-moved-wire-bad: $(ECO_RECORD)

@@ -112,7 +112,11 @@ foreach spare $eco_spares {
 }
 
 # A spare flop keeps its clock pin on its tie unless the edits move it, and it would then hold a
-# constant that only the equivalence check could show, so each used one must be on a clock net.
+# constant that only the equivalence check could show, so each used one must be on a clock net. That
+# net must be a leaf of core_clk's own tree, reached from the port through buffers alone, as the patch
+# step's leaf search chooses it: behind a clock gate the flop would miss every edge at which the gate
+# is closed, and on reg_clk it would take its data in the other clock domain.
+set eco_clock_port core_clk
 foreach spare $eco_spares {
     set name [lindex $spare 0]
     foreach iterm [[instance_of $name] getITerms] {
@@ -121,7 +125,36 @@ foreach spare $eco_spares {
         if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
             error "metal ECO: spare $name has its clock pin on [expr {$net eq "NULL" ? "no net" : [$net getName]}], not on a clock net"
         }
-        puts "metal ECO: spare $name clocked from [$net getName]"
+        set leaf [string map {\\ {}} [$net getName]]
+        set buffers 0
+        while {1} {
+            set driver ""
+            foreach bterm [$net getBTerms] {
+                if {[$bterm getIoType] eq "INPUT"} { set driver [list port [$bterm getName]] }
+            }
+            foreach driving [$net getITerms] {
+                if {[$driving isOutputSignal]} { set driver [list cell [$driving getInst]] }
+            }
+            if {$driver eq ""} { error "metal ECO: spare $name has its clock pin on $leaf, which no cell or port drives" }
+            lassign $driver kind source
+            if {$kind eq "port"} {
+                if {$source ne $eco_clock_port} {
+                    error "metal ECO: spare $name has its clock pin on $leaf, a leaf of the $source tree, not of $eco_clock_port"
+                }
+                break
+            }
+            set source_name [string map {\\ {}} [$source getName]]
+            set master [[$source getMaster] getName]
+            if {[string match ICG* $master]} {
+                error "metal ECO: spare $name has its clock pin on $leaf, a gated clock behind the clock gate $source_name, not a leaf of $eco_clock_port"
+            }
+            if {![regexp {^(BUF|HB)} $master]} {
+                error "metal ECO: spare $name has its clock pin on $leaf, behind $source_name ($master), not a buffer of the $eco_clock_port tree"
+            }
+            if {[incr buffers] > 64} { error "metal ECO: spare $name has its clock pin on $leaf, with no port within 64 buffers above it" }
+            set net [[$source findITerm A] getNet]
+        }
+        puts "metal ECO: spare $name clocked from $leaf, $buffers buffers below $eco_clock_port"
     }
 }
 

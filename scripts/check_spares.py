@@ -153,9 +153,10 @@ def read_record(path):
 
 
 class Checker:
-    def __init__(self, design, settings, masters, record, used=None):
+    def __init__(self, design, settings, masters, record, used=None, clock="core_clk"):
         self.design, self.settings, self.masters, self.record = design, settings, masters, record
         self.used = used
+        self.clock = clock
         self.dbu = design["dbu"]
         self.faults = []
         self.pattern = re.compile(rf"^{re.escape(settings['prefix'])}_([a-z]+\d*)_(\d+)_([a-z0-9]+)$")
@@ -232,6 +233,27 @@ class Checker:
                 return False
         return False
 
+    def clock_faults(self, name):
+        """A used flop's clock pin on a leaf of the core clock's own tree, through buffers alone: not
+        behind a clock gate, and not on another clock port's tree."""
+        leaf = self.pins_of.get(name, {}).get("CLK")
+        net = leaf
+        for _ in range(64):
+            found = self.driver(net)
+            if found is None:
+                return [f"{name}/CLK is on {leaf or 'no net'}, which no cell or port drives"]
+            if found[0] == "PIN":
+                if found[1] != self.clock:
+                    return [f"{name}/CLK is on {leaf}, a leaf of the {found[1]} tree, not of {self.clock}"]
+                return []
+            master = self.design["components"][found[0]]["master"]
+            if master.startswith("ICG"):
+                return [f"{name}/CLK is on {leaf}, a gated clock behind the clock gate {found[0]}, not a leaf of {self.clock}"]
+            if not master.startswith(("BUF", "HB")):
+                return [f"{name}/CLK is on {leaf}, behind {found[0]} ({master}), not a buffer of the {self.clock} tree"]
+            net = self.pins_of[found[0]].get("A")
+        return [f"{name}/CLK is on {leaf}, with no port within 64 cells above it"]
+
     # A chain link is the scan input of a clocked scan flop or a scan output port; a tapped spare's
     # scan input is none.
     def links(self, net):
@@ -256,6 +278,8 @@ class Checker:
         if used:
             if not self.clocked(name):
                 faults.append(f"{name}/CLK is on {pins.get('CLK') or 'no net'}, which no clock port drives through buffers")
+            else:
+                faults += self.clock_faults(name)
             if not self.links(pins.get("QN")):
                 faults.append(f"{name}/QN leads to no chain link, so the chain does not pass through it")
         return faults
@@ -531,6 +555,7 @@ def main():
     parser.add_argument("--platform", required=True)
     parser.add_argument("--eco-edits", help="an ECO's edits.tcl, whose eco_spares lists the spares that it used")
     parser.add_argument("--eco-base", help="the DEF that the ECO started from, for the nets that its edits name")
+    parser.add_argument("--clock", default="core_clk", help="the clock port whose own tree a used spare flop must join")
     arguments = parser.parse_args()
     if bool(arguments.eco_edits) != bool(arguments.eco_base):
         print("spares: FAIL, --eco-edits and --eco-base go together")
@@ -541,7 +566,7 @@ def main():
         design = read_def(arguments.def_path)
         record = read_record(arguments.record)
         used = resolve_edits(read_edits(arguments.eco_edits), read_def(arguments.eco_base)) if arguments.eco_edits else None
-        checker = Checker(design, settings, masters, record, used)
+        checker = Checker(design, settings, masters, record, used, arguments.clock)
         counts, used_counts, worst, logic, clusters, reach_clusters = checker.run()
     except (Fault, OSError, KeyError, ValueError) as error:
         print(f"spares: FAIL, {error}")

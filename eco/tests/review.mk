@@ -161,8 +161,7 @@ status-multi:
 	  echo "four states failed (exit $$status), see $(MULTI_DIR)/four_state.log"; failed=1; fi; \
 	if [ $$failed = 0 ]; then echo "status-multi PASS on $(MULTI_NAME)"; else echo "status-multi FAIL on $(MULTI_NAME)"; exit 1; fi
 
-# The Release 1.4 block, and flags that are set only by a lone event (which the main testbench's
-# runs pass, as they never bring two events of a counter to one edge), must each fail.
+# The Release 1.4 block, and flags that are set only by a lone event, must each fail.
 MULTI_FAULTS ?= release_1_4 mirror_lone stream_lone
 flags_edit_mirror_lone := s%mirror_error <= (|mirror_error_event)%mirror_error <= ($$onehot(mirror_error_event))%
 flags_edit_stream_lone := s%stream_drop <= (|stream_drop_event)%stream_drop <= ($$onehot(stream_drop_event))%

@@ -232,3 +232,31 @@ metal-eco-held-violation-bad: metal-eco-trial
 	elif grep -q "the held routing left 1 violations" $(TRIAL_BUILD)/bad_held/log.txt; then \
 	    grep -m 1 "violation left" $(TRIAL_BUILD)/bad_held/log.txt; echo "the held routing stopped on its own report, as it must"; \
 	else tail -n 5 $(TRIAL_BUILD)/bad_held/log.txt; echo "the held routing stopped for another reason"; exit 1; fi
+
+# Copies of the ECO's edits in which a used spare flop's clock pin moves to a leaf behind a clock gate,
+# and to a leaf of reg_clk (the leaves of the spare check's bad cases), must each stop the layout step
+# at its clock guard, before any routing.
+CLOCK_GUARD_BAD ?= $(ECO_BUILD)/bad_clock
+CLOCK_GUARD_CASES := gated reg_clk
+CLOCK_GUARD_LEAF_gated = $(SPARE_GATED_LEAF)
+CLOCK_GUARD_LEAF_reg_clk = $(SPARE_REG_LEAF)
+CLOCK_GUARD_MESSAGE_gated := a gated clock behind the clock gate
+CLOCK_GUARD_MESSAGE_reg_clk := a leaf of the reg_clk tree, not of core_clk
+
+.PHONY: metal-eco-clock-guard-bad
+metal-eco-clock-guard-bad: $(addprefix metal-eco-clock-guard-bad-,$(CLOCK_GUARD_CASES))
+
+metal-eco-clock-guard-bad-%:
+	@test -f $(ECO_EDITS) -a -f $(ECO_BUILD)/base/$(DESIGN_TOP).odb || { echo "no ECO edits or base layout in $(ECO_BUILD)"; exit 1; }
+	@rm -rf $(CLOCK_GUARD_BAD)/$* && mkdir -p $(CLOCK_GUARD_BAD)/$*
+	@sed -E '$(call spare_clock_edit,$(CLOCK_GUARD_LEAF_$*))' $(ECO_EDITS) > $(CLOCK_GUARD_BAD)/$*/edits.tcl
+	@grep -q "{{$(SPARE_CLOCK_FLOP)} [A-Za-z0-9_]* {CLK {{pin} {$(CLOCK_GUARD_LEAF_$*)} {Y}}" $(CLOCK_GUARD_BAD)/$*/edits.tcl || \
+	    { echo "$(SPARE_CLOCK_FLOP)/CLK could not be moved to $(CLOCK_GUARD_LEAF_$*)"; exit 1; }
+	@if cd $(FLOW_ROOT) && BASE_DIR=$(ECO_BUILD)/base EDITS_FILE=$(CLOCK_GUARD_BAD)/$*/edits.tcl ECO_LAYERS=$(ECO_LAYERS) \
+	    SDC_FILE=$(SDC_FUNC) SHIFT_SDC_FILE=$(SDC_SHIFT) STAGE_DIR=$(CLOCK_GUARD_BAD)/$* \
+	    $(PNR_RUN) $(FLOW_DIR)/metal_eco.tcl > $(CLOCK_GUARD_BAD)/$*/log.txt 2>&1; then \
+	    echo "the layout step passed $(SPARE_CLOCK_FLOP) on $(CLOCK_GUARD_LEAF_$*)"; exit 1; \
+	elif grep -q "$(CLOCK_GUARD_MESSAGE_$*)" $(CLOCK_GUARD_BAD)/$*/log.txt; then \
+	    grep -m 1 "$(CLOCK_GUARD_MESSAGE_$*)" $(CLOCK_GUARD_BAD)/$*/log.txt; \
+	    echo "the layout step stopped on $(SPARE_CLOCK_FLOP) on $(CLOCK_GUARD_LEAF_$*), as it must"; \
+	else tail -n 5 $(CLOCK_GUARD_BAD)/$*/log.txt; echo "the layout step stopped for another reason"; exit 1; fi
