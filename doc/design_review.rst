@@ -711,12 +711,13 @@ run yet.
        event alone sets.
      - ``status-multi`` (passes in two and four states; fails on the Release 1.4 RTL and on the
        lone-event copies of each flag), ``status-multi-netlist`` (passes on an ECO trial's netlist,
-       fails on the base's), in ``tests/review/review.mk``. ``make -C tb runs`` (12 of 12 pass;
+       fails on the base's), in ``eco/tests/review.mk``. ``make eco-bench`` (12 of 12 pass;
        ``registers`` prints ``mirror_error_multi_edges`` 5 and ``stream_drop_multi_edges`` 5 at
        seed 1, and ``status-monitor`` counts the same 5 and 5 edges inside the block);
        ``multi-edges-bad`` (``bad_words`` with the bound fails, 0 and 0 edges);
-       ``status-mutants`` (57 of 57 caught, both lone-event mutants by ``registers``, which all
-       12 runs passed before); the Release 1.4 RTL fails the new cases of ``registers``.
+       ``make status-mutants`` (57 of 57 caught, both lone-event mutants by ``registers``, which all
+       12 runs passed before); the Release 1.4 RTL fails the new cases of ``registers``. All on
+       the ECO's patched copy.
    * - R57
      - Does a count at the edge at which a clear is performed leave the flag set, a count one edge
        earlier get cleared, and a clear of one flag leave the other flag's count alone?
