@@ -39,3 +39,4 @@ include flow/flow.mk
 -include eco/tests/review.mk
 -include flow/views.mk
 -include tests/port_trace/port_trace.mk
+-include scripts/correlation.mk
