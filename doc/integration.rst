@@ -459,18 +459,21 @@ Hand-off views
    * - Liberty, functional
      - ``arles_l2t_slow.lib``, ``arles_l2t_typical.lib``, ``arles_l2t_fast.lib``
      - a timing model for each corner, in ps and fF; every port timed from its own clock, each
-       faster corner faster than the slower, and ``core_rst_n`` with a recovery and a removal arc
-       from ``core_clk``
+       faster corner faster than the slower, ``core_rst_n`` with a recovery and a removal arc
+       from ``core_clk``, and the slow model's ``core_clk`` minimum period within the grade's
+       period less 10 ps
    * - Liberty, scan shift
      - ``arles_l2t_shift_slow.lib``
-     - the scan ports at SS, each timed from its chain's clock, and ``core_rst_n`` as in the
-       functional models
+     - the scan ports at SS, each timed from its chain's clock, ``core_rst_n`` as in the
+       functional models, and the ``core_clk`` minimum period, where the model gives one, as in
+       the slow model
    * - netlist
      - ``arles_l2t.v``
      - the final gate-level netlist with the scan chains; ports against the final layout
    * - SPEF
      - ``arles_l2t.spef``
-     - the extracted parasitics, which serve every corner; every net present
+     - the extracted parasitics, which serve every corner; every net present, and with the
+       netlist and each SDC no path inside the block under 0 ps of setup or hold (below)
    * - SDC
      - ``arles_l2t_func_slow.sdc``, ``arles_l2t_func_fast.sdc``, ``arles_l2t_shift_slow.sdc``,
        ``arles_l2t_shift_fast.sdc``
@@ -482,8 +485,33 @@ Hand-off views
      - name, direction, edge, order along the edge, layer and centre of each pin, written from the
        abstract by ``scripts/pin_table.py``; against the ports and the planned north order
 
+The models and the parasitics are held to the speed grade's core period, ``HANDOFF_PERIOD`` (the
+flow's ``CORE_PERIOD``, 800 ps at 1.25 GHz). Sign-off keeps 10 ps of the period as margin, so the
+``core_clk`` minimum period of the slow model must be at most 790 ps at 1.25 GHz. The paths inside
+the block are timed in a layout-tool session for each standalone SDC (func and shift, SS and FF),
+which reads the shipped netlist, SPEF and SDC alone, with ``CORE_PERIOD`` set to the grade's period
+(``scripts/internal_slack.tcl``). A path is inside the block when neither its startpoint nor its
+endpoint is a port: register to register, register to macro, macro to register and macro to macro,
+on either clock, with the clock crossings' bounds and the recovery and removal checks of the
+internal resets. The worst such path of each endpoint is taken, also where a port path to the same
+endpoint is worse. A loaded net without parasitics, a constraint that matches nothing, a session
+that stops, or a line of its summary that the check cannot read fails the item.
+
 ``make handoff-check-bad`` applies a bad copy of each view, and the check must fail on each with
-its own message.
+its own message. It also runs the period and internal-path items on Release 1.5's views
+(``RELEASE_1_5_HANDOFF``, its hand-off folder), which must fail at 1.25 GHz: the slow model gives
+802.9 ps against 790 ps, and the shipped parasitics time ``u_registers.mirror_error_event[3]`` to
+``u_registers.gen_counter[6].count[23]`` at -2.9 ps.
+
+``make handoff-compare-models`` compares the hand-off models with Release 1.4's, which are those of
+the base layout written again by the same rules, and with Release 1.5's, which are kept as a table
+of their arcs in ``flow/release_1_5_models.tsv`` (written by ``make release-1-5-models-table`` from
+Release 1.5's hand-off folder). Each clock's minimum period and the first table value of each port
+group's arcs are compared corner by corner, and every arc that moved by more than 2 ps against
+either release is listed, so that each move can be explained. The compare fails when the slow
+model's ``core_clk`` minimum period is over the grade's period less 10 ps, or when the typical or
+fast one is more than 1 ps over Release 1.4's. ``make handoff-compare-models-bad`` must fail on
+Release 1.5's models and on the hand-off's with the slow model delivered as the typical one.
 
 The block's constraints count each port delay from the clock's mean arrival at the block's
 registers, through a reference register whose arrival the sign-off command's SDC procedures find
@@ -739,7 +767,9 @@ its own extraction of the same layout, gives that path +14.2 ps and the block +9
 timing with the Release 1.5 models or parasitics at 1.25 GHz therefore reports this internal path
 2.9 ps short; at 1.19 GHz (840 ps) it has about 37 ps. The path runs from register to register
 inside the block, on the block's own clock tree; the block's sign-off at 800 ps, with its own
-extraction, is the reference for it (Arles-L2T README, Release 1.5, and design review R62).
+extraction, is the reference for it (Arles-L2T README, Release 1.5, and design review R62). The
+hand-off check's period and internal-path items (Hand-off views) fail on Release 1.5's views for
+this path.
 
 Estimates
 ---------

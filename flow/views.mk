@@ -234,6 +234,32 @@ HANDOFF_CHECK_DIR ?= $(HANDOFF_BUILD)
 HANDOFF_CHECK_OUT ?= $(HANDOFF_BUILD)/check
 HANDOFF_CHECKER = python3 $(VIEWS_ROOT)/scripts/check_handoff.py
 
+# The slow models' core_clk minimum period must leave the 10 ps of the period that sign-off holds as
+# margin, and no path inside the block may fail on the shipped netlist and parasitics, both at the
+# speed grade's core period.
+HANDOFF_PERIOD ?= $(or $(CORE_PERIOD),800)
+HANDOFF_PERIOD_MARGIN ?= 10
+
+# $(1) the folder of the views, $(2) the grade's core period
+handoff_period_item = $(HANDOFF_CHECKER) period --grade $(2) --margin $(HANDOFF_PERIOD_MARGIN) \
+	--libs $(1)/$(VIEWS_TOP)_slow.lib --optional-libs $(1)/$(VIEWS_TOP)_shift_slow.lib
+
+# $(1) the folder of the views, $(2) the grade's core period, $(3) the output folder. One session for
+# each standalone SDC; the shell variable failed collects the sets that fail.
+define handoff_internal_item
+for name in $(basename $(HANDOFF_SDCS)); do \
+	    set=$${name#$(VIEWS_TOP)_}; mode=$${set%_*}; corner=$${set#*_}; \
+	    rm -f $(3)/internal_$$set.txt; \
+	    if $(VIEWS_ENV) CORE_PERIOD=$(2) VIEWS_CORNER=$$corner SDC_FILE=$(1)/$$name.sdc HANDOFF_NETLIST=$(1)/$(VIEWS_TOP).v \
+	        HANDOFF_SPEF=$(1)/$(VIEWS_TOP).spef SUMMARY_OUT=$(3)/internal_$$set.txt \
+	        $(PNR_RUN) scripts/internal_slack.tcl > $(3)/internal_$$set.log 2>&1; then \
+	        $(HANDOFF_CHECKER) internal --label "$$mode $$corner" --mode $$mode --grade $(2) \
+	            --summary $(3)/internal_$$set.txt || failed="$$failed $$set.internal"; \
+	    else tail -n 5 $(3)/internal_$$set.log; echo "FAIL internal $$mode $$corner: the shipped netlist and parasitics cannot be timed"; \
+	        failed="$$failed $$set.internal"; fi; \
+	done
+endef
+
 define handoff_check
 	@mkdir -p $(HANDOFF_CHECK_OUT)
 	@echo "hand-off check: $(HANDOFF_CHECK_DIR)"
@@ -264,6 +290,8 @@ define handoff_check
 	    else tail -n 5 $(HANDOFF_CHECK_OUT)/timing_$$set.log; echo "FAIL $$mode $$corner: the standalone constraints cannot be timed"; \
 	        failed="$$failed $$set.sdc"; fi; \
 	done; \
+	$(call handoff_period_item,$(HANDOFF_CHECK_DIR),$(HANDOFF_PERIOD)) || failed="$$failed model-period"; \
+	$(call handoff_internal_item,$(HANDOFF_CHECK_DIR),$(HANDOFF_PERIOD),$(HANDOFF_CHECK_OUT)); \
 	if [ -n "$$failed" ]; then echo "hand-off check: failed in$$failed"; exit 1; fi; \
 	echo "hand-off check: pass"
 endef
@@ -280,7 +308,7 @@ handoff-check-only: $(VIEWS_NETLIST) $(HANDOFF_SIGNED)
 HANDOFF_BAD := $(HANDOFF_BUILD)/bad
 HANDOFF_BAD_CASES := gds_truncated gds_renamed netlist_port spef_net spef_header sdc_func_slow_delay \
 	sdc_func_fast_source sdc_shift_slow_source sdc_shift_fast_delay shift_clock pin_swap reset_arcs reset_arc_names \
-	sdc_reset_delay
+	sdc_reset_delay period_arc
 
 # the GDS cut off halfway
 HANDOFF_BAD_FILE_gds_truncated := $(VIEWS_TOP).gds
@@ -342,6 +370,10 @@ HANDOFF_BAD_MESSAGE_sdc_reset_delay := arles_l2t_func_slow.sdc: core_rst_n has n
 HANDOFF_BAD_FILE_pin_swap := $(VIEWS_TOP)_pins.txt
 HANDOFF_BAD_EDIT_pin_swap = sed -i '/^stream_in1_data\[5\]\t/{h;d};/^stream_in1_data\[6\]\t/G' $(VIEWS_TOP)_pins.txt
 HANDOFF_BAD_MESSAGE_pin_swap := pin stream_in1_data[6] is number 97 on the north edge where row order gives 96
+# the slow model without the minimum period of core_clk
+HANDOFF_BAD_FILE_period_arc := $(VIEWS_TOP)_slow.lib
+HANDOFF_BAD_EDIT_period_arc = sed -i '/^\s*pin("core_clk")/,/^    }$$/{/timing_type : minimum_period;/d}' $(VIEWS_TOP)_slow.lib
+HANDOFF_BAD_MESSAGE_period_arc := period: arles_l2t_slow.lib has no minimum_period arc on core_clk
 
 handoff-check-bad: $(addprefix handoff-bad-,$(HANDOFF_BAD_CASES))
 	@$(MAKE) --no-print-directory -f $(VIEWS_ROOT)/flow/views.mk views-check-bad VIEWS_BUILD=$(HANDOFF_WORK) \
@@ -363,6 +395,38 @@ handoff-bad-%: handoff $(VIEWS_NETLIST) $(HANDOFF_SIGNED)
 	else \
 	    echo "bad copy $*: failed for another reason"; grep FAIL $(HANDOFF_BAD)/$*/check.log | head -n 5; exit 1; \
 	fi
+
+# Release 1.5's views fail the period and internal-path items at the 1.25 GHz grade: its slow model
+# gives core_clk 802.9 ps, and its shipped parasitics time one register-to-register path at -2.9 ps.
+# Its hand-off folder is read in place; RELEASE_1_5_HANDOFF names it where it was built elsewhere.
+RELEASE_1_5_HANDOFF ?= $(VIEWS_ROOT)/build/release_1_5/handoff
+RELEASE_1_5_PERIOD := 800
+HANDOFF_RELEASE_BAD := handoff-bad-model-period handoff-bad-internal-path
+HANDOFF_BAD_MESSAGE_model_period := FAIL period: arles_l2t_slow.lib core_clk minimum period 802.9 ps > 790.0 ps
+HANDOFF_BAD_MESSAGE_internal_path := FAIL internal func slow: setup -2.9 ps from u_registers.mirror_error_event[3]
+
+# $(1) the case, $(2) the commands that must fail with the case's message
+define handoff_release_bad
+	@rm -rf $(HANDOFF_BAD)/$(1) && mkdir -p $(HANDOFF_BAD)/$(1)
+	@test -f $(RELEASE_1_5_HANDOFF)/$(VIEWS_TOP).spef || { echo "bad case $(1): no Release 1.5 hand-off in $(RELEASE_1_5_HANDOFF)"; exit 1; }
+	@cd $(VIEWS_ROOT) && if ( $(2) ) > $(HANDOFF_BAD)/$(1)/check.log 2>&1; then \
+	    echo "bad case $(1): the check passed"; exit 1; \
+	elif grep -qF '$(HANDOFF_BAD_MESSAGE_$(1))' $(HANDOFF_BAD)/$(1)/check.log; then \
+	    echo "bad case $(1): failed, $$(grep -F '$(HANDOFF_BAD_MESSAGE_$(1))' $(HANDOFF_BAD)/$(1)/check.log | head -n 1)"; \
+	else \
+	    echo "bad case $(1): failed for another reason"; grep FAIL $(HANDOFF_BAD)/$(1)/check.log | head -n 5; exit 1; \
+	fi
+endef
+
+.PHONY: $(HANDOFF_RELEASE_BAD)
+handoff-check-bad: $(HANDOFF_RELEASE_BAD)
+$(HANDOFF_RELEASE_BAD): override private THREADS = $(VIEWS_THREADS)
+
+handoff-bad-model-period:
+	$(call handoff_release_bad,model_period,$(call handoff_period_item,$(RELEASE_1_5_HANDOFF),$(RELEASE_1_5_PERIOD)))
+
+handoff-bad-internal-path:
+	$(call handoff_release_bad,internal_path,failed=""; $(call handoff_internal_item,$(RELEASE_1_5_HANDOFF),$(RELEASE_1_5_PERIOD),$(HANDOFF_BAD)/internal_path); [ -z "$$failed" ])
 
 # The hand-off abstract's outline and pins and the pin table against Release 1.2's, which the chip
 # keeps. The obstructions are drawn from the layout's own shapes and are listed, not compared.
@@ -386,15 +450,58 @@ handoff-compare-bad: $(HANDOFF_BUILD)/$(VIEWS_TOP).lef
 	else grep "^abstract compare:" $(HANDOFF_BUILD)/bad_abstract/log.txt; \
 	    echo "the abstract compare failed on $(ABSTRACT_BAD_PIN) moved by a track, as it must"; fi
 
-# The hand-off timing models against those of the base layout, Release 1.4's, written anew by the same
-# rules: each clock's minimum period and each port group's arcs, corner by corner. A report.
+# The hand-off timing models against Release 1.4's, those of the base layout written anew by the same
+# rules, and against Release 1.5's, which are kept as a table of their arcs. Every arc that moved by
+# more than 2 ps is listed. The compare fails on the core clock's minimum period: the slow model's
+# over the grade's period less the sign-off margin, or a typical or fast one more than 1 ps over
+# Release 1.4's.
 BASE_VIEWS_STAGE ?= $(or $(FLOW_BUILD),$(VIEWS_ROOT)/build/flow)/eco
 BASE_VIEWS_BUILD ?= $(VIEWS_ROOT)/build/views_base
+RELEASE_1_5_MODELS := $(VIEWS_ROOT)/flow/release_1_5_models.tsv
+MODELS_MOVED ?= 2
+MODELS_PERIOD_TOLERANCE ?= 1
+MODELS_CORNERS := $(VIEWS_CORNERS) shift_slow
 
-.PHONY: handoff-compare-models
-handoff-compare-models: $(addprefix $(HANDOFF_BUILD)/,$(foreach corner,$(VIEWS_CORNERS),$(VIEWS_TOP)_$(corner).lib))
+# $(1) the folder of the models, $(2) the grade's core period
+compare_models = python3 $(VIEWS_ROOT)/scripts/compare_views.py \
+	--after $(foreach corner,$(MODELS_CORNERS),$(corner)=$(1)/$(VIEWS_TOP)_$(corner).lib) \
+	--release "Release 1.4" $(foreach corner,$(VIEWS_CORNERS),$(corner)=$(BASE_VIEWS_BUILD)/$(VIEWS_TOP)_$(corner).lib) \
+	--release "Release 1.5" $(RELEASE_1_5_MODELS) --period-release "Release 1.4" --grade $(2) \
+	--margin $(HANDOFF_PERIOD_MARGIN) --moved $(MODELS_MOVED) --period-tolerance $(MODELS_PERIOD_TOLERANCE)
+
+.PHONY: handoff-compare-models handoff-compare-models-bad base-views release-1-5-models-table
+base-views:
 	@$(MAKE) --no-print-directory -f $(VIEWS_ROOT)/flow/views.mk views VIEWS_STAGE=$(BASE_VIEWS_STAGE) VIEWS_BUILD=$(BASE_VIEWS_BUILD) \
 		VIEWS_CORNERS="$(VIEWS_CORNERS)"
-	python3 $(VIEWS_ROOT)/scripts/compare_views.py \
-		--before $(foreach corner,$(VIEWS_CORNERS),$(corner)=$(BASE_VIEWS_BUILD)/$(VIEWS_TOP)_$(corner).lib) \
-		--after $(foreach corner,$(VIEWS_CORNERS),$(corner)=$(HANDOFF_BUILD)/$(VIEWS_TOP)_$(corner).lib)
+
+handoff-compare-models: $(foreach corner,$(MODELS_CORNERS),$(HANDOFF_BUILD)/$(VIEWS_TOP)_$(corner).lib) base-views
+	$(call compare_models,$(HANDOFF_BUILD),$(HANDOFF_PERIOD))
+
+# the table of Release 1.5's models, from its hand-off folder
+release-1-5-models-table:
+	python3 $(VIEWS_ROOT)/scripts/compare_views.py --table-out $(RELEASE_1_5_MODELS) --label "Release 1.5" \
+		--models $(foreach corner,$(MODELS_CORNERS),$(corner)=$(RELEASE_1_5_HANDOFF)/$(VIEWS_TOP)_$(corner).lib)
+
+# Each bad set of models must fail the compare with its own message: Release 1.5's own at the 1.25 GHz
+# grade, and the hand-off's with the slow model delivered as the typical one.
+MODELS_BAD := $(HANDOFF_BUILD)/bad_models
+MODELS_BAD_CASES := release_1_5 typical_slow
+MODELS_BAD_DIR_release_1_5 = $(RELEASE_1_5_HANDOFF)
+MODELS_BAD_PERIOD_release_1_5 = $(RELEASE_1_5_PERIOD)
+MODELS_BAD_MESSAGE_release_1_5 := FAIL slow: core_clk minimum period 802.9 ps > 790.0 ps
+MODELS_BAD_DIR_typical_slow = $(MODELS_BAD)/typical_slow
+MODELS_BAD_PERIOD_typical_slow = $(HANDOFF_PERIOD)
+MODELS_BAD_MESSAGE_typical_slow := FAIL typical: core_clk minimum period
+
+handoff-compare-models-bad: $(addprefix models-bad-,$(MODELS_BAD_CASES))
+models-bad-%: $(foreach corner,$(MODELS_CORNERS),$(HANDOFF_BUILD)/$(VIEWS_TOP)_$(corner).lib) base-views
+	@rm -rf $(MODELS_BAD)/$* && mkdir -p $(MODELS_BAD)/$*
+	@if [ $* = typical_slow ]; then cp $(foreach corner,$(MODELS_CORNERS),$(HANDOFF_BUILD)/$(VIEWS_TOP)_$(corner).lib) $(MODELS_BAD)/$*/ \
+	    && cp $(HANDOFF_BUILD)/$(VIEWS_TOP)_slow.lib $(MODELS_BAD)/$*/$(VIEWS_TOP)_typical.lib; fi
+	@if $(call compare_models,$(MODELS_BAD_DIR_$*),$(MODELS_BAD_PERIOD_$*)) > $(MODELS_BAD)/$*/compare.log 2>&1; then \
+	    echo "bad models $*: the compare passed"; exit 1; \
+	elif grep -qF '$(MODELS_BAD_MESSAGE_$*)' $(MODELS_BAD)/$*/compare.log; then \
+	    echo "bad models $*: failed, $$(grep -F '$(MODELS_BAD_MESSAGE_$*)' $(MODELS_BAD)/$*/compare.log | head -n 1)"; \
+	else \
+	    echo "bad models $*: failed for another reason"; tail -n 5 $(MODELS_BAD)/$*/compare.log; exit 1; \
+	fi

@@ -91,6 +91,59 @@ changes on that path is that of the input buffer's net ``net188``, 18.1 to 19.7 
 extraction, a net that the ECO does not reroute; coupling to a new patch wire beside it is the
 likely cause, not traced further.
 
+Hand-off check of the models' period and the internal paths
+-----------------------------------------------------------
+
+The release's hand-off check read every view back, but it held neither the slow model's
+``core_clk`` minimum period nor the shipped parasitics' own timing to the grade, so it passed views
+that miss the 1.25 GHz grade. Two items were added to it (Arles-L2T integration notes, Hand-off
+views): the slow models' ``core_clk`` minimum period at most the grade's period less the 10 ps of
+sign-off margin, and no path inside the block under 0 ps of setup or hold with the shipped netlist,
+SPEF and SDCs, at SS and FF in both modes. On Release 1.5's hand-off folder
+(``make handoff-bad-model-period handoff-bad-internal-path``) both fail::
+
+    FAIL period: arles_l2t_slow.lib core_clk minimum period 802.9 ps > 790.0 ps (800 ps less 10 ps of margin)
+    FAIL period: arles_l2t_shift_slow.lib core_clk minimum period 802.3 ps > 790.0 ps (800 ps less 10 ps of margin)
+    FAIL internal func slow: setup -2.9 ps from u_registers.mirror_error_event[3]$_DFF_P_/QN to
+        u_registers.gen_counter[6].count[23]$_DFF_P_/D, 1 of 17080 endpoints under 0 ps
+
+The hand-off views of the rebuilt Release 1.4 layout, written by the same rules, pass the whole
+hand-off check with the two items (``hand-off check: pass``). The figures of the two items (ps;
+for each set, the worst setup and hold of the paths inside the block):
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - Release 1.4 layout
+     - Release 1.5
+   * - ``core_clk`` minimum period, slow model and shift model
+     - 769.5, 769.5
+     - 802.9, 802.3
+   * - func, SS
+     - 28.1, 11.2
+     - -2.9, 11.1
+   * - func, FF
+     - 230.3, 11.1
+     - 230.3, 9.9
+   * - shift, SS
+     - 77.5, 11.2
+     - 18.1, 11.1
+   * - shift, FF
+     - 432.9, 11.1
+     - 376.1, 9.9
+
+Release 1.5's worst setup in shift at SS is the crossing from ``u_reg_bridge.bridge_addr[15]`` to
+``u_registers.core_rdata[3]``, one of the two registers whose next state the ECO changes, within
+its bound of one core period;
+its hold at FF ends at the scan input of ``spare_mid_2_dff``. ``make handoff-compare-models`` now
+also compares with Release 1.5's models (``flow/release_1_5_models.tsv``) and fails on the slow
+model's period. Release 1.5's own models fail it
+(``FAIL slow: core_clk minimum period 802.9 ps > 790.0 ps``), and against Release 1.4's only the
+slow ``core_clk`` period and the six ``scan_in`` arcs of the table above move by more than 2 ps. The
+Release 1.4 layout's models pass it, and against Release 1.5's they move by more than 2 ps in the
+same seven arcs and in the shift model's ``core_clk`` period and ``scan_in`` arcs.
+
 The function change
 -------------------
 

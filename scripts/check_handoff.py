@@ -289,9 +289,144 @@ def check_reset(args, fail):
             print(f"{label}: {args.port} input delay from {args.clock} falling, max {delays['-max']:.3f}, min {delays['-min']:.3f} ps")
 
 
+def minimum_period(path, clock):
+    """The values of a clock pin's minimum_period arcs, None without such an arc."""
+    body = liberty_pin(path, clock)
+    if body is None:
+        return None
+    values = None
+    for group in re.split(r"\btiming\s*\(\s*\)\s*\{", body)[1:]:
+        if not re.search(r"timing_type\s*:\s*minimum_period\s*;", group):
+            continue
+        values = values or []
+        for table in re.findall(r'(?:rise|fall)_constraint\s*\([^)]*\)\s*\{[^}]*?values\s*\(([^)]*)\)', group):
+            values += [float(value) for value in re.findall(r"-?\d+(?:\.\d*)?(?:[eE][-+]?\d+)?", table)]
+    return values
+
+
+def check_period(args, fail):
+    limit = args.grade - args.margin
+    bound = f"{limit:.1f} ps ({args.grade:g} ps less {args.margin:g} ps of margin)"
+    if not args.libs:
+        fail("period: no slow timing model named (--libs)")
+    for path, required in [(path, True) for path in args.libs] + [(path, False) for path in args.optional_libs]:
+        label = path.rsplit("/", 1)[-1]
+        try:
+            values = minimum_period(path, args.clock)
+        except OSError as error:
+            fail(f"period: {label} cannot be read ({error.strerror})")
+            continue
+        if values is None:
+            if required:
+                fail(f"period: {label} has no minimum_period arc on {args.clock}")
+            else:
+                print(f"period: {label} has no minimum_period arc on {args.clock}, not checked")
+        elif not values:
+            fail(f"period: {label} has a minimum_period arc on {args.clock} without a value that can be read")
+        elif max(values) > limit:
+            fail(f"period: {label} {args.clock} minimum period {max(values):.1f} ps > {bound}")
+        else:
+            print(f"period: {label} {args.clock} minimum period {max(values):.1f} ps <= {bound}")
+
+
+def read_internal(path, fail, label):
+    """The summary of scripts/internal_slack.tcl, or None when it cannot be read in full."""
+    summary = {"clocks": {}, "unmatched": [], "unannotated": [], "paths": [], "checks": {}}
+    try:
+        lines = open(path).read().splitlines()
+    except OSError as error:
+        fail(f"{label}: no timing summary of the shipped netlist and parasitics ({error.strerror})")
+        return None
+    number = r"-?\d+(?:\.\d+)?"
+    patterns = [
+        ("grade", rf"grade ({number})"),
+        ("clock", rf"clock (\S+) ({number})"),
+        ("unmatched", r"unmatched (.+)"),
+        ("unannotated", r"unannotated (\S+) (\S+)"),
+        ("sequentials", r"sequentials registers (\d+) macros (\d+)"),
+        ("path", rf"path (setup|hold) ({number}) (\S+) (\S+)"),
+        ("check", rf"check (setup|hold) endpoints (\d+) negative (\d+) worst ({number}) (\S+) (\S+)"),
+        ("empty", r"check (setup|hold) endpoints 0"),
+        ("end", r"end"),
+    ]
+    for index, line in enumerate(lines, 1):
+        for kind, pattern in patterns:
+            match = re.fullmatch(pattern, line)
+            if match:
+                break
+        else:
+            fail(f"{label}: line {index} of {path} is not understood: {line!r}")
+            return None
+        words = match.groups()
+        if kind == "grade":
+            summary["grade"] = float(words[0])
+        elif kind == "clock":
+            summary["clocks"][words[0]] = float(words[1])
+        elif kind in ("unmatched", "unannotated"):
+            summary[kind].append(words)
+        elif kind == "sequentials":
+            summary["registers"], summary["macros"] = int(words[0]), int(words[1])
+        elif kind == "path":
+            summary["paths"].append((words[0], float(words[1]), words[2], words[3]))
+        elif kind == "check":
+            summary["checks"][words[0]] = (int(words[1]), int(words[2]), float(words[3]), words[4], words[5])
+        elif kind == "empty":
+            summary["checks"][words[0]] = (0, 0, None, "", "")
+        elif index != len(lines):
+            fail(f"{label}: {path} goes on after its end line")
+            return None
+    if not lines or lines[-1] != "end":
+        fail(f"{label}: {path} stops before its end line")
+        return None
+    return summary
+
+
+def check_internal(args, fail):
+    label = f"internal {args.label}"
+    summary = read_internal(args.summary, fail, label)
+    if summary is None:
+        return
+    if summary.get("grade") != args.grade:
+        fail(f"{label}: timed with a core period of {summary.get('grade', 'no')} ps, the grade's is {args.grade:g} ps")
+    period = summary["clocks"].get(args.clock)
+    if period is None:
+        fail(f"{label}: the constraints have no clock {args.clock}")
+    elif args.mode == "func" and abs(period - args.grade) > 1e-3:
+        fail(f"{label}: {args.clock} has a period of {period:g} ps, the grade's is {args.grade:g} ps")
+    for query in summary["unmatched"]:
+        fail(f"{label}: constraint query {query[0]} matches nothing")
+    for pin, net in summary["unannotated"][:10]:
+        fail(f"{label}: net {net} (driver {pin}) has loads and no parasitics in the SPEF")
+    if len(summary["unannotated"]) > 10:
+        fail(f"{label}: {len(summary['unannotated'])} nets with loads have no parasitics in the SPEF")
+    if not summary.get("registers") or not summary.get("macros"):
+        fail(f"{label}: {summary.get('registers', 0)} registers and {summary.get('macros', 0)} macros found in the netlist")
+    figures = []
+    for check in ("setup", "hold"):
+        if check not in summary["checks"]:
+            fail(f"{label}: no {check} figure in {args.summary}")
+            continue
+        endpoints, negative, worst, start, end = summary["checks"][check]
+        if not endpoints:
+            fail(f"{label}: no {check} path inside the block is timed")
+            continue
+        listed = [path for path in summary["paths"] if path[0] == check]
+        if len(listed) != negative or (worst < 0) != bool(negative):
+            fail(f"{label}: {check} counts {negative} endpoints under 0 ps and lists {len(listed)}")
+        if worst < 0:
+            fail(f"{label}: {check} {worst:.1f} ps from {start} to {end}, {negative} of {endpoints} endpoints under 0 ps")
+            for _, slack, other_start, other_end in sorted(listed, key=lambda path: path[1])[1:5]:
+                print(f"{label}: also {check} {slack:.1f} ps from {other_start} to {other_end}")
+        else:
+            figures.append(f"{check} {worst:.1f} ps ({start} to {end})")
+    if figures:
+        print(f"{label}: worst {', '.join(figures)}; {summary['checks'].get('setup', (0,))[0]} setup endpoints "
+              f"of {summary.get('registers', 0)} registers and {summary.get('macros', 0)} macros at {args.grade:g} ps")
+
+
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("view", choices=["gds", "netlist", "spef", "sdc", "reset"])
+    parser.add_argument("view", choices=["gds", "netlist", "spef", "sdc", "reset", "period", "internal"])
     parser.add_argument("--top", default="arles_l2t")
     parser.add_argument("--def", dest="def_file")
     parser.add_argument("--reference", help="the final stage's copy")
@@ -303,15 +438,23 @@ def main():
     parser.add_argument("--signed", help="timing summary with the signed-off constraints")
     parser.add_argument("--standalone", help="timing summary with the standalone constraints")
     parser.add_argument("--label", default="sdc")
-    parser.add_argument("--libs", nargs="*", default=[], help="timing models that must time the reset's release")
+    parser.add_argument("--libs", nargs="*", default=[], help="timing models: for reset, those that must time the release; for period, the slow ones")
     parser.add_argument("--sdcs", nargs="*", default=[], help="standalone SDCs that must delay the reset's release")
     parser.add_argument("--port", default="core_rst_n")
     parser.add_argument("--clock", default="core_clk")
     parser.add_argument("--edge", default="rising", help="the clock edge of the recovery and removal arcs")
+    parser.add_argument("--optional-libs", nargs="*", default=[], help="timing models checked where they carry the arc")
+    parser.add_argument("--grade", type=float, help="the speed grade's core period in ps")
+    parser.add_argument("--margin", type=float, default=10.0, help="the sign-off margin on the core period in ps")
+    parser.add_argument("--summary", help="timing of the paths inside the block, from scripts/internal_slack.tcl")
+    parser.add_argument("--mode", choices=["func", "shift"], default="func")
     args = parser.parse_args()
 
     failures = []
-    checks = {"gds": check_gds, "netlist": check_netlist, "spef": check_spef, "sdc": check_sdc, "reset": check_reset}
+    checks = {"gds": check_gds, "netlist": check_netlist, "spef": check_spef, "sdc": check_sdc, "reset": check_reset,
+              "period": check_period, "internal": check_internal}
+    if args.view in ("period", "internal") and args.grade is None:
+        parser.error("name the grade's core period with --grade")
     checks[args.view](args, failures.append)
     for message in failures:
         print(f"FAIL {message}")
