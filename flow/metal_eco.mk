@@ -97,8 +97,8 @@ $(ECO_GDS): $(ECO_BUILD)/final/inputs.sha
 		--tech $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(LAYOUT_LEFS) --cells $(CELL_GDS) \
 		--allow-empty 'fakeram*' --out $@)
 
-# spares by kind, nets rerouted, wires that differ from the release, and the run time
-$(ECO_RECORD): $(ECO_GDS) $(FLOW_ROOT)/scripts/eco_record.py
+# spares by kind, nets rerouted, wires that differ from the release, metal drawn twice, and the run time
+$(ECO_RECORD): $(ECO_GDS) $(addprefix $(FLOW_ROOT)/scripts/,eco_record.py doubled_wire.py)
 	python3 $(FLOW_ROOT)/scripts/eco_record.py --build $(ECO_BUILD) --top $(DESIGN_TOP) --out $@
 
 
@@ -133,7 +133,7 @@ check-spares-eco-reg-clk-bad:
 
 
 # a copy of the ECO layout in which one held net's wire moved by a track must fail the record
-MOVED_BAD_NET ?= net1565
+MOVED_BAD_NET ?= net15650
 metal-eco-moved-wire-bad: $(ECO_RECORD)
 	@rm -rf $(ECO_BUILD)/bad_wire && mkdir -p $(ECO_BUILD)/bad_wire/final
 	@for stage in base patch route; do ln -s ../$$stage $(ECO_BUILD)/bad_wire/$$stage; done
@@ -144,6 +144,27 @@ metal-eco-moved-wire-bad: $(ECO_RECORD)
 	    --out $(ECO_BUILD)/bad_wire/record.txt > $(ECO_BUILD)/bad_wire/log.txt 2>&1; then \
 	    echo "the ECO record passed a layout in which $(MOVED_BAD_NET) moved"; exit 1; \
 	else tail -n 1 $(ECO_BUILD)/bad_wire/log.txt; echo "the ECO record failed on the moved wire of $(MOVED_BAD_NET), as it must"; fi
+
+# The released layout that every ECO starts from has no metal drawn twice. A copy of the ECO layout
+# in which one segment of a net is drawn a second time must fail the record.
+DOUBLED_BAD_NET ?= net15650
+.PHONY: metal-eco-doubled-wire-base metal-eco-doubled-wire-bad
+metal-eco-doubled-wire-base:
+	python3 $(FLOW_ROOT)/scripts/doubled_wire.py --def $(ECO_BASE)/final/$(DESIGN_TOP).def
+
+metal-eco-doubled-wire-bad: $(ECO_RECORD)
+	@rm -rf $(ECO_BUILD)/bad_doubled && mkdir -p $(ECO_BUILD)/bad_doubled/final
+	@for stage in base patch route; do ln -s ../$$stage $(ECO_BUILD)/bad_doubled/$$stage; done
+	@awk -v net='$(DOUBLED_BAD_NET)' '$$1 == "-" { inside = ($$2 == net) } { print } \
+	    inside && !laid && /^ *NEW M[0-9]+ / && !/;$$/ && match($$0, /NEW M[0-9]+ \( [0-9]+ [0-9]+ \) \( [0-9*]+ [0-9*]+ \)/) { \
+	        print "      " substr($$0, RSTART, RLENGTH); laid = 1 } \
+	    END { if (!laid) exit 1 }' $(ECO_BUILD)/final/$(DESIGN_TOP).def > $(ECO_BUILD)/bad_doubled/final/$(DESIGN_TOP).def \
+	    || { echo "no segment of $(DOUBLED_BAD_NET) to draw twice in the ECO DEF"; exit 1; }
+	@if python3 $(FLOW_ROOT)/scripts/eco_record.py --build $(ECO_BUILD)/bad_doubled --top $(DESIGN_TOP) \
+	    --out $(ECO_BUILD)/bad_doubled/record.txt > $(ECO_BUILD)/bad_doubled/log.txt 2>&1; then \
+	    echo "the ECO record passed a layout in which $(DOUBLED_BAD_NET) has metal drawn twice"; exit 1; \
+	else grep "^  net $(DOUBLED_BAD_NET) " $(ECO_BUILD)/bad_doubled/record.txt; tail -n 1 $(ECO_BUILD)/bad_doubled/log.txt; \
+	    echo "the ECO record failed on the doubled metal of $(DOUBLED_BAD_NET), as it must"; fi
 
 # The release's sign-off: the Release 1.4 layout rebuilt and held to the SHA-256 of its rebuild, the
 # metal-only ECO of it with the design's RTL, the project's checks on the ECO layout, and the sign-off

@@ -311,15 +311,23 @@ foreach report {route_drc.rpt congestion.rpt} {
 
 # new wires spliced in, each read back to the same steps
 set spliced 0
+set trimmed_nets 0
+set trimmed_segments 0
 set file [open $held_dir/wiring.txt]
 while {[gets $file line] >= 0} {
     lassign $line name steps
     set net [$block findNet $name]
     incr spliced
     if {$steps eq ""} continue
-    # a branch joins the wire that the net kept
+    # a branch joins the wire that the net kept, without drawing the kept metal a second time
     if {[$net getWire] ne "NULL"} {
-        set steps [concat [wire_steps [$net getWire]] $steps]
+        set kept [wire_steps [$net getWire]]
+        lassign [branch_off_kept $net $kept $steps] steps trimmed
+        if {$trimmed} {
+            incr trimmed_nets
+            incr trimmed_segments $trimmed
+        }
+        set steps [concat $kept $steps]
         odb::dbWire_destroy [$net getWire]
     }
     encode_wire $net $steps
@@ -330,6 +338,7 @@ while {[gets $file line] >= 0} {
 close $file
 if {$spliced != [llength $routed_nets]} { error "metal ECO: $spliced of [llength $routed_nets] nets spliced" }
 puts "metal ECO: wiring of $spliced nets spliced, every other net as it was"
+puts "metal ECO: $trimmed_segments branch segments of $trimmed_nets nets trimmed off the kept wire that they lay on"
 run_hook metal_eco_detailed_route_end
 
 # a metal-only change: the same cells, masters and places

@@ -321,3 +321,104 @@ proc element_steps {elements} {
     foreach element $elements { lappend steps {*}[lindex $element 2] }
     return $steps
 }
+
+# a segment element as its track: layer, whether vertical, track, low and high end, width, box
+proc segment_track {element} {
+    lassign [lrange [lindex $element 2] end-1 end] from to
+    lassign [lrange $from 2 3] x0 y0
+    lassign [lrange $to 2 3] x1 y1
+    lassign [lindex $element 3 0] layer bx0 by0 bx1 by1
+    if {$x0 == $x1 && $y0 != $y1} {
+        return [list $layer 1 $x0 [expr {min($y0, $y1)}] [expr {max($y0, $y1)}] [expr {$bx1 - $bx0}] [lindex $element 3 0]]
+    }
+    return [list $layer 0 $y0 [expr {min($x0, $x1)}] [expr {max($x0, $x1)}] [expr {$by1 - $by0}] [lindex $element 3 0]]
+}
+
+# whether the boxes, each across the whole track, cover the box along it
+proc box_covered {box boxes vertical} {
+    lassign $box - x0 y0 x1 y1
+    set spans {}
+    foreach other $boxes {
+        lassign $other - ox0 oy0 ox1 oy1
+        if {$vertical && $ox0 <= $x0 && $ox1 >= $x1} { lappend spans [list $oy0 $oy1] }
+        if {!$vertical && $oy0 <= $y0 && $oy1 >= $y1} { lappend spans [list $ox0 $ox1] }
+    }
+    set reach [expr {$vertical ? $y0 : $x0}]
+    foreach span [lsort -integer -index 0 $spans] {
+        if {[lindex $span 0] > $reach} break
+        set reach [expr {max($reach, [lindex $span 1])}]
+    }
+    return [expr {$reach >= ($vertical ? $y1 : $x1)}]
+}
+
+# The steps of a branch, less the metal that the kept wire of its net draws already. The router
+# covers the pin that stands in for the kept segment with wire of its own, and a branch can also end
+# along the segment's track, so a branch segment on a kept segment of the same layer and track, at no
+# more than its width, keeps only its parts off that segment. A part whose removal would take metal
+# away from the net stays as routed. Returns the steps and the number of segments trimmed.
+proc branch_off_kept {net kept_steps branch_steps} {
+    set tech [[$net getBlock] getTech]
+    set tracks [dict create]
+    foreach element [wire_elements $net $kept_steps] {
+        if {[lindex $element 0] ne "segment"} continue
+        set line [segment_track $element]
+        dict lappend tracks [lrange $line 0 2] [lrange $line 3 end]
+    }
+    set elements {}
+    set trimmed 0
+    foreach element [wire_elements $net $branch_steps] {
+        if {[lindex $element 0] ne "segment"} { lappend elements $element; continue }
+        lassign [segment_track $element] layer vertical track low high width box
+        set key [list $layer $vertical $track]
+        set covers {}
+        if {[dict exists $tracks $key]} {
+            foreach kept [dict get $tracks $key] {
+                lassign $kept kept_low kept_high kept_width
+                if {$kept_width >= $width && $kept_low < $high && $kept_high > $low} { lappend covers $kept }
+            }
+        }
+        if {[llength $covers] == 0} { lappend elements $element; continue }
+
+        # the parts of the segment off every covering one
+        set pieces [list [list $low $high]]
+        foreach kept $covers {
+            lassign $kept kept_low kept_high
+            set pieces [concat {*}[lmap piece $pieces {
+                lassign $piece a b
+                set parts {}
+                if {$a < $kept_low} { lappend parts [list $a [expr {min($b, $kept_low)}]] }
+                if {$b > $kept_high} { lappend parts [list [expr {max($a, $kept_high)}] $b] }
+                set parts
+            }]]
+        }
+
+        # an end that stays keeps its own point, with any extension; a cut end is a plain point
+        set head [lrange [lindex $element 2] 0 end-2]
+        set rule [expr {[lindex $head 1 0] eq "RULE" ? [lindex $head 1] : {}}]
+        set ends [dict create]
+        foreach point [lrange [lindex $element 2] end-1 end] {
+            dict set ends [lindex $point [expr {$vertical ? 3 : 2}]] $point
+        }
+        set replacement {}
+        foreach piece $pieces {
+            set points {}
+            foreach at $piece side {0 1} {
+                if {[dict exists $ends $at]} {
+                    set point [lreplace [dict get $ends $at] 1 1 $side]
+                } else {
+                    set point [expr {$vertical ? [list POINT $side $track $at] : [list POINT $side $at $track]}]
+                }
+                lappend points $point
+            }
+            set from [lrange [lindex $points 0] 2 end]
+            set to [lrange [lindex $points 1] 2 end]
+            lappend replacement [list segment $layer [concat $head $points] [segment_box $tech $layer $rule $from $to]]
+        }
+        set boxes [concat {*}[lmap piece $replacement { lindex $piece 3 }] [lmap kept $covers { lindex $kept 3 }]]
+        if {![box_covered $box $boxes $vertical]} { lappend elements $element; continue }
+        lappend elements {*}$replacement
+        incr trimmed
+    }
+    if {$trimmed == 0} { return [list $branch_steps 0] }
+    return [list [element_steps $elements] $trimmed]
+}

@@ -5,6 +5,8 @@ import os
 import re
 import sys
 
+import doubled_wire
+
 
 def def_wiring(file_name):
     """Each net's routing text in a DEF's NETS section, with its connections apart."""
@@ -97,6 +99,12 @@ def main():
     for name in rewired:
         changed_layers |= changed_layers_of(before.get(name, ("", ""))[1], after.get(name, ("", ""))[1])
 
+    # metal drawn twice on one track, such as a branch laid over the kept segment that it joins
+    try:
+        doubled_lines, doubled_nets, _ = doubled_wire.check(os.path.join(args.build, "final", args.top + ".def"), limit=40)
+    except doubled_wire.DefError as error:
+        sys.exit("the doubled wire check could not read the ECO DEF: %s" % error)
+
     seconds = {}
     for stage in ("synth", "patch", "route", "final"):
         path = os.path.join(args.build, stage, "seconds")
@@ -119,6 +127,8 @@ def main():
     lines.append("nets whose DEF wiring differs from the release: %d, of them not rerouted by the ECO: %d  %s"
                  % (len(rewired), len(others), " ".join(others[:40])))
     lines.append("layers whose wiring changed: %s" % " ".join(sorted(changed_layers, key=layer_order)))
+    lines.append("nets with metal drawn twice on one track: %d  %s" % (len(doubled_nets), " ".join(doubled_nets)))
+    lines.extend("  " + line for line in doubled_lines)
     lines.extend(slack)
     patch_slack = os.path.join(args.build, "route", "reports", "patch_slack.txt")
     if os.path.exists(patch_slack):
@@ -131,9 +141,15 @@ def main():
     print("\n".join(lines))
     with open(os.path.splitext(args.out)[0] + ".json", "w") as handle:
         json.dump({"spares_used": [spare["spare"] for spare in patch["spares"]], "nets_rerouted": rerouted,
-                   "nets_moved": others, "layers_changed": sorted(changed_layers, key=layer_order)}, handle, indent=2)
+                   "nets_moved": others, "layers_changed": sorted(changed_layers, key=layer_order),
+                   "nets_doubled": doubled_nets}, handle, indent=2)
+    failures = []
     if others and not args.allow_moved:
-        sys.exit("wiring of %d nets that the ECO did not reroute has changed" % len(others))
+        failures.append("wiring of %d nets that the ECO did not reroute has changed" % len(others))
+    if doubled_nets:
+        failures.append("%d nets have metal drawn twice on one track: %s" % (len(doubled_nets), " ".join(doubled_nets)))
+    if failures:
+        sys.exit("; ".join(failures))
 
 
 if __name__ == "__main__":
