@@ -22,15 +22,16 @@ CORR_COMPARE = $(CORR_SCRIPT) compare --def $(CORR_ECO_BUILD)/final/$(DESIGN_TOP
 	--tech-lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef --changed $(CORR_ECO_BUILD)/record.json \
 	--layout-spef $(CORR_LAYOUT_SPEF)
 
-.PHONY: extraction-correlation extraction-correlation-bad extraction-paths extraction-neighbours
+.PHONY: extraction-correlation extraction-correlation-bad extraction-correlation-differ-bad extraction-paths extraction-neighbours
 
 extraction-correlation:
 	@mkdir -p $(CORR_OUT)
 	$(CORR_COMPARE) --signoff-spef $(CORR_SIGNOFF_SPEF) \
 		--out-tsv $(CORR_OUT)/correlation.tsv --out-summary $(CORR_OUT)/correlation.txt
 
-# sign-off's parasitics without the net of one changed path must fail the comparison
-CORR_BAD_NET ?= eco_b4
+# sign-off's parasitics without the first routed net that the ECO added must fail the comparison
+CORR_BAD_NET ?= $(shell python3 -c 'import json, sys; print(next((net for net in json.load(open(sys.argv[1]))["nets_rerouted"] \
+	if net.startswith("eco_")), ""))' $(CORR_ECO_BUILD)/record.json 2>/dev/null)
 extraction-correlation-bad:
 	@mkdir -p $(CORR_OUT)/bad
 	@awk -v net='$(CORR_BAD_NET)' '/^\*NAME_MAP/ { mapped = 1 } mapped && $$2 == net { id = $$1 } \
@@ -40,6 +41,16 @@ extraction-correlation-bad:
 	    --out-summary $(CORR_OUT)/bad/correlation.txt > $(CORR_OUT)/bad/log.txt 2>&1; then \
 	    echo "the correlation passed parasitics without $(CORR_BAD_NET)"; exit 1; \
 	else tail -n 1 $(CORR_OUT)/bad/log.txt; echo "the correlation failed on the missing net $(CORR_BAD_NET), as it must"; fi
+
+# the changed nets' capacitance scaled by 1.5 in the layout's parasitics must make them differ, and fail
+extraction-correlation-differ-bad:
+	@mkdir -p $(CORR_OUT)/bad_differ
+	@if $(CORR_COMPARE) --signoff-spef $(CORR_SIGNOFF_SPEF) --scale-changed 1.5 --out-tsv $(CORR_OUT)/bad_differ/correlation.tsv \
+	    --out-summary $(CORR_OUT)/bad_differ/correlation.txt > $(CORR_OUT)/bad_differ/log.txt 2>&1; then \
+	    echo "the correlation passed changed nets with half as much capacitance again"; exit 1; \
+	elif grep -q "the changed nets differ from the matched base nets" $(CORR_OUT)/bad_differ/log.txt; then \
+	    grep "^total C" $(CORR_OUT)/bad_differ/log.txt; echo "the correlation failed on the scaled changed nets, as it must"; \
+	else tail -n 3 $(CORR_OUT)/bad_differ/log.txt; echo "the correlation failed for another reason"; exit 1; fi
 
 # The changed paths' stages in the layout's timer, on each extraction in turn: the data ends that the
 # layout step's report of the patch lists, and register-to-register paths given as END:START.

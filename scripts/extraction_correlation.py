@@ -361,6 +361,13 @@ def compare(args):
     wiring = read_def(args.def_file, read_lef_vias(args.tech_lef))
     _, layout = read_spef(args.layout_spef)
     _, signoff = read_spef(args.signoff_spef)
+    # the bad case: the changed nets' capacitance in the layout's SPEF scaled, which must be found
+    if args.scale_changed != 1.0:
+        for name in changed_names:
+            if name in layout:
+                for key in ("total", "ground", "coupling"):
+                    if key in layout[name]:
+                        layout[name][key] *= args.scale_changed
 
     # a net without wire, such as a pin that the ECO left alone on its net, has no parasitics to compare
     for name in changed_names:
@@ -461,6 +468,9 @@ def compare(args):
     with open(args.out_summary, "w") as file:
         file.write("\n".join(lines) + "\n")
     print("\n".join(lines))
+    if any(verdicts):
+        print("extraction correlation: the changed nets differ from the matched base nets", file=sys.stderr)
+        return 2
     return 0
 
 
@@ -596,6 +606,8 @@ def main():
     table.add_argument("--changed-key", default="nets_rerouted")
     table.add_argument("--out-tsv", required=True)
     table.add_argument("--out-summary", required=True)
+    table.add_argument("--scale-changed", type=float, default=1.0,
+                       help="scale the changed nets' capacitance in the layout's SPEF, for the bad case")
     coupling = commands.add_parser("neighbours", help="coupling of named nets to each neighbour in two SPEFs")
     coupling.add_argument("--spef", action="append", required=True)
     coupling.add_argument("--net", action="append", required=True)
