@@ -28,7 +28,7 @@ ECO_RECORD := $(ECO_BUILD)/record.txt
 
 ECO_BLOCKS := fakeram_256x128 fakeram7_256x32
 
-.PHONY: metal-eco metal-eco-moved-wire-bad
+.PHONY: metal-eco metal-eco-moved-wire-bad metal-eco-drive-bad
 metal-eco: $(ECO_RECORD)
 
 # each stage keeps its own run time in seconds
@@ -59,14 +59,24 @@ $(ECO_SYNTH_OUT): $(ECO_BUILD)/synth/inputs.sha
 ECO_REGISTER_PLACE ?= readers-inputs
 # read the registers' outputs that the patch takes through spare buffers beside them
 ECO_BUFFER_REGISTERS ?= yes
-# spare flops named for new registers (REGISTER=SPARE), where the nearest one by place is not the best
-ECO_REGISTER_SPARES ?=
+# Spare flops named for new registers (REGISTER=SPARE), where the nearest one by place is not the
+# best. The flags take Release 1.5's spare flops: with the flags' set terms read from the events' own
+# enables, the nearest flops by place leave a long net of the patch with no free spare buffer beside
+# its driver, and the patch step stops at its rules of drive.
+ECO_REGISTER_SPARES ?= u_registers.mirror_error=spare_mid_2_dff u_registers.stream_drop=spare_bank6_2_dff
+# Rules of drive, in place of the buffering above: a register output is read at a buffer of its net
+# or at a spare buffer within ECO_BESIDE_UM of it, and a patch net estimated over ECO_LONG_NET_FF is
+# driven by a spare buffer within ECO_BESIDE_UM of its driver; the patch step fails where it cannot.
+ECO_DRIVE_RULES ?= yes
+ECO_BESIDE_UM ?= 5
+ECO_LONG_NET_FF ?= 5
 ECO_PATCH = python3 $(FLOW_ROOT)/scripts/eco_patch.py --liberty $(ECO_LIBERTY) --blocks $(ECO_BLOCKS) --hold $(ECO_HOLD) \
-	--ignore '$(ECO_IGNORE)' --spares '$(ECO_SPARES)' --remap '$(ECO_REMAP_RUN)' --register-place $(ECO_REGISTER_PLACE) $(if $(filter yes,$(ECO_BUFFER_REGISTERS)),--buffer-registers) $(if $(ECO_REGISTER_SPARES),--register-spare $(ECO_REGISTER_SPARES))
+	--ignore '$(ECO_IGNORE)' --spares '$(ECO_SPARES)' --remap '$(ECO_REMAP_RUN)' --register-place $(ECO_REGISTER_PLACE) $(if $(filter yes,$(ECO_BUFFER_REGISTERS)),--buffer-registers) $(if $(ECO_REGISTER_SPARES),--register-spare $(ECO_REGISTER_SPARES)) \
+	$(if $(filter yes,$(ECO_DRIVE_RULES)),--drive-rules --beside-um $(ECO_BESIDE_UM) --long-net-ff $(ECO_LONG_NET_FF))
 
 $(ECO_BUILD)/patch/inputs.sha: $(ECO_SYNTH_OUT) $(ECO_BASE_OUT) $(addprefix $(FLOW_ROOT)/scripts/,eco_patch.py eco_netlist.py eco_smt.py) \
 		$(TOOLS_DIR)/eco_remap.tcl FORCE
-	$(call write_stamp,spares $(ECO_SPARES) hold $(ECO_HOLD) register place $(ECO_REGISTER_PLACE) buffer registers $(ECO_BUFFER_REGISTERS) register spares $(ECO_REGISTER_SPARES))
+	$(call write_stamp,spares $(ECO_SPARES) hold $(ECO_HOLD) register place $(ECO_REGISTER_PLACE) buffer registers $(ECO_BUFFER_REGISTERS) register spares $(ECO_REGISTER_SPARES) drive $(ECO_DRIVE_RULES) $(ECO_BESIDE_UM) $(ECO_LONG_NET_FF))
 
 $(ECO_EDITS): $(ECO_BUILD)/patch/inputs.sha
 	$(call eco_stage,patch on the spares,$(ECO_PATCH) --new $(ECO_SYNTH_OUT) \
@@ -145,6 +155,22 @@ metal-eco-moved-wire-bad: $(ECO_RECORD)
 	    echo "the ECO record passed a layout in which $(MOVED_BAD_NET) moved"; exit 1; \
 	else tail -n 1 $(ECO_BUILD)/bad_wire/log.txt; echo "the ECO record failed on the moved wire of $(MOVED_BAD_NET), as it must"; fi
 
+# a copy of the ECO layout whose report of the changed paths has one setup slack under 0 ps must fail
+# the record, and so must one without the report
+.PHONY: metal-eco-slack-bad
+metal-eco-slack-bad: $(ECO_RECORD)
+	@rm -rf $(ECO_BUILD)/bad_slack && mkdir -p $(ECO_BUILD)/bad_slack/negative/route/reports $(ECO_BUILD)/bad_slack/missing/route
+	@for case in negative missing; do for stage in base patch final; do ln -s ../../$$stage $(ECO_BUILD)/bad_slack/$$case/$$stage; done; \
+	    cp $(ECO_BUILD)/route/log.txt $(ECO_BUILD)/bad_slack/$$case/route/; done
+	@awk '!done && / setup [0-9.]+ ps/ { sub(/ setup [0-9.]+ ps/, " setup -1.0 ps"); done = 1 } { print } END { if (!done) exit 1 }' \
+	    $(ECO_BUILD)/route/reports/patch_slack.txt > $(ECO_BUILD)/bad_slack/negative/route/reports/patch_slack.txt
+	@failed=0; for case in negative missing; do \
+	    if python3 $(FLOW_ROOT)/scripts/eco_record.py --build $(ECO_BUILD)/bad_slack/$$case --top $(DESIGN_TOP) \
+	        --out $(ECO_BUILD)/bad_slack/$$case/record.txt > $(ECO_BUILD)/bad_slack/$$case.log 2>&1; then \
+	        echo "the ECO record passed the $$case report of the changed paths"; failed=1; \
+	    else echo "$$case: $$(tail -n 1 $(ECO_BUILD)/bad_slack/$$case.log)"; fi; \
+	done; [ $$failed = 0 ] && echo "the ECO record failed on both bad reports, as it must"
+
 # The released layout that every ECO starts from has no metal drawn twice. A copy of the ECO layout
 # in which one segment of a net is drawn a second time must fail the record.
 DOUBLED_BAD_NET ?= net15650
@@ -165,6 +191,15 @@ metal-eco-doubled-wire-bad: $(ECO_RECORD)
 	    echo "the ECO record passed a layout in which $(DOUBLED_BAD_NET) has metal drawn twice"; exit 1; \
 	else grep "^  net $(DOUBLED_BAD_NET) " $(ECO_BUILD)/bad_doubled/record.txt; tail -n 1 $(ECO_BUILD)/bad_doubled/log.txt; \
 	    echo "the ECO record failed on the doubled metal of $(DOUBLED_BAD_NET), as it must"; fi
+
+# with no spare buffer near enough to any driver, the patch step must stop at the rules of drive
+metal-eco-drive-bad: $(ECO_SYNTH_OUT) $(ECO_BASE_OUT)
+	@mkdir -p $(ECO_BUILD)/drive_bad
+	@if $(subst --beside-um $(ECO_BESIDE_UM),--beside-um 0.1,$(ECO_PATCH)) --new $(ECO_SYNTH_OUT) --layout $(ECO_BUILD)/base/$(DESIGN_TOP).v \
+	    --def $(ECO_BUILD)/base/$(DESIGN_TOP).def --rtl $(ECO_RTL) --changed-rtl $(ECO_CHANGED) --out $(ECO_BUILD)/drive_bad \
+	    > $(ECO_BUILD)/drive_bad/log.txt 2>&1; then echo "the patch step passed with no spare buffer within 0.1 um"; exit 1; \
+	else grep "^drive rule" $(ECO_BUILD)/drive_bad/log.txt || { tail -n 5 $(ECO_BUILD)/drive_bad/log.txt; exit 1; }; \
+	    echo "the patch step stopped at the rules of drive, as it must"; fi
 
 # The release's sign-off: the Release 1.4 layout rebuilt and held to the SHA-256 of its rebuild, the
 # metal-only ECO of it with the design's RTL, the project's checks on the ECO layout, and the sign-off

@@ -393,6 +393,28 @@ foreach sink $eco_sinks {
             [get_property $hold slack] [get_full_name [get_property $hold startpoint]]]
     }
 }
+
+# Every path through a rerouted net, base paths included: a base net that the patch reads, or a chain
+# or clock net that gained a spare flop, carries paths that end beyond the changed pins.
+foreach name [lsort [dict keys $::changed]] {
+    set pins [get_pins -quiet -of_objects [get_nets -quiet $name]]
+    if {![llength $pins]} continue
+    foreach corner $corners {
+        set setup [worst_patch_path -through $pins -path_delay max -scene $corner]
+        set hold [worst_patch_path -through $pins -path_delay min -scene $corner]
+        if {$setup eq "" && $hold eq ""} continue
+        set line "net $name $corner:"
+        if {$setup ne ""} {
+            append line [format " setup %.1f ps from %s to %s" [get_property $setup slack] \
+                [get_full_name [get_property $setup startpoint]] [get_full_name [get_property $setup endpoint]]]
+        }
+        if {$hold ne ""} {
+            append line [format ", hold %.1f ps from %s to %s" [get_property $hold slack] \
+                [get_full_name [get_property $hold startpoint]] [get_full_name [get_property $hold endpoint]]]
+        }
+        puts $file $line
+    }
+}
 close $file
 check_antennas -report_file $::env(STAGE_DIR)/reports/antenna.rpt
 finish_stage

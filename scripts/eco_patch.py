@@ -1,5 +1,6 @@
 import argparse
 import fnmatch
+import gzip
 import itertools
 import json
 import os
@@ -132,8 +133,9 @@ def evaluate_cone(model, gates, support_values, mask, net):
 
 
 class Matcher:
-    def __init__(self, new, layout, places, width):
+    def __init__(self, new, layout, places, width, buffered=False):
         self.new = new
+        self.buffered = buffered
         self.layout = layout
         self.places = places
         self.width = width
@@ -213,6 +215,11 @@ class Matcher:
         _, x, y = self.places[driver]
         return abs(x - anchor[0]) + abs(y - anchor[1])
 
+    def from_register(self, net):
+        driver = self.layout.driver.get(net, ("", ""))[0]
+        cell = self.layout.cells.get(self.layout.netlist.instances[driver][0]) if driver else None
+        return cell is not None and cell.sequential
+
     def match(self, net, anchor):
         if net in self.cache:
             return self.cache[net]
@@ -222,8 +229,10 @@ class Matcher:
         ones = bin(value).count("1")
         rare = min(ones, self.width - ones) < self.width * RARE_SHARE
         # the same name first, then the nearest driver, then the true polarity: a far net costs wire
-        # on a path, where the mapping takes an inversion into a cell of the patch
-        candidates.sort(key=lambda item: (item[0] != net, self.distance(item[0], anchor), item[1]))
+        # on a path, where the mapping takes an inversion into a cell of the patch; under the rules
+        # of drive a register's own net comes last, after the buffers and inverters of its tree
+        candidates.sort(key=lambda item: (self.buffered and self.from_register(item[0]), item[0] != net,
+                                          self.distance(item[0], anchor), item[1]))
         found = None
         for candidate, inverted in candidates[:200]:
             verdict = self.exact(net, candidate, inverted)
@@ -496,12 +505,30 @@ def decompose(new, layout, places, changed, matcher, solver, spares, register_ou
 # computes its widest part (such as a counter's clock gate enable, which the events set) and up to
 # three nets of the changed netlist (its other registers, the new registers and small cones), so that
 # the patch reads that net and not every register behind it. The layout nets tried are the
-# REGISTER_LAYOUT_TRIED that tell most about the next state over the patterns, among those computed
-# from its registers alone.
+# REGISTER_LAYOUT_TRIED that cover a part of the cone that the layout lacks, then those that tell most
+# about the next state over the patterns, among those computed from its registers alone.
 REGISTER_LAYOUT_TRIED = 24
+NEAR_FITS = 64
 BUFFER_REACH_UM = 20
 LONG_NET_UM = 35
 LONG_NET_NEAR_UM = 10
+
+# The load of a patch net is estimated from half the perimeter of its pins' box at WIRE_FF_PER_UM,
+# the wire capacitance per um of box that the layout's own extraction gave the patch nets of the
+# Release 1.5 ECO (median of its 17 nets longer than 5 um, 0.13 to 0.47), plus its pins. PIN_FF
+# stands in for a pin that the libraries do not give.
+WIRE_FF_PER_UM = 0.22
+PIN_FF = 1.0
+DELAY_CELLS = "HB*"
+
+
+def conflicts(target, inputs, mask):
+    """Patterns that a function of the inputs must get wrong, the smaller share of each input minterm."""
+    total = 0
+    for cell in cell_masks(inputs, mask):
+        high = bin(cell & target).count("1")
+        total += min(high, bin(cell).count("1") - high)
+    return total
 
 
 def mutual_information(first, second, width):
@@ -531,6 +558,9 @@ def decompose_registers(new, layout, places, registers, matcher, solver, spares,
         for assertion in (term, "(not %s)" % term):
             extra.extend(solver.witnesses(problem, assertion, names, WITNESSES // 2))
     resimulate()
+    spare_points = [place[1:] for name, place in places.items() if fnmatch.fnmatchcase(name, spares)]
+    # the matcher's index was built on the patterns before these witnesses
+    matcher = Matcher(new, layout, places, new.mask.bit_length())
     for name in registers:
         key = name + "/next"
         root = end_root(new, key)
@@ -571,9 +601,41 @@ def decompose_registers(new, layout, places, registers, matcher, solver, spares,
             _, net_support = cone(layout, net)
             if net_support is None or not {layout.cuts[item] for item in net_support} <= names:
                 continue
-            layout_candidates.append((mutual_information(value, target, width), net))
+            layout_candidates.append((mutual_information(value, target, width), net, {layout.cuts[item] for item in net_support}))
         layout_candidates.sort(key=lambda item: (-item[0], item[1]))
-        layouts = [(0, 0.0, "layout", net) for _, net in layout_candidates[:REGISTER_LAYOUT_TRIED]]
+        # A buffered net and its copies count once, so that a reset tree does not fill the tries. First
+        # come, for each net of the cone that the layout lacks, widest first, up to four layout nets
+        # that cover its registers with the fewest others, such as the enable that any of eight
+        # events sets: a rare net tells little about the next state over random patterns.
+        lacking = []
+        for gate in gates:
+            master, pins = new.netlist.instances[gate]
+            for output in new.cells[master].outputs:
+                if output in pins and matcher.match(new.netlist.canonical(pins[output]), None) is None:
+                    _, lacking_support = cone(new, new.netlist.canonical(pins[output]))
+                    if lacking_support and len(lacking_support) < len(support):
+                        lacking.append({new.cuts[item] for item in lacking_support})
+        lacking.sort(key=lambda item: (-len(item), sorted(item)))
+        ordered = []
+        for registers_read in lacking:
+            covers = sorted((len(candidate[2] - registers_read), index) for index, candidate in enumerate(layout_candidates)
+                            if registers_read <= candidate[2])
+            ordered += [layout_candidates[index] for _, index in covers[:4]]
+        # Of the layout nets of one function, either polarity, the one whose pins lie nearest a spare
+        # is read, since the branch that the patch adds to it runs from its kept wire to that spare.
+        groups = {}
+        for _, net, _ in ordered + layout_candidates:
+            value = layout.values[net]
+            groups.setdefault(min(value, value ^ new.mask), []).append(net)
+        distinct = []
+        for _, net, _ in ordered + layout_candidates:
+            value = layout.values[net]
+            members = groups.pop(min(value, value ^ new.mask), None)
+            if members:
+                distinct.append(min(members, key=lambda member: (spare_reach(layout, places, spare_points, member), member)))
+        layouts = [(0, 0.0, "layout", net) for net in distinct[:REGISTER_LAYOUT_TRIED]]
+        covering = {net for _, net, _ in ordered}
+        print("rewriting of %s: layout nets tried %s" % (key, " ".join(distinct[:REGISTER_LAYOUT_TRIED])), file=sys.stderr, flush=True)
         others = []
         inside = set(support)
         for gate in gates:
@@ -584,38 +646,84 @@ def decompose_registers(new, layout, places, registers, matcher, solver, spares,
             cost = 0 if net in new.cuts else copy_cost(new, net, matcher, None, register_outputs, COPY_LIMIT)
             if cost is not None:
                 others.append((cost, 0.0, "new", net))
-        shapes = [[first] + list(combo) for first in layouts for size in (1, 2, 3) for combo in itertools.combinations(others, size)]
+        # A layout net is of no use beside a net of the changed netlist that reads all its registers.
+        reads = {}
+        for operand in others:
+            _, operand_support = cone(new, operand[3])
+            reads[operand] = {new.cuts[item] for item in operand_support or ()}
+        layout_reads = {}
+        for operand in layouts:
+            _, operand_support = cone(layout, operand[3])
+            layout_reads[operand] = {layout.cuts[item] for item in operand_support or ()}
+
+        def useful(operands):
+            return not any(layout_reads[operands[0]] <= reads[operand] for operand in operands[1:])
+
+        # Where no function of a layout net and up to three nets of the changed netlist is proved, each
+        # function of three that the solver refuted takes one more net, such as a next state whose hold
+        # term reads the register, a write strobe and a data bit, and whose reset is read beside the
+        # layout net that computes its set term: the counterexample is the rare pattern that shows it.
         plan = None
         tried = 0
-        for round_ in range(ROUNDS):
-            mask = new.mask
-            target = new.values.get(root, 0)
-            values = {candidate: (new if candidate[2] == "new" else layout).values.get(candidate[3], 0) for candidate in layouts + others}
-            best_choice = None
-            for operands in shapes:
-                table = function_table(target, [values[operand] for operand in operands], mask)
-                if table is None:
-                    continue
-                ones, unseen = table
-                count = len(operands)
-                # the unseen minterms are filled as the table's nearest seen neighbours would not need
-                copied = sum(operand[0] for operand in operands)
-                choice = ((count + copied, copied, 0.0), operands, ones)
-                if best_choice is None or (choice[0], [operand[3] for operand in choice[1]]) < \
-                        (best_choice[0], [operand[3] for operand in best_choice[1]]):
-                    best_choice = choice
-            if best_choice is None:
+        refuted = []
+        for phase in ("three", "four"):
+            if plan is not None:
                 break
-            cost, operands, table = best_choice
-            tried += 1
-            counterexample = prove_plan(new, layout, solver, key, operands, table)
-            print("rewriting of %s, try %d: over %s: %s" % (key, tried, ", ".join("%s %s" % (operand[2], operand[3]) for operand in operands),
-                  "proved" if counterexample is None else "counterexample"), file=sys.stderr, flush=True)
-            if counterexample is None:
-                plan = (key, root, None, operands, table, cost)
-                break
-            extra.append(counterexample)
-            resimulate()
+            if phase == "three":
+                shapes = [[first] + list(combo) for first in layouts for size in (1, 2, 3) for combo in itertools.combinations(others, size)]
+            else:
+                # and the functions of three over a layout net that covers a lacking net which the
+                # fewest patterns refute
+                values = {candidate: (new if candidate[2] == "new" else layout).values.get(candidate[3], 0) for candidate in layouts + others}
+                target = new.values.get(root, 0)
+                near = []
+                for first in [operand for operand in layouts if operand[3] in covering]:
+                    for combo in itertools.combinations(others, 3):
+                        operands = [first] + list(combo)
+                        if useful(operands):
+                            near.append((conflicts(target, [values[operand] for operand in operands], new.mask),
+                                         [operand[3] for operand in operands], operands))
+                near.sort(key=lambda item: (item[0], item[1]))
+                refuted += [operands for _, _, operands in near[:NEAR_FITS]]
+                shapes = [operands + [operand] for operands in refuted for operand in others if operand not in operands]
+            shapes = [operands for operands in shapes if useful(operands)]
+            print("rewriting of %s: %d shapes of %s over %d layout nets and %d nets of the changed netlist"
+                  % (key, len(shapes), phase, len(layouts), len(others)), file=sys.stderr, flush=True)
+            for round_ in range(ROUNDS):
+                mask = new.mask
+                target = new.values.get(root, 0)
+                values = {candidate: (new if candidate[2] == "new" else layout).values.get(candidate[3], 0) for candidate in layouts + others}
+                best_choice = None
+                # a counterexample only takes fits away, so each round reads the shapes that still fit
+                fitting = []
+                for operands in shapes:
+                    table = function_table(target, [values[operand] for operand in operands], mask)
+                    if table is None:
+                        continue
+                    fitting.append(operands)
+                    ones, unseen = table
+                    count = len(operands)
+                    # the unseen minterms are filled as the table's nearest seen neighbours would not need
+                    copied = sum(operand[0] for operand in operands)
+                    choice = ((count + copied, copied, 0.0), operands, ones)
+                    if best_choice is None or (choice[0], [operand[3] for operand in choice[1]]) < \
+                            (best_choice[0], [operand[3] for operand in best_choice[1]]):
+                        best_choice = choice
+                shapes = fitting
+                if best_choice is None:
+                    break
+                cost, operands, table = best_choice
+                tried += 1
+                counterexample = prove_plan(new, layout, solver, key, operands, table)
+                print("rewriting of %s, try %d: over %s: %s" % (key, tried, ", ".join("%s %s" % (operand[2], operand[3]) for operand in operands),
+                      "proved" if counterexample is None else "counterexample"), file=sys.stderr, flush=True)
+                if counterexample is None:
+                    plan = (key, root, None, operands, table, cost)
+                    break
+                if len(operands) == 4:
+                    refuted.append(list(operands))
+                extra.append(counterexample)
+                resimulate()
         if plan is None:
             report.append("no proved rewriting of new register %s from a layout net (%d functions tried), so its cone is copied" % (name, tried))
             continue
@@ -689,6 +797,30 @@ def change_witnesses(new, layout, solver, changed, count, neighbours):
                 flipped[name] = not flipped[name]
                 found.append(flipped)
     return found
+
+
+def pin_capacitance(files):
+    """Input pin capacitance in fF by master and pin, the first value of each pin."""
+    table = {}
+    for file_name in files:
+        opener = gzip.open if file_name.endswith(".gz") else open
+        cell = None
+        pin = None
+        with opener(file_name, "rt") as handle:
+            for line in handle:
+                match = re.match(r"\s*cell\s*\(\s*\"?(\w+)", line)
+                if match:
+                    cell = table.setdefault(match.group(1), {})
+                    pin = None
+                    continue
+                match = re.match(r"\s*pin\s*\(\s*\"?(\w+)", line)
+                if match:
+                    pin = match.group(1)
+                    continue
+                match = re.match(r"\s*capacitance\s*:\s*([\d.]+)", line)
+                if match and cell is not None and pin is not None and pin not in cell:
+                    cell[pin] = float(match.group(1))
+    return table
 
 
 def is_buffer(cell):
@@ -838,6 +970,26 @@ def clock_leaves(model, port):
     return leaves
 
 
+def spare_reach(layout, places, spare_points, net):
+    """Distance in um from the box of a layout net's placed pins to the nearest spare cell."""
+    points = [places[name][1:] for name, _ in [layout.driver.get(net, ("", ""))] + layout.loads.get(net, []) if name in places]
+    if not points or not spare_points:
+        return float("inf")
+    low_x, high_x = min(point[0] for point in points), max(point[0] for point in points)
+    low_y, high_y = min(point[1] for point in points), max(point[1] for point in points)
+    return min(max(0, low_x - x, x - high_x) + max(0, low_y - y, y - high_y) for x, y in spare_points) / 1000
+
+
+def wire_centre(layout, places, spec, spare_points):
+    """Where a layout net is read: its placed pin (the net given by its driver's pin) nearest a spare."""
+    instance, pin = spec[1], spec[2]
+    net = layout.netlist.canonical(layout.netlist.instances[instance][1][pin])
+    points = [places[name][1:] for name, _ in [layout.driver.get(net, ("", ""))] + layout.loads.get(net, []) if name in places]
+    if not points or not spare_points:
+        return places[instance][1:]
+    return min(points, key=lambda point: (min(abs(point[0] - x) + abs(point[1] - y) for x, y in spare_points), point))
+
+
 def main():
     parser = argparse.ArgumentParser(description="patch of a changed netlist onto the spare cells of a routed layout")
     parser.add_argument("--new", required=True, help="netlist of the changed RTL")
@@ -855,6 +1007,12 @@ def main():
     parser.add_argument("--solver", default="z3 -smt2 -in", help="SMT solver that reads a script on its input")
     parser.add_argument("--buffer-registers", action="store_true",
                         help="read a layout net that a register drives through a spare buffer near it")
+    parser.add_argument("--drive-rules", action="store_true",
+                        help="read register outputs at a buffer beside them and drive every long patch net from a spare buffer")
+    parser.add_argument("--beside-um", type=float, default=5.0,
+                        help="how near a register or driver its spare buffer must stand, in um")
+    parser.add_argument("--long-net-ff", type=float, default=5.0,
+                        help="estimated load in fF over which a patch net is long")
     parser.add_argument("--register-spare", nargs="*", default=[],
                         help="REGISTER=SPARE: the spare flop that a new register takes, by its RTL name")
     parser.add_argument("--register-place", choices=("readers", "readers-inputs"), default="readers-inputs",
@@ -958,7 +1116,7 @@ def main():
     plans += decompose_registers(new, layout, places, new_registers, matcher, solver, args.spares, register_outputs, report,
                                  witnesses, resimulate)
     width = args.width + len(witnesses)
-    matcher = Matcher(new, layout, places, width)
+    matcher = Matcher(new, layout, places, width, buffered=args.drive_rules)
     planned = {plan[0] for plan in plans}
     patch_gates = set()
     boundary = {}
@@ -1101,6 +1259,7 @@ def main():
         if outputs_used:
             continue
         free.setdefault(master, []).append(name)
+    free_points = [places[name][1:] for names in free.values() for name in names]
     if not free:
         raise SystemExit("the layout has no free spare cell named %s" % args.spares)
     report.append("free spares: " + ", ".join("%s %d" % (master, len(names)) for master, names in sorted(free.items())))
@@ -1237,9 +1396,11 @@ def main():
     # nearest free spare of each kind, gate by gate from the inputs
     new_places = {}
 
+    # A layout net is read where its wire runs: the router branches from the nearest kept wire, so a
+    # net that already runs past a spare cluster is read there with a short branch, not at its driver.
     def place_of(spec):
         if spec[0] == "pin" and spec[1] in places:
-            return places[spec[1]][1:]
+            return wire_centre(layout, places, spec, free_points)
         return new_places.get(spec)
 
     sinks = {}
@@ -1362,8 +1523,58 @@ def main():
     # register, the patch reads the net through it: the register then drives a short branch, and the
     # buffer the long one. (Only when the option is given.)
     buffered = 0
-    if args.buffer_registers:
-        buffer_masters = [master for master in free if is_buffer(cells[master])]
+    buffer_masters = [master for master in free if is_buffer(cells[master])]
+    register_reads = []
+    pinned = set()
+    if args.drive_rules:
+        # A register's output that the patch reads is taken at a buffer that its net already has, so
+        # that the register keeps its load, or else at a free spare buffer beside the register, which
+        # stays there when the spares move. Hold buffers are delay cells and are not taken.
+        for port, other in inputs:
+            if isinstance(other, tuple):
+                continue
+            net = mapped.netlist.canonical(port)
+            spec = target.get(net)
+            if spec is None or spec[0] != "pin" or spec[1] not in places or not mapped.loads.get(net):
+                continue
+            driver_cell = cells.get(layout.netlist.instances[spec[1]][0])
+            if driver_cell is None or not driver_cell.sequential:
+                continue
+            here = places[spec[1]][1:]
+            own = []
+            for load, pin in layout.loads.get(other, []):
+                if not load or load not in places or fnmatch.fnmatchcase(load, args.spares):
+                    continue
+                load_master, load_pins = layout.netlist.instances[load]
+                load_cell = cells.get(load_master)
+                if load_cell is None or not is_buffer(load_cell) or fnmatch.fnmatchcase(load_master, DELAY_CELLS):
+                    continue
+                output = next(iter(load_cell.outputs))
+                if output in load_pins:
+                    own.append((abs(places[load][1] - here[0]) + abs(places[load][2] - here[1]), load, load_master, output))
+            if own:
+                distance, load, load_master, output = min(own)
+                target[net] = ("pin", load, output)
+                register_reads.append((spec[1], other, "%s (%s), a buffer of its net" % (load, load_master), distance / 1000))
+                continue
+            choices = sorted((abs(places[spare][1] - here[0]) + abs(places[spare][2] - here[1]), spare, master)
+                             for master in buffer_masters for spare in free[master] if spare not in used)
+            if not choices or choices[0][0] > args.beside_um * 1000:
+                nearest = "nearest %s at %.1f um" % (choices[0][1], choices[0][0] / 1000) if choices else "none free"
+                raise SystemExit("drive rule 1 not met: the patch reads %s/%s (net %s), whose net has no buffer, and no free spare "
+                                 "buffer stands within %.1f um of it (%s)" % (spec[1], spec[2], other, args.beside_um, nearest))
+            distance, spare, master = choices[0]
+            used.add(spare)
+            pinned.add(spare)
+            buffer_net = ("new", "eco_b%d" % buffered)
+            buffered += 1
+            cell = cells[master]
+            output = next(iter(cell.outputs))
+            spare_lines.append((spare, master, "buffer of %s" % other, distance / 1000, {cell.inputs[0]: spec, output: buffer_net}))
+            new_places[buffer_net] = places[spare][1:]
+            target[net] = buffer_net
+            register_reads.append((spec[1], other, "%s (%s), a spare buffer" % (spare, master), distance / 1000))
+    elif args.buffer_registers:
         for port, other in inputs:
             if isinstance(other, tuple):
                 continue
@@ -1391,9 +1602,12 @@ def main():
             new_places[buffer_net] = places[spare][1:]
             target[net] = buffer_net
         report.append("register outputs read through a spare buffer: %d" % buffered)
+
     # The cells that drive a changed end of the layout go first, each to the spare nearest that end,
     # since they sit on a path that was timed without them; the rest follow from the inputs.
     def drives_end(name):
+        if name not in mapped.netlist.instances:
+            return False
         master, pins = mapped.netlist.instances[name]
         return any(sink[0] == "pin" and sink[1] in places and not sink[1] in register_spares.values()
                    for pin, net in pins.items() if pin not in cells[master].inputs
@@ -1473,14 +1687,14 @@ def main():
                 nets.setdefault(spec, []).append(("cell", link[1]))
         for key in list(nets):
             if key[0] == "layout":
-                nets[key].append(("cell", key[1]))
+                nets[key].append(("point", wire_centre(layout, places, ("pin", key[1], key[2]), free_points)))
         return nets
 
     def box_cost(members, where):
         xs = []
         ys = []
         for kind, item in members:
-            x, y = where[item] if kind == "gate" else places[item][1:]
+            x, y = where[item] if kind == "gate" else item if kind == "point" else places[item][1:]
             xs.append(x)
             ys.append(y)
         return (max(xs) - min(xs)) + (max(ys) - min(ys)) if len(xs) > 1 else 0
@@ -1499,6 +1713,9 @@ def main():
             improved = False
             for index, line in enumerate(spare_lines):
                 master = line[1]
+                # a cell that drives a changed end stays beside it
+                if line[0] in pinned or drives_end(line[2]):
+                    continue
                 touched = nets_of.get(index, set())
                 current = sum(box_cost(nets[key], where) for key in touched)
                 best = None
@@ -1512,7 +1729,7 @@ def main():
                     if cost < current - 1 and (best is None or cost < best[0]):
                         best = (cost, "free", spare)
                 for other, other_line in enumerate(spare_lines):
-                    if other == index or other_line[1] != master:
+                    if other == index or other_line[1] != master or other_line[0] in pinned or drives_end(other_line[2]):
                         continue
                     both = touched | nets_of.get(other, set())
                     old_cost = sum(box_cost(nets[key], where) for key in both)
@@ -1553,8 +1770,154 @@ def main():
         end_loads.append((link, spec))
     moved = {}
     long_buffers = 0
-    if args.buffer_registers:
-        buffer_masters = [master for master in free if is_buffer(cells[master])]
+    long_rows = []
+    if args.drive_rules:
+        capacitance = pin_capacitance(args.liberty)
+
+        def point(instance):
+            return places[instance][1:]
+
+        def patch_net_pins():
+            """Each net of the patch with its driver and loads, a load as where its pin is kept:
+            ("gate", index), ("flop", index) or ("sink", instance), then the pin and the instance."""
+            drivers = {}
+            loads = {}
+            for kind, group in (("flop", flop_lines), ("gate", spare_lines)):
+                for index, line in enumerate(group):
+                    for pin, spec in line[-1].items():
+                        if spec[0] != "new":
+                            continue
+                        if pin in cells[line[1]].outputs:
+                            drivers[spec] = (kind, index, pin, line[0])
+                        else:
+                            loads.setdefault(spec, []).append((kind, index, pin, line[0]))
+            for sink, spec in end_loads:
+                if sink[0] != "pin" or sink[1] not in places:
+                    continue
+                spec = moved.get((sink[1], sink[2]), spec)
+                if spec[0] == "new":
+                    loads.setdefault(spec, []).append(("sink", sink[1], sink[2], sink[1]))
+            return drivers, loads
+
+        def estimate(driver, loads):
+            """Half the perimeter of the pins' box in um, and the wire and pin load in fF."""
+            points = [point(driver[3])] + [point(load[3]) for load in loads]
+            length = (max(x for x, _ in points) - min(x for x, _ in points) + max(y for _, y in points) - min(y for _, y in points)) / 1000
+            pins = sum(capacitance.get(layout.netlist.instances[load[3]][0], {}).get(load[2], PIN_FF) for load in loads)
+            return length, WIRE_FF_PER_UM * length + pins
+
+        def gap(first, second):
+            return abs(first[0] - second[0]) + abs(first[1] - second[1])
+
+        def free_buffers(here):
+            return sorted((gap(places[spare][1:], here), spare, master) for master in buffer_masters
+                          for spare in free[master] if spare not in used and gap(places[spare][1:], here) <= args.beside_um * 1000)
+
+        def master_of(driver):
+            return (flop_lines if driver[0] == "flop" else spare_lines)[driver[1]][1]
+
+        # A spare of the smallest drive (x1) or a spare flop takes a buffer from the long net's load; a
+        # spare gate of twice that drive from twice the load, since the buffer's own delay would then
+        # cost about what the gate's weaker drive does.
+        def limit_of(driver):
+            master = master_of(driver)
+            weak = driver[0] == "flop" or re.search(r"x1_", master) or re.search(r"xp", master)
+            return args.long_net_ff if weak else 2 * args.long_net_ff
+
+        # The flops' outputs go first, then the nets of the weakest drivers, the heaviest first. A driver
+        # with no free buffer beside it moves to a free spare of its kind that has one, where its nets
+        # are shortest.
+        moves_left = 4 * (len(spare_lines) + len(flop_lines))
+        buffered_nets = set()
+        end_drivers = {index for index, line in enumerate(spare_lines) if drives_end(line[2])}
+        settled = set(end_drivers)
+        while True:
+            drivers, loads = patch_net_pins()
+            pending = []
+            for spec, driver in drivers.items():
+                if spec in buffered_nets:
+                    continue
+                length, load = estimate(driver, loads.get(spec, []))
+                if load > limit_of(driver) and not is_buffer(cells[master_of(driver)]):
+                    pending.append((driver[0] != "flop", limit_of(driver) > args.long_net_ff, -load, spec, length, load))
+            if not pending:
+                break
+            _, _, _, spec, length, load = min(pending)
+            driver = drivers[spec]
+            master = master_of(driver)
+            here = point(driver[3])
+            choices = free_buffers(here)
+            if not choices:
+                moves_left -= 1
+                places_free = [spare for spare in free.get(master, []) if spare not in used and free_buffers(places[spare][1:])]
+                if driver[0] == "flop" or driver[1] in settled or not places_free or moves_left < 0:
+                    raise SystemExit("drive rule 2 not met: patch net %s (%.1f um, %.1f fF) is driven by %s (%s), with no free spare "
+                                     "buffer within %.1f um of it%s" % (spec[1], length, load, driver[3], master, args.beside_um,
+                                     "" if driver[0] == "flop" or driver[1] in settled else " and no free spare %s beside one" % master))
+                line = spare_lines[driver[1]]
+                own_nets = [net for net in line[-1].values() if net[0] == "new"]
+
+                # a layout net that the gate reads gains a branch from its driver
+                layout_inputs = [place_of(net) for pin, net in line[-1].items() if net[0] == "pin" and net[1] in places]
+
+                def cost(spare):
+                    total = sum(gap(places[spare][1:], where) for where in layout_inputs)
+                    for net in own_nets:
+                        others = [item for item in ([drivers[net]] if net in drivers else []) + loads.get(net, [])
+                                  if not (item[0] == "gate" and item[1] == driver[1])]
+                        points = [point(item[3]) for item in others] + [places[spare][1:]]
+                        total += max(x for x, _ in points) - min(x for x, _ in points) + max(y for _, y in points) - min(y for _, y in points)
+                    return total
+                spare = min(places_free, key=lambda item: (cost(item), item))
+                used.discard(line[0])
+                used.add(spare)
+                spare_lines[driver[1]] = (spare,) + line[1:]
+                print("drive: %s (%s) moves from %s to %s, beside a free spare buffer, for net %s"
+                      % (line[2], master, line[0], spare, spec[1]), file=sys.stderr)
+                continue
+            distance, spare, buffer_master = choices[0]
+            used.add(spare)
+            far_spec = ("new", "%s_far" % spec[1])
+            near = [item for item in loads.get(spec, []) if gap(point(item[3]), here) <= args.beside_um * 1000]
+            far = [item for item in loads.get(spec, []) if item not in near] or loads.get(spec, [])
+            # the driver and the loads that it keeps stay where they are, so that this net stays short
+            buffered_nets.add(spec)
+            buffered_nets.add(far_spec)
+            settled |= {item[1] for item in [driver] + near if item[0] == "gate"}
+            settled.add(len(spare_lines))
+            for kind, index, pin, instance in far:
+                if kind == "sink":
+                    moved[(instance, pin)] = far_spec
+                else:
+                    (flop_lines if kind == "flop" else spare_lines)[index][-1][pin] = far_spec
+            cell = cells[buffer_master]
+            spare_lines.append((spare, buffer_master, "buffer of %s" % spec[1], distance / 1000,
+                                {cell.inputs[0]: spec, next(iter(cell.outputs)): far_spec}))
+            long_buffers += 1
+            far_length, far_load = estimate(("gate", len(spare_lines) - 1, "", spare), far)
+            long_rows.append([spec[1], "%s (%s)" % (driver[3], master), "%s (%.1f um away)" % (spare, distance / 1000),
+                              length, load, far_spec[1], far_length, far_load])
+
+        # every net of the patch as driven at the end: one driver, and each long one a buffer
+        drivers, loads = patch_net_pins()
+        outputs_of = {}
+        for group in (flop_lines, spare_lines):
+            for line in group:
+                for pin, spec in line[-1].items():
+                    if spec[0] == "new" and pin in cells[line[1]].outputs:
+                        outputs_of.setdefault(spec, []).append(line[0])
+        for spec, drivers_of in sorted(outputs_of.items()):
+            if len(drivers_of) > 1:
+                raise SystemExit("patch net %s has %d drivers: %s" % (spec[1], len(drivers_of), " ".join(drivers_of)))
+        for spec, driver in sorted(drivers.items()):
+            length, load = estimate(driver, loads.get(spec, []))
+            if load > limit_of(driver) and not is_buffer(cells[master_of(driver)]):
+                raise SystemExit("drive rule 3 not met: patch net %s (%.1f um, %.1f fF) is driven by %s (%s)"
+                                 % (spec[1], length, load, driver[3], master_of(driver)))
+        for row in long_rows:
+            driver = drivers[("new", row[0])]
+            row[1] = "%s (%s)" % (driver[3], master_of(driver))
+    elif args.buffer_registers:
         lines = [(line[0], line[1], line[-1]) for line in flop_lines] + [(line[0], line[1], line[-1]) for line in spare_lines]
         drivers = {}
         loads = {}
@@ -1650,6 +2013,39 @@ def main():
                     moved_drivers += 1
         report.append("weak drivers of long patch nets moved: %d" % moved_drivers)
 
+    # the rules of drive as applied, for the run record
+    if args.drive_rules:
+        report.append("drive rules: a register output that the patch reads is taken at a buffer of its net or at a free spare buffer "
+                      "within %.1f um of the register; a patch net whose estimated load is over %.1f fF (%.2f fF per um of its box's "
+                      "half perimeter, plus its pins) and driven by a spare of the smallest drive (x1) or a spare flop, or over %.1f fF "
+                      "and driven by a spare gate of twice that drive, is driven by a spare buffer within %.1f um of its driver, so that "
+                      "no spare of the smallest drive drives a long net" % (args.beside_um, args.long_net_ff, WIRE_FF_PER_UM,
+                      2 * args.long_net_ff, args.beside_um))
+        report.append("register outputs read: %d" % len(register_reads))
+        report.append("  %-44s %-10s %-56s %s" % ("register", "net", "read at", "um"))
+        for register, net, where, distance in register_reads:
+            report.append("  %-44s %-10s %-56s %.1f" % (register, net, where, distance))
+        report.append("long patch nets: %d, each now driven by a spare buffer" % len(long_rows))
+        report.append("  %-14s %-48s %-32s %7s %7s   %-16s %7s %7s" % ("net", "driver", "buffer", "um", "fF", "buffered net", "um", "fF"))
+        for net, driver, buffer, length, load, far_net, far_length, far_load in long_rows:
+            report.append("  %-14s %-48s %-32s %7.1f %7.1f   %-16s %7.1f %7.1f" % (net, driver, buffer, length, load, far_net, far_length, far_load))
+        # layout nets that the patch loads, with the branch from their driver to the nearest reader
+        report.append("layout nets read by the patch:")
+        for port, other in inputs:
+            if isinstance(other, tuple):
+                continue
+            spec = target.get(mapped.netlist.canonical(port))
+            if spec is None or spec[0] != "pin" or spec[1] not in places:
+                continue
+            readers = [places[line[0]][1:] for line in spare_lines if spec in line[-1].values() and line[-1].get(next(iter(cells[line[1]].outputs))) != spec]
+            if not readers:
+                continue
+            here = places[spec[1]][1:]
+            branch = min(abs(x - here[0]) + abs(y - here[1]) for x, y in readers) / 1000
+            report.append("  %-16s driven by %s/%s (%s), %d readers, nearest %.1f um away"
+                          % (other if spec[1] == layout.driver.get(other, ("",))[0] else "%s at %s" % (other, spec[1]), spec[1], spec[2],
+                             layout.netlist.instances[spec[1]][0], len(readers), branch))
+
     # edits for the layout script
     edits = ["# spare, its master, then each pin with the net it takes"]
     edits.append("set eco_spares {")
@@ -1693,6 +2089,11 @@ def main():
                       for spare, _, name, leaf, distance, member, sink_count, _ in flop_lines],
         "chain_threads": [{"spare": spare, "tap": tap, "link": "%s/%s" % link[1:], "output": spec[1]}
                           for spare, tap, link, spec in chain_threads],
+        "register_reads": [{"register": register, "net": net, "read_at": where, "distance_um": round(distance, 2)}
+                           for register, net, where, distance in register_reads],
+        "long_nets": [{"net": net, "driver": driver, "buffer": buffer, "length_um": round(length, 1), "load_ff": round(load, 1),
+                       "buffered_net": far_net, "buffered_length_um": round(far_length, 1), "buffered_load_ff": round(far_load, 1)}
+                      for net, driver, buffer, length, load, far_net, far_length, far_load in long_rows],
     }
     with open(os.path.join(args.out, "patch.json"), "w") as handle:
         json.dump(summary, handle, indent=2)

@@ -130,9 +130,20 @@ def main():
     lines.append("nets with metal drawn twice on one track: %d  %s" % (len(doubled_nets), " ".join(doubled_nets)))
     lines.extend("  " + line for line in doubled_lines)
     lines.extend(slack)
+    # the layout step's timing of the changed paths, every one of which must be read
     patch_slack = os.path.join(args.build, "route", "reports", "patch_slack.txt")
-    if os.path.exists(patch_slack):
-        lines.extend(line.rstrip() for line in open(patch_slack) if line.strip())
+    if not os.path.exists(patch_slack):
+        sys.exit("the layout step wrote no report of the changed paths: %s" % patch_slack)
+    slack_lines = [line.rstrip() for line in open(patch_slack) if line.strip()]
+    if not slack_lines:
+        sys.exit("the report of the changed paths is empty: %s" % patch_slack)
+    lines.extend(slack_lines)
+    negative = []
+    for line in slack_lines:
+        found = re.findall(r"(setup|hold) (-?[0-9.]+) ps", line)
+        if not found:
+            sys.exit("a line of the changed paths' report gives no slack: %s" % line)
+        negative += ["%s %s" % (line.split(":")[0], kind) for kind, value in found if float(value) < 0]
     total = sum(value for value in seconds.values() if value is not None)
     lines.append("run time: " + ", ".join("%s %s s" % (stage, "-" if value is None else "%.1f" % value)
                                           for stage, value in seconds.items()) + ", total %.1f s" % total)
@@ -146,6 +157,8 @@ def main():
     failures = []
     if others and not args.allow_moved:
         failures.append("wiring of %d nets that the ECO did not reroute has changed" % len(others))
+    if negative:
+        failures.append("%d changed paths under 0 ps in the layout's timing: %s" % (len(negative), ", ".join(negative[:10])))
     if doubled_nets:
         failures.append("%d nets have metal drawn twice on one track: %s" % (len(doubled_nets), " ".join(doubled_nets)))
     if failures:
