@@ -18,8 +18,11 @@ grade's changes, tried on the routed trials of the run record "Release 1.4". Row
 from a check of the STATUS error flags and their metal-only ECO by a reader who had only the
 specification, the interface, the RTL change and the ECO's flow, tried on an ECO trial of the run
 record "Release 1.5" and, where marked, on the release's ECO layout; row R62 comes from reading the
-Release 1.5 release run's hand-off views against its sign-off. A cover marked open has no test or
-run yet.
+Release 1.5 release run's hand-off views against its sign-off. Rows R63 to R72 come from a check of
+the extraction correlation and the redone patch of Release 1.6 by a reader who had only the
+specification, the interface, the correlation table and the ECO's flow, tried on the Release 1.5
+ECO layout and on a routed trial of the drive rules (run record "Release 1.6"). A cover marked open
+has no test or run yet.
 
 .. list-table::
    :header-rows: 1
@@ -814,6 +817,94 @@ run yet.
      - ``make handoff-compare-models`` and the hand-off check's timing of the shipped parasitics
        on the release run; ``route/reports/patch_slack.txt`` of the release run; trials t24 and t25
        (run record "Release 1.5").
+
+   * - R63
+     - Are base nets that the patch reads held to the rules of drive? The rules judge only the
+       patch's own nets. In a trial of the drive rules the patch read ``_39438_`` (an OAI21x1) 73.9
+       um away (4.4 to 14.3 fF, ``core_rdata[3]`` at -45.8 ps) and ``_20238_`` (an AND5x1) 31 um
+       away (the ``gen_counter[6]`` clock gate enable at -30.9 ps).
+     - high
+     - yes
+     - The patch step reads, of the layout nets with one function in either polarity, the one whose
+       pins lie nearest a spare (``_20239_``, whose wire passes ``spare_mid_3``), places a cell that
+       reads a layout net where that net's pin is nearest a spare, and keeps the cells that drive a
+       changed end beside it. A base net read far from a weak driver is not stopped by a rule;
+       the layout step's report of every path through it and the record's slack check judge it.
+     - ``route/reports/patch_slack.txt`` of the release run (every rerouted net); the trial table
+       of the run record "Release 1.6".
+   * - R64
+     - Does the layout step's report hold every path that the patch changes, and does anything fail
+       on it? It timed only the moved pins: a clock gate enable behind a read net (-30.9 ps), the
+       scan link into a used spare flop and a flop on a leaf that gained a sink were missing, and
+       the record copied the report without judging it.
+     - high
+     - yes
+     - The report adds, for each rerouted net, the worst setup and hold through it at each corner,
+       and the ECO record fails on a missing or empty report, a line without a slack, and any slack
+       under 0 ps.
+     - ``metal-eco-slack-bad`` (a setup of -1.0 ps and a missing report each fail the record);
+       the release run's record.
+   * - R65
+     - Is the candidate built from one commit? The trial read had a patch step other than the
+       committed one, and no routed build had both the drive rules and the wiring fix.
+     - high
+     - yes
+     - The release run builds the ECO from the release commit alone.
+     - The release run (run record "Release 1.6").
+   * - R66
+     - The trial of the drive rules still draws metal twice where branches join kept wire (13
+       nets), because it predates the writer's fix.
+     - medium
+     - yes
+     - Built again with the fix, as R65; the record fails on metal drawn twice.
+     - ``metal-eco-doubled-wire-bad``; the release run's record (0 nets).
+   * - R67
+     - Can the correlation fail on its verdict? With the changed nets' capacitance scaled by 1.5 in
+       the layout's SPEF, it printed "differ" (p 6e-41) and exited 0.
+     - medium
+     - yes
+     - The comparison fails when the changed nets differ from the matched base nets in total
+       capacitance or resistance.
+     - ``extraction-correlation-differ-bad``.
+   * - R68
+     - Are the longest changed nets matched? Each base net is listed against the first changed net
+       that picks it, so 13 of 80 changed nets show no base net of their own, and the longest
+       changed nets (229.5 um) lie beyond the longest matched base net (170.9 um). The match ignores
+       neighbours and the region of the die.
+     - medium
+     - no
+     - The group comparison takes the union of each changed net's four nearest base nets, so every
+       changed net is matched, but the longest ones only by shorter nets. Open: a length-bounded
+       match and a region term.
+     - Open.
+   * - R69
+     - Do the correlation's targets depend on one build's names? Its bad case removed ``eco_b4``,
+       a net of Release 1.5 alone, and its path list drops ends timed through.
+     - low
+     - yes
+     - The bad case takes the first net that the ECO added from the build's own record. The path
+       list stays the changed ends' data pins and the pairs named in ``CORR_PAIRS``.
+     - ``extraction-correlation-bad`` on the release run's build.
+   * - R70
+     - Rule 1's buffer of the register's own net has no distance limit.
+     - low
+     - no
+     - No register output is read in Release 1.6, so the rule is not exercised. Open.
+     - Open.
+   * - R71
+     - The rules of drive are judged on the patch step's estimate (0.22 fF per um of a net's box),
+       never on the routed nets: ``eco_q1_far`` was estimated at 21.2 fF and routed at 33.3 fF.
+     - low
+     - no
+     - The layout step's timing of every rerouted net judges the routed result (R64). A check of
+       the rules on the layout's SPEF stays open.
+     - Open.
+   * - R72
+     - The ECO record skipped a missing report of the changed paths without a word.
+     - low
+     - yes
+     - The record fails on it (R64).
+     - ``metal-eco-slack-bad``.
 
 The following were recomputed and not found faulty: the outline and region widths (374 by 187 um,
 105 um for each quadrant, and the learn engine only with its pairs stacked), the pin counts per

@@ -1,4 +1,4 @@
-# Release 1.5 at the 1.25 GHz grade (core_clk at 800 ps): the metal-only ECO of the Release 1.4 layout
+# Release 1.6 at the 1.25 GHz grade (core_clk at 800 ps): the metal-only ECO of the Release 1.4 layout
 include = ["signoff/arles_l2t_1250.limits.toml", "signoff/arles_l2t.common.toml"]
 # the frozen design with the ECO's patches applied, as make writes it into the ECO's build folder
 design = "$eco/design.json"
