@@ -47,7 +47,9 @@ arles_l2t_eco,bench_learn_messages_per_kcycle,500
 arles_l2t_eco,bench_lookup_latency,8
 arles_l2t_eco,bench_lookups_per_kcycle,1000
 arles_l2t_eco,bench_lost_updates,0
+arles_l2t_eco,bench_mirror_error_multi_edges,0
 arles_l2t_eco,bench_stale_lookups,0
+arles_l2t_eco,bench_stream_drop_multi_edges,0
 arles_l2t_eco,bench_updates_per_kcycle,2000
 arles_l2t_eco,cell_area_um2,7281.16
 arles_l2t_eco,core_area_um2,70020.3
@@ -68,7 +70,9 @@ arles_l2t_eco_1250,bench_learn_messages_per_kcycle,500
 arles_l2t_eco_1250,bench_lookup_latency,8
 arles_l2t_eco_1250,bench_lookups_per_kcycle,1000
 arles_l2t_eco_1250,bench_lost_updates,0
+arles_l2t_eco_1250,bench_mirror_error_multi_edges,0
 arles_l2t_eco_1250,bench_stale_lookups,0
+arles_l2t_eco_1250,bench_stream_drop_multi_edges,0
 arles_l2t_eco_1250,bench_updates_per_kcycle,2000
 arles_l2t_eco_1250,cell_area_um2,7281.16
 arles_l2t_eco_1250,core_area_um2,70020.3
