@@ -809,14 +809,14 @@ has no test or run yet.
        bound) where its core-clock path has 5.0 ps.
      - medium
      - yes
-     - The report takes the worst path over every group (commit 9ce121f). The patch is not changed
-       in Release 1.5: reading such an output at the buffer that the register already drives took
-       the load off that path in two trials but moved the crossing path to ``spare_bank6_2_dff``
-       (-16.0 and -5.5 ps in the layout step), and neither was kept. Open: the models' period and
-       the shipped parasitics' -2.9 ps stay, stated in the integration notes.
-     - ``make handoff-compare-models`` and the hand-off check's timing of the shipped parasitics
-       on the release run; ``route/reports/patch_slack.txt`` of the release run; trials t24 and t25
-       (run record "Release 1.5").
+     - The report takes the worst path over every group (commit 9ce121f). Release 1.6 makes the
+       patch again under rules of drive and reads no register output: the slow model's period is
+       781.9 ps and the shipped parasitics' worst path inside the block +3.7 ps. The hand-off check
+       now fails a slow model's period over the grade's period less 10 ps and a path inside the
+       block under 0 ps.
+     - ``make handoff-check`` (its period and internal-path items, which fail on Release 1.5's
+       views) and ``make handoff-compare-models`` on the Release 1.6 release run (run record
+       "Release 1.6").
 
    * - R63
      - Are base nets that the patch reads held to the rules of drive? The rules judge only the

@@ -688,54 +688,60 @@ release of commit b7dcf17.
 - Scan. The chains are new with the layout; test patterns are made again from the Release 1.4
   netlist. Scan shift stays at 10 ns.
 
-Release 1.5 ECO
+Release 1.6 ECO
 ---------------
 
-Release 1.5 changes the function of the block by a metal-only ECO of the Release 1.4 layout:
+Release 1.6 changes the function of the block by a metal-only ECO of the Release 1.4 layout:
 ``STATUS`` gains the sticky error flags ``MIRROR_ERROR`` (bit 2) and ``STREAM_DROP`` (bit 3), set
 when ``MIRROR_ERRORS`` or ``STREAM_DROPS`` counts and cleared by a write of ``STATUS`` with the bit
 at 1 (Arles-L2T interface, Error flags). No other register, port, port budget or mode changes, and
-both speed grades keep their periods.
+both speed grades keep their periods. Release 1.6 replaces Release 1.5, which made the same change
+but whose slow timing model missed the 1.25 GHz grade. Only the masks M1, V1, M2, V2 and M3 differ
+from Release 1.4, and every base layer, every other metal and via layer, the pins and the outline
+are Release 1.4's, which sign-off's frozen check and a layer-by-layer comparison of the GDS hold.
 
-Only the masks M1, V1, M2, V2 and M3 change. Every base layer, every other metal and via layer, the
-pins and the outline are those of Release 1.4, which sign-off's frozen check and a layer-by-layer
-comparison of the GDS hold.
+The chip takes again, from Release 1.6: the timing models (slow, typical, fast and the scan shift
+model), the SPEF, the netlist and the GDS. The LEF abstract and the pin table are Release 1.4's
+(``make handoff-compare``). Against Release 1.5, the masks M1, V1, M2, V2 and M3 differ again (the
+patch is new: 20 spares and 45 nets instead of 37 and 81), the other masks do not, and the new
+registers sit on the same spare flip-flops at the same chain positions.
 
 .. list-table::
    :header-rows: 1
 
    * - item
-     - Release 1.5
+     - Release 1.6
    * - registers whose next state changes
      - ``u_registers.core_rdata[2]`` and ``[3]`` (the read select of ``STATUS`` bits 2 and 3)
    * - registers added, on spare flip-flops
      - ``u_registers.mirror_error`` on ``spare_mid_2_dff`` and ``u_registers.stream_drop`` on
        ``spare_bank6_2_dff``, clocked from the ``core_clk`` leaves ``clknet_leaf_111_core_clk`` and
-       ``clknet_leaf_114_core_clk``
+       ``clknet_leaf_114_core_clk``, as in Release 1.5
    * - scan chains
-     - ``spare_bank6_2_dff`` is link 483 of chain 8 (``scan_in[8]``, now 486 flops) and
-       ``spare_mid_2_dff`` link 424 of chain 9 (``scan_in[9]``, now 487 flops); every other chain is
-       Release 1.4's. Each spare flop has only an inverting output, so chains 8 and 9 invert once
-       more after it: test patterns come from the Release 1.5 netlist's chain trace.
+     - ``spare_bank6_2_dff`` is link 483 of chain 8 (``scan_in[8]``, 486 flops) and
+       ``spare_mid_2_dff`` link 424 of chain 9 (``scan_in[9]``, 487 flops), as in Release 1.5; every
+       other chain is Release 1.4's. Each spare flop has only an inverting output, so chains 8 and 9
+       invert once more after it: test patterns come from the Release 1.6 netlist's chain trace.
    * - spares used
-     - 37 of 602: 2 SDFH, 11 BUF, 7 NAND2, 6 OR2, 4 INV, 3 OAI21, 2 AOI21, 2 NOR2; 565 stay free
+     - 20 of 602: 2 SDFH, 5 BUF, 4 OR2, 3 AND2, 2 AOI21, INV, NAND2, NOR2, OAI21; 582 stay free
    * - nets rerouted
-     - 81, each on M1 to M3; no other net's wiring changed
+     - 45, each on M1 to M3; no other net's wiring changed
    * - cells added, removed, resized, moved
      - none
    * - setup at SS, 800 ps, func and shift
-     - 9.7 and 38.3 ps (Release 1.4: 10.5 and 83.0 ps); at 840 ps 49.7 and 78.3 ps
+     - 9.95 and 32.5 ps (Release 1.4: 10.5 and 83.0 ps); at 840 ps 49.95 and 72.5 ps
    * - hold at SS and FF, both modes and grades
-     - 13.1 and 8.7 ps, as in Release 1.4, on the same input path; the inputs' 10 ps hold share is
+     - 13.1 and 8.8 ps, on the same input path as in Release 1.4; the inputs' 10 ps hold share is
        kept
    * - new clock sinks
-     - 1.0 and -0.1 ps from their leaves' mean arrival at SS, TT and FF; leaf slew 39.0 and 24.1 ps
+     - 1.0 and -0.1 ps from their leaves' mean arrival at SS, TT and FF; leaf slew 38.9 and 23.9 ps
        at SS
 
-Every hand-off view was written again from the ECO layout: the GDS, netlist, SPEF, the four
-standalone SDCs and the timing models. The abstract's outline and pins and the pin table are
-Release 1.4's (``make handoff-compare``, in the release run). The timing models against Release
-1.4's (``make handoff-compare-models``, slow, typical and fast):
+Every hand-off view was written again from the ECO layout with the layout's own extraction: the
+GDS, netlist, SPEF, the four standalone SDCs and the timing models. The abstract's outline and pins
+and the pin table are Release 1.4's (``make handoff-compare``, in the release run). The timing
+models against Release 1.4's and Release 1.5's (``make handoff-compare-models``), every arc that
+moved by more than 2 ps:
 
 .. list-table::
    :header-rows: 1
@@ -743,33 +749,33 @@ Release 1.4's (``make handoff-compare``, in the release run). The timing models 
    * - arc
      - Release 1.4 (ps)
      - Release 1.5 (ps)
+     - Release 1.6 (ps)
    * - ``core_clk`` minimum period, slow, typical, fast
      - 769.5, 627.9, 576.1
      - 802.9, 627.9, 576.2
-   * - ``reg_clk`` minimum period, slow, typical, fast
-     - 842.4, 571.3, 418.0
-     - 842.7, 571.5, 418.2
+     - 781.9, 627.9, 576.2
+   * - ``core_clk`` minimum period, scan shift model (slow)
+     - (none written)
+     - 802.3
+     - 769.5
    * - ``scan_in`` setup from ``reg_clk``, slow, typical, fast
      - 7.6, 1.1, -2.4
      - 14.7, 6.8, 2.5
+     - 7.6, 1.1, -2.4
    * - ``scan_in`` hold from ``reg_clk``, slow, typical, fast
      - 38.8, 31.2, 30.5
      - 32.4, 26.1, 26.1
-   * - ``reg_req`` setup, slow, typical, fast
-     - 504.9, 323.4, 220.9
-     - 506.8, 324.5, 221.7
+     - 38.8, 31.2, 30.5
 
-Every other arc of the 196 moved by at most 0.2 ps. The slow model's ``core_clk`` minimum period,
-802.9 ps, is over the 800 ps of the 1.25 GHz grade. The models and the shipped SPEF come from the
-layout's own extraction, and in it the path from ``u_registers.mirror_error_event[3]`` to
-``u_registers.gen_counter[6].count[23]`` has -2.9 ps at 800 ps at slow; the block's sign-off, with
-its own extraction of the same layout, gives that path +14.2 ps and the block +9.7 ps. The chip's
-timing with the Release 1.5 models or parasitics at 1.25 GHz therefore reports this internal path
-2.9 ps short; at 1.19 GHz (840 ps) it has about 37 ps. The path runs from register to register
-inside the block, on the block's own clock tree; the block's sign-off at 800 ps, with its own
-extraction, is the reference for it (Arles-L2T README, Release 1.5, and design review R62). The
-hand-off check's period and internal-path items (Hand-off views) fail on Release 1.5's views for
-this path.
+The slow model's ``core_clk`` minimum period, 781.9 ps, keeps the 10 ps that sign-off holds under
+the 800 ps of the 1.25 GHz grade. It is 12.4 ps over Release 1.4's because its worst path is now
+the core reset to the ``gen_counter[6]`` clock gate enable, whose net the patch reads (+18.1 ps at
+800 ps). The shipped parasitics time no path inside the block under 0 ps at 800 ps: the worst is
+the crossing bound from the held register address to ``spare_bank6_2_dff/D`` at +3.7 ps (+32.5 ps in
+the block's sign-off, whose extraction reads less capacitance on the same wiring; run record
+"Release 1.6"). The ``scan_in`` arcs are Release 1.4's again. Every other arc moved by at most 2 ps.
+The chip times the block again with the Release 1.6 models and parasitics at either grade, and takes
+its test patterns again from the Release 1.6 netlist.
 
 Estimates
 ---------

@@ -103,3 +103,12 @@ release_1_5_t25,"t23 with register outputs read at their layout buffer after the
 release_1_5_9ce121f,"release run: SIGNOFF PASS at 800 and 840 ps, 30 checks each, hand-off check and comparison passed; slow model core_clk period 802.9 ps",9.7,0,8.7,not measured,0,7281.16
 release_1_5_drc_screen,91 seeds of sign-off's DRC stopped at their deck on the Release 1.5 ECO GDS,not measured,not measured,not measured,not measured,not run,
 release_1_5_drc_draws,"sign-off DRC on the release run's default draws and 14 seeds on the Release 1.5 ECO GDS (460 of 722 windows, all 107 that the changed nets cross; each draw passed)",not measured,not measured,not measured,not measured,0,
+release_1_6_t35,"rules of drive with the register rewriting from _20238_ and _20234_; layout timer, not signed off",-45.8,-76.8,9.9,not measured,0,
+release_1_6_e5,"reads by spare reach, the Release 1.5 buffering instead of the rules; layout timer, not signed off",-289.6,-1435.7,9.9,not measured,0,
+release_1_6_e18,"rules of drive, reads where the read net runs nearest a spare, the flags on Release 1.5's spare flops; layout timer (sign-off: +9.95 ps setup, 8.8 ps hold, changed paths +32.5 to +72.8 ps)",3.7,0,10.1,not measured,0,7281.16
+release_1_6_e23,"e18 with a weak layout driver read after a stronger one of its function; layout timer, not signed off",-4.6,-4.6,9.9,not measured,0,
+release_1_6_e26,"e18 with the decode's OR2 on spare_learn_4; layout timer, not signed off",-55.7,-101.8,10.0,not measured,0,
+release_1_6_723d77d,"release run: SIGNOFF FAIL at 800 ps (faults: no space left on the disk; record: two new bench figures not recorded) and at 840 ps (record); every other check passed",9.95,0,8.8,not measured,0,7281.16
+release_1_6_drc_screen,12 seeds of sign-off's DRC stopped at their deck on the Release 1.6 ECO GDS,not measured,not measured,not measured,not measured,not run,
+release_1_6_drc_draws,"sign-off DRC on the release run's default draws and seeds 51 1 3 10 2 5 on the Release 1.6 ECO layout (350 of 722 windows, all 51 that the changed nets cross; each draw passed)",not measured,not measured,not measured,not measured,0,
+release_1_6_cfa9427,"release run: SIGNOFF PASS at 800 and 840 ps, 30 checks each; hand-off check passed with its period and internal-path items (slow model core_clk 781.9 ps, worst path inside the block +3.7 ps); abstract and pin table equal",9.95,0,8.8,not measured,0,7281.16

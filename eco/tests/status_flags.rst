@@ -3,7 +3,7 @@ STATUS flag and metal-only ECO review checks
 
 These checks come from a fresh reading of the STATUS error flags (Arles-L2T interface, Error flags)
 and of their metal-only ECO on the Release 1.4 layout, rows R56 to R61 of the design review. Every
-target is in ``tests/review/review.mk`` and has a bad case that must fail.
+target is in ``eco/tests/review.mk``, runs on the ECO's patched copy and has a bad case that must fail.
 
 Register path bench
 -------------------
@@ -107,36 +107,36 @@ whose ends take cells but compute what the layout had.
 
    * - command
      - what it does
-   * - ``make -f tests/review/review.mk status-flags``
+   * - ``make status-flags``
      - the register path bench in two states and in four (``FLAGS_RTL``, ``FLAGS_SEED``)
-   * - ``make -f tests/review/review.mk status-flags-bad``
+   * - ``make status-flags-bad``
      - the faults above, each of which must fail
-   * - ``make -f tests/review/review.mk status-monitor``
+   * - ``make status-monitor``
      - the main testbench's runs ``MONITOR_TESTS`` with the watch (``MONITOR_RTL``)
-   * - ``make -f tests/review/review.mk status-monitor-bad``
+   * - ``make status-monitor-bad``
      - ``count_loses`` under the ``registers`` run, which the watch itself must fail
-   * - ``make -f tests/review/review.mk status-multi``
+   * - ``make status-multi``
      - several events of one counter at one edge, in two states and in four (``MULTI_RTL``)
-   * - ``make -f tests/review/review.mk status-multi-bad``
+   * - ``make status-multi-bad``
      - ``release_1_4``, ``mirror_lone`` and ``stream_lone``, each of which must fail
-   * - ``make -f tests/review/review.mk status-multi-netlist``
+   * - ``make status-multi-netlist``
      - the same on a netlist (``MULTI_NETLIST``, default the built ECO's final netlist)
-   * - ``make -f tests/review/review.mk status-multi-netlist-bad``
+   * - ``make status-multi-netlist-bad``
      - the base layout's netlist, which must fail
-   * - ``make -f tests/review/review.mk eco-spare-flops``
+   * - ``make eco-spare-flops``
      - the spare flop, chain and tie check on the built ECO (``ECO_CHECK_BUILD``, default
        ``build/metal_eco``, the default ECO build)
-   * - ``make -f tests/review/review.mk eco-spare-flops-bad``
+   * - ``make eco-spare-flops-bad``
      - a spare flop on a gated clock and on ``reg_clk``, its scan enable tied, the spare off its
        chain, and a gate input left on its tie, each of which must fail with its own fault
-   * - ``make -f tests/review/review.mk eco-spare-marks``
+   * - ``make eco-spare-marks``
      - the dont_touch marks in the built ECO's routed database
-   * - ``make -f tests/review/review.mk eco-spare-marks-bad``
+   * - ``make eco-spare-marks-bad``
      - the same with one used spare's mark cleared, which must fail
-   * - ``make -f tests/review/review.mk eco-patch-empty``
+   * - ``make eco-patch-empty``
      - the patch step on the ECO's inputs with the old-data mapping, which must stop it
        (``ECO_EMPTY_REMAP`` names another mapping)
-   * - ``make -f tests/review/review.mk eco-layout-unread``
+   * - ``make eco-layout-unread``
      - the layout step with the ECO's edits less their changed ends, which must stop it
        (``ECO_UNREAD_EDITS`` names other edits)
 
