@@ -75,7 +75,8 @@ mutants run on the copy, and the ECO's sign-off configurations read ``build/meta
 which names the patched files in the copy and every other file in the project, so that sign-off's
 planted faults still reach the design. The copy's register block equals Release 1.5's
 (``git show cc502d1:rtl/l2t_registers.sv | diff - build/metal_eco/copy/rtl/l2t_registers.sv``
-prints nothing), and so do its benches but for the R56 cases. CI runs sign-off's design and bench
+prints nothing), and so do its benches but for the cases of design review R56 (the several-events
+cases, their figures and bad target, and the two lone-event mutants). CI runs sign-off's design and bench
 checks and the four-instance release runs on the frozen design and on the copy.
 
 Extraction correlation
