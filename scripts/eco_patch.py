@@ -980,7 +980,7 @@ def spare_reach(layout, places, spare_points, net):
     return min(max(0, low_x - x, x - high_x) + max(0, low_y - y, y - high_y) for x, y in spare_points) / 1000
 
 
-def wire_centre(layout, places, spec, spare_points):
+def read_point(layout, places, spec, spare_points):
     """Where a layout net is read: its placed pin (the net given by its driver's pin) nearest a spare."""
     instance, pin = spec[1], spec[2]
     net = layout.netlist.canonical(layout.netlist.instances[instance][1][pin])
@@ -1400,7 +1400,7 @@ def main():
     # net that already runs past a spare cluster is read there with a short branch, not at its driver.
     def place_of(spec):
         if spec[0] == "pin" and spec[1] in places:
-            return wire_centre(layout, places, spec, free_points)
+            return read_point(layout, places, spec, free_points)
         return new_places.get(spec)
 
     sinks = {}
@@ -1526,10 +1526,10 @@ def main():
     buffer_masters = [master for master in free if is_buffer(cells[master])]
     register_reads = []
     pinned = set()
-    if args.drive_rules:
-        # A register's output that the patch reads is taken at a buffer that its net already has, so
-        # that the register keeps its load, or else at a free spare buffer beside the register, which
-        # stays there when the spares move. Hold buffers are delay cells and are not taken.
+
+    def register_inputs():
+        """The patch's inputs that a register of the layout drives: net, its layout pin, the layout
+        net and the register's place."""
         for port, other in inputs:
             if isinstance(other, tuple):
                 continue
@@ -1540,7 +1540,28 @@ def main():
             driver_cell = cells.get(layout.netlist.instances[spec[1]][0])
             if driver_cell is None or not driver_cell.sequential:
                 continue
-            here = places[spec[1]][1:]
+            yield net, spec, other, places[spec[1]][1:]
+
+    def free_buffers_by_distance(here):
+        return sorted((abs(places[spare][1] - here[0]) + abs(places[spare][2] - here[1]), spare, master)
+                      for master in buffer_masters for spare in free[master] if spare not in used)
+
+    def read_through_spare(net, spec, other, spare, master, distance):
+        nonlocal buffered
+        used.add(spare)
+        buffer_net = ("new", "eco_b%d" % buffered)
+        buffered += 1
+        cell = cells[master]
+        output = next(iter(cell.outputs))
+        spare_lines.append((spare, master, "buffer of %s" % other, distance / 1000, {cell.inputs[0]: spec, output: buffer_net}))
+        new_places[buffer_net] = places[spare][1:]
+        target[net] = buffer_net
+
+    if args.drive_rules:
+        # A register's output that the patch reads is taken at a buffer that its net already has, so
+        # that the register keeps its load, or else at a free spare buffer beside the register, which
+        # stays there when the spares move. Hold buffers are delay cells and are not taken.
+        for net, spec, other, here in register_inputs():
             own = []
             for load, pin in layout.loads.get(other, []):
                 if not load or load not in places or fnmatch.fnmatchcase(load, args.spares):
@@ -1557,50 +1578,24 @@ def main():
                 target[net] = ("pin", load, output)
                 register_reads.append((spec[1], other, "%s (%s), a buffer of its net" % (load, load_master), distance / 1000))
                 continue
-            choices = sorted((abs(places[spare][1] - here[0]) + abs(places[spare][2] - here[1]), spare, master)
-                             for master in buffer_masters for spare in free[master] if spare not in used)
+            choices = free_buffers_by_distance(here)
             if not choices or choices[0][0] > args.beside_um * 1000:
                 nearest = "nearest %s at %.1f um" % (choices[0][1], choices[0][0] / 1000) if choices else "none free"
                 raise SystemExit("drive rule 1 not met: the patch reads %s/%s (net %s), whose net has no buffer, and no free spare "
                                  "buffer stands within %.1f um of it (%s)" % (spec[1], spec[2], other, args.beside_um, nearest))
             distance, spare, master = choices[0]
-            used.add(spare)
+            read_through_spare(net, spec, other, spare, master, distance)
             pinned.add(spare)
-            buffer_net = ("new", "eco_b%d" % buffered)
-            buffered += 1
-            cell = cells[master]
-            output = next(iter(cell.outputs))
-            spare_lines.append((spare, master, "buffer of %s" % other, distance / 1000, {cell.inputs[0]: spec, output: buffer_net}))
-            new_places[buffer_net] = places[spare][1:]
-            target[net] = buffer_net
             register_reads.append((spec[1], other, "%s (%s), a spare buffer" % (spare, master), distance / 1000))
     elif args.buffer_registers:
-        for port, other in inputs:
-            if isinstance(other, tuple):
-                continue
-            net = mapped.netlist.canonical(port)
-            spec = target.get(net)
-            if spec is None or spec[0] != "pin" or spec[1] not in places:
-                continue
-            driver_cell = cells.get(layout.netlist.instances[spec[1]][0])
-            if driver_cell is None or not driver_cell.sequential or not mapped.loads.get(net):
-                continue
-            here = places[spec[1]][1:]
-            choices = [(abs(places[spare][1] - here[0]) + abs(places[spare][2] - here[1]), spare, master)
-                       for master in buffer_masters for spare in free[master] if spare not in used]
+        for net, spec, other, here in register_inputs():
+            choices = free_buffers_by_distance(here)
             if not choices:
                 break
-            distance, spare, master = min(choices)
+            distance, spare, master = choices[0]
             if distance > BUFFER_REACH_UM * 1000:
                 continue
-            used.add(spare)
-            buffer_net = ("new", "eco_b%d" % buffered)
-            buffered += 1
-            cell = cells[master]
-            output = next(iter(cell.outputs))
-            spare_lines.append((spare, master, "buffer of %s" % other, distance / 1000, {cell.inputs[0]: spec, output: buffer_net}))
-            new_places[buffer_net] = places[spare][1:]
-            target[net] = buffer_net
+            read_through_spare(net, spec, other, spare, master, distance)
         report.append("register outputs read through a spare buffer: %d" % buffered)
 
     # The cells that drive a changed end of the layout go first, each to the spare nearest that end,
@@ -1687,7 +1682,7 @@ def main():
                 nets.setdefault(spec, []).append(("cell", link[1]))
         for key in list(nets):
             if key[0] == "layout":
-                nets[key].append(("point", wire_centre(layout, places, ("pin", key[1], key[2]), free_points)))
+                nets[key].append(("point", read_point(layout, places, ("pin", key[1], key[2]), free_points)))
         return nets
 
     def box_cost(members, where):
