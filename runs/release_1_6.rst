@@ -45,6 +45,12 @@ and the release was run again. Both runs' ECO DEF and netlist are byte for byte 
 layout built on this machine, that the DRC draws, the port slack, the correlation and the clock
 scripts below ran on; the GDS is equal record by record but for 305 time stamps.
 
+After the release run, 370846b joined the two copies of the patch step's walk over the register
+outputs that it reads into one, a change of the code's form alone: on the same inputs the patch's
+edits, report, mapping and patch netlist are byte for byte those of the release run, both with the
+rules of drive and without them. The release was not run again for it, so ``scripts/eco_patch.py``
+is the one file that the release run read and that changed after it.
+
 The ECO in the requirements' form
 ---------------------------------
 
