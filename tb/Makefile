@@ -26,7 +26,7 @@ $(shell mkdir -p $(BUILD) && { cat $(SOURCES) 2>/dev/null; echo '$(VERILATE_FLAG
 FOUR_BINARY := $(BUILD)/four/arles_l2t_four_tb
 FOUR_BENCH := $(ROOT)/tb/arles_l2t_tb_pkg.sv $(ROOT)/tests/four_pipe/arles_l2t_four_tb.sv
 
-.PHONY: all build runs random-start four-pipe four-pipe-release clean $(RUNS)
+.PHONY: all build runs multi-edges-bad random-start four-pipe four-pipe-release status-mutants status-mutants-bad clean $(RUNS)
 
 all: runs
 
@@ -51,6 +51,17 @@ $(RUNS): %: $(BUILD)/runs/%.log
 
 runs: $(addprefix $(BUILD)/runs/,$(addsuffix .log,$(RUNS)))
 	@for run in $(RUNS); do printf '%-16s %s\n' $$run "$$(grep '^wall' $(BUILD)/runs/$$run.log)"; done
+
+# bad_words asked for the registers run's edges with several events of one counter, which it has not
+multi-edges-bad: $(BINARY) $(ROOT)/tests/cases/hash_vectors.hex
+	@mkdir -p $(BUILD)/bad
+	@cd $(ROOT) && if $(BINARY) +test=bad_words +seed=$(SEED) +period_ns=$(PERIOD_NS) +multi_edges \
+	    > $(BUILD)/bad/multi_edges.log 2>&1; then \
+	  echo "multi-edges-bad FAIL: bad_words passed without an edge of several events"; exit 1; \
+	elif grep -q 'BENCH ERROR.*no edge with two or more' $(BUILD)/bad/multi_edges.log; then \
+	  grep -E '^FIGURE (mirror_error|stream_drop)_multi_edges|no edge with two or more' $(BUILD)/bad/multi_edges.log; \
+	  echo "multi-edges-bad PASS: bad_words failed for want of such edges"; \
+	else tail -n 5 $(BUILD)/bad/multi_edges.log; echo "multi-edges-bad FAIL: bad_words failed for another reason"; exit 1; fi
 
 # reset runs from random and all-ones start states of the design and its macros, in the
 # simulator's own front end
@@ -95,6 +106,23 @@ four-pipe-release: $(FOUR_BINARY)
 	  else result=failed; failed=1; fi; \
 	  echo "$$run $$result: $$(grep -E '^FIGURE (stale_lookups|lost_updates)' $$log | cut -d' ' -f2- | paste -sd' ')"; \
 	done; exit $$failed
+
+# every term of the STATUS error flags changed in turn, each of which some run must fail
+STATUS_MUTANTS := $(BUILD)/status_mutants
+STATUS_MUTANT_OPTIONS = --verilate '$(SIM_VERILATE)' --flags '$(VERILATE_FLAGS)' --seed $(SEED) --period-ns $(PERIOD_NS)
+
+status-mutants:
+	cd $(ROOT) && python3 tb/status_mutants.py --out $(STATUS_MUTANTS) $(STATUS_MUTANT_OPTIONS)
+
+# a change that no run can see must be reported as a survivor
+status-mutants-bad:
+	@mkdir -p $(BUILD)
+	@cd $(ROOT) && if python3 tb/status_mutants.py --out $(STATUS_MUTANTS)_bad $(STATUS_MUTANT_OPTIONS) \
+	    --equivalent --only mirror_set_equivalent > $(BUILD)/status_mutants_bad.log 2>&1; then \
+	  echo "status-mutants-bad FAIL: an unchanged design passed as a caught mutant"; exit 1; \
+	elif grep -q 'FAIL: mirror_set_equivalent survived' $(BUILD)/status_mutants_bad.log; then \
+	  echo "status-mutants-bad PASS: $$(grep 'SURVIVED' $(BUILD)/status_mutants_bad.log)"; \
+	else echo "status-mutants-bad FAIL: no survivor reported, see $(BUILD)/status_mutants_bad.log"; exit 1; fi
 
 clean:
 	rm -rf $(BUILD)
