@@ -143,7 +143,8 @@ module l2t_learn_engine (
       cmd_busy <= 1'b0;
       command_waiting <= 1'b0;
     end else begin
-      cmd_busy <= command_accept | (cmd_busy & !command_finish);
+      // busy falls at the edge at which the register block sets DONE and RESULT from cmd_done
+      cmd_busy <= command_accept | (cmd_busy & !cmd_done);
       command_waiting <= command_accept | (command_waiting & !load_command);
     end
   end
