@@ -37,7 +37,7 @@ ROUTE_OUT := $(FLOW_BUILD)/route/$(DESIGN_TOP).odb
 ECO_OUT := $(FLOW_BUILD)/eco/$(DESIGN_TOP).odb
 GDS_OUT := $(FLOW_BUILD)/final/$(DESIGN_TOP).gds
 
-.PHONY: synth floorplan place dplace cts route eco final signoff signoff-slack read-slack congestion check-clock check-clock-bad equiv early check-floorplan check-floorplan-bad check-spares check-spares-bad check-spares-tap-bad check-spares-eco check-spares-eco-bad check-spares-eco-unlisted-bad check-spares-eco-tied-bad flow-checks-bad layout-picture flow-ci flow-clean FORCE
+.PHONY: synth floorplan place dplace cts route eco final signoff signoff-slack read-slack congestion check-clock check-clock-bad equiv early check-floorplan check-floorplan-bad check-spares check-spares-bad check-spares-tap-bad flow-checks-bad layout-picture flow-ci flow-clean FORCE
 synth: $(SYNTH_OUT)
 floorplan: $(FLOOR_OUT)
 place: $(PLACE_OUT)
@@ -244,45 +244,6 @@ check-spares-tap-bad: $(FLOW_BUILD)/$(CHECK_STAGE)/$(DESIGN_TOP).odb
 	    grep "^spare fault" $(FLOW_BUILD)/bad/spare_tap_cut.log; echo "spare check failed on the cut tap of $(SPARE_TAP_CUT), as it must"; \
 	else tail -n 5 $(FLOW_BUILD)/bad/spare_tap_cut.log; echo "spare check failed on the cut tap for another reason"; exit 1; fi
 
-# spare cells of a metal-only ECO's layout, with the spares that its edits used
-ECO_SPARE_CHECK = python3 $(FLOW_ROOT)/scripts/check_spares.py --record $(ECO_BASE)/place/spares.tsv \
-	--settings $(FLOW_DIR)/settings.tcl --platform $(PLATFORM_DIR) --eco-base $(ECO_BUILD)/base/$(DESIGN_TOP).def
-ECO_SPARE_DEF = $(ECO_BUILD)/final/$(DESIGN_TOP).def
-ECO_SPARE_BAD ?= $(ECO_BUILD)/bad_spares
-# a free spare that the tied bad case lists as used, in place of the ECO's first spare's cluster
-SPARE_TIED ?= spare_west_1_
-
-check-spares-eco:
-	$(ECO_SPARE_CHECK) --def $(ECO_SPARE_DEF) --eco-edits $(ECO_EDITS)
-
-# each bad case must fail with its own fault
-define eco_spare_bad
-	@if $(ECO_SPARE_CHECK) --def $(1) --eco-edits $(2) > $(ECO_SPARE_BAD)/$@.log 2>&1; then \
-	    tail -n 3 $(ECO_SPARE_BAD)/$@.log; echo "spare check passed $(3)"; exit 1; \
-	elif grep -q "$(4)" $(ECO_SPARE_BAD)/$@.log; then \
-	    grep "^spare fault" $(ECO_SPARE_BAD)/$@.log | head -n 6; grep "^spares:" $(ECO_SPARE_BAD)/$@.log; \
-	    echo "spare check failed on $(3), as it must"; \
-	else tail -n 5 $(ECO_SPARE_BAD)/$@.log; echo "spare check failed on $(3) for another reason"; exit 1; fi
-endef
-
-check-spares-eco-bad:
-	@mkdir -p $(ECO_SPARE_BAD)
-	sed -E -e '/^ *- $(SPARE_DROPPED)[a-z0-9]+ [A-Za-z0-9_]+ \+/d' -e 's/\( $(SPARE_DROPPED)[a-z0-9]+ [A-Z0-9]+ \) ?//g' \
-		$(ECO_SPARE_DEF) > $(ECO_SPARE_BAD)/spares_dropped.def
-	$(call eco_spare_bad,$(ECO_SPARE_BAD)/spares_dropped.def,$(ECO_EDITS),the ECO layout without $(SPARE_DROPPED)*,of the insertion record is gone)
-
-check-spares-eco-unlisted-bad:
-	@mkdir -p $(ECO_SPARE_BAD)
-	awk '/^ *[{][{]spare_/ && !dropped { dropped = $$0; next } { print } END { if (!dropped) exit 1 }' \
-		$(ECO_EDITS) > $(ECO_SPARE_BAD)/edits_unlisted.tcl
-	$(call eco_spare_bad,$(ECO_SPARE_DEF),$(ECO_SPARE_BAD)/edits_unlisted.tcl,edits without the first spare used,the ECO does not list it)
-
-check-spares-eco-tied-bad:
-	@mkdir -p $(ECO_SPARE_BAD)
-	awk -v tied=$(SPARE_TIED) '/^ *[{][{]spare_/ && !added { added = $$0; sub(/[{][{]spare_[a-z]+[0-9]*_[0-9]+_/, "{{" tied, added); \
-	    print added } { print } END { if (!added) exit 1 }' $(ECO_EDITS) > $(ECO_SPARE_BAD)/edits_tied.tcl
-	$(call eco_spare_bad,$(ECO_SPARE_DEF),$(ECO_SPARE_BAD)/edits_tied.tcl,edits that list a free spare too,listed by the ECO but still held)
-
 # each bad input must stop global placement with its own message
 FLOW_BAD := $(FLOW_DIR)/bad
 BAD_CASES := unmatched untimed macro_overlap supply_open
@@ -329,4 +290,3 @@ flow-clean:
 	rm -rf $(FLOW_BUILD)/synth $(FLOW_BUILD)/floorplan $(FLOW_BUILD)/place $(FLOW_BUILD)/dplace \
 		$(FLOW_BUILD)/equiv_* $(FLOW_BUILD)/early $(FLOW_BUILD)/bad
 
-include $(FLOW_DIR)/metal_eco.mk

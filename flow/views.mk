@@ -3,9 +3,9 @@ ifeq ($(origin PNR_RUN),undefined)
 include $(VIEWS_ROOT)/tools/tools.mk
 endif
 
-# the final stage that the views are written from, the metal-only ECO's layout step; its folder holds
-# the database, netlist and parasitics
-VIEWS_STAGE ?= $(or $(ECO_BUILD),$(VIEWS_ROOT)/build/metal_eco)/route
+# the final stage that the views are written from, the layout's routed ECO; its folder holds the
+# database, netlist and parasitics
+VIEWS_STAGE ?= $(or $(FLOW_BUILD),$(VIEWS_ROOT)/build/flow)/eco
 VIEWS_BUILD ?= $(VIEWS_ROOT)/build/views
 VIEWS_CORNERS ?= slow typical fast
 VIEWS_THREADS ?= 4
@@ -450,14 +450,11 @@ handoff-compare-bad: $(HANDOFF_BUILD)/$(VIEWS_TOP).lef
 	else grep "^abstract compare:" $(HANDOFF_BUILD)/bad_abstract/log.txt; \
 	    echo "the abstract compare failed on $(ABSTRACT_BAD_PIN) moved by a track, as it must"; fi
 
-# The hand-off timing models against Release 1.4's, those of the base layout written anew by the same
-# rules, and against Release 1.5's, which are kept as a table of their arcs. Every arc that moved by
-# more than 2 ps is listed. The compare fails on the core clock's minimum period: the slow model's
-# over the grade's period less the sign-off margin, or a typical or fast one more than 1 ps over
-# Release 1.4's.
-BASE_VIEWS_STAGE ?= $(or $(FLOW_BUILD),$(VIEWS_ROOT)/build/flow)/eco
-BASE_VIEWS_BUILD ?= $(VIEWS_ROOT)/build/views_base
-RELEASE_1_5_MODELS := $(VIEWS_ROOT)/flow/release_1_5_models.tsv
+# The hand-off timing models against Release 1.6's, which are kept as a table of their arcs. Every arc
+# that moved by more than 2 ps is listed. The compare fails on the core clock's minimum period: the slow
+# model's over the grade's period less the sign-off margin, or a typical or fast one more than 1 ps over
+# Release 1.6's.
+RELEASE_1_6_MODELS := $(VIEWS_ROOT)/flow/release_1_6_models.tsv
 MODELS_MOVED ?= 2
 MODELS_PERIOD_TOLERANCE ?= 1
 MODELS_CORNERS := $(VIEWS_CORNERS) shift_slow
@@ -465,22 +462,18 @@ MODELS_CORNERS := $(VIEWS_CORNERS) shift_slow
 # $(1) the folder of the models, $(2) the grade's core period
 compare_models = python3 $(VIEWS_ROOT)/scripts/compare_views.py \
 	--after $(foreach corner,$(MODELS_CORNERS),$(corner)=$(1)/$(VIEWS_TOP)_$(corner).lib) \
-	--release "Release 1.4" $(foreach corner,$(VIEWS_CORNERS),$(corner)=$(BASE_VIEWS_BUILD)/$(VIEWS_TOP)_$(corner).lib) \
-	--release "Release 1.5" $(RELEASE_1_5_MODELS) --period-release "Release 1.4" --grade $(2) \
+	--release "Release 1.6" $(RELEASE_1_6_MODELS) --period-release "Release 1.6" --grade $(2) \
 	--margin $(HANDOFF_PERIOD_MARGIN) --moved $(MODELS_MOVED) --period-tolerance $(MODELS_PERIOD_TOLERANCE)
 
-.PHONY: handoff-compare-models handoff-compare-models-bad base-views release-1-5-models-table
-base-views:
-	@$(MAKE) --no-print-directory -f $(VIEWS_ROOT)/flow/views.mk views VIEWS_STAGE=$(BASE_VIEWS_STAGE) VIEWS_BUILD=$(BASE_VIEWS_BUILD) \
-		VIEWS_CORNERS="$(VIEWS_CORNERS)"
-
-handoff-compare-models: $(foreach corner,$(MODELS_CORNERS),$(HANDOFF_BUILD)/$(VIEWS_TOP)_$(corner).lib) base-views
+.PHONY: handoff-compare-models handoff-compare-models-bad release-1-6-models-table
+handoff-compare-models: $(foreach corner,$(MODELS_CORNERS),$(HANDOFF_BUILD)/$(VIEWS_TOP)_$(corner).lib)
 	$(call compare_models,$(HANDOFF_BUILD),$(HANDOFF_PERIOD))
 
-# the table of Release 1.5's models, from its hand-off folder
-release-1-5-models-table:
-	python3 $(VIEWS_ROOT)/scripts/compare_views.py --table-out $(RELEASE_1_5_MODELS) --label "Release 1.5" \
-		--models $(foreach corner,$(MODELS_CORNERS),$(corner)=$(RELEASE_1_5_HANDOFF)/$(VIEWS_TOP)_$(corner).lib)
+# the table of Release 1.6's models, from its hand-off folder as built at its commit
+RELEASE_1_6_HANDOFF ?= $(VIEWS_ROOT)/build/release_1_6/handoff
+release-1-6-models-table:
+	python3 $(VIEWS_ROOT)/scripts/compare_views.py --table-out $(RELEASE_1_6_MODELS) --label "Release 1.6" \
+		--models $(foreach corner,$(MODELS_CORNERS),$(corner)=$(RELEASE_1_6_HANDOFF)/$(VIEWS_TOP)_$(corner).lib)
 
 # Each bad set of models must fail the compare with its own message: Release 1.5's own at the 1.25 GHz
 # grade, and the hand-off's with the slow model delivered as the typical one.
@@ -494,7 +487,7 @@ MODELS_BAD_PERIOD_typical_slow = $(HANDOFF_PERIOD)
 MODELS_BAD_MESSAGE_typical_slow := FAIL typical: core_clk minimum period
 
 handoff-compare-models-bad: $(addprefix models-bad-,$(MODELS_BAD_CASES))
-models-bad-%: $(foreach corner,$(MODELS_CORNERS),$(HANDOFF_BUILD)/$(VIEWS_TOP)_$(corner).lib) base-views
+models-bad-%: $(foreach corner,$(MODELS_CORNERS),$(HANDOFF_BUILD)/$(VIEWS_TOP)_$(corner).lib)
 	@rm -rf $(MODELS_BAD)/$* && mkdir -p $(MODELS_BAD)/$*
 	@if [ $* = typical_slow ]; then cp $(foreach corner,$(MODELS_CORNERS),$(HANDOFF_BUILD)/$(VIEWS_TOP)_$(corner).lib) $(MODELS_BAD)/$*/ \
 	    && cp $(HANDOFF_BUILD)/$(VIEWS_TOP)_slow.lib $(MODELS_BAD)/$*/$(VIEWS_TOP)_typical.lib; fi

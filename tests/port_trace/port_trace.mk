@@ -30,9 +30,9 @@ PORT_TRACE_FOUR_BENCH := $(PORT_TRACE_BENCH_DIR)/tb/arles_l2t_tb_pkg.sv \
 PORT_TRACE_BIND := $(PORT_TRACE_ROOT)/tests/port_trace/arles_l2t_port_trace.sv
 PORT_TRACE_DATA := $(PORT_TRACE_ROOT)/tests/cases/hash_vectors.hex
 PORT_TRACE_FLAGS := --binary --timing -Wno-fatal -j $(PORT_TRACE_THREADS)
-# the new side is the ECO's patched copy: the files that its patches change, from the copy
+# the new side is the project's RTL
 PORT_TRACE_DESIGN := $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(PORT_TRACE_ROOT)/design.json)
-PORT_TRACE_NEW_RTL := $(foreach file,$(PORT_TRACE_DESIGN),$(if $(filter $(file),$(ECO_PATCHED)),$(ECO_COPY)/$(file),$(PORT_TRACE_ROOT)/$(file)))
+PORT_TRACE_NEW_RTL := $(addprefix $(PORT_TRACE_ROOT)/,$(PORT_TRACE_DESIGN))
 
 .PHONY: port-trace-compare port-trace-compare-bad
 
@@ -76,7 +76,7 @@ $(PORT_TRACE_BUILD)/ref/rtl.list: $(PORT_TRACE_BUILD)/ref/sources.sha256
 	@mv $@.part $@
 	@echo "reference RTL: $$(wc -l < $@) files of $(PORT_TRACE_REF) in $(PORT_TRACE_BUILD)/ref_rtl"
 
-$(PORT_TRACE_BUILD)/new/rtl.list: $(PORT_TRACE_BUILD)/new/sources.sha256 $(ECO_BUILD)/copy.done
+$(PORT_TRACE_BUILD)/new/rtl.list: $(PORT_TRACE_BUILD)/new/sources.sha256
 	@printf '%s\n' $(PORT_TRACE_NEW_RTL) > $@
 
 # both benches on each side, the trace module bound into every instance of the block
@@ -148,7 +148,7 @@ port_trace_expect = \
     echo "$(1): caught, $$(grep -m 1 -E '$(3)' $(PORT_TRACE_BAD)/$(1).log)"; \
   else echo "$(1): failed without the expected message, see $(PORT_TRACE_BAD)/$(1).log"; failed=1; fi
 
-# the copy with STATUS bits 3:2 set on its STATUS reads must pass, with the lines listed
+# the new side with STATUS bits 3:2 set on its STATUS reads must pass, with the lines listed
 port_trace_allow = \
   if ! $(PYTHON) $(PORT_TRACE_SCRIPT) compare --allow-status-flags $(PORT_TRACE_BUILD)/new $(PORT_TRACE_BAD)/$(1) $(2) \
     > $(PORT_TRACE_BAD)/$(1).log 2>&1; then \

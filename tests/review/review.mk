@@ -18,8 +18,8 @@ STREAM_TX ?= $(REVIEW_ROOT)/rtl/l2t_stream_tx.sv
 REVIEW_NAME ?= rtl
 REVIEW_PLUSARGS ?=
 
-# the netlist run takes NETLIST from the command line, else the ECO's final netlist
-REVIEW_NETLIST = $(abspath $(if $(filter command line,$(origin NETLIST)),$(NETLIST),$(REVIEW_ROOT)/build/metal_eco/final/arles_l2t.v))
+# the netlist run takes NETLIST from the command line, else the layout's final netlist
+REVIEW_NETLIST = $(abspath $(if $(filter command line,$(origin NETLIST)),$(NETLIST),$(REVIEW_ROOT)/build/flow/final/arles_l2t.v))
 REVIEW_NETLIST_NAME ?= $(notdir $(patsubst %/,%,$(dir $(REVIEW_NETLIST))))
 
 REVIEW_DESIGN := $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(REVIEW_ROOT)/design.json)
