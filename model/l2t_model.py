@@ -445,13 +445,14 @@ class ArlesL2T:
             for counter, bit in STATUS_FLAGS.items():
                 if data >> bit & 1 and self.counted_cycle[counter] != self.cycle:
                     self.error_flags[counter] = False
-        elif name == "CMD_CTRL":
+        elif name == "CMD_CTRL" and not self.command_busy:
             self.command_op = CommandOp(data & 1)
-            if data & CMD_GO and not self.command_busy:
+            if data & CMD_GO:
                 self.pending_command = (self.command_op, self._command_key(),
                                         self.registers["CMD_PORT"])
                 self.command_busy = True
                 self.command_done = False
+                self.command_result = 0
                 if self.clear_done:
                     self._run_command()
 

@@ -458,6 +458,18 @@ class CommandTests(unittest.TestCase):
         self.assertEqual(instance.owner_bucket(*self.location)[0], Entry(556, 5, True, True))
         self.assertEqual([word.op for word in drain_words(instance)], [Op.STATIC_ADD])
 
+    def test_control_write_while_busy_ignored_whole(self):
+        instance = ArlesL2T()
+        instance.reg_write(CONTROL, 2)
+        issue_command(instance, self.key, 5, CommandOp.STATIC_ADD)
+        instance.reg_write(CMD_CTRL, int(CommandOp.DELETE))
+        self.assertEqual(command_fields(instance.reg_read(CMD_CTRL))["op"], 0)
+        instance.advance(CLEAR_CYCLES)
+        self.assertEqual(command_fields(instance.reg_read(CMD_CTRL)),
+                         {"op": 0, "busy": 0, "done": 1, "result": 0})
+        instance.reg_write(CMD_CTRL, int(CommandOp.DELETE))
+        self.assertEqual(command_fields(instance.reg_read(CMD_CTRL))["op"], 1)
+
 
 class AgingTests(unittest.TestCase):
 
