@@ -137,8 +137,9 @@ class OwnerCopy:
         return LearnOutcome.MOVED
 
     def command(self, op, hashed, port, pipe_id):
+        """Apply a table command; returns its result and the port of its stream word."""
         if partition_of(hashed) != pipe_id:
-            return CommandResult.WRONG_PARTITION
+            return CommandResult.WRONG_PARTITION, port
         local_pair, local_row = local_pair_of(hashed), local_row_of(hashed)
         bucket = self.buckets[local_pair][local_row]
         remainder = remainder_of(hashed)
@@ -146,16 +147,16 @@ class OwnerCopy:
 
         if op == CommandOp.DELETE:
             if way is None:
-                return CommandResult.ABSENT
+                return CommandResult.ABSENT, port
             self._write(local_pair, local_row, way, EMPTY)
-            return CommandResult.DONE
+            return CommandResult.DONE, bucket[way].port
 
         if way is None:
             way = lowest_invalid_way(bucket)
             if way is None:
-                return CommandResult.FULL
+                return CommandResult.FULL, port
         self._write(local_pair, local_row, way, Entry(remainder, port, True, True))
-        return CommandResult.DONE
+        return CommandResult.DONE, port
 
     def next_visit(self):
         local_row, local_pair = divmod(self.sweep_position, 2)
@@ -428,9 +429,9 @@ class ArlesL2T:
         op, key, port = self.pending_command
         self.pending_command = None
         hashed = H(key)
-        result = self.owner.command(op, hashed, port, self.pipe_id)
+        result, word_port = self.owner.command(op, hashed, port, self.pipe_id)
         if result == CommandResult.DONE:
-            self._send(Op.DELETE if op == CommandOp.DELETE else Op.STATIC_ADD, hashed, port)
+            self._send(Op.DELETE if op == CommandOp.DELETE else Op.STATIC_ADD, hashed, word_port)
         self.command_result = int(result)
         self.command_busy = False
         self.command_done = True

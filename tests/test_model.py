@@ -435,8 +435,8 @@ class CommandTests(unittest.TestCase):
         fields = command_fields(issue_command(self.instance, self.key, 0, CommandOp.DELETE))
         self.assertEqual(fields, {"op": 1, "busy": 0, "done": 1, "result": 0})
         self.assertEqual(self.bucket(), EMPTY_BUCKET)
-        self.assertEqual([(word.op, word.hashed) for word in drain_words(self.instance)],
-                         [(Op.DELETE, H(self.key))])
+        self.assertEqual([(word.op, word.hashed, word.port) for word in drain_words(self.instance)],
+                         [(Op.DELETE, H(self.key), 5)])
 
     def test_delete_absent(self):
         fields = command_fields(issue_command(self.instance, self.key, 0, CommandOp.DELETE))
