@@ -125,7 +125,9 @@ Each stream port is a point-to-point valid/ready link. The chip's stream routing
 - Deliver each word to each instance exactly once, in the order sent.
 - Hold each word until all four instances have taken it.
 - Discard every word that it holds when core reset is asserted, before any instance raises a
-  stream ready after the reset.
+  stream ready after the reset. A word that it takes from ``stream_out`` at the first rising edge
+  after the assertion, at which the instance clears its output (Arles-L2T interface, Resets), is
+  discarded together with them.
 
 A word held across a core reset would reach a mirror after its clear, while the owner has no such
 entry and never ages it. The instances keep their stream readies low until their clears end, 256
@@ -339,12 +341,13 @@ sign-off's timer on the Release 1.1 layout (the sign-off run that wrote the reco
 The chip's share covers its flip-flop's clock-to-output and the distribution to the four pins. A
 ``DFFLQx4`` (LVT) takes 88 to 99 ps at SS from its falling clock, for 10 to 20 ps of clock slew and
 5.8 to 11.5 fF of load (the kit's SS Liberty), or about 100 ps with the late derate, which leaves
-about 120 ps for the distribution to four instances. Timing-driven placement put the synchronizer
-about 25 um from the ``core_rst_n`` pin on the south edge, behind the pin's own buffer, so the
-block's internal delay is about 20 ps at SS. No placement constraint holds it there, and sign-off's
-recovery check is what guards the budget on a later layout. On the Release 1.0 layout the
-synchronizer stood near the middle of the block, six buffers from the pin, and the internal delay
-was 200.9 ps.
+about 120 ps for the distribution to four instances. On the Release 1.1 layout, timing-driven
+placement put the synchronizer about 25 um from the ``core_rst_n`` pin on the south edge, behind
+the pin's own buffer, so the block's internal delay is about 20 ps at SS. On the Release 1.0 layout
+the synchronizer stood near the middle of the block, six buffers from the pin, and the internal
+delay was 200.9 ps. The placement stage holds both synchronizer flip-flops in the reset
+synchronizer region, 10 um wide and 5 um high, centered on the ``core_rst_n`` pin at the core's
+south edge, so the reset crosses no long wire on any layout that the flow builds.
 
 Removal has about 369 ps of slack at SS and 380 ps at FF in the layout's timer, because the release
 comes half a period after the rising edge that the removal time is checked against.

@@ -351,21 +351,28 @@ all address one row.
 Aging and table commands
 ------------------------
 
-The aging sweep runs while ``AGING_EN`` is set. It visits the owner's buckets in turn, one every
-``AGING_INTERVAL`` cycles (values below 16 act as 16), alternating between the two local pairs:
-local row 0 of pair 0, local row 0 of pair 1, local row 1 of pair 0 and so on to local row 255 of
-pair 1, and then again from the start. The first visit falls one interval after ``AGING_EN`` is
-set. Clearing ``AGING_EN`` stops the count of the interval, and the next visit after it is set
-again is to the bucket after the last one visited. At each visit, each valid dynamic entry is
-either deleted, if its age equals or exceeds ``AGING_LIMIT``, or has one added to its age
-(saturating at 255). The AGE words of one visit leave in way order. A deleted entry
-leaves as an AGE word whose hashed key is rebuilt from the remainder, the bucket and ``PIPE_ID``,
-with the entry's port. Static entries never age. A learn request that finds its key sets the age
-to 0.
+The aging sweep runs while ``AGING_EN`` is set. It visits the owner's buckets in turn, one falling
+due every ``AGING_INTERVAL`` cycles (values below 16 act as 16), alternating between the two local
+pairs: local row 0 of pair 0, local row 0 of pair 1, local row 1 of pair 0 and so on to local row
+255 of pair 1, and then again from the start. The count starts when ``AGING_EN`` is set or when the
+clear ends, whichever is later, and the first visit falls due one interval after that. The interval
+is counted from one due visit to the next. A due visit waits while the learn engine cannot issue,
+for example while ``stream_out`` is held. A visit that falls due while one waits is not added, so a
+held ``stream_out`` slows the sweep. A new ``AGING_INTERVAL`` applies to the count since the last
+visit fell due, and if the count has already passed it, the next visit is due at once. Clearing
+``AGING_EN`` resets the count and drops a visit that is due but not yet made. Each setting of
+``AGING_EN`` is therefore followed by a full interval, and the next visit is to the bucket after the
+last one visited. At each visit, each valid dynamic entry is either deleted, if its age equals or
+exceeds ``AGING_LIMIT``, or has one added to its age (saturating at 255). The AGE words of one
+visit leave in way order. A deleted entry leaves as an AGE word whose hashed key is rebuilt from
+the remainder, the bucket and ``PIPE_ID``, with the entry's port. Static entries never age. A learn
+request that finds its key sets the age to 0.
 
 Software adds and deletes static entries through table commands. It writes the key and the port,
-then writes ``CMD_CTRL`` with ``GO`` set. The command waits for the clear after core reset, then
-is applied to the owner's copy between learn requests:
+then writes ``CMD_CTRL`` with ``GO`` set. A command uses the key, port and ``OP`` held when ``GO`` is
+written, and writes of the key and port registers while it is busy apply to the next command. The
+command waits for the clear after core reset, then is applied to the owner's copy between learn
+requests:
 
 .. list-table::
    :header-rows: 1
@@ -382,7 +389,7 @@ is applied to the owner's copy between learn requests:
    * - STATIC_ADD, key absent, bucket full
      - nothing changes, result 2
    * - DELETE, key present
-     - way cleared, a DELETE word is sent, result 0
+     - way cleared, a DELETE word carrying the deleted entry's port is sent, result 0
    * - DELETE, key absent
      - nothing changes, result 1
 
@@ -396,10 +403,11 @@ request crosses to ``core_clk`` and the acknowledge back, each through a two-sta
 so a transfer takes about four ``reg_clk`` cycles and a few ``core_clk`` cycles.
 
 Addresses are byte addresses of 32-bit registers; bits 1:0 are ignored. Reading an address that
-is not listed returns zero, and writing it has no effect. Read-only registers and fields ignore
-writes. A write-1-to-clear field is cleared by a write with its bit at 1 and kept by a 0. Reads
-have no side effects. Every register is in the core domain and returns to its reset value (zero
-where none is given) at core reset.
+is not listed returns zero, and writing it has no effect. Bits that the table does not list read
+as zero and ignore writes. Read-only registers and fields ignore writes. A write-1-to-clear field
+is cleared by a write with its bit at 1 and kept by a 0. Reads have no side effects. Every
+register is in the core domain and returns to its reset value (zero where none is given) at core
+reset.
 
 .. list-table::
    :header-rows: 1
@@ -440,7 +448,8 @@ where none is given) at core reset.
      - RW
      - 0 ``OP`` (0 STATIC_ADD, 1 DELETE), 31 ``GO`` (write 1 to start; reads 0); reads 8 ``BUSY``,
        9 ``DONE``, 11:10 ``RESULT``. A write while ``BUSY`` is ignored whole. ``GO`` clears
-       ``DONE`` and ``RESULT``.
+       ``DONE`` and ``RESULT``. ``BUSY`` falls at the edge at which ``DONE`` and ``RESULT`` are
+       set, so no read after ``GO`` shows both ``BUSY`` and ``DONE`` clear.
    * - 0x0040
      - ``LOOKUPS``
      - RO
@@ -525,9 +534,10 @@ The same holds for ``reg_rst_n`` and ``reg_clk``.
        and the learn engine's requests and commands in progress. Then the mirror and the owner's
        copy are cleared, one row per cycle, for 256 cycles. Until that clear ends, the banks'
        memories count as empty for lookups, the streams in and the learn port take nothing, and
-       table commands wait, so lookups miss. A lookup presented in the last cycles of the clear
-       sees an update that entered its bank's queue before its queue match, like any other. The
-       register bridge is not reset.
+       table commands wait, so lookups miss. ``learn_ready`` and the stream readies can first be
+       high at edge 260, the first edge that ``STREAM_STALLS`` counts. A lookup presented in the
+       last cycles of the clear sees an update that entered its bank's queue before its queue
+       match, like any other. The register bridge is not reset.
    * - reg reset
      - Clears the register bridge on ``reg_clk``: ``reg_ack`` falls and a transfer in progress is
        abandoned. Nothing on ``core_clk`` changes. The core finishes its side of the handshake
@@ -540,7 +550,9 @@ No port accepts a transfer while the logic behind it is in reset. During core re
 after it, ``learn_ready`` and every ``stream_in<k>_ready`` are low, ``stream_out_valid`` is low,
 and lookups presented before edge 3 give no result. A register request made while only core reset
 is asserted is held, and is performed once core reset has ended. During reg reset ``reg_ack``
-stays low.
+stays low. Each reset acts at the first rising edge of its clock after the assertion, and the
+outputs keep their values until that edge. A transfer at that edge is cleared by the reset, like
+one made before it.
 
 A register transfer in progress when core reset is asserted completes. If ``reg_ack`` rises more
 than three ``reg_clk`` cycles after core reset was asserted, the access is performed after core

@@ -393,12 +393,14 @@ Stream routing at core reset
 The chip's stream routing holds each word until all four instances have taken it. A word held
 across a core reset would be applied to a mirror after its clear, while the owner has no such
 entry and never ages it. The routing must therefore discard every word that it holds when core
-reset is asserted, before any instance raises a stream ready. The four instances are reset
-together and leave core reset in the same cycle (see Timestamp). Each instance keeps its stream
-readies low until its own clear ends, 256 cycles after its release, which gives the routing that
-time. The routing discards at the assertion, which the four instances see together, so an instance
-released one cycle late does not shorten that time, and the routing holds the other instances'
-words until it raises its readies.
+reset is asserted, before any instance raises a stream ready. An instance's ``stream_out`` keeps its
+word until the first rising edge after the assertion (Arles-L2T interface, Resets), so the routing
+can still take a word at that edge, and it must discard that word together with the words that it
+holds. The four instances are reset together and leave core reset in the same cycle (see
+Timestamp). Each instance keeps its stream readies low until its own clear ends, 256 cycles after
+its release, which gives the routing that time. The routing discards at the assertion, which the
+four instances see together, so an instance released one cycle late does not shorten that time,
+and the routing holds the other instances' words until it raises its readies.
 
 Minimum lengths
 ~~~~~~~~~~~~~~~
