@@ -83,7 +83,9 @@ Time is counted by ``cycle``, which is 0 at the edge at which core reset ends (e
 interface's reset count). The clear takes cycles 0 to 255, so ``CLEAR_DONE`` reads 1 from cycle
 256, and a word's timestamp is ``cycle`` modulo 2^16 in the cycle in which the owner changes its
 copy. The caller performs the cycle's lookup, learn request, stream offers and register writes,
-then calls ``advance``.
+then calls ``advance``. ``STREAM_STALLS`` counts a cycle in which an offer is refused after the
+clear, so the caller offers a word in every cycle in which its valid is high for the count to match
+the block's.
 
 The error flags of ``STATUS`` are set by the model's own counts: ``STREAM_DROPS`` when
 ``stream_in`` drops a word, and ``MIRROR_ERRORS`` when ``advance`` drains an update that finds no
@@ -104,22 +106,8 @@ from a read or a valid reuse. The first lookup after the clear therefore reads.
 Choices where the interface is silent
 -------------------------------------
 
-The model fixes the following points, which the interface does not state. The testbench should
-not depend on them until the interface does.
-
-- The aging sweep visits local pair 0, rows 0 to 255, then local pair 1, and wraps. Its first
-  visit is ``AGING_INTERVAL`` cycles (at least 16) after ``AGING_EN`` is set. Clearing
-  ``AGING_EN`` restarts the interval count and keeps the sweep position.
-- Within a 128-bit macro row, the lower-numbered way is in bits 63:0.
-- ``LEARNS``, ``MOVES`` and ``AGES`` count a word when the owner sends it to its output, not when
-  ``stream_out`` transfers it. Lookups answered as misses during the clear are counted in
-  ``LOOKUPS``.
-- A write of ``CMD_CTRL`` always updates ``OP``. The command latches ``OP``, the key and the port
-  at ``GO``, so a write while busy changes the field that reads back but not the running command.
-  ``RESULT`` keeps its value until the next command completes.
-- ``STREAM_STALLS`` counts a cycle once when an offer in it is refused after the clear. The
-  caller must offer a word in every cycle in which its valid is high for the count to match the
-  chip.
+The model fixes one point that the interface does not state: within a 128-bit macro row, the
+lower-numbered way is in bits 63:0. The testbench should not depend on it until the interface does.
 
 Outside the model
 -----------------
@@ -129,4 +117,5 @@ It shows an update at the earliest cycle at which it may be visible. The 64-cycl
 which it must be visible, and the monotonic rule for lookups in between, are checked by the
 testbench. The register bridge, reg reset and the four-phase handshake are not modelled, and nor
 are ``learn_ready`` falling while the learn engine is busy, the bank's write buffer, scan and the
-stream output's valid/ready timing.
+stream output's valid/ready timing. Because ``stream_out`` never holds the learn engine in the
+model, every aging visit is made in the cycle in which it falls due.
