@@ -137,8 +137,9 @@ class OwnerCopy:
         return LearnOutcome.MOVED
 
     def command(self, op, hashed, port, pipe_id):
+        """Apply a table command; returns its result and the port of its stream word."""
         if partition_of(hashed) != pipe_id:
-            return CommandResult.WRONG_PARTITION
+            return CommandResult.WRONG_PARTITION, port
         local_pair, local_row = local_pair_of(hashed), local_row_of(hashed)
         bucket = self.buckets[local_pair][local_row]
         remainder = remainder_of(hashed)
@@ -146,16 +147,16 @@ class OwnerCopy:
 
         if op == CommandOp.DELETE:
             if way is None:
-                return CommandResult.ABSENT
+                return CommandResult.ABSENT, port
             self._write(local_pair, local_row, way, EMPTY)
-            return CommandResult.DONE
+            return CommandResult.DONE, bucket[way].port
 
         if way is None:
             way = lowest_invalid_way(bucket)
             if way is None:
-                return CommandResult.FULL
+                return CommandResult.FULL, port
         self._write(local_pair, local_row, way, Entry(remainder, port, True, True))
-        return CommandResult.DONE
+        return CommandResult.DONE, port
 
     def next_visit(self):
         local_row, local_pair = divmod(self.sweep_position, 2)
@@ -428,9 +429,9 @@ class ArlesL2T:
         op, key, port = self.pending_command
         self.pending_command = None
         hashed = H(key)
-        result = self.owner.command(op, hashed, port, self.pipe_id)
+        result, word_port = self.owner.command(op, hashed, port, self.pipe_id)
         if result == CommandResult.DONE:
-            self._send(Op.DELETE if op == CommandOp.DELETE else Op.STATIC_ADD, hashed, port)
+            self._send(Op.DELETE if op == CommandOp.DELETE else Op.STATIC_ADD, hashed, word_port)
         self.command_result = int(result)
         self.command_busy = False
         self.command_done = True
@@ -445,13 +446,14 @@ class ArlesL2T:
             for counter, bit in STATUS_FLAGS.items():
                 if data >> bit & 1 and self.counted_cycle[counter] != self.cycle:
                     self.error_flags[counter] = False
-        elif name == "CMD_CTRL":
+        elif name == "CMD_CTRL" and not self.command_busy:
             self.command_op = CommandOp(data & 1)
-            if data & CMD_GO and not self.command_busy:
+            if data & CMD_GO:
                 self.pending_command = (self.command_op, self._command_key(),
                                         self.registers["CMD_PORT"])
                 self.command_busy = True
                 self.command_done = False
+                self.command_result = 0
                 if self.clear_done:
                     self._run_command()
 

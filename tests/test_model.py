@@ -435,8 +435,8 @@ class CommandTests(unittest.TestCase):
         fields = command_fields(issue_command(self.instance, self.key, 0, CommandOp.DELETE))
         self.assertEqual(fields, {"op": 1, "busy": 0, "done": 1, "result": 0})
         self.assertEqual(self.bucket(), EMPTY_BUCKET)
-        self.assertEqual([(word.op, word.hashed) for word in drain_words(self.instance)],
-                         [(Op.DELETE, H(self.key))])
+        self.assertEqual([(word.op, word.hashed, word.port) for word in drain_words(self.instance)],
+                         [(Op.DELETE, H(self.key), 5)])
 
     def test_delete_absent(self):
         fields = command_fields(issue_command(self.instance, self.key, 0, CommandOp.DELETE))
@@ -457,6 +457,18 @@ class CommandTests(unittest.TestCase):
         self.assertEqual((fields["busy"], fields["done"], fields["result"]), (0, 1, 0))
         self.assertEqual(instance.owner_bucket(*self.location)[0], Entry(556, 5, True, True))
         self.assertEqual([word.op for word in drain_words(instance)], [Op.STATIC_ADD])
+
+    def test_control_write_while_busy_ignored_whole(self):
+        instance = ArlesL2T()
+        instance.reg_write(CONTROL, 2)
+        issue_command(instance, self.key, 5, CommandOp.STATIC_ADD)
+        instance.reg_write(CMD_CTRL, int(CommandOp.DELETE))
+        self.assertEqual(command_fields(instance.reg_read(CMD_CTRL))["op"], 0)
+        instance.advance(CLEAR_CYCLES)
+        self.assertEqual(command_fields(instance.reg_read(CMD_CTRL)),
+                         {"op": 0, "busy": 0, "done": 1, "result": 0})
+        instance.reg_write(CMD_CTRL, int(CommandOp.DELETE))
+        self.assertEqual(command_fields(instance.reg_read(CMD_CTRL))["op"], 1)
 
 
 class AgingTests(unittest.TestCase):
