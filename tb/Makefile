@@ -26,7 +26,8 @@ $(shell mkdir -p $(BUILD) && { cat $(SOURCES) 2>/dev/null; echo '$(VERILATE_FLAG
 FOUR_BINARY := $(BUILD)/four/arles_l2t_four_tb
 FOUR_BENCH := $(ROOT)/tb/arles_l2t_tb_pkg.sv $(ROOT)/tests/four_pipe/arles_l2t_four_tb.sv
 
-.PHONY: all build runs multi-edges-bad random-start four-pipe four-pipe-release status-mutants status-mutants-bad clean $(RUNS)
+.PHONY: all build runs multi-edges-bad random-start depth6 four-pipe four-pipe-release status-mutants status-mutants-bad \
+        clean $(RUNS)
 
 all: runs
 
@@ -80,6 +81,28 @@ random-start:
 	  if grep -q '^BENCH PASS$$' $$log && ! grep -q 'BENCH FAIL' $$log; then echo "$$run from $$seed passed"; \
 	  else echo "$$run from $$seed failed, see $$log"; failed=1; fi; \
 	done; done; exit $$failed
+
+# The bench sets no parameter, so the largest write queue depth is built from a copy of the top
+# whose default depth is 6.
+DEPTH6 := $(BUILD)/depth6
+DEPTH6_BINARY := $(DEPTH6)/obj/arles_l2t_tb
+DEPTH6_RUNS ?= commands
+
+$(DEPTH6_BINARY): $(STAMP)
+	mkdir -p $(DEPTH6)/rtl
+	sed 's/^\(  parameter int WRITE_QUEUE_DEPTH\) = [0-9]*$$/\1 = 6/' $(ROOT)/rtl/arles_l2t.sv > $(DEPTH6)/rtl/arles_l2t.sv
+	grep -q '^  parameter int WRITE_QUEUE_DEPTH = 6$$' $(DEPTH6)/rtl/arles_l2t.sv
+	$(SIM_VERILATE) $(VERILATE_FLAGS) --Mdir $(DEPTH6)/obj -o arles_l2t_tb $(MODELS) \
+	  $(patsubst $(ROOT)/rtl/arles_l2t.sv,$(DEPTH6)/rtl/arles_l2t.sv,$(RTL)) $(BENCH) > $(DEPTH6)/build.log 2>&1 || \
+	  { grep -E '%Error|error:' $(DEPTH6)/build.log | head -20; exit 1; }
+
+depth6: $(DEPTH6_BINARY) $(ROOT)/tests/cases/hash_vectors.hex
+	@cd $(ROOT) && failed=0 && for run in $(DEPTH6_RUNS); do \
+	  log=$(DEPTH6)/$$run.log; \
+	  $(DEPTH6_BINARY) +test=$$run +seed=$(SEED) +period_ns=$(PERIOD_NS) > $$log 2>&1; \
+	  if grep -q '^BENCH PASS$$' $$log && ! grep -q 'BENCH FAIL' $$log; then echo "$$run at depth 6 passed"; \
+	  else grep -E 'BENCH' $$log | head -12; echo "$$run at depth 6 failed, see $$log"; failed=1; fi; \
+	done; exit $$failed
 
 # four instances joined by a model of the chip's stream routing
 $(FOUR_BINARY): $(STAMP) $(ROOT)/tests/four_pipe/arles_l2t_four_tb.sv
