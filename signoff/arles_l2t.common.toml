@@ -545,3 +545,8 @@ fails = "bench"
 [[fault]]
 patch = "tests/faults/group_bit_41.patch"
 fails = "bench"
+
+# busy falling before done
+[[fault]]
+patch = "tests/faults/busy_on_finish.patch"
+fails = "bench"
