@@ -487,9 +487,9 @@ Hold margin
 Timing the block flat inside the chip, with the chip's parasitics and clock around it, reads hold
 a few picoseconds worse than the block alone. The routed block therefore keeps at least 8 ps of
 hold at SS and FF at every end in both modes in sign-off. After routing, an ECO stage puts hold
-buffers ahead of the ends that keep under 11 ps in either mode by the layout's own timer, which read
-hold at FF 2.4 to 3.3 ps better than sign-off, each mode with its own constraints, with every other
-cell locked, and routes them incrementally. It fails if a standing cell moves or if any end stays
+buffers ahead of the ends that keep under 12 ps in either mode by the layout's own timer, which has
+read hold at FF up to 4.1 ps better than sign-off, each mode with its own constraints, with every
+other cell locked, and routes them incrementally. It fails if a standing cell moves or if any end stays
 under 8 ps. The clock tree and global routing stages repair hold in the same way, each mode with its
 own constraints, and only at ends that miss the margin. The figures are in the run records.
 

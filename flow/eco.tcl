@@ -15,12 +15,12 @@ source $::env(FLOW_DIR)/repair.tcl
 
 # Hold slack that the ECO aims at, and what the repair must leave at least, in ps. The block keeps 8
 # ps of hold at SS and FF in sign-off, a few ps more than flat timing at the chip takes from it.
-# Sign-off, which extracts the layout afresh, read the worst hold at FF 2.4 to 3.3 ps under the
-# layout's own timer (trial a1: 6.8 against 10.1 ps on a flop-to-flop path of the register tree;
-# trial a4: 9.7 against 12.1 ps on a scan input), so the ECO aims at 11 ps. Each ps more costs the
-# stream inputs' setup, whose hold cells stand on their paths into the receive buffers' count: on
-# trial a8's routed layout 12 ps left 8.7 ps of setup at SS, 11.5 ps 8.6 ps and 11 ps 11.0 ps.
-set eco_hold_margin 11
+# Sign-off, which extracts the layout afresh, has read the worst hold at FF up to 4.1 ps under the
+# layout's own timer (6.8 against 10.1 ps on a flop-to-flop path of the register tree, 9.7 against
+# 12.1 ps on a scan input, and 7.9 ps on another scan input that the timer read between 11.5 and 12
+# ps), so the ECO aims at the floor plus that gap. Each ps more costs the stream inputs' setup, whose
+# hold cells stand on their paths into the receive buffers' count.
+set eco_hold_margin 12
 set eco_hold_floor 8
 # setup slack that hold repair keeps where it can, in ps
 set eco_setup_floor 30
