@@ -406,20 +406,20 @@ chain in simulation.
      - clock
      - flip-flops
      - ``scan_out`` inverted
-   * - 2, 4, 5, 7, 9, 10, 12
+   * - 1, 2, 3, 5, 6, 7, 9, 13, 14
      - ``core_clk``
-     - 485 (5, 10), 486 (2, 4, 7, 9, 12)
+     - 485 (2, 6), 486 (1, 3, 5, 7, 9, 13, 14)
      - no
-   * - 0, 1, 3, 6, 8, 11, 13, 14
+   * - 0, 4, 8, 10, 11, 12
      - ``core_clk``
-     - 485 (0, 1, 3, 6, 8, 11, 13), 486 (14)
+     - 485 (0, 4, 8, 10, 12), 486 (11)
      - yes
    * - 15
      - ``reg_clk``
      - 83
      - yes
 
-The table is that of the Release 1.3 layout (``make scan-shift`` in its release run); the spare
+The table is that of the Release 1.7 layout (``make scan-shift`` in its release run); the spare
 flip-flops that tap each chain are not counted.
 
 The chains are ordered leaf by leaf of the clock tree by the layout flow, so their order follows
@@ -506,15 +506,15 @@ its own message. It also runs the period and internal-path items on Release 1.5'
 802.9 ps against 790 ps, and the shipped parasitics time ``u_registers.mirror_error_event[3]`` to
 ``u_registers.gen_counter[6].count[23]`` at -2.9 ps.
 
-``make handoff-compare-models`` compares the hand-off models with Release 1.4's, which are those of
-the base layout written again by the same rules, and with Release 1.5's, which are kept as a table
-of their arcs in ``flow/release_1_5_models.tsv`` (written by ``make release-1-5-models-table`` from
-Release 1.5's hand-off folder). Each clock's minimum period and the first table value of each port
-group's arcs are compared corner by corner, and every arc that moved by more than 2 ps against
-either release is listed, so that each move can be explained. The compare fails when the slow
+``make handoff-compare-models`` compares the hand-off models with Release 1.6's, which are kept as a
+table of their arcs in ``flow/release_1_6_models.tsv`` (written by ``make release-1-6-models-table``
+from Release 1.6's hand-off folder, built at its commit). Each clock's minimum period and the first
+table value of each port group's arcs are compared corner by corner, and every arc that moved by
+more than 2 ps is listed, so that each move can be explained. The compare fails when the slow
 model's ``core_clk`` minimum period is over the grade's period less 10 ps, or when the typical or
-fast one is more than 1 ps over Release 1.4's. ``make handoff-compare-models-bad`` must fail on
-Release 1.5's models and on the hand-off's with the slow model delivered as the typical one.
+fast one is more than 1 ps over Release 1.6's, a bound meant for a metal-only ECO, which moves no
+other path. ``make handoff-compare-models-bad`` must fail on Release 1.5's models and on the
+hand-off's with the slow model delivered as the typical one.
 
 The block's constraints count each port delay from the clock's mean arrival at the block's
 registers, through a reference register whose arrival the sign-off command's SDC procedures find
@@ -779,6 +779,54 @@ the block's sign-off, whose extraction reads less capacitance on the same wiring
 "Release 1.6"). The ``scan_in`` arcs are Release 1.4's again. Every other arc moved by at most 2 ps.
 The chip times the block again with the Release 1.6 models and parasitics at either grade, and takes
 its test patterns again from the Release 1.6 netlist.
+
+Release 1.7 layout
+------------------
+
+Release 1.7 is a new layout of the design's RTL, which holds the ``STATUS`` error flags of Release
+1.6 and ends every table command with ``BUSY`` falling at the edge at which ``DONE`` and ``RESULT``
+are set (Arles-L2T interface, Register port). In Release 1.6 a read of ``CMD_CTRL`` in the last
+cycle of a command returned ``BUSY`` and ``DONE`` both clear, and ``STATUS.CMD_BUSY`` clear; that
+read now returns ``BUSY`` set. No other port behaviour changes: every run of Release 1.4's
+testbench and four-instance bench gives the same values on every port in every cycle on Release
+1.4's RTL and on Release 1.7's (``make port-trace-compare``, 17 runs). Registers, ports, port
+budgets, modes and both grades' periods are unchanged.
+
+Every mask changes. The abstract (LEF) without its obstructions and the pin table equal Release
+1.2's (``make handoff-compare``), so the chip's floorplan and routing to the block do not change.
+The chip takes again every other view: the GDS, the netlist, the SPEF, the four standalone SDCs and
+the four timing models. No spare cell is used, and test patterns are made again from the Release
+1.7 netlist (see Scan). The models against Release 1.6's, ``scripts/compare_views.py`` (ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - arc
+     - Release 1.6, slow, typical, fast
+     - Release 1.7, slow, typical, fast
+   * - ``core_clk`` minimum period
+     - 781.9, 627.9, 576.2
+     - 775.4, 659.2, 604.3
+   * - ``core_clk`` minimum period, scan shift model (slow)
+     - 769.5
+     - 775.4
+   * - ``reg_clk`` minimum period
+     - 842.5, 571.4, 418.1
+     - 710.9, 490.4, 376.2
+   * - ``core_rst_n`` recovery, removal (slow)
+     - -347.2, 406.1
+     - -355.1, 417.9
+   * - ``core_clk`` insertion, longest clock-tree path (slow)
+     - 385.5
+     - 392.7
+
+The slow model's ``core_clk`` minimum period keeps the 10 ps that sign-off holds under the 800 ps
+of the 1.25 GHz grade. The typical and fast periods are 31.3 and 28.2 ps over Release 1.6's and
+stay 141 and 196 ps under 800 ps. Of 260 arcs, 237 moved by more than 2 ps, as the clock tree and
+the paths are new. The shipped parasitics time no path inside the block under +34.7 ps of setup or
+11.7 ps of hold at 800 ps. Sign-off at 800 ps gives +16.9 ps of setup at SS (shift +85.3 ps) and
+10.9 and 9.4 ps of hold at SS and FF in both modes, with the inputs' 10 ps hold share kept. The chip
+times the block again with the Release 1.7 models and parasitics at either grade.
 
 Estimates
 ---------

@@ -112,3 +112,8 @@ release_1_6_723d77d,"release run: SIGNOFF FAIL at 800 ps (faults: no space left 
 release_1_6_drc_screen,12 seeds of sign-off's DRC stopped at their deck on the Release 1.6 ECO GDS,not measured,not measured,not measured,not measured,not run,
 release_1_6_drc_draws,"sign-off DRC on the release run's default draws and seeds 51 1 3 10 2 5 on the Release 1.6 ECO layout (350 of 722 windows, all 51 that the changed nets cross; each draw passed)",not measured,not measured,not measured,not measured,0,
 release_1_6_cfa9427,"release run: SIGNOFF PASS at 800 and 840 ps, 30 checks each; hand-off check passed with its period and internal-path items (slow model core_clk 781.9 ps, worst path inside the block +3.7 ps); abstract and pin table equal",9.95,0,8.8,not measured,0,7281.16
+release_1_7_r1,"final and sign-off at both grades with --record; the current RTL (STATUS flags, BUSY falling with DONE) through Release 1.4's flow, ECO hold margin 11 ps; hold at FF under the specification's 8 ps",16.9,0,7.9,not measured,0,7467.4
+release_1_7_h115,"r1's routed layout, routed ECO at a hold margin of 11.5 ps; sign-off's slack at 800 ps (the same end kept 7.9 ps)",16.9,0,7.9,not measured,not run,
+release_1_7_h12,"r1's routed layout, routed ECO at a hold margin of 12 ps; sign-off at both grades with --record (the release layout)",16.9,0,9.4,not measured,0,7473.3
+release_1_7_18ef527,"release run: SIGNOFF PASS at 800 and 840 ps, 29 checks each; hand-off check passed (slow model core_clk 775.4 ps, worst path inside the block +34.7 ps); abstract and pin table equal",16.9,0,9.4,not measured,0,7473.3
+release_1_7_drc_draws,"sign-off DRC on the default draw and seeds 51 1 3 10 of the Release 1.7 layout (309 of 722 windows; each draw passed)",not measured,not measured,not measured,not measured,0,
