@@ -523,7 +523,9 @@ Metal-only ECO
 --------------
 
 A functional fix after tape-out is made on the released routed database, in the metal layers
-alone, by ``make -f flow/flow.mk metal-eco``. The changed RTL is the ECO's patched copy (the RTL
+alone, by ``make -f flow/flow.mk metal-eco``. The current build does not include the ECO's make file
+(``flow/metal_eco.mk``), and the steps and checks of this section, the ``check-spares-eco`` targets
+among them, run as Release 1.6 ran them, at commit 2aa4d27. The changed RTL is the ECO's patched copy (the RTL
 files that the patches in ``eco/`` change, in ``build/metal_eco/copy``), and a trial may name a
 folder instead with ``ECO_RTL_DIR=DIR``, each of whose files replaces the design file of the same
 name (``ECO_RTL_FILES`` may list the files instead). ``ECO_BASE`` names

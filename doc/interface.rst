@@ -493,8 +493,7 @@ which the owner's copy changes, not when ``stream_out`` transfers it.
 Error flags
 ~~~~~~~~~~~
 
-The flags are added by a metal-only ECO of the Release 1.4 layout. The block shipped from Release
-1.6 on has them, and a Release 1.4 block reads both bits as 0.
+A block of Release 1.6 or later has the flags, and a Release 1.4 block reads both bits as 0.
 
 ``MIRROR_ERROR`` (``STATUS`` bit 2) follows ``MIRROR_ERRORS``, and ``STREAM_DROP`` (bit 3) follows
 ``STREAM_DROPS``. A flag is set at the core edge at which its counter counts, for every cause that

@@ -319,10 +319,6 @@ registered event that makes its counter count, so flag and counter change at the
 write of ``STATUS`` is decoded like the other register writes, and its clear term is masked by the
 event term, so a count at the edge of the clear leaves the flag set.
 
-The flags are added to the frozen Release 1.4 design by a metal-only ECO on spare cells. The RTL in
-``rtl/`` is the frozen design without them, and the patch ``eco/registers.patch`` adds them to a copy
-of it. The block that is handed to chip integration from Release 1.6 on has the flags.
-
 Clocks and modes
 ----------------
 

@@ -3,7 +3,8 @@ Metal-only ECO of Release 1.4
 
 The files here, ``flow/metal_eco.mk`` and the ECO configurations under ``signoff/`` are Release 1.6's
 ECO. The design's RTL now holds the flags, so the patches no longer apply and the build does not
-include them. They run at commit 2aa4d27.
+include them. They run at commit 2aa4d27, and the rest of this file describes the tree at that
+commit.
 
 The STATUS error flags (Arles-L2T interface, Error flags) are added to the frozen Release 1.4 layout
 by a metal-only ECO. The frozen design stays in ``rtl/``, ``tb/`` and ``tests/four_pipe`` as it was
