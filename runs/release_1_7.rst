@@ -322,7 +322,9 @@ Not run, not met, open
   judged windows (309) are those of the default draw and of seeds 51, 1, 3 and 10, each with 0
   violations.
 - Design review R17 (the monitor's supply current in the drop analysis), R42 (the hold of the spare
-  flops, now all 602 unused), and the one surviving mutant, which no port can show. The 22 SRAM
+  flops, now all 602 unused), and the one surviving mutant, which no port can show. R68, R70 and R71
+  stay open on the metal-only ECO's correlation and patch step, which the current build does not
+  use. The 22 SRAM
   macros are black boxes in DRC and LVS with typical-only timing views, so their timing, power and
   the static drop are estimates. ``make handoff-check-bad`` needs Release 1.5's hand-off folder
   (``RELEASE_1_5_HANDOFF``) and runs outside the release.
