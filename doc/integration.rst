@@ -822,7 +822,8 @@ the four timing models. No spare cell is used, and test patterns are made again 
 
 The slow model's ``core_clk`` minimum period keeps the 10 ps that sign-off holds under the 800 ps
 of the 1.25 GHz grade. The typical and fast periods are 31.3 and 28.2 ps over Release 1.6's and
-stay 141 and 196 ps under 800 ps. Of 260 arcs, 237 moved by more than 2 ps, as the clock tree and
+stay 141 and 196 ps under 800 ps. Both are set by a read-to-write path between the macros of bank
+3, from ``u_high`` read data to its write data. Of 260 arcs, 237 moved by more than 2 ps, as the clock tree and
 the paths are new. The shipped parasitics time no path inside the block under +34.7 ps of setup or
 11.7 ps of hold at 800 ps. Sign-off at 800 ps gives +16.9 ps of setup at SS (shift +85.3 ps) and
 10.9 and 9.4 ps of hold at SS and FF in both modes, with the inputs' 10 ps hold share kept. The chip

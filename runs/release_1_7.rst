@@ -291,7 +291,14 @@ fast periods::
 
 The 1 ps bound on the typical and fast periods was written for a metal-only ECO, which moves no
 other path. On a new layout every arc moves, and the typical and fast periods stay 141 and 196 ps
-under 800 ps. The paths that set them were not traced. ``reg_clk``'s periods fell by 42 to 132 ps
+under 800 ps. Each is the grade's period less the worst setup inside the block at that corner,
+as ``scripts/internal_slack.tcl`` gives it on the shipped netlist and parasitics with the func SDC
+(the hand-off check runs it at slow and fast; at typical it was run by hand on both releases' views):
+a read-to-write path between bank 3's macros, ``gen_bank[3].u_bank.u_high.u_macro/rd_out[6]`` to
+``wd_in[56]`` at typical (+140.8 ps, against +172.1 ps for Release 1.6's worst,
+``gen_bank[3].u_bank.u_high.u_macro/rd_out[32]`` to ``u_low`` ``wd_in[103]``) and to ``wd_in[18]``
+at fast (+195.7 ps). That path is not the slow model's worst, which is a register-to-macro path
+with +34.7 ps. ``reg_clk``'s periods fell by 42 to 132 ps
 with its new tree, the core reset's recovery arc at slow is -355.1 ps (Release 1.6: -347.2 ps) and
 its removal arc 417.9 ps (406.1 ps).
 
@@ -309,8 +316,9 @@ Not run, not met, open
   tried.
 - ``make handoff-compare-models`` fails: the typical and fast models' ``core_clk`` minimum periods,
   659.2 and 604.3 ps, are 31.3 and 28.2 ps over Release 1.6's, against a 1 ps bound written for a
-  metal-only ECO, which moves no other path. The slow model's period meets its bound, and the paths
-  that set the typical and fast periods were not traced.
+  metal-only ECO, which moves no other path. The slow model's period meets its bound. The typical
+  and fast periods are set by a read-to-write path between bank 3's macros (``u_high`` read data
+  to write data), 31.3 ps longer at typical than Release 1.6's worst such path.
 - The bench's ``core_reset`` run fails with seed 1 when the bench is built at a write queue depth of
   6 (``make -C tb depth6 DEPTH6_RUNS=core_reset``: a key in a starved bank reads 1/85 where its
   queued word gives 1/300). It passes with seeds 2 and 3 and at depths 3 and 5, and fails the same
