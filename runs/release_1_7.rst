@@ -248,8 +248,8 @@ DRC
 
 Sign-off's DRC passed on the release run's default draw at both grades (145 windows, the same draw),
 and LVS passed (7 items, the macros as black boxes). Every mask is new, so every window can hold a
-violation. Four further draws ran on the layout built on this machine, whose GDS is merged from the
-same final DEF (``make drc-draws DRC_SEEDS="51 1 3 10"``, ``signoff run ... --only drc --seed N``
+violation. Six further draws ran on the layout built on this machine, whose GDS is merged from the
+same final DEF (``make drc-draws DRC_SEEDS="51 1 3 10"`` and ``DRC_SEEDS="2 5"``, ``signoff run ... --only drc --seed N``
 each in its own folder), and ``make drc-coverage`` placed their windows on the die's grid::
 
     draw                     status           windows   new violations
@@ -259,9 +259,11 @@ each in its own folder), and ``make drc-coverage`` placed their windows on the d
     seed_1                   pass                 145    39          0
     seed_3                   pass                 145    30          0
     seed_10                  pass                 145    28          0
-    together: 309 of 722 windows (42.8%)
+    seed_2                   pass                 145    16          0
+    seed_5                   pass                 145    29          0
+    together: 354 of 722 windows (49.0%)
 
-The coverage target fails, as it does until every window is judged: 413 windows are not judged.
+The coverage target fails, as it does until every window is judged: 368 windows are not judged.
 
 The hand-off
 ------------
@@ -326,9 +328,9 @@ Not run, not met, open
 - The ``commands`` run reads ``CMD_CTRL`` and ``STATUS`` through the register port, which cannot
   land a read within about 35 core edges of its ``GO``, so it samples the time while a command waits
   and reads every edge only from the stream's release to ``DONE``.
-- DRC: 413 of the 722 windows are not judged on the Release 1.7 GDS. Every mask is new, and the
-  judged windows (309) are those of the default draw and of seeds 51, 1, 3 and 10, each with 0
-  violations.
+- DRC: 368 of the 722 windows are not judged on the Release 1.7 GDS. Every mask is new, and the
+  judged windows (354) are those of the default draw and of seeds 51, 1, 3, 10, 2 and 5, each with
+  0 violations.
 - Design review R17 (the monitor's supply current in the drop analysis), R42 (the hold of the spare
   flops, now all 602 unused), and the one surviving mutant, which no port can show. R68, R70 and R71
   stay open on the metal-only ECO's correlation and patch step, which the current build does not

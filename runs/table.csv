@@ -116,4 +116,4 @@ release_1_7_r1,"final and sign-off at both grades with --record; the current RTL
 release_1_7_h115,"r1's routed layout, routed ECO at a hold margin of 11.5 ps; sign-off's slack at 800 ps (the same end kept 7.9 ps)",16.9,0,7.9,not measured,not run,
 release_1_7_h12,"r1's routed layout, routed ECO at a hold margin of 12 ps; sign-off at both grades with --record (the release layout)",16.9,0,9.4,not measured,0,7473.3
 release_1_7_18ef527,"release run: SIGNOFF PASS at 800 and 840 ps, 29 checks each; hand-off check passed (slow model core_clk 775.4 ps, worst path inside the block +34.7 ps); abstract and pin table equal",16.9,0,9.4,not measured,0,7473.3
-release_1_7_drc_draws,"sign-off DRC on the default draw and seeds 51 1 3 10 of the Release 1.7 layout (309 of 722 windows; each draw passed)",not measured,not measured,not measured,not measured,0,
+release_1_7_drc_draws,"sign-off DRC on the default draw and seeds 51 1 3 10 2 5 of the Release 1.7 layout (354 of 722 windows; each draw passed)",not measured,not measured,not measured,not measured,0,
