@@ -148,8 +148,9 @@ class OwnerCopy:
         if op == CommandOp.DELETE:
             if way is None:
                 return CommandResult.ABSENT, port
+            deleted_port = bucket[way].port
             self._write(local_pair, local_row, way, EMPTY)
-            return CommandResult.DONE, bucket[way].port
+            return CommandResult.DONE, deleted_port
 
         if way is None:
             way = lowest_invalid_way(bucket)
