@@ -150,6 +150,13 @@ minutes (3,039 s), exit status 0::
     pin table: the same as the released table (714 pins)
     abstract compare: passed
 
+After the release run, 0f3f4e7 replaced the five assignments that set the expected command, in
+four places of the testbench, by one task: every run passes with the same cycles (``commands``
+96,290), the flag mutants are all caught (57 of 57), and sign-off's design, bench and faults checks
+pass with ``busy_on_finish`` still caught by the ``commands`` run. a12d518 makes the reference model
+read a deleted entry's port before clearing the way; its 81 tests pass unchanged. The release was
+not run again for them.
+
 Lock is not applicable in a clone, which has no locked limits beside it; ``signoff lock`` in the
 project's checkout passed (``LOCK PASS``). Frozen, antenna, rebuilt and levels are not applicable
 to this design. The planted faults include ``busy_on_finish``, caught by the ``commands`` run. The
@@ -320,7 +327,9 @@ Not run, not met, open
   659.2 and 604.3 ps, are 31.3 and 28.2 ps over Release 1.6's, against a 1 ps bound written for a
   metal-only ECO, which moves no other path. The slow model's period meets its bound. The typical
   and fast periods are set by a read-to-write path between bank 3's macros (``u_high`` read data
-  to write data), 31.3 ps longer at typical than Release 1.6's worst such path.
+  to write data), 31.3 ps longer at typical than Release 1.6's worst such path. Its bad case
+  ``typical_slow`` (the slow model delivered as the typical one) therefore fails on a message that
+  the hand-off's own models give too, and no longer shows that the compare catches it.
 - The bench's ``core_reset`` run fails with seed 1 when the bench is built at a write queue depth of
   6 (``make -C tb depth6 DEPTH6_RUNS=core_reset``: a key in a starved bank reads 1/85 where its
   queued word gives 1/300). It passes with seeds 2 and 3 and at depths 3 and 5, and fails the same
