@@ -351,22 +351,24 @@ all address one row.
 Aging and table commands
 ------------------------
 
-The aging sweep runs while ``AGING_EN`` is set. It visits the owner's buckets in turn, one falling
-due every ``AGING_INTERVAL`` cycles (values below 16 act as 16), alternating between the two local
-pairs: local row 0 of pair 0, local row 0 of pair 1, local row 1 of pair 0 and so on to local row
-255 of pair 1, and then again from the start. The count starts when ``AGING_EN`` is set or when the
-clear ends, whichever is later, and the first visit falls due one interval after that. The interval
-is counted from one due visit to the next. A due visit waits while the learn engine cannot issue,
-for example while ``stream_out`` is held. A visit that falls due while one waits is not added, so a
-held ``stream_out`` slows the sweep. A new ``AGING_INTERVAL`` applies to the count since the last
-visit fell due, and if the count has already passed it, the next visit is due at once. Clearing
-``AGING_EN`` resets the count and drops a visit that is due but not yet made. Each setting of
-``AGING_EN`` is therefore followed by a full interval, and the next visit is to the bucket after the
-last one visited. At each visit, each valid dynamic entry is either deleted, if its age equals or
-exceeds ``AGING_LIMIT``, or has one added to its age (saturating at 255). The AGE words of one
-visit leave in way order. A deleted entry leaves as an AGE word whose hashed key is rebuilt from
-the remainder, the bucket and ``PIPE_ID``, with the entry's port. Static entries never age. A learn
-request that finds its key sets the age to 0.
+Visits of the aging sweep fall due only while ``AGING_EN`` is set. The sweep visits the owner's
+buckets in turn, one falling due every ``AGING_INTERVAL`` cycles (values below 16 act as 16),
+alternating between the two local pairs: local row 0 of pair 0, local row 0 of pair 1, local row 1
+of pair 0 and so on to local row 255 of pair 1, and then again from the start. The count starts
+when ``AGING_EN`` is set or when the clear ends, whichever is later, and the first visit falls due
+one interval after that. The interval is counted from one due visit to the next. While the learn
+engine cannot issue, for example while ``stream_out`` is held, up to two visits wait, one already
+taken into the engine's issue stage and one due. Both are made as soon as it can issue. A visit
+that falls due while one is due is not added, so a held ``stream_out`` slows the sweep. A new
+``AGING_INTERVAL`` applies to the count since the last visit fell due, and if the count has already
+passed it, the next visit is due at once. Clearing ``AGING_EN`` resets the count and drops a visit
+that is due. A visit already taken into the issue stage is still made. Each setting of ``AGING_EN``
+is therefore followed by a full interval, and the next visit is to the bucket after the last one
+visited. At each visit, each valid dynamic entry is either deleted, if its age equals or exceeds
+``AGING_LIMIT``, or has one added to its age (saturating at 255). The AGE words of one visit leave
+in way order. A deleted entry leaves as an AGE word whose hashed key is rebuilt from the remainder,
+the bucket and ``PIPE_ID``, with the entry's port. Static entries never age. A learn request that
+finds its key sets the age to 0.
 
 Software adds and deletes static entries through table commands. It writes the key and the port,
 then writes ``CMD_CTRL`` with ``GO`` set. A command uses the key, port and ``OP`` held when ``GO`` is
