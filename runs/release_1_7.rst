@@ -156,23 +156,9 @@ four places of the testbench, by one task: every run passes with the same cycles
 pass with ``busy_on_finish`` still caught by the ``commands`` run. a12d518 makes the reference model
 read a deleted entry's port before clearing the way; its 81 tests pass unchanged.
 
-Later still, the testbench's probe of a starved bank's queued keys follows the newest word
-transferred for its key; it had kept the state of the first word. At a write queue depth of 6 with
-seed 1, ``core_reset`` had failed on it: in ``count_everything``, ``starve_bank`` sends a LEARN of
-key d749ce5fbcd4a5e with port 300 on stream 1 (taken at edge 4325), the random traffic then sends
-a MOVE of the same key with port 85 on the same stream (taken at edge 4335), and lookups of the key
-from edge 4334 on hit with port 85, the newest update, as the interface requires; the run's general
-lookup judge found no wrong lookup, and the probe reported every later lookup (1/85 against 1/300).
-With the probe following the key, all twelve runs pass at the default depth with the same cycles
-(``commands`` 96,290, ``core_reset`` 11,942), all twelve pass at depth 6 (``make -C tb depth6
-DEPTH6_RUNS=...``), and ``core_reset`` passes at depth 6 with seeds 1, 2 and 3. ``make -C tb
-status-mutants``: 57 of 57 caught. ``signoff run signoff/arles_l2t.toml --only
-lock,design,bench,faults,coverage,mutants``: each PASS, faults 4 of 4, the control survivor as
-before. On a bad input, the write queue's match made to let the oldest matching entry win in
-place of the youngest (a copy of the tree, not committed), ``core_reset`` at depth 6 with seed 1
-fails on the probe alone: 40 errors "key d749ce5fbcd4a5e in a starved bank gives 1/300, its queued
-word gives 1/85", and no other check of the run reports it. The release was not run again for
-these changes.
+Later still, c360756 makes the testbench's probe of a starved bank's queued keys follow the newest
+word transferred for its key, so that ``core_reset`` passes at a write queue depth of 6 with seed 1
+(run record "Depth 6 probe"). The release was not run again for these changes.
 
 Lock is not applicable in a clone, which has no locked limits beside it; ``signoff lock`` in the
 project's checkout passed (``LOCK PASS``). Frozen, antenna, rebuilt and levels are not applicable
@@ -350,7 +336,8 @@ Not run, not met, open
 - At the release, the bench's ``core_reset`` run failed with seed 1 when the bench was built at a
   write queue depth of 6 (a key in a starved bank read 1/85 where its queued word gave 1/300). The
   cause was the probe check, which did not follow a later MOVE of its key; the block was right.
-  The probe follows its key since (above), and the run passes at depth 6.
+  The probe follows its key since c360756, and the run passes at depth 6 (run record "Depth 6
+  probe").
 - The ``commands`` run reads ``CMD_CTRL`` and ``STATUS`` through the register port, which cannot
   land a read within about 35 core edges of its ``GO``, so it samples the time while a command waits
   and reads every edge only from the stream's release to ``DONE``.

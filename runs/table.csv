@@ -118,3 +118,5 @@ release_1_7_h12,"r1's routed layout, routed ECO at a hold margin of 12 ps; sign-
 release_1_7_18ef527,"release run: SIGNOFF PASS at 800 and 840 ps, 29 checks each; hand-off check passed (slow model core_clk 775.4 ps, worst path inside the block +34.7 ps); abstract and pin table equal",16.9,0,9.4,not measured,0,7473.3
 release_1_7_drc_draws,"sign-off DRC on the default draw and seeds 51 1 3 10 2 5 of the Release 1.7 layout (354 of 722 windows; each draw passed)",not measured,not measured,not measured,not measured,0,
 release_1_6_rebuild_2aa4d27,"Release 1.6 rebuilt at 2aa4d27 to its hand-off views (ECO DEF and netlist byte-identical to the release's, slow model core_clk 781.9 ps); source of flow/release_1_6_models.tsv",not measured,not measured,not measured,not measured,not run,
+depth6_core_reset_ded66d6,"testbench core_reset at write queue depth 6, seed 1: failed on the starved-bank probe (1/85 read, 1/300 expected); cause in the probe, which did not follow a later MOVE of its key",not measured,not measured,not measured,not measured,not run,
+depth6_probe_c360756,"testbench with the probe following the newest word for its key: core_reset at depth 6 passes with seeds 1-3, all twelve runs at depths 4 and 6 pass; the oldest-match bad input fails on the probe (40 errors)",not measured,not measured,not measured,not measured,not run,
